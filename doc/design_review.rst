@@ -1,0 +1,146 @@
+==========================
+Mayapple-NRE design review
+==========================
+
+The plan was reviewed before design work and again in a second review, each time from the
+requirements and the plan alone, and only faults shown by a failing case were reported. Rows DR-1 to
+DR-12 come from the first review and rows R2-1 to R2-6 from the second. Every case in the table held
+for the plan, and the fix named is the one now in the specification. A later change of the
+architecture gets the same review.
+
+Bench runs are named by their run name, the two Murphi models are the message model and the
+tracker pipeline model, and flow checks are named by what they produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back contributions to one line return to the adder after two cycles (FP32), three
+       (after an idle cycle) or four (BF16). Forwarding from the second adder stage alone missed
+       the previous rank's sum, which was lost.
+     - high
+     - Adder results stay with their {entry, chunk} in a history until the partial-sum SRAM
+       returns them, and each operand takes the youngest match for every distance from two cycles
+       to the write-to-read delay.
+     - forward run (distances 2 to 6 in both formats), tracker pipeline model
+   * - DR-2
+     - All members of a line arrive in one cycle. Rank 1 is parked and released at once, and its
+       release read takes the staging port ahead of its own park write and reads a stale word.
+     - high
+     - A release whose slot is still in the ingress buffer takes the beats from the buffer and
+       cancels the park write.
+     - order run (all members in one cycle), message model
+   * - DR-3
+     - Two slices release contributions parked on one stream in the same cycle, which needs two
+       staging reads and two beats on one crossbar input.
+     - high
+     - Each stream has an admission arbiter in the top that admits one transfer per two cycles,
+       and a slice advances its next rank only on admission.
+     - order run (two slices sharing one stream), message model
+   * - DR-4
+     - The latency table left out the register on each side of the slice boundary and the 4-lane
+       BF16 case, which reaches about 19 cycles.
+     - medium
+     - The latency budget counts the registers on both sides of the slice boundary, and the slice
+       keeps 8 lanes.
+     - latency run (latency_cycles in both formats)
+   * - DR-5
+     - Four BF16 members arriving in falling port order need one more pass per waiting member and
+       exceed 18 cycles.
+     - medium
+     - None in the design, since in-order addition is what makes sums reproducible. The limit
+       applies to an uncontended line, and the worst order is reported beside it.
+     - latency run (latency_worst_order_cycles)
+   * - DR-6
+     - scan_en switched the clock selects while staggered pulses were in flight, so late groups
+       missed their last shift edge, or all groups got an edge at once.
+     - high
+     - scan_en and test_mode change only while both clocks are held low, with the windows of R2-4.
+     - scan shift simulation through shift, capture and shift
+   * - DR-7
+     - Timed against the tester's edge, the last group's scan_out arrived about 0.7 ns late and its
+       scan_in needed about 1.3 ns of hold delay.
+     - medium
+     - Scan ports are budgeted from the mean clock arrival of their own group, and the integration
+       notes give the group offsets to the chip's test logic.
+     - shift-mode signoff timing, stagger script
+   * - DR-8
+     - A group rewritten while one of its lines was open ranked a later member against the new
+       mask, and the line never finished.
+     - high
+     - The tracker captures mask and format when the line opens and ranks the line against that
+       copy, so a table write applies to lines opened later.
+     - table run
+   * - DR-9
+     - Stalling a stream on a contract breach hung every line that had a member on that stream.
+     - medium
+     - A breach is dropped, counted and flagged in a sticky status bit. A line that cannot finish
+       is cleared by a flush or by core reset.
+     - breach run
+   * - DR-10
+     - In shift the kit's scan flops check D against the clock, so top-to-slice paths failed hold
+       by about 1.2 ns under the stagger.
+     - high
+     - Each group's shift clock is a generated clock at its select, and paths between groups are
+       false because scan_en selects the scan input and chains stay within one group.
+     - shift-mode signoff timing, scan shift simulation
+   * - DR-11
+     - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
+       OCV.
+     - medium
+     - One tapped delay chain with taps about 400 ps apart at FF, set after clock tree synthesis
+       from the measured arrivals at both corners.
+     - stagger script
+   * - DR-12
+     - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
+     - low
+     - The stream wires cross on M6, and the top grid keeps M6 and M7 off the staging column.
+     - global-route congestion map, floorplan check script
+   * - R2-1
+     - A contribution whose second beat was delayed by idle cycles was requested with its first
+       beat, then released before the second beat existed, and read a stale staging word.
+     - high
+     - The request is sent only after the second beat is in the ingress and the pairing is good.
+     - order run (30 idle cycles between the beats), message model
+   * - R2-2
+     - A grant that waited for its stream used a partial sum that had already left the history,
+       and two admitted transfers could meet at the slice input.
+     - high
+     - A transfer not admitted in the cycle after issue lapses. A lapsed grant is parked and a
+       lapsed release retried, and the slice spaces its transfers so that admitted beats never
+       overlap.
+     - tracker pipeline model, message model, order and random runs
+   * - R2-3
+     - After a table write, the ingress checked the live table and dropped a member of an open line
+       as a non-member, so the line never finished.
+     - high
+     - The ingress forwards the table entry with the request, and the tracker checks an open line
+       against its captured mask.
+     - table run
+   * - R2-4
+     - With one shift period of both clocks low as the only rule, scan_en could change while the
+       last group's delayed pulse was still high, cutting it short.
+     - high
+     - Both clocks are held low from 4.0 ns plus the latest group's slow-corner arrival before a
+       change of scan_en or test_mode until 4.0 ns after it.
+     - scan shift simulation, stagger script
+   * - R2-5
+     - An asynchronous reset assertion reached the synchronous-reset AXI write registers inside
+       their setup window, so a write could land at a wrong group in all four tables.
+     - high
+     - Two plain flops follow each synchronizer, and every synchronous reset comes from the second,
+       so assertion is timed to the clock in the same way as release.
+     - resets run, signoff timing in func mode
+   * - R2-6
+     - After a flush, a late contribution reopened the line, which then waited forever, and the
+       switch never learned that the entry was free.
+     - medium
+     - A flush holds the entry FLUSHED and drops arrivals until software frees it, and software
+       then tells the switch.
+     - breach run (late contribution after a flush)
