@@ -1,0 +1,106 @@
+module mayapple_result_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_early_n,
+  input  logic         scan_en,
+
+  input  logic         slice_valid,
+  input  logic [255:0] slice_data,
+  input  logic [5:0]   slice_group,
+  input  logic [39:0]  slice_addr,
+  input  logic         slice_format,
+  output logic         slice_credit,
+
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [255:0] result_data,
+  output logic [5:0]   result_group,
+  output logic [39:0]  result_addr,
+  output logic         result_format
+);
+
+  localparam int WIDTH = 256 + 6 + 40 + 1;
+
+  logic [WIDTH-1:0] incoming;
+  logic             pop;
+  logic             output_free;
+
+  assign incoming = {slice_format, slice_group, slice_addr, slice_data};
+  assign pop = result_valid & result_ready;
+  assign output_free = ~result_valid | pop;
+
+  // the output register and three queued beats hold the slice's four credits
+  logic [WIDTH-1:0] waiting [3];
+  logic [1:0]       head;
+  logic [1:0]       tail;
+  logic [1:0]       count;
+  logic             queued;
+  logic             enqueue;
+  logic             dequeue;
+
+  assign queued = count != 2'd0;
+  assign dequeue = output_free & queued;
+  assign enqueue = slice_valid & ~(output_free & ~queued);
+
+  for (genvar j = 0; j < 3; j++) begin : g_wait
+    logic             wait_clk;
+    logic [WIDTH-1:0] stored;
+
+    mayapple_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enqueue & (tail == 2'(j))),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      stored <= incoming;
+    end
+
+    assign waiting[j] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      count <= 2'd0;
+    end else begin
+      if (dequeue) begin
+        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+      end
+      if (enqueue) begin
+        tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+      end
+      count <= count + 2'(enqueue) - 2'(dequeue);
+    end
+  end
+
+  // output register
+  logic             output_clk;
+  logic [WIDTH-1:0] output_beat;
+
+  mayapple_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (output_free & (queued | slice_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_beat <= queued ? waiting[head] : incoming;
+  end
+
+  assign {result_format, result_group, result_addr, result_data} = output_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      slice_credit <= 1'b0;
+    end else begin
+      result_valid <= rst_early_n & (~output_free | queued | slice_valid);
+      slice_credit <= pop;
+    end
+  end
+
+endmodule
