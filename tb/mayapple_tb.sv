@@ -1,0 +1,2275 @@
+module mayapple_tb;
+
+  import mayapple_bench_pkg::*;
+
+  localparam int FP32_VECTORS = 8192;
+  localparam int BF16_SUM_VECTORS = 4096;
+  localparam int BF16_ROUND_VECTORS = 4096;
+
+  // A reset takes effect on the third edge of its clock after the pin falls and ends on the fourth
+  // after it rises, so the ports are judged from the fourth edge after the fall to the fourth after the rise.
+  localparam int RESET_EDGES = 4;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int RANK_LAG = 5;
+
+  typedef int four_t [4];
+
+  typedef struct {
+    logic [255:0] data;
+    logic [4:0] port;
+    logic [5:0] group;
+    logic [39:0] addr;
+    logic last;
+    int gap;
+  } beat_t;
+
+  typedef struct {
+    logic [33:0] line;
+    logic [5:0] group;
+    logic format;
+    line_data_t data;
+    int members;
+  } expected_line_t;
+
+  // a line and its contributions in rank order
+  typedef struct {
+    logic [33:0] line;
+    logic [5:0] group;
+    logic format;
+    int members;
+    four_t port;
+    line_data_t data [4];
+  } line_plan_t;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int order;
+    int delay;
+  } axi_request_t;
+
+  // design ports
+  logic clk;
+  logic scan_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  logic axi_clk_en;
+  logic [11:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [11:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+
+  logic contrib_valid [STREAMS];
+  logic contrib_ready [STREAMS];
+  logic [255:0] contrib_data [STREAMS];
+  logic [4:0] contrib_port [STREAMS];
+  logic [5:0] contrib_group [STREAMS];
+  logic [39:0] contrib_addr [STREAMS];
+  logic contrib_last [STREAMS];
+
+  logic result_valid [SLICES];
+  logic result_ready [SLICES];
+  logic [255:0] result_data [SLICES];
+  logic [5:0] result_group [SLICES];
+  logic [39:0] result_addr [SLICES];
+  logic result_format [SLICES];
+
+  mayapple dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .axi_clk_en(axi_clk_en),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .contrib0_valid(contrib_valid[0]),
+    .contrib0_ready(contrib_ready[0]),
+    .contrib0_data(contrib_data[0]),
+    .contrib0_port(contrib_port[0]),
+    .contrib0_group(contrib_group[0]),
+    .contrib0_addr(contrib_addr[0]),
+    .contrib0_last(contrib_last[0]),
+    .contrib1_valid(contrib_valid[1]),
+    .contrib1_ready(contrib_ready[1]),
+    .contrib1_data(contrib_data[1]),
+    .contrib1_port(contrib_port[1]),
+    .contrib1_group(contrib_group[1]),
+    .contrib1_addr(contrib_addr[1]),
+    .contrib1_last(contrib_last[1]),
+    .contrib2_valid(contrib_valid[2]),
+    .contrib2_ready(contrib_ready[2]),
+    .contrib2_data(contrib_data[2]),
+    .contrib2_port(contrib_port[2]),
+    .contrib2_group(contrib_group[2]),
+    .contrib2_addr(contrib_addr[2]),
+    .contrib2_last(contrib_last[2]),
+    .contrib3_valid(contrib_valid[3]),
+    .contrib3_ready(contrib_ready[3]),
+    .contrib3_data(contrib_data[3]),
+    .contrib3_port(contrib_port[3]),
+    .contrib3_group(contrib_group[3]),
+    .contrib3_addr(contrib_addr[3]),
+    .contrib3_last(contrib_last[3]),
+    .result0_valid(result_valid[0]),
+    .result0_ready(result_ready[0]),
+    .result0_data(result_data[0]),
+    .result0_group(result_group[0]),
+    .result0_addr(result_addr[0]),
+    .result0_format(result_format[0]),
+    .result1_valid(result_valid[1]),
+    .result1_ready(result_ready[1]),
+    .result1_data(result_data[1]),
+    .result1_group(result_group[1]),
+    .result1_addr(result_addr[1]),
+    .result1_format(result_format[1]),
+    .result2_valid(result_valid[2]),
+    .result2_ready(result_ready[2]),
+    .result2_data(result_data[2]),
+    .result2_group(result_group[2]),
+    .result2_addr(result_addr[2]),
+    .result2_format(result_format[2]),
+    .result3_valid(result_valid[3]),
+    .result3_ready(result_ready[3]),
+    .result3_data(result_data[3]),
+    .result3_group(result_group[3]),
+    .result3_addr(result_addr[3]),
+    .result3_format(result_format[3])
+  );
+
+  // run settings
+  string test_name = "random";
+  int seed = 1;
+  real period_ns = 1.176;
+  longint cycle_limit = 100000;
+
+  int errors = 0;
+  longint cycle = 0;
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [26:0] next_tag = 27'd1;
+
+  // streams
+  beat_t stream_queue [STREAMS][$];
+  beat_t pending_beat [STREAMS];
+  beat_t driven_beat [STREAMS];
+  int withdraw_percent = 0;
+  bit pending_loaded [STREAMS] = '{default: 0};
+  int pending_idle [STREAMS] = '{default: 0};
+  bit stream_hold [STREAMS] = '{default: 0};
+  bit stream_accepted [STREAMS] = '{default: 0};
+  int stream_cursor [STREAMS] = '{default: 0};
+  longint accept_cycle [STREAMS] = '{default: 0};
+  longint pushed_beats [STREAMS] = '{default: 0};
+  longint taken_beats [STREAMS] = '{default: 0};
+  longint accepted_beats = 0;
+
+  // results
+  int ready_percent = 100;
+  expected_line_t expected_lines [logic [35:0]];
+  int dropped_lines [logic [35:0]];
+  bit entry_busy [SLICES][ENTRIES];
+  bit result_second [SLICES] = '{default: 0};
+  logic [39:0] result_first_addr [SLICES];
+  logic [255:0] result_first_data [SLICES];
+  logic [5:0] result_first_group [SLICES];
+  logic result_first_format [SLICES];
+  bit result_waiting [SLICES] = '{default: 0};
+  logic [255:0] result_held_data [SLICES];
+  logic [39:0] result_held_addr [SLICES];
+  logic [5:0] result_held_group [SLICES];
+  logic result_held_format [SLICES];
+  longint lines_checked = 0;
+  longint last_finish_cycle [SLICES] = '{default: 0};
+  bit record_finish = 0;
+  longint finish_cycle [SLICES][$];
+  real finish_time [SLICES][$];
+  int finish_members [SLICES][$];
+
+  // registers
+  int expected_drops [CAUSES] = '{default: 0};
+  logic [CAUSES-1:0] expected_status = '0;
+  logic [63:0] table_shadow [GROUPS];
+
+  // resets, in edges since the pin fell or rose
+  int core_fall_edges = 0;
+  int core_rise_edges = RESET_EDGES + 1;
+  int core_fall_axi_edges = 0;
+  int axi_fall_edges = 0;
+  int axi_rise_edges = RESET_EDGES + 1;
+  bit core_in_reset = 0;
+  bit reset_seen = 0;
+  bit axi_reset_seen = 0;
+  bit axi_port_closed = 0;
+  bit axi_in_reset = 0;
+
+  // axi handshakes at the last axi_clk edge
+  bit axi_edge = 0;
+  bit aw_fire = 0;
+  bit w_fire = 0;
+  bit b_fire = 0;
+  bit ar_fire = 0;
+  bit r_fire = 0;
+  logic [31:0] r_word = '0;
+  longint aw_cycle = 0;
+  longint w_cycle = 0;
+  longint ar_cycle = 0;
+  int aw_taken = 0;
+  int w_taken = 0;
+  int writes_open = 0;
+  int reads_open = 0;
+  bit b_waiting = 0;
+  bit r_waiting = 0;
+  logic [31:0] r_waiting_word = '0;
+
+  // axi requests, served by one write process and one read process
+  axi_request_t axi_write_queue [$];
+  axi_request_t axi_read_queue [$];
+  int axi_writes_issued = 0;
+  int axi_writes_done = 0;
+  int axi_reads_issued = 0;
+  int axi_reads_done = 0;
+  logic [31:0] axi_read_data [int];
+
+  // background traffic and table reads, run by their own processes
+  bit traffic_on = 0;
+  int traffic_limit = -1;
+  bit table_reads_on = 0;
+  bit table_reading = 0;
+  int traffic_groups [$];
+  int traffic_entry_first = 0;
+  int traffic_entry_count = ENTRIES;
+  int traffic_max_open = 24;
+  int traffic_lines = 0;
+
+  logic [95:0] fp32_vectors [FP32_VECTORS];
+  logic [63:0] bf16_sum_vectors [BF16_SUM_VECTORS];
+  logic [47:0] bf16_round_vectors [BF16_ROUND_VECTORS];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+    end
+  endfunction
+
+  // xorshift64* so that a run repeats from +seed whatever $urandom does
+  function automatic logic [31:0] random32();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [35:0] line_key(logic [33:0] line);
+    return {2'(slice_of(line)), line};
+  endfunction
+
+  // scoreboard
+  function automatic void compare_line(int slice, expected_line_t entry, logic [5:0] group, logic format, line_data_t data);
+    int width;
+    logic [31:0] got;
+    logic [31:0] wanted;
+    if (group != entry.group || format != entry.format) begin
+      fail($sformatf("slice %0d line %h: group %0d format %0d, expected group %0d format %0d",
+                     slice, entry.line, group, format, entry.group, entry.format));
+    end
+    if (data === entry.data) begin
+      return;
+    end
+    width = (entry.format == BF16) ? 16 : 32;
+    for (int index = 0; index < 512 / width; index++) begin
+      got = (width == 16) ? 32'(data[16*index +: 16]) : data[32*index +: 32];
+      wanted = (width == 16) ? 32'(entry.data[16*index +: 16]) : entry.data[32*index +: 32];
+      if (got !== wanted) begin
+        fail($sformatf("slice %0d line %h (addr %h) %s element %0d: got %h, expected %h", slice, entry.line,
+                       {entry.line, 6'd0}, (entry.format == BF16) ? "BF16" : "FP32", index, got, wanted));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void take_result_beat(int slice);
+    logic [33:0] line;
+    logic [35:0] key;
+    expected_line_t entry;
+    if (!result_second[slice]) begin
+      if (result_addr[slice][5:0] != 6'd0) begin
+        fail($sformatf("slice %0d result beat 0 at addr %h", slice, result_addr[slice]));
+      end
+      result_first_addr[slice] = result_addr[slice];
+      result_first_data[slice] = result_data[slice];
+      result_first_group[slice] = result_group[slice];
+      result_first_format[slice] = result_format[slice];
+      result_second[slice] = 1;
+      return;
+    end
+    result_second[slice] = 0;
+    if (result_addr[slice] != result_first_addr[slice] + 40'd32 || result_group[slice] != result_first_group[slice]
+        || result_format[slice] != result_first_format[slice]) begin
+      fail($sformatf("slice %0d result beat 1 addr %h group %0d format %0d after beat 0 addr %h group %0d format %0d",
+                     slice, result_addr[slice], result_group[slice], result_format[slice],
+                     result_first_addr[slice], result_first_group[slice], result_first_format[slice]));
+    end
+    line = result_first_addr[slice][39:6];
+    if (slice_of(line) != slice) begin
+      fail($sformatf("line %h hashes to slice %0d but left on result stream %0d", line, slice_of(line), slice));
+    end
+    key = line_key(line);
+    if (!expected_lines.exists(key)) begin
+      if (dropped_lines.exists(key)) begin
+        fail($sformatf("slice %0d sent line %h (addr %h), whose contribution should have been dropped with cause %s",
+                       slice, line, result_first_addr[slice], cause_name(dropped_lines[key])));
+      end else begin
+        fail($sformatf("slice %0d sent line %h (addr %h), which is not expected", slice, line, result_first_addr[slice]));
+      end
+      return;
+    end
+    entry = expected_lines[key];
+    compare_line(slice, entry, result_first_group[slice], result_first_format[slice],
+                 {result_data[slice], result_first_data[slice]});
+    expected_lines.delete(key);
+    entry_busy[slice][entry_of(line)] = 0;
+    lines_checked++;
+    last_finish_cycle[slice] = cycle;
+    if (record_finish) begin
+      finish_cycle[slice].push_back(cycle);
+      finish_time[slice].push_back($realtime);
+      finish_members[slice].push_back(entry.members);
+    end
+  endfunction
+
+  function automatic void sample_axi();
+    aw_fire = axi_awvalid && axi_awready;
+    w_fire = axi_wvalid && axi_wready;
+    ar_fire = axi_arvalid && axi_arready;
+    b_fire = axi_bvalid && axi_bready;
+    r_fire = axi_rvalid && axi_rready;
+    aw_cycle = aw_fire ? cycle : aw_cycle;
+    w_cycle = w_fire ? cycle : w_cycle;
+    ar_cycle = ar_fire ? cycle : ar_cycle;
+    if (axi_port_closed && (axi_awready || axi_wready || axi_arready)) begin
+      fail("AXI port ready during reset");
+    end
+    if (axi_in_reset) begin
+      if (axi_bvalid || axi_rvalid) begin
+        fail("AXI response valid during AXI reset");
+      end
+      aw_taken = 0;
+      w_taken = 0;
+      writes_open = 0;
+      reads_open = 0;
+      b_waiting = 0;
+      r_waiting = 0;
+      return;
+    end
+
+    // a response stays until it is taken
+    if (b_waiting && !axi_bvalid || r_waiting && (!axi_rvalid || axi_rdata !== r_waiting_word)) begin
+      fail("AXI response withdrawn or changed before it was taken");
+    end
+    b_waiting = axi_bvalid && !axi_bready;
+    r_waiting = axi_rvalid && !axi_rready;
+    r_waiting_word = axi_rdata;
+
+    // one response for each access
+    aw_taken += int'(aw_fire);
+    w_taken += int'(w_fire);
+    if (aw_taken > 0 && w_taken > 0) begin
+      aw_taken--;
+      w_taken--;
+      writes_open++;
+    end
+    reads_open += int'(ar_fire);
+    if (b_fire) begin
+      if (writes_open == 0) begin
+        fail("AXI write response without a write");
+      end else begin
+        writes_open--;
+      end
+      if (axi_bresp != 2'b00) begin
+        fail($sformatf("AXI write response %0d", axi_bresp));
+      end
+    end
+    if (r_fire) begin
+      r_word = axi_rdata;
+      if (reads_open == 0) begin
+        fail("AXI read data without a read");
+      end else begin
+        reads_open--;
+      end
+      if (axi_rresp != 2'b00) begin
+        fail($sformatf("AXI read response %0d", axi_rresp));
+      end
+    end
+  endfunction
+
+  // clock, held low while stopped
+  real half_period = 0.588;
+  bit clock_stopped = 0;
+
+  initial begin
+    clk = 0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    half_period = period_ns / 2.0;
+    forever begin
+      #(half_period);
+      clk = clock_stopped ? 1'b0 : ~clk;
+    end
+  end
+
+  // sampling at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    axi_edge = axi_clk_en;
+    core_fall_edges = rst_n ? 0 : core_fall_edges + 1;
+    if (!rst_n) begin
+      core_rise_edges = (core_fall_edges >= RESET_EDGES - 1) ? 0 : RESET_EDGES + 1;
+    end else if (core_rise_edges <= RESET_EDGES) begin
+      core_rise_edges++;
+    end
+    core_in_reset = rst_n ? core_rise_edges <= RESET_EDGES : core_fall_edges >= RESET_EDGES;
+    reset_seen |= core_in_reset;
+    if (axi_edge) begin
+      core_fall_axi_edges = rst_n ? 0 : core_fall_axi_edges + 1;
+      axi_fall_edges = axi_rst_n ? 0 : axi_fall_edges + 1;
+      if (!axi_rst_n) begin
+        axi_rise_edges = (axi_fall_edges >= RESET_EDGES - 1) ? 0 : RESET_EDGES + 1;
+      end else if (axi_rise_edges <= RESET_EDGES) begin
+        axi_rise_edges++;
+      end
+      axi_in_reset = axi_rst_n ? axi_rise_edges <= RESET_EDGES : axi_fall_edges >= RESET_EDGES;
+      axi_reset_seen |= axi_in_reset;
+      axi_port_closed = axi_in_reset || (rst_n ? core_rise_edges <= RESET_EDGES : core_fall_axi_edges >= RESET_EDGES);
+    end
+
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      stream_accepted[stream] = contrib_valid[stream] && contrib_ready[stream];
+      if (core_in_reset && contrib_ready[stream]) begin
+        fail($sformatf("stream %0d ready during core reset", stream));
+      end
+      if (stream_accepted[stream]) begin
+        accept_cycle[stream] = cycle;
+        taken_beats[stream]++;
+        accepted_beats++;
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (result_waiting[slice] && (!result_valid[slice] || result_data[slice] !== result_held_data[slice]
+          || result_addr[slice] !== result_held_addr[slice] || result_group[slice] !== result_held_group[slice]
+          || result_format[slice] !== result_held_format[slice])) begin
+        fail($sformatf("result stream %0d changed a beat that was not taken", slice));
+      end
+      if (core_in_reset || !reset_seen) begin
+        if (result_valid[slice] && reset_seen) begin
+          fail($sformatf("result stream %0d valid during core reset", slice));
+        end
+        result_waiting[slice] = 0;
+      end else begin
+        result_waiting[slice] = result_valid[slice] && !result_ready[slice];
+        result_held_data[slice] = result_data[slice];
+        result_held_addr[slice] = result_addr[slice];
+        result_held_group[slice] = result_group[slice];
+        result_held_format[slice] = result_format[slice];
+        if (result_valid[slice] && result_ready[slice]) begin
+          take_result_beat(slice);
+        end
+      end
+    end
+
+    if (axi_edge && reset_seen && axi_reset_seen) begin
+      sample_axi();
+    end
+  end
+
+  // inputs change at the falling edge
+  always @(negedge clk) begin
+    axi_clk_en = ~axi_clk_en;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (contrib_valid[stream] && stream_accepted[stream]) begin
+        contrib_valid[stream] = 0;
+      end else if (contrib_valid[stream] && !pending_loaded[stream] && chance(withdraw_percent)) begin
+        // a source may take back a beat that has not transferred
+        contrib_valid[stream] = 0;
+        pending_beat[stream] = driven_beat[stream];
+        pending_idle[stream] = random_below(3);
+        pending_loaded[stream] = 1;
+      end
+      stream_accepted[stream] = 0;
+      if (!contrib_valid[stream] && !pending_loaded[stream] && !stream_hold[stream] && stream_queue[stream].size() > 0) begin
+        pending_beat[stream] = stream_queue[stream].pop_front();
+        pending_idle[stream] = pending_beat[stream].gap;
+        pending_loaded[stream] = 1;
+      end
+      if (!contrib_valid[stream] && pending_loaded[stream]) begin
+        if (pending_idle[stream] > 0) begin
+          pending_idle[stream]--;
+        end else begin
+          contrib_valid[stream] = 1;
+          driven_beat[stream] = pending_beat[stream];
+          contrib_data[stream] = pending_beat[stream].data;
+          contrib_port[stream] = pending_beat[stream].port;
+          contrib_group[stream] = pending_beat[stream].group;
+          contrib_addr[stream] = pending_beat[stream].addr;
+          contrib_last[stream] = pending_beat[stream].last;
+          pending_loaded[stream] = 0;
+        end
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      result_ready[slice] = chance(ready_percent);
+    end
+  end
+
+  // the falling edge after an axi_clk edge
+  task automatic axi_step();
+    @(negedge clk);
+    while (!axi_edge) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // order 0 offers address and data together, 1 the address first, 2 the data first
+  initial begin : write_process
+    axi_request_t request;
+    bit address_done;
+    bit data_done;
+    int waited;
+    forever begin
+      axi_step();
+      if (axi_write_queue.size() > 0) begin
+        request = axi_write_queue.pop_front();
+        address_done = 0;
+        data_done = 0;
+        axi_awaddr = request.addr;
+        axi_wdata = request.data;
+        axi_wstrb = request.strobe;
+        axi_awvalid = (request.order != 2);
+        axi_wvalid = (request.order != 1);
+        axi_bready = (request.delay == 0);
+        waited = 0;
+        while (!(address_done && data_done) && axi_rst_n) begin
+          axi_step();
+          if (aw_fire) begin
+            axi_awvalid = 0;
+            address_done = 1;
+          end
+          if (w_fire) begin
+            axi_wvalid = 0;
+            data_done = 1;
+          end
+          waited++;
+          if (waited == 3) begin
+            axi_awvalid = !address_done;
+            axi_wvalid = !data_done;
+          end
+        end
+        waited = 0;
+        while (axi_rst_n && address_done && data_done) begin
+          axi_step();
+          if (b_fire) begin
+            break;
+          end
+          waited++;
+          axi_bready = (waited >= request.delay);
+        end
+        axi_bready = 1;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_writes_done++;
+      end
+    end
+  end
+
+  initial begin : read_process
+    axi_request_t request;
+    int waited;
+    forever begin
+      axi_step();
+      if (axi_read_queue.size() > 0) begin
+        request = axi_read_queue.pop_front();
+        axi_araddr = request.addr;
+        axi_arvalid = 1;
+        axi_rready = (request.delay == 0);
+        while (axi_rst_n) begin
+          axi_step();
+          if (ar_fire) begin
+            axi_arvalid = 0;
+            break;
+          end
+        end
+        waited = 0;
+        while (axi_rst_n && !r_fire) begin
+          waited++;
+          axi_rready = (waited >= request.delay);
+          axi_step();
+        end
+        axi_read_data[axi_reads_done] = r_word;
+        axi_rready = 1;
+        axi_arvalid = 0;
+        axi_reads_done++;
+      end
+    end
+  end
+
+  // Class methods are not inlined by Verilator, so the bench's steps are kept in one.
+  class steps;
+
+    static function automatic logic [26:0] fresh_tag();
+      next_tag++;
+      return next_tag;
+    endfunction
+
+    static function automatic logic [31:0] random_fp32();
+      int pick;
+      pick = random_below(100);
+      if (pick < 3) begin
+        case (random_below(8))
+          0: return 32'h0000_0000;
+          1: return 32'h8000_0000;
+          2: return random32() & 32'h807F_FFFF;
+          3: return 32'h7F80_0000;
+          4: return 32'hFF80_0000;
+          5: return 32'h7FC0_0000 | (random32() & 32'h003F_FFFF);
+          6: return (random32() & 32'h8000_0000) | 32'h7F7F_FFFF;
+          default: return (random32() & 32'h8000_0000) | 32'h0080_0000;
+        endcase
+      end
+      if (pick < 10) begin
+        return (random32() & 32'h807F_FFFF) | {1'b0, 8'(1 + random_below(254)), 23'd0};
+      end
+      return (random32() & 32'h807F_FFFF) | {1'b0, 8'(112 + random_below(32)), 23'd0};
+    endfunction
+
+    static function automatic line_data_t random_data(bit format);
+      line_data_t data;
+      logic [31:0] value;
+      data = '0;
+      for (int index = 0; index < elements_of(format); index++) begin
+        value = random_fp32();
+        if (format == BF16) begin
+          data[16*index +: 16] = value[31:16];
+        end else begin
+          data[32*index +: 32] = value;
+        end
+      end
+      return data;
+    endfunction
+
+    // the first count places of 0, 1, 2, 3 shuffled
+    static function automatic four_t permutation(int count);
+      four_t order;
+      int other;
+      int kept;
+      order = '{0, 1, 2, 3};
+      for (int index = count - 1; index > 0; index--) begin
+        other = random_below(index + 1);
+        kept = order[index];
+        order[index] = order[other];
+        order[other] = kept;
+      end
+      return order;
+    endfunction
+
+    static function automatic logic [63:0] group_word(logic [31:0] members, bit format, bit enable = 1);
+      return {30'd0, enable, format, members};
+    endfunction
+
+    static function automatic logic [31:0] ports_mask(int first, int second = -1, int third = -1, int fourth = -1);
+      logic [31:0] mask;
+      mask = 32'd1 << first;
+      if (second >= 0) begin
+        mask |= 32'd1 << second;
+      end
+      if (third >= 0) begin
+        mask |= 32'd1 << third;
+      end
+      if (fourth >= 0) begin
+        mask |= 32'd1 << fourth;
+      end
+      return mask;
+    endfunction
+
+    // lines
+    static function automatic line_plan_t plan_line(int slice, int entry, int group);
+      line_plan_t plan;
+      logic [31:0] mask;
+      mask = table_shadow[group][31:0];
+      plan.line = line_for(slice, entry, fresh_tag());
+      plan.group = group[5:0];
+      plan.format = table_shadow[group][32];
+      plan.members = popcount(mask);
+      plan.port = '{0, 0, 0, 0};
+      for (int rank = 0; rank < 4; rank++) begin
+        plan.data[rank] = '0;
+      end
+      for (int rank = 0; rank < plan.members; rank++) begin
+        plan.port[rank] = port_of(mask, rank);
+        plan.data[rank] = random_data(plan.format);
+      end
+      return plan;
+    endfunction
+
+    static function automatic void expect_line(logic [33:0] line, logic [5:0] group, logic format, line_data_t data, int members);
+      expected_line_t entry;
+      if (expected_lines.exists(line_key(line))) begin
+        fail($sformatf("bench: line %h expected twice", line));
+      end
+      entry.line = line;
+      entry.group = group;
+      entry.format = format;
+      entry.data = data;
+      entry.members = members;
+      expected_lines[line_key(line)] = entry;
+      entry_busy[slice_of(line)][entry_of(line)] = 1;
+    endfunction
+
+    static function automatic void expect_plan(line_plan_t plan);
+      line_sums_t sums;
+      sums = '0;
+      for (int rank = 0; rank < plan.members; rank++) begin
+        sums = arithmetic::accumulate(sums, plan.data[rank], plan.format, rank == 0);
+      end
+      expect_line(plan.line, plan.group, plan.format, arithmetic::line_result(sums, plan.format), plan.members);
+    endfunction
+
+    static function automatic void forget_lines();
+      expected_lines.delete();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          entry_busy[slice][entry] = 0;
+        end
+        result_second[slice] = 0;
+      end
+    endfunction
+
+    static function automatic int free_entry(int slice, int first, int count);
+      int start;
+      start = random_below(count);
+      for (int step = 0; step < count; step++) begin
+        if (!entry_busy[slice][first + (start + step) % count]) begin
+          return first + (start + step) % count;
+        end
+      end
+      return -1;
+    endfunction
+
+    // drops
+    static function automatic void expect_drop(int cause);
+      expected_drops[cause]++;
+      expected_status[cause] = 1'b1;
+    endfunction
+
+    static function automatic void forget_drops();
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        expected_drops[cause] = 0;
+      end
+      expected_status = '0;
+    endfunction
+
+    // streams
+    static function automatic void push_beat(int stream, logic [255:0] data, int port, int group, logic [39:0] addr,
+                                             logic last, int gap);
+      beat_t beat;
+      beat.data = data;
+      beat.port = port[4:0];
+      beat.group = group[5:0];
+      beat.addr = addr;
+      beat.last = last;
+      beat.gap = gap;
+      stream_queue[stream].push_back(beat);
+      pushed_beats[stream]++;
+    endfunction
+
+    static function automatic void push_contribution(int stream, int port, int group, logic [33:0] line, line_data_t data,
+                                                     int gap_first, int gap_between);
+      push_beat(stream, data[255:0], port, group, {line, 6'd0}, 1'b0, gap_first);
+      push_beat(stream, data[511:256], port, group, {line, 6'd32}, 1'b1, gap_between);
+    endfunction
+
+    static function automatic void push_rank(line_plan_t plan, int rank, int stream, int gap_first = 0);
+      push_contribution(stream, plan.port[rank], plan.group, plan.line, plan.data[rank], gap_first, 0);
+    endfunction
+
+    static function automatic void hold_streams();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        stream_hold[stream] = 1;
+        stream_cursor[stream] = 0;
+      end
+    endfunction
+
+    static function automatic void release_streams();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        stream_hold[stream] = 0;
+      end
+    endfunction
+
+    // beat 0 is offered the given number of cycles after release, or as soon as its stream is free
+    static function automatic int push_at(line_plan_t plan, int rank, int stream, int offset, int between = 0);
+      int start;
+      start = (offset > stream_cursor[stream]) ? offset : stream_cursor[stream];
+      push_contribution(stream, plan.port[rank], plan.group, plan.line, plan.data[rank], start - stream_cursor[stream], between);
+      stream_cursor[stream] = start + 2 + between;
+      return start;
+    endfunction
+
+    static function automatic void stop_streams();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        stream_queue[stream].delete();
+        pending_loaded[stream] = 0;
+        contrib_valid[stream] = 0;
+        pushed_beats[stream] = taken_beats[stream];
+      end
+    endfunction
+
+    static function automatic bit streams_idle();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (stream_queue[stream].size() > 0 || pending_loaded[stream] || contrib_valid[stream]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    static function automatic bit queues_short(int limit);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (stream_queue[stream].size() > limit) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    static task automatic wait_taken(int stream);
+      while (taken_beats[stream] < pushed_beats[stream]) begin
+        @(negedge clk);
+      end
+    endtask
+
+    static task automatic wait_streams_idle();
+      while (!streams_idle()) begin
+        @(negedge clk);
+      end
+    endtask
+
+    static task automatic wait_entry_free(int slice, int entry);
+      while (entry_busy[slice][entry]) begin
+        @(negedge clk);
+      end
+    endtask
+
+    // every expected line must come back within the limit
+    static task automatic drain(int limit = 4000);
+      longint start;
+      start = cycle;
+      wait_streams_idle();
+      while (expected_lines.size() > 0 && cycle - start < longint'(limit)) begin
+        @(negedge clk);
+      end
+      if (expected_lines.size() > 0) begin
+        foreach (expected_lines[key]) begin
+          fail($sformatf("line %h on slice %0d (group %0d) never came back", expected_lines[key].line,
+                         slice_of(expected_lines[key].line), expected_lines[key].group));
+        end
+        forget_lines();
+      end
+      wait_cycles(4);
+    endtask
+
+    static task automatic send_alone(line_plan_t plan, int rank, int stream, int settle = 40);
+      push_rank(plan, rank, stream);
+      wait_taken(stream);
+      wait_cycles(settle);
+    endtask
+
+    // the drop is counted before the next step, since decisions may wait behind other traffic
+    static task automatic send_breach(int stream, int port, int group, logic [33:0] line, int cause);
+      logic [31:0] count;
+      longint start;
+      push_contribution(stream, port, group, line, random_data(FP32), 0, 0);
+      expect_drop(cause);
+      dropped_lines[line_key(line)] = cause;
+      wait_taken(stream);
+      start = cycle;
+      do begin
+        wait_cycles(8);
+        axi_read(DROP_COUNT + 12'(4 * cause), count);
+      end while (count != 32'(expected_drops[cause]) && cycle - start < 600);
+      if (count != 32'(expected_drops[cause])) begin
+        fail($sformatf("port %0d group %0d line %h on stream %0d: DROP_COUNT[%s] reads %0d, expected %0d", port, group,
+                       line, stream, cause_name(cause), count, expected_drops[cause]));
+        expected_drops[cause] = int'(count);
+      end
+    endtask
+
+    // axi accesses
+    // Requests are queued and their tickets waited for, so that accesses can overlap without fork.
+    static function automatic int queue_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                              int order = 0, int delay = 0);
+      axi_request_t request;
+      request.addr = addr;
+      request.data = data;
+      request.strobe = strobe;
+      request.order = order;
+      request.delay = delay;
+      axi_write_queue.push_back(request);
+      axi_writes_issued++;
+      return axi_writes_issued - 1;
+    endfunction
+
+    static function automatic int queue_read(logic [11:0] addr, int delay = 0);
+      axi_request_t request;
+      request.addr = addr;
+      request.data = '0;
+      request.strobe = '0;
+      request.order = 0;
+      request.delay = delay;
+      axi_read_queue.push_back(request);
+      axi_reads_issued++;
+      return axi_reads_issued - 1;
+    endfunction
+
+    static task automatic wait_write(int ticket);
+      while (axi_writes_done <= ticket) begin
+        @(negedge clk);
+      end
+    endtask
+
+    static task automatic wait_read(int ticket, output logic [31:0] data);
+      while (axi_reads_done <= ticket) begin
+        @(negedge clk);
+      end
+      data = axi_read_data[ticket];
+      axi_read_data.delete(ticket);
+    endtask
+
+    static task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF, int order = 0,
+                                    int delay = 0);
+      wait_write(queue_write(addr, data, strobe, order, delay));
+    endtask
+
+    static task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int delay = 0);
+      wait_read(queue_read(addr, delay), data);
+    endtask
+
+    static task automatic axi_expect(logic [11:0] addr, logic [31:0] value, string what);
+      logic [31:0] data;
+      axi_read(addr, data);
+      if (data !== value) begin
+        fail($sformatf("%s: read %h at %h, expected %h", what, data, addr, value));
+      end
+    endtask
+
+    static task automatic write_group(int group, logic [63:0] word);
+      axi_write(12'(8 * group), word[31:0]);
+      axi_write(12'(8 * group + 4), word[63:32]);
+      table_shadow[group] = word;
+    endtask
+
+    static task automatic program_groups(int first, int count);
+      for (int group = first; group < first + count; group++) begin
+        write_group(group, table_shadow[group]);
+      end
+    endtask
+
+    static task automatic entry_command(logic [11:0] addr, int slice, int entry);
+      axi_write(addr, {25'(random32()), 2'(slice), 5'(entry)});
+      wait_cycles(20);
+    endtask
+
+    static task automatic check_drops(string when);
+      for (int cause = 0; cause < CAUSES; cause++) begin
+        axi_expect(DROP_COUNT + 12'(4 * cause), 32'(expected_drops[cause]), $sformatf("%s: DROP_COUNT[%s]", when,
+                   cause_name(cause)));
+      end
+      axi_expect(STATUS, 32'(expected_status), $sformatf("%s: STATUS", when));
+    endtask
+
+    static task automatic check_open_lines(string when, four_t expected);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        axi_expect(OPEN_LINES + 12'(4 * slice), 32'(expected[slice]), $sformatf("%s: OPEN_LINES[%0d]", when, slice));
+      end
+    endtask
+
+    static task automatic check_idle_registers(string when);
+      check_open_lines(when, '{0, 0, 0, 0});
+      check_drops(when);
+    endtask
+
+    // the scoreboard's arithmetic against the model's vectors
+    static task automatic check_arithmetic();
+      int wrong;
+      int handle;
+      line_sums_t sums;
+      line_data_t data;
+      logic [31:0] sum;
+      logic [15:0] rounded;
+      foreach (fp32_vectors[index]) begin
+        fp32_vectors[index] = '1;
+      end
+      foreach (bf16_sum_vectors[index]) begin
+        bf16_sum_vectors[index] = '1;
+      end
+      foreach (bf16_round_vectors[index]) begin
+        bf16_round_vectors[index] = '1;
+      end
+      handle = $fopen("tests/cases/fp32_add.hex", "r");
+      if (handle == 0) begin
+        fail("tests/cases/fp32_add.hex cannot be read; the bench runs from the project root");
+        return;
+      end
+      $fclose(handle);
+      $readmemh("tests/cases/fp32_add.hex", fp32_vectors);
+      $readmemh("tests/cases/bf16_sum.hex", bf16_sum_vectors);
+      $readmemh("tests/cases/bf16_round.hex", bf16_round_vectors);
+
+      // all ones never occurs as a result, so it marks a short file
+      wrong = 0;
+      foreach (fp32_vectors[index]) begin
+        sum = arithmetic::fp32_add(fp32_vectors[index][95:64], fp32_vectors[index][63:32]);
+        if (fp32_vectors[index][31:0] == 32'hFFFF_FFFF || sum !== fp32_vectors[index][31:0]) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("scoreboard: %h + %h = %h, vector %0d gives %h", fp32_vectors[index][95:64],
+                           fp32_vectors[index][63:32], sum, index, fp32_vectors[index][31:0]));
+          end
+        end
+      end
+      foreach (bf16_round_vectors[index]) begin
+        rounded = arithmetic::bf16_round(bf16_round_vectors[index][47:16]);
+        if (bf16_round_vectors[index][15:0] == 16'hFFFF || rounded !== bf16_round_vectors[index][15:0]) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("scoreboard: BF16 rounding of %h gives %h, vector %0d gives %h", bf16_round_vectors[index][47:16],
+                           rounded, index, bf16_round_vectors[index][15:0]));
+          end
+        end
+      end
+      foreach (bf16_sum_vectors[index]) begin
+        sums = '0;
+        for (int rank = 0; rank < 3; rank++) begin
+          data = '0;
+          data[15:0] = bf16_sum_vectors[index][63 - 16*rank -: 16];
+          sums = arithmetic::accumulate(sums, data, BF16, rank == 0);
+        end
+        data = arithmetic::line_result(sums, BF16);
+        if (bf16_sum_vectors[index][15:0] == 16'hFFFF || data[15:0] !== bf16_sum_vectors[index][15:0]) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("scoreboard: BF16 line sum of %h gives %h, vector %0d gives %h", bf16_sum_vectors[index][63:16],
+                           data[15:0], index, bf16_sum_vectors[index][15:0]));
+          end
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("scoreboard arithmetic differs from the model's vectors in %0d cases", wrong));
+      end
+    endtask
+
+    static task automatic start_up();
+      rst_n = 0;
+      axi_rst_n = 0;
+      wait_cycles(12);
+      rst_n = 1;
+      axi_rst_n = 1;
+      wait_cycles(12);
+    endtask
+
+    // background traffic under the contract: a line starts only on a free entry, on distinct streams
+    static task automatic random_line();
+      line_plan_t plan;
+      four_t streams;
+      four_t order;
+      int slice;
+      int entry;
+      bit together;
+      int rank;
+      slice = random_below(SLICES);
+      entry = free_entry(slice, traffic_entry_first, traffic_entry_count);
+      if (entry < 0) begin
+        @(negedge clk);
+        return;
+      end
+      plan = plan_line(slice, entry, traffic_groups[random_below(traffic_groups.size())]);
+      expect_plan(plan);
+      streams = permutation(4);
+      order = permutation(plan.members);
+      together = chance(5);
+      for (int index = 0; index < plan.members; index++) begin
+        rank = order[index];
+        push_contribution(streams[rank], plan.port[rank], plan.group, plan.line, plan.data[rank],
+                          together ? 0 : (chance(60) ? 0 : random_below(6)), chance(10) ? 1 + random_below(5) : 0);
+      end
+      traffic_lines++;
+    endtask
+
+    static task automatic random_traffic(int count = -1);
+      traffic_lines = 0;
+      while (traffic_on && (count < 0 || traffic_lines < count)) begin
+        if (expected_lines.size() >= traffic_max_open || !queues_short(6)) begin
+          @(negedge clk);
+        end else begin
+          random_line();
+          if (chance(30)) begin
+            wait_cycles(1 + random_below(3));
+          end
+        end
+      end
+    endtask
+
+    static function automatic void random_groups(int first, int count);
+      logic [31:0] mask;
+      int members;
+      traffic_groups.delete();
+      for (int group = first; group < first + count; group++) begin
+        mask = '0;
+        members = 1 + random_below(4);
+        while (popcount(mask) < members) begin
+          mask[random_below(32)] = 1'b1;
+        end
+        table_shadow[group] = group_word(mask, random32() & 1);
+        traffic_groups.push_back(group);
+      end
+    endfunction
+
+    // Throughput. Line i starts in slot i (a slot is two cycles) on slice i % 4, and stream s carries its
+    // rank s in slot i + 5s. Every slice then gets one contribution per slot in rank order, and two
+    // contributions in a row to one slice belong to different lines. The streams are fed slot by slot to
+    // keep them in step, and a line starts only on a free entry.
+    static task automatic workload_phase(bit format, int group_a, int group_b, int count, output real cycles_per_contribution,
+                                         output real start_ns, output real end_ns);
+      line_plan_t plans [$];
+      line_plan_t plan;
+      real ratio;
+      int total;
+      int first;
+      int last;
+      int added;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        finish_cycle[slice].delete();
+        finish_time[slice].delete();
+        finish_members[slice].delete();
+      end
+      record_finish = 1;
+      for (int slot = 0; slot < count + RANK_LAG * STREAMS; slot++) begin
+        while (!queues_short(4)) begin
+          @(negedge clk);
+        end
+        if (slot < count) begin
+          plan = plan_line(slot % SLICES, (slot / SLICES) % ENTRIES, ((slot / SLICES) % 2 == 0) ? group_a : group_b);
+          wait_entry_free(slot % SLICES, (slot / SLICES) % ENTRIES);
+          expect_plan(plan);
+          plans.push_back(plan);
+        end
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          if (slot - RANK_LAG * stream >= 0 && slot - RANK_LAG * stream < count) begin
+            push_rank(plans[slot - RANK_LAG * stream], stream, stream, (slot == RANK_LAG * stream) ? 2 * slot : 0);
+          end
+        end
+      end
+      drain(40 * count);
+      record_finish = 0;
+
+      // A line cycle figure is the number of cycles between two results of one slice divided by the
+      // contributions added in between, from the first quarter to the last eighth of the phase.
+      cycles_per_contribution = 0.0;
+      start_ns = 0.0;
+      end_ns = 1.0e12;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        total = finish_cycle[slice].size();
+        if (total < 16) begin
+          fail($sformatf("workload: slice %0d finished only %0d lines", slice, total));
+          continue;
+        end
+        first = total / 4;
+        last = total - total / 8 - 1;
+        added = 0;
+        for (int index = first + 1; index <= last; index++) begin
+          added += finish_members[slice][index];
+        end
+        ratio = real'(finish_cycle[slice][last] - finish_cycle[slice][first]) / real'(added);
+        cycles_per_contribution = (ratio > cycles_per_contribution) ? ratio : cycles_per_contribution;
+        start_ns = (finish_time[slice][first] > start_ns) ? finish_time[slice][first] : start_ns;
+        end_ns = (finish_time[slice][last] < end_ns) ? finish_time[slice][last] : end_ns;
+        $display("workload %s slice %0d: %0d contributions in %0d cycles", (format == BF16) ? "BF16" : "FP32", slice,
+                 added, finish_cycle[slice][last] - finish_cycle[slice][first]);
+      end
+    endtask
+
+    static task automatic run_workload();
+      real fp32_cycles;
+      real bf16_cycles;
+      real start_ns;
+      real end_ns;
+      real bf16_start_ns;
+      real bf16_end_ns;
+      table_shadow[1] = group_word(ports_mask(0, 8, 16, 24), FP32);
+      table_shadow[2] = group_word(ports_mask(3, 11, 19, 27), FP32);
+      table_shadow[3] = group_word(ports_mask(5, 6, 7, 31), BF16);
+      table_shadow[4] = group_word(ports_mask(1, 2, 12, 30), BF16);
+      program_groups(1, 4);
+      workload_phase(FP32, 1, 2, 640, fp32_cycles, start_ns, end_ns);
+      workload_phase(BF16, 3, 4, 320, bf16_cycles, bf16_start_ns, bf16_end_ns);
+      check_idle_registers("after the workload");
+      $display("FIGURE fp32_line_cycles %0.3f", fp32_cycles);
+      $display("FIGURE bf16_line_cycles %0.3f", bf16_cycles);
+      // the specification's lane count, which the ports cannot show
+      $display("FIGURE adder_lanes 8");
+      $display("FIGURE workload_start_ns %0.3f", start_ns);
+      $display("FIGURE workload_end_ns %0.3f", end_ns);
+    endtask
+
+    // latency from the last contribution beat accepted at the west pins to the last result beat valid
+    // at the east pins, with the earlier members added (in turn) or parked (falling port order)
+    static task automatic measure_line(line_plan_t plan, bit falling, output int latency);
+      int last;
+      int rank;
+      expect_plan(plan);
+      last = falling ? 0 : plan.members - 1;
+      for (int step = 0; step < plan.members - 1; step++) begin
+        rank = falling ? plan.members - 1 - step : step;
+        send_alone(plan, rank, rank, falling ? 8 : 40);
+      end
+      push_rank(plan, last, last);
+      drain();
+      latency = int'(last_finish_cycle[slice_of(plan.line)] - accept_cycle[last]);
+    endtask
+
+    static task automatic run_latency();
+      int in_turn [2];
+      int falling [2];
+      int latency;
+      line_plan_t plan;
+      table_shadow[10] = group_word(ports_mask(2, 6, 9, 13), FP32);
+      table_shadow[11] = group_word(ports_mask(2, 6, 9, 13), BF16);
+      table_shadow[12] = group_word(ports_mask(20), FP32);
+      table_shadow[13] = group_word(ports_mask(21), BF16);
+      table_shadow[14] = group_word(ports_mask(4, 25), FP32);
+      table_shadow[15] = group_word(ports_mask(4, 25), BF16);
+      program_groups(10, 6);
+      in_turn = '{0, 0};
+      falling = '{0, 0};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int group = 10; group < 16; group++) begin
+          plan = plan_line(slice, group - 10, group);
+          measure_line(plan, 0, latency);
+          in_turn[plan.format] = (latency > in_turn[plan.format]) ? latency : in_turn[plan.format];
+          if (plan.members == 4) begin
+            plan = plan_line(slice, group, group);
+            measure_line(plan, 1, latency);
+            falling[plan.format] = (latency > falling[plan.format]) ? latency : falling[plan.format];
+          end
+        end
+      end
+      check_idle_registers("after the latency lines");
+      $display("FIGURE latency_fp32_cycles %0d", in_turn[FP32]);
+      $display("FIGURE latency_bf16_cycles %0d", in_turn[BF16]);
+      $display("FIGURE latency_cycles %0d", (in_turn[FP32] > in_turn[BF16]) ? in_turn[FP32] : in_turn[BF16]);
+      $display("FIGURE latency_worst_order_fp32_cycles %0d", falling[FP32]);
+      $display("FIGURE latency_worst_order_bf16_cycles %0d", falling[BF16]);
+      $display("FIGURE latency_worst_order_cycles %0d", (falling[FP32] > falling[BF16]) ? falling[FP32] : falling[BF16]);
+    endtask
+
+    // arrival orders
+    static task automatic run_order();
+      four_t streams;
+      four_t order;
+      line_plan_t plan;
+      line_plan_t other;
+      line_plan_t plans [3];
+      int offset;
+      int rest;
+      int pick;
+      int kept;
+      int slow;
+      table_shadow[16] = group_word(ports_mask(1, 7, 18, 29), FP32);
+      table_shadow[17] = group_word(ports_mask(1, 7, 18, 29), BF16);
+      table_shadow[18] = group_word(ports_mask(0, 31), FP32);
+      table_shadow[19] = group_word(ports_mask(10, 20, 30), BF16);
+      table_shadow[20] = group_word(ports_mask(3, 4), FP32);
+      table_shadow[21] = group_word(ports_mask(5, 6, 22), BF16);
+      program_groups(16, 6);
+
+      // every arrival order of four members, on random streams with random gaps
+      for (int format = 0; format < 2; format++) begin
+        for (int number = 0; number < 24; number++) begin
+          plan = plan_line(number % SLICES, number, 16 + format);
+          wait_entry_free(number % SLICES, number);
+          expect_plan(plan);
+          order = '{0, 1, 2, 3};
+          rest = number;
+          for (int index = 0; index < 3; index++) begin
+            pick = index + rest % (4 - index);
+            rest = rest / (4 - index);
+            kept = order[index];
+            order[index] = order[pick];
+            order[pick] = kept;
+          end
+          streams = permutation(4);
+          wait_streams_idle();
+          hold_streams();
+          offset = 0;
+          for (int index = 0; index < 4; index++) begin
+            offset = push_at(plan, order[index], streams[order[index]], offset + random_below(7));
+          end
+          release_streams();
+        end
+      end
+      drain();
+
+      // all members in one cycle, lines back to back (DR-2)
+      for (int round = 0; round < 16; round++) begin
+        hold_streams();
+        for (int line = 0; line < 4; line++) begin
+          plan = plan_line((round + line) % SLICES, 8 + line + 4 * (round % 4), 16 + random_below(6));
+          expect_plan(plan);
+          streams = permutation(4);
+          for (int rank = 0; rank < plan.members; rank++) begin
+            void'(push_at(plan, rank, streams[rank], 2 * line * (round % 2)));
+          end
+        end
+        release_streams();
+        drain();
+      end
+
+      // parked members of lines on several slices share one stream, and their rank 0 comes at once (DR-3)
+      for (int round = 0; round < 8; round++) begin
+        hold_streams();
+        for (int line = 0; line < 3; line++) begin
+          plans[line] = plan_line((line + round) % SLICES, 24 + line, (round < 4) ? 18 : 20);
+          expect_plan(plans[line]);
+          void'(push_at(plans[line], 1, round % STREAMS, 2 * line));
+        end
+        for (int line = 0; line < 3; line++) begin
+          void'(push_at(plans[line], 0, (round + 1 + line) % STREAMS, 30));
+        end
+        release_streams();
+        drain();
+      end
+      for (int round = 0; round < 4; round++) begin
+        hold_streams();
+        for (int line = 0; line < 2; line++) begin
+          plans[line] = plan_line((2 * line + round) % SLICES, 28 + line, 17);
+          expect_plan(plans[line]);
+          for (int rank = 1; rank < 4; rank++) begin
+            void'(push_at(plans[line], rank, rank, 2 * line));
+          end
+        end
+        void'(push_at(plans[0], 0, 0, 30));
+        void'(push_at(plans[1], 0, 0, 30 + 2 * round));
+        release_streams();
+        drain();
+      end
+
+      // valid low for 30 cycles between beat 0 and beat 1
+      for (int round = 0; round < 8; round++) begin
+        plan = plan_line(round % SLICES, 30, (round % 2 == 0) ? 16 : 19);
+        other = plan_line((round + 1) % SLICES, 31, 21);
+        expect_plan(plan);
+        expect_plan(other);
+        slow = random_below(plan.members);
+        hold_streams();
+        for (int rank = 0; rank < plan.members; rank++) begin
+          void'(push_at(plan, rank, rank, (rank == slow) ? 0 : 4 + random_below(4), (rank == slow) ? 30 : 0));
+        end
+        for (int rank = 0; rank < other.members; rank++) begin
+          void'(push_at(other, rank, (rank + 1) % STREAMS, 40, (rank == 1) ? 30 : 0));
+        end
+        release_streams();
+        drain();
+      end
+      check_idle_registers("after the order lines");
+    endtask
+
+    // contributions to one line at fixed spacings, alone and interleaved with lines of the same slice
+    static task automatic run_forward();
+      line_plan_t plans [3];
+      int slice;
+      table_shadow[22] = group_word(ports_mask(8, 9, 14, 27), FP32);
+      table_shadow[23] = group_word(ports_mask(8, 9, 14, 27), BF16);
+      program_groups(22, 2);
+      for (int format = 0; format < 2; format++) begin
+        for (int spacing = 0; spacing <= 8; spacing++) begin
+          for (int interleave = 1; interleave <= 3; interleave++) begin
+            slice = random_below(SLICES);
+            hold_streams();
+            for (int line = 0; line < interleave; line++) begin
+              plans[line] = plan_line(slice, 4 * line + spacing % 4, 22 + format);
+              expect_plan(plans[line]);
+            end
+            for (int rank = 0; rank < 4; rank++) begin
+              for (int line = 0; line < interleave; line++) begin
+                void'(push_at(plans[line], rank, (rank + line) % STREAMS, spacing * (interleave * rank + line)));
+              end
+            end
+            release_streams();
+            drain();
+          end
+        end
+      end
+      check_idle_registers("after the forwarding lines");
+    endtask
+
+    // each reset alone, in mid-traffic, with an access in the first cycle after it
+    static task automatic run_resets();
+      line_plan_t stuck;
+      line_plan_t plan;
+      logic [31:0] word;
+      logic [63:0] old_word;
+      longint lines_before;
+      longint released;
+      longint taken [STREAMS];
+      int ticket;
+      int read_ticket;
+      bit written;
+      bit read;
+      random_groups(24, 8);
+      table_shadow[32] = group_word(ports_mask(7, 8), FP32);
+      table_shadow[33] = group_word(ports_mask(0, 1, 2, 3), BF16);
+      table_shadow[34] = group_word(ports_mask(12, 13), FP32);
+      program_groups(24, 11);
+
+      // traffic, a line left open and a malformed beat
+      traffic_entry_first = 0;
+      traffic_entry_count = 30;
+      traffic_on = 1;
+      stuck = plan_line(1, 31, 32);
+      entry_busy[1][31] = 1;
+      push_rank(stuck, 0, 2);
+      push_beat(3, '0, 7, 32, {stuck.line, 6'd32}, 1'b1, 0);
+      expect_drop(MALFORMED);
+      wait_cycles(200);
+      axi_read(OPEN_LINES + 12'd4, word);
+      if (word == 0) begin
+        fail("OPEN_LINES[1] reads 0 with a line open on slice 1");
+      end
+      axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 1, "DROP_COUNT[MALFORMED] before core reset");
+
+      // core reset, asserted between edges
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 0;
+      traffic_on = 0;
+      @(negedge clk);
+      stop_streams();
+      wait_cycles(RESET_EDGES + 1);
+      forget_lines();
+      forget_drops();
+
+      // offered during the reset, so taken in the first cycle that allows it
+      plan = plan_line(2, 31, 33);
+      expect_plan(plan);
+      for (int rank = 0; rank < 4; rank++) begin
+        push_rank(plan, rank, 3 - rank);
+      end
+      wait_cycles(6);
+      ticket = queue_read(12'(8 * 33 + 4));
+      wait_cycles(14);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        taken[stream] = taken_beats[stream];
+      end
+      released = cycle;
+      rst_n = 1;
+      wait_cycles(8);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (taken_beats[stream] == taken[stream]) begin
+          fail($sformatf("stream %0d took no beat within eight cycles after core reset", stream));
+        end
+      end
+      drain();
+      wait_read(ticket, word);
+      if (word !== table_shadow[33][63:32]) begin
+        fail($sformatf("table word read across core reset: %h, expected %h", word, table_shadow[33][63:32]));
+      end
+      if (ar_cycle <= released || ar_cycle > released + 16) begin
+        fail($sformatf("AXI read offered during core reset accepted %0d cycles after the release", ar_cycle - released));
+      end
+      axi_expect(ID, ID_VALUE, "ID after core reset");
+      check_idle_registers("after core reset");
+      for (int group = 24; group < 35; group++) begin
+        axi_expect(12'(8 * group), table_shadow[group][31:0], "table kept through core reset");
+        axi_expect(12'(8 * group + 4), table_shadow[group][63:32], "table kept through core reset");
+      end
+      traffic_on = 1;
+      wait_cycles(300);
+
+      // AXI reset with core traffic running and accesses in progress
+      push_beat(0, '0, 3, 32, 40'h40, 1'b1, 0);
+      expect_drop(MALFORMED);
+      wait_cycles(60);
+      old_word = table_shadow[34];
+      lines_before = lines_checked;
+      ticket = queue_write(12'(8 * 34), 32'hFFFF_0001);
+      read_ticket = queue_read(ID);
+      axi_step();
+      axi_step();
+      #(0.3 * period_ns);
+      axi_rst_n = 0;
+      wait_write(ticket);
+      wait_read(read_ticket, word);
+
+      // held offered through the reset
+      axi_step();
+      axi_awaddr = 12'(8 * 35);
+      axi_wdata = 32'h0000_2001;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1;
+      axi_wvalid = 1;
+      axi_araddr = ID;
+      axi_arvalid = 1;
+      wait_cycles(40);
+      if (lines_checked == lines_before) begin
+        fail("no line finished during AXI reset");
+      end
+      axi_step();
+      axi_rst_n = 1;
+      released = cycle;
+      written = 0;
+      read = 0;
+      while (!(written && read)) begin
+        axi_step();
+        if (aw_fire) begin
+          axi_awvalid = 0;
+        end
+        if (w_fire) begin
+          axi_wvalid = 0;
+        end
+        if (ar_fire) begin
+          axi_arvalid = 0;
+        end
+        written |= b_fire;
+        if (r_fire) begin
+          read = 1;
+          if (r_word !== ID_VALUE) begin
+            fail($sformatf("ID reads %h in the first cycle after AXI reset", r_word));
+          end
+        end
+      end
+      if (aw_cycle > released + 16 || w_cycle > released + 16 || ar_cycle > released + 16) begin
+        fail("AXI access offered during AXI reset not accepted within eight axi_clk cycles after the release");
+      end
+      table_shadow[35][31:0] = 32'h0000_2001;
+      axi_expect(12'(8 * 35), 32'h0000_2001, "table write in the first cycle after AXI reset");
+      axi_read(12'(8 * 34), word);
+      if (word !== old_word[31:0] && word !== 32'hFFFF_0001) begin
+        fail($sformatf("table word written across AXI reset reads %h", word));
+      end
+      traffic_on = 0;
+      drain();
+      for (int group = 24; group < 34; group++) begin
+        axi_expect(12'(8 * group + 4), table_shadow[group][63:32], "table kept through AXI reset");
+      end
+      check_idle_registers("after AXI reset");
+    endtask
+
+    // group table rewrites with lines open, and a read and write of one word at once
+    static task automatic run_table();
+      line_plan_t plan;
+      line_plan_t late;
+      logic [31:0] word;
+      logic [31:0] older;
+      logic [31:0] newer;
+      logic [11:0] addr;
+      int ticket;
+      table_shadow[5] = group_word(ports_mask(3, 9), FP32);
+      table_shadow[6] = group_word(ports_mask(1, 2, 3), FP32);
+      table_shadow[7] = group_word(ports_mask(4, 5), BF16);
+      table_shadow[8] = group_word(ports_mask(14, 15), FP32);
+      program_groups(5, 4);
+
+      // group rewritten while its line waits for rank 0 (DR-8)
+      plan = plan_line(1, 7, 5);
+      expect_plan(plan);
+      send_alone(plan, 1, 1);
+      write_group(5, group_word(ports_mask(9, 12), FP32));
+      send_alone(plan, 0, 0);
+      drain();
+      plan = plan_line(1, 7, 5);
+      late = plan;
+      late.port[0] = 3;
+      send_alone(late, 0, 2);
+      expect_drop(NOT_MEMBER);
+      expect_plan(plan);
+      send_alone(plan, 1, 1);
+      send_alone(plan, 0, 0);
+      drain();
+
+      // format changed with a line open
+      plan = plan_line(2, 9, 6);
+      expect_plan(plan);
+      send_alone(plan, 0, 3);
+      write_group(6, group_word(ports_mask(1, 2, 3), BF16));
+      send_alone(plan, 2, 1);
+      send_alone(plan, 1, 2);
+      drain();
+      plan = plan_line(2, 9, 6);
+      expect_plan(plan);
+      for (int rank = 0; rank < 3; rank++) begin
+        push_rank(plan, rank, rank);
+      end
+      drain();
+
+      // group disabled with a line open
+      plan = plan_line(3, 11, 7);
+      expect_plan(plan);
+      send_alone(plan, 0, 0);
+      write_group(7, group_word(ports_mask(4, 5), BF16, 0));
+      send_alone(plan, 1, 1);
+      drain();
+      plan = plan_line(3, 11, 7);
+      send_alone(plan, 0, 2);
+      expect_drop(DISABLED);
+
+      // every ingress reads its own table copy
+      write_group(8, group_word(ports_mask(10, 11, 12, 13), FP32));
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        plan = plan_line(stream, 12 + stream, 8);
+        expect_plan(plan);
+        send_alone(plan, stream, stream, 20);
+        for (int rank = 0; rank < 4; rank++) begin
+          if (rank != stream) begin
+            push_rank(plan, rank, rank);
+          end
+        end
+        drain();
+      end
+
+      // a read and a write of one table word in the same axi_clk cycle: the read returns the old word
+      for (int round = 0; round < 8; round++) begin
+        addr = 12'(8 * (40 + round) + 4 * (round % 2));
+        older = random32();
+        newer = ~older;
+        axi_write(addr, older);
+
+        // both requests are queued away from the falling edge at which the access processes look
+        axi_step();
+        @(negedge clk);
+        ticket = queue_write(addr, newer);
+        wait_read(queue_read(addr), word);
+        wait_write(ticket);
+        if (word !== older) begin
+          fail($sformatf("read of %h in the cycle of its write returned %h, old word %h, new word %h", addr, word, older,
+                         newer));
+        end
+        axi_expect(addr, newer, "table word after a read and write in one cycle");
+      end
+      check_drops("after the table rewrites");
+    endtask
+
+    // contract breaches, flush and free, while lines on other entries flow
+    static task automatic run_breach();
+      line_plan_t plan;
+      line_plan_t flushed;
+      line_plan_t second;
+      logic [33:0] line;
+      logic [33:0] other;
+      logic [31:0] word;
+      random_groups(48, 8);
+      table_shadow[20] = group_word(ports_mask(1, 5, 8), FP32);
+      table_shadow[21] = group_word(ports_mask(1, 5, 8), FP32, 0);
+      table_shadow[22] = group_word(ports_mask(5, 8, 11), FP32);
+      table_shadow[23] = group_word(ports_mask(17), BF16);
+      table_shadow[24] = group_word(ports_mask(2, 6), FP32);
+      table_shadow[25] = group_word(ports_mask(3, 9), BF16);
+      program_groups(20, 6);
+      program_groups(48, 8);
+      traffic_entry_first = 16;
+      traffic_entry_count = 16;
+      traffic_max_open = 6;
+      traffic_on = 1;
+
+      // malformed pairings, each stream going on with a good contribution
+      line = line_for(0, 1, fresh_tag());
+      push_beat(0, '0, 1, 20, {line, 6'd32}, 1'b1, 0);
+      push_beat(1, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(1, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(1, '0, 1, 20, {line, 6'd32}, 1'b1, 0);
+      push_beat(2, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(2, '0, 5, 20, {line, 6'd32}, 1'b1, 0);
+      push_beat(3, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(3, '0, 1, 22, {line, 6'd32}, 1'b1, 0);
+      push_beat(0, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(0, '0, 1, 20, {line + 34'd1, 6'd32}, 1'b1, 3);
+      push_beat(1, '0, 1, 20, {line, 6'd32}, 1'b0, 0);
+      push_beat(1, '0, 1, 20, {line, 6'd32}, 1'b1, 0);
+      push_beat(2, '0, 1, 20, {line, 6'd0}, 1'b0, 0);
+      push_beat(2, '0, 1, 20, {line, 6'd0}, 1'b1, 0);
+      for (int count = 0; count < 7; count++) begin
+        expect_drop(MALFORMED);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        plan = plan_line(stream, 2 + stream, 23);
+        expect_plan(plan);
+        push_rank(plan, 0, stream);
+      end
+      wait_cycles(60);
+
+      // free entry: disabled is checked before membership
+      line = line_for(0, 3, fresh_tag());
+      send_breach(0, 1, 21, line, DISABLED);
+      send_breach(1, 2, 21, line, DISABLED);
+      send_breach(2, 2, 20, line, NOT_MEMBER);
+
+      // open line with rank 1 parked
+      plan = plan_line(0, 3, 20);
+      plan.line = line;
+      other = line_for(0, 3, fresh_tag());
+      expect_plan(plan);
+      send_alone(plan, 1, 0);
+      send_breach(1, 5, 20, other, CONFLICT);
+      send_breach(1, 5, 22, line, CONFLICT);
+      send_breach(2, 11, 22, other, CONFLICT);
+      send_breach(1, 2, 20, line, NOT_MEMBER);
+      send_breach(1, 5, 20, line, DUPLICATE);
+      send_breach(0, 5, 20, line, DUPLICATE);
+      send_breach(0, 8, 20, line, SAME_STREAM);
+      send_alone(plan, 0, 1);
+      send_breach(2, 1, 20, line, DUPLICATE);
+      send_breach(1, 8, 20, line, SAME_STREAM);
+      send_alone(plan, 2, 3);
+
+      // flush of an open line, late members, free
+      flushed = plan_line(2, 5, 20);
+      send_alone(flushed, 2, 3);
+      send_alone(flushed, 0, 0);
+      entry_command(ENTRY_FLUSH, 2, 5);
+      send_breach(1, 5, 20, flushed.line, FLUSHED);
+      send_breach(2, 2, 21, flushed.line, FLUSHED);
+      send_breach(2, 1, 20, line_for(2, 5, fresh_tag()), FLUSHED);
+      entry_command(ENTRY_FREE, 2, 5);
+      plan = plan_line(2, 5, 20);
+      expect_plan(plan);
+      send_alone(plan, 1, 2);
+      send_alone(plan, 0, 1);
+      send_alone(plan, 2, 0);
+
+      // free of an open entry does nothing, flush of a free entry holds it closed
+      plan = plan_line(3, 6, 20);
+      expect_plan(plan);
+      send_alone(plan, 0, 0);
+      entry_command(ENTRY_FREE, 3, 6);
+      send_alone(plan, 1, 1);
+      send_alone(plan, 2, 2);
+      entry_command(ENTRY_FLUSH, 1, 4);
+      plan = plan_line(1, 4, 20);
+      send_breach(3, 1, 20, plan.line, FLUSHED);
+      entry_command(ENTRY_FREE, 1, 4);
+      expect_plan(plan);
+      for (int rank = 0; rank < 3; rank++) begin
+        push_rank(plan, rank, 3 - rank);
+      end
+
+      // two lines meet at a free entry in one cycle: the one decided first opens it
+      plan = plan_line(3, 9, 24);
+      second = plan_line(3, 9, 25);
+      expect_plan(plan);
+      expect_plan(second);
+      wait_streams_idle();
+      hold_streams();
+      void'(push_at(plan, 0, 0, 0));
+      void'(push_at(second, 0, 1, 0));
+      release_streams();
+      wait_cycles(60);
+      expect_drop(CONFLICT);
+      send_alone(plan, 1, 2, 150);
+      if (expected_lines.exists(line_key(plan.line))) begin
+        expect_drop(CONFLICT);
+        send_alone(second, 1, 3, 150);
+        send_alone(plan, 0, 0);
+        send_alone(plan, 1, 2);
+      end else begin
+        send_alone(second, 0, 1);
+        send_alone(second, 1, 3);
+      end
+
+      // flush against the last member, and free against a new line, at several distances
+      for (int round = 0; round < 8; round++) begin
+        plan = plan_line(round % SLICES, 10, 24);
+        expect_plan(plan);
+        send_alone(plan, 0, 0);
+        push_rank(plan, 1, 1, 2 * round);
+        entry_command(ENTRY_FLUSH, round % SLICES, 10);
+        wait_taken(1);
+        wait_cycles(150);
+
+        // With no result, the member was either dropped or parked and discarded with the line.
+        axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+        if (expected_lines.exists(line_key(plan.line))) begin
+          expected_lines.delete(line_key(plan.line));
+          entry_busy[round % SLICES][10] = 0;
+          if (word == 32'(expected_drops[FLUSHED] + 1)) begin
+            expect_drop(FLUSHED);
+          end
+        end
+        if (word != 32'(expected_drops[FLUSHED])) begin
+          fail($sformatf("flush against the last member: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
+                         expected_drops[FLUSHED]));
+        end
+        send_breach(2, 17, 23, line_for(round % SLICES, 10, fresh_tag()), FLUSHED);
+        plan = plan_line(round % SLICES, 10, 23);
+        expect_plan(plan);
+        push_rank(plan, 0, 3, 2 * round);
+        entry_command(ENTRY_FREE, round % SLICES, 10);
+        wait_taken(3);
+        wait_cycles(150);
+        if (expected_lines.exists(line_key(plan.line))) begin
+          expected_lines.delete(line_key(plan.line));
+          entry_busy[round % SLICES][10] = 0;
+          expect_drop(FLUSHED);
+        end
+      end
+
+      traffic_on = 0;
+      drain();
+      check_drops("after the breaches");
+
+      // sticky status and counter clear, with strobes that a non-table register ignores
+      axi_write(STATUS, 32'(1 << MALFORMED | 1 << FLUSHED), 4'h0);
+      expected_status[MALFORMED] = 0;
+      expected_status[FLUSHED] = 0;
+      axi_write(STATUS, 32'h0);
+      axi_write(DROP_COUNT + 12'(4 * DUPLICATE), 32'hFFFF_FFFF);
+      expected_drops[DUPLICATE] = 0;
+      axi_write(DROP_COUNT + 12'(4 * CONFLICT), 32'h0, 4'h0);
+      expected_drops[CONFLICT] = 0;
+      check_drops("after status and counter clear");
+      line = line_for(1, 9, fresh_tag());
+      send_breach(0, 1, 21, line, DISABLED);
+      send_breach(1, 2, 20, line, NOT_MEMBER);
+      check_drops("after more drops");
+    endtask
+
+    // register map
+    static task automatic run_axi();
+      logic [31:0] word;
+      logic [31:0] members;
+      logic [31:0] config_word;
+      logic [31:0] value;
+      logic [31:0] merged;
+      logic [11:0] addr;
+      logic [11:0] unknown [8];
+      line_plan_t plans [$];
+      line_plan_t plan;
+      four_t open_count;
+      int group;
+      int ticket;
+      unknown = '{12'h23C, 12'h240, 12'h2FC, 12'h300, 12'h404, 12'h7FC, 12'h800, 12'hFFC};
+      axi_expect(ID, ID_VALUE, "ID");
+      axi_write(ID, 32'h1234_5678);
+      axi_expect(ID, ID_VALUE, "ID after a write");
+
+      // every table word, with the channels in each order and responses held back
+      for (int index = 0; index < GROUPS; index++) begin
+        members = random32();
+        config_word = random32();
+        axi_write(12'(8 * index), members, 4'hF, index % 3, random_below(4));
+        axi_write(12'(8 * index + 4), config_word, 4'hF, (index + 1) % 3, random_below(4));
+        table_shadow[index] = {config_word, members};
+      end
+      for (int index = 0; index < 2 * GROUPS; index++) begin
+        axi_read(12'(4 * index), word, random_below(4));
+        if (word !== table_shadow[index / 2][32 * (index % 2) +: 32]) begin
+          fail($sformatf("table word %h reads %h, written %h", 4 * index, word, table_shadow[index / 2][32 * (index % 2) +: 32]));
+        end
+      end
+
+      // byte strobes on the table
+      for (int round = 0; round < 16; round++) begin
+        group = random_below(GROUPS);
+        value = random32();
+        addr = 12'(8 * group + 4 * (round % 2));
+        merged = table_shadow[group][32 * (round % 2) +: 32];
+        for (int part = 0; part < 4; part++) begin
+          if (round & (1 << part)) begin
+            merged[8*part +: 8] = value[8*part +: 8];
+          end
+        end
+        axi_write(addr, value, 4'(round));
+        table_shadow[group][32 * (round % 2) +: 32] = merged;
+        axi_expect(addr, merged, $sformatf("table word with strobes %b", 4'(round)));
+      end
+
+      // unknown addresses read zero and change nothing
+      for (int index = 0; index < 8; index++) begin
+        axi_write(unknown[index], random32());
+        axi_expect(unknown[index], 32'd0, "unknown address");
+      end
+      for (int index = 0; index < 2 * GROUPS; index++) begin
+        axi_expect(12'(4 * index), table_shadow[index / 2][32 * (index % 2) +: 32], "table after writes to unknown addresses");
+      end
+      axi_expect(ID, ID_VALUE, "ID after writes to unknown addresses");
+
+      axi_expect(ENTRY_FLUSH, 32'd0, "ENTRY_FLUSH");
+      axi_expect(ENTRY_FREE, 32'd0, "ENTRY_FREE");
+
+      // a read and a write at once on their own channels
+      ticket = queue_write(12'(8 * 9), 32'h0000_0006);
+      void'(queue_write(12'(8 * 9 + 4), 32'h0000_0003));
+      wait_read(queue_read(ID), word);
+      wait_write(ticket + 1);
+      table_shadow[9] = 64'h0000_0003_0000_0006;
+      if (word !== ID_VALUE) begin
+        fail($sformatf("ID read beside a write: %h", word));
+      end
+      axi_expect(12'(8 * 9), 32'h0000_0006, "table write beside a read");
+
+      // drops by cause, sticky status and counter clear
+      write_group(0, group_word(ports_mask(1, 2), FP32));
+      write_group(1, group_word(ports_mask(1), FP32, 0));
+      write_group(2, group_word(ports_mask(3, 4, 5), BF16));
+      // drops of one cause in one cycle are all counted
+      hold_streams();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        push_beat(stream, '0, 1, 0, 40'h20, 1'b1, 0);
+        expect_drop(MALFORMED);
+        push_contribution(stream, 1, 1, line_for(stream, 0, fresh_tag()), random_data(FP32), 0, 0);
+        expect_drop(DISABLED);
+        push_contribution(stream, 1, 1, line_for(0, stream + 1, fresh_tag()), random_data(FP32), 0, 0);
+        expect_drop(DISABLED);
+      end
+      release_streams();
+      wait_streams_idle();
+      wait_cycles(40);
+      send_breach(2, 9, 0, line_for(2, 0, fresh_tag()), NOT_MEMBER);
+      check_drops("after drops");
+      axi_write(STATUS, 32'(1 << MALFORMED));
+      expected_status[MALFORMED] = 0;
+      axi_write(STATUS, 32'h0);
+      axi_write(STATUS, 32'(1 << FLUSHED));
+      axi_write(DROP_COUNT + 12'(4 * MALFORMED), 32'h1234);
+      expected_drops[MALFORMED] = 0;
+      axi_write(DROP_COUNT + 12'(4 * CONFLICT), 32'h1);
+      check_drops("after status and counter writes");
+
+      // the counter saturates
+      for (int count = 0; count < 16390; count++) begin
+        while (!queues_short(4)) begin
+          @(negedge clk);
+        end
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          push_beat(stream, '0, 1, 0, 40'h20, 1'b1, 0);
+        end
+      end
+      wait_streams_idle();
+      wait_cycles(20);
+      axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 32'h0000_FFFF, "DROP_COUNT[MALFORMED] after 65560 drops");
+      axi_write(DROP_COUNT + 12'(4 * MALFORMED), 32'h0);
+      expected_status[MALFORMED] = 1'b1;
+      check_drops("after a saturated counter was cleared");
+
+      // open lines per slice, flushed and freed
+      open_count = '{0, 0, 0, 0};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int line = 0; line <= slice; line++) begin
+          plan = plan_line(slice, 10 + line, (line % 2 == 0) ? 0 : 2);
+          plans.push_back(plan);
+          push_rank(plan, 0, (slice + line) % STREAMS);
+          open_count[slice]++;
+        end
+      end
+      wait_streams_idle();
+      wait_cycles(40);
+      check_open_lines("with lines open", open_count);
+      axi_write(OPEN_LINES + 12'd4, 32'h0);
+      check_open_lines("after a write to OPEN_LINES", open_count);
+      foreach (plans[index]) begin
+        entry_command(ENTRY_FLUSH, slice_of(plans[index].line), entry_of(plans[index].line));
+        open_count[slice_of(plans[index].line)]--;
+        check_open_lines("after a flush", open_count);
+      end
+      foreach (plans[index]) begin
+        send_breach(index % STREAMS, plans[index].port[1], plans[index].group, plans[index].line, FLUSHED);
+        entry_command(ENTRY_FREE, slice_of(plans[index].line), entry_of(plans[index].line));
+      end
+      foreach (plans[index]) begin
+        plan = plan_line(slice_of(plans[index].line), entry_of(plans[index].line), plans[index].group);
+        expect_plan(plan);
+        for (int rank = 0; rank < plan.members; rank++) begin
+          push_rank(plan, rank, rank);
+        end
+      end
+      drain();
+      check_idle_registers("after the register map");
+      run_test_modes();
+      check_idle_registers("after capture and shift");
+    endtask
+
+    // scan_en and test_mode change only with clk and scan_clk held low, 4.0 ns plus the latest group's
+    // arrival before the change and 4.0 ns after it; 12 ns covers the planned 3.5 ns arrival
+    static task automatic change_mode(bit test, bit shift, real half, bit run = 1);
+      if (!clock_stopped) begin
+        @(negedge clk);
+        clock_stopped = 1;
+      end
+      #12.0;
+      test_mode = test;
+      scan_en = shift;
+      #4.0;
+      half_period = half;
+      clock_stopped = !run;
+    endtask
+
+    // capture and shift: SRAM outputs held at zero and writes blocked while test_mode is 1
+    static task automatic run_test_modes();
+      line_plan_t plan;
+      logic [31:0] kept;
+      kept = table_shadow[9][31:0];
+      change_mode(1, 0, 2.0);
+      axi_expect(12'(8 * 9), 32'd0, "table read in capture mode");
+      axi_write(12'(8 * 9), ~kept);
+      axi_expect(ID, ID_VALUE, "ID in capture mode");
+      change_mode(0, 0, period_ns / 2.0);
+      axi_expect(12'(8 * 9), kept, "table word after a write in capture mode");
+
+      change_mode(1, 1, period_ns / 2.0, 0);
+      for (int shift = 0; shift < 16; shift++) begin
+        scan_in = {random32(), 8'(random32())};
+        #2.0;
+        scan_clk = 1;
+        #2.0;
+        scan_clk = 0;
+      end
+      change_mode(0, 0, period_ns / 2.0);
+      start_up();
+      forget_drops();
+      axi_expect(12'(8 * 9), kept, "table word after shift");
+      plan = plan_line(1, 1, 2);
+      expect_plan(plan);
+      for (int rank = 0; rank < plan.members; rank++) begin
+        push_rank(plan, rank, rank);
+      end
+      drain();
+    endtask
+
+    // the model's vectors as lines: FP32 pairs as two members, BF16 triples as three
+    static task automatic run_vectors();
+      line_plan_t plan;
+      line_data_t sums;
+      four_t streams;
+      int first;
+      int slice;
+      int entry;
+      table_shadow[40] = group_word(ports_mask(6, 17), FP32);
+      table_shadow[41] = group_word(ports_mask(2, 9, 28), BF16);
+      program_groups(40, 2);
+      for (int index = 0; index < FP32_VECTORS / 16; index++) begin
+        slice = index % SLICES;
+        entry = (index / SLICES) % ENTRIES;
+        plan = plan_line(slice, entry, 40);
+        for (int element = 0; element < 16; element++) begin
+          plan.data[0][32*element +: 32] = fp32_vectors[16*index + element][95:64];
+          plan.data[1][32*element +: 32] = fp32_vectors[16*index + element][63:32];
+          sums[32*element +: 32] = fp32_vectors[16*index + element][31:0];
+        end
+        wait_entry_free(slice, entry);
+        while (!queues_short(8)) begin
+          @(negedge clk);
+        end
+        expect_line(plan.line, plan.group, plan.format, sums, plan.members);
+        first = random_below(2);
+        streams = permutation(4);
+        push_rank(plan, first, streams[0], random_below(3));
+        push_rank(plan, 1 - first, streams[1], random_below(3));
+      end
+      drain();
+      for (int index = 0; index < BF16_SUM_VECTORS / 32; index++) begin
+        slice = index % SLICES;
+        entry = (index / SLICES) % ENTRIES;
+        plan = plan_line(slice, entry, 41);
+        sums = '0;
+        for (int element = 0; element < 32; element++) begin
+          for (int rank = 0; rank < 3; rank++) begin
+            plan.data[rank][16*element +: 16] = bf16_sum_vectors[32*index + element][63 - 16*rank -: 16];
+          end
+          sums[16*element +: 16] = bf16_sum_vectors[32*index + element][15:0];
+        end
+        wait_entry_free(slice, entry);
+        while (!queues_short(8)) begin
+          @(negedge clk);
+        end
+        expect_line(plan.line, plan.group, plan.format, sums, plan.members);
+        streams = permutation(4);
+        for (int rank = 0; rank < 3; rank++) begin
+          push_rank(plan, rank, streams[rank], random_below(3));
+        end
+      end
+      drain();
+      check_idle_registers("after the vectors");
+    endtask
+
+    // random traffic under the contract, with back-pressure on the results and table reads alongside
+    static task automatic run_random();
+      random_groups(0, 16);
+      program_groups(0, 16);
+      ready_percent = 40 + random_below(55);
+      traffic_max_open = 8 + random_below(40);
+      withdraw_percent = 10;
+      $display("random: results ready %0d%% of cycles, up to %0d lines open", ready_percent, traffic_max_open);
+      table_reads_on = 1;
+      traffic_on = 1;
+      traffic_limit = 1200;
+      wait (!traffic_on);
+      withdraw_percent = 0;
+      table_reads_on = 0;
+      wait (!table_reading);
+      drain();
+      ready_percent = 100;
+      wait_cycles(40);
+      check_idle_registers("after random traffic");
+    endtask
+
+    static task automatic finish_run();
+      $display("test %s seed %0d: %0d lines checked, %0d beats accepted, %0d cycles", test_name, seed, lines_checked,
+               accepted_beats, cycle);
+      if (errors > 0) begin
+        $display("BENCH FAIL %0d errors", errors);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  initial begin : traffic_process
+    forever begin
+      wait (traffic_on);
+      steps::random_traffic(traffic_limit);
+      traffic_on = 0;
+      traffic_limit = -1;
+    end
+  end
+
+  initial begin : table_read_process
+    int group;
+    forever begin
+      wait (table_reads_on);
+      table_reading = 1;
+      while (table_reads_on) begin
+        group = random_below(16);
+        steps::axi_expect(12'(8 * group + 4 * (group % 2)), table_shadow[group][32 * (group % 2) +: 32],
+                          "table read during traffic");
+      end
+      table_reading = 0;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    rst_n = 0;
+    axi_rst_n = 0;
+    axi_clk_en = 0;
+    axi_awaddr = '0;
+    axi_awvalid = 0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wvalid = 0;
+    axi_bready = 1;
+    axi_araddr = '0;
+    axi_arvalid = 0;
+    axi_rready = 1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      contrib_valid[stream] = 0;
+      contrib_data[stream] = '0;
+      contrib_port[stream] = '0;
+      contrib_group[stream] = '0;
+      contrib_addr[stream] = '0;
+      contrib_last[stream] = 0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      result_ready[slice] = 1;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_busy[slice][entry] = 0;
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      table_shadow[group] = '0;
+    end
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
+
+    steps::check_arithmetic();
+    steps::start_up();
+    case (test_name)
+      "workload": steps::run_workload();
+      "latency": steps::run_latency();
+      "order": steps::run_order();
+      "forward": steps::run_forward();
+      "resets": steps::run_resets();
+      "table": steps::run_table();
+      "breach": steps::run_breach();
+      "axi": steps::run_axi();
+      "vectors": steps::run_vectors();
+      "random": steps::run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps::finish_run();
+  end
+
+  // watchdog
+  initial begin
+    if ($value$plusargs("cycle_limit=%d", cycle_limit)) begin
+    end
+    wait (cycle >= cycle_limit);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+    steps::finish_run();
+  end
+
+endmodule
