@@ -2,7 +2,6 @@ module mayapple_contribution_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
-  input  logic         scan_en,
 
   input  logic         write_enable,
   input  logic [2:0]   write_index,
@@ -38,18 +37,12 @@ module mayapple_contribution_buffer (
 
   // beat storage, index {id, beat}
   for (genvar j = 0; j < 8; j++) begin : g_beat
-    logic         beat_clk;
     logic [255:0] stored;
 
-    mayapple_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (write_enable & (write_index == 3'(j))),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      stored <= write_data;
+    always_ff @(posedge clk) begin
+      if (write_enable && write_index == 3'(j)) begin
+        stored <= write_data;
+      end
     end
 
     assign beats[j] = stored;

@@ -3,7 +3,6 @@ module mayapple_ingress (
   input  logic         rst_n,
   input  logic         rst_early_n,
   input  logic         test_mode,
-  input  logic         scan_en,
 
   input  logic         contrib_valid,
   output logic         contrib_ready,
@@ -219,7 +218,6 @@ module mayapple_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .scan_en        (scan_en),
     .write_enable   (starts | (pin_valid & (pairing == FIRST))),
     .write_index    (starts ? {allocate_id, 1'b0} : {fill_id, 1'b1}),
     .write_data     (pin_data),

@@ -2,7 +2,6 @@ module mayapple_result_stage (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_early_n,
-  input  logic         scan_en,
 
   input  logic         slice_valid,
   input  logic [255:0] slice_data,
@@ -43,18 +42,12 @@ module mayapple_result_stage (
   assign enqueue = slice_valid & ~(output_free & ~queued);
 
   for (genvar j = 0; j < 3; j++) begin : g_wait
-    logic             wait_clk;
     logic [WIDTH-1:0] stored;
 
-    mayapple_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (enqueue & (tail == 2'(j))),
-      .test_enable (scan_en),
-      .gated_clk   (wait_clk)
-    );
-
-    always_ff @(posedge wait_clk) begin
-      stored <= incoming;
+    always_ff @(posedge clk) begin
+      if (enqueue && tail == 2'(j)) begin
+        stored <= incoming;
+      end
     end
 
     assign waiting[j] = stored;
@@ -77,18 +70,12 @@ module mayapple_result_stage (
   end
 
   // output register
-  logic             output_clk;
   logic [WIDTH-1:0] output_beat;
 
-  mayapple_clock_gate u_output_clock_gate (
-    .clk         (clk),
-    .enable      (output_free & (queued | slice_valid)),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    output_beat <= queued ? waiting[head] : incoming;
+  always_ff @(posedge clk) begin
+    if (output_free && (queued || slice_valid)) begin
+      output_beat <= queued ? waiting[head] : incoming;
+    end
   end
 
   assign {result_format, result_group, result_addr, result_data} = output_beat;
