@@ -1,0 +1,62 @@
+include = "signoff/mayapple_slice.limits.toml"
+design = "designs/mayapple_slice.json"
+
+[files]
+synth = "build/mayapple_slice/1_synth.v"
+odb = "build/mayapple_slice/final.odb"
+gds = "build/mayapple_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mayapple_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mayapple_slice.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mayapple_slice.capture.sdc"]
+
+# port budgets from the top's floorplan, derived in the slice's own constraints
+[[timing.port]]
+name = ["req_*", "grant_*", "release_*", "ctl_*"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["in_*", "result_*", "rst_n"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# the top's macros, for the bench that tests the slice in place
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched in the placed database, after synthesis"
+
+[power]
+mode = "func"
+macro_mw = { fakeregfile_128x64 = 1.2 }
