@@ -4,12 +4,14 @@ Mayapple-NRE design review
 
 The plan was reviewed before design work and again in a second review, each time from the
 requirements and the plan alone, and only faults shown by a failing case were reported. Rows DR-1 to
-DR-12 come from the first review and rows R2-1 to R2-6 from the second. Every case in the table held
-for the plan, and the fix named is the one now in the specification. A later change of the
-architecture gets the same review.
+DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each of these cases held
+for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. The fix named is the
+one now in the specification, except for M-2, which is open. A later change of the architecture gets
+the same review.
 
-Bench runs are named by their run name, the two Murphi models are the message model and the
-tracker pipeline model, and flow checks are named by what they produce.
+Bench runs are named by their run name, the two Murphi models are the ordering model and the tracker
+model (*Mayapple-NRE specification*, section Model checking), and flow checks are named by what they
+produce.
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +30,21 @@ tracker pipeline model, and flow checks are named by what they produce.
      - Adder results stay with their {entry, chunk} in a history until the partial-sum SRAM
        returns them, and each operand takes the youngest match for every distance from two cycles
        to the write-to-read delay.
-     - forward run (distances 2 to 6 in both formats), tracker pipeline model
+     - tracker model, forward run (contributions 0 to 8 cycles apart in both formats)
    * - DR-2
      - All members of a line arrive in one cycle. Rank 1 is parked and released at once, and its
        release read takes the staging port ahead of its own park write and reads a stale word.
      - high
      - A release whose slot is still in the ingress buffer takes the beats from the buffer and
        cancels the park write.
-     - order run (all members in one cycle), message model
+     - ordering model, order run (all members in one cycle)
    * - DR-3
      - Two slices release contributions parked on one stream in the same cycle, which needs two
        staging reads and two beats on one crossbar input.
      - high
      - Each stream has an admission arbiter in the top that admits one transfer per two cycles,
        and a slice advances its next rank only on admission.
-     - order run (two slices sharing one stream), message model
+     - ordering model, order run (two slices sharing one stream)
    * - DR-4
      - The latency table left out the register on each side of the slice boundary and the 4-lane
        BF16 case, which reaches about 19 cycles.
@@ -107,7 +109,7 @@ tracker pipeline model, and flow checks are named by what they produce.
        beat, then released before the second beat existed, and read a stale staging word.
      - high
      - The request is sent only after the second beat is in the ingress and the pairing is good.
-     - order run (30 idle cycles between the beats), message model
+     - order run (30 idle cycles between the beats), ordering model
    * - R2-2
      - A grant that waited for its stream used a partial sum that had already left the history,
        and two admitted transfers could meet at the slice input.
@@ -115,7 +117,7 @@ tracker pipeline model, and flow checks are named by what they produce.
      - A transfer not admitted in the cycle after issue lapses. A lapsed grant is parked and a
        lapsed release retried, and the slice spaces its transfers so that admitted beats never
        overlap.
-     - tracker pipeline model, message model, order and random runs
+     - tracker model, ordering model, order and random runs
    * - R2-3
      - After a table write, the ingress checked the live table and dropped a member of an open line
        as a non-member, so the line never finished.
@@ -144,3 +146,20 @@ tracker pipeline model, and flow checks are named by what they produce.
      - A flush holds the entry FLUSHED and drops arrivals until software frees it, and software
        then tells the switch.
      - breach run (late contribution after a flush)
+   * - M-1
+     - A grant of a line lapses and is parked. The line is flushed and its entry freed while the
+       park write is still pending, and the entry's next line parks a contribution in the same
+       slot. The older write could land after the new one, and the release would read the flushed
+       line's beats.
+     - high
+     - A park into a staging slot cancels an older park write to the same slot that is still
+       pending in the contribution buffer.
+     - ordering model
+   * - M-2
+     - A flushed entry is freed while a late contribution of the flushed line still waits in the
+       slice's request queue. The request is decided after the FREE and reopens the line, which
+       never finishes.
+     - medium
+     - Open. Software frees the entry only after the FLUSHED drop count shows that the line's
+       remaining contributions have been dropped. The slice does not yet hold such a FREE back.
+     - ordering model, which holds the FREE back as intended, so nothing checks the RTL yet

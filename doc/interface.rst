@@ -784,9 +784,9 @@ order is free, either outcome is correct.
    * - DROP_COUNT clear and a drop of that cause at one edge
      - The event wins, and the counter holds the number of drops at that edge (1 for one drop).
    * - Flush and a transfer in flight
-     - The flush waits until the entry has no transfer pending. If the last rank was admitted, the
-       line sends its result and the flush then makes the free entry FLUSHED. An earlier rank
-       already admitted is added to a partial sum that is discarded.
+     - The flush acts at once and the entry becomes FLUSHED. A transfer issued before the flush is
+       not recalled. If it is admitted, its beats pass the lanes, and only the transfer of the last
+       member leads to a result. A grant that lapses is parked in its slot and never released.
    * - Flush and an arriving contribution in one cycle
      - The order is free. Either the contribution is decided first and the flush then acts on the
        line as in the row above, or the flush acts first and the contribution is dropped with cause
@@ -794,6 +794,10 @@ order is free, either outcome is correct.
    * - Free and an arriving contribution in one cycle
      - The order is free. The contribution is either dropped with cause FLUSHED or opens a new
        line.
+   * - Free and a request for the entry waiting in the slice's request queue
+     - Open item. The slice does not hold back the FREE, so the request is decided after it and
+       reopens the line, which never finishes. Software writes ENTRY_FREE only after the FLUSHED
+       drop count shows that the line's remaining contributions have been dropped.
    * - Free of an entry that is not FLUSHED
      - Nothing changes.
    * - Flush of a FREE or FLUSHED entry

@@ -230,16 +230,17 @@ An open entry holds the following.
      - FP32 or BF16
    * - Captured member mask
      - 32 bits, from the table entry forwarded with the opening contribution
-   * - Member count n
-     - popcount of the captured mask
-   * - Next rank
-     - Rank of the next contribution to be added
+   * - Next port
+     - Port of the next contribution to be added
    * - Streams seen
      - One bit per stream that has a contribution added or parked
    * - Parked records
-     - Per stream, a valid bit and the rank of the contribution parked in that stream's slot
+     - Per stream, a valid bit and the port of the contribution parked in that stream's slot
    * - Transfer pending
      - A transfer has been issued and its admission is not yet known
+
+The entry keeps the port of the next member instead of a rank count. The two are equivalent,
+because members are added in ascending port order.
 
 The ingress reads the table entry of the contribution's group when beat 0 arrives and forwards
 it with the request. A contribution to a free entry that passes the checks opens the line, and
@@ -247,26 +248,33 @@ the tracker captures the mask, format and group from the forwarded entry. All la
 to the line are ranked against the captured copy, so a table write applies only to lines opened
 after it.
 
-A contribution whose rank equals the next rank is in turn and is granted, which sends it to the
-lanes. A contribution out of turn is parked in its stream's staging slot {slice, entry, beat}, and
-the tracker records its rank for that stream. A parked contribution is released from staging when
-its rank becomes the next rank. The next rank advances only when a transfer is admitted (section
+A contribution from the next port is in turn and is granted, which sends it to the lanes. A
+contribution out of turn is parked in its stream's staging slot {slice, entry, beat}, and the
+tracker records its port for that stream. A parked contribution is released from staging when its
+port becomes the next port. The next port advances only when a transfer is admitted (section
 Transfers and admission).
 
-Two kinds of request wait in the slice's request queue of their stream instead of being decided.
-A request whose entry has a transfer pending waits until the admission result is known. A request
-in turn waits while the lanes are busy.
+The tracker has two stages. In the first it picks the head of one stream's request queue, and in
+the second it decides that request against the entry. Two kinds of request wait in the queue
+instead of being decided. A request whose entry has a transfer pending waits until the admission
+result is known. A request in turn waits while the lanes are busy.
 
-When the transfer of the last rank (rank n - 1) is admitted, the entry becomes FREE at once. The
-line's data is then in flight to the lanes, and its space in the result FIFO was reserved when the
-transfer was issued. The slice sends the line once on its result stream.
+When the transfer of the last member is admitted, the entry becomes FREE at once. The line's data
+is then in flight to the lanes, and its space in the result queue was reserved when the transfer
+was issued. The slice sends the line once on its result stream.
 
-A flush from software makes the entry FLUSHED. Its line, if any, and its parked records are
-discarded, and the engine sends no result for it. A flush waits until the entry has no transfer
-pending, so a line whose last transfer was admitted before the flush still sends its result. A
-flush of a free entry also makes it FLUSHED. Software writes FREE for the entry after the line's
-remaining contributions have arrived, and then tells the switch that the entry is free. FREE on an
-entry that is not FLUSHED does nothing.
+A flush from software makes the entry FLUSHED in the cycle in which it reaches the slice. Its line,
+if any, and its parked records are discarded, and the engine sends no result for it. A transfer of
+the line that was issued before the flush is not recalled. If it is admitted, its beats still pass
+the lanes into a partial sum that is never sent, except for the transfer of the last member, whose
+line then sends its result. A flush of a free entry also makes it FLUSHED. FREE on an entry that is
+not FLUSHED does nothing.
+
+Software writes FREE for a flushed entry only after the line's remaining contributions have been
+dropped, which the FLUSHED drop count shows, and then tells the switch that the entry is free. The
+slice does not hold back a FREE while a request for the entry still waits in its request queue.
+Such a request is decided after the FREE and reopens the line, which then never finishes. This is an
+open item of the slice, and until it is closed the drop count is the only guard.
 
 The open count of a slice is the number of its OPEN entries (0 to 32). Software can read it to
 see whether a slice is idle.
@@ -288,11 +296,17 @@ admitted in the cycle after its issue lapses.
   records it as parked and releases it later.
 * A lapsed RELEASE stays parked and is issued again.
 
-An entry with a transfer pending takes no other transfer until the result is known. The beats of
-an admitted transfer reach the slice at a fixed latency after issue. The slice spaces its own
-transfers by two cycles for FP32 and four for BF16, so admitted beats never overlap at its input
-and its data select never sees two streams at once. The cycle offsets between the slice and the
-top are given in *Mayapple-NRE interface*, section Slice ports.
+An entry with a transfer pending takes no other transfer until the result is known. The result is
+usable in the slice two cycles after issue, so transfers to one entry are at least three cycles
+apart. The beats of an admitted transfer reach the slice at a fixed latency after issue. The slice
+spaces its own transfers by two cycles for FP32 and four for BF16, so admitted beats never overlap
+at its input and its data select never sees two streams at once. The cycle offsets between the
+slice and the top are given in *Mayapple-NRE interface*, section Slice ports.
+
+Every slice issues transfers only on alternate cycles, counted from the release of core reset,
+which all slices leave in the same cycle. Two slices therefore never ask for one stream one cycle
+apart, which would make the second lapse while the first holds the stream. This cut the lapses under
+load, at the cost of up to one cycle of latency for a line.
 
 
 Ordering and reproducibility
@@ -306,10 +320,7 @@ bits in every run.
 Each slice sends its lines on its own result stream in the order in which their last transfers
 were admitted. The result streams are independent of each other.
 
-The ordering protocol (request, decision, transfer, admission, park, release and data) is
-model-checked in the message model, and the tracker with its accumulator loop in the tracker
-pipeline model. Both are Murphi models at the smallest size at which requests collide, with two
-slices whose parked contributions share one stream.
+The rank order is model-checked (section Model checking).
 
 
 Units and pipeline
@@ -342,13 +353,14 @@ Units and pipeline
      - Four beats of storage per result stream, credits to the slice
    * - slice
      - tracker
-     - Request queues (four deep per stream), 32 entries, decisions, transfer issue and spacing
+     - Request queues (four deep per stream), 32 entries, pick and decide stages, transfer issue
+       and spacing
    * - slice
      - accumulator
      - 8 adder lanes in 4 lane pairs, partial-sum SRAMs, forwarding history
    * - slice
      - result
-     - BF16 rounding, result FIFO of at least two lines, result stream
+     - BF16 rounding, result queue of two lines with a bypass when empty, result stream
 
 The ingress registers each beat at the pins. On beat 0 it computes the hash, reads the table
 entry of the group and holds the beat in its contribution buffer. When beat 1 has arrived and the
@@ -368,9 +380,9 @@ The accumulator processes one chunk of 8 FP32 elements per pass. An FP32 line ha
 the slice holds beat 1 while the second half of beat 0 passes. The adder has two stages. Results
 with their {entry, chunk} stay in a history until the partial-sum SRAM read issued for a later
 pass would return them, and every operand takes the youngest matching result ahead of the SRAM
-data. This covers every return distance from two cycles up to the write-to-read delay, which
-includes the two-cycle FP32 loop, three cycles after an idle cycle, and four for BF16. The last
-rank's results go to the result unit and then to the result FIFO.
+data. The history covers return distances of 2 to 4 cycles and the SRAM 5 cycles and more. The
+last rank's results go to the result unit. A result beat goes straight to the slice's output
+register when the result queue is empty and is held in the queue otherwise.
 
 Latency
 -------
@@ -392,40 +404,43 @@ FP32 with 8 lanes is budgeted as follows.
    * - 2
      - Request register in the ingress, wire to the slice
    * - 3
-     - Slice request register, tracker lookup, rank and decision
+     - Slice request register, pick of a queue head
    * - 4
-     - Grant register at the slice output, stream arbiter in the top
+     - Register of the picked request, tracker lookup, rank and decision
    * - 5
-     - Admission register, admission toward the slice, beat 0 leaves the buffer
+     - Grant register at the slice output, stream arbiter in the top
    * - 6
-     - Data output register of the ingress
+     - Admission register, admission toward the slice, beat 0 leaves the buffer
    * - 7
-     - Crossbar register at the slice edge
+     - Data output register of the ingress, admission at the slice edge, partial-sum read
    * - 8
-     - Slice input register
+     - Crossbar register at the slice edge
    * - 9
-     - Adder stage A, beat 0
+     - Slice input register, adder stage A beat 0
    * - 10
      - Adder stage B beat 0, stage A beat 1
    * - 11
-     - Adder stage B, beat 1
+     - Adder stage B beat 1, beat 0 through the result unit
    * - 12
-     - Result stage (BF16 rounding, result FIFO write)
+     - Slice result output register, beat 0
    * - 13
-     - Slice result output register
-   * - 14
      - Top result register, beat 0 at the pins
-   * - 15
+   * - 14
      - Beat 1 at the pins
 
-Cycles 4 to 8 follow the offsets between the slice and the top, with the grant in cycle T = 4. An
-FP32 line takes 15 cycles. A BF16 line takes 17, because its last contribution needs two more
-passes through the lanes. The bench reports the larger of the two as ``latency_cycles``.
+A request that finds its queue empty is picked in the cycle in which it reaches the slice edge.
+Cycles 5 to 9 follow the offsets between the slice and the top, with the grant in cycle T = 5. An
+FP32 line takes 14 cycles. A BF16 line takes 16, because its last contribution needs two more passes
+through the lanes. A line whose grant would fall on a cycle in which transfers are not issued
+(section Transfers and admission) takes one cycle more, 15 for FP32 and 17 for BF16. The bench
+reports the larger in-turn figure as ``latency_cycles``, and its latency run measured 14 cycles for
+FP32 and 16 for BF16.
 
 The bench also reports ``latency_worst_order_cycles`` beside it, for four members arriving in
-falling port order with no other traffic. Each member waiting in staging adds one transfer spacing
-after rank 0 is granted, so three waiting members are expected to add 6 cycles in FP32 (about 21)
-and 12 in BF16 (about 29). This case is contended by definition and is not held to the limit.
+falling port order with no other traffic. Each member waiting in staging needs its own release to
+the entry, and releases to one entry are at least three cycles apart and fall on alternate cycles,
+so each waiting member adds four cycles in both formats. The latency run measured 26 cycles for
+FP32 and 28 for BF16. This case is contended by definition and is not held to the limit.
 
 Throughput
 ----------
@@ -436,8 +451,11 @@ FP32, four streams therefore keep four slices busy when the addresses spread eve
 slices. In BF16 the slices take half the stream rate, and the streams see back-pressure through
 ready.
 
-The workload run of the bench measures these figures over a window in which every slice is kept
-busy and prints them as ``fp32_line_cycles``, ``bf16_line_cycles`` and ``adder_lanes``.
+The workload run of the bench keeps every slice busy with lines of four members in one format at a
+time and prints ``fp32_line_cycles``, ``bf16_line_cycles`` and ``adder_lanes``. A line-cycle figure
+is the number of cycles between two results of the slowest slice divided by the contributions
+added in between, taken over the steady part of the phase (from the first quarter of its results
+to the last eighth).
 
 
 Memories
@@ -535,6 +553,10 @@ Clocks
 axi_clk is synchronous to clk. The AXI4-Lite master runs on the divided clock, and the engine
 receives its phase as axi_clk_en, which is high in the core cycle that ends on a rising edge of
 axi_clk. The clock uncertainty is 35 ps for setup and 8 ps for hold in every mode.
+
+The axi_clk gate is the only clock gate instantiated in the RTL. The register enables of the
+contribution buffers, the result output stages and the slices become clock gates in synthesis
+(Yosys clockgate with ICGx1).
 
 
 Resets
@@ -647,9 +669,9 @@ boundary. The top connects scan_in[7:0] and scan_out[7:0] of slice k to bits 8 +
 of its own scan ports. In RTL the scan outputs of the slice and of group g0 are tied to 0, and
 the flow stitches the chains.
 
-A slice holds about 9,200 register bits (section Floorplan), so its chains are about 1,150 flops
-long. The top holds about 18,000, so its chains are about 2,250 long and set the shift length of
-a pattern at about 9 us at 4.0 ns per shift.
+A slice holds 9,496 flops (section Floorplan), so its chains are about 1,190 flops long. The top
+holds about 17,600, so its chains are about 2,200 long and set the shift length of a pattern at
+about 9 us at 4.0 ns per shift.
 
 Stagger
 -------
@@ -702,29 +724,30 @@ and clock, reset and test on their north edge.
 Outline
 -------
 
-Slice utilization of 54% sets the outline. Until RTL freeze the outline below is the plan's
-estimate, from the planned 28,000 instances per slice and 17,000 in the top. At RTL freeze it is
-derived again from the synthesized slice area.
-
-The average instance area follows from the share of scan flops. A slice holds about 9,200
-register bits: 3,700 in the tracker, 1,700 in the request registers and queues, 2,400 in the
-adder datapath and forwarding history and 1,400 in the result FIFO and output register. About a
-third of its instances are therefore scan flops (SDFHx1, 0.3645 um\ :sup:`2`). The logic cells of
-an adder datapath average about 0.09 um\ :sup:`2` (NAND2 and AOI22 at 0.058 to 0.087, XOR2 and AO22
-at 0.131, buffers). This gives 0.33 x 0.3645 + 0.67 x 0.09 = 0.18 um\ :sup:`2` per instance.
+Slice utilization of 54% sets the slice area, with every flop counted at its scan size. The plan
+estimated 28,000 instances per slice and 17,000 in the top. Both were too low, because the
+contribution buffers, the result stages and the tracker state take more cells than planned. The
+first synthesis and placement give the figures below. They are estimates until RTL freeze, when the
+outline is derived again from them in the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 40 60
 
-   * - Slice figure
-     - Value
-   * - Standard cells, 28,000 x 0.18 um\ :sup:`2`
-     - 5,040 um\ :sup:`2`
-   * - Partial-sum macros, 4 x 8.36 x 33.6 um
-     - 1,124 um\ :sup:`2`
-   * - Slice area at 54%, (5,040 + 1,124) / 0.54
-     - 11,414 um\ :sup:`2`
+   * - Figure
+     - First synthesis and placement
+   * - Slice, synthesized
+     - 60,800 to 72,600 cells, depending on the ABC script
+   * - Slice, placed
+     - 56,145 instances, including 9,496 flops, 7,990 repair buffers and 2,770 tap cells
+   * - Slice die
+     - 150.8 x 111.5 um, 54.5% utilization after scan insertion
+   * - Top without the slices, synthesized
+     - 46,700 cells, of which about 17,600 are flops
+
+After scan insertion the slice's cells and partial-sum macros take about 8,710 um\ :sup:`2`, so the
+core is 8,710 / 0.545 = 15,980 um\ :sup:`2` (147.6 x 108.3 um), with a margin of about 1.6 um on
+each side.
 
 The top's width W is the sum of the west part, the slice width w and an east strip. The west part is
 about 100 um wide. Its macro column takes 33.25 um of staging SRAM, 8.36 um of table and three 2 um
@@ -736,41 +759,36 @@ four result output stages, about 4,850 register bits or 1,800 um\ :sup:`2` of fl
 utilization.
 
 The top's height H is four slices, three channels of 10 um and a 5 um margin at the north and the
-south edge. With H = 2W this gives the equations below.
+south edge. With the placed slice (w = 150.8 um, h = 111.5 um) this gives the outline below.
 
 ::
 
-   W = 100 + w + 10
-   H = 4h + 3 x 10 + 2 x 5 = 4h + 40
-   H = 2W                 =>  h = w/2 + 45
-   h x w = 11,414 um2     =>  w^2 + 90w - 22,828 = 0  =>  w = 112.7 um, h = 101.3 um
+   W = 100 + w + 10         = 261 um
+   H = 4h + 3 x 10 + 2 x 5  = 486 um
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Plan's estimate
-   * - Slice outline
-     - 113 x 101 um (11,413 um\ :sup:`2`, 54.0%)
+     - From the placed slice
    * - Channels between slices
      - 10 um (limit 12 um)
    * - Top outline, W x H
-     - 223 x 444 um (aspect 1.99)
+     - 261 x 486 um (aspect 1.86)
    * - Ingress region height
-     - 111 um, for an 84 um staging SRAM
+     - 121 um, for an 84 um staging SRAM
    * - Top area outside the slices
-     - 53,360 um\ :sup:`2`
+     - 59,490 um\ :sup:`2`
    * - Top macros
      - 12,108 um\ :sup:`2`
-   * - Top utilization at 17,000 instances
-     - 28%
+   * - Top utilization, with about 9,400 um\ :sup:`2` of cells
+     - 36%
 
-The top's area is set by the slice column and the crossbar wires, not by its cells. Note that the
-plan's 17,000 top instances is too low. The contribution buffers, pin registers, stream registers
-and result output stages alone hold about 18,000 register bits, so the top is expected near 30,000
-instances (18,000 flops and 12,000 logic cells, about 7,600 um\ :sup:`2`). That still leaves the top
-at about 37% utilization in the same outline.
+The top's area is set by the slice column and the crossbar wires, not by its cells. At RTL freeze
+the slice's aspect is chosen again so that the top is 2:1. With H = 2W the equations above give
+h = w/2 + 45, and with the slice area A, w\ :sup:`2` + 90w - 2A = 0.
+
 
 Pins
 ----
@@ -786,15 +804,15 @@ Pins
    * - west
      - Contribution streams, 310 pins each
      - 1,240
-     - 111 um per stream, 0.36 um per pin
+     - 121 um per stream, 0.39 um per pin
    * - east
      - Result streams, 305 pins each
      - 1,220
-     - 101 um per slice, 0.33 um per pin
+     - 111.5 um per slice, 0.37 um per pin
    * - north
      - AXI4-Lite (107), clocks and resets (4), test (82)
      - 193
-     - 223 um
+     - 261 um
 
 The slice has 652 pins on its west edge (requests, decisions, transfers, data and control), 305 on
 its east edge and 20 on its north edge.
@@ -827,8 +845,8 @@ through sparse via stacks.
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 223 x 444 um
-outline this gives 4 columns and 9 rows, 36 bumps in all, 18 for each supply. Each bump feeds the
+VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 261 x 486 um
+outline this gives 5 columns and 10 rows, 50 bumps in all, 25 for each supply. Each bump feeds the
 M9 straps under its pad, taken as 20 um square.
 
 The static IR limit is 3% per rail at 1.25 times the power of each workload. Static drop scales
@@ -858,6 +876,39 @@ in shift. They are the requirements' figures rather than models, so every IR res
 them is an estimate.
 
 
+Model checking
+==============
+
+Two Murphi models are checked with Rumur on four threads by ``make model``,
+outside CI. Each checks ownership (a buffer entry, staging slot or partial sum holds one
+contribution or line at a time), data, rank order and deadlock, as the liveness property that
+every line finishes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Model
+     - Scope
+     - Left out
+     - Run
+   * - Ordering model (``formal/ordering.m``)
+     - The message level of the ordering protocol. Two slices and three streams, lines of three
+       and two members that share stream 1, a flush of line 0 at any time, lapse to park and the
+       release bypass.
+     - Cycle timing, lane spacing, credits, buffer ids, ready, malformed beats, table writes and
+       every drop cause but FLUSHED
+     - 2,439,794 states, about 60 s
+   * - Tracker model (``formal/tracker.m``)
+     - The cycle level of one slice with two entries and three streams. FP32 and BF16 lines, the
+       accumulator with the partial-sum SRAM, the two-stage adder and the forwarding history.
+     - Drops, flush, the group table, the result unit and the ingress. Each stream sends its
+       requests in one fixed order.
+     - 88,372 states, about 35 s
+
+The decisions that the models forced are given in section Decisions.
+
+
 Targets
 =======
 
@@ -883,6 +934,14 @@ Targets
      - 4 to 8 (8 planned)
    * - Throughput
      - ``fp32_line_cycles`` x lanes at most 16, ``bf16_line_cycles`` x lanes at most 32
+   * - Cells
+     - At most 1.5 times the planned 56,000 for the slice and 34,000 for the top without the
+       slices
+
+The FP32 throughput is a known miss, since the workload run measured ``fp32_line_cycles`` = 3.43
+and ``bf16_line_cycles`` = 4.0 against 2 and 4, limited in FP32 by the spacing of three cycles
+between transfers to one entry and by the ingress buffer of four contributions, each of which is
+held for about 9 to 10 cycles.
 
 
 Decisions
@@ -928,3 +987,34 @@ Result credit stage
    beat only with a credit, starting from four. result_ready then never reaches the slice, and
    four credits cover the round trip of about four cycles, so a stream with ready high runs at
    one beat per cycle.
+
+The model checks (section Model checking) forced the following decisions.
+
+A park cancels an older park to its slot
+   A park into a staging slot cancels an older park write to the same slot that is still pending
+   in the contribution buffer. Such a write can only belong to a flushed line, because an open
+   line has at most one contribution per slot. Without the cancel, the park engine could write
+   the stale beats after the new ones. The contribution buffer of the ingress does the cancel.
+
+Free after the drops
+   Software frees a flushed entry only after the FLUSHED drop count shows that the line's
+   remaining contributions have been dropped. A contribution decided after the FREE would reopen
+   the line, which then never finishes. A request that still waits in the slice's request queue
+   at the FREE is the open item of section Tracker.
+
+Park before release
+   The ingress applies a PARK decision before the earliest release of that slot can reach it.
+   The release then always finds the contribution parked or waiting to be written, and in the
+   second case takes its beats from the buffer.
+
+Return distance
+   One chunk returns to the adder at least 3 cycles after its previous pass in FP32 and 4 cycles
+   in BF16, because transfers to one entry are at least three cycles apart and BF16 transfers at
+   least four (section Transfers and admission). This sets the reach of the forwarding history
+   (section Units and pipeline).
+
+Flushed beats pass the lanes
+   Beats of a flushed line that were admitted before the flush still pass the lanes, and unless they
+   complete the line no result is sent. They need no cancel path, because the partial sum that they
+   leave is never read. The next line of the entry starts with its rank 0, which does not read the
+   partial sum.
