@@ -1,0 +1,221 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set macro_masters {fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64}
+
+proc cell_libs {corner vts} {
+  global lib_dir
+  set files {}
+  foreach vt $vts {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc macro_libs {} {
+  global lib_dir macro_masters
+  set files {}
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+# synthesis
+set clock_period_ps 1176
+set main_vt LVT
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_flop_cell SDFHx1_ASAP7_75t_L
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_min_width 16
+set keep_units [expr {$level eq "mayapple"}]
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+
+# small cells that crowd the pins, flops without a scan twin, and the cells
+# that only clock gating and scan place
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* SDF* ICG*
+}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set target_utilization 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set slice_channel 10.8
+set top_beside_width 90.0
+set top_utilization 0.55
+set crossbar_width 15.0
+
+# scan
+set scan_chains 8
+set synchronizer_pattern *sync*
+
+# placement
+set place_density 0.62
+set routability_driven 0
+set setup_repair_share 5
+
+proc top_routing_layer {} {
+  return [expr {$::level eq "mayapple" ? "M7" : "M6"}]
+}
+
+proc read_cell_views {} {
+  global tech_lef lef_dir macro_masters level
+  read_lef $tech_lef
+  foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  if {$level eq "mayapple"} {
+    read_lef $::env(SLICE_VIEWS)/mayapple_slice.lef
+  }
+}
+
+proc read_timing_views {corner} {
+  global level
+  foreach file [concat [cell_libs $corner {LVT RVT SLVT}] [macro_libs]] {
+    read_liberty $file
+  }
+  if {$level eq "mayapple"} {
+    read_liberty $::env(SLICE_VIEWS)/mayapple_slice_[string tolower $corner].lib
+  }
+}
+
+# the kit gives M8 and M9 no resistance, so the values are the extraction rules'
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {odb} {
+  read_timing_views SS
+  read_db $odb
+  set_parasitics
+  read_sdc $::env(SDC)
+  set_dont_use $::dont_use_cells
+}
+
+proc report_to {file commands} {
+  file delete $file
+  foreach command $commands {
+    tee -file $file -append $command
+  }
+}
+
+proc report_vt_share {} {
+  set counts [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] match vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  dict for {vt count} $counts {
+    puts [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+}
+
+# worst paths, one line for each pair of start and end registers with the
+# bit indices taken off, so that a wide register shows once.
+proc report_long_paths {file {count 2000}} {
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set path [$path_end path]
+    set start [get_full_name [[$path start_path] pin]]
+    set end [get_full_name [$path_end pin]]
+    set end_cell [get_full_name [[$path_end pin] instance]]
+    if {$end_cell ne "" && [string match ICG* [get_property [get_cells $end_cell] ref_name]]} {
+      set gated [get_pins -of_objects [get_nets -of_objects [get_pins $end_cell/GCLK]] -filter "direction == input"]
+      set end "clock gate of [get_full_name [lindex $gated 0]]"
+    }
+    set cells {}
+    foreach pin [$path pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    set key "[regsub -all {\[[0-9]+\]} $start {}] -> [regsub -all {\[[0-9]+\]} $end {}]"
+    if {![dict exists $worst $key]} {
+      dict set worst $key [list [expr {[$path_end slack] * 1e12}] [expr {max([llength $cells] - 2, 0)}] 0 $start $end]
+    }
+    dict set worst $key [lreplace [dict get $worst $key] 2 2 [expr {[lindex [dict get $worst $key] 2] + 1}]]
+  }
+  set handle [open $file w]
+  puts $handle [format "%8s %5s %9s  %s" slack depth endpoints "start -> end (worst)"]
+  dict for {key entry} $worst {
+    lassign $entry slack depth endpoints start end
+    puts $handle [format "%8.1f %5d %9d  %s -> %s" $slack $depth $endpoints $start $end]
+  }
+  close $handle
+}
+
+proc write_picture_shapes {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $file w]
+  set die [$block getDieArea]
+  puts $handle "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[string match TAPCELL* $name]} {
+      set kind tap
+    } elseif {[regexp {^(DFF|SDF)} $name]} {
+      set kind flop
+    } elseif {[string match ICG* $name]} {
+      set kind clock_gate
+    } elseif {[regexp {^(BUF|HB)} $name]} {
+      set kind buffer
+    } else {
+      set kind cell
+    }
+    set box [$inst getBBox]
+    puts $handle "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        if {[lsearch {M5 M6 M7 M8 M9} $layer] >= 0} {
+          puts $handle "$layer [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]"
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[lsearch {POWER GROUND} [$bterm getSigType]] >= 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    puts $handle "pin [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  }
+  close $handle
+}

@@ -1,0 +1,256 @@
+source [file dirname [info script]]/common.tcl
+
+read_cell_views
+read_timing_views SS
+read_verilog $build_dir/1_synth.v
+link_design $level
+set_parasitics
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / 2.0 / $dbu}]
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc check_sides {names} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[lsearch -exact $names [$bterm getName]] < 0} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "ports without an edge: [lrange $missing 0 20]"
+  }
+}
+
+# cell area, counting every flop at its scan size because scan comes before placement
+set flop_master [[ord::get_db] findMaster $flop_cell]
+set scan_master [[ord::get_db] findMaster $scan_flop_cell]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master eq $flop_master} {
+    set master $scan_master
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+
+if {$level eq "mayapple_slice"} {
+
+  # four slices stand in one column beside the top's own logic, each under a
+  # channel, and the block is 2:1, so 2 * (beside + width) = 4 * (height +
+  # channel) with width = area / height.
+  set linear [expr {4.0 * $slice_channel - 2.0 * $top_beside_width}]
+  set height [expr {(-$linear + sqrt($linear * $linear + 32.0 * $core_area)) / 8.0}]
+  set core_height [expr {ceil($height / $row_height) * $row_height}]
+  set core_width [snap [expr {$core_area / $core_height}] $site_width]
+  set margin_x [expr {30 * $site_width}]
+  set margin_y [expr {6 * $row_height}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  source $platform_dir/openRoad/make_tracks.tcl
+
+  # lane pair j works in the j-th quarter of the height, counted from the
+  # north, beside partial-sum SRAM j. Neighbouring SRAMs are taller than a
+  # quarter, so they alternate between two columns. Pins face west, toward
+  # the lanes and the data inputs.
+  set rams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend rams [list [$inst getName] $inst]
+    }
+  }
+  set rams [lsort -dictionary -index 0 $rams]
+  set quarter [expr {$core_height / 4.0}]
+  set column_x [list [expr {$margin_x + 0.45 * $core_width}] [expr {$margin_x + 0.45 * $core_width + 20.0}]]
+  set index 0
+  foreach entry $rams {
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set ram_height [expr {[$master getHeight] / double($dbu)}]
+    set center_y [expr {$margin_y + $core_height - ($index + 0.5) * $quarter}]
+    set y [expr {$center_y - $ram_height / 2.0}]
+    set y [expr {max($margin_y, min($y, $margin_y + $core_height - $ram_height))}]
+    set y [expr {max(floor($y / 0.048), ceil($margin_y / 0.048)) * 0.048}]
+    set x [snap [lindex $column_x [expr {$index % 2}]] $site_width]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+
+  # pins by interface and edge
+  set north [ports_matching {clk rst_n test_mode scan_en scan_in* scan_out*}]
+  set west [ports_matching {ctl_* req_* grant_* release_* in_*}]
+  set east [ports_matching {result_*}]
+  check_sides [concat $north $west $east]
+  set_io_pin_constraint -pin_names $north -region top:*
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -group -order -pin_names [ports_matching {in_data*}]
+  set_io_pin_constraint -group -order -pin_names [ports_matching {result_data*}]
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+
+} else {
+
+  # the block is sized from the placed slice. Four slices stand in a column
+  # along the east edge, slice 0 north, each below a channel that carries its
+  # clock, test and scan wires. Each stream owns the quarter of the height in
+  # front of its slice on the west edge, with its staging SRAM and table.
+  set slice_master [[ord::get_db] findMaster mayapple_slice]
+  set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+  set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+  set quarter [expr {$slice_height + $slice_channel}]
+  set core_height [expr {ceil(4 * $quarter / $row_height) * $row_height}]
+
+  # standard cell area by unit
+  set unit_area [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {$master eq $flop_master} {
+      set master $scan_master
+    }
+    regexp {^([a-z_]+[0-9]*)} [$inst getName] match unit
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[dict exists $unit_area $unit]} {
+      set area [expr {$area + [dict get $unit_area $unit]}]
+    }
+    dict set unit_area $unit $area
+  }
+  set ingress_area 0.0
+  set result_area 0.0
+  set middle_area 0.0
+  dict for {unit area} $unit_area {
+    if {[string match u_ingress* $unit]} {
+      set ingress_area [expr {max($ingress_area, $area)}]
+    } elseif {[string match u_result* $unit]} {
+      set result_area [expr {max($result_area, $area)}]
+    } else {
+      set middle_area [expr {$middle_area + $area}]
+    }
+  }
+
+  # west column: the staging SRAM at the edge with the table abutting it
+  # below, when the quarter is tall enough, both facing east toward the
+  # ingress logic. Otherwise the table stands east of the staging SRAM behind
+  # a channel for its pins. The stream wires cross both on M6.
+  set staging_master [[ord::get_db] findMaster fakeram7_256x256]
+  set table_master [[ord::get_db] findMaster fakeregfile_64x64]
+  set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
+  set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
+  set table_width [expr {[$table_master getWidth] / double($dbu)}]
+  set table_height [expr {[$table_master getHeight] / double($dbu)}]
+  set macro_gap [expr {($quarter - $staging_height - $table_height) / 2.0}]
+  set stacked [expr {$macro_gap >= 2.16}]
+  set column_width [expr {$stacked ? $staging_width : $staging_width + 10.8 + $table_width}]
+  set ingress_width [expr {$column_width + $ingress_area / $top_utilization / $quarter}]
+  set middle_width [expr {max($middle_area / $top_utilization / $core_height, $crossbar_width)}]
+  set east_width [expr {$result_area / $top_utilization / $slice_height}]
+  set core_width [snap [expr {$ingress_width + $middle_width + $slice_width + $east_width}] $site_width]
+  puts [format "ingress %.1f um, middle %.1f um, slices %.1f um, results %.1f um, height %.1f um" \
+    $ingress_width $middle_width $slice_width $east_width $core_height]
+
+  set margin_x [expr {30 * $site_width}]
+  set margin_y [expr {6 * $row_height}]
+  set core_left $margin_x
+  set core_bottom $margin_y
+  set core_top [expr {$margin_y + $core_height}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] $core_top]
+  source $platform_dir/openRoad/make_tracks.tcl
+
+  # slices, on the pitch of the tracks that their pins use
+  set slice_x [snap [expr {$core_left + $ingress_width + $middle_width}] 0.192]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} {
+      continue
+    }
+    regexp {u_slice([0-9])} [$inst getName] match index
+    set y [snap [expr {$core_top - $index * $quarter - $slice_channel - $slice_height}] 0.192]
+    $inst setOrient R0
+    $inst setLocation [expr {round($slice_x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+  }
+
+  # staging SRAMs and tables in their stream's quarter
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$master ne $staging_master && $master ne $table_master} {
+      continue
+    }
+    regexp {u_ingress([0-9])} [$inst getName] match stream
+    set top [expr {$core_top - $stream * $quarter}]
+    if {$master eq $staging_master} {
+      set x $core_left
+      set y [expr {$stacked ? $top - $macro_gap - $staging_height : $top - ($quarter + $staging_height) / 2.0}]
+    } elseif {$stacked} {
+      set x $core_left
+      set y [expr {$top - $macro_gap - $staging_height - $table_height}]
+    } else {
+      set x [expr {$core_left + $staging_width + 10.8}]
+      set y [expr {$top - ($quarter + $table_height) / 2.0}]
+    }
+    $inst setOrient MY
+    $inst setLocation [expr {round([snap $x $site_width] * $dbu)}] [expr {round(floor($y / 0.048) * 0.048 * $dbu)}]
+    $inst setPlacementStatus FIRM
+  }
+
+  # pins: streams in front of their quarter on M6, results in front of their slice
+  set sides {}
+  for {set index 0} {$index < 4} {incr index} {
+    set top [expr {$core_top - $index * $quarter}]
+    set names [ports_matching "contrib${index}_*"]
+    set_io_pin_constraint -pin_names $names -region left:[expr {$top - $quarter}]-$top
+    lappend sides {*}$names
+    set slice_top [expr {$top - $slice_channel}]
+    set names [ports_matching "result${index}_*"]
+    set_io_pin_constraint -pin_names $names -region right:[expr {$slice_top - $slice_height}]-$slice_top
+    lappend sides {*}$names
+  }
+  # only M7 crosses a slice, so the north pins stay west of the slice column
+  # and their wires come down the crossbar channel.
+  set north [ports_matching {axi_* clk scan_clk rst_n axi_rst_n test_mode scan_en scan_in* scan_out*}]
+  set_io_pin_constraint -pin_names $north -region top:0-$slice_x
+  check_sides [concat $sides $north]
+  place_pins -hor_layers {M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+}
+
+# taps and rows
+cut_rows -halo_width_x 2 -halo_width_y 2
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2 -halo_width_y 2
+
+report_design_area
+write_db $build_dir/2_floorplan.odb

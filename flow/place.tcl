@@ -1,0 +1,72 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage $build_dir/5_1_global.odb
+set reports $build_dir/reports
+file mkdir $reports
+set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+
+# electrical and setup repair at the slow corner
+estimate_parasitics -placement
+
+# functional constraints hold scan_en and test_mode at 0, and repair_design
+# leaves nets under case analysis alone, so their buffer trees are built with
+# the case lifted.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+repair_timing -setup -repair_tns $setup_repair_share
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build_dir/5_place.odb
+
+# timing at the slow corner with placed parasitics
+estimate_parasitics -placement
+report_long_paths $reports/place_paths.txt
+report_to $reports/place_timing.txt {
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}}
+}
+report_to $reports/place_cells.txt {
+  report_design_area
+  report_cell_usage
+  report_vt_share
+}
+
+# share of each stream's ingress cells inside its quarter of the height
+if {$level eq "mayapple"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set quarter [expr {[$core dy] / 4}]
+  set handle [open $reports/place_quarters.txt w]
+  for {set stream 0} {$stream < 4} {incr stream} {
+    set top [expr {[$core yMax] - $stream * $quarter}]
+    set inside 0
+    set total 0
+    foreach inst [$block getInsts] {
+      if {[string match "u_ingress$stream.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        incr total
+        lassign [$inst getLocation] x y
+        if {$y >= $top - $quarter && $y < $top} {
+          incr inside
+        }
+      }
+    }
+    puts $handle [format "ingress %d: %d of %d cells in its quarter (%.1f%%)" $stream $inside $total [expr {100.0 * $inside / max($total, 1)}]]
+  }
+  close $handle
+}
+
+# congestion by global routing of the placed cells
+set_global_routing_layer_adjustment M2-[top_routing_layer] 0.25
+tee -file $reports/place_congestion.txt \
+  "global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/place_congestion.rpt"
+
+write_picture_shapes $build_dir/5_place.shapes
+exec klayout -zz -r [file dirname [info script]]/picture.py \
+  -rd shapes=$build_dir/5_place.shapes -rd image=$build_dir/5_place.png -rd size=1600
