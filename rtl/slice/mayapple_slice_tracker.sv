@@ -765,7 +765,13 @@ module mayapple_slice_tracker (
             end
           end else if (!transfer[2].release_kind) begin
             table_q[e].parked[transfer[2].stream] <= 1'b1;
-            table_q[e].parked_port[5*transfer[2].stream +: 5] <= transfer[2].port;
+            // the port field is written through constant part-selects, because Verilator
+            // misreads the shift that Yosys makes of a variable part-select write
+            for (int k = 0; k < 4; k++) begin
+              if (transfer[2].stream == 2'(k)) begin
+                table_q[e].parked_port[5*k +: 5] <= transfer[2].port;
+              end
+            end
           end
         end
 
@@ -780,7 +786,11 @@ module mayapple_slice_tracker (
           table_q[e].parked <= 4'd0;
         end
         if (decide_valid && decide_select[e] && (opening || !effective_parked[decide_stream])) begin
-          table_q[e].parked_port[5*decide_stream +: 5] <= decide_port;
+          for (int k = 0; k < 4; k++) begin
+            if (decide_stream == 2'(k)) begin
+              table_q[e].parked_port[5*k +: 5] <= decide_port;
+            end
+          end
         end
 
         if (writeback_valid && writeback_select[e]) begin
