@@ -198,13 +198,13 @@ if {$level eq "mayapple_slice"} {
       continue
     }
     regexp {u_slice([0-9])} [$inst getName] match index
-    set y [snap [expr {$core_top - $index * $quarter - $slice_channel - $slice_height}] 0.192]
+    set y [expr {ceil(($core_top - $index * $quarter - $slice_channel - $slice_height) / 0.192) * 0.192}]
     $inst setOrient R0
     $inst setLocation [expr {round($slice_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
   }
 
-  # staging SRAMs and tables in their stream's quarter
+  # staging SRAMs and tables in their stream's quarter, on the M4 pitch of their pins
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {$master ne $staging_master && $master ne $table_master} {
@@ -212,18 +212,19 @@ if {$level eq "mayapple_slice"} {
     }
     regexp {u_ingress([0-9])} [$inst getName] match stream
     set top [expr {$core_top - $stream * $quarter}]
+    set staging_y [expr {floor(($stacked ? $top - $macro_gap - $staging_height : $top - ($quarter + $staging_height) / 2.0) / 0.048) * 0.048}]
     if {$master eq $staging_master} {
       set x $core_left
-      set y [expr {$stacked ? $top - $macro_gap - $staging_height : $top - ($quarter + $staging_height) / 2.0}]
+      set y $staging_y
     } elseif {$stacked} {
       set x $core_left
-      set y [expr {$top - $macro_gap - $staging_height - $table_height}]
+      set y [expr {floor(($staging_y - $table_height) / 0.048) * 0.048}]
     } else {
       set x [expr {$core_left + $staging_width + 10.8}]
-      set y [expr {$top - ($quarter + $table_height) / 2.0}]
+      set y [expr {floor(($top - ($quarter + $table_height) / 2.0) / 0.048) * 0.048}]
     }
     $inst setOrient MY
-    $inst setLocation [expr {round([snap $x $site_width] * $dbu)}] [expr {round(floor($y / 0.048) * 0.048 * $dbu)}]
+    $inst setLocation [expr {round([snap $x $site_width] * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
   }
 
