@@ -55,6 +55,9 @@ Open, each in signoff/pending or below:
   (runs/mutants-yosys-read.rst).
 - A FREE while a request for the flushed entry still waits in the slice's request queue reopens
   the line (found by the message model). The RTL does not hold such a FREE yet.
+- The two traces found by the message model (a park into a slot whose flushed line still has a
+  park write pending, and a lapsed grant parked and released through the buffer bypass) have no
+  directed bench case yet.
 - Scan stitching, clock tree, routing, GDS, hand-off views, power and IR, and the project's own
   scripts for stagger, SLVT, hold-buffer share, the scan shift simulation and flat timing come
   with the first full pass.
