@@ -65,7 +65,14 @@ set synchronizer_pattern *sync*
 
 # placement
 set place_density 0.62
+
+# routability-driven placement took two thirds of the slice's placement time
+# without reaching its target, so congestion is judged by global routing
+# after placement instead.
 set routability_driven 0
+
+# setup repair works on the worst 5% of violating endpoints, which bounds its
+# run time while the RTL still moves
 set setup_repair_share 5
 
 proc top_routing_layer {} {

@@ -2,7 +2,6 @@ source [file dirname [info script]]/common.tcl
 
 load_stage $build_dir/4_scan.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 set placement_modes -timing_driven
