@@ -18,13 +18,14 @@ module mayapple_result_stage (
   output logic         result_format
 );
 
-  localparam int WIDTH = 256 + 6 + 40 + 1;
+  // beat addresses are 32-byte aligned, so the low five bits are not stored
+  localparam int WIDTH = 256 + 6 + 35 + 1;
 
   logic [WIDTH-1:0] incoming;
   logic             pop;
   logic             output_free;
 
-  assign incoming = {slice_format, slice_group, slice_addr, slice_data};
+  assign incoming = {slice_format, slice_group, slice_addr[39:5], slice_data};
   assign pop = result_valid & result_ready;
   assign output_free = ~result_valid | pop;
 
@@ -78,7 +79,8 @@ module mayapple_result_stage (
     end
   end
 
-  assign {result_format, result_group, result_addr, result_data} = output_beat;
+  assign {result_format, result_group, result_addr[39:5], result_data} = output_beat;
+  assign result_addr[4:0] = 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
