@@ -7,9 +7,13 @@ BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
 
 # one run per word, with commas between plusargs
 BENCH_RUNS := +test=workload +test=latency +test=order +test=forward +test=resets +test=table \
-	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2
+	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift
 
-.PHONY: bench model-test vectors
+# known misses, left out of the runs above: a FREE while a late member of the flushed line waits in the
+# slice's request queue (M-2)
+BENCH_MISSES := +test=breach,+known_miss=m2
+
+.PHONY: bench bench-misses model-test vectors
 
 $(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_SOURCES) tb/bench.mk
 	@test -n "$(BENCH_KIT_MODELS)" || { echo "no ASAP7 cell models under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
@@ -34,6 +38,20 @@ bench: $(BENCH_BIN)
 	  grep "^FIGURE" $(BENCH_DIR)/$$name.log || true; \
 	done; \
 	echo "all runs in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	exit $$failed
+
+# a known miss is reported, and fails the target once it passes, so that it is taken off the list
+bench-misses: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_MISSES); do \
+	  args="$$(echo $$run | tr ',' ' ')"; name="$$(echo $$run | tr -d '+' | tr ',=' '__')"; \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BENCH_DIR)/$$name.log; then \
+	    echo "$$name passes now, take it off the known misses"; failed=1; \
+	  else \
+	    echo "$$name known miss, log in $(BENCH_DIR)/$$name.log"; grep -m 3 "^ERROR" $(BENCH_DIR)/$$name.log; \
+	  fi; \
+	done; \
 	exit $$failed
 
 model-test:

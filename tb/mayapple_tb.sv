@@ -5,6 +5,8 @@ module mayapple_tb;
   localparam int FP32_VECTORS = 8192;
   localparam int BF16_SUM_VECTORS = 4096;
   localparam int BF16_ROUND_VECTORS = 4096;
+  localparam int SHIFT_CYCLES = 3000;
+  localparam int LAPSE_ROUNDS = 16;
 
   // A reset takes effect on the third edge of its clock after the pin falls and ends on the fourth
   // after it rises, so the ports are judged from the fourth edge after the fall to the fourth after the rise.
@@ -177,6 +179,7 @@ module mayapple_tb;
 
   // run settings
   string test_name = "random";
+  string known_miss = "";
   int seed = 1;
   real period_ns = 1.176;
   longint cycle_limit = 100000;
@@ -203,6 +206,7 @@ module mayapple_tb;
 
   // results
   int ready_percent = 100;
+  bit result_hold [SLICES] = '{default: 0};
   expected_line_t expected_lines [logic [35:0]];
   int dropped_lines [logic [35:0]];
   bit entry_busy [SLICES][ENTRIES];
@@ -564,7 +568,7 @@ module mayapple_tb;
       end
     end
     for (int slice = 0; slice < SLICES; slice++) begin
-      result_ready[slice] = chance(ready_percent);
+      result_ready[slice] = chance(ready_percent) && !result_hold[slice];
     end
   end
 
@@ -1300,6 +1304,15 @@ module mayapple_tb;
       program_groups(10, 6);
       in_turn = '{0, 0};
       falling = '{0, 0};
+
+      // Every other entry is held closed. This is no traffic, so the figures must not change.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int entry = 6; entry < ENTRIES; entry++) begin
+          if (entry < 10 || entry > 15) begin
+            axi_write(ENTRY_FLUSH, {25'd0, 2'(slice), 5'(entry)});
+          end
+        end
+      end
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int group = 10; group < 16; group++) begin
           plan = plan_line(slice, group - 10, group);
@@ -1312,7 +1325,26 @@ module mayapple_tb;
           end
         end
       end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int entry = 6; entry < ENTRIES; entry++) begin
+          if (entry < 10 || entry > 15) begin
+            axi_write(ENTRY_FREE, {25'd0, 2'(slice), 5'(entry)});
+          end
+        end
+      end
       check_idle_registers("after the latency lines");
+
+      // the limit of an uncontended line, and four cycles for each member waiting in staging
+      for (int format = 0; format < 2; format++) begin
+        if (in_turn[format] > 18) begin
+          fail($sformatf("%s latency %0d cycles, limit 18", (format == BF16) ? "BF16" : "FP32", in_turn[format]));
+        end
+        // one cycle more is allowed for a release that falls on a cycle without transfers
+        if (falling[format] > in_turn[format] + 4 * 3 + 1) begin
+          fail($sformatf("%s latency in falling port order %0d cycles, more than %0d (%0d in turn, 4 for each of 3 waiting members and 1)",
+                         (format == BF16) ? "BF16" : "FP32", falling[format], in_turn[format] + 13, in_turn[format]));
+        end
+      end
       $display("FIGURE latency_fp32_cycles %0d", in_turn[FP32]);
       $display("FIGURE latency_bf16_cycles %0d", in_turn[BF16]);
       $display("FIGURE latency_cycles %0d", (in_turn[FP32] > in_turn[BF16]) ? in_turn[FP32] : in_turn[BF16]);
@@ -1412,6 +1444,21 @@ module mayapple_tb;
         drain();
       end
 
+      // slice 2's results held back until its result queue and output stage are full
+      result_hold[2] = 1;
+      for (int line = 0; line < 8; line++) begin
+        plan = plan_line(2, line, (line % 2 == 0) ? 18 : 19);
+        expect_plan(plan);
+        streams = permutation(4);
+        for (int rank = 0; rank < plan.members; rank++) begin
+          push_rank(plan, rank, streams[rank]);
+        end
+      end
+      wait_streams_idle();
+      wait_cycles(200);
+      result_hold[2] = 0;
+      drain();
+
       // valid low for 30 cycles between beat 0 and beat 1
       for (int round = 0; round < 8; round++) begin
         plan = plan_line(round % SLICES, 30, (round % 2 == 0) ? 16 : 19);
@@ -1478,7 +1525,8 @@ module mayapple_tb;
       table_shadow[32] = group_word(ports_mask(7, 8), FP32);
       table_shadow[33] = group_word(ports_mask(0, 1, 2, 3), BF16);
       table_shadow[34] = group_word(ports_mask(12, 13), FP32);
-      program_groups(24, 11);
+      table_shadow[35] = group_word(ports_mask(7), FP32, 0);
+      program_groups(24, 12);
 
       // traffic, a line left open and a malformed beat
       traffic_entry_first = 0;
@@ -1490,11 +1538,36 @@ module mayapple_tb;
       push_beat(3, '0, 7, 32, {stuck.line, 6'd32}, 1'b1, 0);
       expect_drop(MALFORMED);
       wait_cycles(200);
-      axi_read(OPEN_LINES + 12'd4, word);
-      if (word == 0) begin
-        fail("OPEN_LINES[1] reads 0 with a line open on slice 1");
-      end
       axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 1, "DROP_COUNT[MALFORMED] before core reset");
+
+      // a line open on every slice, an entry held closed and a drop of every cause, all cleared by the reset
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice != 1) begin
+          plan = plan_line(slice, 30, 32);
+          push_rank(plan, 0, slice);
+        end
+      end
+      entry_command(ENTRY_FLUSH, 2, 31);
+      push_contribution(0, 7, 35, line_for(0, 31, fresh_tag()), random_data(FP32), 0, 0);
+      expect_drop(DISABLED);
+      push_contribution(1, 9, 32, line_for(3, 31, fresh_tag()), random_data(FP32), 0, 0);
+      expect_drop(NOT_MEMBER);
+      push_contribution(0, 8, 32, line_for(1, 31, fresh_tag()), random_data(FP32), 0, 0);
+      expect_drop(CONFLICT);
+      push_contribution(1, 7, 32, stuck.line, random_data(FP32), 0, 0);
+      expect_drop(DUPLICATE);
+      push_contribution(2, 8, 32, stuck.line, random_data(FP32), 0, 0);
+      expect_drop(SAME_STREAM);
+      push_contribution(3, 7, 32, line_for(2, 31, fresh_tag()), random_data(FP32), 0, 0);
+      expect_drop(FLUSHED);
+      wait_cycles(100);
+      check_drops("before core reset");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        axi_read(OPEN_LINES + 12'(4 * slice), word);
+        if (word == 0) begin
+          fail($sformatf("OPEN_LINES[%0d] reads 0 before core reset with a line open", slice));
+        end
+      end
 
       // core reset, asserted between edges
       @(posedge clk);
@@ -1712,6 +1785,7 @@ module mayapple_tb;
       line_plan_t plan;
       line_plan_t flushed;
       line_plan_t second;
+      longint start;
       logic [33:0] line;
       logic [33:0] other;
       logic [31:0] word;
@@ -1833,6 +1907,42 @@ module mayapple_tb;
         send_alone(second, 1, 3);
       end
 
+      // Another line's contribution is decided around the admission of the last member of the entry's line. It
+      // is dropped with cause CONFLICT while the line is open and opens a line of its own once the entry is free.
+      for (int round = 0; round < 16; round++) begin
+        plan = plan_line(round % SLICES, 12, 24);
+        second = plan_line(round % SLICES, 12, 23);
+        expect_plan(plan);
+        send_alone(plan, 0, 0);
+        wait_streams_idle();
+        hold_streams();
+        void'(push_at(plan, 1, 1, 0));
+        void'(push_at(second, 0, 2, round));
+        release_streams();
+        expect_plan(second);
+        wait_streams_idle();
+        wait_cycles(150);
+        axi_read(DROP_COUNT + 12'(4 * CONFLICT), word);
+        if (word == 32'(expected_drops[CONFLICT] + 1)) begin
+          expect_drop(CONFLICT);
+          if (expected_lines.exists(line_key(second.line))) begin
+            expected_lines.delete(line_key(second.line));
+            entry_busy[round % SLICES][12] = 0;
+          end else begin
+            fail($sformatf("line %h was dropped with cause CONFLICT and also sent", second.line));
+          end
+        end else if (word != 32'(expected_drops[CONFLICT])) begin
+          fail($sformatf("last member against another line: DROP_COUNT[CONFLICT] reads %0d, expected %0d or one more",
+                         word, expected_drops[CONFLICT]));
+          expected_drops[CONFLICT] = int'(word);
+        end
+        start = cycle;
+        while ((expected_lines.exists(line_key(plan.line)) || expected_lines.exists(line_key(second.line)))
+               && cycle - start < 2000) begin
+          @(negedge clk);
+        end
+      end
+
       // flush against the last member, and free against a new line, at several distances
       for (int round = 0; round < 8; round++) begin
         plan = plan_line(round % SLICES, 10, 24);
@@ -1873,6 +1983,10 @@ module mayapple_tb;
       traffic_on = 0;
       drain();
       check_drops("after the breaches");
+      run_lapse_rounds();
+      if (known_miss == "m2") begin
+        run_free_waiting();
+      end
 
       // sticky status and counter clear, with strobes that a non-table register ignores
       axi_write(STATUS, 32'(1 << MALFORMED | 1 << FLUSHED), 4'h0);
@@ -1888,6 +2002,136 @@ module mayapple_tb;
       send_breach(0, 1, 21, line, DISABLED);
       send_breach(1, 2, 20, line, NOT_MEMBER);
       check_drops("after more drops");
+    endtask
+
+    // A grant of line A on a stream kept busy by releases lapses and is parked behind three other park writes of
+    // that stream. It is then released through the buffer bypass, or its line is flushed and freed and the
+    // entry's next line parks into the same slot while the older write is still pending (M-1). The flush is
+    // swept a cycle at a time across the window between the lapse and the release.
+    static task automatic run_lapse_rounds();
+      line_plan_t burst [$];
+      line_plan_t parked [3];
+      line_plan_t plan;
+      line_plan_t next;
+      logic [31:0] word;
+      int stream;
+      int slice;
+      int start;
+      int ticket;
+      table_shadow[28] = group_word(ports_mask(4, 13), FP32);
+      program_groups(28, 1);
+      for (int round = 0; round < LAPSE_ROUNDS; round++) begin
+        stream = round % STREAMS;
+        slice = (round / STREAMS) % SLICES;
+        burst.delete();
+
+        // rank 1 of every burst line parked on the stream and written to staging
+        for (int target = 0; target < SLICES; target++) begin
+          for (int entry = 1; entry <= 22; entry++) begin
+            plan = plan_line(target, entry, 28);
+            expect_plan(plan);
+            burst.push_back(plan);
+            push_rank(plan, 1, stream);
+          end
+        end
+        wait_streams_idle();
+        wait_cycles(150);
+
+        // The ranks 0 come on the other streams, so that every slice releases on the stream at once. Three
+        // members out of turn go ahead of line A on the stream, and their park writes wait for the port.
+        plan = plan_line(slice, 0, 28);
+        hold_streams();
+        foreach (burst[index]) begin
+          void'(push_at(burst[index], 0, (stream + 1 + index % 3) % STREAMS, 0));
+        end
+        for (int index = 0; index < 3; index++) begin
+          parked[index] = plan_line((slice + 1 + index) % SLICES, 23, 28);
+          expect_plan(parked[index]);
+          void'(push_at(parked[index], 1, stream, 100 + 2 * (round % 4)));
+        end
+        start = push_at(plan, 0, stream, 0);
+        release_streams();
+        for (int index = 0; index < 3; index++) begin
+          push_rank(parked[index], 0, (stream + 1 + index) % STREAMS, 60);
+        end
+        if (round < 4) begin
+          expect_plan(plan);
+          push_rank(plan, 1, (stream + 2) % STREAMS, 40);
+          drain();
+          continue;
+        end
+
+        wait_cycles(start + round - 4);
+        ticket = queue_write(ENTRY_FLUSH, {25'd0, 2'(slice), 5'd0});
+        void'(queue_write(ENTRY_FREE, {25'd0, 2'(slice), 5'd0}));
+        wait_write(ticket + 1);
+        next = plan_line(slice, 0, 28);
+        expect_plan(next);
+        push_rank(next, 1, stream);
+        push_rank(next, 0, (stream + 2) % STREAMS, 120);
+        drain();
+
+        // line A sends nothing, and its rank 0 was either dropped or discarded with the line
+        axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+        if (word == 32'(expected_drops[FLUSHED] + 1)) begin
+          expect_drop(FLUSHED);
+        end else if (word != 32'(expected_drops[FLUSHED])) begin
+          fail($sformatf("lapse round %0d: DROP_COUNT[FLUSHED] reads %0d, expected %0d or one more", round, word,
+                         expected_drops[FLUSHED]));
+          expected_drops[FLUSHED] = int'(word);
+        end
+      end
+      check_idle_registers("after the lapse rounds");
+    endtask
+
+    // A late member of a flushed line waits in the slice's request queue behind a last member that has no result
+    // space, and the entry is freed meanwhile (M-2). The FREE must not let the late member reopen the line.
+    static task automatic run_free_waiting();
+      line_plan_t flushed;
+      line_plan_t plan;
+      logic [31:0] word;
+      table_shadow[29] = group_word(ports_mask(17), FP32);
+      program_groups(29, 1);
+      flushed = plan_line(1, 20, 28);
+      send_alone(flushed, 0, 0);
+      entry_command(ENTRY_FLUSH, 1, 20);
+
+      // slice 1's results held back until its result queue is full
+      result_hold[1] = 1;
+      for (int index = 0; index < 9; index++) begin
+        plan = plan_line(1, 21 + index, 29);
+        expect_plan(plan);
+        push_rank(plan, 0, 1 + index % 3);
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+      plan = plan_line(1, 30, 29);
+      expect_plan(plan);
+      push_rank(plan, 0, 0);
+      push_rank(flushed, 1, 0);
+      wait_taken(0);
+      wait_cycles(60);
+      entry_command(ENTRY_FREE, 1, 20);
+      result_hold[1] = 0;
+      drain();
+
+      expect_drop(FLUSHED);
+      axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+      if (word != 32'(expected_drops[FLUSHED])) begin
+        fail($sformatf("late member waiting at a FREE: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
+                       expected_drops[FLUSHED]));
+        expected_drops[FLUSHED] = int'(word);
+      end
+      check_open_lines("after a FREE with a late member waiting", '{0, 0, 0, 0});
+
+      // the entry is cleared again so that the run goes on whatever the outcome
+      entry_command(ENTRY_FLUSH, 1, 20);
+      entry_command(ENTRY_FREE, 1, 20);
+      plan = plan_line(1, 20, 28);
+      expect_plan(plan);
+      push_rank(plan, 1, 2);
+      push_rank(plan, 0, 3, 10);
+      drain();
     endtask
 
     // register map
@@ -1908,6 +2152,10 @@ module mayapple_tb;
       axi_expect(ID, ID_VALUE, "ID");
       axi_write(ID, 32'h1234_5678);
       axi_expect(ID, ID_VALUE, "ID after a write");
+      axi_read(ID, word, 8);
+      if (word !== ID_VALUE) begin
+        fail($sformatf("ID read with rready held low reads %h", word));
+      end
 
       // every table word, with the channels in each order and responses held back
       for (int index = 0; index < GROUPS; index++) begin
@@ -2060,6 +2308,100 @@ module mayapple_tb;
       clock_stopped = !run;
     endtask
 
+    // Capture mode runs the core on clk with every SRAM wrapper holding its outputs at zero and its writes blocked.
+    // A partial sum, a staging slot and a table entry then read as zero, and a write leaves the old word.
+    static task automatic capture_lines();
+      line_plan_t read_hold [SLICES];
+      line_plan_t write_block [SLICES];
+      line_plan_t release_hold [SLICES];
+      line_plan_t earlier [SLICES];
+      line_plan_t reuse [SLICES];
+      line_plan_t plan;
+      line_sums_t sums;
+      line_data_t zero;
+      zero = '0;
+      table_shadow[50] = group_word(ports_mask(3, 7), FP32);
+      table_shadow[51] = group_word(ports_mask(3, 7, 11), FP32);
+      table_shadow[52] = group_word(ports_mask(2, 5, 9, 12), FP32);
+      program_groups(50, 3);
+
+      // lines opened in func mode, one set per slice and stream, after a park that is written to every staging SRAM
+      for (int index = 0; index < SLICES; index++) begin
+        earlier[index] = plan_line(index, 15, 51);
+        expect_plan(earlier[index]);
+        push_rank(earlier[index], 2, index);
+      end
+      wait_streams_idle();
+      wait_cycles(40);
+      for (int index = 0; index < SLICES; index++) begin
+        read_hold[index] = plan_line(index, 12, 50);
+        push_rank(read_hold[index], 0, index);
+        write_block[index] = plan_line(index, 13, 51);
+        push_rank(write_block[index], 0, (index + 1) % STREAMS);
+        release_hold[index] = plan_line(index, 14, 50);
+        push_rank(release_hold[index], 1, index);
+        push_rank(earlier[index], 0, (index + 1) % STREAMS);
+        push_rank(earlier[index], 1, (index + 2) % STREAMS);
+      end
+      drain();
+      for (int index = 0; index < SLICES; index++) begin
+        reuse[index] = plan_line(index, 15, 51);
+        push_rank(reuse[index], 0, (index + 1) % STREAMS);
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+
+      // Capture: partial sums and staging read as zero, and parks and table writes are dropped. The members are
+      // sent one at a time, because a grant that lapsed on a busy stream would be parked and lose its data.
+      change_mode(1, 0, 2.0);
+      for (int index = 0; index < SLICES; index++) begin
+        sums = arithmetic::accumulate('0, read_hold[index].data[1], FP32, 0);
+        expect_line(read_hold[index].line, read_hold[index].group, FP32, arithmetic::line_result(sums, FP32), 2);
+        send_alone(read_hold[index], 1, (index + 1) % STREAMS);
+        send_alone(write_block[index], 1, (index + 2) % STREAMS);
+        sums = arithmetic::accumulate('0, release_hold[index].data[0], FP32, 1);
+        sums = arithmetic::accumulate(sums, zero, FP32, 0);
+        expect_line(release_hold[index].line, release_hold[index].group, FP32, arithmetic::line_result(sums, FP32), 2);
+        send_alone(release_hold[index], 0, (index + 3) % STREAMS);
+        send_alone(reuse[index], 2, index);
+      end
+      drain();
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        push_contribution(stream, 2, 52, line_for(stream, 16, fresh_tag()), random_data(FP32), 0, 0);
+        expect_drop(DISABLED);
+      end
+      wait_streams_idle();
+      axi_write(12'(8 * 52 + 4), 32'h0);
+      wait_cycles(40);
+      change_mode(0, 0, period_ns / 2.0);
+
+      // func again: the partial sum and the slot still hold the words written before capture
+      for (int index = 0; index < SLICES; index++) begin
+        sums = arithmetic::accumulate('0, write_block[index].data[0], FP32, 1);
+        sums = arithmetic::accumulate(sums, write_block[index].data[2], FP32, 0);
+        expect_line(write_block[index].line, write_block[index].group, FP32, arithmetic::line_result(sums, FP32), 3);
+        push_rank(write_block[index], 2, (index + 3) % STREAMS);
+        sums = arithmetic::accumulate('0, reuse[index].data[0], FP32, 1);
+        sums = arithmetic::accumulate(sums, reuse[index].data[1], FP32, 0);
+        sums = arithmetic::accumulate(sums, earlier[index].data[2], FP32, 0);
+        expect_line(reuse[index].line, reuse[index].group, FP32, arithmetic::line_result(sums, FP32), 3);
+        push_rank(reuse[index], 1, (index + 2) % STREAMS);
+      end
+      drain();
+
+      // every table copy kept the entry written before capture
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        plan = plan_line(stream, 17, 52);
+        expect_plan(plan);
+        send_alone(plan, 0, stream, 20);
+        for (int rank = 1; rank < 4; rank++) begin
+          push_rank(plan, rank, (stream + rank) % STREAMS);
+        end
+        drain();
+      end
+      check_drops("after capture");
+    endtask
+
     // capture and shift: SRAM outputs held at zero and writes blocked while test_mode is 1
     static task automatic run_test_modes();
       line_plan_t plan;
@@ -2071,6 +2413,7 @@ module mayapple_tb;
       axi_expect(ID, ID_VALUE, "ID in capture mode");
       change_mode(0, 0, period_ns / 2.0);
       axi_expect(12'(8 * 9), kept, "table word after a write in capture mode");
+      capture_lines();
 
       change_mode(1, 1, period_ns / 2.0, 0);
       for (int shift = 0; shift < 16; shift++) begin
@@ -2088,6 +2431,97 @@ module mayapple_tb;
       expect_plan(plan);
       for (int rank = 0; rank < plan.members; rank++) begin
         push_rank(plan, rank, rank);
+      end
+      drain();
+    endtask
+
+    // shift workload: alternating data into all forty chains with clk held low, then a line after core reset
+    static task automatic run_shift();
+      line_plan_t plan;
+      real shift_period;
+      real start_ns;
+      shift_period = 4.0;
+      if ($value$plusargs("shift_period_ns=%f", shift_period)) begin
+      end
+      table_shadow[26] = group_word(ports_mask(4, 10, 21, 30), FP32);
+      program_groups(26, 1);
+      plan = plan_line(2, 17, 26);
+      expect_plan(plan);
+      for (int rank = 0; rank < plan.members; rank++) begin
+        push_rank(plan, rank, rank);
+      end
+      drain();
+      check_idle_registers("before shift");
+
+      change_mode(1, 1, period_ns / 2.0, 0);
+      start_ns = $realtime;
+      for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+        scan_in = {40{shift[0]}};
+        #(shift_period / 2.0);
+        scan_clk = 1;
+        #(shift_period / 2.0);
+        scan_clk = 0;
+      end
+      $display("FIGURE shift_start_ns %0.3f", start_ns);
+      $display("FIGURE shift_end_ns %0.3f", $realtime);
+      $display("FIGURE shift_cycles %0d", SHIFT_CYCLES);
+
+      // The flops hold chain data after shift, as after power-up, so the ports are judged only from the reset on.
+      rst_n = 0;
+      axi_rst_n = 0;
+      reset_seen = 0;
+      axi_reset_seen = 0;
+      change_mode(0, 0, period_ns / 2.0);
+      start_up();
+      forget_lines();
+      forget_drops();
+
+      // the table may take a write from chain data before the reset acts, so it is written again
+      table_shadow[26] = group_word(ports_mask(3, 12, 19, 25), BF16);
+      program_groups(26, 1);
+      axi_expect(ID, ID_VALUE, "ID after shift");
+      check_idle_registers("after shift and core reset");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        plan = plan_line(slice, 17, 26);
+        expect_plan(plan);
+        for (int rank = 0; rank < plan.members; rank++) begin
+          push_rank(plan, rank, (rank + slice) % STREAMS);
+        end
+      end
+      drain();
+      check_idle_registers("after the lines that follow shift");
+    endtask
+
+    // BF16 rounding corners on every slice and lane: 1 + 2^-8 + 2^-(23-k) sets the round bit and sticky bit k
+    // (k = 0 to 14) of the FP32 sum, and 1 + 2^-8 and 1 + 2^-7 + 2^-8 are ties to even and to odd
+    static task automatic rounding_lines();
+      line_plan_t plan;
+      logic [15:0] sign;
+      logic [15:0] lead;
+      int lane;
+      int k;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int number = 0; number < 4; number++) begin
+          plan = plan_line(slice, 20 + number, 41);
+          for (int element = 0; element < 32; element++) begin
+            lane = element % 8;
+            k = 4 * number + element / 8;
+            sign = (lane >= 4) ? 16'h8000 : 16'h0000;
+            lead = (lane % 2 == 1) ? 16'h3FC0 : 16'h3F80;
+            plan.data[0][16*element +: 16] = sign | lead;
+            plan.data[1][16*element +: 16] = sign | 16'h3B80;
+            if (k < 15) begin
+              plan.data[2][16*element +: 16] = sign | 16'((104 + k) << 7);
+            end else begin
+              plan.data[2][16*element +: 16] = (lane % 2 == 1) ? (sign | 16'h3C00) : 16'h0000;
+            end
+          end
+          wait_entry_free(slice, 20 + number);
+          expect_plan(plan);
+          for (int rank = 0; rank < 3; rank++) begin
+            push_rank(plan, rank, (rank + number) % STREAMS);
+          end
+        end
       end
       drain();
     endtask
@@ -2145,6 +2579,7 @@ module mayapple_tb;
         end
       end
       drain();
+      rounding_lines();
       check_idle_registers("after the vectors");
     endtask
 
@@ -2243,6 +2678,8 @@ module mayapple_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    if ($value$plusargs("known_miss=%s", known_miss)) begin
+    end
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
 
     steps::check_arithmetic();
@@ -2258,6 +2695,7 @@ module mayapple_tb;
       "axi": steps::run_axi();
       "vectors": steps::run_vectors();
       "random": steps::run_random();
+      "shift": steps::run_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
