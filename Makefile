@@ -12,6 +12,12 @@ THREADS := 4
 export TMPDIR := /tmp
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+ROUTE_THREADS := 6
+ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+KLAYOUT := klayout
+
+# macros that have no layout of their own
+EMPTY_CELLS := fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64
 
 # design sources by level
 RTL_COMMON = $(sort $(wildcard rtl/common/*.sv))
@@ -24,8 +30,11 @@ BLACKBOX_mayapple ?= $(SLICE)
 SDC_mayapple_slice ?= constraints/mayapple_slice.func.sdc
 SDC_mayapple ?= constraints/mayapple.func.sdc
 
-# the top reads the placed slice through these views
-SLICE_VIEWS := build/$(SLICE)/views
+# the top reads the slice through these views, written from the routed slice.
+# SLICE_VIEW_STAGE=6_cts writes them from the slice's clock tree instead, with
+# placement parasitics, so that the top can start while the slice routes.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS ?= build/$(SLICE)/views$(if $(filter final,$(SLICE_VIEW_STAGE)),,_$(SLICE_VIEW_STAGE))
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
 VIEWS_mayapple := $(VIEW_FILES)
@@ -53,7 +62,8 @@ define run_stage
 	echo "$* $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn scan global place views slice-place top-place ci-flow clean-level FORCE
+.PHONY: synth floorplan pdn scan global place cts global-route final gds views slice-place top-place \
+	slice-final top-final ci-flow clean-level FORCE
 
 synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -61,13 +71,23 @@ pdn: build/$(LEVEL)/3_pdn.odb
 scan: build/$(LEVEL)/4_scan.odb
 global: build/$(LEVEL)/5_1_global.odb
 place: build/$(LEVEL)/5_place.odb
+cts: build/$(LEVEL)/6_cts.odb
+global-route: build/$(LEVEL)/7_1_global_route.odb
+final: build/$(LEVEL)/final.odb
+gds: build/$(LEVEL)/final.gds
 views: $(VIEW_FILES)
 
 slice-place:
 	$(MAKE) place LEVEL=$(SLICE)
 
-top-place: slice-place
+top-place: views
 	$(MAKE) place LEVEL=$(TOP)
+
+slice-final:
+	$(MAKE) gds LEVEL=$(SLICE)
+
+top-final: views slice-final
+	$(MAKE) gds LEVEL=$(TOP)
 
 # synthesis
 build/%/1_synth.hash: FORCE
@@ -110,8 +130,42 @@ build/%/5_place.hash: build/%/5_1_global.odb FORCE
 build/%/5_place.odb: build/%/5_place.hash
 	$(call run_stage,5_place,$(OPENROAD) flow/place.tcl)
 
-# abstract and timing views of the placed slice, one corner a session
-$(SLICE_VIEWS)/views.hash: build/$(SLICE)/5_place.odb FORCE
+# clock tree
+build/%/6_cts.hash: build/%/5_place.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/cts.tcl flow/hold.tcl $< $(SDC_$*))
+
+# the top repairs hold in a fast-corner session of its own
+HOLD_STAGE_mayapple = $(OPENROAD) flow/hold.tcl
+HOLD_STAGE_mayapple_slice = true
+
+build/%/6_cts.odb: build/%/6_cts.hash
+	$(call run_stage,6_cts,$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,6_hold,$(HOLD_STAGE_$*))
+
+# routing, fill and the final database
+build/%/7_1_global_route.hash: build/%/6_cts.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/global_route.tcl $< $(SDC_$*))
+
+build/%/7_1_global_route.odb: build/%/7_1_global_route.hash
+	$(call run_stage,7_1_global_route,$(OPENROAD) flow/global_route.tcl)
+
+build/%/final.hash: build/%/7_1_global_route.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/detail_route.tcl $<)
+
+build/%/final.odb: build/%/final.hash
+	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
+
+# GDS, with the slice's own GDS in the top's
+GDS_mayapple_slice :=
+GDS_mayapple := build/$(SLICE)/final.gds
+KIT_GDS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds))
+
+build/%/final.gds: build/%/final.odb $$(GDS_$$*) flow/gds.py
+	$(call run_stage,8_gds,$(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$*/final.def -rd top_name=$* \
+	  -rd gds_files="$(KIT_GDS) $(GDS_$*)" -rd empty_cells="$(EMPTY_CELLS)" -rd gds_out=$@)
+
+# abstract and timing views of the routed slice, one corner a session
+$(SLICE_VIEWS)/views.hash: build/$(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE
 	$(call record_inputs,flow/common.tcl flow/views.tcl $< $(SDC_$(SLICE)))
 
 $(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/views.hash
@@ -124,7 +178,7 @@ define slice_view
 	@mkdir -p build/$(SLICE)/logs
 	@echo "$(SLICE) view $(2)"
 	@start=$$(date +%s); \
-	if ! LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) VIEW="$(2)" \
+	if ! LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) VIEW="$(2)" VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  $(OPENROAD) flow/views.tcl > build/$(SLICE)/logs/6_view_$(1).log 2>&1; then \
 	  tail -n 30 build/$(SLICE)/logs/6_view_$(1).log; exit 1; \
 	fi; \
@@ -140,9 +194,50 @@ ci-flow: build/$(SLICE)/5_1_global.odb
 clean-level:
 	rm -rf build/$(LEVEL)
 
+# sign-off of both levels, the slice first because the top's check of levels
+# reads the slice's own run, then the shift workload's power and drop, then
+# the project's own scripts. Each step runs even when one before it failed,
+# so that every miss is known, and the target fails at the end.
+SIGNOFF_THREADS := 8
+SIGNOFF_RUNS := signoff-slice signoff-slice-shift signoff-top signoff-top-shift \
+	scan-shift-slice scan-shift-top four-state own-checks
+
+.PHONY: signoff $(SIGNOFF_RUNS)
+
+scan-shift-slice: build/$(SLICE)/final.odb
+	$(MAKE) --no-print-directory scan-shift LEVEL=$(SLICE)
+
+scan-shift-top: build/$(TOP)/final.odb build/$(SLICE)/final.odb
+	$(MAKE) --no-print-directory scan-shift LEVEL=$(TOP)
+
+signoff:
+	@failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-slice: build/$(SLICE)/final.gds
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS)
+
+signoff-slice-shift: build/$(SLICE)/final.gds
+	signoff run signoff/$(SLICE).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(SLICE)-shift
+
+# bump feed points for the top's drop analysis, from its power grid stage
+signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl build/$(TOP)/reports/bumps.txt $@
+
+signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+
+signoff-top-shift: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
+	signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
+
 FORCE:
 
 # tests, models and CI
 include tb/bench.mk
 include formal/model.mk
+include scripts/checks.mk
+include scripts/signoff_scripts.mk
 include ci.mk

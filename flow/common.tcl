@@ -66,6 +66,21 @@ set synchronizer_pattern *sync*
 # placement
 set place_density 0.62
 
+# clock tree and repair, in ps
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_branch_buffer BUFx4f_ASAP7_75t_L
+set branch_step 20e-12
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 10
+
+# routing
+set route_adjustment 0.25
+set route_adjustment_m2 0.35
+set route_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
 # routability-driven placement took two thirds of the slice's placement time
 # without reaching its target, so congestion is judged by global routing
 # after placement instead.
@@ -100,6 +115,20 @@ proc read_timing_views {corner} {
   }
   if {$level eq "mayapple"} {
     read_liberty $::env(SLICE_VIEWS)/mayapple_slice_[string tolower $corner].lib
+  }
+}
+
+# slow and fast corners in one session, for repair after the clock tree
+proc read_corner_views {} {
+  global level
+  define_corners ss ff
+  foreach {corner kit_corner} {ss SS ff FF} {
+    foreach file [concat [cell_libs $kit_corner {LVT RVT SLVT}] [macro_libs]] {
+      read_liberty -corner $corner $file
+    }
+    if {$level eq "mayapple"} {
+      read_liberty -corner $corner $::env(SLICE_VIEWS)/mayapple_slice_$corner.lib
+    }
   }
 }
 

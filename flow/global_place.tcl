@@ -11,14 +11,16 @@ if {$routability_driven} {
 global_placement {*}$placement_modes -density $place_density
 
 # scan chains are stitched by location, eight per group. Each chain takes an
-# equal share of the flops in a vertical strip and runs down one half of the
-# strip and up the other, so that it starts and ends near the north edge,
-# where the scan ports are.
+# equal share of the flops in a vertical strip. Inside a strip the chain
+# visits one clock domain (the root clock or one clock gate's output) after
+# another, from north to south, because a shift path between two domains
+# meets the skew between their trees and needs hold buffers.
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $scan_flop_cell} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set domain [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $domain]
   }
 }
 set flops [lsort -integer -index 1 $flops]
@@ -72,11 +74,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
-  set half [expr {($length + 1) / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  set domain_y [dict create]
+  foreach entry $strip {
+    dict lappend domain_y [lindex $entry 3] [lindex $entry 2]
+  }
+  set domains {}
+  dict for {domain ys} $domain_y {
+    lappend domains [list $domain [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+  }
+  set rank [dict create]
+  set index 0
+  foreach entry [lsort -real -decreasing -index 1 $domains] {
+    dict set rank [lindex $entry 0] $index
+    incr index
+  }
+  set keyed {}
+  foreach entry $strip {
+    lappend keyed [list [lindex $entry 0] [dict get $rank [lindex $entry 3]] [lindex $entry 2]]
+  }
   set order {}
-  foreach entry [concat $down $up] {
+  foreach entry [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $keyed]] {
     lappend order [lindex $entry 0]
   }
 
@@ -94,7 +111,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last_output [[lindex $order end] findITerm QN]
   output_net $block $last_output
   connect_port $block "scan_out\[$chain\]" $last_output
-  puts "scan chain $chain: $length flops"
+  puts "scan chain $chain: $length flops, [dict size $domain_y] clock domains"
 }
 
 global_connect

@@ -1,11 +1,12 @@
 source [file dirname [info script]]/common.tcl
 
-set views $build_dir/views
+set views $::env(SLICE_VIEWS)
 file mkdir $views
 set view [lindex $::env(VIEW) 0]
+set source_odb $build_dir/$::env(VIEW_STAGE).odb
 
 if {$view eq "lef"} {
-  read_db $build_dir/5_place.odb
+  read_db $source_odb
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   exit
 }
@@ -13,8 +14,8 @@ if {$view eq "lef"} {
 # one corner per session, or every view takes the slow clock-to-output.
 set corner [lindex $::env(VIEW) 1]
 read_timing_views [string toupper $corner]
-read_db $build_dir/5_place.odb
-set_parasitics
+read_db $source_odb
+set ::clock_tree_built 1
 
 # the port's driving cell would be counted into every arc, so the constraints
 # are read with set_driving_cell left out.
@@ -31,5 +32,19 @@ set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early [expr {0.90 / 0.95}] [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late [expr {1.10 / 1.05}] [get_lib_cells */fakeregfile_128x64]
 
-estimate_parasitics -placement
+# parasitics extracted from the routed slice; an early view of an unrouted
+# stage estimates them from placement
+set_propagated_clock [all_clocks]
+if {$::env(VIEW_STAGE) eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+}
+# mean arrival at the slice's registers, by which the top feeds the clock
+# pin ahead of its own registers
+set handle [open $views/${level}_$corner.latency w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
+
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -1,0 +1,356 @@
+source [file dirname [info script]]/common.tcl
+set separate_hold_repair [expr {$level eq "mayapple"}]
+set late_tolerance 30e-12
+
+read_corner_views
+read_db $build_dir/5_place.odb
+set_parasitics
+read_sdc $::env(SDC)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+
+# clock wires are estimated on M5, which the router gives them, instead of
+# the platform's average layer
+set_wire_rc -clock -layer M5
+
+# the tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the registers, so their clock pins are taken off the tree here and
+# joined to the nearest register's leaf net afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mayapple_slice"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# the net above the tree's buffers that drives a leaf net
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels
+
+# each SRAM clock pin joins the leaf net of the nearest register clocked from
+# the same root net
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop_cell} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL" || [clock_root [$clock_pin getNet]] ne $root_name} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf
+    }
+  }
+  if {$best eq ""} {
+    error "no register on $root_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+
+# port budgets count from the built tree's mean arrival, so the constraints
+# are read again
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# the clock gates' branches are balanced against the ungated registers. The
+# tree builder clocks each gate early by its branch's estimated delay and
+# pads the ungated branch with delay buffers, which left the gated registers
+# up to 170 ps ahead of the rest. The padding is removed and each gated
+# branch that is early gets buffers between its gate and its tree.
+proc clock_branch {block iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return root
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
+proc branch_latencies {block corner} {
+  estimate_parasitics -placement
+  set latency [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set latency [get_full_name $pin] [dict get $corners $corner]
+    }
+  }
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name "[$inst getName]/CLK"
+    if {![dict exists $latency $name]} {
+      continue
+    }
+    dict lappend branches [clock_branch $block $clock_pin] [dict get $latency $name]
+  }
+  return $branches
+}
+
+# one clock buffer between a net's driver and all its loads. insert_buffer
+# crashes in this version when it names the new instance, so the buffer is
+# made in the database and placed at its driver for legalization later.
+proc add_clock_buffer {block net master_name} {
+  set index [llength [$block getInsts]]
+  while {[$block findInst "clock_delay_$index"] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clock_delay_$index"]
+  set output [odb::dbNet_create $block "clock_delay_net_$index"]
+  $output setSigType CLOCK
+  set driver_location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_location [[$iterm getInst] getLocation]
+    } elseif {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  if {$driver_location eq {}} {
+    set driver_location [[lindex [$output getITerms] 0] getAvgXY]
+    set driver_location [lrange $driver_location 1 2]
+  }
+  $inst setLocation {*}$driver_location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set block [ord::get_db_block]
+set padding {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf* [$inst getName]]} {
+    lappend padding [$inst getName]
+  }
+}
+if {[llength $padding] > 0} {
+  remove_buffers {*}$padding
+}
+
+# at the top, a gated branch that ends late (the AXI clock's gate) moves to
+# the root net, and the root is delayed until the top's registers are as
+# late as the latest slice's registers behind its long clock wire. The loop
+# below then brings the early branches up to that.
+if {$level eq "mayapple"} {
+  set handle [open $::env(SLICE_VIEWS)/mayapple_slice_ss.latency]
+  set slice_latency [expr {[string trim [read $handle]] * 1e-12}]
+  close $handle
+
+  set branches [branch_latencies $block ss]
+  set root_mean [mean [dict get $branches root]]
+  dict for {branch values} $branches {
+    if {$branch eq "root" || [mean $values] < $root_mean + $late_tolerance} {
+      continue
+    }
+    set clock_pin [[$block findInst $branch] findITerm CLK]
+    set root_net [$block findNet [clock_root [$clock_pin getNet]]]
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+    puts [format "%s: branch at %.1f ps, moved to %s" $branch [expr {[mean $values] * 1e12}] [$root_net getName]]
+  }
+
+  set branches [branch_latencies $block ss]
+  set root_mean [mean [dict get $branches root]]
+  set latest $root_mean
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {[string match */clk [get_full_name $pin]] && [string match u_slice* [get_full_name $pin]]} {
+        set latest [expr {max($latest, [dict get $corners ss] + $slice_latency)}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $scan_flop_cell && [clock_branch $block [$inst findITerm CLK]] eq "root"} {
+      set root_net [$block findNet [clock_root [[$inst findITerm CLK] getNet]]]
+      break
+    }
+  }
+
+  # a buffer on the root net drives the whole tree, so its delay is measured
+  # after each round instead of taken from the branches' step
+  set step $branch_step
+  for {set round 0} {$round < 3} {incr round} {
+    set stages [expr {int(round(($latest - $root_mean) / $step))}]
+    puts [format "root %s at %.1f ps, latest slice at %.1f ps, %d buffers added" [$root_net getName] \
+      [expr {$root_mean * 1e12}] [expr {$latest * 1e12}] [expr {max($stages, 0)}]]
+    if {$stages <= 0} {
+      break
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_clock_buffer $block $root_net $clock_branch_buffer
+    }
+    set before $root_mean
+    set root_mean [mean [dict get [branch_latencies $block ss] root]]
+    set step [expr {max(($root_mean - $before) / $stages, 2e-12)}]
+  }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set branches [branch_latencies $block ss]
+  set target [mean [dict get $branches root]]
+  set inserted 0
+  dict for {branch values} $branches {
+    if {$branch eq "root"} {
+      continue
+    }
+    set stages [expr {int(round(($target - [mean $values]) / $branch_step))}]
+    set net [[[$block findInst $branch] findITerm GCLK] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_clock_buffer $block $net $clock_branch_buffer
+      incr inserted
+    }
+  }
+  set all {}
+  dict for {branch values} $branches {
+    lappend all {*}$values
+  }
+  puts [format "clock balance round %d: ungated mean %.1f ps, registers %.1f to %.1f ps, %d buffers added" \
+    $round [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}] $inserted]
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# each slice's registers sit behind its clock pin by the slice's own tree,
+# whose mean arrival its view states, so the pin is fed that much ahead of
+# the top's registers with buffers on its net
+if {$level eq "mayapple"} {
+  set branches [branch_latencies $block ss]
+  set target [expr {[mean [dict get $branches root]] - $slice_latency}]
+  set pin_latency [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set pin_latency [get_full_name $pin] [dict get $corners ss]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mayapple_slice"} {
+      continue
+    }
+    set name "[$inst getName]/clk"
+    set stages [expr {int(round(($target - [dict get $pin_latency $name]) / $branch_step))}]
+    set net [[$inst findITerm clk] getNet]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_clock_buffer $block $net $clock_branch_buffer
+    }
+    puts [format "%s: pin at %.1f ps, target %.1f ps, %d buffers added" $name \
+      [expr {[dict get $pin_latency $name] * 1e12}] [expr {$target * 1e12}] [expr {max($stages, 0)}]]
+  }
+}
+
+# scan_en is left free while repairing, so that the shift paths from each
+# flop to the next on its chain get their hold repair at the clock tree's
+# real skew.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_to $reports/cts_before_repair.txt {
+  {report_worst_slack -max -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_clock_skew -digits 1}
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share
+
+# hold repair stops at its buffer budget, which is the specification's share
+# of cell area. What is left stands in the reports. The top repairs hold in
+# a session of its own (flow/hold.tcl), because with both corners loaded its
+# AXI clock, generated behind a gate, gets the slow latency up to the gate
+# at the fast corner too, which showed hold misses of 360 ps that one corner
+# alone does not have.
+if {!$separate_hold_repair} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build_dir/6_cts.odb
+
+estimate_parasitics -placement
+report_long_paths $reports/cts_paths.txt
+report_to $reports/cts_timing.txt {
+  {report_clock_skew -digits 1}
+  {report_clock_latency -digits 1}
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew}}
+  {report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}}
+}
+report_to $reports/cts_cells.txt {
+  report_design_area
+  report_cell_usage
+  report_vt_share
+}

@@ -1,0 +1,40 @@
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+
+# the technology file names its LEF relative to the flow's folder, so the
+# path is given in full, or the DEF's vias are lost with only a warning
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"no cell {top_name} in {def_file}")
+
+for path in gds_files.split():
+    layout.read(path)
+
+# cells that the DEF placed but no GDS drew
+allowed_empty = [name for name in empty_cells.split()]
+missing = []
+for cell_index in top.each_child_cell():
+    cell = layout.cell(cell_index)
+    if cell.is_empty() and cell.name not in allowed_empty:
+        missing.append(cell.name)
+if missing:
+    sys.exit("cells without layout: " + " ".join(sorted(missing)[:20]))
+
+# cells read from the libraries that the block does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.delete_cell_rec(cell.cell_index())
+
+layout.write(gds_out)
+print(f"{gds_out}: {top.child_cells()} child cells")

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/common.tcl
+
+read_corner_views
+read_db $build_dir/6_cts.odb
+set_parasitics
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/global_route_congestion.rpt
+
+# repair on global-route parasitics, then reroute the nets that changed
+estimate_parasitics -global_routing
+report_to $reports/global_route_before_repair.txt {
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_worst_slack -min -digits 1}
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_incremental.rpt
+check_placement -verbose
+global_connect
+write_db $build_dir/7_1_global_route.odb
+
+estimate_parasitics -global_routing
+report_long_paths $reports/global_route_paths.txt
+report_to $reports/global_route_timing.txt {
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+  {report_clock_skew -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}}
+  {report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew}}
+}
+report_to $reports/global_route_cells.txt {
+  report_design_area
+  report_vt_share
+}
