@@ -1,0 +1,44 @@
+CHECKS_DIR := build/checks
+FOUR_STATE_LEVEL ?= $(TOP)
+SLICE_NETLIST ?= build/$(SLICE)/final.v
+TOP_NETLIST ?= build/$(TOP)/final.v
+export SLICE_NETLIST TOP_NETLIST
+
+.PHONY: scan-shift four-state scan-shift-mutants four-state-mutant
+
+scan-shift:
+	THREADS=$(THREADS) scripts/scan_shift/run.sh $(LEVEL)
+
+four-state:
+	scripts/four_state/run.sh $(FOUR_STATE_LEVEL)
+
+# each check must fail on a broken copy of the netlist
+netlist_variable = $(if $(filter $(SLICE),$(1)),SLICE_NETLIST,TOP_NETLIST)
+netlist = $($(call netlist_variable,$(1)))
+
+scan-shift-mutants:
+	@mkdir -p $(CHECKS_DIR)/mutants
+	@for mode in swap-si se-low; do \
+	  mutant=$(CHECKS_DIR)/mutants/$(LEVEL)_$$mode; \
+	  python3 scripts/scan_shift/mutate.py $$mode $(call netlist,$(LEVEL)) $$mutant.v || exit 1; \
+	  if env $(call netlist_variable,$(LEVEL))=$$mutant.v SCAN_WORK=$$mutant THREADS=$(THREADS) \
+	      scripts/scan_shift/run.sh $(LEVEL); then \
+	    echo "mutant $$mode passed the scan shift check"; exit 1; \
+	  fi; \
+	  echo "mutant $$mode caught"; \
+	done
+
+# a flop whose lost reset leaves a control output unknown
+RESET_MUTANT_FLOP_mayapple_slice := u_result.stored[0]_reg
+RESET_MUTANT_FLOP_mayapple := u_control.read_step[0]_reg
+
+four-state-mutant:
+	@mkdir -p $(CHECKS_DIR)/mutants
+	@mutant=$(CHECKS_DIR)/mutants/$(FOUR_STATE_LEVEL)_drop_reset; \
+	python3 scripts/scan_shift/mutate.py drop-reset --flop '$(RESET_MUTANT_FLOP_$(FOUR_STATE_LEVEL))' \
+	  $(call netlist,$(FOUR_STATE_LEVEL)) $$mutant.v || exit 1; \
+	if env $(call netlist_variable,$(FOUR_STATE_LEVEL))=$$mutant.v FOUR_STATE_WORK=$$mutant \
+	    scripts/four_state/run.sh $(FOUR_STATE_LEVEL); then \
+	  echo "mutant passed the four-state check"; exit 1; \
+	fi; \
+	echo "mutant caught"
