@@ -41,10 +41,10 @@ ci-lock:
 	signoff lock
 
 ci-function-top:
-	signoff run signoff/mayapple.toml --only lock,design,bench,mutants -j $(ci_cores) --out $(ci_dir)/mayapple.function
+	signoff run signoff/mayapple.toml --only lock,design,bench,coverage,mutants -j $(ci_cores) --out $(ci_dir)/mayapple.function
 
 ci-function-slice:
-	signoff run signoff/mayapple_slice.toml --only lock,design,bench,mutants -j $(ci_cores) --out $(ci_dir)/mayapple_slice.function
+	signoff run signoff/mayapple_slice.toml --only lock,design,bench,coverage,mutants -j $(ci_cores) --out $(ci_dir)/mayapple_slice.function
 
 ci-synth-top:
 	$(MAKE) --no-print-directory synth LEVEL=mayapple

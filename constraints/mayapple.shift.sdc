@@ -51,7 +51,7 @@ for {set group 0} {$group < 5} {incr group} {
   set inputs [get_ports [lmap bit $bits {string cat scan_in\[ $bit \]}]]
   set outputs [get_ports [lmap bit $bits {string cat scan_out\[ $bit \]}]]
   if {$group == 0} {
-    set inputs [concat $inputs [get_ports -filter "direction == input" {contrib* result* axi_*}]]
+    set inputs [concat $inputs [get_ports -filter "direction == input" {contrib* result* axi_a* axi_w* axi_bready axi_rready axi_clk_en}]]
     set outputs [concat $outputs [get_ports -filter "direction == output" {contrib* result* axi_*}]]
     set outside [at_mean_arrival scan_group0]
   } else {

@@ -1,4 +1,4 @@
-include = "signoff/mayapple.limits.toml"
+include = ["signoff/mayapple.limits.toml", "signoff/workload/mayapple_$workload.toml", "signoff/mayapple.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -47,6 +47,10 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "both resets assert asynchronously and are released through a two-flop synchronizer in their own clock domain"
 
-[power]
-mode = "func"
-macro_mw = { fakeram7_256x256 = 3.0, fakeregfile_64x64 = 0.6 }
+[[mutants.keep]]
+module = "mayapple_delay_chain"
+reason = "its cell delays are its function, which zero-delay simulation of the RTL cannot show, and it clocks only the shift mode"
+
+# the functional workload by default; -D workload=shift for the shift variant
+[vars]
+workload = "func"

@@ -1,4 +1,4 @@
-include = "signoff/mayapple_slice.limits.toml"
+include = ["signoff/mayapple_slice.limits.toml", "signoff/workload/mayapple_slice_$workload.toml"]
 design = "designs/mayapple_slice.json"
 
 [files]
@@ -57,6 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and the chains are stitched in the placed database, after synthesis"
 
-[power]
-mode = "func"
-macro_mw = { fakeregfile_128x64 = 1.2 }
+# the functional workload by default; -D workload=shift for the shift variant
+[vars]
+workload = "func"
