@@ -191,6 +191,25 @@ ci-flow: build/$(SLICE)/5_1_global.odb
 	@LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) \
 	  $(OPENROAD) flow/check.tcl 2>&1 | tee build/$(SLICE)/logs/check.log
 
+# hand-off: GDS, abstract, netlist and parasitics of both levels, the
+# slice's timing views and the constraints by mode
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: build/$(SLICE)/final.gds build/$(TOP)/final.gds $(VIEW_FILES)
+	@mkdir -p $(HANDOFF)
+	@for level in $(SLICE) $(TOP); do \
+	  LEVEL=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
+	    $(OPENROAD) flow/handoff.tcl > build/$$level/logs/9_handoff.log 2>&1 \
+	    || { tail -n 20 build/$$level/logs/9_handoff.log; exit 1; }; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	  for mode in func shift capture; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+	done
+	cp $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
+
 clean-level:
 	rm -rf build/$(LEVEL)
 

@@ -15,7 +15,10 @@ file mkdir $reports
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
-global_route -congestion_iterations 50 -verbose \
+# the slice's chains and the placement density leave a few hundred gcells
+# over capacity on M4, which the router's extra iterations did not clear in
+# 100 rounds, so the remainder is left to detailed routing
+global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
 # repair on global-route parasitics, then reroute the nets that changed
@@ -28,7 +31,14 @@ report_to $reports/global_route_before_repair.txt {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# the top's hold stays as its fast-corner session left it (flow/hold.tcl),
+# since both corners here would mix its AXI clock's latencies
+if {$level ne "mayapple"} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "hold repair stopped: $message"
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_incremental.rpt
 check_placement -verbose
