@@ -46,9 +46,13 @@ while {$changed} {
 }
 puts "removed $removed cells that drove no load"
 
+# the first full pass stops the router early and keeps what is left, so
+# that every class of violation is seen in one run of sign-off
+set first_pass_iterations 24
+
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 detailed_route -bottom_routing_layer M2 -top_routing_layer [top_routing_layer] \
-  -output_drc $reports/detail_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  -output_drc $reports/detail_route_drc.rpt -droute_end_iter $first_pass_iterations -verbose 1
 write_db $build_dir/7_2_detail_route.odb
 
 # fill, which needs no routing, then the final database, netlist and DEF
