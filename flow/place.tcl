@@ -8,6 +8,13 @@ set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 # electrical and setup repair at the slow corner
 estimate_parasitics -placement
 
+# the clock selects and the delay chain are placed as written: repair once
+# cloned the core clock's select, which split the top's clock tree in two
+set clock_cells [get_cells -quiet {*u_clock_select* *u_delay_chain*}]
+if {[llength $clock_cells] > 0} {
+  set_dont_touch $clock_cells
+}
+
 # functional constraints hold scan_en and test_mode at 0, and repair_design
 # leaves nets under case analysis alone, so their buffer trees are built with
 # the case lifted.
