@@ -15,10 +15,20 @@ file mkdir $reports
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
-# the slice's chains and the placement density leave a few hundred gcells
-# over capacity on M4, which the router's extra iterations did not clear in
-# 100 rounds, so the remainder is left to detailed routing
-global_route -congestion_iterations 20 -allow_congestion -verbose \
+# the router answers congestion by dropping the clock tree's non-default
+# rule from one net at a time and starting its extra rounds again, which
+# went on for over an hour on the slice, so the rule is taken off every net
+# here. The few hundred gcells still over capacity on M4 are left to
+# detailed routing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rule taken off $cleared nets"
+global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
 # repair on global-route parasitics, then reroute the nets that changed
