@@ -7,7 +7,9 @@ requirements and the plan alone, and only faults shown by a failing case were re
 DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each of these cases held
 for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. The fix named is the
 one now in the specification, except for M-2, which is open. A later change of the architecture gets
-the same review.
+the same review. The last column gives what the covering runs showed at RTL freeze: the bench and
+model results come from signoff's bench, coverage and mutant checks on commit ef04c92, and the
+flow results from the first full pass (runs/runs.rst, runs slice-c and top-b).
 
 Bench runs are named by their run name, the two Murphi models are the ordering model and the tracker
 model (*Mayapple-NRE specification*, section Model checking), and flow checks are named by what they
@@ -15,13 +17,14 @@ produce.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 6 28 7 25 17 17
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Back-to-back contributions to one line return to the adder after two cycles (FP32), three
        (after an idle cycle) or four (BF16). Forwarding from the second adder stage alone missed
@@ -31,6 +34,7 @@ produce.
        returns them, and each operand takes the youngest match for every distance from two cycles
        to the write-to-read delay.
      - tracker model, forward run (contributions 0 to 8 cycles apart in both formats)
+     - Pass. Note that the distance-two select is never used, because transfers to one entry are at least three cycles apart.
    * - DR-2
      - All members of a line arrive in one cycle. Rank 1 is parked and released at once, and its
        release read takes the staging port ahead of its own park write and reads a stale word.
@@ -38,6 +42,7 @@ produce.
      - A release whose slot is still in the ingress buffer takes the beats from the buffer and
        cancels the park write.
      - ordering model, order run (all members in one cycle)
+     - Pass (order run, ordering model)
    * - DR-3
      - Two slices release contributions parked on one stream in the same cycle, which needs two
        staging reads and two beats on one crossbar input.
@@ -45,6 +50,7 @@ produce.
      - Each stream has an admission arbiter in the top that admits one transfer per two cycles,
        and a slice advances its next rank only on admission.
      - ordering model, order run (two slices sharing one stream)
+     - Pass (ordering model, order run)
    * - DR-4
      - The latency table left out the register on each side of the slice boundary and the 4-lane
        BF16 case, which reaches about 19 cycles.
@@ -52,6 +58,7 @@ produce.
      - The latency budget counts the registers on both sides of the slice boundary, and the slice
        keeps 8 lanes.
      - latency run (latency_cycles in both formats)
+     - latency_cycles 16 (FP32 14, BF16 16) against 18
    * - DR-5
      - Four BF16 members arriving in falling port order need one more pass per waiting member and
        exceed 18 cycles.
@@ -59,12 +66,14 @@ produce.
      - None in the design, since in-order addition is what makes sums reproducible. The limit
        applies to an uncontended line, and the worst order is reported beside it.
      - latency run (latency_worst_order_cycles)
+     - latency_worst_order_cycles 28 (FP32 26, BF16 28), reported
    * - DR-6
      - scan_en switched the clock selects while staggered pulses were in flight, so late groups
        missed their last shift edge, or all groups got an edge at once.
      - high
      - scan_en and test_mode change only while both clocks are held low, with the windows of R2-4.
      - scan shift simulation through shift, capture and shift
+     - The scan shift simulation passes on the slice's clock-tree netlist (8 chains of 1,187 and 1,188 flops) and on a top netlist with four slices (40 chains), with no clock change inside a window. Not yet run on the routed netlists.
    * - DR-7
      - Timed against the tester's edge, the last group's scan_out arrived about 0.7 ns late and its
        scan_in needed about 1.3 ns of hold delay.
@@ -72,6 +81,7 @@ produce.
      - Scan ports are budgeted from the mean clock arrival of their own group, and the integration
        notes give the group offsets to the chip's test logic.
      - shift-mode signoff timing, stagger script
+     - Not yet run: signoff timing in shift needs the routed levels.
    * - DR-8
      - A group rewritten while one of its lines was open ranked a later member against the new
        mask, and the line never finished.
@@ -79,12 +89,14 @@ produce.
      - The tracker captures mask and format when the line opens and ranks the line against that
        copy, so a table write applies to lines opened later.
      - table run
+     - Pass
    * - DR-9
      - Stalling a stream on a contract breach hung every line that had a member on that stream.
      - medium
      - A breach is dropped, counted and flagged in a sticky status bit. A line that cannot finish
        is cleared by a flush or by core reset.
      - breach run
+     - Pass
    * - DR-10
      - In shift the kit's scan flops check D against the clock, so top-to-slice paths failed hold
        by about 1.2 ns under the stagger.
@@ -92,6 +104,7 @@ produce.
      - Each group's shift clock is a generated clock at its select, and paths between groups are
        false because scan_en selects the scan input and chains stay within one group.
      - shift-mode signoff timing, scan shift simulation
+     - Not yet run in signoff timing. The scan shift simulation keeps every chain in its group.
    * - DR-11
      - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
        OCV.
@@ -99,17 +112,20 @@ produce.
      - One tapped delay chain with taps about 400 ps apart at FF, set after clock tree synthesis
        from the measured arrivals at both corners.
      - stagger script
+     - On placed data only, the delay chain gives about 720 ps per tap at SS and 360 ps at FF. Not yet run on the routed design.
    * - DR-12
      - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
      - low
      - The stream wires cross on M6, and the top grid keeps M6 and M7 off the staging column.
      - global-route congestion map, floorplan check script
+     - The floorplan check passes at the slice in CI, and at the placed top except for two constant result address pins placed outside their slice's span. The top's placement congestion estimate is 798 overflow. The top's routed congestion map is not made yet.
    * - R2-1
      - A contribution whose second beat was delayed by idle cycles was requested with its first
        beat, then released before the second beat existed, and read a stale staging word.
      - high
      - The request is sent only after the second beat is in the ingress and the pairing is good.
      - order run (30 idle cycles between the beats), ordering model
+     - Pass
    * - R2-2
      - A grant that waited for its stream used a partial sum that had already left the history,
        and two admitted transfers could meet at the slice input.
@@ -118,6 +134,7 @@ produce.
        lapsed release retried, and the slice spaces its transfers so that admitted beats never
        overlap.
      - tracker model, ordering model, order and random runs
+     - Pass
    * - R2-3
      - After a table write, the ingress checked the live table and dropped a member of an open line
        as a non-member, so the line never finished.
@@ -125,6 +142,7 @@ produce.
      - The ingress forwards the table entry with the request, and the tracker checks an open line
        against its captured mask.
      - table run
+     - Pass
    * - R2-4
      - With one shift period of both clocks low as the only rule, scan_en could change while the
        last group's delayed pulse was still high, cutting it short.
@@ -132,6 +150,7 @@ produce.
      - Both clocks are held low from 4.0 ns plus the latest group's slow-corner arrival before a
        change of scan_en or test_mode until 4.0 ns after it.
      - scan shift simulation, stagger script
+     - The scan shift simulation's monitor found no clock change inside a window. The stagger script has not run on routed data.
    * - R2-5
      - An asynchronous reset assertion reached the synchronous-reset AXI write registers inside
        their setup window, so a write could land at a wrong group in all four tables.
@@ -139,6 +158,7 @@ produce.
      - Two plain flops follow each synchronizer, and every synchronous reset comes from the second,
        so assertion is timed to the clock in the same way as release.
      - resets run, signoff timing in func mode
+     - Pass in the resets run. Func-mode signoff timing: not yet run on the routed top
    * - R2-6
      - After a flush, a late contribution reopened the line, which then waited forever, and the
        switch never learned that the entry was free.
@@ -146,6 +166,7 @@ produce.
      - A flush holds the entry FLUSHED and drops arrivals until software frees it, and software
        then tells the switch.
      - breach run (late contribution after a flush)
+     - Pass
    * - M-1
      - A grant of a line lapses and is parked. The line is flushed and its entry freed while the
        park write is still pending, and the entry's next line parks a contribution in the same
@@ -155,6 +176,7 @@ produce.
      - A park into a staging slot cancels an older park write to the same slot that is still
        pending in the contribution buffer.
      - ordering model
+     - Pass (breach run, flush and free swept a cycle at a time)
    * - M-2
      - A flushed entry is freed while a late contribution of the flushed line still waits in the
        slice's request queue. The request is decided after the FREE and reopens the line, which
@@ -162,4 +184,6 @@ produce.
      - medium
      - Open. Software frees the entry only after the FLUSHED drop count shows that the line's
        remaining contributions have been dropped. The slice does not yet hold such a FREE back.
-     - ordering model, which holds the FREE back as intended, so nothing checks the RTL yet
+     - ordering model, which holds the FREE back as intended, and the bench case under
+       +known_miss=m2 (make bench-misses)
+     - Fails, as expected, in the bench case run by make bench-misses

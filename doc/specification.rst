@@ -724,70 +724,65 @@ and clock, reset and test on their north edge.
 Outline
 -------
 
-Slice utilization of 54% sets the slice area, with every flop counted at its scan size. The plan
-estimated 28,000 instances per slice and 17,000 in the top. Both were too low, because the
-contribution buffers, the result stages and the tracker state take more cells than planned. The
-first synthesis and placement give the figures below. They are estimates until RTL freeze, when the
-outline is derived again from them in the same way.
+The outline is fixed at RTL freeze (section RTL freeze) and is derived from the frozen RTL by the
+floorplan stage of the flow, in the steps below. Slice utilization of 54% sets the slice area,
+with every flop counted at its scan size, because scan flops replace the plain ones before
+placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
    * - Figure
-     - First synthesis and placement
+     - At RTL freeze
    * - Slice, synthesized
-     - 60,800 to 72,600 cells, depending on the ABC script
-   * - Slice, placed
-     - 56,145 instances, including 9,496 flops, 7,990 repair buffers and 2,770 tap cells
-   * - Slice die
-     - 150.8 x 111.5 um, 54.5% utilization after scan insertion
+     - 48,654 cells
+   * - Slice cells at scan size, and its four partial-sum SRAMs
+     - 7,449 um\ :sup:`2` and 1,124 um\ :sup:`2`
+   * - Slice core area A at 54%
+     - (7,449 + 1,124) / 0.54 = 15,876 um\ :sup:`2`
    * - Top without the slices, synthesized
-     - 46,700 cells, of which about 17,600 are flops
+     - 52,330 cells, 47,418 without buffers and ties
 
-After scan insertion the slice's cells and partial-sum macros take about 8,710 um\ :sup:`2`, so the
-core is 8,710 / 0.545 = 15,980 um\ :sup:`2` (147.6 x 108.3 um), with a margin of about 1.6 um on
-each side.
+The plan estimated 28,000 instances per slice and 17,000 in the top. Both were too low, because
+the contribution buffers, the result stages and the tracker state take more cells than planned.
 
-The top's width W is the sum of the west part, the slice width w and an east strip. The west part is
-about 100 um wide. Its macro column takes 33.25 um of staging SRAM, 8.36 um of table and three 2 um
-halos, about 48 um. The crossbar carries about 1,560 north-south wires: 256 data and 87 request
-wires for each stream, and about 47 decision, transfer and control wires for each slice. M3, M5 and
-M7 offer 64 tracks per um together, and about half of them are left for through wires over the
-ingress logic, so the crossbar needs about 1,560 / 30 = 52 um. The east strip of 10 um holds the
-four result output stages, about 4,850 register bits or 1,800 um\ :sup:`2` of flops, at about half
-utilization.
-
-The top's height H is four slices, three channels of 10 um and a 5 um margin at the north and the
-south edge. With the placed slice (w = 150.8 um, h = 111.5 um) this gives the outline below.
+The four slices stand in a column with a channel c of 10.8 um above each, and beside them the
+top's own logic takes a width b of about 90 um. For a 2:1 block, 2(b + w) = 4(h + c) with the
+slice width w = A / h, which gives a quadratic in the slice height h.
 
 ::
 
-   W = 100 + w + 10         = 261 um
-   H = 4h + 3 x 10 + 2 x 5  = 486 um
+   4h^2 + (4c - 2b) h - 2A = 0
+   h = (136.8 + sqrt(136.8^2 + 32 x 15,876)) / 8 = 107.8 um
+   h = 108.0 um (whole rows), w = A / h = 147.0 um
+
+With a margin of 1.62 um on each side the slice die is 150.2 x 111.2 um. The top's height is four
+slices and four channels, and its width is the sum of its columns, each sized from the cell area
+of its units at 55% utilization.
+
+::
+
+   H = 4 x (111.24 + 10.8)                          = 488.2 um core, 491.4 um die
+   W = 56.2 (ingress) + 15.0 (crossbar) + 150.2 (slices) + 9.5 (results)
+                                                    = 230.9 um core, 234.1 um die
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 45 55
 
    * - Figure
-     - From the placed slice
-   * - Channels between slices
-     - 10 um (limit 12 um)
-   * - Top outline, W x H
-     - 261 x 486 um (aspect 1.86)
+     - At RTL freeze
+   * - Slice die
+     - 150.2 x 111.2 um
+   * - Top die, W x H
+     - 234.1 x 491.4 um (aspect 2.10, long sides west and east)
+   * - Channels above the slices
+     - 10.7 to 10.9 um (limit 12 um)
    * - Ingress region height
-     - 121 um, for an 84 um staging SRAM
-   * - Top area outside the slices
-     - 59,490 um\ :sup:`2`
-   * - Top macros
-     - 12,108 um\ :sup:`2`
-   * - Top utilization, with about 9,400 um\ :sup:`2` of cells
-     - 36%
+     - 122.0 um, for a staging SRAM and a table stacked in the west column
 
-The top's area is set by the slice column and the crossbar wires, not by its cells. At RTL freeze
-the slice's aspect is chosen again so that the top is 2:1. With H = 2W the equations above give
-h = w/2 + 45, and with the slice area A, w\ :sup:`2` + 90w - 2A = 0.
+The top's area is set by the slice column and the crossbar wires, not by its cells.
 
 
 Pins
@@ -907,6 +902,21 @@ every line finishes.
      - 88,372 states, about 35 s
 
 The decisions that the models forced are given in section Decisions.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit fda02d6, whose rtl/ and sim/ folders are those of the first full pass
+of the flow. The outline (section Outline) follows from it. After freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit names it.
+
+Three known defects stand at freeze, each a reason for a later change. A FREE while a request of
+the flushed line waits in the slice's request queue reopens the line (section Tracker, and the
+bench's known miss ``+known_miss=m2``). FP32 throughput misses its target (section Throughput).
+The lanes' forwarding select for a return distance of two cycles is never used, because transfers
+to one entry are at least three cycles apart, so the logic behind it can only be removed or
+reached by a shorter spacing.
 
 
 Targets

@@ -3,9 +3,10 @@ Runs
 ====
 
 Each row is one flow run that decided something. WNS and TNS are setup slack at SS with 5% OCV
-derates and 35 ps setup uncertainty, on placed parasitics estimated from wire RC. Overflow is the
-total of a global route run on the placed database, as an estimate of congestion. Hold, DRC and
-the routed figures come with the clock tree and routing, which no run has reached yet.
+derates and 35 ps setup uncertainty, on placed parasitics estimated from wire RC. Hold is the worst
+hold slack after the clock tree, at SS and FF together for the slice and at FF alone for the top,
+on the same parasitics. Overflow is the total of a global route run on the placed database, as an
+estimate of congestion. No run has reached detailed routing, so DRC is not known.
 
 .. list-table::
    :header-rows: 1
@@ -54,5 +55,28 @@ the routed figures come with the clock tree and routing, which no run has reache
      - not run
      - 62,663
      - 10,219 (87,293 with macros and slices)
+   * - slice-c
+     - mayapple_slice
+     - RTL fda02d6, flow 9cb0bcb
+     - clock tree, global route started
+     - +0.8 after the tree (-6.1 placed)
+     - 0 after the tree (-125.9 placed)
+     - +6.3
+     - 2,508
+     - not run
+     - 59,723
+     - 8,521 (9,645 with macros)
+   * - top-b
+     - mayapple
+     - RTL fda02d6, flow 9cb0bcb, slice views from slice-c's clock tree
+     - clock tree, global route started
+     - -199.7 after the tree (+42.2 placed)
+     - -1,437.8 after the tree
+     - -153.6 (TNS -72,704), repair stopped at its buffer budget
+     - 798
+     - not run
+     - 64,958 before hold repair, and 6,496 hold buffers
+     - 89,607 with macros and slices, before hold repair
 
-Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a).
+Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
+first-pass-clock-tree.rst (slice-c and top-b).
