@@ -107,3 +107,33 @@ Two faults of the top's clock structure remain, and both are for the next run.
 The worst setup paths are the AXI ready outputs (``u_control.core_ready_reg/QN -> axi_awready``,
 -199.7 ps) and three result_ready inputs into the gates of the result stages (-97 to -150 ps).
 They have not been analysed yet.
+
+Slice global route
+==================
+
+Global routing of slice-c did not converge. Under congestion the router drops the clock tree's
+non-default rule from one net at a time and starts its extra rounds again::
+
+   [INFO GRT-0102] Start extra iteration 49/50
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__45333_
+   [INFO GRT-0102] Start extra iteration 1/50
+
+With 122 such nets this went on for over an hour. The flow now takes the rule off every net before
+routing and allows the remaining congestion (commit 007f957), which gave::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              312528        182762           58.48%             3 /  0 / 565
+   M4              412712        232137           56.25%             6 /  1 / 3300
+   M6              271649        119685           44.06%             3 /  0 / 371
+   Total          1944337        940955           48.39%            14 /  7 / 4513
+
+Of the 4,444 units of overflow in the congestion report, 95% are horizontal and nearly all lie in
+the band from x = 50 to 100 um, around the two columns of partial-sum SRAMs. Each SRAM blocks M1
+to M3 over its 8.4 x 33.6 um and takes its 210 signal pins on M4 at its west edge, so the lanes'
+wires to the SRAMs and the west-to-east wires past them meet in that band. On global-route
+parasitics, before repair, setup was -139.7 ps (TNS -64,763 ps) and hold -65.0 ps, against +0.8
+and +6.3 ps after the clock tree on placement estimates.
+
+The next slice floorplan needs the SRAMs out of the middle of the west-to-east flow, for example
+in one column against the east side of the lanes with a wider halo, or a lower placement density
+around them. Detailed routing was started on this database but did not finish in the session.

@@ -6,7 +6,8 @@ Each row is one flow run that decided something. WNS and TNS are setup slack at 
 derates and 35 ps setup uncertainty, on placed parasitics estimated from wire RC. Hold is the worst
 hold slack after the clock tree, at SS and FF together for the slice and at FF alone for the top,
 on the same parasitics. Overflow is the total of a global route run on the placed database, as an
-estimate of congestion. No run has reached detailed routing, so DRC is not known.
+estimate of congestion, or the global route's own total where the row says so. No run has reached
+detailed routing, so DRC is not known.
 
 .. list-table::
    :header-rows: 1
@@ -58,11 +59,11 @@ estimate of congestion. No run has reached detailed routing, so DRC is not known
    * - slice-c
      - mayapple_slice
      - RTL fda02d6, flow 9cb0bcb
-     - clock tree, global route started
-     - +0.8 after the tree (-6.1 placed)
-     - 0 after the tree (-125.9 placed)
-     - +6.3
-     - 2,508
+     - global route, before its repair finished
+     - -139.7 on global-route parasitics, +0.8 after the tree, -6.1 placed
+     - -64,763 on global-route parasitics, 0 after the tree
+     - -65.0 on global-route parasitics, +6.3 after the tree
+     - 4,513 global route (2,508 placed estimate)
      - not run
      - 59,723
      - 8,521 (9,645 with macros)

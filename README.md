@@ -12,7 +12,7 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 
 The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
 fda02d6, outline in the specification, section Outline). Both levels have been taken through clock tree synthesis,
-and global routing was running when these figures were taken. No level has been routed in detail,
+and the slice through global routing. No level has been routed in detail,
 no GDS exists yet, and `make signoff` has not run end to end.
 
 ## Targets and results
@@ -28,7 +28,7 @@ not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 27.5 (3.434 x 8), missed | bench `+test=workload` |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.0 x 8) | bench `+test=workload` |
-| setup at SS with 5% OCV, slice | slack >= 0 | +0.8 ps after the clock tree, placement parasitics | slice-c |
+| setup at SS with 5% OCV, slice | slack >= 0 | +0.8 ps after the clock tree on placement parasitics, -139.7 ps on global-route parasitics before repair | slice-c |
 | hold at SS and FF, slice | slack >= 0 | +6.3 ps after the clock tree, placement parasitics | slice-c |
 | setup at SS, top | slack >= 0 | -199.7 ps after the clock tree (AXI ready outputs) | top-b |
 | hold at FF, top | slack >= 0 | -153.6 ps, TNS -72,704 ps; repair stopped at its buffer budget | top-b |
@@ -60,8 +60,10 @@ Open, each in signoff/pending, runs/ or below:
 - Detailed routing, GDS, the hand-off views from the routed slice, `signoff run` at either level,
   power and IR for both workloads, and the own checks on routed data have not run. The slice's
   global route kept restarting its extra rounds, dropping the clock tree's non-default rule from
-  one net at a time, for over an hour. The flow now takes the rule off every net first and passes
-  the remaining overflow to detailed routing, which stops after 24 rounds in this first pass.
+  one net at a time, for over an hour. With the rule taken off first it ends with an overflow of
+  4,513, nearly all horizontal and around the two columns of partial-sum SRAMs, and setup falls to
+  -139.7 ps on its parasitics. The slice floorplan needs the SRAMs out of the west-to-east flow
+  before detailed routing is worth running (runs/first-pass-clock-tree.rst).
 - The top's clock tree: a cloned clock select (fixed in placement, not yet rerun) and nested clock
   gates on the AXI registers leave the AXI branch 154 ps late at FF, so hold repair ran out of
   buffers at -153.6 ps (runs/first-pass-clock-tree.rst).
