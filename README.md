@@ -17,7 +17,8 @@ no GDS exists yet, and `make signoff` has not run end to end.
 
 ## Targets and results
 
-Bench figures come from signoff's bench check at both levels on commit ef04c92, and flow figures
+Bench, coverage and mutant figures come from signoff's checks at both levels in a run of
+`.ci/run` on a clean clone of commit 46fdde1 (the RTL and bench are unchanged since), and flow figures
 from the runs named in runs/runs.rst. A dash means that the stage which measures the target has
 not run yet.
 
@@ -40,18 +41,19 @@ not run yet.
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.7 to 10.9 um | floorplan of top-b |
 | slice utilization | 54% | 54.5% at the scan stage | slice-c |
-| mutants, top | 85% of 30 | 25 of 30 (83.3%), control 19 of 20 | signoff `--only mutants` on ef04c92 |
-| mutants, slice | 85% of 30 | 29 of 30, control 17 of 20 | signoff `--only mutants` on ef04c92 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | signoff `--only coverage` on ef04c92 |
+| mutants, top | 85% of 30 | 25 of 30 (83.3%), control 19 of 20 | `.ci/run` on 46fdde1 |
+| mutants, slice | 85% of 30 | 29 of 30, control 17 of 20 | `.ci/run` on 46fdde1 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `.ci/run` on 46fdde1 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`),
 the reference model and its self-test, the RTL of both levels (frozen), twelve bench runs with
-100% line and branch coverage, SDC for func, shift and capture at both levels, the flow from
-synthesis to GDS as scripts (`make gds`, `make views`, `make handoff`, `make signoff`), and the
-project's own checks: scan shift simulation, four-state simulation, flat timing, stagger, and
-SLVT, hold-buffer and outline shares. Each own check was seen to fail on a broken input. The scan
+100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
+written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
+signoff`), but its stages after global routing have not run yet. The project's own checks are
+written: scan shift simulation, four-state simulation, flat timing, stagger, and SLVT,
+hold-buffer and outline shares. Each was seen to fail on a broken input. The scan
 shift and four-state simulations pass on the slice's clock-tree netlist, and on a top netlist
 stitched outside the flow, but have not run on the routed netlists.
 
