@@ -91,6 +91,9 @@ alone for hold, placement parasitics)::
    [INFO RSZ-0032] Inserted 6496 hold buffers.
    hold repair stopped: RSZ-0060
 
+The 6,496 hold buffers take 4.35% of the top's cell area (final-shares on the clock-tree
+database); repair stopped at its limit of 10% of the instances, not at the area target.
+
 Two faults of the top's clock structure remain, and both are for the next run.
 
 - Placement repair had cloned the core clock's select (``clonenet_1_core_clk``), so part of the

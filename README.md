@@ -34,8 +34,8 @@ not run yet.
 | setup at SS, top | slack >= 0 | -199.7 ps after the clock tree (AXI ready outputs) | top-b |
 | hold at FF, top | slack >= 0 | -153.6 ps, TNS -72,704 ps; repair stopped at its buffer budget | top-b |
 | shift groups apart | at least 300 ps at SS and FF | - (delay chain measured at about 720 ps per tap at SS and 360 ps at FF on placed data) | needs the routed top |
-| hold buffers | under 10% of cell area | 2.99% at the slice's clock tree (3,460 buffers); top over its budget | slice-c, top-b |
-| SLVT share | at most 25% of instances | 4.0% (slice), 0.9% (top) after the clock tree | slice-c, top-b |
+| hold buffers | under 10% of cell area | 2.99% at the slice's clock tree (3,460 buffers); 4.35% at the top's (6,496), where repair stopped at its limit of 10% of instances with hold still missed | slice-c, top-b, final-shares on 6_cts |
+| SLVT share | at most 25% of instances | 4.0% (slice), 1.0% (top) after the clock tree, taps aside | slice-c, top-b, final-shares on 6_cts |
 | static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | - | needs routing |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 59,723 instances after the clock tree | slice-c |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
