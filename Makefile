@@ -37,8 +37,13 @@ SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS ?= build/$(SLICE)/views$(if $(filter final,$(SLICE_VIEW_STAGE)),,_$(SLICE_VIEW_STAGE))
 VIEW_CORNERS := ss tt ff
 VIEW_FILES := $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
-VIEWS_mayapple := $(VIEW_FILES)
-VIEWS_mayapple_slice :=
+# the top's floorplan and placement need the slice's abstract, and its clock
+# tree the slice's timing views, which give the latency that the tree is
+# balanced to. A new timing view therefore reruns the top from its clock tree.
+LAYOUT_VIEWS_mayapple := $(SLICE_VIEWS)/$(SLICE).lef
+LAYOUT_VIEWS_mayapple_slice :=
+TIMING_VIEWS_mayapple := $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+TIMING_VIEWS_mayapple_slice :=
 
 stage_env = LEVEL=$* BUILD_DIR=build/$* SDC=$(SDC_$*) SLICE_VIEWS=$(SLICE_VIEWS) \
 	RTL_FILES="$(RTL_$*)" BLACKBOX_MODULES="$(BLACKBOX_$*)"
@@ -97,8 +102,8 @@ build/%/1_synth.v: build/%/1_synth.hash
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 # floorplan
-build/%/2_floorplan.hash: build/%/1_synth.v $$(VIEWS_$$*) FORCE
-	$(call record_inputs,flow/common.tcl flow/floorplan.tcl $< $(SDC_$*) $(VIEWS_$*))
+build/%/2_floorplan.hash: build/%/1_synth.v $$(LAYOUT_VIEWS_$$*) FORCE
+	$(call record_inputs,flow/common.tcl flow/floorplan.tcl $< $(SDC_$*) $(LAYOUT_VIEWS_$*))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -131,8 +136,8 @@ build/%/5_place.odb: build/%/5_place.hash
 	$(call run_stage,5_place,$(OPENROAD) flow/place.tcl)
 
 # clock tree
-build/%/6_cts.hash: build/%/5_place.odb FORCE
-	$(call record_inputs,flow/common.tcl flow/cts.tcl flow/hold.tcl $< $(SDC_$*))
+build/%/6_cts.hash: build/%/5_place.odb $$(TIMING_VIEWS_$$*) FORCE
+	$(call record_inputs,flow/common.tcl flow/cts.tcl flow/hold.tcl $< $(SDC_$*) $(TIMING_VIEWS_$*))
 
 # the top repairs hold in a fast-corner session of its own
 HOLD_STAGE_mayapple = $(OPENROAD) flow/hold.tcl

@@ -785,6 +785,16 @@ of its units at 55% utilization.
 The top's area is set by the slice column and the crossbar wires, not by its cells.
 
 
+Slice macros
+------------
+
+The partial-sum SRAMs block M1 to M4 over their whole area, so only M5 and M6 cross them, and M6
+is the only horizontal layer there. A column of them would cut the slice's west-to-east data flow
+down to M6. The four SRAMs therefore stand against the north and south edges, alternately, at 30,
+42, 54 and 66% of the core width, so that at any x at most a third of the height is blocked and
+the middle third runs straight through. Their pins face west, and a soft placement blockage 5 um wide in
+front of the pins leaves room for the wires into them.
+
 Pins
 ----
 

@@ -98,10 +98,9 @@ source $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # the clock gates' branches are balanced against the ungated registers. The
-# tree builder clocks each gate early by its branch's estimated delay and
-# pads the ungated branch with delay buffers, which left the gated registers
-# up to 170 ps ahead of the rest. The padding is removed and each gated
-# branch that is early gets buffers between its gate and its tree.
+# tree builder hangs the gates on a tree of their own and pads the ungated
+# registers with delay buffers, and each gated branch that is still early
+# gets buffers between its gate and its tree.
 proc clock_branch {block iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -135,17 +134,26 @@ proc branch_latencies {block corner} {
     }
   }
   set branches [dict create]
+  set ::root_latency [dict create]
+  set unclocked 0
   foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set name "[$inst getName]/CLK"
+    # the database escapes the brackets of bus bits, the timer does not
+    set name "[string map {\\ {}} [$inst getName]]/CLK"
     if {![dict exists $latency $name]} {
+      incr unclocked
       continue
     }
-    dict lappend branches [clock_branch $block $clock_pin] [dict get $latency $name]
+    set branch [clock_branch $block $clock_pin]
+    dict lappend branches $branch [dict get $latency $name]
+    if {$branch eq "root"} {
+      dict lappend ::root_latency [clock_root [$clock_pin getNet]] [dict get $latency $name]
+    }
   }
+  puts "clock latencies of [tcl::mathop::+ 0 {*}[lmap values [dict values $branches] {llength $values}]] registers, $unclocked without"
   return $branches
 }
 
@@ -184,42 +192,54 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# the tree builder's padding can make a gated branch late: it put 21
+# delay buffers in a row before the top's AXI clock gate, whose registers
+# then ended 780 ps after the rest. Padding that serves only a late branch,
+# up to the first net that it shares, is taken out again. A gated branch
+# that stays late stays so, because the root's buffers would delay it too
+# and moving its gate up the tree would cost the enable path that much
+# setup.
 set block [ord::get_db_block]
+set branches [branch_latencies $block ss]
+set root_mean [mean [dict get $branches root]]
 set padding {}
-foreach inst [$block getInsts] {
-  if {[string match delaybuf* [$inst getName]]} {
-    lappend padding [$inst getName]
+dict for {branch values} $branches {
+  if {$branch eq "root" || [mean $values] < $root_mean + $late_tolerance} {
+    continue
+  }
+  set net [[[$block findInst $branch] findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads > 1 || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match delaybuf* [$driver getName]]} {
+      lappend padding [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
 }
+puts "[llength $padding] delay buffers of the tree builder taken out before late branches"
 if {[llength $padding] > 0} {
   remove_buffers {*}$padding
 }
 
-# at the top, a gated branch that ends late (the AXI clock's gate) moves to
-# the root net, and the root is delayed until the top's registers are as
-# late as the latest slice's registers behind its long clock wire. The loop
-# below then brings the early branches up to that.
+# at the top, the root is delayed until the top's registers are as late as
+# the latest slice's registers behind its long clock wire
+set branches [branch_latencies $block ss]
+set latest [mean [dict get $branches root]]
 if {$level eq "mayapple"} {
   set handle [open $::env(SLICE_VIEWS)/mayapple_slice_ss.latency]
   set slice_latency [expr {[string trim [read $handle]] * 1e-12}]
   close $handle
-
-  set branches [branch_latencies $block ss]
-  set root_mean [mean [dict get $branches root]]
-  dict for {branch values} $branches {
-    if {$branch eq "root" || [mean $values] < $root_mean + $late_tolerance} {
-      continue
-    }
-    set clock_pin [[$block findInst $branch] findITerm CLK]
-    set root_net [$block findNet [clock_root [$clock_pin getNet]]]
-    $clock_pin disconnect
-    $clock_pin connect $root_net
-    puts [format "%s: branch at %.1f ps, moved to %s" $branch [expr {[mean $values] * 1e12}] [$root_net getName]]
-  }
-
-  set branches [branch_latencies $block ss]
-  set root_mean [mean [dict get $branches root]]
-  set latest $root_mean
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       if {[string match */clk [get_full_name $pin]] && [string match u_slice* [get_full_name $pin]]} {
@@ -227,19 +247,19 @@ if {$level eq "mayapple"} {
       }
     }
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop_cell && [clock_branch $block [$inst findITerm CLK]] eq "root"} {
-      set root_net [$block findNet [clock_root [[$inst findITerm CLK] getNet]]]
-      break
-    }
-  }
+}
 
-  # a buffer on the root net drives the whole tree, so its delay is measured
-  # after each round instead of taken from the branches' step
+# a buffer on a root net drives its whole tree, so its delay is measured
+# after each round instead of taken from the branches' step. The tree builder
+# may have split the root in two (registers and macros), and each part is
+# delayed on its own.
+dict for {root_name values} $::root_latency {
+  set root_net [$block findNet $root_name]
+  set root_mean [mean $values]
   set step $branch_step
   for {set round 0} {$round < 3} {incr round} {
     set stages [expr {int(round(($latest - $root_mean) / $step))}]
-    puts [format "root %s at %.1f ps, latest slice at %.1f ps, %d buffers added" [$root_net getName] \
+    puts [format "root %s at %.1f ps, target %.1f ps, %d buffers added" $root_name \
       [expr {$root_mean * 1e12}] [expr {$latest * 1e12}] [expr {max($stages, 0)}]]
     if {$stages <= 0} {
       break
@@ -248,34 +268,56 @@ if {$level eq "mayapple"} {
       add_clock_buffer $block $root_net $clock_branch_buffer
     }
     set before $root_mean
-    set root_mean [mean [dict get [branch_latencies $block ss] root]]
-    set step [expr {max(($root_mean - $before) / $stages, 2e-12)}]
+    branch_latencies $block ss
+    set root_mean [mean [dict get $::root_latency $root_name]]
+    # an added buffer can also speed up a weak driver, so the measured step
+    # is kept to at least half the nominal one
+    set step [expr {max(($root_mean - $before) / $stages, $branch_step / 2)}]
   }
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  set branches [branch_latencies $block ss]
-  set target [mean [dict get $branches root]]
-  set inserted 0
-  dict for {branch values} $branches {
-    if {$branch eq "root"} {
-      continue
-    }
-    set stages [expr {int(round(($target - [mean $values]) / $branch_step))}]
-    set net [[[$block findInst $branch] findITerm GCLK] getNet]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      add_clock_buffer $block $net $clock_branch_buffer
-      incr inserted
-    }
+# nested gates are balanced from the root down, one depth at a time,
+# because buffers after an outer gate delay every gate behind it too. The
+# top's AXI registers sit behind the AXI clock gate and a synthesis gate.
+proc gate_depth {block gate} {
+  set depth 1
+  set parent [clock_branch $block [[$block findInst $gate] findITerm CLK]]
+  while {$parent ne "root"} {
+    incr depth
+    set parent [clock_branch $block [[$block findInst $parent] findITerm CLK]]
   }
-  set all {}
-  dict for {branch values} $branches {
-    lappend all {*}$values
+  return $depth
+}
+
+set depths [dict create]
+dict for {branch values} [branch_latencies $block ss] {
+  if {$branch ne "root"} {
+    dict lappend depths [gate_depth $block $branch] $branch
   }
-  puts [format "clock balance round %d: ungated mean %.1f ps, registers %.1f to %.1f ps, %d buffers added" \
-    $round [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}] $inserted]
-  if {$inserted == 0} {
-    break
+}
+foreach depth [lsort -integer [dict keys $depths]] {
+  for {set round 0} {$round < 3} {incr round} {
+    set branches [branch_latencies $block ss]
+    set target [mean [dict get $branches root]]
+    set inserted 0
+    foreach branch [dict get $depths $depth] {
+      set stages [expr {int(round(($target - [mean [dict get $branches $branch]]) / $branch_step))}]
+      set net [[[$block findInst $branch] findITerm GCLK] getNet]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        add_clock_buffer $block $net $clock_branch_buffer
+        incr inserted
+      }
+    }
+    set all {}
+    dict for {branch values} $branches {
+      lappend all {*}$values
+    }
+    puts [format "clock balance depth %d round %d: ungated mean %.1f ps, registers %.1f to %.1f ps, %d buffers added" \
+      $depth $round [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}$all] * 1e12}] \
+      [expr {[tcl::mathfunc::max {*}$all] * 1e12}] $inserted]
+    if {$inserted == 0} {
+      break
+    }
   }
 }
 

@@ -78,10 +78,11 @@ if {$level eq "mayapple_slice"} {
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
   source $platform_dir/openRoad/make_tracks.tcl
 
-  # lane pair j works in the j-th quarter of the height, counted from the
-  # north, beside partial-sum SRAM j. Neighbouring SRAMs are taller than a
-  # quarter, so they alternate between two columns. Pins face west, toward
-  # the lanes and the data inputs.
+  # the partial-sum SRAMs block M1 to M4, so a column of them would leave
+  # only M6 for the west-to-east data flow. They stand against the north and
+  # south edges instead, alternately, each at its own x, so that at any x at
+  # most a third of the height is blocked and the middle band runs straight
+  # through. Pins face west, toward the lanes and the data inputs.
   set rams {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -89,21 +90,28 @@ if {$level eq "mayapple_slice"} {
     }
   }
   set rams [lsort -dictionary -index 0 $rams]
-  set quarter [expr {$core_height / 4.0}]
-  set column_x [list [expr {$margin_x + 0.45 * $core_width}] [expr {$margin_x + 0.45 * $core_width + 20.0}]]
+  set ram_pin_room 5.0
   set index 0
   foreach entry $rams {
     set inst [lindex $entry 1]
     set master [$inst getMaster]
     set ram_height [expr {[$master getHeight] / double($dbu)}]
-    set center_y [expr {$margin_y + $core_height - ($index + 0.5) * $quarter}]
-    set y [expr {$center_y - $ram_height / 2.0}]
-    set y [expr {max($margin_y, min($y, $margin_y + $core_height - $ram_height))}]
-    set y [expr {max(floor($y / 0.048), ceil($margin_y / 0.048)) * 0.048}]
-    set x [snap [lindex $column_x [expr {$index % 2}]] $site_width]
+    set x [snap [expr {$margin_x + (0.30 + 0.12 * $index) * $core_width}] $site_width]
+    if {$index % 2 == 0} {
+      set y [expr {floor(($margin_y + $core_height - $ram_height) / 0.048) * 0.048}]
+    } else {
+      set y [expr {ceil($margin_y / 0.048) * 0.048}]
+    }
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
+
+    # room for the wires into the pins, which the placer leaves free and
+    # repair buffers may still use
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round(($x - $ram_pin_room) * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round($x * $dbu)}] [expr {round(($y + $ram_height) * $dbu)}]]
+    $blockage setSoft
     incr index
   }
 
@@ -235,9 +243,11 @@ if {$level eq "mayapple_slice"} {
     set names [ports_matching "contrib${index}_*"]
     set_io_pin_constraint -pin_names $names -region left:[expr {$top - $quarter}]-$top
     lappend sides {*}$names
-    set slice_top [expr {$top - $slice_channel}]
+    # the slice's own extent, since its y is rounded to the track pitch
+    set extent [[$block findInst u_slice$index] getBBox]
     set names [ports_matching "result${index}_*"]
-    set_io_pin_constraint -pin_names $names -region right:[expr {$slice_top - $slice_height}]-$slice_top
+    set_io_pin_constraint -pin_names $names \
+      -region right:[expr {[$extent yMin] / double($dbu) + 0.2}]-[expr {[$extent yMax] / double($dbu) - 0.2}]
     lappend sides {*}$names
   }
   # only M7 crosses a slice, so the north pins stay west of the slice column

@@ -114,5 +114,46 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan chain $chain: $length flops, [dict size $domain_y] clock domains"
 }
 
+# the chains took over the scan output ports, which left the constant
+# drivers that synthesis gave them with no load. They are removed with their
+# nets, or the netlist would name each port's old net twice.
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } else {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {$loads > 0} {
+      continue
+    }
+    foreach driver $drivers {
+      set used 0
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set used 1
+        }
+      }
+      if {!$used && ![[$driver getMaster] isBlock]} {
+        odb::dbInst_destroy $driver
+        incr removed
+      }
+    }
+    odb::dbNet_destroy $net
+    set changed 1
+  }
+}
+puts "removed $removed cells that drove no load"
+
 global_connect
 write_db $build_dir/5_1_global.odb

@@ -8,11 +8,13 @@ set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 # electrical and setup repair at the slow corner
 estimate_parasitics -placement
 
-# the clock selects and the delay chain are placed as written: repair once
-# cloned the core clock's select, which split the top's clock tree in two
+# the clock nets out of the clock selects and the delay chain are kept out
+# of placement repair, so that the tree builder starts from the selects' own
+# outputs. The cells stay open to repair, which buffers test_mode and scan_en
+# in front of them.
 set clock_cells [get_cells -quiet {*u_clock_select* *u_delay_chain*}]
 if {[llength $clock_cells] > 0} {
-  set_dont_touch $clock_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
 }
 
 # functional constraints hold scan_en and test_mode at 0, and repair_design
@@ -27,6 +29,9 @@ repair_timing -setup -repair_tns $setup_repair_share
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[llength $clock_cells] > 0} {
+  unset_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
+}
 global_connect
 write_db $build_dir/5_place.odb
 
