@@ -16,18 +16,6 @@ set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 
-# over a macro the only horizontal layer left is M6, whose tracks run
-# straight across it with no pin or cell in the way, so they are not derated
-# there. The partial-sum SRAMs carry the lane wires that cross them.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $macro_masters} {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment -layer M6 -adjustment 0.0 \
-      [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  }
-}
 # the router answers congestion by dropping the clock tree's non-default
 # rule from one net at a time and starting its extra rounds again, which
 # went on for over an hour on the slice, so the rule is taken off every net
