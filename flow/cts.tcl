@@ -192,13 +192,20 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc gate_depth {block gate} {
+  set depth 1
+  set parent [clock_branch $block [[$block findInst $gate] findITerm CLK]]
+  while {$parent ne "root"} {
+    incr depth
+    set parent [clock_branch $block [[$block findInst $parent] findITerm CLK]]
+  }
+  return $depth
+}
+
 # the tree builder's padding can make a gated branch late: it put 21
 # delay buffers in a row before the top's AXI clock gate, whose registers
 # then ended 780 ps after the rest. Padding that serves only a late branch,
-# up to the first net that it shares, is taken out again. A gated branch
-# that stays late stays so, because the root's buffers would delay it too
-# and moving its gate up the tree would cost the enable path that much
-# setup.
+# up to the first net that it shares, is taken out again.
 set block [ord::get_db_block]
 set branches [branch_latencies $block ss]
 set root_mean [mean [dict get $branches root]]
@@ -230,6 +237,42 @@ dict for {branch values} $branches {
 puts "[llength $padding] delay buffers of the tree builder taken out before late branches"
 if {[llength $padding] > 0} {
   remove_buffers {*}$padding
+}
+
+# a gate whose branch is still late moves up its tree, one buffer at a
+# time, outer gates first. Its enable path loses the setup that its clock
+# gains, which repair below then sees. Delaying the root instead would
+# delay the gate too.
+set branches [branch_latencies $block ss]
+set root_mean [mean [dict get $branches root]]
+set late_gates {}
+dict for {branch values} $branches {
+  if {$branch ne "root" && [mean $values] > $root_mean + $late_tolerance} {
+    lappend late_gates [list $branch [gate_depth $block $branch]]
+  }
+}
+foreach entry [lsort -integer -index 1 $late_gates] {
+  set gate [lindex $entry 0]
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set late [expr {[mean [dict get [branch_latencies $block ss] $gate]] - $root_mean}]
+  set moves 0
+  while {$late > $late_tolerance} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moves
+    set late [expr {[mean [dict get [branch_latencies $block ss] $gate]] - $root_mean}]
+  }
+  puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate $moves [expr {$late * 1e12}]]
 }
 
 # at the top, the root is delayed until the top's registers are as late as
@@ -279,16 +322,6 @@ dict for {root_name values} $::root_latency {
 # nested gates are balanced from the root down, one depth at a time,
 # because buffers after an outer gate delay every gate behind it too. The
 # top's AXI registers sit behind the AXI clock gate and a synthesis gate.
-proc gate_depth {block gate} {
-  set depth 1
-  set parent [clock_branch $block [[$block findInst $gate] findITerm CLK]]
-  while {$parent ne "root"} {
-    incr depth
-    set parent [clock_branch $block [[$block findInst $parent] findITerm CLK]]
-  }
-  return $depth
-}
-
 set depths [dict create]
 dict for {branch values} [branch_latencies $block ss] {
   if {$branch ne "root"} {

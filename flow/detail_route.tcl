@@ -9,8 +9,7 @@ file mkdir $reports
 set first_pass_iterations 24
 
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
-detailed_route -bottom_routing_layer M2 -top_routing_layer [top_routing_layer] \
-  -output_drc $reports/detail_route_drc.rpt -droute_end_iter $first_pass_iterations -verbose 1
+detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter $first_pass_iterations -verbose 1
 write_db $build_dir/7_2_detail_route.odb
 
 # fill, which needs no routing, then the final database, netlist and DEF

@@ -32,26 +32,9 @@ puts "non-default rule taken off $cleared nets"
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 
-# repair on global-route parasitics, then reroute the nets that changed
-estimate_parasitics -global_routing
-report_to $reports/global_route_before_repair.txt {
-  {report_worst_slack -max -digits 1}
-  {report_tns -max -digits 1}
-  {report_worst_slack -min -digits 1}
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share
-
-# the top's hold stays as its fast-corner session left it (flow/hold.tcl),
-# since both corners here would mix its AXI clock's latencies
-if {$level ne "mayapple"} {
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "hold repair stopped: $message"
-  }
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_incremental.rpt
+# no repair here: repair_design inside an incremental route had not left
+# its first iteration after 35 minutes on the slice, so the routed design
+# keeps the clock-tree stage's repairs
 check_placement -verbose
 global_connect
 write_db $build_dir/7_1_global_route.odb
