@@ -2,7 +2,17 @@ source [file dirname [info script]]/common.tcl
 set separate_hold_repair [expr {$level eq "mayapple"}]
 set late_tolerance 30e-12
 
-read_corner_views
+# the top's tree is built, balanced and repaired for setup with the slow
+# corner alone: with the fast one loaded too, its AXI clock, generated at
+# its gate, took a mixed latency that showed its registers 150 ps earlier
+# than they are. Its hold is repaired at the fast corner afterwards.
+if {$level eq "mayapple"} {
+  read_timing_views SS
+  set balance_corner default
+} else {
+  read_corner_views
+  set balance_corner ss
+}
 read_db $build_dir/5_place.odb
 set_parasitics
 read_sdc $::env(SDC)
@@ -207,7 +217,7 @@ proc gate_depth {block gate} {
 # then ended 780 ps after the rest. Padding that serves only a late branch,
 # up to the first net that it shares, is taken out again.
 set block [ord::get_db_block]
-set branches [branch_latencies $block ss]
+set branches [branch_latencies $block $balance_corner]
 set root_mean [mean [dict get $branches root]]
 set padding {}
 dict for {branch values} $branches {
@@ -243,7 +253,7 @@ if {[llength $padding] > 0} {
 # time, outer gates first. Its enable path loses the setup that its clock
 # gains, which repair below then sees. Delaying the root instead would
 # delay the gate too.
-set branches [branch_latencies $block ss]
+set branches [branch_latencies $block $balance_corner]
 set root_mean [mean [dict get $branches root]]
 set late_gates {}
 dict for {branch values} $branches {
@@ -254,7 +264,7 @@ dict for {branch values} $branches {
 foreach entry [lsort -integer -index 1 $late_gates] {
   set gate [lindex $entry 0]
   set clock_pin [[$block findInst $gate] findITerm CLK]
-  set late [expr {[mean [dict get [branch_latencies $block ss] $gate]] - $root_mean}]
+  set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
   set moves 0
   while {$late > $late_tolerance} {
     set driver ""
@@ -270,14 +280,14 @@ foreach entry [lsort -integer -index 1 $late_gates] {
     $clock_pin disconnect
     $clock_pin connect $upper
     incr moves
-    set late [expr {[mean [dict get [branch_latencies $block ss] $gate]] - $root_mean}]
+    set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
   }
   puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate $moves [expr {$late * 1e12}]]
 }
 
 # at the top, the root is delayed until the top's registers are as late as
 # the latest slice's registers behind its long clock wire
-set branches [branch_latencies $block ss]
+set branches [branch_latencies $block $balance_corner]
 set latest [mean [dict get $branches root]]
 if {$level eq "mayapple"} {
   set handle [open $::env(SLICE_VIEWS)/mayapple_slice_ss.latency]
@@ -286,7 +296,7 @@ if {$level eq "mayapple"} {
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       if {[string match */clk [get_full_name $pin]] && [string match u_slice* [get_full_name $pin]]} {
-        set latest [expr {max($latest, [dict get $corners ss] + $slice_latency)}]
+        set latest [expr {max($latest, [dict get $corners $balance_corner] + $slice_latency)}]
       }
     }
   }
@@ -311,7 +321,7 @@ dict for {root_name values} $::root_latency {
       add_clock_buffer $block $root_net $clock_branch_buffer
     }
     set before $root_mean
-    branch_latencies $block ss
+    branch_latencies $block $balance_corner
     set root_mean [mean [dict get $::root_latency $root_name]]
     # an added buffer can also speed up a weak driver, so the measured step
     # is kept to at least half the nominal one
@@ -323,14 +333,14 @@ dict for {root_name values} $::root_latency {
 # because buffers after an outer gate delay every gate behind it too. The
 # top's AXI registers sit behind the AXI clock gate and a synthesis gate.
 set depths [dict create]
-dict for {branch values} [branch_latencies $block ss] {
+dict for {branch values} [branch_latencies $block $balance_corner] {
   if {$branch ne "root"} {
     dict lappend depths [gate_depth $block $branch] $branch
   }
 }
 foreach depth [lsort -integer [dict keys $depths]] {
   for {set round 0} {$round < 3} {incr round} {
-    set branches [branch_latencies $block ss]
+    set branches [branch_latencies $block $balance_corner]
     set target [mean [dict get $branches root]]
     set inserted 0
     foreach branch [dict get $depths $depth] {
@@ -358,12 +368,12 @@ foreach depth [lsort -integer [dict keys $depths]] {
 # whose mean arrival its view states, so the pin is fed that much ahead of
 # the top's registers with buffers on its net
 if {$level eq "mayapple"} {
-  set branches [branch_latencies $block ss]
+  set branches [branch_latencies $block $balance_corner]
   set target [expr {[mean [dict get $branches root]] - $slice_latency}]
   set pin_latency [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-      dict set pin_latency [get_full_name $pin] [dict get $corners ss]
+      dict set pin_latency [get_full_name $pin] [dict get $corners $balance_corner]
     }
   }
   foreach inst [$block getInsts] {

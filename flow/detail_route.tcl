@@ -5,8 +5,10 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # the first full pass stops the router early and keeps what is left, so
-# that every class of violation is seen in one run of sign-off
-set first_pass_iterations 24
+# that every class of violation is seen in one run of sign-off. On the
+# slice the first iteration took 25 minutes and ended with 34,413
+# violations, so the pass stops after three.
+set first_pass_iterations 3
 
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter $first_pass_iterations -verbose 1
