@@ -249,42 +249,6 @@ if {[llength $padding] > 0} {
   remove_buffers {*}$padding
 }
 
-# a gate whose branch is still late moves up its tree, one buffer at a
-# time, outer gates first. Its enable path loses the setup that its clock
-# gains, which repair below then sees. Delaying the root instead would
-# delay the gate too.
-set branches [branch_latencies $block $balance_corner]
-set root_mean [mean [dict get $branches root]]
-set late_gates {}
-dict for {branch values} $branches {
-  if {$branch ne "root" && [mean $values] > $root_mean + $late_tolerance} {
-    lappend late_gates [list $branch [gate_depth $block $branch]]
-  }
-}
-foreach entry [lsort -integer -index 1 $late_gates] {
-  set gate [lindex $entry 0]
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
-  set moves 0
-  while {$late > $late_tolerance} {
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    incr moves
-    set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
-  }
-  puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate $moves [expr {$late * 1e12}]]
-}
-
 # at the top, the root is delayed until the top's registers are as late as
 # the latest slice's registers behind its long clock wire
 set branches [branch_latencies $block $balance_corner]
@@ -327,6 +291,43 @@ dict for {root_name values} $::root_latency {
     # is kept to at least half the nominal one
     set step [expr {max(($root_mean - $before) / $stages, $branch_step / 2)}]
   }
+}
+
+# a gate whose branch is still late moves up its tree, one buffer at a
+# time, outer gates first, past the root's delay buffers if need be. This
+# comes after the root's delay, which would otherwise delay the gate too.
+# Its enable path loses the setup that its clock gains, which repair below
+# then sees.
+set branches [branch_latencies $block $balance_corner]
+set root_mean [mean [dict get $branches root]]
+set late_gates {}
+dict for {branch values} $branches {
+  if {$branch ne "root" && [mean $values] > $root_mean + $late_tolerance} {
+    lappend late_gates [list $branch [gate_depth $block $branch]]
+  }
+}
+foreach entry [lsort -integer -index 1 $late_gates] {
+  set gate [lindex $entry 0]
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
+  set moves 0
+  while {$late > $late_tolerance} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moves
+    set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
+  }
+  puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate $moves [expr {$late * 1e12}]]
 }
 
 # nested gates are balanced from the root down, one depth at a time,
