@@ -118,7 +118,7 @@ produce.
      - low
      - The stream wires cross on M6, and the top grid keeps M6 and M7 off the staging column.
      - global-route congestion map, floorplan check script
-     - The floorplan check passes at the slice in CI, and at the placed top except for two constant result address pins placed outside their slice's span. The top's placement congestion estimate is 798 overflow. The top's routed congestion map is not made yet.
+     - The floorplan check passes at the slice in CI and at the placed top (run top-d). The top's global route (run top-d) leaves 89 horizontal overflow, all in the ingress column, against 4,275 vertical, nearly all over the slice column. Detailed routing of the top has not finished.
    * - R2-1
      - A contribution whose second beat was delayed by idle cycles was requested with its first
        beat, then released before the second beat existed, and read a stale staging word.

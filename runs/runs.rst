@@ -79,5 +79,53 @@ detailed routing, so DRC is not known.
      - 64,958 before hold repair, and 6,496 hold buffers
      - 89,607 with macros and slices, before hold repair
 
+   * - slice-d
+     - mayapple_slice
+     - RTL fda02d6, flow 3fd35ab (SRAMs on the north and south edges, balancing of every register)
+     - detailed routing, in its third iteration when the pass was recorded
+     - -211.7 on global-route parasitics, +4.1 after the tree, -5.4 placed
+     - -193,371 on global-route parasitics, 0 after the tree
+     - -19.8 on global-route parasitics, +7.3 after the tree (3,896 hold buffers)
+     - 3,153 global route (1,896 placed estimate)
+     - 7,955 after the second routing iteration (router's count)
+     - 60,387 after the tree
+     - 8,593 (9,716 with macros) after the tree
+   * - top-c
+     - mayapple
+     - RTL fda02d6, flow c63c651, slice views from slice-d's clock tree
+     - clock tree, then stopped for the single-corner balancing of top-d
+     - -243.8 after the tree in a two-corner session (+87.7 at SS alone on the same paths), +40.4
+       placed
+     - -818.6 after the tree, two-corner session
+     - -141.7 at FF (TNS -59,845), repair stopped at its buffer budget
+     - 791
+     - not run
+     - not read
+     - 89,122 with macros and slices, placed
+   * - top-d
+     - mayapple
+     - RTL fda02d6, flow ae712a4, slice views from slice-d's clock tree
+     - global route; detailed routing stopped halfway through its first iteration to end the
+       pass
+     - -74.4 after the tree (SS alone), +40.4 placed
+     - -472.7 after the tree
+     - -148.7 at FF (TNS -75,543), repair stopped at its buffer budget
+     - 4,374 global route (791 placed estimate)
+     - 11,745 at half of the first routing iteration
+     - not read
+     - 89,122 with macros and slices, placed
+   * - top-e
+     - mayapple
+     - trial outside make from top-d's placement, clock tree with the late gates moved after the
+       root's delay
+     - clock tree and hold repair
+     - -81.6 after the tree (SS alone)
+     - -579.4 after the tree
+     - -153.9 at FF (TNS -77,465), repair stopped at its buffer budget
+     - not run
+     - not run
+     - not read
+     - not read
+
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
-first-pass-clock-tree.rst (slice-c and top-b).
+first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d).
