@@ -81,7 +81,8 @@ detailed routing, so DRC is not known.
 
    * - slice-d
      - mayapple_slice
-     - RTL fda02d6, flow 3fd35ab (SRAMs on the north and south edges, balancing of every register)
+     - RTL fda02d6, flow ae712a4 (SRAMs on the north and south edges, balancing of every register;
+       the later clock-tree changes leave the slice's tree as it is)
      - detailed routing, in its third iteration when the pass was recorded
      - -211.7 on global-route parasitics, +4.1 after the tree, -5.4 placed
      - -193,371 on global-route parasitics, 0 after the tree
