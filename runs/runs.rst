@@ -83,12 +83,12 @@ detailed routing, so DRC is not known.
      - mayapple_slice
      - RTL fda02d6, flow ae712a4 (SRAMs on the north and south edges, balancing of every register;
        the later clock-tree changes leave the slice's tree as it is)
-     - detailed routing, in its third iteration when the pass was recorded
+     - detailed routing, three iterations; stopped in a fourth, with no database written
      - -211.7 on global-route parasitics, +4.1 after the tree, -5.4 placed
      - -193,371 on global-route parasitics, 0 after the tree
      - -19.8 on global-route parasitics, +7.3 after the tree (3,896 hold buffers)
      - 3,153 global route (1,896 placed estimate)
-     - 7,955 after the second routing iteration (router's count)
+     - 7,323 after the third routing iteration (router's count)
      - 60,387 after the tree
      - 8,593 (9,716 with macros) after the tree
    * - top-c

@@ -125,8 +125,11 @@ and keeps what is left. The second run of the stage, with three iterations, gave
    iteration  violations  minutes
    0          34,413      about 30
    1           7,955      about 30
+   2           7,323      about 28
 
-and was in its third iteration (7,146 violations at 60% of it) when this pass was recorded.
+The router then began a fourth iteration, because -droute_end_iter names the last iteration
+and counts from 0, so the stage was stopped with no database written. The script now passes
+one less than the number of iterations it means.
 
 The top (run top-d) was routed globally from its tree with the slice views of slice-d's clock
 tree. It ended with 4,374 overflow, 98% of it vertical (M3 3,663, M5 601) and over the slice

@@ -13,8 +13,9 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
 fda02d6, outline in the specification, section Outline). Both levels have been placed and taken through their clock
 trees and global routing with this pass's flow (runs slice-d and top-d in runs/runs.rst). The
-slice's detailed routing left 7,955 violations after its second iteration and was in its third
-and last when this pass was recorded, so neither level has a GDS yet. The top's detailed routing
+slice's detailed routing left 7,323 violations after three iterations, and then began a fourth,
+because the router's end iteration counts from 0. It was stopped there, so neither level has a
+GDS yet. The top's detailed routing
 was stopped in its first iteration. `signoff run` has not judged a routed level yet, and `make signoff` has not run end to end.
 
 ## Targets and results
@@ -61,8 +62,8 @@ first pass and on a top netlist stitched outside the flow, but have not run on r
 Open, each in signoff/pending, runs/ or below:
 
 - Routing. The slice's global route still overflows by 3,153 (M4 2,236, M2 546), mostly over the
-  north SRAM at 54% of the width, east of which the placer put tracker state, and two
-  iterations of detailed routing leave 7,955 violations. The top's global route overflows by
+  north SRAM at 54% of the width, east of which the placer put tracker state, and three
+  iterations of detailed routing leave 7,323 violations. The top's global route overflows by
   4,374, nearly all vertical over the slice column, and its detailed routing has not finished.
   Repair on global-route parasitics is off, because it did not finish, and there is no repair
   stage after detailed routing yet (runs/second-pass.rst).
