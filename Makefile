@@ -154,11 +154,17 @@ build/%/7_1_global_route.hash: build/%/6_cts.odb FORCE
 build/%/7_1_global_route.odb: build/%/7_1_global_route.hash
 	$(call run_stage,7_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
-build/%/final.hash: build/%/7_1_global_route.odb FORCE
+build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/detail_route.tcl $<)
 
-build/%/final.odb: build/%/final.hash
+build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
+
+build/%/final.hash: build/%/7_2_detail_route.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/fill.tcl $<)
+
+build/%/final.odb: build/%/final.hash
+	$(call run_stage,7_3_fill,$(OPENROAD) flow/fill.tcl)
 
 # GDS, with the slice's own GDS in the top's
 GDS_mayapple_slice :=

@@ -79,7 +79,13 @@ set hold_buffer_percent 10
 set route_adjustment 0.25
 set route_adjustment_m2 0.35
 set route_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# the filler placer fills a gap with a filler of its neighbours' implant, so
+# each threshold voltage needs its own
+set fill_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+}
 
 # routability-driven placement took two thirds of the slice's placement time
 # without reaching its target, so congestion is judged by global routing

@@ -14,12 +14,3 @@ set first_pass_iterations 3
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter [expr {$first_pass_iterations - 1}] -verbose 1
 write_db $build_dir/7_2_detail_route.odb
-
-# fill, which needs no routing, then the final database, netlist and DEF
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_power.v

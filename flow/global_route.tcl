@@ -1,6 +1,12 @@
 source [file dirname [info script]]/common.tcl
 
-read_corner_views
+# the top is timed with the slow corner alone, as in its clock tree stage,
+# since with both corners its AXI clock takes a mixed latency
+if {$level eq "mayapple"} {
+  read_timing_views SS
+} else {
+  read_corner_views
+}
 read_db $build_dir/6_cts.odb
 set_parasitics
 set_wire_rc -clock -layer M5
@@ -29,8 +35,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "non-default rule taken off $cleared nets"
+
+# the router blocks every layer over a macro, M7 too, which left nets
+# between the channels no way across the slice column but through M3 and M5
+# over capacity. It routes the top with the slice taken as a standard cell,
+# whose obstructions on M1 to M6 it still reads, and the slice is a block
+# again before the database is written.
+set slice_master [[ord::get_db] findMaster mayapple_slice]
+if {$slice_master ne "NULL"} {
+  $slice_master setType CORE
+}
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
+if {$slice_master ne "NULL"} {
+  $slice_master setType BLOCK
+}
 
 # no repair here: repair_design inside an incremental route had not left
 # its first iteration after 35 minutes on the slice, so the routed design

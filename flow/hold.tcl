@@ -11,6 +11,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
+
+# the kit's hold buffers are barred with the other small cells elsewhere.
+# Here they give three to four times a BUFx2's delay for 1.4 times its area,
+# so the repair reaches the port registers within its budget.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
 set reports $build_dir/reports
 
 estimate_parasitics -placement

@@ -74,10 +74,21 @@ if {$level eq "mayapple"} {
   close $handle
 }
 
-# congestion by global routing of the placed cells
+# congestion by global routing of the placed cells. At the top the clock
+# nets, which have thousands of sinks before the tree is built, are left out,
+# since with them the router once stopped with GRT-0228, and the slice is
+# routed as a standard cell, as in the global route stage.
 set_global_routing_layer_adjustment M2-[top_routing_layer] 0.25
+set estimate_options {}
+if {$level eq "mayapple"} {
+  set estimate_options {-skip_large_fanout_nets 1000}
+  [[ord::get_db] findMaster mayapple_slice] setType CORE
+}
 tee -file $reports/place_congestion.txt \
-  "global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $reports/place_congestion.rpt"
+  "global_route -allow_congestion -congestion_iterations 10 $estimate_options -verbose -congestion_report_file $reports/place_congestion.rpt"
+if {$level eq "mayapple"} {
+  [[ord::get_db] findMaster mayapple_slice] setType BLOCK
+}
 
 write_picture_shapes $build_dir/5_place.shapes
 exec klayout -zz -r [file dirname [info script]]/picture.py \
