@@ -9,17 +9,25 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 
 # the technology file names its LEF relative to the flow's folder, so the
-# path is given in full, or the DEF's vias are lost with only a warning
-options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+# paths are given in full, or the DEF's vias are lost with only a warning.
+# The cells' LEFs give their sizes, without which a flipped cell is placed
+# a row off, and their layout comes from the GDS files.
+lef_dir = os.path.join(platform, "lef")
+lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+for flavor in ("L", "R", "SL"):
+    lef_files.append(os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef"))
+for macro in ("fakeram7_256x256", "fakeregfile_64x64", "fakeregfile_128x64"):
+    lef_files.append(os.path.join(lef_dir, f"{macro}.lef"))
+if top_name == "mayapple":
+    lef_files.append(os.path.join(os.environ["SLICE_VIEWS"], "mayapple_slice.lef"))
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.macro_layout_files = gds_files.split()
 
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"no cell {top_name} in {def_file}")
-
-for path in gds_files.split():
-    layout.read(path)
 
 # cells that the DEF placed but no GDS drew
 allowed_empty = [name for name in empty_cells.split()]

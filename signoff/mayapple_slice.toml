@@ -51,6 +51,11 @@ model = ["sim/fakeram7_256x256.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["result_addr[0]", "result_addr[1]", "result_addr[2]", "result_addr[3]", "result_addr[4]"]
+reason = "result beats are 32-byte aligned, so the low five bits of their byte address are zero"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
