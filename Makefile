@@ -174,6 +174,7 @@ KIT_GDS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_22
 build/%/final.gds: build/%/final.odb $$(GDS_$$*) flow/gds.py
 	$(call run_stage,8_gds,$(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/$*/final.def -rd top_name=$* \
 	  -rd gds_files="$(KIT_GDS) $(GDS_$*)" -rd empty_cells="$(EMPTY_CELLS)" -rd gds_out=$@)
+	@test -s $@ || { tail -n 5 build/$*/logs/8_gds.log; echo "$* 8_gds wrote no GDS"; exit 1; }
 
 # abstract and timing views of the routed slice, one corner a session
 $(SLICE_VIEWS)/views.hash: build/$(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE

@@ -8,8 +8,8 @@ technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 
-# the technology file names its LEF relative to the flow's folder, so the
-# paths are given in full, or the DEF's vias are lost with only a warning.
+# the reader takes relative paths from the DEF's folder, so every path is
+# given in full, or the DEF's vias and the slice are lost with only a warning.
 # The cells' LEFs give their sizes, without which a flipped cell is placed
 # a row off, and their layout comes from the GDS files.
 lef_dir = os.path.join(platform, "lef")
@@ -20,8 +20,8 @@ for macro in ("fakeram7_256x256", "fakeregfile_64x64", "fakeregfile_128x64"):
     lef_files.append(os.path.join(lef_dir, f"{macro}.lef"))
 if top_name == "mayapple":
     lef_files.append(os.path.join(os.environ["SLICE_VIEWS"], "mayapple_slice.lef"))
-options.lefdef_config.lef_files = lef_files
-options.lefdef_config.macro_layout_files = gds_files.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
+options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in gds_files.split()]
 
 layout = pya.Layout()
 layout.read(def_file, options)
