@@ -73,7 +73,7 @@ produce.
      - high
      - scan_en and test_mode change only while both clocks are held low, with the windows of R2-4.
      - scan shift simulation through shift, capture and shift
-     - The scan shift simulation passes on the slice's clock-tree netlist (8 chains of 1,187 and 1,188 flops) and on a top netlist with four slices (40 chains), with no clock change inside a window. Not yet run on the routed netlists.
+     - The scan shift simulation passes on the routed netlists: the slice alone (run slice-e, 8 chains of 1,187 and 1,188 flops) and the top with four slices (run top-f, 40 chains, 55,529 flops), with no clock change inside a window.
    * - DR-7
      - Timed against the tester's edge, the last group's scan_out arrived about 0.7 ns late and its
        scan_in needed about 1.3 ns of hold delay.
@@ -104,7 +104,7 @@ produce.
      - Each group's shift clock is a generated clock at its select, and paths between groups are
        false because scan_en selects the scan input and chains stay within one group.
      - shift-mode signoff timing, scan shift simulation
-     - Not yet run in signoff timing. The scan shift simulation keeps every chain in its group.
+     - Shift-mode signoff timing of the routed slice (run slice-e) misses hold by 30.2 ps at FF on scan paths inside the slice, which the hold repair of the first pass left. The top-to-slice paths need the routed top, whose signoff timing has not run. The scan shift simulation keeps every chain in its group.
    * - DR-11
      - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
        OCV.
@@ -118,7 +118,7 @@ produce.
      - low
      - The stream wires cross on M6, and the top grid keeps M6 and M7 off the staging column.
      - global-route congestion map, floorplan check script
-     - The floorplan check passes at the slice in CI and at the placed top (run top-d). The top's global route (run top-d) leaves 89 horizontal overflow, all in the ingress column, against 4,275 vertical, nearly all over the slice column. Detailed routing of the top has not finished.
+     - The floorplan check passes at the slice in CI and at the placed top. In run top-f the top's global route leaves 1,447 overflow, of which 1,230 is on M6 at the slices' west pins and about 130 in the ingress column, once the router may cross the slices on M7 (runs/third-pass.rst). The top's detailed routing ran one iteration in the first pass.
    * - R2-1
      - A contribution whose second beat was delayed by idle cycles was requested with its first
        beat, then released before the second beat existed, and read a stale staging word.

@@ -3,11 +3,12 @@ Runs
 ====
 
 Each row is one flow run that decided something. WNS and TNS are setup slack at SS with 5% OCV
-derates and 35 ps setup uncertainty, on placed parasitics estimated from wire RC. Hold is the worst
-hold slack after the clock tree, at SS and FF together for the slice and at FF alone for the top,
-on the same parasitics. Overflow is the total of a global route run on the placed database, as an
-estimate of congestion, or the global route's own total where the row says so. No run has reached
-detailed routing, so DRC is not known.
+derates and 35 ps setup uncertainty, on placed parasitics estimated from wire RC, unless the row
+names sign-off or global-route parasitics. Hold is the worst hold slack after the clock tree, at SS
+and FF together for the slice and at FF alone for the top, on the same parasitics, unless the row
+names sign-off. Overflow is the total of a global route run on the placed database, as an
+estimate of congestion, or the global route's own total where the row says so. DRC is the
+detailed router's own count of violations after its last iteration.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +128,32 @@ detailed routing, so DRC is not known.
      - not run
      - not read
      - not read
+   * - slice-e
+     - mayapple_slice
+     - RTL fda02d6, flow a967fce (slice-d's database from global routing on, three routing
+       iterations, fill and GDS of this pass)
+     - GDS, timing views, sign-off (signoff 1.6d; the run was stopped by the machine's memory
+       limit after its timing, layout and function checks, see third-pass.rst)
+     - -310.3 sign-off, func SS (1,584 of 19,372 endpoints)
+     - -268,300 sign-off, func SS
+     - -40.3 sign-off, capture SS (scan_en into a result register); -30.2 at FF
+     - 3,153 global route
+     - 7,323; sign-off found 380 shorts
+     - 57,783 cells without taps and fill (final-shares), and 197,444 fillers
+     - 8,516.9 without macros (final-shares)
+   * - top-f
+     - mayapple
+     - RTL fda02d6, flow a967fce, slice views of slice-e (routed)
+     - GDS after one routing iteration; no sign-off run
+     - +1.8 after the tree (SS alone); -378.0 on global-route parasitics
+     - -312,860 on global-route parasitics
+     - +0.5 at FF after hold repair (5,789 buffers, the kit's hold buffers allowed); -53.8 at SS
+       on global-route parasitics
+     - 1,447 global route (M6 1,230, at the slices' west pins)
+     - 30,983
+     - 65,829 cells without taps and fill (final-shares)
+     - 11,392.5 without macros and slices (final-shares)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
-first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d).
+first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
+third-pass.rst (slice-e, top-e and top-f).

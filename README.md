@@ -8,15 +8,13 @@ ASAP7 at 850 MHz as one top level (`mayapple`) and four copies of one hardened s
 (`mayapple_slice`), with 24 SRAM macros. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, and the review findings are in doc/design_review.rst.
 
-![slice after placement (run slice-d): the four partial-sum SRAMs against the north and south edges, flops in blue](runs/mayapple_slice_place.png)
+![routed slice (run slice-e): the four partial-sum SRAMs against the north and south edges, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
-fda02d6, outline in the specification, section Outline). Both levels have been placed and taken through their clock
-trees and global routing with this pass's flow (runs slice-d and top-d in runs/runs.rst). The
-slice's detailed routing left 7,323 violations after three iterations, and then began a fourth,
-because the router's end iteration counts from 0. It was stopped there, so neither level has a
-GDS yet. The top's detailed routing
-was stopped in its first iteration. `signoff run` has not judged a routed level yet, and `make signoff` has not run end to end.
+fda02d6, outline in the specification, section Outline). The slice has been routed, filled and
+written to GDS with its abstract and timing views (run slice-e in runs/runs.rst), and `signoff
+run` has judged it: SLICE_VERDICT. The top has been rebuilt on the routed slice's views and
+TOP_STATUS. `make signoff` has not run end to end.
 
 ## Targets and results
 
@@ -32,17 +30,17 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 27.5 (3.434 x 8), missed | bench `+test=workload` |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.0 x 8) | bench `+test=workload` |
-| setup at SS with 5% OCV, slice | slack >= 0 | +4.1 ps after the clock tree on placement parasitics, -211.7 ps on global-route parasitics | slice-d |
-| hold at SS and FF, slice | slack >= 0 | +7.3 ps after the clock tree, placement parasitics | slice-d |
-| setup at SS, top | slack >= 0 | -74.4 ps after the clock tree (scan_in to a slice's scan input in func mode), AXI ready outputs -49.9 ps | top-d |
-| hold at FF, top | slack >= 0 | -148.7 ps, TNS -75,543 ps after hold repair, which stopped at its buffer budget | top-d |
+| setup at SS with 5% OCV, slice | slack >= 0 | -310.3 ps in func (1,584 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-e |
+| hold at SS and FF, slice | slack >= 0 | -40.3 ps at SS (capture, scan_en into result registers), -30.2 ps at FF (scan paths), sign-off | slice-e |
+| setup at SS, top | slack >= 0 | +1.8 ps after the clock tree and repair, -378.0 ps on global-route parasitics | top-f |
+| hold at FF, top | slack >= 0 | +0.5 ps after hold repair (5,789 buffers), placement parasitics | top-f |
 | shift groups apart | at least 300 ps at SS and FF | - (delay chain measured at about 720 ps per tap at SS and 360 ps at FF on placed data) | needs the routed top's parasitics |
-| hold buffers | under 10% of cell area | 3,896 buffers at the slice's clock tree, +3.0% of cell area by the repair's own count (final-shares not run on it); the top's repair stopped at its limit of 10% of instances with hold still missed | slice-d, top-d |
-| SLVT share | at most 25% of instances | 4.3% (slice) after the clock tree | slice-d |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | - | needs `signoff run` on a routed level |
+| hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 8.55% (9,548 HB4xp67), final-shares on the routed databases | slice-e, top-f |
+| SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-e, top-f |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: passes its 0.8% share in sign-off with the functional workload; top not yet run | slice-e |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 60,387 instances after the clock tree | slice-d |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
-| outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.7 to 10.9 um | floorplan of top-d |
+| outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
 | slice utilization | 54% | 54.5% at the scan stage | slice-d |
 | mutants, top | 85% of 30 | 25 of 30 (83.3%), control 19 of 20 | `.ci/run` on 3fd35ab |
 | mutants, slice | 85% of 30 | 29 of 30, control 17 of 20 | `.ci/run` on 3fd35ab |
@@ -56,25 +54,27 @@ the reference model and its self-test, the RTL of both levels (frozen), twelve b
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
 flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to fail on a broken
-input. The scan shift and four-state simulations passed on the slice's clock-tree netlist of the
-first pass and on a top netlist stitched outside the flow, but have not run on routed netlists.
+input. On the routed netlists the scan shift simulation (8 chains in the slice, 40 at the top
+with four slices) and the four-state simulation pass at both levels. The SLVT and hold-buffer
+shares pass at both levels (slice 4.5% and 3.33%, top 0.7% and 8.55%), and so do the outline
+checks (final-shares). The routed top is in runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
-- Routing. The slice's global route still overflows by 3,153 (M4 2,236, M2 546), mostly over the
-  north SRAM at 54% of the width, east of which the placer put tracker state, and three
-  iterations of detailed routing leave 7,323 violations. The top's global route overflows by
-  4,374, nearly all vertical over the slice column, and its detailed routing has not finished.
-  Repair on global-route parasitics is off, because it did not finish, and there is no repair
-  stage after detailed routing yet (runs/second-pass.rst).
-- The top's hold at FF: repair stops at its buffer budget with -148.7 ps left (run top-d). The
-  worst misses are scan inputs into AXI registers, which sit 66 to 77 ps after the core registers
-  at FF. With the slow corner alone in the tree's session, the AXI branch is balanced at SS (a
-  trial from the same placement, with the late gate moved up after the root's delay: AXI gate
-  within 6.5 ps), but hold at FF stays at -153.9 ps, so the hold budget itself needs a look
-  (runs/second-pass.rst).
-- `make signoff` has not run end to end, the top has no `signoff run`, and the stagger offsets,
-  flat timing and the top's IR drop need its routed parasitics (DR-7, DR-10, DR-11, R2-4, R2-5).
+- Routing. The first pass stops detailed routing early: the slice after three iterations with
+  7,323 violations (sign-off finds 380 shorts), the top after one with 30,983. The slice's global
+  route overflows by 3,153, mostly over the north SRAM at 54% of the width. The top's overflows by
+  1,447, mostly on M6 at the slices' west pins, once the router may cross the slices on M7
+  (runs/third-pass.rst). There is no repair after detailed routing yet, and the routed slice
+  misses setup by 310.3 ps and hold by 40.3 ps in sign-off.
+- The top has a GDS but no `signoff run`. The sign-off command needs 19 to 24 GB on the slice,
+  and three slice runs beside the top's detailed routing were ended by the machine's memory limit,
+  so sign-off runs one level at a time after routing. Flat timing, the stagger offsets and the
+  top's IR drop read the top's sign-off parasitics and have not run (DR-7, DR-10, DR-11, R2-4,
+  R2-5), and `make signoff` has not run end to end.
+- The top's clock and test unit is placed by the placer, partly in the channels, not along the
+  north edge as planned. A trial that moved it there and blocked the channels was dropped
+  (runs/third-pass.rst).
 - FP32 throughput misses its goal (3.43 cycles per contribution against 2). Transfers to one
   entry are at least three cycles apart, and the four-entry ingress buffer holds each
   contribution for about ten cycles.
