@@ -132,13 +132,13 @@ detailed router's own count of violations after its last iteration.
      - mayapple_slice
      - RTL fda02d6, flow a967fce (slice-d's database from global routing on, three routing
        iterations, fill and GDS of this pass)
-     - GDS, timing views, sign-off (signoff 1.6d; the run was stopped by the machine's memory
-       limit after its timing, layout and function checks, see third-pass.rst)
+     - GDS, timing views, sign-off (signoff 1.6d on commit 33d595c: SIGNOFF FAIL, routing, DRC
+       and clock slew failed, LVS, slack and electrical open)
      - -310.3 sign-off, func SS (1,584 of 19,372 endpoints)
      - -268,300 sign-off, func SS
      - -40.3 sign-off, capture SS (scan_en into a result register); -30.2 at FF
      - 3,153 global route
-     - 7,323; sign-off found 380 shorts
+     - 7,323; sign-off's checker 6,977 and 980 shorts, the DRC deck 184 markers
      - 57,783 cells without taps and fill (final-shares), and 197,444 fillers
      - 8,516.9 without macros (final-shares)
    * - top-f

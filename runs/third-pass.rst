@@ -150,3 +150,39 @@ were ended by the machine's memory limit of 47 GB::
 The slice's run of record therefore ran after the top's routing, beside only the top's scan shift
 simulation, and the top's sign-off is left for a session of its own.
 
+Sign-off of the routed slice
+============================
+
+The run of record (signoff 1.6d, commit 33d595c) ended::
+
+   SIGNOFF FAIL mayapple_slice (not signed off): 21 passed; failed: routing, drc, clocks; open: lvs,
+   slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -310.3 ps in func at SS (1,584 of 19,372 endpoints, -268.3 ns in all); hold -40.3 ps
+       in capture at SS (scan_en into result registers), -30.2 ps at FF on scan paths
+   * - routing
+     - 6,977 violations by the router's checker and 980 shorts; no open net
+   * - drc
+     - 184 markers of 8 rules, most at x 78 to 90 um below the third partial-sum SRAM
+   * - lvs
+     - 380 shorts, one of them VDD to VSS
+   * - clocks
+     - clock slew up to 73.6 ps at TT against 60 ps, at 30 of 9,497 register clock pins
+   * - electrical
+     - 389 pins over the slew limit in shift at TT, one over the capacitance limit
+   * - power, ir
+     - 41.36 mW at TT on the functional workload (23.67 mW of it the SRAMs' stated power); static
+       drop 0.55% on each rail against the slice's share of 0.8%
+   * - bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions
+     - pass
+
+The first pass stops detailed routing after three iterations and has no repair after routing,
+and the failures above have not been traced further than that. The figures were written to runs/signoff.csv
+by the run's --record option.
+

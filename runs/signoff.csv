@@ -1,0 +1,27 @@
+name,figure,value
+mayapple_slice,bench_adder_lanes,8
+mayapple_slice,bench_bf16_line_cycles,4
+mayapple_slice,bench_fp32_line_cycles,3.434
+mayapple_slice,bench_latency_bf16_cycles,16
+mayapple_slice,bench_latency_cycles,16
+mayapple_slice,bench_latency_fp32_cycles,14
+mayapple_slice,bench_latency_worst_order_bf16_cycles,28
+mayapple_slice,bench_latency_worst_order_cycles,28
+mayapple_slice,bench_latency_worst_order_fp32_cycles,26
+mayapple_slice,bench_shift_cycles,3000
+mayapple_slice,bench_shift_end_ns,12243
+mayapple_slice,bench_shift_start_ns,242.968
+mayapple_slice,bench_workload_end_ns,2452.55
+mayapple_slice,bench_workload_start_ns,874.356
+mayapple_slice,cell_area_um2,8516.89
+mayapple_slice,core_area_um2,15874.7
+mayapple_slice,die_area_um2,16711.4
+mayapple_slice,excepted_endpoints,0
+mayapple_slice,exceptions,5
+mayapple_slice,hold_slack_ns,-0.040282
+mayapple_slice,period_ns,1.176
+mayapple_slice,power_mw,41.3576
+mayapple_slice,setup_slack_ns,-0.310304
+mayapple_slice,synth_cells,48650
+mayapple_slice,timed_endpoints,68186
+mayapple_slice,wire_length_um,568571

@@ -13,8 +13,11 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
 fda02d6, outline in the specification, section Outline). The slice has been routed, filled and
 written to GDS with its abstract and timing views (run slice-e in runs/runs.rst), and `signoff
-run` has judged it: SLICE_VERDICT. The top has been rebuilt on the routed slice's views and
-TOP_STATUS. `make signoff` has not run end to end.
+run` has judged it (signoff 1.6d on commit 33d595c): SIGNOFF FAIL, with 21 checks passed, routing,
+DRC and clock slew failed, and LVS shorts, slack and electrical limits open in signoff/pending.
+The top has been rebuilt on the routed slice's views and taken to GDS after one iteration of
+detailed routing (run top-f), but sign-off has not judged it yet. `make signoff` has not run end
+to end.
 
 ## Targets and results
 
@@ -37,7 +40,7 @@ target has not run yet.
 | shift groups apart | at least 300 ps at SS and FF | - (delay chain measured at about 720 ps per tap at SS and 360 ps at FF on placed data) | needs the routed top's parasitics |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 8.55% (9,548 HB4xp67), final-shares on the routed databases | slice-e, top-f |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-e, top-f |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: passes its 0.8% share in sign-off with the functional workload; top not yet run | slice-e |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail in sign-off against its share of 0.8%, functional workload (41.36 mW at TT, an estimate on the SRAMs' stated power); shift workload and top not yet run | slice-e |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 60,387 instances after the clock tree | slice-d |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
