@@ -40,15 +40,17 @@ south over one slice through gcells with no capacity on M3 and M5. They join cel
 channels, such as the clock selects and the delay chain, or repair buffers on the slices' test
 and reset inputs. Only M7 may cross a slice, and the router did not use it. Routed alone, eight
 of those nets went round the slice column on M3 and M5, and with M3 and M5 made almost
-unavailable everywhere they still went round it, on M7 beside the column. Removing the power
+unavailable everywhere they still went round it, on M3, M5 and M7 beside the column. Removing the power
 grid or the slice's M6 obstruction changed nothing. With the slice's master taken as a
 standard cell instead of a block, M7's resource rose from 1,331,051 to 2,954,502 and all eight
 nets ran straight over the slices on M7. The router therefore blocks every layer over a macro.
 
-The global-route stage now routes the top with the slice taken as a standard cell, whose
-obstructions on M1 to M6 the router still reads, and makes it a block again before the database
-is written. The placement stage's congestion estimate does the same, and leaves out the nets with
-more than 1,000 pins, which before the clock tree are the clock nets.
+The global-route stage now routes the top with the slice taken as a standard cell and makes it
+a block again before the database is written. M2 to M6 keep about the resource that they had with
+the slice as a block, but a few guides still cross a slice's obstruction (below). The placement
+stage's congestion estimate does the same, and leaves out the nets with more than 1,000 pins,
+which before the clock tree include the clock nets: on the trial placement below the estimate
+stopped with GRT-0228 (an edge usage of 65,535) until they were left out.
 
 A placement trial that kept cells out of the channels between slices was dropped. The channels'
 west parts were blocked, and the clock and test unit was to stand north of slice 0, as the plan

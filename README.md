@@ -36,12 +36,12 @@ target has not run yet.
 | setup at SS with 5% OCV, slice | slack >= 0 | -310.3 ps in func (1,584 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-e |
 | hold at SS and FF, slice | slack >= 0 | -40.3 ps at SS (capture, scan_en into result registers), -30.2 ps at FF (scan paths), sign-off | slice-e |
 | setup at SS, top | slack >= 0 | +1.8 ps after the clock tree and repair, -378.0 ps on global-route parasitics | top-f |
-| hold at FF, top | slack >= 0 | +0.5 ps after hold repair (5,789 buffers), placement parasitics | top-f |
+| hold at FF, top | slack >= 0 | +0.5 ps after hold repair with the kit's hold buffers, placement parasitics | top-f |
 | shift groups apart | at least 300 ps at SS and FF | - (delay chain measured at about 720 ps per tap at SS and 360 ps at FF on placed data) | needs the routed top's parasitics |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 8.55% (9,548 HB4xp67), final-shares on the routed databases | slice-e, top-f |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-e, top-f |
 | static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail in sign-off against its share of 0.8%, functional workload (41.36 mW at TT, an estimate on the SRAMs' stated power); shift workload and top not yet run | slice-e |
-| slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 60,387 instances after the clock tree | slice-d |
+| slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
 | slice utilization | 54% | 54.5% at the scan stage | slice-d |
@@ -65,7 +65,8 @@ checks (final-shares). The routed top is in runs/mayapple_final.png.
 Open, each in signoff/pending, runs/ or below:
 
 - Routing. The first pass stops detailed routing early: the slice after three iterations with
-  7,323 violations (sign-off finds 380 shorts), the top after one with 30,983. The slice's global
+  7,323 violations (sign-off's checker finds 6,977 and 980 shorts, its DRC deck 184 markers),
+  the top after one with 30,983. The slice's global
   route overflows by 3,153, mostly over the north SRAM at 54% of the width. The top's overflows by
   1,447, mostly on M6 at the slices' west pins, once the router may cross the slices on M7
   (runs/third-pass.rst). There is no repair after detailed routing yet, and the routed slice
@@ -100,7 +101,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 | command | what it does |
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
-| `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing, or to GDS, one saved database per stage under build/LEVEL/ |
+| `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, then the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline) |
 | `make handoff` | GDS, abstract, netlist and SPEF of both levels, the slice's Liberty views and the constraints, in build/handoff/ |
