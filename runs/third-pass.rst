@@ -150,7 +150,7 @@ were ended by the machine's memory limit of 47 GB::
    Out of memory: Killed process 11591 (python3) total-vm:26667548kB, anon-rss:21447092kB
 
 The slice's run of record therefore ran after the top's routing, beside only the top's scan shift
-simulation, and the top's sign-off is left for a session of its own. The slice's run of power and
+simulation, and the top's sign-off is left for a later run of its own. The slice's run of power and
 drop on the shift workload, started beside a CI run, was ended by the same limit and has not run
 to the end.
 
