@@ -36,6 +36,26 @@ lef = "build/mayapple_slice/views/mayapple_slice.lef"
 gds = "build/mayapple_slice/final.gds"
 lib = { slow = "build/mayapple_slice/views/mayapple_slice_ss.lib", typical = "build/mayapple_slice/views/mayapple_slice_tt.lib", fast = "build/mayapple_slice/views/mayapple_slice_ff.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_bresp[1]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["result0_addr[0]", "result0_addr[1]", "result0_addr[2]", "result0_addr[3]", "result0_addr[4]", "result1_addr[0]", "result1_addr[1]", "result1_addr[2]", "result1_addr[3]", "result1_addr[4]", "result2_addr[0]", "result2_addr[1]", "result2_addr[2]", "result2_addr[3]", "result2_addr[4]", "result3_addr[0]", "result3_addr[1]", "result3_addr[2]", "result3_addr[3]", "result3_addr[4]"]
+reason = "result beats are 32-byte aligned, so the low five bits of their byte address are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "software uses aligned word addresses, and an access with address bits [1:0] not zero has no specified outcome (interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["contrib0_addr[0]", "contrib0_addr[1]", "contrib0_addr[2]", "contrib0_addr[3]", "contrib0_addr[4]", "contrib1_addr[0]", "contrib1_addr[1]", "contrib1_addr[2]", "contrib1_addr[3]", "contrib1_addr[4]", "contrib2_addr[0]", "contrib2_addr[1]", "contrib2_addr[2]", "contrib2_addr[3]", "contrib2_addr[4]", "contrib3_addr[0]", "contrib3_addr[1]", "contrib3_addr[2]", "contrib3_addr[3]", "contrib3_addr[4]"]
+reason = "contribution beats are 32-byte aligned, and addr[4:0] of a beat are ignored (interface, section Contribution streams)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
