@@ -256,7 +256,7 @@ signoff-slice-shift: build/$(SLICE)/final.gds
 
 # bump feed points for the top's drop analysis, from its power grid stage
 signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
-	tclsh scripts/bump_sources.tcl build/$(TOP)/reports/bumps.txt $@
+	BUMPS=build/$(TOP)/reports/bumps.txt ODB=$< OUT=$@ $(OPENROAD) scripts/bump_sources.tcl
 
 signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)

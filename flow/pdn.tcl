@@ -81,18 +81,16 @@ if {$level eq "mayapple_slice"} {
 
 pdngen
 
-# bump feed points on the M9 straps, for the drop analysis
+# bump pads, for the drop analysis: net, top layer and the pad's centre.
+# scripts/bump_sources.tcl finds the strap of the pad's net under each pad.
 if {$level eq "mayapple"} {
   set handle [open $build_dir/reports/bumps.txt w]
   for {set column 0} {$column < $bump_columns} {incr column} {
     for {set row 0} {$row < $bump_rows} {incr row} {
       set x [expr {$bump_x0 + $column * $bump_pitch}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
-      if {($column + $row) % 2 == 0} {
-        puts $handle [format "VDD M9 %.3f %.3f" [expr {$x - $pair_offset}] $y]
-      } else {
-        puts $handle [format "VSS M9 %.3f %.3f" [expr {$x + $pair_offset}] $y]
-      }
+      set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+      puts $handle [format "%s M9 %.3f %.3f" $net $x $y]
     }
   }
   close $handle
