@@ -191,27 +191,110 @@ if {[llength $held]} {
 }
 puts "clock gates held open by a constant: [llength $held] pins set to don't-care"
 
-# set_load in the SDC comes after the top's parasitics, which are read again
+# set_load in the SDC comes after the top's parasitics, which are read again.
+# report_parasitic_annotation names a driver whose net has no parasitics, and
+# one whose net lacks some of its loads. Two kinds are expected in a design
+# linked from two levels: an output that drives nothing (a tree's dummy load,
+# an unused port or macro bit) has no net to extract, and a net that crosses a
+# slice's edge is annotated in two parts, the top's SPEF up to the slice's pin
+# and the slice's from it, so the driver's part lacks the loads on the other
+# side; OpenSTA then takes one part as the driver's, so loads on the driver's
+# own side can be missing too. Every other driver that lacks parasitics
+# counts against the limit.
+proc pin_level {name} {
+  if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
+    return $slice
+  }
+  return top
+}
+
+proc leaf_loads {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    # a port's net in the top module bears the port's name
+    set net [get_nets -quiet $name]
+  } else {
+    return -1
+  }
+  if {[llength $net] == 0 || $net eq "NULL"} {
+    return 0
+  }
+  # a load is an input pin of a cell, or a pin of a slice, which leads on
+  set loads 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" || [get_property $pin is_hierarchical]} {
+      incr loads
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 if {!$no_spef} {
   read_spef $top_spef
   capture annotation {report_parasitic_annotation -report_unannotated}
-  set unannotated 0
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count]} {
-      incr unannotated $count
-    }
-  }
-  if {![regexp {Found \d+ unannotated} $annotation]} {
-    fail "report_parasitic_annotation gave no count of unannotated drivers"
-  } elseif {$unannotated > $unannotated_limit} {
-    fail "$unannotated drivers without parasitics (limit $unannotated_limit)"
-  }
   set handle [open $out_dir/${check}_${mode}_$corner.unannotated.txt w]
   puts $handle $annotation
   close $handle
-  puts "parasitics: $unannotated unannotated drivers, limit $unannotated_limit"
-  if {$unannotated} {
-    puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
+  if {![regexp {Found \d+ unannotated} $annotation] || ![regexp {Found \d+ partially unannotated} $annotation]} {
+    fail "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  set section none
+  set driver ""
+  set floating 0
+  set boundary 0
+  set missing {}
+  set partial [dict create]
+  set crossing [dict create]
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set section whole
+    } elseif {[regexp {^Found \d+ partially unannotated} $line]} {
+      set section part
+    } elseif {[regexp {^  (\S+)$} $line -> load]} {
+      if {$section ne "part" || $driver eq ""} {
+        fail "unparsed line of report_parasitic_annotation: '$line'"
+      } elseif {[pin_level $load] eq [pin_level $driver]} {
+        dict set partial $driver 1
+      } else {
+        dict set crossing $driver 1
+      }
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+      if {$section eq "whole"} {
+        set loads [leaf_loads $name]
+        if {$loads < 0} {
+          fail "report_parasitic_annotation names $name, which is no pin or port"
+        } elseif {$loads == 0} {
+          incr floating
+        } else {
+          lappend missing $name
+        }
+      } elseif {$section eq "part"} {
+        set driver $name
+      } else {
+        fail "unparsed line of report_parasitic_annotation: '$line'"
+      }
+    } elseif {[string trim $line] ne ""} {
+      fail "unparsed line of report_parasitic_annotation: '$line'"
+    }
+  }
+  # a net that crosses a slice's edge may also lack loads on the driver's own
+  # side, where OpenSTA takes the other part as the driver's
+  foreach driver [dict keys $crossing] {
+    incr boundary
+    dict unset partial $driver
+  }
+  set missing [concat $missing [dict keys $partial]]
+  puts "parasitics: [llength $missing] drivers without parasitics or with loads missing on their own level, limit $unannotated_limit"
+  puts "parasitics: $floating outputs that drive nothing, $boundary nets annotated in two parts at a slice's edge"
+  if {[llength $missing] > $unannotated_limit} {
+    fail "[llength $missing] drivers without parasitics (limit $unannotated_limit): [lrange $missing 0 9]"
   }
 }
 
