@@ -1,9 +1,9 @@
-# alternating data through every chain at the shift clock. The shift mode
-# signs clk off at the 4 ns shift period, so the bench runs clk at that period
-# too (its first +period_ns wins), and power is taken over the shift cycles only.
+# alternating data through every chain at the shift clock, with power taken
+# over the shift cycles only. The top's shift mode keeps clk at its own period
+# and times scan_clk at 4 ns, as the bench runs them.
 [power]
 mode = "shift"
-workload = "test=shift +period_ns=4.0"
+workload = "test=shift"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
 macro_mw = { fakeram7_256x256 = 0.05, fakeregfile_64x64 = 0.05 }
