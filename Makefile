@@ -258,8 +258,25 @@ signoff-slice-shift: build/$(SLICE)/final.gds
 signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
 	BUMPS=build/$(TOP)/reports/bumps.txt ODB=$< OUT=$@ $(OPENROAD) scripts/bump_sources.tcl
 
+# The top's whole run needs more memory than the machine's 47 GB: its process
+# reached 43 GB, next to Yosys proofs of up to 33 GB. By default its checks
+# therefore run in three groups, one after another, each in a folder of its
+# own; the layout checks hold the GDS with four slices. A run with --only is
+# no sign-off (SIGNOFF PARTIAL), so TOP_SIGNOFF_WHOLE=1 runs them in one on a
+# machine that has the memory.
+TOP_SIGNOFF_WHOLE ?=
+TOP_SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
+
 signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
+ifeq ($(TOP_SIGNOFF_WHOLE),1)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+else
+	@failed=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only $(TOP_SIGNOFF_REST) || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only routing,drc --out build/signoff/$(TOP)-layout || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lvs --out build/signoff/$(TOP)-lvs || failed=1; \
+	exit $$failed
+endif
 
 signoff-top-shift: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 	signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
