@@ -73,7 +73,10 @@ produce.
      - high
      - scan_en and test_mode change only while both clocks are held low, with the windows of R2-4.
      - scan shift simulation through shift, capture and shift
-     - The scan shift simulation passes on the routed netlists: the slice alone (run slice-e, 8 chains of 1,187 and 1,188 flops) and the top with four slices (run top-f, 40 chains, 55,529 flops), with no clock change inside a window.
+     - The scan shift simulation passes on the routed netlists in the run of make signoff
+       (commit 813211f): the slice alone (8 chains of 1,187 and 1,188 flops) and the top with
+       four slices (40 chains, 55,529 flops), with no protocol error and no clock change
+       inside a window.
    * - DR-7
      - Timed against the tester's edge, the last group's scan_out arrived about 0.7 ns late and its
        scan_in needed about 1.3 ns of hold delay.
@@ -81,7 +84,10 @@ produce.
      - Scan ports are budgeted from the mean clock arrival of their own group, and the integration
        notes give the group offsets to the chip's test logic.
      - shift-mode signoff timing, stagger script
-     - Not yet run: signoff timing in shift needs the routed levels.
+     - Shift-mode sign-off of the routed top (group A, commit 308401d) misses hold by 122.4 ps
+       at SS from scan_in into the slices' scan inputs (121 endpoints); shift setup passes.
+       The stagger script fails at both corners (DR-11), so the group offsets for the chip's
+       test logic are not final.
    * - DR-8
      - A group rewritten while one of its lines was open ranked a later member against the new
        mask, and the line never finished.
@@ -104,7 +110,11 @@ produce.
      - Each group's shift clock is a generated clock at its select, and paths between groups are
        false because scan_en selects the scan input and chains stay within one group.
      - shift-mode signoff timing, scan shift simulation
-     - Shift-mode signoff timing of the routed slice (run slice-e) misses hold by 30.2 ps at FF on scan paths inside the slice, which the hold repair of the first pass left. The top-to-slice paths need the routed top, whose signoff timing has not run. The scan shift simulation keeps every chain in its group.
+     - Shift-mode sign-off misses hold by 30.2 ps at FF inside the routed slice (run slice-e)
+       and by 122.4 ps at SS at the top, from scan_in into the slices (group A). Flat timing
+       in shift, with both levels' netlists and parasitics, misses hold by 99.7 ps at SS and
+       89.8 ps at FF. Paths between groups stay false, and the scan shift simulation keeps
+       every chain in its group.
    * - DR-11
      - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
        OCV.
@@ -112,13 +122,21 @@ produce.
      - One tapped delay chain with taps about 400 ps apart at FF, set after clock tree synthesis
        from the measured arrivals at both corners.
      - stagger script
-     - On placed data only, the delay chain gives about 720 ps per tap at SS and 360 ps at FF. Not yet run on the routed design.
+     - The stagger script fails on the routed top: smallest offset 122.5 ps at SS (g0 to g1)
+       and -148.9 ps at FF, where slice 0's group starts before the top's group ends.
+       Consecutive taps start about 380 ps apart at FF and 750 ps at SS, but each group's own
+       arrivals spread 182 to 391 ps at FF, the latest at the slices' SRAM clock pins. The
+       taps and the groups' trees need another pass.
    * - DR-12
      - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
      - low
      - The stream wires cross on M6, and the top grid keeps M6 and M7 off the staging column.
      - global-route congestion map, floorplan check script
-     - The floorplan check passes at the slice in CI and at the placed top. In run top-f the top's global route leaves 1,447 overflow, of which 1,230 is on M6 at the slices' west pins and about 130 in the ingress column, once the router may cross the slices on M7 (runs/third-pass.rst). The top's detailed routing ran one iteration in the first pass.
+     - The floorplan check passes at the slice in CI and at the placed top. In run top-f the
+       top's global route leaves 1,447 overflow, of which 1,230 is on M6 at the slices' west
+       pins and about 130 in the ingress column, once the router may cross the slices on M7
+       (runs/third-pass.rst). The top's detailed routing ran one iteration in the first pass;
+       its sign-off routing check is in runs/fourth-pass.rst.
    * - R2-1
      - A contribution whose second beat was delayed by idle cycles was requested with its first
        beat, then released before the second beat existed, and read a stale staging word.
@@ -150,7 +168,9 @@ produce.
      - Both clocks are held low from 4.0 ns plus the latest group's slow-corner arrival before a
        change of scan_en or test_mode until 4.0 ns after it.
      - scan shift simulation, stagger script
-     - The scan shift simulation's monitor found no clock change inside a window. The stagger script has not run on routed data.
+     - The scan shift simulation's monitor found no clock change inside a window at either
+       level. The stagger script on the routed top gives 581.2 ps at SS from the last group's
+       edge to the next edge of the first (pass), but fails the pairwise offsets (DR-11).
    * - R2-5
      - An asynchronous reset assertion reached the synchronous-reset AXI write registers inside
        their setup window, so a write could land at a wrong group in all four tables.
@@ -158,7 +178,10 @@ produce.
      - Two plain flops follow each synchronizer, and every synchronous reset comes from the second,
        so assertion is timed to the clock in the same way as release.
      - resets run, signoff timing in func mode
-     - Pass in the resets run. Func-mode signoff timing: not yet run on the routed top
+     - Pass in the resets run. Func-mode sign-off of the routed top (group A): the reset
+       inputs' max-delay paths meet with 1.016 ns to spare; func setup fails elsewhere (-422.1
+       ps, ingress buffer data), and the synchronous-reset paths into the AXI write registers
+       were not read apart from it.
    * - R2-6
      - After a flush, a late contribution reopened the line, which then waited forever, and the
        switch never learned that the entry was free.

@@ -144,11 +144,14 @@ detailed router's own count of violations after its last iteration.
    * - top-f
      - mayapple
      - RTL fda02d6, flow a967fce, slice views of slice-e (routed)
-     - GDS after one routing iteration; no sign-off run
-     - +1.8 after the tree (SS alone); -378.0 on global-route parasitics
-     - -312,860 on global-route parasitics
+     - GDS after one routing iteration; sign-off by groups (fourth pass: group A on commit
+       308401d, SIGNOFF FAIL on slack, clocks, electrical and ir)
+     - +1.8 after the tree (SS alone); -378.0 on global-route parasitics; -422.1 sign-off, func
+       SS (1,947 of 39,272 endpoints)
+     - -312,860 on global-route parasitics; -337,400 sign-off, func SS
      - +0.5 at FF after hold repair (5,789 buffers, the kit's hold buffers allowed); -53.8 at SS
-       on global-route parasitics
+       on global-route parasitics; sign-off -83.6 at SS and -78.5 at FF in func, -122.4 at SS in
+       shift, -133.7 at SS in capture
      - 1,447 global route (M6 1,230, at the slices' west pins)
      - 30,983
      - 65,829 cells without taps and fill (final-shares)
@@ -156,4 +159,4 @@ detailed router's own count of violations after its last iteration.
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
-third-pass.rst (slice-e, top-e and top-f).
+third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f).

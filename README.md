@@ -11,13 +11,18 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 ![routed slice (run slice-e): the four partial-sum SRAMs against the north and south edges, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
-fda02d6, outline in the specification, section Outline). The slice has been routed, filled and
-written to GDS with its abstract and timing views (run slice-e in runs/runs.rst), and `signoff
-run` has judged it (signoff 1.6d on commit 33d595c): SIGNOFF FAIL, with 21 checks passed, routing,
-DRC and clock slew failed, and LVS shorts, slack and electrical limits open in signoff/pending.
-The top has been rebuilt on the routed slice's views and taken to GDS after one iteration of
-detailed routing (run top-f), but sign-off has not judged it yet. `make signoff` has not run end
-to end.
+fda02d6, outline in the specification, section Outline). Both levels have been routed, filled
+and written to GDS (runs slice-e and top-f in runs/runs.rst), and `make signoff` has run over
+them once from end to end (commit 813211f, runs/fourth-pass.rst), though its step for the top was
+ended by the machine's memory limit and the steps that failed on configuration were run again
+after the fixes. The slice's sign-off is SIGNOFF
+OPEN: 22 checks pass, and routing, DRC, LVS, slack, clock slew and electrical limits are open in
+signoff/pending. The top's whole sign-off run needs more memory than the machine has (its
+process reached 43 GB of 47 GB), so its checks ran in groups with --only, which the command counts
+as no sign-off: the group of all but the layout checks ended SIGNOFF FAIL (19 passed; slack,
+clocks, electrical and IR drop failed), and routing, DRC and LVS failed on the routing that the
+first pass stopped after one iteration. Every miss of both levels stands in signoff/pending with
+its figure.
 
 ## Targets and results
 
@@ -33,14 +38,14 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 27.5 (3.434 x 8), missed | bench `+test=workload` |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.0 x 8) | bench `+test=workload` |
-| setup at SS with 5% OCV, slice | slack >= 0 | -310.3 ps in func (1,584 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-e |
-| hold at SS and FF, slice | slack >= 0 | -40.3 ps at SS (capture, scan_en into result registers), -30.2 ps at FF (scan paths), sign-off | slice-e |
-| setup at SS, top | slack >= 0 | +1.8 ps after the clock tree and repair, -378.0 ps on global-route parasitics | top-f |
-| hold at FF, top | slack >= 0 | +0.5 ps after hold repair with the kit's hold buffers, placement parasitics | top-f |
-| shift groups apart | at least 300 ps at SS and FF | - (delay chain measured at about 720 ps per tap at SS and 360 ps at FF on placed data) | needs the routed top's parasitics |
+| setup at SS with 5% OCV, slice | slack >= 0 | -310.3 ps in func (1,584 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-e, `make signoff` on 813211f |
+| hold at SS and FF, slice | slack >= 0 | -40.3 ps at SS (capture, scan_en into result registers), -30.2 ps at FF (scan paths), sign-off | slice-e, `make signoff` on 813211f |
+| setup at SS, top | slack >= 0 | -422.1 ps in func (1,947 of 39,272 endpoints) in sign-off and in flat timing; -2,789.5 ps in capture from scan_en | top-f, sign-off group A on 308401d, own-checks on ce2d60f |
+| hold at SS and FF, top | slack >= 0 | sign-off: -83.6 ps at SS and -78.5 ps at FF in func, -122.4 ps at SS in shift; flat timing: -136.6 / -78.5 ps in func, -99.7 / -89.8 ps in shift, -161.3 / -81.0 ps in capture (SS / FF) | top-f, as above |
+| shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 122.5 ps at SS (g0 to g1) and -148.9 ps at FF (g1 starts before g0 ends); the groups' own arrivals spread 182 to 391 ps at FF | top-f, stagger on ce2d60f |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 8.55% (9,548 HB4xp67), final-shares on the routed databases | slice-e, top-f |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-e, top-f |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail in sign-off against its share of 0.8%, functional workload (41.36 mW at TT, an estimate on the SRAMs' stated power); shift workload and top not yet run | slice-e |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW); top 7.59% on VDD and 6.29% on VSS, missed (functional workload, 229.24 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW | slice-e, top-f, `make signoff` and group A |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
@@ -60,22 +65,36 @@ flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to
 input. On the routed netlists the scan shift simulation (8 chains in the slice, 40 at the top
 with four slices) and the four-state simulation pass at both levels. The SLVT and hold-buffer
 shares pass at both levels (slice 4.5% and 3.33%, top 0.7% and 8.55%), and so do the outline
-checks (final-shares). The routed top is in runs/mayapple_final.png.
+checks (final-shares). `make signoff` has run once from end to end on commit 813211f; the steps
+that failed on the sign-off configuration or on the flat-timing check's count of parasitics were
+run again after the fixes (runs/fourth-pass.rst). The routed top is in runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
 - Routing. The first pass stops detailed routing early: the slice after three iterations with
   7,323 violations (sign-off's checker finds 6,977 and 980 shorts, its DRC deck 184 markers),
-  the top after one with 30,983. The slice's global
+  the top after one with 30,983 (sign-off's checker 21,512). The slice's global
   route overflows by 3,153, mostly over the north SRAM at 54% of the width. The top's overflows by
   1,447, mostly on M6 at the slices' west pins, once the router may cross the slices on M7
   (runs/third-pass.rst). There is no repair after detailed routing yet, and the routed slice
   misses setup by 310.3 ps and hold by 40.3 ps in sign-off.
-- The top has a GDS but no `signoff run`. The sign-off command needs 19 to 24 GB on the slice,
-  and three slice runs beside the top's detailed routing were ended by the machine's memory limit,
-  so sign-off runs one level at a time after routing. Flat timing, the stagger offsets and the
-  top's IR drop read the top's sign-off parasitics and have not run (DR-7, DR-10, DR-11, R2-4,
-  R2-5), and `make signoff` has not run end to end.
+- The top's sign-off. A whole `signoff run` of the top is ended by the machine's memory limit
+  (its process reached 43 GB, and the Yosys proofs of the mutant survivors 19.5 and 33.0 GB), so
+  its checks ran in groups with --only (runs/fourth-pass.rst), which the command counts as no
+  sign-off; a 'tool:' row in signoff/pending says so. Group A failed slack (setup -422.1 ps in
+  func at SS, where the FF-only hold repair put hold buffers on SS-critical paths; -2,789.5 ps in
+  capture through a chain of about 70 buffers on scan_en, which the flow's constraints hold
+  constant), clocks (register clock slew up to 230.1 ps at TT), electrical (slew up to 1.382 ns at
+  the first clock select's inputs) and IR drop (7.59% against 1.6%, at the table SRAMs on the west
+  edge). Routing and DRC failed (21,512 violations by the router's checker, 3,164
+  shorts between nets, no open net; 2,508 DRC markers on 240 of 1,200 windows) and LVS failed
+  (1,282 shorts, one VDD to VSS), after one iteration of detailed routing.
+- Own checks on the routed levels (own-checks on commit ce2d60f): flat timing fails in every mode
+  (setup -422.1 ps in func at SS; hold -136.6 ps at SS and -78.5 ps at FF in func), and the
+  stagger script fails at both corners (smallest offset 122.5 ps at SS, -148.9 ps at FF, against
+  300 ps). The shares and the outline pass.
+- The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
+  run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
   north edge as planned. A trial that moved it there and blocked the channels was dropped
   (runs/third-pass.rst).
@@ -103,7 +122,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
 | `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
-| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, then the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline) |
+| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload (the top's checks in three groups that fit the machine's memory; `TOP_SIGNOFF_WHOLE=1` runs them whole), then the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline) |
 | `make handoff` | GDS, abstract, netlist and SPEF of both levels, the slice's Liberty views and the constraints, in build/handoff/ |
 | `make bench`, `make bench-misses` | the testbench on the RTL, all runs; the known misses |
 | `make model-test`, `make model` | the reference model's self-test; the two Murphi models (outside CI) |
