@@ -1,6 +1,6 @@
-=================================
+====================================
 Fourth pass, sign-off of both levels
-=================================
+====================================
 
 This pass changes no stage of the flow. It runs `make signoff` over the layouts of runs slice-e
 and top-f, fixes what the first run found in the sign-off configuration and in the project's
