@@ -76,18 +76,17 @@ Memory at the top
 =================
 
 The top's sign-off process grew to 43 GB and was ended by the machine's memory limit (47 GB),
-after two Yosys processes of its mutant proofs (14 to 18 GB) had been ended the same way::
+after a Yosys process of its mutant proofs (18.3 GB) had been ended the same way::
 
    Out of memory: Killed process 4874 (python3) total-vm:49356932kB, anon-rss:43076884kB
 
 In the second run of the same checks (group A below), the two proofs of the mutant survivors
 reached 19.5 GB and 33.0 GB and were ended again, so the top's survivors are not tried for
-equivalence on this machine. The top's checks therefore run in three groups, one at a time, each
-with --only: group A holds every check but routing, drc and lvs; routing and drc run together,
-and lvs alone. `make signoff-top` now runs these three groups (TOP_SIGNOFF_WHOLE=1 runs the
-whole). A
-run with --only is no sign-off by the command's own rule (SIGNOFF PARTIAL), so the top has no
-verdict of a whole run; the pending file carries this as a 'tool:' row.
+equivalence on this machine. The top's checks therefore ran in three groups with --only, each in
+a run of its own: group A with every check but routing, drc and lvs, then routing and drc
+together beside lvs alone. `make signoff-top` now runs the three groups one after another
+(TOP_SIGNOFF_WHOLE=1 runs the whole). A run with --only is no sign-off by the command's own rule,
+so the top has no verdict of a whole run; the pending file carries this as a 'tool:' row.
 
 Flat timing
 ===========
@@ -123,7 +122,7 @@ ended::
 Its figures equal those of the run of record of the third pass (setup -310.3 ps, hold -40.3 ps,
 41.36 mW, drop 0.55%); every miss is on a row of signoff/pending, and the row for the electrical
 limits now gives the figures at each corner (854 pins over the slew limit at SS, 389 at TT, 298
-at FF). The shift workload, run again on commit b49e4e0 with --only power,ir, passed both: 0.857
+at FF). The shift workload, run again on commit 308401d with --only power,ir, passed both: 0.857
 mW over the 3,000 shift cycles at 4 ns, and the drop within the slice's share.
 
 The failing setup paths of the slice start and end in the tracker. Grouped by endpoint (an
