@@ -36,7 +36,7 @@ gave:
      - FOUR-STATE PASS at the top: no control output unknown in reset or in the 16 cycles after
    * - own-checks
      - flat timing failed in all four sessions that ran (6,298 drivers counted as without
-       parasitics, below); stopped by hand before stagger and final-shares
+       parasitics, below); the step was stopped before stagger and final-shares, which ran later
 
 Configuration found by the run
 ==============================
