@@ -178,7 +178,11 @@ VSS, the worst inside slice 3 (147.9, 56.1 um). Sign-off counts each slice with 
 the slice's own run, which is the functional workload's, so 165.4 mW of the 203.86 mW are the
 slices at their functional power, against 0.857 mW each in their own shift run; the top's shift
 drop is therefore pessimistic. The step of `make signoff` that ran before the workload's clk was
-corrected gave the same figures.
+corrected gave the same figures. A trial (commit 22cc5b2, reverted) pointed the slice's [[macro]]
+at the slice's shift run instead; sign-off does not take a block's power from a run with --only,
+and counted the slices by their Liberty alone: 38.43 mW, and a drop of 3.35% on VDD and 2.29% on
+VSS at the table SRAMs on the west edge. The top's drop on the shift workload therefore lies
+between 3.35% and 6.75%, and misses 1.6% either way.
 
 Routing and DRC (commit ce2d60f, with the same configuration as group A, --only routing,drc, 70
 minutes) ended SIGNOFF FAIL on both:
