@@ -279,7 +279,7 @@ else
 endif
 
 signoff-top-shift: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
-	signoff run signoff/$(TOP).toml -D workload=shift -D slice_run=$(SLICE)-shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
+	signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
 
 FORCE:
 

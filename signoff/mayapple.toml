@@ -35,9 +35,6 @@ name = "mayapple_slice"
 lef = "build/mayapple_slice/views/mayapple_slice.lef"
 gds = "build/mayapple_slice/final.gds"
 lib = { slow = "build/mayapple_slice/views/mayapple_slice_ss.lib", typical = "build/mayapple_slice/views/mayapple_slice_tt.lib", fast = "build/mayapple_slice/views/mayapple_slice_ff.lib" }
-# the slice's own run, whose power each copy counts with: the whole run by
-# default, and the slice's shift-workload run for the top's shift workload
-report = "build/signoff/$slice_run/report.json"
 
 [[allow]]
 what = "constant_output"
@@ -74,8 +71,6 @@ reason = "both resets assert asynchronously and are released through a two-flop 
 module = "mayapple_delay_chain"
 reason = "its cell delays are its function, which zero-delay simulation of the RTL cannot show, and it clocks only the shift mode"
 
-# the functional workload by default; -D workload=shift -D
-# slice_run=mayapple_slice-shift for the shift variant
+# the functional workload by default; -D workload=shift for the shift variant
 [vars]
 workload = "func"
-slice_run = "mayapple_slice"
