@@ -45,7 +45,7 @@ target has not run yet.
 | shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 122.5 ps at SS (g0 to g1) and -148.9 ps at FF (g1 starts before g0 ends); the groups' own arrivals spread 182 to 391 ps at FF | top-f, stagger on ce2d60f |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 8.55% (9,548 HB4xp67), final-shares on the routed databases | slice-e, top-f |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-e, top-f |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW); top 7.59% on VDD and 6.29% on VSS, missed (functional workload, 229.24 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW | slice-e, top-f, `make signoff` and group A |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW); top 7.59% on VDD and 6.29% on VSS, missed (functional workload, 229.24 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-e, top-f, `make signoff` and group A |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
