@@ -258,13 +258,13 @@ signoff-slice-shift: build/$(SLICE)/final.gds
 signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
 	BUMPS=build/$(TOP)/reports/bumps.txt ODB=$< OUT=$@ $(OPENROAD) scripts/bump_sources.tcl
 
-# The top's whole run needs more memory than the machine's 47 GB: its process
-# reached 43 GB, next to Yosys proofs of up to 33 GB. By default its checks
-# therefore run in three groups, one after another, each in a folder of its
-# own; the layout checks hold the GDS with four slices. A run with --only is
-# no sign-off (SIGNOFF PARTIAL), so TOP_SIGNOFF_WHOLE=1 runs them in one on a
-# machine that has the memory.
-TOP_SIGNOFF_WHOLE ?=
+# The top's whole run needs more memory than 47 GB: its process reached
+# 43 GB, next to Yosys proofs of up to 33 GB. On a machine with less than
+# 90 GiB of memory and swap together, its checks therefore run in three
+# groups, one after another, each in a folder of its own; the layout checks
+# hold the GDS with four slices. A run with --only is no sign-off (SIGNOFF
+# PARTIAL), so with 90 GiB or more (or TOP_SIGNOFF_WHOLE=1) they run in one.
+TOP_SIGNOFF_WHOLE ?= $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print (kb >= 90 * 1024 * 1024) ? 1 : 0}' /proc/meminfo)
 TOP_SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
 
 signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
