@@ -225,34 +225,67 @@ handoff: build/$(SLICE)/final.gds build/$(TOP)/final.gds $(VIEW_FILES)
 clean-level:
 	rm -rf build/$(LEVEL)
 
-# sign-off of both levels, the slice first because the top's check of levels
-# reads the slice's own run, then the shift workload's power and drop, then
-# the project's own scripts. Each step runs even when one before it failed,
-# so that every miss is known, and the target fails at the end.
+# sign-off of both levels. The slice's steps run while the top is built, and
+# the top's short steps side by side ahead of its whole run, which needs the
+# machine's memory to itself. The top's check of levels reads the slice's own
+# run, and the own checks read both runs' netlists and parasitics. Every step
+# runs even when one before it failed, so that every miss is known, and the
+# target fails at the end. A step calls its command directly, not through
+# make, so that no two makes check the build's stages at once.
 SIGNOFF_THREADS := 8
-SIGNOFF_RUNS := signoff-slice signoff-slice-shift signoff-top signoff-top-shift \
-	scan-shift-slice scan-shift-top four-state own-checks
+SIGNOFF_JOBS := 3
+SIGNOFF_STEPS := signoff-slice signoff-slice-shift scan-shift-slice \
+	signoff-top-shift scan-shift-top four-state signoff-top own-checks
+STEP_DIR := build/signoff/steps
 
-.PHONY: signoff $(SIGNOFF_RUNS)
-
-scan-shift-slice: build/$(SLICE)/final.odb
-	$(MAKE) --no-print-directory scan-shift LEVEL=$(SLICE)
-
-scan-shift-top: build/$(TOP)/final.odb build/$(SLICE)/final.odb
-	$(MAKE) --no-print-directory scan-shift LEVEL=$(TOP)
+.PHONY: signoff $(SIGNOFF_STEPS) scan-shift-slice scan-shift-top
 
 signoff:
+	@rm -rf $(STEP_DIR)
+	@mkdir -p $(STEP_DIR)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix $(STEP_DIR)/,$(SIGNOFF_STEPS)) || true
 	@failed=0; \
-	for run in $(SIGNOFF_RUNS); do \
-	  $(MAKE) --no-print-directory $$run || failed=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  status=$$(cat $(STEP_DIR)/$$step 2> /dev/null || echo "not run"); \
+	  echo "$$step: exit $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
 	done; \
 	exit $$failed
 
+step_signoff-slice = signoff run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS)
+step_signoff-slice-shift = signoff run signoff/$(SLICE).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) \
+	--out build/signoff/$(SLICE)-shift
+step_scan-shift-slice = $(MAKE) --no-print-directory scan-shift LEVEL=$(SLICE)
+step_scan-shift-top = $(MAKE) --no-print-directory scan-shift LEVEL=$(TOP)
+step_four-state = $(MAKE) --no-print-directory four-state
+step_own-checks = $(MAKE) --no-print-directory own-checks
+
+# each step's log beside its exit status
+$(STEP_DIR)/%:
+	@echo "$* started $$(date +%H:%M:%S)"
+	@( $(step_$*) ) > $@.log 2>&1; status=$$?; echo $$status > $@; \
+	tail -n 4 $@.log; echo "$* ended $$(date +%H:%M:%S), exit $$status, log in $@.log"
+
+$(STEP_DIR)/signoff-slice $(STEP_DIR)/signoff-slice-shift: build/$(SLICE)/final.gds
+$(STEP_DIR)/signoff-slice-shift: | $(STEP_DIR)/signoff-slice
+$(STEP_DIR)/scan-shift-slice: build/$(SLICE)/final.odb
+$(STEP_DIR)/signoff-top-shift $(STEP_DIR)/signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
+$(STEP_DIR)/scan-shift-top $(STEP_DIR)/four-state: build/$(TOP)/final.odb build/$(SLICE)/final.odb
+$(STEP_DIR)/signoff-top: | $(addprefix $(STEP_DIR)/,$(filter-out signoff-top own-checks,$(SIGNOFF_STEPS)))
+$(STEP_DIR)/own-checks: | $(STEP_DIR)/signoff-slice $(STEP_DIR)/signoff-top
+
+# each step alone
+scan-shift-slice: build/$(SLICE)/final.odb
+	$(step_scan-shift-slice)
+
+scan-shift-top: build/$(TOP)/final.odb build/$(SLICE)/final.odb
+	$(step_scan-shift-top)
+
 signoff-slice: build/$(SLICE)/final.gds
-	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS)
+	$(step_signoff-slice)
 
 signoff-slice-shift: build/$(SLICE)/final.gds
-	signoff run signoff/$(SLICE).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(SLICE)-shift
+	$(step_signoff-slice-shift)
 
 # bump feed points for the top's drop analysis, from its power grid stage
 signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
@@ -267,19 +300,23 @@ signoff/$(TOP).bumps.toml: build/$(TOP)/3_pdn.odb scripts/bump_sources.tcl
 TOP_SIGNOFF_WHOLE ?= $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print (kb >= 90 * 1024 * 1024) ? 1 : 0}' /proc/meminfo)
 TOP_SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
 
-signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 ifeq ($(TOP_SIGNOFF_WHOLE),1)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+step_signoff-top = signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
 else
-	@failed=0; \
+step_signoff-top = failed=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only $(TOP_SIGNOFF_REST) || failed=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only routing,drc --out build/signoff/$(TOP)-layout || failed=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lvs --out build/signoff/$(TOP)-lvs || failed=1; \
 	exit $$failed
 endif
+step_signoff-top-shift = signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) \
+	--out build/signoff/$(TOP)-shift
+
+signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
+	@$(step_signoff-top)
 
 signoff-top-shift: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
-	signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
+	$(step_signoff-top-shift)
 
 FORCE:
 

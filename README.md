@@ -122,7 +122,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
 | `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
-| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload (the top's checks in three groups that fit the machine's memory; `TOP_SIGNOFF_WHOLE=1` runs them whole), then the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline) |
+| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline). The slice's steps run while the top is built, and the top's whole run runs alone, because it needs about 75 GB of memory and swap. With less than 90 GiB of memory and swap the top's checks run in three groups (`TOP_SIGNOFF_WHOLE=1` forces the whole run). Each step's log and exit status are in build/signoff/steps/ |
 | `make handoff` | GDS, abstract, netlist and SPEF of both levels, the slice's Liberty views and the constraints, in build/handoff/ |
 | `make bench`, `make bench-misses` | the testbench on the RTL, all runs; the known misses |
 | `make model-test`, `make model` | the reference model's self-test; the two Murphi models (outside CI) |
