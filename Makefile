@@ -225,6 +225,13 @@ handoff: build/$(SLICE)/final.gds build/$(TOP)/final.gds $(VIEW_FILES)
 clean-level:
 	rm -rf build/$(LEVEL)
 
+# picture of the routed level, as in runs/
+.PHONY: picture
+
+picture: build/$(LEVEL)/final.odb
+	LEVEL=$(LEVEL) BUILD_DIR=build/$(LEVEL) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) flow/picture.tcl > build/$(LEVEL)/logs/picture.log 2>&1
+	@echo build/$(LEVEL)/final.png
+
 # sign-off of both levels. The slice's steps run while the top is built, and
 # the top's short steps side by side ahead of its whole run, which needs the
 # machine's memory to itself. The top's check of levels reads the slice's own
