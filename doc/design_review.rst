@@ -76,7 +76,8 @@ produce.
      - The scan shift simulation passes on the routed netlists in the run of make signoff
        (commit 813211f): the slice alone (8 chains of 1,187 and 1,188 flops) and the top with
        four slices (40 chains, 55,529 flops), with no protocol error and no clock change
-       inside a window.
+       inside a window. It passes again on the levels rebuilt from an empty build folder (runs
+       slice-f and top-g, make signoff on commit 78514af).
    * - DR-7
      - Timed against the tester's edge, the last group's scan_out arrived about 0.7 ns late and its
        scan_in needed about 1.3 ns of hold delay.
@@ -86,6 +87,8 @@ produce.
      - shift-mode signoff timing, stagger script
      - Shift-mode sign-off of the routed top (group A, commit 308401d) misses hold by 122.4 ps
        at SS from scan_in into the slices' scan inputs (121 endpoints); shift setup passes.
+       On the rebuilt top (top-g, sign-off's slack check with --only on commit 78514af) the
+       miss is 126.7 ps at SS (526 endpoints).
        The stagger script fails at both corners (DR-11), so the group offsets for the chip's
        test logic are not final.
    * - DR-8
@@ -114,7 +117,8 @@ produce.
        and by 122.4 ps at SS at the top, from scan_in into the slices (group A). Flat timing
        in shift, with both levels' netlists and parasitics, misses hold by 99.7 ps at SS and
        89.8 ps at FF. Paths between groups stay false, and the scan shift simulation keeps
-       every chain in its group.
+       every chain in its group. On the rebuilt levels the misses are 29.3 ps at FF in the
+       slice (slice-f) and 126.7 ps at SS at the top (top-g), on commit 78514af.
    * - DR-11
      - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
        OCV.
@@ -126,7 +130,8 @@ produce.
        and -148.9 ps at FF, where slice 0's group starts before the top's group ends.
        Consecutive taps start about 380 ps apart at FF and 750 ps at SS, but each group's own
        arrivals spread 182 to 391 ps at FF, the latest at the slices' SRAM clock pins. The
-       taps and the groups' trees need another pass.
+       taps and the groups' trees need another pass. On the rebuilt top (top-g, commit
+       78514af) it fails again: smallest offset 41.4 ps at FF and 141.9 ps at SS.
    * - DR-12
      - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
      - low
@@ -136,7 +141,8 @@ produce.
        top's global route leaves 1,447 overflow, of which 1,230 is on M6 at the slices' west
        pins and about 130 in the ingress column, once the router may cross the slices on M7
        (runs/third-pass.rst). The top's detailed routing ran one iteration in the first pass;
-       its sign-off routing check is in runs/fourth-pass.rst.
+       its sign-off routing check is in runs/fourth-pass.rst. The rebuilt top (top-g)
+       overflows by 1,047.
    * - R2-1
      - A contribution whose second beat was delayed by idle cycles was requested with its first
        beat, then released before the second beat existed, and read a stale staging word.

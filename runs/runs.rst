@@ -156,7 +156,39 @@ detailed router's own count of violations after its last iteration.
      - 30,983
      - 65,829 cells without taps and fill (final-shares)
      - 11,392.5 without macros and slices (final-shares)
+   * - slice-f
+     - mayapple_slice
+     - RTL fda02d6, flow of commit 78514af, built by make from an empty build folder
+     - GDS, timing views, sign-off (`make signoff` on 78514af: SIGNOFF OPEN, 22 passed; open
+       routing, drc, lvs, slack, clocks, electrical)
+     - +4.1 after the tree and its repair; -211.7 on global-route parasitics; -307.1 sign-off,
+       func SS (1,581 of 19,372 endpoints)
+     - -193,371 on global-route parasitics; -271,800 sign-off, func SS
+     - +7.3 after the tree; -19.8 on global-route parasitics; sign-off -42.1 in capture at SS
+       (scan_en into a result register), -29.3 at FF
+     - 3,153 global route
+     - 7,293; sign-off's checker 6,959 and 1,013 shorts, the DRC deck 197 markers
+     - 57,783 placed cells (sign-off)
+     - 8,516.9 (sign-off)
+   * - top-g
+     - mayapple
+     - RTL fda02d6, flow of commit 78514af, slice views of slice-f, built by make from an empty
+       build folder
+     - GDS after one routing iteration; in `make signoff` on 78514af the shift workload, scan
+       shift and four-state simulation; the whole sign-off not run, and slack, power and the
+       record's other checks in a run with --only (fifth pass)
+     - -36.7 after the tree (SS alone); -498.2 on global-route parasitics; -520.5 sign-off, func
+       SS (1,777 of 39,272 endpoints)
+     - -102.8 after the tree; -302,193 on global-route parasitics; -340,200 sign-off, func SS
+     - -51.9 at FF after hold repair (6,484 buffers); -112.6 on global-route parasitics (SS);
+       sign-off -82.3 at SS and -79.3 at FF in func, -126.7 at SS in shift, -133.8 at SS in
+       capture
+     - 1,047 global route
+     - 29,546
+     - not read
+     - not read
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
-third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f).
+third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f),
+fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g).
