@@ -192,10 +192,10 @@ end within the working session, so `make signoff` was stopped when the whole run
 18:44. The top's sign-off on top-g and the own checks on both rebuilt levels have therefore not
 run. In their place, the checks that give the main figures ran with --record on top-g (commit
 78514af, --only bench,size,placement,routing,power,slack,constrained,exceptions), so that
-runs/signoff.csv has a row for the top before its next whole run. The run had not ended when the pass closed, with its audits
-of the timing exceptions and constraints still running after 40 minutes, so runs/signoff.csv
-still has no row for the top. Its slack check ended OPEN with the figures of the pending row, and
-bench, size, placement and power passed.
+runs/signoff.csv has a row for the top before its next whole run. Bench, size, placement, power, exceptions and constrained
+passed (the last two after 67 minutes of single-threaded audits), and slack ended OPEN with the
+figures of the pending row. The routing check was still working through its tiles when the pass
+closed, so the run did not end and runs/signoff.csv still has no row for the top.
 
 Both levels were built from committed files in 4 hours 27 minutes, 13:59 to 18:26, with the
 slice's sign-off beside the top's flow. With the top's whole run and the own checks after it,
@@ -227,5 +227,10 @@ final shares pass: SLVT 4.5% in the slice and 0.7% at the top, hold buffers 3.33
 and 5.97% at the top (6,484 HB4xp67, against 8.55% in top-f), and the outline is 234.1 x 491.4
 um with channels of 10.68 to 10.87 um.
 
-Flat timing on top-g ran in four sessions at a time and had not ended when the pass closed, so it
-was stopped.
+Flat timing on top-g, in four sessions at a time, ended in func before the pass closed::
+
+   flat_timing func SS: setup -520.5 ps (TNS -1588931.2 ps, judged), hold -131.9 ps (TNS -22791.7 ps, judged): FAIL
+   flat_timing func FF: setup +88.1 ps (TNS 0.0 ps, record), hold -108.0 ps (TNS -87513.1 ps, judged): FAIL
+
+Flat setup equals the top's own sign-off, and flat hold is worse than the top's (-82.3 ps at SS
+and -79.3 ps at FF), as on top-f. The shift and capture sessions were stopped unfinished.

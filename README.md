@@ -93,15 +93,17 @@ Open, each in signoff/pending, runs/ or below:
   The rebuilt top (top-g, commit 78514af) has not had its whole run. Sign-off's checks of the
   record, run on it with --only, give setup -520.5 ps in func at SS (1,777 of 39,272
   endpoints), -2,993.7 ps in capture from scan_en, and hold -82.3 ps at SS and -79.3 ps at FF in
-  func and -126.7 ps at SS in shift; the bench, size, placement and power checks pass. The run with --record did not end within
-  the pass, so runs/signoff.csv has no row for the top yet, and the next whole run fails the
-  record unless a run with --record comes first.
+  func and -126.7 ps at SS in shift; the bench, size, placement and power checks pass. Exceptions and constrained pass too. Its
+  routing check did not end within the pass, so the run with --record did not end,
+  runs/signoff.csv has no row for the top yet, and the next whole run fails the record unless a
+  run with --record comes first.
 - Own checks on the routed levels. On top-f (own-checks on commit ce2d60f) flat timing fails in
   every mode (setup -422.1 ps in func at SS; hold -136.6 ps at SS and -78.5 ps at FF in func).
   On top-g (commit 78514af, with the netlist and parasitics of sign-off's run with --only) the
   stagger script fails at both corners (smallest offset 41.4 ps at FF and 141.9 ps at SS,
-  against 300 ps), and the shares and the outline pass. Flat timing on top-g was stopped
-  before it ended.
+  against 300 ps), and the shares and the outline pass. Flat timing on top-g fails in func (setup
+  -520.5 ps at SS, hold -131.9 ps at SS and -108.0 ps at FF); its shift and capture sessions were
+  stopped before they ended.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
   run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
