@@ -241,6 +241,11 @@ picture: build/$(LEVEL)/final.odb
 # make, so that no two makes check the build's stages at once.
 SIGNOFF_THREADS := 8
 SIGNOFF_JOBS := 3
+# With SIGNOFF_RECORD=1 the two levels' main runs (not the shift workload's)
+# also write their figures to runs/signoff.csv (signoff run --record), which
+# is committed after a change that moves them. CI does not record.
+SIGNOFF_RECORD ?=
+RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_STEPS := signoff-slice signoff-slice-shift scan-shift-slice \
 	signoff-top-shift scan-shift-top four-state signoff-top own-checks
 STEP_DIR := build/signoff/steps
@@ -259,7 +264,7 @@ signoff:
 	done; \
 	exit $$failed
 
-step_signoff-slice = signoff run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS)
+step_signoff-slice = signoff run signoff/$(SLICE).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG)
 step_signoff-slice-shift = signoff run signoff/$(SLICE).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) \
 	--out build/signoff/$(SLICE)-shift
 step_scan-shift-slice = $(MAKE) --no-print-directory scan-shift LEVEL=$(SLICE)
@@ -308,12 +313,12 @@ TOP_SIGNOFF_WHOLE ?= $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {prin
 TOP_SIGNOFF_REST := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
 
 ifeq ($(TOP_SIGNOFF_WHOLE),1)
-step_signoff-top = signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+step_signoff-top = signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG)
 else
 step_signoff-top = failed=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only $(TOP_SIGNOFF_REST) || failed=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only routing,drc --out build/signoff/$(TOP)-layout || failed=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lvs --out build/signoff/$(TOP)-lvs || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG) --only $(TOP_SIGNOFF_REST) || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG) --only routing,drc --out build/signoff/$(TOP)-layout || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG) --only lvs --out build/signoff/$(TOP)-lvs || failed=1; \
 	exit $$failed
 endif
 step_signoff-top-shift = signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) \
