@@ -1,4 +1,33 @@
 name,figure,value
+mayapple,bench_adder_lanes,8
+mayapple,bench_bf16_line_cycles,4
+mayapple,bench_fp32_line_cycles,3.434
+mayapple,bench_latency_bf16_cycles,16
+mayapple,bench_latency_cycles,16
+mayapple,bench_latency_fp32_cycles,14
+mayapple,bench_latency_worst_order_bf16_cycles,28
+mayapple,bench_latency_worst_order_cycles,28
+mayapple,bench_latency_worst_order_fp32_cycles,26
+mayapple,bench_shift_cycles,3000
+mayapple,bench_shift_end_ns,12243
+mayapple,bench_shift_start_ns,242.968
+mayapple,bench_workload_end_ns,2452.55
+mayapple,bench_workload_start_ns,874.356
+mayapple,bf16_line_lane_cycles,32
+mayapple,cell_area_um2,11077.1
+mayapple,core_area_um2,112718
+mayapple,die_area_um2,115058
+mayapple,excepted_endpoints,7604
+mayapple,exceptions,15
+mayapple,fp32_line_lane_cycles,27.472
+mayapple,hold_slack_ns,-0.13377
+mayapple,max_delays_ns,1
+mayapple,period_ns,1.176
+mayapple,power_mw,228.88
+mayapple,setup_slack_ns,-2.99371
+mayapple,synth_cells,52330
+mayapple,timed_endpoints,132768
+mayapple,wire_length_um,1.12019e+06
 mayapple_slice,bench_adder_lanes,8
 mayapple_slice,bench_bf16_line_cycles,4
 mayapple_slice,bench_fp32_line_cycles,3.434
@@ -18,10 +47,10 @@ mayapple_slice,core_area_um2,15874.7
 mayapple_slice,die_area_um2,16711.4
 mayapple_slice,excepted_endpoints,0
 mayapple_slice,exceptions,5
-mayapple_slice,hold_slack_ns,-0.040282
+mayapple_slice,hold_slack_ns,-0.042091
 mayapple_slice,period_ns,1.176
-mayapple_slice,power_mw,41.3576
-mayapple_slice,setup_slack_ns,-0.310304
+mayapple_slice,power_mw,41.3579
+mayapple_slice,setup_slack_ns,-0.30705
 mayapple_slice,synth_cells,48650
 mayapple_slice,timed_endpoints,68186
-mayapple_slice,wire_length_um,568571
+mayapple_slice,wire_length_um,568520
