@@ -280,6 +280,9 @@ $(STEP_DIR)/%:
 
 $(STEP_DIR)/signoff-slice $(STEP_DIR)/signoff-slice-shift: build/$(SLICE)/final.gds
 $(STEP_DIR)/signoff-slice-shift: | $(STEP_DIR)/signoff-slice
+# the top's runs count each slice at the power of the slice's own run, which
+# a run of the slice empties until it ends
+$(STEP_DIR)/signoff-top-shift: | $(STEP_DIR)/signoff-slice
 $(STEP_DIR)/scan-shift-slice: build/$(SLICE)/final.odb
 $(STEP_DIR)/signoff-top-shift $(STEP_DIR)/signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 $(STEP_DIR)/scan-shift-top $(STEP_DIR)/four-state: build/$(TOP)/final.odb build/$(SLICE)/final.odb
