@@ -88,7 +88,8 @@ produce.
      - Shift-mode sign-off of the routed top (group A, commit 308401d) misses hold by 122.4 ps
        at SS from scan_in into the slices' scan inputs (121 endpoints); shift setup passes.
        On the rebuilt top (top-g, sign-off's slack check with --only on commit 78514af) the
-       miss is 126.7 ps at SS (526 endpoints).
+       miss is 126.7 ps at SS (526 endpoints), and the same in the top's whole run in make
+       signoff on commit 193d936.
        The stagger script fails at both corners (DR-11), so the group offsets for the chip's
        test logic are not final.
    * - DR-8
@@ -118,7 +119,9 @@ produce.
        in shift, with both levels' netlists and parasitics, misses hold by 99.7 ps at SS and
        89.8 ps at FF. Paths between groups stay false, and the scan shift simulation keeps
        every chain in its group. On the rebuilt levels the misses are 29.3 ps at FF in the
-       slice (slice-f) and 126.7 ps at SS at the top (top-g), on commit 78514af.
+       slice (slice-f) and 126.7 ps at SS at the top (top-g), on commit 78514af; in make
+       signoff on commit 193d936 flat timing in shift on them misses hold by 128.4 ps at SS
+       and 100.8 ps at FF.
    * - DR-11
      - Taps 320 ps apart left 20 ps over the 300 ps minimum before insertion-delay differences and
        OCV.
@@ -131,7 +134,8 @@ produce.
        Consecutive taps start about 380 ps apart at FF and 750 ps at SS, but each group's own
        arrivals spread 182 to 391 ps at FF, the latest at the slices' SRAM clock pins. The
        taps and the groups' trees need another pass. On the rebuilt top (top-g, commit
-       78514af) it fails again: smallest offset 41.4 ps at FF and 141.9 ps at SS.
+       78514af) it fails again: smallest offset 41.4 ps at FF and 141.9 ps at SS, as again in
+       make signoff on commit 193d936.
    * - DR-12
      - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
      - low

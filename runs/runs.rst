@@ -160,7 +160,8 @@ detailed router's own count of violations after its last iteration.
      - mayapple_slice
      - RTL fda02d6, flow of commit 78514af, built by make from an empty build folder
      - GDS, timing views, sign-off (`make signoff` on 78514af: SIGNOFF OPEN, 22 passed; open
-       routing, drc, lvs, slack, clocks, electrical)
+       routing, drc, lvs, slack, clocks, electrical; the same on 193d936, where the run with
+       --record leaves the record check not applicable)
      - +4.1 after the tree and its repair; -211.7 on global-route parasitics; -307.1 sign-off,
        func SS (1,581 of 19,372 endpoints)
      - -193,371 on global-route parasitics; -271,800 sign-off, func SS
@@ -174,9 +175,9 @@ detailed router's own count of violations after its last iteration.
      - mayapple
      - RTL fda02d6, flow of commit 78514af, slice views of slice-f, built by make from an empty
        build folder
-     - GDS after one routing iteration; in `make signoff` on 78514af the shift workload, scan
-       shift and four-state simulation; the whole sign-off not run, and slack, power and the
-       record's other checks in a run with --only (fifth pass)
+     - GDS after one routing iteration; sign-off in `make signoff` on 193d936 (sixth pass):
+       SIGNOFF OPEN, 19 passed; open mutants, routing, ir, drc, lvs, slack, clocks, electrical,
+       levels, goals
      - -36.7 after the tree (SS alone); -498.2 on global-route parasitics; -520.5 sign-off, func
        SS (1,777 of 39,272 endpoints)
      - -102.8 after the tree; -302,193 on global-route parasitics; -340,200 sign-off, func SS
@@ -184,11 +185,13 @@ detailed router's own count of violations after its last iteration.
        sign-off -82.3 at SS and -79.3 at FF in func, -126.7 at SS in shift, -133.8 at SS in
        capture
      - 1,047 global route
-     - 29,546
-     - not read
-     - not read
+     - 29,546; sign-off's checker 20,856 and 3,042 shorts, the DRC deck 2,237 markers on 240
+       of 1,200 windows
+     - 62,741 placed cells without taps and fill (sign-off and final-shares)
+     - 11,077.1 without macros and slices (sign-off and final-shares)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
 third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f),
-fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g).
+fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g), sixth-pass.rst (every
+step of `make signoff` on slice-f and top-g).

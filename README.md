@@ -10,19 +10,19 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 
 ![routed slice (runs slice-e and slice-f, which have the same placement): the four partial-sum SRAMs against the north and south edges, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
-The design is in its first full pass, and it is not signed off. The RTL is frozen (commit
-fda02d6, outline in the specification, section Outline). `make signoff` on commit 78514af rebuilt
-both levels from an empty build folder (runs slice-f and top-g in runs/runs.rst, record in
-runs/fifth-pass.rst). The rebuilt slice's sign-off is SIGNOFF OPEN: 22 checks pass, and routing,
-DRC, LVS, slack, clock slew and electrical limits are open in signoff/pending. Its shift workload
-and scan shift simulation pass. The rebuilt top's scan shift and four-state simulations pass,
-and on its shift workload power passes and the drop misses (6.75% against 1.6%). `make signoff`
-was stopped before the top's whole run and the own checks, to end the pass, so the rebuilt top
-has no sign-off verdict yet. The top's whole sign-off run on the earlier layout
-top-f (commit c050f03, with 48 GB of swap beside 47 GB of memory) ended SIGNOFF FAIL on the
-record alone, because runs/signoff.csv has no row for the top: 19 checks passed, and slack,
-clocks, electrical, IR drop, routing, DRC, LVS, mutants, levels and goals are open. Every miss
-of both levels stands in signoff/pending with its figure.
+The design has finished its first full pass, and it is not signed off. The RTL is frozen
+(commit fda02d6, outline in the specification, section Outline). `make signoff` on commit
+78514af rebuilt both levels from an empty build folder (runs slice-f and top-g in runs/runs.rst,
+record in runs/fifth-pass.rst), and `make signoff SIGNOFF_RECORD=1` on commit 193d936 ran every
+sign-off step and own check on them (runs/sixth-pass.rst; the top's shift-workload step ran
+again on 0ea3324, which orders it after the slice's run). The slice's sign-off is SIGNOFF OPEN:
+21 checks pass, and routing, DRC, LVS, slack, clock slew and electrical limits are open. The
+top's whole run is SIGNOFF OPEN too: 19 checks pass, and mutants, routing, IR drop, DRC, LVS,
+slack, clocks, electrical, levels and goals are open. Both runs wrote their main figures to
+runs/signoff.csv (--record, commit 8e88c80), so their record check was not applicable; the next
+run without --record compares against them. The scan shift, four-state and shift-workload power
+checks pass at both levels, and the shares and the outline pass; flat timing and the stagger
+offsets fail. Every miss of both levels stands in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -40,12 +40,12 @@ target has not run yet.
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.0 x 8) | bench `+test=workload` |
 | setup at SS with 5% OCV, slice | slack >= 0 | -307.1 ps in func (1,581 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-f, `make signoff` on 78514af |
 | hold at SS and FF, slice | slack >= 0 | -42.1 ps at SS (capture, scan_en into result registers), -29.3 ps at FF (scan paths), sign-off | slice-f, `make signoff` on 78514af |
-| setup at SS, top | slack >= 0 | -422.1 ps in func (1,947 of 39,272 endpoints) in sign-off and in flat timing; -2,789.5 ps in capture from scan_en | top-f, sign-off group A on 308401d, own-checks on ce2d60f |
-| hold at SS and FF, top | slack >= 0 | sign-off: -83.6 ps at SS and -78.5 ps at FF in func, -122.4 ps at SS in shift; flat timing: -136.6 / -78.5 ps in func, -99.7 / -89.8 ps in shift, -161.3 / -81.0 ps in capture (SS / FF) | top-f, as above |
-| shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 41.4 ps at FF (top group to slice 0's) and 141.9 ps at SS (slice 2's to slice 3's); the groups' own arrivals spread 170 to 393 ps at FF and 234 to 772 ps at SS | top-g, stagger on 78514af with the parasitics of sign-off's run with --only |
+| setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps) | top-g, `make signoff` on 193d936 |
+| hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
+| shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 41.4 ps at FF (top group to slice 0's) and 141.9 ps at SS (slice 2's to slice 3's); the groups' own arrivals spread 170 to 393 ps at FF and 234 to 772 ps at SS | top-g, stagger in `make signoff` on 193d936 |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 5.97% (6,484 HB4xp67), final-shares on the routed databases | slice-f, top-g |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-f, top-g |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW), in slice-e and slice-f; top 7.59% on VDD and 6.29% on VSS, missed (functional workload, 229.24 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-e, top-f, `make signoff` and group A |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW), in slice-e and slice-f; top 7.57% on VDD and 6.29% on VSS, missed (functional workload, 228.88 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-f, top-g, `make signoff` on 193d936 (shift workload on 0ea3324) |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
@@ -69,41 +69,35 @@ checks (final-shares). `make signoff` has run once from end to end on commit 813
 that failed on the sign-off configuration or on the flat-timing check's count of parasitics were
 run again after the fixes (runs/fourth-pass.rst). On commit 78514af it rebuilt both levels from an
 empty build folder and ran every step but the top's whole run and the own checks
-(runs/fifth-pass.rst). The routed top (top-g) is in runs/mayapple_final.png.
+(runs/fifth-pass.rst), and on commit 193d936, with that build folder kept, it ran every step to
+the end in 3 hours 29 minutes (runs/sixth-pass.rst). The routed top (top-g) is in
+runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
 - Routing. The first pass stops detailed routing early: the slice after three iterations with
   7,293 violations (slice-f; sign-off's checker finds 6,959 and 1,013 shorts, its DRC deck 197
-  markers), the top after one with 30,983 (top-f; sign-off's checker 21,512). The slice's global
+  markers), the top after one with 29,546 (top-g; sign-off's checker 20,856, its DRC deck 2,237 markers). The slice's global
   route overflows by 3,153, mostly over the north SRAM at 54% of the width. The top's overflowed
   by 1,447 in top-f, mostly on M6 at the slices' west pins, once the router may cross the slices
   on M7 (runs/third-pass.rst), and by 1,047 in top-g. There is no repair after detailed routing
   yet, and the routed slice misses setup by 307.1 ps and hold by 42.1 ps in sign-off.
-- The top's sign-off. With 48 GB of swap, a whole `signoff run` of the top fits the machine (75.2
-  GB of memory and swap at its peak) and took 89 minutes on top-f (commit c050f03). It failed the
-  record alone, because runs/signoff.csv has no row for the top, which needs a run with --record
-  on the layout that is signed off. Its figures equal those of the groups of the fourth pass:
-  setup -422.1 ps in func at SS, where the FF-only hold repair put hold buffers on SS-critical
-  paths; -2,789.5 ps in capture through a chain of about 70 buffers on scan_en, which the flow's
-  constraints hold constant; register clock slew up to 230.1 ps at TT; slew up to 1.382 ns at the
-  first clock select's inputs; IR drop 7.59% against 1.6%, at the table SRAMs on the west edge;
-  21,512 routing violations, 3,164 shorts between nets and no open net; 2,508 DRC markers on 240
-  of 1,200 windows; 1,282 LVS shorts, one VDD to VSS, after one iteration of detailed routing.
-  The rebuilt top (top-g, commit 78514af) has not had its whole run. Sign-off's checks of the
-  record, run on it with --only, give setup -520.5 ps in func at SS (1,777 of 39,272
-  endpoints), -2,993.7 ps in capture from scan_en, and hold -82.3 ps at SS and -79.3 ps at FF in
-  func and -126.7 ps at SS in shift; the bench, size, placement and power checks pass. Exceptions and constrained pass too. Its
-  routing check did not end within the pass, so the run with --record did not end,
-  runs/signoff.csv has no row for the top yet, and the next whole run fails the record unless a
-  run with --record comes first.
-- Own checks on the routed levels. On top-f (own-checks on commit ce2d60f) flat timing fails in
-  every mode (setup -422.1 ps in func at SS; hold -136.6 ps at SS and -78.5 ps at FF in func).
-  On top-g (commit 78514af, with the netlist and parasitics of sign-off's run with --only) the
-  stagger script fails at both corners (smallest offset 41.4 ps at FF and 141.9 ps at SS,
-  against 300 ps), and the shares and the outline pass. Flat timing on top-g fails in func (setup
-  -520.5 ps at SS, hold -131.9 ps at SS and -108.0 ps at FF); its shift and capture sessions were
-  stopped before they ended.
+- The top's sign-off. With 48 GB of swap beside 47 GB of memory, the top's whole `signoff run`
+  fits the machine (48.3 GB of memory and swap at its peak on top-g, 75.2 GB on top-f) and took 100 minutes on top-g in `make signoff` on 193d936. Its figures:
+  setup -520.5 ps in func at SS, from a crossbar admit register to a staging SRAM's write data;
+  -2,993.7 ps in capture through the buffered scan_en net, which the flow's constraints hold
+  constant; hold -82.3 ps at SS and -79.3 ps at FF in func, where the hold repair at FF left
+  -51.9 ps; register clock slew up to 211.0 ps at TT; slew up to 1.359 ns at the first clock
+  select's inputs; IR drop 7.57% against 1.6%, at the table SRAMs on the west edge; 20,856
+  routing violations, 3,042 shorts between nets and no open net; 2,237 DRC markers on 240 of
+  1,200 windows; 1,263 LVS shorts, one VDD to VSS, after one iteration of detailed routing.
+  The run with --record wrote the top's first row in runs/signoff.csv; the record check compares
+  against it from the next run without --record, which has not run yet.
+- Own checks on the routed levels (top-g and slice-f, `make signoff` on 193d936). Flat timing
+  fails in every mode: setup -520.5 ps in func and -4,143.4 ps in capture at SS; hold -131.9 ps
+  at SS and -108.0 ps at FF in func, worse than the top's own run; the worst path at SS ends on
+  a register inside slice 1, which the top's run sees only through the slice's timing view. The stagger script fails at both corners (smallest offset
+  41.4 ps at FF and 141.9 ps at SS, against 300 ps). The shares and the outline pass.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
   run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
@@ -133,7 +127,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
 | `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
-| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline). The slice's steps run while the top is built, and the top's whole run runs alone, because it needs about 75 GB of memory and swap. With less than 90 GiB of memory and swap the top's checks run in three groups (`TOP_SIGNOFF_WHOLE=1` forces the whole run). Each step's log and exit status are in build/signoff/steps/ |
+| `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline). The slice's steps run while the top is built, and the top's whole run runs alone, because it needs about 75 GB of memory and swap. With less than 90 GiB of memory and swap the top's checks run in three groups (`TOP_SIGNOFF_WHOLE=1` forces the whole run). Each step's log and exit status are in build/signoff/steps/. `SIGNOFF_RECORD=1` adds --record to both levels' main runs, which then write their main figures to runs/signoff.csv (generated; committed after a change that moves them) |
 | `make picture LEVEL=...` | a picture of the routed level in build/LEVEL/final.png, as in runs/ |
 | `make handoff` | GDS, abstract, netlist and SPEF of both levels, the slice's Liberty views and the constraints, in build/handoff/ |
 | `make bench`, `make bench-misses` | the testbench on the RTL, all runs; the known misses |
