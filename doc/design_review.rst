@@ -135,7 +135,9 @@ produce.
        arrivals spread 182 to 391 ps at FF, the latest at the slices' SRAM clock pins. The
        taps and the groups' trees need another pass. On the rebuilt top (top-g, commit
        78514af) it fails again: smallest offset 41.4 ps at FF and 141.9 ps at SS, as again in
-       make signoff on commit 193d936.
+       make signoff on commit 193d936. The taps are still the planned ten delay cells; with
+       the groups' own spreads measured there (up to 771.7 ps at SS), no number of cells a tap
+       meets both rules, so the spreads must come down first (runs/sixth-pass.rst).
    * - DR-12
      - The plan named vertical layers for the west-to-east crossing over the staging SRAMs.
      - low

@@ -172,6 +172,17 @@ same: at FF 41.4, 176.3, 110.6 and 49.1 ps between the five groups, at SS 402.1,
 final shares pass: SLVT 4.5% in the slice and 0.7% at the top, hold buffers 3.33% and 5.97%, the
 outline 234.1 x 491.4 um (2.10) with channels of 10.68 to 10.87 um.
 
+The delay chain still has the planned ten HB4xp67 cells a tap (CELLS_PER_TAP in the RTL); its taps
+were not set again from the arrivals after the tree. The arrivals show that no number of cells a
+tap meets both stagger rules while the groups' own arrivals spread as they do. At SS one step of
+ten cells moves a slice's group by about 751 ps (g1's earliest register at 1,247.2 ps, g2's at
+1,998.5 ps) and at FF by about 375 ps. The first rule at SS needs each step to exceed 300 ps plus
+the spread of the group before it, up to 627.8 ps (g3), so at least about 930 ps. The second
+rule allows at most about 760 ps a step, since g4's latest register, four steps less 115 ps
+(g1 starts 636.1 ps after g0, not 751 ps) plus g4's own spread of 771.7 ps after g0's earliest,
+must lie within 3.7 ns of it. The spreads inside the groups, which grow from 341.4 ps in g1 to 771.7 ps in g4 at SS for
+four copies of one slice, must come down before the taps are set again.
+
 Time
 ====
 
