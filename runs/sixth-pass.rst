@@ -54,9 +54,10 @@ Every step ran to the end:
      - flat timing and stagger fail, final shares pass (2 of 3 checks failed)
 
 `make signoff` ended with exit 1, because the own checks failed; every sign-off step ended with
-exit 0, since their verdicts are OPEN or PARTIAL. Memory and swap together peaked at 48.3 GB
-(sampled every 30 seconds), during the top's whole run; the mutant proofs were stopped by their
-own time-out as before.
+exit 0, since their verdicts are OPEN or PARTIAL. Memory and swap together peaked at 76.8 GB
+(48.3 GB of memory and 28.5 GB of swap, sampled every 30 seconds) 20 minutes into the top's
+whole run, while its two mutant proofs ran; the proofs were stopped by their own time-out as
+before.
 
 The top's shift workload
 ========================

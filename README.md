@@ -83,7 +83,7 @@ Open, each in signoff/pending, runs/ or below:
   on M7 (runs/third-pass.rst), and by 1,047 in top-g. There is no repair after detailed routing
   yet, and the routed slice misses setup by 307.1 ps and hold by 42.1 ps in sign-off.
 - The top's sign-off. With 48 GB of swap beside 47 GB of memory, the top's whole `signoff run`
-  fits the machine (48.3 GB of memory and swap at its peak on top-g, 75.2 GB on top-f) and took 100 minutes on top-g in `make signoff` on 193d936. Its figures:
+  fits the machine (76.8 GB of memory and swap at its peak on top-g, 75.2 GB on top-f) and took 100 minutes on top-g in `make signoff` on 193d936. Its figures:
   setup -520.5 ps in func at SS, from a crossbar admit register to a staging SRAM's write data;
   -2,993.7 ps in capture through the buffered scan_en net, which the flow's constraints hold
   constant; hold -82.3 ps at SS and -79.3 ps at FF in func, where the hold repair at FF left
