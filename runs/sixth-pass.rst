@@ -184,6 +184,16 @@ rule allows at most about 760 ps a step, since g4's latest register, four steps 
 must lie within 3.7 ns of it. The spreads inside the groups, which grow from 341.4 ps in g1 to 771.7 ps in g4 at SS for
 four copies of one slice, must come down before the taps are set again.
 
+A weakness of the stagger script, found by reading it against these figures and not measured:
+it takes each register's early arrival with the shift constraints' derate of 0.95 and its late
+arrival with 1.05, over the whole clock path from scan_clk. That path includes the delay chain
+up to the group's tap, which two groups share, while the specification (section Stagger) counts
+OCV on the step between taps only. The script's spreads and offsets are therefore pessimistic
+by up to about a tenth of the shared path, which at SS is about 2.7 ns for g4; this also grows
+with the tap, as the spreads do. The script has not been changed, and its figures stand as
+judged. How much of the spread is this derating, and how much the trees, is for the next pass
+to measure, and so the statement above on the taps holds for the script's figures.
+
 Time
 ====
 

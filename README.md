@@ -97,7 +97,11 @@ Open, each in signoff/pending, runs/ or below:
   fails in every mode: setup -520.5 ps in func and -4,143.4 ps in capture at SS; hold -131.9 ps
   at SS and -108.0 ps at FF in func, worse than the top's own run; the worst path at SS ends on
   a register inside slice 1, which the top's run sees only through the slice's timing view. The stagger script fails at both corners (smallest offset
-  41.4 ps at FF and 141.9 ps at SS, against 300 ps). The shares and the outline pass.
+  41.4 ps at FF and 141.9 ps at SS, against 300 ps). With the groups' own spreads as the script
+  measures them, no number of delay cells a tap meets both stagger rules; the script also
+  derates the part of the delay chain that two groups share, which the specification's margin
+  does not, and that pessimism is not measured yet (runs/sixth-pass.rst). The shares and the
+  outline pass.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
   run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
