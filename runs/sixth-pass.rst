@@ -203,3 +203,19 @@ alone, and 53 for the own checks. From an empty build folder the slice's runs ov
 flow, which reached its GDS after 4 hours 27 minutes in the fifth pass; with about 20 minutes
 for the top's short steps, 100 for its whole run and 53 for the own checks, `make signoff` from
 an empty build folder takes about 7 hours 20 minutes on this machine.
+
+The record compared
+===================
+
+Since the runs with --record compare nothing, both levels' whole runs ran once more without it,
+on commit ba8859f (runs/signoff.csv as committed in 8e88c80), from 23:56, side by side, each in a
+folder of its own, outside make. Memory and swap together reached 91.8 GB with both runs' mutant
+proofs at once, against the 95 GB that the machine has; that is no way to run them again.
+
+The slice: SIGNOFF OPEN, 22 passed, record passed (28 of 28 items, every figure within 2% of
+its row); open routing, drc, lvs, slack, clocks, electrical, as in `make signoff`.
+
+The top: SIGNOFF OPEN, 20 passed, record passed (31 of 31 items), from 23:56 to 01:33; open
+mutants, routing, ir, drc, lvs, slack, clocks, electrical, levels and goals, as in `make
+signoff`. So both levels' rows in runs/signoff.csv hold, and the next `make signoff` without
+SIGNOFF_RECORD compares against them.

@@ -19,8 +19,9 @@ again on 0ea3324, which orders it after the slice's run). The slice's sign-off i
 21 checks pass, and routing, DRC, LVS, slack, clock slew and electrical limits are open. The
 top's whole run is SIGNOFF OPEN too: 19 checks pass, and mutants, routing, IR drop, DRC, LVS,
 slack, clocks, electrical, levels and goals are open. Both runs wrote their main figures to
-runs/signoff.csv (--record, commit 8e88c80), so their record check was not applicable; the next
-run without --record compares against them. The scan shift, four-state and shift-workload power
+runs/signoff.csv (--record, commit 8e88c80), so their record check was not applicable; both
+whole runs then ran again without --record on ba8859f, and their record checks passed (slice
+SIGNOFF OPEN with 22 passed, top SIGNOFF OPEN with 20 passed). The scan shift, four-state and shift-workload power
 checks pass at both levels, and the shares and the outline pass; flat timing and the stagger
 offsets fail. Every miss of both levels stands in signoff/pending with its figure.
 
@@ -91,8 +92,8 @@ Open, each in signoff/pending, runs/ or below:
   select's inputs; IR drop 7.57% against 1.6%, at the table SRAMs on the west edge; 20,856
   routing violations, 3,042 shorts between nets and no open net; 2,237 DRC markers on 240 of
   1,200 windows; 1,263 LVS shorts, one VDD to VSS, after one iteration of detailed routing.
-  The run with --record wrote the top's first row in runs/signoff.csv; the record check compares
-  against it from the next run without --record, which has not run yet.
+  The run with --record wrote the top's first row in runs/signoff.csv, and the whole run again
+  without --record on ba8859f passed the record check against it (runs/sixth-pass.rst).
 - Own checks on the routed levels (top-g and slice-f, `make signoff` on 193d936). Flat timing
   fails in every mode: setup -520.5 ps in func and -4,143.4 ps in capture at SS; hold -131.9 ps
   at SS and -108.0 ps at FF in func, worse than the top's own run; the worst path at SS ends on
