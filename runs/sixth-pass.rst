@@ -209,8 +209,9 @@ The record compared
 
 Since the runs with --record compare nothing, both levels' whole runs ran once more without it,
 on commit ba8859f (runs/signoff.csv as committed in 8e88c80), from 23:56, side by side, each in a
-folder of its own, outside make. Memory and swap together reached 91.8 GB with both runs' mutant
-proofs at once, against the 95 GB that the machine has; that is no way to run them again.
+folder of its own, outside make. Memory and swap together reached 91.8 GB (sampled every 30
+seconds) while mutant proofs ran, against the 95 GB that the machine has, so the two whole runs
+should not run side by side again.
 
 The slice: SIGNOFF OPEN, 22 passed, record passed (28 of 28 items, every figure within 2% of
 its row); open routing, drc, lvs, slack, clocks, electrical, as in `make signoff`.
