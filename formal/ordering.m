@@ -31,6 +31,7 @@ type
   queue_r: record
     count: 0..QUEUE_DEPTH;
     item: array [0..QUEUE_DEPTH-1] of contribution_t;
+    stale: array [0..QUEUE_DEPTH-1] of boolean;
   end;
 
   parked_r: record
@@ -128,32 +129,19 @@ begin
   return true;
 end;
 
-function in_queue(c: contribution_t): boolean;
-begin
-  for k: slice_t do
-    for s: stream_t do
-      for i := 0 to QUEUE_DEPTH-1 do
-        if i < queue[k][s].count then
-          if queue[k][s].item[i] = c then
-            return true;
-          end;
-        end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
 procedure pop_request(k: slice_t; s: stream_t);
 begin
   for i := 0 to QUEUE_DEPTH-2 do
     if i + 1 < queue[k][s].count then
       queue[k][s].item[i] := queue[k][s].item[i+1];
+      queue[k][s].stale[i] := queue[k][s].stale[i+1];
     else
       undefine queue[k][s].item[i];
+      undefine queue[k][s].stale[i];
     end;
   end;
   undefine queue[k][s].item[QUEUE_DEPTH-1];
+  undefine queue[k][s].stale[QUEUE_DEPTH-1];
   queue[k][s].count := queue[k][s].count - 1;
 end;
 
@@ -263,6 +251,7 @@ ruleset c: contribution_t do
     s := stream_of(c);
     assert queue[k][s].count < QUEUE_DEPTH "request queue overflow";
     queue[k][s].item[queue[k][s].count] := c;
+    queue[k][s].stale[queue[k][s].count] := false;
     queue[k][s].count := queue[k][s].count + 1;
     buffer[c].state := REQUESTED;
   end;
@@ -275,13 +264,19 @@ ruleset k: slice_t; s: stream_t do
   ==>
   var c: contribution_t;
   var r: rank_t;
+  var stale: boolean;
   begin
     c := queue[k][s].item[0];
     r := rank_of(c);
+    stale := queue[k][s].stale[0];
     pop_request(k, s);
 
-    if entry[k].state = FLUSHED then
+    if stale | entry[k].state = FLUSHED then
       assert buffer[c].state = REQUESTED "drop of a contribution that is not waiting";
+      if stale then
+        assert discarded[line_of(c)] "marked request of a line that was not flushed";
+        cover "marked request dropped after the free" entry[k].state != FLUSHED;
+      end;
       retire(c);
     else
       if entry[k].state = FREE then
@@ -440,7 +435,7 @@ ruleset c: contribution_t do
 end;
 
 -- software flushes line 0 once and frees the entry after the line's other contributions
--- have arrived. the slice holds the free while a request for the entry is queued
+-- have been requested. the free marks every request for the entry that is still queued
 rule "flush"
   !flush_used & entry[0].state = OPEN & entry[0].line = 0 & entry[0].pending = NO_TRANSFER
 ==>
@@ -453,10 +448,17 @@ end;
 rule "free"
   entry[0].state = FLUSHED &
   forall c: contribution_t do
-    line_of(c) != 0 | (buffer[c].state != ABSENT & !in_queue(c))
+    line_of(c) != 0 | buffer[c].state != ABSENT
   end
 ==>
 begin
+  for s: stream_t do
+    for i := 0 to QUEUE_DEPTH-1 do
+      if i < queue[0][s].count then
+        queue[0][s].stale[i] := true;
+      end;
+    end;
+  end;
   close_entry(0, FREE);
   freed_by_software := true;
 end;
