@@ -7,11 +7,11 @@ BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
 
 # one run per word, with commas between plusargs
 BENCH_RUNS := +test=workload +test=latency +test=order +test=forward +test=resets +test=table \
-	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift
+	+test=breach +test=breach,+known_miss=m2 +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 \
+	+test=shift
 
-# known misses, left out of the runs above: a FREE while a late member of the flushed line waits in the
-# slice's request queue (M-2)
-BENCH_MISSES := +test=breach,+known_miss=m2
+# known misses, left out of the runs above
+BENCH_MISSES :=
 
 .PHONY: bench bench-misses model-test vectors
 
@@ -43,6 +43,7 @@ bench: $(BENCH_BIN)
 # a known miss is reported, and fails the target once it passes, so that it is taken off the list
 bench-misses: $(BENCH_BIN)
 	@failed=0; \
+	if [ -z "$(strip $(BENCH_MISSES))" ]; then echo "no known misses"; fi; \
 	for run in $(BENCH_MISSES); do \
 	  args="$$(echo $$run | tr ',' ' ')"; name="$$(echo $$run | tr -d '+' | tr ',=' '__')"; \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \

@@ -52,7 +52,7 @@ module mayapple_slice (
   input  logic         result_credit
 );
 
-  localparam int REQUEST_WIDTH = 86;
+  localparam int REQUEST_WIDTH = 81;
 
   assign scan_out = 8'd0;
 
@@ -123,14 +123,15 @@ module mayapple_slice (
   logic [127:0] head_mask;
   logic [3:0]   head_format;
   logic [3:0]   head_enable;
+  logic [3:0]   head_stale;
+  logic         freeing;
 
   for (genvar s = 0; s < 4; s++) begin : g_queue
     logic [REQUEST_WIDTH-1:0] request;
     logic [REQUEST_WIDTH-1:0] head;
 
-    assign request = {req_id_q[2*s +: 2], req_entry_q[5*s +: 5], req_line_q[34*s +: 34],
-                      req_port_q[5*s +: 5], req_group_q[6*s +: 6], req_mask_q[32*s +: 32],
-                      req_format_q[s], req_enable_q[s]};
+    assign request = {req_id_q[2*s +: 2], req_line_q[34*s +: 34], req_port_q[5*s +: 5],
+                      req_group_q[6*s +: 6], req_mask_q[32*s +: 32], req_format_q[s], req_enable_q[s]};
 
     mayapple_slice_queue #(
       .WIDTH (REQUEST_WIDTH)
@@ -138,14 +139,19 @@ module mayapple_slice (
       .clk          (clk),
       .rst_n        (reset_n),
       .in_valid     (req_valid_q[s]),
+      .in_entry     (req_entry_q[5*s +: 5]),
       .in_request   (request),
       .head_valid   (head_valid[s]),
+      .head_entry   (head_entry[5*s +: 5]),
       .head_request (head),
-      .head_taken   (head_taken[s])
+      .head_stale   (head_stale[s]),
+      .head_taken   (head_taken[s]),
+      .free_valid   (freeing),
+      .free_entry   (ctl_flush_entry_q)
     );
 
-    assign {head_id[2*s +: 2], head_entry[5*s +: 5], head_line[34*s +: 34], head_port[5*s +: 5],
-            head_group[6*s +: 6], head_mask[32*s +: 32], head_format[s], head_enable[s]} = head;
+    assign {head_id[2*s +: 2], head_line[34*s +: 34], head_port[5*s +: 5], head_group[6*s +: 6],
+            head_mask[32*s +: 32], head_format[s], head_enable[s]} = head;
   end
 
   // tracker
@@ -174,12 +180,14 @@ module mayapple_slice (
     .head_mask         (head_mask),
     .head_format       (head_format),
     .head_enable       (head_enable),
+    .head_stale        (head_stale),
     .head_taken        (head_taken),
     .grant_admit       (grant_admit_q),
     .release_admit     (release_admit_q),
     .flush_valid       (ctl_flush_valid_q),
     .flush_free        (ctl_flush_free_q),
     .flush_entry       (ctl_flush_entry_q),
+    .freeing           (freeing),
     .result_space      (result_space),
     .result_reserve    (result_reserve),
     .result_cancel     (result_cancel),

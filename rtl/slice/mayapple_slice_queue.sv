@@ -1,18 +1,25 @@
 module mayapple_slice_queue #(
-  parameter int WIDTH = 86
+  parameter int WIDTH = 81
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             in_valid,
+  input  logic [4:0]       in_entry,
   input  logic [WIDTH-1:0] in_request,
   output logic             head_valid,
+  output logic [4:0]       head_entry,
   output logic [WIDTH-1:0] head_request,
-  input  logic             head_taken
+  output logic             head_stale,
+  input  logic             head_taken,
+  input  logic             free_valid,
+  input  logic [4:0]       free_entry
 );
 
   // while the queue is empty the edge register stands in as head, letting a request be
   // chosen in the cycle it arrives
   logic [WIDTH-1:0] slot [4];
+  logic [4:0]       slot_entry [4];
+  logic [3:0]       slot_stale;
   logic [3:0]       read_select;
   logic [1:0]       write_index;
   logic [2:0]       count;
@@ -26,11 +33,30 @@ module mayapple_slice_queue #(
   assign push = in_valid & !(empty & head_taken);
 
   always_comb begin
+    head_entry = {5{empty}} & in_entry;
     head_request = {WIDTH{empty}} & in_request;
     for (int i = 0; i < 4; i++) begin
+      head_entry = head_entry | ({5{!empty & read_select[i]}} & slot_entry[i]);
       head_request = head_request | ({WIDTH{!empty & read_select[i]}} & slot[i]);
     end
   end
+
+  // requests marked by a free
+  // a free of a flushed entry marks every request for that entry that is already in the
+  // slice, including the one in the edge register and a head chosen in the same cycle
+  logic [3:0] slot_freed;
+  logic       in_freed;
+  logic       head_freed;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_freed[i] = free_valid & (slot_entry[i] == free_entry);
+    end
+  end
+
+  assign in_freed = free_valid & (in_entry == free_entry);
+  assign head_freed = free_valid & (head_entry == free_entry);
+  assign head_stale = (!empty & (|(read_select & slot_stale))) | head_freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,8 +77,14 @@ module mayapple_slice_queue #(
   // every arriving request is written to the free slot and only a push moves the write
   // index, which keeps the late decision off the slot enables
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      slot[write_index] <= in_request;
+    for (int i = 0; i < 4; i++) begin
+      if (in_valid && write_index == 2'(i)) begin
+        slot[i] <= in_request;
+        slot_entry[i] <= in_entry;
+        slot_stale[i] <= in_freed;
+      end else begin
+        slot_stale[i] <= slot_stale[i] | slot_freed[i];
+      end
     end
   end
 

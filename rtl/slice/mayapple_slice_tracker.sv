@@ -11,6 +11,7 @@ module mayapple_slice_tracker (
   input  logic [127:0] head_mask,
   input  logic [3:0]   head_format,
   input  logic [3:0]   head_enable,
+  input  logic [3:0]   head_stale,
   output logic [3:0]   head_taken,
 
   input  logic         grant_admit,
@@ -19,6 +20,7 @@ module mayapple_slice_tracker (
   input  logic         flush_valid,
   input  logic         flush_free,
   input  logic [4:0]   flush_entry,
+  output logic         freeing,
 
   input  logic         result_space,
   output logic         result_reserve,
@@ -228,6 +230,7 @@ module mayapple_slice_tracker (
   logic [31:0] decide_mask;
   logic        decide_format;
   logic        decide_enable;
+  logic        decide_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,6 +279,7 @@ module mayapple_slice_tracker (
     decide_mask <= mask;
     decide_format <= |(chosen & head_format);
     decide_enable <= |(chosen & head_enable);
+    decide_stale <= |(chosen & head_stale);
   end
 
   // release candidates
@@ -587,7 +591,7 @@ module mayapple_slice_tracker (
     last = !captured_more;
     next_after = captured_after;
     format_of = found.format;
-    if (state == FLUSHED) begin
+    if (decide_stale || state == FLUSHED) begin
       outcome = DROP;
     end else if (state == FREE) begin
       opening = 1'b1;
@@ -722,8 +726,19 @@ module mayapple_slice_tracker (
   logic write_park;
 
   logic [31:0] flush_select;
+  logic [31:0] flushed;
 
   assign flush_select = 32'd1 << flush_entry;
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      flushed[e] = table_q[e].state == FLUSHED;
+    end
+  end
+
+  // a free of a flushed entry marks the requests for it that are already in the slice
+  assign freeing = flush_valid & flush_free & (|(flushed & flush_select));
+
   assign write_decided = do_grant | (do_ack & (outcome == PARK));
   assign write_park = do_ack & (outcome == PARK);
 
