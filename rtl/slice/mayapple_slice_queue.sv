@@ -46,7 +46,6 @@ module mayapple_slice_queue #(
   // slice, including the one in the edge register and a head chosen in the same cycle
   logic [3:0] slot_freed;
   logic       in_freed;
-  logic       head_freed;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -55,8 +54,7 @@ module mayapple_slice_queue #(
   end
 
   assign in_freed = free_valid & (in_entry == free_entry);
-  assign head_freed = free_valid & (head_entry == free_entry);
-  assign head_stale = (!empty & (|(read_select & slot_stale))) | head_freed;
+  assign head_stale = empty ? in_freed : |(read_select & (slot_stale | slot_freed));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
