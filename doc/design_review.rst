@@ -6,10 +6,11 @@ The plan was reviewed before design work and again in a second review, each time
 requirements and the plan alone, and only faults shown by a failing case were reported. Rows DR-1 to
 DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each of these cases held
 for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. The fix named is the
-one now in the specification, except for M-2, which is open. A later change of the architecture gets
-the same review. The last column gives what the covering runs showed at RTL freeze: the bench and
-model results come from signoff's bench, coverage and mutant checks on commit ef04c92, and the
-flow results from the first full pass (runs/runs.rst, runs slice-c and top-b).
+one now in the specification. A later change of the architecture gets the same review. The last
+column gives what the covering runs showed at RTL freeze: the bench and model results come from
+signoff's bench, coverage and mutant checks on commit ef04c92, and the flow results from the first
+full pass (runs/runs.rst, runs slice-c and top-b). M-2 was fixed after freeze, and its row gives the
+runs on the fix.
 
 Bench runs are named by their run name, the two Murphi models are the ordering model and the tracker
 model (*Mayapple-NRE specification*, section Model checking), and flow checks are named by what they
@@ -217,8 +218,8 @@ produce.
        slice's request queue. The request is decided after the FREE and reopens the line, which
        never finishes.
      - medium
-     - Open. Software frees the entry only after the FLUSHED drop count shows that the line's
-       remaining contributions have been dropped. The slice does not yet hold such a FREE back.
-     - ordering model, which holds the FREE back as intended, and the bench case under
-       +known_miss=m2 (make bench-misses)
-     - Fails, as expected, in the bench case run by make bench-misses
+     - A FREE marks every request for the entry that is already in the slice, and a marked
+       request is dropped when it is decided. Software frees the entry once the switch sends no
+       more contributions of the flushed line.
+     - ordering model, and the breach run with +known_miss=m2
+     - Pass (make model and make bench after the fix, commit ba5027c)

@@ -466,6 +466,11 @@ Bits [31:7] of a write to ENTRY_FLUSH or ENTRY_FREE are ignored, and both regist
 Writes to OPEN_LINES and ID are ignored. The drop causes and the effect of a flush are defined in
 the specification, sections Traffic contract and Tracker.
 
+Software writes ENTRY_FREE for a flushed entry once the switch will send no more contributions of
+the flushed line, and then tells the switch that the entry is free. It need not wait for the
+FLUSHED drop count, because the write is ordered after every contribution accepted before it
+(section Where requests meet).
+
 A write to a table register updates all four table copies together, with a bit mask from wstrb.
 A read of a table register uses the read port of copy 0 in a cycle in which ingress 0 does not
 read it. Ingress 0 has priority, and because it reads at most every second cycle, the AXI read
@@ -791,13 +796,12 @@ order is free, either outcome is correct.
      - The order is free. Either the contribution is decided first and the flush then acts on the
        line as in the row above, or the flush acts first and the contribution is dropped with cause
        FLUSHED, as is every contribution to the entry decided after the flush.
-   * - Free and an arriving contribution in one cycle
-     - The order is free. The contribution is either dropped with cause FLUSHED or opens a new
-       line.
-   * - Free and a request for the entry waiting in the slice's request queue
-     - Open item. The slice does not hold back the FREE, so the request is decided after it and
-       reopens the line, which never finishes. Software writes ENTRY_FREE only after the FLUSHED
-       drop count shows that the line's remaining contributions have been dropped.
+   * - Free of a FLUSHED entry and a contribution to it
+     - Let A be the rising edge of clk at which the ENTRY_FREE write completes the later of its
+       address and data handshakes. A contribution whose last beat is accepted at its port at A + 1
+       or earlier is dropped with cause FLUSHED, also when it waits in the slice's request queue
+       and is decided after the FREE. One accepted at A + 2 or later is decided against the free
+       entry.
    * - Free of an entry that is not FLUSHED
      - Nothing changes.
    * - Flush of a FREE or FLUSHED entry

@@ -188,7 +188,8 @@ contribution cannot stop a stream. The counters and status bits are described in
      - The open line already has a contribution, added or parked, from this stream.
    * - 6
      - FLUSHED
-     - The entry is held closed after a flush.
+     - The entry is held closed after a flush, or the request carries the mark of a FREE (section
+       Tracker).
 
 The tracker applies the checks in the order 6, then 1 and 2 for a free entry, or 4, 2, 3 and 5
 for an open entry. The first check that fails gives the cause. A line that can no longer finish
@@ -270,11 +271,15 @@ the lanes into a partial sum that is never sent, except for the transfer of the 
 line then sends its result. A flush of a free entry also makes it FLUSHED. FREE on an entry that is
 not FLUSHED does nothing.
 
-Software writes FREE for a flushed entry only after the line's remaining contributions have been
-dropped, which the FLUSHED drop count shows, and then tells the switch that the entry is free. The
-slice does not hold back a FREE while a request for the entry still waits in its request queue.
-Such a request is decided after the FREE and reopens the line, which then never finishes. This is an
-open item of the slice, and until it is closed the drop count is the only guard.
+FREE on a FLUSHED entry makes it FREE in the cycle in which it reaches the slice, and it marks every
+request for the entry that is in the slice in that cycle: in a request queue, in the slice's
+request register, or picked by the first stage. A marked request is dropped with cause FLUSHED when
+it is decided, whatever the entry's state is by then, so a late contribution of the flushed line
+can neither reopen it nor join the entry's next line. The decide stage reads the mark before the
+entry. A request that reaches the slice after the FREE is decided against the entry as usual.
+Software therefore writes FREE once the switch will send no more contributions of the flushed line,
+and then tells the switch that the entry is free. The clock edge that separates the two cases at
+the contribution ports is given in *Mayapple-NRE interface*, section Where requests meet.
 
 The open count of a slice is the number of its OPEN entries (0 to 32). Software can read it to
 see whether a slice is idle.
@@ -899,11 +904,11 @@ every line finishes.
      - Run
    * - Ordering model (``formal/ordering.m``)
      - The message level of the ordering protocol. Two slices and three streams, lines of three
-       and two members that share stream 1, a flush of line 0 at any time, lapse to park and the
-       release bypass.
+       and two members that share stream 1, a flush of line 0 at any time and its FREE once the
+       line's other contributions have been requested, lapse to park and the release bypass.
      - Cycle timing, lane spacing, credits, buffer ids, ready, malformed beats, table writes and
        every drop cause but FLUSHED
-     - 2,439,794 states, about 60 s
+     - 3,083,633 states, about 70 s
    * - Tracker model (``formal/tracker.m``)
      - The cycle level of one slice with two entries and three streams. FP32 and BF16 lines, the
        accumulator with the partial-sum SRAM, the two-stage adder and the forwarding history.
@@ -921,12 +926,14 @@ The RTL is frozen at commit fda02d6, whose rtl/ and sim/ folders are those of th
 of the flow. The outline (section Outline) follows from it. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and the commit names it.
 
-Three known defects stand at freeze, each a reason for a later change. A FREE while a request of
-the flushed line waits in the slice's request queue reopens the line (section Tracker, and the
-bench's known miss ``+known_miss=m2``). FP32 throughput misses its target (section Throughput).
-The lanes' forwarding select for a return distance of two cycles is never used, because transfers
-to one entry are at least three cycles apart, so the logic behind it can only be removed or
-reached by a shorter spacing.
+Two known defects stand at freeze, each a reason for a later change. FP32 throughput misses its
+target (section Throughput). The lanes' forwarding select for a return distance of two cycles is
+never used, because transfers to one entry are at least three cycles apart, so the logic behind it
+can only be removed or reached by a shorter spacing.
+
+The slice's request queues and decide stage changed after freeze for the bench case
+``+known_miss=m2``, in which a request of a flushed line that waited in a queue across the FREE
+reopened the line. The FREE now marks such requests (section Tracker).
 
 
 Targets
@@ -1016,11 +1023,15 @@ A park cancels an older park to its slot
    line has at most one contribution per slot. Without the cancel, the park engine could write
    the stale beats after the new ones. The contribution buffer of the ingress does the cancel.
 
-Free after the drops
-   Software frees a flushed entry only after the FLUSHED drop count shows that the line's
-   remaining contributions have been dropped. A contribution decided after the FREE would reopen
-   the line, which then never finishes. A request that still waits in the slice's request queue
-   at the FREE is the open item of section Tracker.
+A FREE marks the requests already in the slice
+   Without the mark, a request of the flushed line that waits in a request queue across the FREE
+   reopens the line, which then never finishes, or meets the entry's next line. Holding the FREE
+   until no such request waits would drop the next line's contributions, because the switch may
+   start that line on another stream while an old request still waits behind a stalled head. A
+   line epoch per entry would add a compare to the decide stage, which already holds failing setup
+   paths of the slice. The mark is one register per queue slot and decision, read before the entry
+   (section Tracker), and software's only condition for the FREE is that the switch sends no more
+   contributions of the flushed line.
 
 Park before release
    The ingress applies a PARK decision before the earliest release of that slot can reach it.

@@ -11,8 +11,10 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 ![routed slice (runs slice-e and slice-f, which have the same placement): the four partial-sum SRAMs against the north and south edges, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design has finished its first full pass, and it is not signed off. The RTL is frozen
-(commit fda02d6, outline in the specification, section Outline). `make signoff` on commit
-78514af rebuilt both levels from an empty build folder (runs slice-f and top-g in runs/runs.rst,
+(commit fda02d6, outline in the specification, section Outline). Since freeze the slice's request
+queues and decide stage have changed once, so that a FREE no longer lets a queued request reopen a
+flushed line (M-2, commit ba5027c). The layouts below were built before that change. `make
+signoff` on commit 78514af rebuilt both levels from an empty build folder (runs slice-f and top-g in runs/runs.rst,
 record in runs/fifth-pass.rst), and `make signoff SIGNOFF_RECORD=1` on commit 193d936 ran every
 sign-off step and own check on them (runs/sixth-pass.rst; the top's shift-workload step ran
 again on 0ea3324, which orders it after the slice's run). The slice's sign-off is SIGNOFF OPEN:
@@ -114,9 +116,6 @@ Open, each in signoff/pending, runs/ or below:
 - Mutants at the top: 25 of 30 caught, one short of the bar. Of the survivors, a lane's
   distance-two forwarding select is never used, two look equivalent but their proof did not
   finish, one shows only in shift, and one enables a table read in test mode that no output uses.
-- A FREE while a request for the flushed entry still waits in the slice's request queue reopens
-  the line (M-2). The bench has a case for it under `+known_miss=m2` (`make bench-misses`), which
-  fails on the frozen RTL.
 
 ## Tools
 
