@@ -222,4 +222,4 @@ produce.
        request is dropped when it is decided. Software frees the entry once the switch sends no
        more contributions of the flushed line.
      - ordering model, and the breach run with +known_miss=m2
-     - Pass (make model and make bench after the fix, commit ba5027c)
+     - Pass (make model and make bench on the fix, commits ba5027c and 205e934)
