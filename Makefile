@@ -67,7 +67,7 @@ define run_stage
 	echo "$* $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan pdn scan global place cts global-route final gds views slice-place top-place \
+.PHONY: synth floorplan pdn scan global place cts repair global-route detail-route eco final gds views slice-place top-place \
 	slice-final top-final ci-flow clean-level FORCE
 
 synth: build/$(LEVEL)/1_synth.v
@@ -77,7 +77,10 @@ scan: build/$(LEVEL)/4_scan.odb
 global: build/$(LEVEL)/5_1_global.odb
 place: build/$(LEVEL)/5_place.odb
 cts: build/$(LEVEL)/6_cts.odb
+repair: build/$(LEVEL)/6_repair.odb
 global-route: build/$(LEVEL)/7_1_global_route.odb
+detail-route: build/$(LEVEL)/7_2_detail_route.odb
+eco: build/$(LEVEL)/7_3_eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds
 views: $(VIEW_FILES)
@@ -137,18 +140,42 @@ build/%/5_place.odb: build/%/5_place.hash
 
 # clock tree
 build/%/6_cts.hash: build/%/5_place.odb $$(TIMING_VIEWS_$$*) FORCE
-	$(call record_inputs,flow/common.tcl flow/cts.tcl flow/hold.tcl $< $(SDC_$*) $(TIMING_VIEWS_$*))
-
-# the top repairs hold in a fast-corner session of its own
-HOLD_STAGE_mayapple = $(OPENROAD) flow/hold.tcl
-HOLD_STAGE_mayapple_slice = true
+	$(call record_inputs,flow/common.tcl flow/cts.tcl $< $(SDC_$*) $(TIMING_VIEWS_$*))
 
 build/%/6_cts.odb: build/%/6_cts.hash
 	$(call run_stage,6_cts,$(OPENROAD) flow/cts.tcl)
-	$(call run_stage,6_hold,$(HOLD_STAGE_$*))
 
-# routing, fill and the final database
-build/%/7_1_global_route.hash: build/%/6_cts.odb FORCE
+# repair in the modes that the flow's functional constraints leave out, and
+# hold in every mode, one pass a session with both corners. Every mode is
+# reported before and after, and the stage fails if one got worse.
+MODES := func shift capture
+
+build/%/6_repair.hash: build/%/6_cts.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/repair_modes.tcl scripts/mode_check.tcl $< \
+	  $(foreach mode,$(MODES),constraints/$*.$(mode).sdc))
+
+# the top's AXI clock gets its hold at the fast corner alone
+AXI_HOLD_mayapple = MODE=func PASS=hold CORNERS=ff IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl
+AXI_HOLD_mayapple_slice = true
+
+build/%/6_repair.odb: build/%/6_repair.hash
+	@rm -f build/$*/reports/repair_modes.txt
+	@cp build/$*/6_cts.odb $@.work
+	$(call run_stage,6_report_func_before,MODE=func PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_before,MODE=shift PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_before,MODE=capture PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_repair_capture_setup,MODE=capture PASS=setup IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_repair_shift_hold,MODE=shift PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_repair_func_hold,MODE=func PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_repair_capture_hold,MODE=capture PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_repair_axi_hold,$(AXI_HOLD_$*))
+	$(call run_stage,6_report_func_after,MODE=func PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_after,MODE=shift PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_after,MODE=capture PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	tclsh scripts/mode_check.tcl build/$*/reports/repair_modes.txt
+	@mv $@.work $@
+
+build/%/7_1_global_route.hash: build/%/6_repair.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/global_route.tcl $< $(SDC_$*))
 
 build/%/7_1_global_route.odb: build/%/7_1_global_route.hash
@@ -160,7 +187,14 @@ build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
-build/%/final.hash: build/%/7_2_detail_route.odb FORCE
+# repair on extracted parasitics, with the changed nets routed again
+build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
+
+build/%/7_3_eco.odb: build/%/7_3_eco.hash
+	$(call run_stage,7_3_eco,$(ROUTE_OPENROAD) flow/eco.tcl)
+
+build/%/final.hash: build/%/7_3_eco.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/fill.tcl $<)
 
 build/%/final.odb: build/%/final.hash

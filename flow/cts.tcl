@@ -1,11 +1,10 @@
 source [file dirname [info script]]/common.tcl
-set separate_hold_repair [expr {$level eq "mayapple"}]
 set late_tolerance 30e-12
 
 # the top's tree is built, balanced and repaired for setup with the slow
 # corner alone: with the fast one loaded too, its AXI clock, generated at
 # its gate, took a mixed latency that showed its registers 150 ps earlier
-# than they are. Its hold is repaired at the fast corner afterwards.
+# than they are.
 if {$level eq "mayapple"} {
   read_timing_views SS
   set balance_corner default
@@ -392,30 +391,15 @@ if {$level eq "mayapple"} {
   }
 }
 
-# scan_en is left free while repairing, so that the shift paths from each
-# flop to the next on its chain get their hold repair at the clock tree's
-# real skew.
-unset_case_analysis [get_ports scan_en]
-
 estimate_parasitics -placement
 report_to $reports/cts_before_repair.txt {
   {report_worst_slack -max -digits 1}
   {report_worst_slack -min -digits 1}
   {report_clock_skew -digits 1}
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
 
-# hold repair stops at its buffer budget, which is the specification's share
-# of cell area. What is left stands in the reports. The top repairs hold in
-# a session of its own (flow/hold.tcl), because with both corners loaded its
-# AXI clock, generated behind a gate, gets the slow latency up to the gate
-# at the fast corner too, which showed hold misses of 360 ps that one corner
-# alone does not have.
-if {!$separate_hold_repair} {
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "hold repair stopped: $message"
-  }
-}
+# hold is repaired in every mode after this stage, with both corners loaded
 detailed_placement
 optimize_mirroring
 check_placement -verbose

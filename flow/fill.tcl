@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/7_2_detail_route.odb
+read_db $build_dir/7_3_eco.odb
 
 # fill, which needs no routing, then the final database, netlist and DEF
 filler_placement $fill_cells

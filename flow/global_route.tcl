@@ -1,13 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# the top is timed with the slow corner alone, as in its clock tree stage,
-# since with both corners its AXI clock takes a mixed latency
-if {$level eq "mayapple"} {
-  read_timing_views SS
-} else {
-  read_corner_views
-}
-read_db $build_dir/6_cts.odb
+read_corner_views
+read_db $build_dir/6_repair.odb
 set_parasitics
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -51,9 +45,42 @@ if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
 }
 
-# no repair here: repair_design inside an incremental route had not left
-# its first iteration after 35 minutes on the slice, so the routed design
-# keeps the clock-tree stage's repairs
+# setup and hold repair on the global route's parasitics, with both corners
+# loaded, and the changed nets routed again. repair_design is left out:
+# inside an incremental route it had not left its first iteration after 35
+# minutes on the slice.
+estimate_parasitics -global_routing
+report_to $reports/global_route_before_repair.txt {
+  {report_worst_slack -max -digits 1}
+  {report_tns -max -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_tns -min -digits 1}
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+# with both corners loaded the top's AXI clock takes the slow latency up to
+# its gate at the fast corner too, so its hold is left to the fast-corner
+# pass after the clock tree
+set axi_clock [get_clocks -quiet axi_clk]
+if {[llength $axi_clock] > 0} {
+  set_false_path -hold -from $axi_clock
+  set_false_path -hold -to $axi_clock
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
+if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+if {$slice_master ne "NULL"} {
+  $slice_master setType CORE
+}
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+if {$slice_master ne "NULL"} {
+  $slice_master setType BLOCK
+}
+
 check_placement -verbose
 global_connect
 write_db $build_dir/7_1_global_route.odb

@@ -17,14 +17,22 @@ if {[llength $clock_cells] > 0} {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_cells -filter "direction == output"]]
 }
 
-# functional constraints hold scan_en and test_mode at 0, and repair_design
-# leaves nets under case analysis alone, so their buffer trees are built with
-# the case lifted.
+# functional constraints hold scan_en and test_mode at 0, and both
+# buffer_ports and repair_design leave nets under case analysis alone, so
+# the case is lifted here. Every port gets a buffer of its own.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+buffer_ports -inputs -outputs
+
+# without a fanout limit repair_design strung scan_en's 17,600 loads on a
+# chain of 83 buffers, about 5 ns long. With a limit it builds a tree, 12
+# buffers deep at most, whose last load sees it about 1.7 ns after the port.
+set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 $test_ports
-repair_timing -setup -repair_tns $setup_repair_share
+# gate cloning once split the first clock select in two, which left the
+# clock trees two roots and a clone that no later step may touch
+repair_timing -setup -repair_tns $setup_repair_share -skip_gate_cloning
 
 detailed_placement
 optimize_mirroring

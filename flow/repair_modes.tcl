@@ -1,0 +1,108 @@
+source [file dirname [info script]]/common.tcl
+
+# one repair pass in one mode. The flow's own constraints are the functional
+# ones, so shift and capture get passes of their own with sign-off's
+# constraints of that mode, one session each, and every pass reports every
+# corner so that the stage can show that no mode got worse.
+set mode $::env(MODE)
+set pass $::env(PASS)
+set sdc constraints/$level.$mode.sdc
+
+# a pass at the fast corner alone serves the top's AXI clock (below)
+set corners {ss ff}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [concat [cell_libs [string toupper $corner] {LVT RVT SLVT}] [macro_libs]] {
+    read_liberty -corner $corner $file
+  }
+  if {$level eq "mayapple"} {
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/mayapple_slice_$corner.lib
+  }
+}
+read_db $::env(IN_DB)
+set_parasitics
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+set reports $build_dir/reports
+file mkdir $reports
+
+# the top's AXI clock is generated at its gate, and with both corners loaded
+# it takes the slow latency up to the gate at the fast corner too, which
+# showed hold misses of up to 240 ps that the fast corner alone does not
+# have. Its hold is repaired in a fast-corner pass of its own, after the
+# passes with both corners, which leave it alone.
+set axi_clock [get_clocks -quiet axi_clk]
+if {[llength $corners] > 1 && [llength $axi_clock] > 0} {
+  set_false_path -hold -from $axi_clock
+  set_false_path -hold -to $axi_clock
+}
+
+# the kit's hold buffers are barred with the other small cells elsewhere.
+# Here they give three to four times a BUFx2's delay for 1.4 times its area,
+# so the repair reaches the port registers within its budget.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+proc mode_summary {file label} {
+  set handle [open $file a]
+  foreach corner $::corners {
+    set values {}
+    foreach check {-max -min} {
+      lappend values [sta::worst_slack $check -corner $corner] [sta::total_negative_slack $check -corner $corner]
+    }
+    puts $handle [format "%s %s %s setup %.1f %.1f hold %.1f %.1f" $label $::mode $corner {*}$values]
+  }
+  close $handle
+}
+
+estimate_parasitics -placement
+if {$pass eq "report"} {
+  mode_summary $reports/repair_modes.txt $::env(LABEL)
+  report_to $reports/repair_${mode}_$::env(LABEL).txt {
+    {report_tns -max -digits 1}
+    {report_tns -min -digits 1}
+    {report_check_types -max_slew -max_capacitance -violators}
+    {report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew}}
+    {report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew}}
+  }
+  exit
+}
+mode_summary $reports/repair_modes.txt "${mode}_${pass}_before"
+
+switch $pass {
+  setup {
+    # in capture scan_en is timed at the capture period, so its buffer tree
+    # and the slews behind it are repaired here
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
+  }
+  hold {
+    # shift's own clock nets, from scan_clk through the delay chain to the
+    # selects, are clock nets only in this mode
+    if {$mode eq "shift"} {
+      repair_clock_nets
+    }
+    if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+        -max_buffer_percent $hold_buffer_percent} message]} {
+      puts "hold repair stopped: $message"
+    }
+  }
+  default {
+    error "unknown pass $pass"
+  }
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $::env(OUT_DB)
+
+estimate_parasitics -placement
+mode_summary $reports/repair_modes.txt "${mode}_${pass}_after"
