@@ -526,10 +526,10 @@ field's width per stream.
      - west
      - Request of stream s
    * - req_id
-     - 8
+     - 12
      - in
      - west
-     - Buffer id in ingress s, 2 bits per stream
+     - Buffer id in ingress s, 3 bits per stream
    * - req_entry
      - 20
      - in
@@ -576,7 +576,7 @@ field's width per stream.
      - west
      - Stream of the decided request
    * - req_ack_id
-     - 2
+     - 3
      - out
      - west
      - Buffer id of the decided request
@@ -606,7 +606,7 @@ field's width per stream.
      - west
      - Stream
    * - grant_id
-     - 2
+     - 3
      - out
      - west
      - Buffer id
@@ -630,6 +630,11 @@ field's width per stream.
      - out
      - west
      - Entry
+   * - transfer_void
+     - 1
+     - out
+     - west
+     - The transfer at the output in the previous cycle is void
    * - grant_admit
      - 1
      - in
@@ -701,9 +706,13 @@ field's width per stream.
      - east
      - One pulse per beat freed in the top's result output stage
 
-At most one of grant_valid and release_valid is high in a cycle. A park decision tells ingress s
-to write the contribution to its staging slot {slice, entry, beat}, and a drop decision frees its
-buffer entry. A GRANT needs no decision. The slice starts with four result credits after reset
+At most one of grant_valid and release_valid is high in a cycle, and only in even cycles counted
+from the release of core reset. A park decision tells ingress s to write the contribution to its
+staging slot {slice, entry, beat}, and a drop decision frees its buffer entry. A GRANT needs no
+decision. transfer_void is high in T+1 when the transfer at the output in T is void, which happens
+only when the transfer to the same entry in T-2 lapsed (specification, section Transfers and
+admission). A void transfer may still have been admitted, and its beats then reach the slice,
+which ignores them. The slice starts with four result credits after reset
 and sends a result beat only with a credit.
 
 The slice and the top keep the following cycle offsets, where T is the cycle in which
@@ -722,10 +731,14 @@ grant_valid or release_valid is high at the slice's output flop.
    * - T+1
      - grant_admit or release_admit is high toward the slice. The ingress starts the transfer,
        moving beat 0 from the buffer to its data output register or reading beat 0 from staging.
-     -
+       The lapse of a grant reaches its ingress, which marks it for parking.
+     - transfer_void at the output flop for the transfer of T
    * - T+2
-     - The data output register holds beat 0, from the buffer or from the staging read.
-     - The admission is registered at the slice edge and usable inside the slice.
+     - The data output register holds beat 0, from the buffer or from the staging read. The
+       crossbar's void register holds transfer_void of the admitted slice, and the ingress frees
+       the buffer entry of the transfer at the end of the cycle, or parks it at its slot when void.
+     - The admission is registered at the slice edge and usable inside the slice. A transfer at
+       the output in T+2 to the same entry is void when this one lapsed.
    * - T+3
      - The crossbar register at the slice edge holds beat 0.
      -
@@ -768,7 +781,12 @@ order is free, either outcome is correct.
    * - Same stream, transfers from several slices (admission)
      - The arbiter admits at most one per two cycles, round-robin among the slices, in a free
        order. The others lapse. A lapsed GRANT is parked and later released, and a lapsed RELEASE
-       is issued again.
+       is issued again. A slice's transfer to the same entry two cycles after a lapsed one is
+       void.
+   * - Same entry, a transfer and the next one two cycles later, the first lapses
+     - The second is void, whether or not it was admitted. A void GRANT is parked at its slot, a
+       void RELEASE stays parked, neither reaches the lanes, and both are later released in rank
+       order after the lapsed one. Requests of the entry decided after the lapse are parked.
    * - Same ingress, decisions from several slices in one cycle
      - All are taken in that cycle.
    * - Same table entry, read and write at one edge
@@ -785,8 +803,9 @@ order is free, either outcome is correct.
      - The event wins, and the counter holds the number of drops at that edge (1 for one drop).
    * - Flush and a transfer in flight
      - The flush acts at once and the entry becomes FLUSHED. A transfer issued before the flush is
-       not recalled. If it is admitted, its beats pass the lanes, and only the transfer of the last
-       member leads to a result. A grant that lapses is parked in its slot and never released.
+       not recalled. If it is admitted and not void, its beats pass the lanes, and only the
+       transfer of the last member leads to a result. A grant that lapses or is void is parked in
+       its slot and never released.
    * - Flush and an arriving contribution in one cycle
      - The order is free. Either the contribution is decided first and the flush then acts on the
        line as in the row above, or the flush acts first and the contribution is dropped with cause
@@ -794,7 +813,8 @@ order is free, either outcome is correct.
    * - Free and an arriving contribution in one cycle
      - The order is free. The contribution is either dropped with cause FLUSHED or opens a new
        line.
-   * - Free and a request for the entry waiting in the slice's request queue
+   * - Free and a request for the entry waiting in the slice's request queue or its pick, read or
+       decide stage
      - Open item. The slice does not hold back the FREE, so the request is decided after it and
        reopens the line, which never finishes. Software writes ENTRY_FREE only after the FLUSHED
        drop count shows that the line's remaining contributions have been dropped.

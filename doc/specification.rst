@@ -231,13 +231,14 @@ An open entry holds the following.
    * - Captured member mask
      - 32 bits, from the table entry forwarded with the opening contribution
    * - Next port
-     - Port of the next contribution to be added
+     - Port of the next contribution to be issued, or none once the transfer of the last member
+       has been issued (6 bits)
    * - Streams seen
-     - One bit per stream that has a contribution added or parked
+     - One bit per stream that has a contribution added, issued or parked
    * - Parked records
      - Per stream, a valid bit and the port of the contribution parked in that stream's slot
-   * - Transfer pending
-     - A transfer has been issued and its admission is not yet known
+   * - Unresolved
+     - Number of issued transfers whose admission result is not yet known (0 to 2)
 
 The entry keeps the port of the next member instead of a rank count. The two are equivalent,
 because members are added in ascending port order.
@@ -251,30 +252,141 @@ after it.
 A contribution from the next port is in turn and is granted, which sends it to the lanes. A
 contribution out of turn is parked in its stream's staging slot {slice, entry, beat}, and the
 tracker records its port for that stream. A parked contribution is released from staging when its
-port becomes the next port. The next port advances only when a transfer is admitted (section
-Transfers and admission).
+port becomes the next port. The next port advances when a transfer is issued, as if the transfer
+were admitted, and is set back to the transfer's port when the transfer lapses or is void
+(section Transfers and admission).
 
-The tracker has two stages. In the first it picks the head of one stream's request queue, and in
-the second it decides that request against the entry. Two kinds of request wait in the queue
-instead of being decided. A request whose entry has a transfer pending waits until the admission
-result is known. A request in turn waits while the lanes are busy.
+Pipeline
+--------
+
+Requests are decided in three stages, one request per stage. A request reaches the pick stage in
+the cycle in which it enters the slice's edge register when its queue is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Pick
+     - c
+     - Picks one of the four queue heads, round robin, passing over a head when another head names
+       the same entry with a lower port, and removes it from its queue. Decodes the entry to a
+       one-hot select and finds, in the forwarded mask, whether a member lies below the port, the
+       lowest member and the member after the port.
+   * - Read
+     - c + 1
+     - Reads the entry through the one-hot select, merged with the write-back and resolution
+       registers and with a flush at the slice edge. Finds, in the captured mask, the member
+       after the port and whether the request is the last member. Compares the line and group
+       with the entry's and with those of the request in the decide stage.
+   * - Decide
+     - c + 2
+     - Merges the write-back and resolution registers into the read copy, applies the drop
+       checks, decides GRANT, PARK or DROP, and loads the transfer, decision and write-back
+       registers.
+
+Every write of the entry table comes from a register, so no decision drives the 32 entries
+directly. The write-back register holds the decide stage's changes for one cycle (state, next
+port, streams seen, parked record and unresolved count), the resolution register holds the
+admission results of one cycle, and a flush acts from the slice's edge register. Line address,
+group, mask and format are written in the decide cycle into the selected entry when it is FREE
+and the write-back register is not opening it, whatever the outcome, because those fields are
+never read while the entry is free. The read stage merges the registers whose writes
+land at the end of its cycle, and the decide stage merges the ones written at the end of the
+read cycle, so a decision sees every decision and admission result up to the cycle before it.
+A flush in the decide cycle acts before the decision.
+
+The decide stage sees the admission result of the transfer issued two cycles earlier one cycle
+late. This never changes a grant, because transfers are issued only on even cycles and a grant
+decided in that cycle would be issued three cycles after the other transfer. It never changes a
+park or a drop either, because no member lies between a lapsed port and the next port after it.
+
+An in-turn request that finds no transfer slot in the next cycle stays in the decide stage, and
+the read and pick stages keep their requests, until a slot is free. A slot is free in an even
+cycle once the spacing of the slice's previous transfer has passed, unless a release takes it,
+and for the last member only while the result queue has space. When a release candidate and an
+in-turn grant want one slot, they take turns. The hold is formed from the grant conditions alone,
+beside the drop checks, because it drives the pick and read registers and the queue pops.
+
+Releases have stages of their own. The release select stage picks, round robin, an OPEN entry
+with a parked record whose port is the next port, with the write-back register merged. The
+release prepare stage reads the entry and forms the release with its stream, the port after it
+and the first and last flags. In the decide cycle the candidate competes for the slot, and it is
+issued only if its port is still the entry's next port. A release is therefore issued at least
+four cycles after the previous transfer to its entry.
+
+Timing
+------
+
+The stages are cut from the routed slice of run slice-f, in which the decide stage misses setup
+at SS by 307.1 ps. Its failing paths, with their logic taken from the timing report, split into
+three parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Part of the failing path
+     - Cells
+     - Delay
+     - Stage in this pipeline
+   * - 32-to-1 pick of the entry, from a flop behind a clock gate
+     - 6
+     - 244 ps
+     - Read
+   * - Merge, line compare, rank and outcome
+     - 10
+     - 413 ps
+     - Decide
+   * - Outcome to the enables of 32 entries (640 line-field and 528 mask, port and parked
+       endpoints)
+     - 11
+     - 479 ps
+     - Removed, since every table write comes from a register
+   * - Summary pick of four heads before the round robin (summary and choose endpoints)
+     - 6
+     - about 480 ps
+     - Removed, the pick stage uses no table read
+   * - Guess of the next release from the resolving transfer (worst path, 22 cells, 1.27 ns)
+     - 22
+     - 1,270 ps
+     - Removed, releases wait for the table
+
+A flop behind a clock gate launches about 75 ps late, and clock uncertainty, setup and
+clock-to-output take about 160 ps more, so a stage has about 940 ps for logic, or about 16 cells
+at the 58 ps per cell of the worst path. The read stage needs about 14 cells (pick, merge and the
+search of the mask) and the decide stage about 13 (merge, checks, outcome and the write-back
+register). The decision loop of one entry at two-cycle spacing runs from the write-back register
+through the decide stage's merge into the next decision two cycles later, so it has a whole
+stage and closes with the decide stage. These figures are estimates from the report and must be
+shown by synthesis and sign-off timing of the changed RTL.
+
+Lines and flushes
+-----------------
 
 When the transfer of the last member is admitted, the entry becomes FREE at once. The line's data
 is then in flight to the lanes, and its space in the result queue was reserved when the transfer
-was issued. The slice sends the line once on its result stream.
+was issued. The slice sends the line once on its result stream. A request decided in the cycle in
+which that admission becomes usable is decided against the entry before it, and a member's second
+request is then dropped as DUPLICATE.
 
 A flush from software makes the entry FLUSHED in the cycle in which it reaches the slice. Its line,
-if any, and its parked records are discarded, and the engine sends no result for it. A transfer of
-the line that was issued before the flush is not recalled. If it is admitted, its beats still pass
-the lanes into a partial sum that is never sent, except for the transfer of the last member, whose
-line then sends its result. A flush of a free entry also makes it FLUSHED. FREE on an entry that is
-not FLUSHED does nothing.
+if any, its parked records and its unresolved count are discarded, and the engine sends no result
+for it. A transfer of the line that was issued before the flush is not recalled. If it is admitted
+and not void, its beats pass the lanes into a partial sum that is never sent, except for the
+transfer of the last member, whose line then sends its result. A transfer that lapses or is void
+after the flush is not recorded, and a grant among them stays parked in its slot and is never
+released. A flush of a free entry also makes it FLUSHED. FREE on an entry that is not FLUSHED does
+nothing.
 
 Software writes FREE for a flushed entry only after the line's remaining contributions have been
 dropped, which the FLUSHED drop count shows, and then tells the switch that the entry is free. The
-slice does not hold back a FREE while a request for the entry still waits in its request queue.
-Such a request is decided after the FREE and reopens the line, which then never finishes. This is an
-open item of the slice, and until it is closed the drop count is the only guard.
+slice does not hold back a FREE while a request for the entry still waits in its request queue or
+in the pick, read or decide stage. Such a request is decided after the FREE and reopens the line,
+which then never finishes. This is an open item of the slice, and until it is closed the drop count
+is the only guard.
 
 The open count of a slice is the number of its OPEN entries (0 to 32). Software can read it to
 see whether a slice is idle.
@@ -285,28 +397,53 @@ Transfers and admission
 
 Each slice issues at most one transfer per cycle. A transfer is a GRANT of an in-turn request,
 naming the stream, the ingress buffer id and the entry, or a RELEASE of a parked slot, naming the
-stream and the entry.
+stream and the entry. The slice issues transfers only on even cycles, counted from the release of
+core reset, which all slices leave in the same cycle, and spaces them by two cycles after an FP32
+transfer and four after a BF16 transfer, so admitted beats never overlap at its input.
 
 Every stream has an admission arbiter in the top. It admits at most one transfer per two cycles,
 because a transfer occupies the stream's path through the crossbar for two beats, and it chooses
-round-robin among the slices. The result goes back to the issuing slice. A transfer that is not
-admitted in the cycle after its issue lapses.
+round-robin among the slices. The result goes back to the issuing slice and is usable there two
+cycles after issue. A transfer that the arbiter does not admit in cycle T, in which the
+transfer stands at the slice's output, lapses.
 
+Issue is speculative. When a transfer is issued, its entry's next port moves to the member after
+the transfer's port (none after the last member), and its unresolved count rises by one. The
+next transfer to the same entry can then be decided in the cycle after issue and issued two cycles
+after the first, before the first one's result is known. In FP32 transfers to one entry are
+therefore two cycles apart, which is the slice's own spacing, and in BF16 four.
+
+When the result comes back, the unresolved count falls by one, and:
+
+* An admitted GRANT or RELEASE changes nothing else, except that an admitted RELEASE clears its
+  parked record and an admitted last member frees the entry.
 * A lapsed GRANT makes the ingress park the contribution at its slot {slice, entry}. The slice
-  records it as parked and releases it later.
-* A lapsed RELEASE stays parked and is issued again.
+  records it as parked and sets the next port back to its port.
+* A lapsed RELEASE stays parked, and the slice sets the next port back to its port.
 
-An entry with a transfer pending takes no other transfer until the result is known. The result is
-usable in the slice two cycles after issue, so transfers to one entry are at least three cycles
-apart. The beats of an admitted transfer reach the slice at a fixed latency after issue. The slice
-spaces its own transfers by two cycles for FP32 and four for BF16, so admitted beats never overlap
-at its input and its data select never sees two streams at once. The cycle offsets between the
-slice and the top are given in *Mayapple-NRE interface*, section Slice ports.
+A transfer is void when it is issued in the cycle in which the result of an earlier transfer to
+the same entry shows a lapse, that is two cycles after it. The slice raises transfer_void one
+cycle after issuing it. A void transfer is handled like a lapsed one: the slice does not start
+its lanes on its beats, records it as parked, leaves the next port at the lapsed transfer's port,
+and returns its reserved place in the result queue if it is the last member. In the top, a void
+transfer that was admitted from the ingress buffer is parked at its slot instead of being freed,
+and one read from staging stays parked. A void transfer that was not admitted is a lapse in the
+top as well. The transfer after a void one is decided with the lapse known, so a lapse voids at
+most one transfer, and a void transfer voids none. Requests of the entry decided after the lapse
+are out of turn and are parked, so a lapse in the middle of a back-to-back run sends the rest of
+the run through staging in rank order.
 
-Every slice issues transfers only on alternate cycles, counted from the release of core reset,
-which all slices leave in the same cycle. Two slices therefore never ask for one stream one cycle
-apart, which would make the second lapse while the first holds the stream. This cut the lapses under
-load, at the cost of up to one cycle of latency for a line.
+A release is issued at least four cycles after the previous transfer to its entry (section
+Tracker), so only a grant can be void in practice. The rule covers both kinds.
+
+The beats of an admitted transfer reach the slice at a fixed latency after issue. The cycle
+offsets between the slice and the top are given in *Mayapple-NRE interface*, section Slice ports.
+
+Because every slice issues on the same even cycles, two slices never ask for one stream one cycle
+apart, which would make the second lapse while the first holds the stream. This costs up to one
+cycle of latency for a line. It also keeps the passes of one chunk an even number of cycles apart
+(section Units and pipeline), and it keeps an admission result out of the cycle in which a grant
+to the same entry is decided (section Tracker).
 
 
 Ordering and reproducibility
@@ -335,12 +472,13 @@ Units and pipeline
      - Contents
    * - top
      - ingress (4, ``mayapple_ingress``)
-     - Pin registers, beat pairing, hash, table read, buffer of four contributions, request to the
-       slice, park engine, staging SRAM and table copy of its stream, data output register
+     - Pin registers, beat pairing, hash, table read, buffer of eight contributions, request
+       credits per slice, request to the slice, park engine, staging SRAM and table copy of its
+       stream, data output register
    * - top
      - crossbar (``mayapple_crossbar``)
-     - Admission arbiter per stream, request routing, decision routing, 4-to-1 data select per
-       slice with the crossbar register at the slice edge
+     - Admission arbiter per stream, request routing, decision routing, void register per slice,
+       4-to-1 data select per slice with the crossbar register at the slice edge
    * - top
      - control (``mayapple_control``)
      - AXI4-Lite slave, table writes, status, drop counters, open-line counts, flush and free
@@ -353,11 +491,12 @@ Units and pipeline
      - Four beats of storage per result stream, credits to the slice
    * - slice
      - tracker
-     - Request queues (four deep per stream), 32 entries, pick and decide stages, transfer issue
-       and spacing
+     - Request queues (four deep per stream), 32 entries, pick, read and decide stages, release
+       select and prepare stages, transfer issue, spacing and void
    * - slice
      - accumulator
-     - 8 adder lanes in 4 lane pairs, partial-sum SRAMs, forwarding history
+     - 8 adder lanes in 4 lane pairs, partial-sum SRAMs, forwarding from the sum register and the
+       history
    * - slice
      - result
      - BF16 rounding, result queue of two lines with a bypass when empty, result stream
@@ -366,23 +505,152 @@ The ingress registers each beat at the pins. On beat 0 it computes the hash, rea
 entry of the group and holds the beat in its contribution buffer. When beat 1 has arrived and the
 pairing is good, it registers a request toward the hashed slice, carrying the buffer id, entry,
 line address, port, group and the forwarded mask, format and enable. A stream sends at most one
-request every two cycles and has at most four outstanding, so the slice's request queue of four
-per stream cannot overflow. Ready falls when the buffer cannot take the beats that may still
+request every two cycles. The ingress keeps four request credits for each slice, one per place in
+that slice's request queue for its stream. A request takes a credit, and the credit comes back
+when the request's decision reaches the ingress, or for a grant its admission or lapse. A
+contribution whose slice has no credit waits in the buffer, and the contributions completed after
+it wait behind it, so requests leave in the order in which their contributions completed. The
+slice's request queue of four per stream therefore cannot overflow, although a stream has up to
+eight contributions outstanding. Ready falls when the buffer cannot take the beats that may still
 arrive.
 
 A PARK decision makes the ingress write the contribution's two beats to its staging slot, one per
 cycle, yielding the single SRAM port to release reads. A DROP decision frees the buffer entry. A
 release whose slot is still in the buffer, because its park write is not complete, takes the
-beats from the buffer and cancels the write.
+beats from the buffer and cancels the write. Its beats leave the buffer in T+2 and T+3, the cycles
+in which a staging read would deliver them. A void transfer that was admitted from the buffer is
+parked at its slot in T+2, the cycle in which its entry would otherwise be freed.
+
+In T+1 the buffer's read select and the use of the staging port come from registers loaded at the
+end of T with the admission: a one-hot entry and beat for a grant, the second beat of a transfer,
+or the park write otherwise. These registers are kept in four copies, one for each 64-bit
+quarter of the beat, so that no register drives more than 64 bits of the read. The buffer hit of
+an admitted release is compared in T+1 and registered. In run top-g the path from the arbiter's
+admission register through the slot compare, the read index and its fanout to the staging SRAM's
+write data misses setup by 520.5 ps, of which 483 ps are four hold buffers (HB4xp67) that the flow
+placed on it, 340 ps the compare and index and 457 ps the fanout tree. The hold buffers are a flow
+cause and are removed there first. The retiming above takes the compare and the index off the
+path and cuts the fanout by four.
 
 The accumulator processes one chunk of 8 FP32 elements per pass. An FP32 line has two chunks
 (beat 0, beat 1). A BF16 line has four (the low and high halves of beat 0, then of beat 1), and
 the slice holds beat 1 while the second half of beat 0 passes. The adder has two stages. Results
-with their {entry, chunk} stay in a history until the partial-sum SRAM read issued for a later
-pass would return them, and every operand takes the youngest matching result ahead of the SRAM
-data. The history covers return distances of 2 to 4 cycles and the SRAM 5 cycles and more. The
-last rank's results go to the result unit. A result beat goes straight to the slice's output
+with their {entry, chunk} stay in the sum register and a history until the partial-sum SRAM read
+issued for a later pass would return them, and every operand takes the youngest matching result
+ahead of the SRAM data. A pass starts in T+2 of its transfer with the SRAM read, selects its
+operand in T+3, and enters adder stage A in T+4. Since transfers are issued only on even cycles,
+the passes of one chunk are an even number of cycles apart, and the lanes cover the return
+distances below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Distance
+     - Source of the operand
+     - Case
+   * - 2
+     - Sum register (stage B output)
+     - FP32 contributions back to back
+   * - 4
+     - History, two cycles after the sum register
+     - BF16 contributions back to back, FP32 with one free slot between them
+   * - 6 and more
+     - Partial-sum SRAM
+     - Any later pass
+
+A distance of 3 or 5 cannot occur, so the lanes have no select for them, and the SRAM, which is
+written at the end of the sum-register cycle, returns a result to every read issued one cycle or
+more after that write. The operand selects are registered one-hot and kept in four copies per
+lane, one for each byte of the operand, because a single select flop per lane drove 32 bits and
+missed setup in slice-f (-25.3 ps from the distance-two select, -47.2 ps from a history select).
+The distance-two loop itself, from the sum register through the operand select into stage A,
+closed in slice-f with 19.0 ps to spare at SS, and stage B misses by 38.2 ps. The lanes may use
+SLVT cells to close these paths. The slice used 4.5% SLVT in slice-f, against 25%.
+
+The last rank's results go to the result unit. A result beat goes straight to the slice's output
 register when the result queue is empty and is held in the queue otherwise.
+
+Contribution buffer
+-------------------
+
+Each ingress buffer holds eight contributions of two beats. The size follows from the residence
+of a contribution, counted from the cycle in which its beat 0 is in the pin register, when its
+entry is allocated, to the cycle at whose end the entry is freed, both included. An in-turn
+contribution with no other traffic stays as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - 0
+     - Beat 0 in the pin register, entry allocated
+   * - 2
+     - Request register, credit taken
+   * - 3, 4, 5
+     - Pick, read and decide stages in the slice
+   * - T = 6 or 7
+     - Grant at the slice output, in 7 when 6 is not an issue cycle
+   * - T+1
+     - Admission at the ingress, beat 0 read
+   * - T+2
+     - Beat 1 read, entry freed at the end of the cycle
+
+The residence S is T + 3, which is 9 or 10 cycles. An entry freed at the end of cycle f raises
+ready in f + 1, takes the next beat 0 at the end of f + 1 and is allocated again in f + 2, so one
+entry serves a contribution every S + 1 cycles. A stream delivers one contribution every two
+cycles, which needs (S + 1) / 2 entries, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Case
+     - S
+     - S + 1
+     - Entries
+   * - In turn, grant in an issue cycle
+     - 9
+     - 10
+     - 5
+   * - In turn, grant one cycle late
+     - 10
+     - 11
+     - 6
+   * - Parked on a PARK decision (writes in 7 and 8 when the port is free)
+     - 9
+     - 10
+     - 5
+   * - Lapsed grant, T = 7 (marked in T+1, written in T+2 and T+3)
+     - 11
+     - 12
+     - 6
+   * - Void grant, T = 7 (marked in T+2, written in T+3 and T+4)
+     - 12
+     - 13
+     - 7
+   * - In turn, waiting n slots of two cycles in the slice
+     - 10 + 2n
+     - 11 + 2n
+     - 6 + n
+
+Eight entries carry a stream at full rate while its contributions stay up to 15 cycles, which
+covers an in-turn contribution that waits two slots in its slice, or a void grant with one slot of
+waiting, without falling ready. Six entries would cover only the in-turn case with no waiting.
+
+The residence was measured on the frozen RTL (commit 2f58de2), whose decision takes one stage
+less, with a probe bound to the contribution buffer in the bench's workload run. In the FP32 phase,
+627 of the 638 grants on stream 0 stayed 9 cycles, with their grants one cycle late (T = 6 in that
+pipeline), which is the table above with one stage less. Streams 1 and 2 gave the same. Stream 3,
+which carries the last member of every line, lagged behind the others and waited in its slice.
+Its grants stayed 13 cycles (354 of 461) and its parked contributions 11 or 17 cycles (179 in
+all), and ready was low in 897 of its 2,180 cycles with valid high. Four entries at 13 cycles take
+one contribution every 3.5 cycles, close to the 3.43 of that run.
+
+A buffer entry is 512 flops. The four added entries per stream add 8,192 flops to the top, where
+one ingress of run top-g holds 2,875 flops.
 
 Latency
 -------
@@ -390,57 +658,82 @@ Latency
 Latency is counted from cycle 0, the cycle in which the last beat of the line's last contribution
 is accepted at the west pins, to the cycle in which the last result beat is valid at the east
 pins. The limit of 18 cycles applies to an uncontended line, for which no other line is in flight
-and no contribution of the line waits in staging when the last one arrives. The in-turn path for
-FP32 with 8 lanes is budgeted as follows.
+and no contribution of the line waits in staging when the last one arrives. The in-turn path with
+8 lanes is budgeted as follows, with the grant in an issue cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 46 46
 
    * - Cycle
-     - Stage
+     - FP32
+     - BF16
    * - 1
      - Beat 1 in the pin register, beat 0 in the buffer, table entry and hash ready
+     - As FP32
    * - 2
      - Request register in the ingress, wire to the slice
+     - As FP32
    * - 3
-     - Slice request register, pick of a queue head
+     - Slice request register, pick stage
+     - As FP32
    * - 4
-     - Register of the picked request, tracker lookup, rank and decision
+     - Read stage, entry read and mask search
+     - As FP32
    * - 5
-     - Grant register at the slice output, stream arbiter in the top
+     - Decide stage, rank and decision
+     - As FP32
    * - 6
-     - Admission register, admission toward the slice, beat 0 leaves the buffer
+     - Grant register at the slice output (T), stream arbiter in the top
+     - As FP32
    * - 7
-     - Data output register of the ingress, admission at the slice edge, partial-sum read
+     - Admission register, admission toward the slice, beat 0 leaves the buffer
+     - As FP32
    * - 8
-     - Crossbar register at the slice edge
+     - Data output register of the ingress, admission at the slice edge, partial-sum read
+     - As FP32
    * - 9
-     - Slice input register, adder stage A beat 0
+     - Crossbar register at the slice edge, operand select
+     - As FP32
    * - 10
-     - Adder stage B beat 0, stage A beat 1
+     - Slice input register, adder stage A beat 0
+     - Slice input register, stage A chunk 0 (beat 0 low)
    * - 11
-     - Adder stage B beat 1, beat 0 through the result unit
+     - Adder stage B beat 0, stage A beat 1
+     - Stage B chunk 0, stage A chunk 1 (beat 0 high, held)
    * - 12
-     - Slice result output register, beat 0
+     - Adder stage B beat 1, beat 0 through the result unit
+     - Stage A chunk 2, chunk 0 in the sum register, kept for rounding
    * - 13
-     - Top result register, beat 0 at the pins
+     - Slice result output register, beat 0
+     - Stage A chunk 3, chunk 1 in the sum register, beat 0 through the result unit
    * - 14
+     - Top result register, beat 0 at the pins
+     - Slice result output register, beat 0
+   * - 15
+     - Beat 1 at the pins
+     - Beat 0 at the pins, chunk 3 in the sum register, beat 1 through the result unit
+   * - 16
+     -
+     - Slice result output register, beat 1
+   * - 17
+     -
      - Beat 1 at the pins
 
 A request that finds its queue empty is picked in the cycle in which it reaches the slice edge.
-Cycles 5 to 9 follow the offsets between the slice and the top, with the grant in cycle T = 5. An
-FP32 line takes 14 cycles. A BF16 line takes 16, because its last contribution needs two more passes
-through the lanes. A line whose grant would fall on a cycle in which transfers are not issued
-(section Transfers and admission) takes one cycle more, 15 for FP32 and 17 for BF16. The bench
-reports the larger in-turn figure as ``latency_cycles``, and its latency run measured 14 cycles for
-FP32 and 16 for BF16.
+Cycles 6 to 10 follow the offsets between the slice and the top, with the grant in cycle T = 6.
+An FP32 line takes 15 cycles and a BF16 line 17. A line whose grant would fall on a cycle in which
+transfers are not issued waits one cycle in the decide stage and takes 16 cycles in FP32 and 18 in
+BF16, which is the limit. The bench reports the larger in-turn figure as ``latency_cycles``.
+These figures are derived from the table. The frozen RTL, with one stage less, measured 14 cycles
+for FP32 and 16 for BF16 in the bench's latency run.
 
 The bench also reports ``latency_worst_order_cycles`` beside it, for four members arriving in
-falling port order with no other traffic. Each member waiting in staging needs its own release to
-the entry, and releases to one entry are at least three cycles apart and fall on alternate cycles,
-so each waiting member adds four cycles in both formats. The latency run measured 26 cycles for
-FP32 and 28 for BF16. This case is contended by definition and is not held to the limit.
+falling port order with no other traffic. The last member to arrive is rank 0 and is granted. Each
+member waiting in staging then needs its own release, and a release is issued four cycles after
+the previous transfer to its entry, so each waiting member adds four cycles in both formats. This
+gives 27 cycles for FP32 and 29 for BF16, and one more when the grant is one cycle late. This case
+is contended by definition and is not held to the limit.
 
 Throughput
 ----------
@@ -451,11 +744,23 @@ FP32, four streams therefore keep four slices busy when the addresses spread eve
 slices. In BF16 the slices take half the stream rate, and the streams see back-pressure through
 ready.
 
+Contributions to one line that arrive together are added back to back, one every two cycles in
+FP32 and one every four in BF16. Rank r + 1 is issued two cycles after rank r, its pass starts two
+cycles later and takes rank r's result from the sum register (distance 2). Worked cases are given
+in *Mayapple-NRE throughput change*, section Worked cases.
+
 The workload run of the bench keeps every slice busy with lines of four members in one format at a
 time and prints ``fp32_line_cycles``, ``bf16_line_cycles`` and ``adder_lanes``. A line-cycle figure
 is the number of cycles between two results of the slowest slice divided by the contributions
 added in between, taken over the steady part of the phase (from the first quarter of its results
-to the last eighth).
+to the last eighth). Its traffic gives each slice one contribution per two-cycle slot, from a
+different stream in each slot, and sends the ranks of a line ten cycles apart. In steady state
+every contribution is then in turn, no two slices ask for one stream in one cycle, and each
+contribution stays 9 or 10 cycles in its buffer, within the eight entries. The expected figures are
+therefore ``fp32_line_cycles`` 2.0 (16 with 8 lanes, at the limit) and ``bf16_line_cycles`` 4.0
+(32). They are derived and are measured by the workload run on the changed RTL. Any back-pressure
+on a stream in the steady part raises the FP32 figure above the limit, because the lanes leave no
+spare rate to recover it.
 
 
 Memories
@@ -819,7 +1124,7 @@ Pins
      - 193
      - 261 um
 
-The slice has 652 pins on its west edge (requests, decisions, transfers, data and control), 305 on
+The slice has 659 pins on its west edge (requests, decisions, transfers, data and control), 305 on
 its east edge and 20 on its north edge.
 
 Routing layers
@@ -887,7 +1192,10 @@ Model checking
 Two Murphi models are checked with Rumur on four threads by ``make model``,
 outside CI. Each checks ownership (a buffer entry, staging slot or partial sum holds one
 contribution or line at a time), data, rank order and deadlock, as the liveness property that
-every line finishes.
+every line finishes. The ordering model also checks that a void transfer is parked, and the
+tracker model that an entry never has more than two unresolved transfers, that no grant is
+decided in the cycle in which an admission result of its entry becomes usable, and that the
+passes of one chunk are 2, 4, or 6 and more cycles apart.
 
 .. list-table::
    :header-rows: 1
@@ -903,13 +1211,16 @@ every line finishes.
        release bypass.
      - Cycle timing, lane spacing, credits, buffer ids, ready, malformed beats, table writes and
        every drop cause but FLUSHED
-     - 2,439,794 states, about 60 s
+     - 2,439,794 states, about 60 s, on the frozen protocol. Not yet run with void transfers.
    * - Tracker model (``formal/tracker.m``)
      - The cycle level of one slice with two entries and three streams. FP32 and BF16 lines, the
-       accumulator with the partial-sum SRAM, the two-stage adder and the forwarding history.
+       pick, read and decide stages with their hold, the write-back and resolution registers,
+       speculative issue with lapse and void, the release stages, the accumulator with the
+       partial-sum SRAM, the two-stage adder, the sum register and the history.
      - Drops, flush, the group table, the result unit and the ingress. Each stream sends its
        requests in one fixed order.
-     - 88,372 states, about 35 s
+     - 88,372 states, about 35 s, on the frozen pipeline of two stages. Not yet run with the
+       pipeline of this specification.
 
 The decisions that the models forced are given in section Decisions.
 
@@ -921,12 +1232,18 @@ The RTL is frozen at commit fda02d6, whose rtl/ and sim/ folders are those of th
 of the flow. The outline (section Outline) follows from it. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and the commit names it.
 
-Three known defects stand at freeze, each a reason for a later change. A FREE while a request of
-the flushed line waits in the slice's request queue reopens the line (section Tracker, and the
-bench's known miss ``+known_miss=m2``). FP32 throughput misses its target (section Throughput).
-The lanes' forwarding select for a return distance of two cycles is never used, because transfers
-to one entry are at least three cycles apart, so the logic behind it can only be removed or
-reached by a shorter spacing.
+Three known defects stood at freeze, each a reason for a later change. A FREE while a request of
+the flushed line waits in the slice reopens the line (section Tracker, and the bench's known miss
+``+known_miss=m2``), which stays open. FP32 throughput missed its target, with
+``fp32_line_cycles`` at 3.43 in the workload run, and the lanes' forwarding select for a return
+distance of two cycles was never used, because transfers to one entry were at least three cycles
+apart. The speculative issue and void (section Transfers and admission), the tracker's three
+stages (section Tracker), the lanes' distances (section Units and pipeline) and the buffer of
+eight contributions with request credits are the RTL change for both, and the tracker's stages
+and the buffer's registered read select also answer the setup misses of runs slice-f (-307.1 ps,
+tracker) and top-g (-520.5 ps, admission to staging write data). The change adds 8,192 flops to
+the top's ingress column and seven pins to the slice's west edge, so the outline must be derived
+again from the changed RTL before the next flow pass.
 
 
 Targets
@@ -958,10 +1275,10 @@ Targets
      - At most 1.5 times the planned 56,000 for the slice and 34,000 for the top without the
        slices
 
-The FP32 throughput is a known miss, since the workload run measured ``fp32_line_cycles`` = 3.43
-and ``bf16_line_cycles`` = 4.0 against 2 and 4, limited in FP32 by the spacing of three cycles
-between transfers to one entry and by the ingress buffer of four contributions, each of which is
-held for about 9 to 10 cycles.
+The workload run on the frozen RTL measured ``fp32_line_cycles`` = 3.43 and ``bf16_line_cycles``
+= 4.0 against 2 and 4. In FP32 the spacing of three cycles between transfers to one entry and the
+ingress buffer of four contributions, each held for 9 to 13 cycles, limited it. The changed design
+is expected at 2.0 and 4.0 (section Throughput), which meets the FP32 limit with no margin.
 
 
 Decisions
@@ -980,6 +1297,32 @@ Lapse and admission
    release is retried. Admitted beats therefore reach the lanes at a fixed distance from the
    decision, within the reach of the forwarding history, and the slice spaces its transfers so
    that they never meet at its input.
+
+Speculative issue and void
+   The admission result is usable in the slice two cycles after issue, one cycle too late for a
+   second transfer to the same entry two cycles after the first. The slice advances the next port
+   at issue and voids the one transfer that can follow a lapse, and the top parks a void grant as
+   it parks a lapsed one. Returning the admission in time would need the arbiter's result to enter
+   the decision in the cycle in which it crosses the slice edge, on top of a decide stage that
+   already missed setup. A fixed admission schedule per stream would make a slice wait for the
+   stream of the next rank. Both were left.
+
+Pick in rank order
+   The pick stage passes over a head when another head names the same entry with a lower port,
+   so contributions of one line that arrive together are decided in rank order and none is parked.
+   This compares the four heads' entries and ports, which are in registers, and needs no read of
+   the table.
+
+Writes from registers
+   Every write of the entry table comes from the write-back register, the resolution register or
+   the flush command, and the line fields are written into a free entry whatever the outcome. The
+   decision's outcome then drives a few registers instead of the enables of 32 entries, which was
+   the larger part of the setup miss of slice-f.
+
+Buffer of eight with request credits
+   Eight entries carry a stream at full rate with up to two slots of waiting in the slice (section
+   Contribution buffer). A credit of four requests per slice keeps the slice's request queue at
+   four per stream, so the slice does not grow.
 
 Table entry forwarded with the request
    The ingress reads the table but does not check membership. The tracker checks enable and
@@ -1028,10 +1371,10 @@ Park before release
    second case takes its beats from the buffer.
 
 Return distance
-   One chunk returns to the adder at least 3 cycles after its previous pass in FP32 and 4 cycles
-   in BF16, because transfers to one entry are at least three cycles apart and BF16 transfers at
-   least four (section Transfers and admission). This sets the reach of the forwarding history
-   (section Units and pipeline).
+   One chunk returns to the adder 2 cycles after its previous pass at the least in FP32 and 4
+   cycles in BF16, and always an even number of cycles after it, because transfers are issued on
+   even cycles (section Transfers and admission). This sets the sources of the operand: the sum
+   register for 2, the history for 4 and the SRAM for 6 and more (section Units and pipeline).
 
 Flushed beats pass the lanes
    Beats of a flushed line that were admitted before the flush still pass the lanes, and unless they
