@@ -259,8 +259,8 @@ were admitted, and is set back to the transfer's port when the transfer lapses o
 Pipeline
 --------
 
-Requests are decided in three stages, one request per stage. A request reaches the pick stage in
-the cycle in which it enters the slice's edge register when its queue is empty.
+Requests are decided in three stages, one request per stage. A request whose queue is empty
+reaches the pick stage in the cycle in which it is in the slice's edge register.
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +308,24 @@ the read and pick stages keep their requests, until a slot is free. A slot is fr
 cycle once the spacing of the slice's previous transfer has passed, unless a release takes it,
 and for the last member only while the result queue has space. When a release candidate and an
 in-turn grant want one slot, they take turns. The hold is formed from the grant conditions alone,
-beside the drop checks, because it drives the pick and read registers and the queue pops.
+beside the drop checks, because it drives the pick and read registers and the queue pops. A last
+member that waits for result space holds the pipeline, so back-pressure on the result stream stops
+the slice's decisions until a line leaves. Results leave whatever the tracker does, so the hold
+always ends.
 
 Releases have stages of their own. The release select stage picks, round robin, an OPEN entry
-with a parked record whose port is the next port, with the write-back register merged. The
-release prepare stage reads the entry and forms the release with its stream, the port after it
-and the first and last flags. In the decide cycle the candidate competes for the slot, and it is
-issued only if its port is still the entry's next port. A release is therefore issued at least
+with a parked record whose port is the next port, with the write-back and resolution registers
+merged. The release prepare stage reads the entry and forms the release with its stream, the port
+after it and the first and last flags. In the decide cycle the candidate competes for the slot,
+and it is issued only if its port is still the entry's next port. A release is therefore issued at least
 four cycles after the previous transfer to its entry.
 
 Timing
 ------
 
-The stages are cut from the routed slice of run slice-f, in which the decide stage misses setup
-at SS by 307.1 ps. Its failing paths, with their logic taken from the timing report, split into
-three parts.
+The stages are cut from the routed slice of run slice-f, in which the tracker misses setup at SS
+by 307.1 ps (1,581 endpoints). Its failing paths, with their logic taken from the timing report,
+split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1293,7 +1296,7 @@ Request after both beats
    done on beat 0.
 
 Lapse and admission
-   A transfer not admitted in the cycle after issue lapses. A lapsed grant is parked and a lapsed
+   A transfer not admitted in the cycle in which it stands at the slice's output lapses. A lapsed grant is parked and a lapsed
    release is retried. Admitted beats therefore reach the lanes at a fixed distance from the
    decision, within the reach of the forwarding history, and the slice spaces its transfers so
    that they never meet at its input.
