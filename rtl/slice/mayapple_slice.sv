@@ -10,7 +10,7 @@ module mayapple_slice (
   output logic [7:0]   scan_out,
 
   input  logic [3:0]   req_valid,
-  input  logic [7:0]   req_id,
+  input  logic [11:0]  req_id,
   input  logic [19:0]  req_entry,
   input  logic [135:0] req_line,
   input  logic [19:0]  req_port,
@@ -21,18 +21,19 @@ module mayapple_slice (
 
   output logic         req_ack_valid,
   output logic [1:0]   req_ack_stream,
-  output logic [1:0]   req_ack_id,
+  output logic [2:0]   req_ack_id,
   output logic         req_ack_park,
   output logic [4:0]   req_ack_entry,
   output logic [2:0]   req_ack_cause,
 
   output logic         grant_valid,
   output logic [1:0]   grant_stream,
-  output logic [1:0]   grant_id,
+  output logic [2:0]   grant_id,
   output logic [4:0]   grant_entry,
   output logic         release_valid,
   output logic [1:0]   release_stream,
   output logic [4:0]   release_entry,
+  output logic         transfer_void,
   input  logic         grant_admit,
   input  logic         release_admit,
 
@@ -52,14 +53,14 @@ module mayapple_slice (
   input  logic         result_credit
 );
 
-  localparam int REQUEST_WIDTH = 81;
+  localparam int REQUEST_WIDTH = 82;
 
   assign scan_out = 8'd0;
 
   // edge registers
   logic         reset_n;
   logic [3:0]   req_valid_q;
-  logic [7:0]   req_id_q;
+  logic [11:0]  req_id_q;
   logic [19:0]  req_entry_q;
   logic [135:0] req_line_q;
   logic [19:0]  req_port_q;
@@ -115,7 +116,8 @@ module mayapple_slice (
   // request queues, one per stream
   logic [3:0]   head_valid;
   logic [3:0]   head_taken;
-  logic [7:0]   head_id;
+  logic [3:0]   head_waiting;
+  logic [11:0]  head_id;
   logic [19:0]  head_entry;
   logic [135:0] head_line;
   logic [19:0]  head_port;
@@ -130,7 +132,7 @@ module mayapple_slice (
     logic [REQUEST_WIDTH-1:0] request;
     logic [REQUEST_WIDTH-1:0] head;
 
-    assign request = {req_id_q[2*s +: 2], req_line_q[34*s +: 34], req_port_q[5*s +: 5],
+    assign request = {req_id_q[3*s +: 3], req_line_q[34*s +: 34], req_port_q[5*s +: 5],
                       req_group_q[6*s +: 6], req_mask_q[32*s +: 32], req_format_q[s], req_enable_q[s]};
 
     mayapple_slice_queue #(
@@ -145,12 +147,13 @@ module mayapple_slice (
       .head_entry   (head_entry[5*s +: 5]),
       .head_request (head),
       .head_stale   (head_stale[s]),
+      .head_waiting (head_waiting[s]),
       .head_taken   (head_taken[s]),
       .free_valid   (freeing),
       .free_entry   (ctl_flush_entry_q)
     );
 
-    assign {head_id[2*s +: 2], head_line[34*s +: 34], head_port[5*s +: 5], head_group[6*s +: 6],
+    assign {head_id[3*s +: 3], head_line[34*s +: 34], head_port[5*s +: 5], head_group[6*s +: 6],
             head_mask[32*s +: 32], head_format[s], head_enable[s]} = head;
   end
 
@@ -172,6 +175,7 @@ module mayapple_slice (
     .clk               (clk),
     .rst_n             (reset_n),
     .head_valid        (head_valid),
+    .head_waiting      (head_waiting),
     .head_id           (head_id),
     .head_entry        (head_entry),
     .head_line         (head_line),
@@ -213,6 +217,7 @@ module mayapple_slice (
     .release_valid     (release_valid),
     .release_stream    (release_stream),
     .release_entry     (release_entry),
+    .transfer_void     (transfer_void),
     .open_count        (ctl_open_count)
   );
 

@@ -107,29 +107,27 @@ module mayapple_slice_accumulator (
   end
 
   // partial sum source
-  // results return to stage A after two to four cycles, before the memory read sees them,
-  // and the youngest match is taken
-  logic select_first;
-  logic select_sum;
-  logic [1:0] select_history;
-  logic select_memory;
+  // passes of one chunk are an even number of cycles apart, so a result returns to stage A
+  // from the sum register after two cycles, from the history after four, and from the
+  // memory after six or more. Each select is kept in one copy per lane and byte.
+  logic [31:0] select_first;
+  logic [31:0] select_sum;
+  logic [31:0] select_history;
+  logic [31:0] select_memory;
 
   logic [6:0] select_place;
   logic       distance_two;
-  logic       distance_three;
   logic       distance_four;
 
   assign select_place = {select_pass.entry, select_pass.chunk};
   assign distance_two = middle_pass.valid & ({middle_pass.entry, middle_pass.chunk} == select_place);
-  assign distance_three = sum_pass.valid & ({sum_pass.entry, sum_pass.chunk} == select_place);
   assign distance_four = history_valid & (history_place == select_place);
 
   always_ff @(posedge clk) begin
-    select_first <= select_pass_first;
-    select_sum <= !select_pass_first & distance_two;
-    select_history[0] <= !select_pass_first & !distance_two & distance_three;
-    select_history[1] <= !select_pass_first & !distance_two & !distance_three & distance_four;
-    select_memory <= !select_pass_first & !distance_two & !distance_three & !distance_four;
+    select_first <= {32{select_pass_first}};
+    select_sum <= {32{!select_pass_first & distance_two}};
+    select_history <= {32{!select_pass_first & !distance_two & distance_four}};
+    select_memory <= {32{!select_pass_first & !distance_two & !distance_four}};
   end
 
   // addend source
@@ -181,10 +179,10 @@ module mayapple_slice_accumulator (
 
     mayapple_slice_lane u_lane (
       .clk            (clk),
-      .select_first   (select_first),
-      .select_sum     (select_sum),
-      .select_history (select_history),
-      .select_memory  (select_memory),
+      .select_first   (select_first[4*i +: 4]),
+      .select_sum     (select_sum[4*i +: 4]),
+      .select_history (select_history[4*i +: 4]),
+      .select_memory  (select_memory[4*i +: 4]),
       .addend         (addend),
       .memory_data    (memory_read[i / 2][32*(i % 2) +: 32]),
       .sum            (lane_sum[32*i +: 32])

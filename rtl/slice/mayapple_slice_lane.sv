@@ -1,9 +1,9 @@
 module mayapple_slice_lane (
   input  logic        clk,
-  input  logic        select_first,
-  input  logic        select_sum,
-  input  logic [1:0]  select_history,
-  input  logic        select_memory,
+  input  logic [3:0]  select_first,
+  input  logic [3:0]  select_sum,
+  input  logic [3:0]  select_history,
+  input  logic [3:0]  select_memory,
   input  logic [31:0] addend,
   input  logic [31:0] memory_data,
   output logic [31:0] sum
@@ -19,14 +19,17 @@ module mayapple_slice_lane (
     memory_q <= memory_data;
   end
 
-  // partial sum operand
+  // partial sum operand, one select copy per byte
   logic [31:0] partial;
 
-  assign partial = ({32{select_sum}} & sum)
-                 | ({32{select_history[0]}} & history[0])
-                 | ({32{select_history[1]}} & history[1])
-                 | ({32{select_memory}} & memory_q)
-                 | {select_first, 31'd0};
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      partial[8*b +: 8] = ({8{select_sum[b]}} & sum[8*b +: 8])
+                        | ({8{select_history[b]}} & history[1][8*b +: 8])
+                        | ({8{select_memory[b]}} & memory_q[8*b +: 8]);
+    end
+    partial[31] = partial[31] | select_first[3];
+  end
 
   mayapple_fp32_add u_add (
     .clk       (clk),

@@ -10,6 +10,7 @@ module mayapple_slice_queue #(
   output logic [4:0]       head_entry,
   output logic [WIDTH-1:0] head_request,
   output logic             head_stale,
+  output logic             head_waiting,
   input  logic             head_taken,
   input  logic             free_valid,
   input  logic [4:0]       free_entry
@@ -29,6 +30,7 @@ module mayapple_slice_queue #(
 
   assign empty = count == 3'd0;
   assign head_valid = !empty | in_valid;
+  assign head_waiting = !empty;
   assign pop = !empty & head_taken;
   assign push = in_valid & !(empty & head_taken);
 

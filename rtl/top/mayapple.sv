@@ -119,7 +119,7 @@ module mayapple (
 
   // requests, stream s at [s*W +: W]
   logic [15:0]  request_valid;
-  logic [7:0]   request_id;
+  logic [11:0]  request_id;
   logic [19:0]  request_entry;
   logic [135:0] request_line;
   logic [19:0]  request_port;
@@ -131,17 +131,18 @@ module mayapple (
   // slice outputs, slice k at [k*W +: W]
   logic [3:0]    ack_valid;
   logic [7:0]    ack_stream;
-  logic [7:0]    ack_id;
+  logic [11:0]   ack_id;
   logic [3:0]    ack_park;
   logic [19:0]   ack_entry;
   logic [11:0]   ack_cause;
   logic [3:0]    grant_valid;
   logic [7:0]    grant_stream;
-  logic [7:0]    grant_id;
+  logic [11:0]   grant_id;
   logic [19:0]   grant_entry;
   logic [3:0]    release_valid;
   logic [7:0]    release_stream;
   logic [19:0]   release_entry;
+  logic [3:0]    transfer_void;
   logic [23:0]   open_count;
   logic [3:0]    slice_result_valid;
   logic [1023:0] slice_result_data;
@@ -158,13 +159,15 @@ module mayapple (
   logic [1023:0] in_data;
   logic [15:0]   decision_valid;
   logic [15:0]   lapse_valid;
-  logic [7:0]    lapse_id;
+  logic [11:0]   lapse_id;
   logic [19:0]   lapse_entry;
   logic [3:0]    admit_valid;
   logic [3:0]    admit_release;
   logic [7:0]    admit_slice;
-  logic [7:0]    admit_id;
+  logic [11:0]   admit_id;
   logic [19:0]   admit_entry;
+  logic [127:0]  admit_select;
+  logic [3:0]    void_valid;
   logic [1023:0] stream_data;
   logic [3:0]    drop_valid;
 
@@ -206,7 +209,7 @@ module mayapple (
     .table_read_address  (table_read_address),
     .table_read_word     (table_read_word),
     .request_valid       (request_valid[0 +: 4]),
-    .request_id          (request_id[0 +: 2]),
+    .request_id          (request_id[0 +: 3]),
     .request_entry       (request_entry[0 +: 5]),
     .request_line        (request_line[0 +: 34]),
     .request_port        (request_port[0 +: 5]),
@@ -224,8 +227,10 @@ module mayapple (
     .admit_valid         (admit_valid[0]),
     .admit_release       (admit_release[0]),
     .admit_slice         (admit_slice[0 +: 2]),
-    .admit_id            (admit_id[0 +: 2]),
+    .admit_id            (admit_id[0 +: 3]),
     .admit_entry         (admit_entry[0 +: 5]),
+    .admit_select        (admit_select[0 +: 32]),
+    .void_valid          (void_valid[0]),
     .stream_data         (stream_data[0 +: 256]),
     .malformed           (malformed[0])
   );
@@ -251,7 +256,7 @@ module mayapple (
     .table_read_address  (6'd0),
     .table_read_word     (unused_table_read_word[0 +: 64]),
     .request_valid       (request_valid[4 +: 4]),
-    .request_id          (request_id[2 +: 2]),
+    .request_id          (request_id[3 +: 3]),
     .request_entry       (request_entry[5 +: 5]),
     .request_line        (request_line[34 +: 34]),
     .request_port        (request_port[5 +: 5]),
@@ -269,8 +274,10 @@ module mayapple (
     .admit_valid         (admit_valid[1]),
     .admit_release       (admit_release[1]),
     .admit_slice         (admit_slice[2 +: 2]),
-    .admit_id            (admit_id[2 +: 2]),
+    .admit_id            (admit_id[3 +: 3]),
     .admit_entry         (admit_entry[5 +: 5]),
+    .admit_select        (admit_select[32 +: 32]),
+    .void_valid          (void_valid[1]),
     .stream_data         (stream_data[256 +: 256]),
     .malformed           (malformed[1])
   );
@@ -296,7 +303,7 @@ module mayapple (
     .table_read_address  (6'd0),
     .table_read_word     (unused_table_read_word[64 +: 64]),
     .request_valid       (request_valid[8 +: 4]),
-    .request_id          (request_id[4 +: 2]),
+    .request_id          (request_id[6 +: 3]),
     .request_entry       (request_entry[10 +: 5]),
     .request_line        (request_line[68 +: 34]),
     .request_port        (request_port[10 +: 5]),
@@ -314,8 +321,10 @@ module mayapple (
     .admit_valid         (admit_valid[2]),
     .admit_release       (admit_release[2]),
     .admit_slice         (admit_slice[4 +: 2]),
-    .admit_id            (admit_id[4 +: 2]),
+    .admit_id            (admit_id[6 +: 3]),
     .admit_entry         (admit_entry[10 +: 5]),
+    .admit_select        (admit_select[64 +: 32]),
+    .void_valid          (void_valid[2]),
     .stream_data         (stream_data[512 +: 256]),
     .malformed           (malformed[2])
   );
@@ -341,7 +350,7 @@ module mayapple (
     .table_read_address  (6'd0),
     .table_read_word     (unused_table_read_word[128 +: 64]),
     .request_valid       (request_valid[12 +: 4]),
-    .request_id          (request_id[6 +: 2]),
+    .request_id          (request_id[9 +: 3]),
     .request_entry       (request_entry[15 +: 5]),
     .request_line        (request_line[102 +: 34]),
     .request_port        (request_port[15 +: 5]),
@@ -359,8 +368,10 @@ module mayapple (
     .admit_valid         (admit_valid[3]),
     .admit_release       (admit_release[3]),
     .admit_slice         (admit_slice[6 +: 2]),
-    .admit_id            (admit_id[6 +: 2]),
+    .admit_id            (admit_id[9 +: 3]),
     .admit_entry         (admit_entry[15 +: 5]),
+    .admit_select        (admit_select[96 +: 32]),
+    .void_valid          (void_valid[3]),
     .stream_data         (stream_data[768 +: 256]),
     .malformed           (malformed[3])
   );
@@ -380,6 +391,8 @@ module mayapple (
     .ingress_admit_slice    (admit_slice),
     .ingress_admit_id       (admit_id),
     .ingress_admit_entry    (admit_entry),
+    .ingress_admit_select   (admit_select),
+    .ingress_void_valid     (void_valid),
     .slice_req_valid        (slice_req_valid),
     .slice_ack_valid        (ack_valid),
     .slice_ack_stream       (ack_stream),
@@ -391,6 +404,7 @@ module mayapple (
     .slice_release_valid    (release_valid),
     .slice_release_stream   (release_stream),
     .slice_release_entry    (release_entry),
+    .slice_transfer_void    (transfer_void),
     .slice_grant_admit      (grant_admit),
     .slice_release_admit    (release_admit),
     .slice_in_valid         (in_valid),
@@ -459,17 +473,18 @@ module mayapple (
     .req_enable      (request_enable),
     .req_ack_valid   (ack_valid[0]),
     .req_ack_stream  (ack_stream[0 +: 2]),
-    .req_ack_id      (ack_id[0 +: 2]),
+    .req_ack_id      (ack_id[0 +: 3]),
     .req_ack_park    (ack_park[0]),
     .req_ack_entry   (ack_entry[0 +: 5]),
     .req_ack_cause   (ack_cause[0 +: 3]),
     .grant_valid     (grant_valid[0]),
     .grant_stream    (grant_stream[0 +: 2]),
-    .grant_id        (grant_id[0 +: 2]),
+    .grant_id        (grant_id[0 +: 3]),
     .grant_entry     (grant_entry[0 +: 5]),
     .release_valid   (release_valid[0]),
     .release_stream  (release_stream[0 +: 2]),
     .release_entry   (release_entry[0 +: 5]),
+    .transfer_void   (transfer_void[0]),
     .grant_admit     (grant_admit[0]),
     .release_admit   (release_admit[0]),
     .in_valid        (in_valid[0]),
@@ -504,17 +519,18 @@ module mayapple (
     .req_enable      (request_enable),
     .req_ack_valid   (ack_valid[1]),
     .req_ack_stream  (ack_stream[2 +: 2]),
-    .req_ack_id      (ack_id[2 +: 2]),
+    .req_ack_id      (ack_id[3 +: 3]),
     .req_ack_park    (ack_park[1]),
     .req_ack_entry   (ack_entry[5 +: 5]),
     .req_ack_cause   (ack_cause[3 +: 3]),
     .grant_valid     (grant_valid[1]),
     .grant_stream    (grant_stream[2 +: 2]),
-    .grant_id        (grant_id[2 +: 2]),
+    .grant_id        (grant_id[3 +: 3]),
     .grant_entry     (grant_entry[5 +: 5]),
     .release_valid   (release_valid[1]),
     .release_stream  (release_stream[2 +: 2]),
     .release_entry   (release_entry[5 +: 5]),
+    .transfer_void   (transfer_void[1]),
     .grant_admit     (grant_admit[1]),
     .release_admit   (release_admit[1]),
     .in_valid        (in_valid[1]),
@@ -549,17 +565,18 @@ module mayapple (
     .req_enable      (request_enable),
     .req_ack_valid   (ack_valid[2]),
     .req_ack_stream  (ack_stream[4 +: 2]),
-    .req_ack_id      (ack_id[4 +: 2]),
+    .req_ack_id      (ack_id[6 +: 3]),
     .req_ack_park    (ack_park[2]),
     .req_ack_entry   (ack_entry[10 +: 5]),
     .req_ack_cause   (ack_cause[6 +: 3]),
     .grant_valid     (grant_valid[2]),
     .grant_stream    (grant_stream[4 +: 2]),
-    .grant_id        (grant_id[4 +: 2]),
+    .grant_id        (grant_id[6 +: 3]),
     .grant_entry     (grant_entry[10 +: 5]),
     .release_valid   (release_valid[2]),
     .release_stream  (release_stream[4 +: 2]),
     .release_entry   (release_entry[10 +: 5]),
+    .transfer_void   (transfer_void[2]),
     .grant_admit     (grant_admit[2]),
     .release_admit   (release_admit[2]),
     .in_valid        (in_valid[2]),
@@ -594,17 +611,18 @@ module mayapple (
     .req_enable      (request_enable),
     .req_ack_valid   (ack_valid[3]),
     .req_ack_stream  (ack_stream[6 +: 2]),
-    .req_ack_id      (ack_id[6 +: 2]),
+    .req_ack_id      (ack_id[9 +: 3]),
     .req_ack_park    (ack_park[3]),
     .req_ack_entry   (ack_entry[15 +: 5]),
     .req_ack_cause   (ack_cause[9 +: 3]),
     .grant_valid     (grant_valid[3]),
     .grant_stream    (grant_stream[6 +: 2]),
-    .grant_id        (grant_id[6 +: 2]),
+    .grant_id        (grant_id[9 +: 3]),
     .grant_entry     (grant_entry[15 +: 5]),
     .release_valid   (release_valid[3]),
     .release_stream  (release_stream[6 +: 2]),
     .release_entry   (release_entry[15 +: 5]),
+    .transfer_void   (transfer_void[3]),
     .grant_admit     (grant_admit[3]),
     .release_admit   (release_admit[3]),
     .in_valid        (in_valid[3]),

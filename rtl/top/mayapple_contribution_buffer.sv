@@ -4,43 +4,45 @@ module mayapple_contribution_buffer (
   input  logic         test_mode,
 
   input  logic         write_enable,
-  input  logic [2:0]   write_index,
+  input  logic [3:0]   write_index,
   input  logic [255:0] write_data,
   input  logic         allocate,
-  output logic [1:0]   allocate_id,
+  output logic [2:0]   allocate_id,
   input  logic         discard,
-  input  logic [1:0]   discard_id,
+  input  logic [2:0]   discard_id,
   output logic         space,
 
   input  logic [3:0]   decision_valid,
-  input  logic [7:0]   decision_id,
+  input  logic [11:0]  decision_id,
   input  logic [3:0]   decision_park,
   input  logic [19:0]  decision_entry,
   input  logic [3:0]   lapse_valid,
-  input  logic [7:0]   lapse_id,
+  input  logic [11:0]  lapse_id,
   input  logic [19:0]  lapse_entry,
 
   input  logic         admit_valid,
   input  logic         admit_release,
   input  logic [1:0]   admit_slice,
-  input  logic [1:0]   admit_id,
+  input  logic [2:0]   admit_id,
   input  logic [4:0]   admit_entry,
+  input  logic [31:0]  admit_select,
+  input  logic         void_valid,
 
   output logic [255:0] stream_data
 );
 
-  logic [255:0] beats [8];
-  logic [3:0]   busy;
-  logic [3:0]   parked;
-  logic [3:0]   written;
-  logic [6:0]   slot [4];
+  logic [255:0] beats [16];
+  logic [7:0]   busy;
+  logic [7:0]   parked;
+  logic [7:0]   written;
+  logic [6:0]   slot [8];
 
   // beat storage, index {id, beat}
-  for (genvar j = 0; j < 8; j++) begin : g_beat
+  for (genvar j = 0; j < 16; j++) begin : g_beat
     logic [255:0] stored;
 
     always_ff @(posedge clk) begin
-      if (write_enable && write_index == 3'(j)) begin
+      if (write_enable && write_index == 4'(j)) begin
         stored <= write_data;
       end
     end
@@ -50,26 +52,112 @@ module mayapple_contribution_buffer (
 
   // allocation of the lowest free entry
   always_comb begin
-    allocate_id = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
+    allocate_id = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
       if (!busy[i]) begin
-        allocate_id = 2'(i);
+        allocate_id = 3'(i);
       end
     end
   end
 
-  // decisions and lapsed grants
-  logic [3:0] mark_park;
-  logic [6:0] mark_slot [4];
-  logic [3:0] drop;
+  // second beat of a transfer
+  logic       second;
+  logic       second_staging;
+  logic [2:0] second_id;
+  logic [6:0] second_slot;
+  logic [31:0] second_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second <= 1'b0;
+      second_staging <= 1'b0;
+      second_select <= '0;
+    end else begin
+      second <= admit_valid;
+      second_staging <= admit_valid & admit_release;
+      second_select <= admit_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_id <= admit_id;
+    second_slot <= {admit_slice, admit_entry};
+  end
+
+  // release whose park write is still pending
+  // the hit is compared in T+1 and registered, and its beats leave the buffer in T+2 and T+3,
+  // the cycles in which a staging read would deliver them
+  logic [6:0] admit_slot;
+  logic [7:0] hit;
+  logic [7:0] bypass_select;
+  logic       bypass_second;
+
+  assign admit_slot = {admit_slice, admit_entry};
 
   always_comb begin
-    mark_park = '0;
+    for (int i = 0; i < 8; i++) begin
+      hit[i] = admit_valid & admit_release & parked[i] & (slot[i] == admit_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_select <= '0;
+      bypass_second <= 1'b0;
+    end else begin
+      bypass_select <= hit | (second_staging ? bypass_select : 8'd0);
+      bypass_second <= |bypass_select & second_staging;
+    end
+  end
+
+  // a void transfer keeps its beats: a grant is parked at its slot and a release from the
+  // buffer stays parked
+  logic       grant_second;
+  logic       bypass_first;
+  logic [7:0] void_park;
+  logic [7:0] send_free;
+  logic [7:0] bypass_done;
+  logic [7:0] bypass_free;
+
+  assign grant_second = second & !second_staging;
+  assign bypass_first = second & second_staging & (|bypass_select);
+
+  always_comb begin
+    void_park = '0;
+    send_free = '0;
+    bypass_done = '0;
+    if (grant_second) begin
+      if (void_valid) begin
+        void_park[second_id] = 1'b1;
+      end else begin
+        send_free[second_id] = 1'b1;
+      end
+    end
+    if (bypass_first && !void_valid) begin
+      bypass_done = bypass_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_free <= '0;
+    end else begin
+      bypass_free <= bypass_done;
+    end
+  end
+
+  // decisions, lapsed grants and void grants
+  logic [7:0] mark_park;
+  logic [6:0] mark_slot [8];
+  logic [7:0] drop;
+
+  always_comb begin
+    mark_park = void_park;
     drop = '0;
-    for (int i = 0; i < 4; i++) begin
-      mark_slot[i] = slot[i];
+    for (int i = 0; i < 8; i++) begin
+      mark_slot[i] = void_park[i] ? second_slot : slot[i];
       for (int k = 0; k < 4; k++) begin
-        if (decision_valid[k] && decision_id[2*k +: 2] == 2'(i)) begin
+        if (decision_valid[k] && decision_id[3*k +: 3] == 3'(i)) begin
           if (decision_park[k]) begin
             mark_park[i] = 1'b1;
             mark_slot[i] = {2'(k), decision_entry[5*k +: 5]};
@@ -77,7 +165,7 @@ module mayapple_contribution_buffer (
             drop[i] = 1'b1;
           end
         end
-        if (lapse_valid[k] && lapse_id[2*k +: 2] == 2'(i)) begin
+        if (lapse_valid[k] && lapse_id[3*k +: 3] == 3'(i)) begin
           mark_park[i] = 1'b1;
           mark_slot[i] = {2'(k), lapse_entry[5*k +: 5]};
         end
@@ -87,12 +175,12 @@ module mayapple_contribution_buffer (
 
   // a park to a slot cancels an older pending write to it, which can only
   // belong to a flushed line, so that the stale beats never reach staging
-  logic [3:0] cancel;
+  logic [7:0] cancel;
 
   always_comb begin
     cancel = '0;
-    for (int j = 0; j < 4; j++) begin
-      for (int i = 0; i < 4; i++) begin
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 8; i++) begin
         if (i != j && mark_park[i] && parked[j] && !mark_park[j] && slot[j] == mark_slot[i]) begin
           cancel[j] = 1'b1;
         end
@@ -100,87 +188,34 @@ module mayapple_contribution_buffer (
     end
   end
 
-  // a release whose park write is still pending takes its beats from the buffer
-  logic [6:0] admit_slot;
-  logic [3:0] hit;
-  logic [1:0] hit_id;
-  logic       release_now;
-  logic [3:0] bypass;
-  logic       staging_first;
-  logic       send_start;
-  logic [1:0] send_id;
-
-  assign admit_slot = {admit_slice, admit_entry};
-  assign release_now = admit_valid & admit_release;
-
-  always_comb begin
-    hit_id = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      hit[i] = parked[i] & (slot[i] == admit_slot);
-      if (hit[i]) begin
-        hit_id = 2'(i);
-      end
-    end
-  end
-
-  assign bypass = release_now ? hit : 4'b0000;
-  assign staging_first = release_now & ~|hit;
-  assign send_start = (admit_valid & ~admit_release) | (|bypass);
-  assign send_id = admit_release ? hit_id : admit_id;
-
-  // second beat of a transfer
-  logic       second;
-  logic       second_staging;
-  logic [1:0] second_id;
-  logic [6:0] second_slot;
-  logic       staging_second;
-  logic [3:0] send_free;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second <= 1'b0;
-      second_staging <= 1'b0;
-    end else begin
-      second <= admit_valid;
-      second_staging <= staging_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second_id <= send_id;
-    second_slot <= admit_slot;
-  end
-
-  assign staging_second = second & second_staging;
-
-  always_comb begin
-    send_free = '0;
-    if (second && !second_staging) begin
-      send_free[second_id] = 1'b1;
-    end
-  end
-
   // park engine
+  // the staging port serves release reads in T+1 and T+2, and the buffer's read port serves
+  // grants in T+1 and T+2, both from registers loaded at the end of the cycle before
+  logic [2:0] park_id;
   logic       park_any;
-  logic [1:0] park_id;
+  logic       staging_first;
   logic       staging_read;
   logic       buffer_read;
   logic       park_write;
-  logic [3:0] park_free;
+  logic [7:0] park_free;
+  logic [7:0] waiting;
+
+  assign waiting = parked & ~bypass_select;
 
   always_comb begin
-    park_id = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (parked[i]) begin
-        park_id = 2'(i);
+    park_id = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (waiting[i]) begin
+        park_id = 3'(i);
       end
     end
   end
 
-  assign park_any = |parked;
-  assign staging_read = staging_first | staging_second;
-  assign buffer_read = send_start | (second & ~second_staging);
-  assign park_write = park_any & ~staging_read & ~buffer_read;
+  assign park_any = |waiting;
+  assign staging_first = admit_valid & admit_release;
+  assign staging_read = staging_first | (second & second_staging);
+  assign buffer_read = (admit_valid & !admit_release) | grant_second;
+  assign park_write = park_any & !staging_read & !buffer_read;
 
   always_comb begin
     park_free = '0;
@@ -189,21 +224,38 @@ module mayapple_contribution_buffer (
     end
   end
 
-  // one read port for transfers and park writes
-  logic [2:0]   read_index;
+  // read port of the grants and park writes, one select copy per 64-bit quarter
   logic [255:0] read_beat;
+  logic [7:0]   park_select;
 
   always_comb begin
-    if (send_start) begin
-      read_index = {send_id, 1'b0};
-    end else if (second && !second_staging) begin
-      read_index = {second_id, 1'b1};
-    end else begin
-      read_index = {park_id, written[park_id]};
+    park_select = '0;
+    if (park_write) begin
+      park_select[park_id] = 1'b1;
     end
   end
 
-  assign read_beat = beats[read_index];
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      read_beat[64*q +: 64] = '0;
+      for (int i = 0; i < 8; i++) begin
+        read_beat[64*q +: 64] = read_beat[64*q +: 64]
+                              | ({64{admit_select[8*q + i]}} & beats[2*i][64*q +: 64])
+                              | ({64{second_select[8*q + i] & grant_second}} & beats[2*i + 1][64*q +: 64])
+                              | ({64{park_select[i]}} & beats[{3'(i), written[i]}][64*q +: 64]);
+      end
+    end
+  end
+
+  // read port of the releases from the buffer
+  logic [255:0] bypass_beat;
+
+  always_comb begin
+    bypass_beat = '0;
+    for (int i = 0; i < 8; i++) begin
+      bypass_beat = bypass_beat | ({256{bypass_select[i]}} & beats[{3'(i), bypass_second}]);
+    end
+  end
 
   // staging port
   logic [7:0]   staging_address;
@@ -212,7 +264,7 @@ module mayapple_contribution_buffer (
   always_comb begin
     if (staging_first) begin
       staging_address = {admit_slot, 1'b0};
-    end else if (staging_second) begin
+    end else if (second && second_staging) begin
       staging_address = {second_slot, 1'b1};
     end else begin
       staging_address = {slot[park_id], written[park_id]};
@@ -230,8 +282,8 @@ module mayapple_contribution_buffer (
   );
 
   // entry state
-  logic [3:0] discard_free;
-  logic [3:0] allocate_hot;
+  logic [7:0] discard_free;
+  logic [7:0] allocate_hot;
 
   always_comb begin
     discard_free = '0;
@@ -250,20 +302,20 @@ module mayapple_contribution_buffer (
       parked <= '0;
       written <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         if (allocate_hot[i]) begin
           busy[i] <= 1'b1;
-        end else if (discard_free[i] || drop[i] || send_free[i] || park_free[i] || cancel[i]) begin
+        end else if (discard_free[i] || drop[i] || send_free[i] || park_free[i] || cancel[i] || bypass_free[i]) begin
           busy[i] <= 1'b0;
         end
         if (mark_park[i]) begin
           parked[i] <= 1'b1;
-        end else if (bypass[i] || park_free[i] || cancel[i]) begin
+        end else if (bypass_done[i] || park_free[i] || cancel[i]) begin
           parked[i] <= 1'b0;
         end
         if (mark_park[i]) begin
           written[i] <= 1'b0;
-        end else if (park_write && park_id == 2'(i)) begin
+        end else if (park_write && park_id == 3'(i)) begin
           written[i] <= 1'b1;
         end
       end
@@ -271,17 +323,18 @@ module mayapple_contribution_buffer (
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 8; i++) begin
       slot[i] <= mark_slot[i];
     end
   end
 
   // drops are left out to keep the slice wires off the ready path
-  assign space = |((~busy & ~allocate_hot) | discard_free | send_free | park_free);
+  assign space = |((~busy & ~allocate_hot) | discard_free | send_free | park_free | bypass_free);
 
   // data output register and stream source
   logic [255:0] out_data;
   logic         from_staging;
+  logic         from_buffer;
 
   always_ff @(posedge clk) begin
     out_data <= read_beat;
@@ -295,6 +348,7 @@ module mayapple_contribution_buffer (
     end
   end
 
-  assign stream_data = from_staging ? staging_read_data : out_data;
+  assign from_buffer = |bypass_select & ((second & second_staging) | bypass_second);
+  assign stream_data = from_buffer ? bypass_beat : (from_staging ? staging_read_data : out_data);
 
 endmodule

@@ -6,13 +6,15 @@ module mayapple_crossbar (
   input  logic [1023:0] ingress_stream_data,
   output logic [15:0]   ingress_decision_valid,
   output logic [15:0]   ingress_lapse_valid,
-  output logic [7:0]    ingress_lapse_id,
+  output logic [11:0]   ingress_lapse_id,
   output logic [19:0]   ingress_lapse_entry,
   output logic [3:0]    ingress_admit_valid,
   output logic [3:0]    ingress_admit_release,
   output logic [7:0]    ingress_admit_slice,
-  output logic [7:0]    ingress_admit_id,
+  output logic [11:0]   ingress_admit_id,
   output logic [19:0]   ingress_admit_entry,
+  output logic [127:0]  ingress_admit_select,
+  output logic [3:0]    ingress_void_valid,
 
   output logic [15:0]   slice_req_valid,
   input  logic [3:0]    slice_ack_valid,
@@ -20,11 +22,12 @@ module mayapple_crossbar (
   input  logic [3:0]    slice_ack_park,
   input  logic [3:0]    slice_grant_valid,
   input  logic [7:0]    slice_grant_stream,
-  input  logic [7:0]    slice_grant_id,
+  input  logic [11:0]   slice_grant_id,
   input  logic [19:0]   slice_grant_entry,
   input  logic [3:0]    slice_release_valid,
   input  logic [7:0]    slice_release_stream,
   input  logic [19:0]   slice_release_entry,
+  input  logic [3:0]    slice_transfer_void,
   output logic [3:0]    slice_grant_admit,
   output logic [3:0]    slice_release_admit,
   output logic [3:0]    slice_in_valid,
@@ -77,8 +80,9 @@ module mayapple_crossbar (
       .admit_valid      (ingress_admit_valid[s]),
       .admit_release    (ingress_admit_release[s]),
       .admit_slice      (ingress_admit_slice[2*s +: 2]),
-      .admit_id         (ingress_admit_id[2*s +: 2]),
+      .admit_id         (ingress_admit_id[3*s +: 3]),
       .admit_entry      (ingress_admit_entry[5*s +: 5]),
+      .admit_select     (ingress_admit_select[32*s +: 32]),
       .grant_admit      (grant_admit[s]),
       .release_admit    (release_admit[s]),
       .lapse_valid      (ingress_lapse_valid[4*s +: 4])
@@ -128,6 +132,23 @@ module mayapple_crossbar (
 
   always_ff @(posedge clk) begin
     sending_slice <= ingress_admit_slice;
+  end
+
+  // void of the transfer admitted two cycles earlier, to the ingress that sends it
+  logic [3:0] transfer_void;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_void <= '0;
+    end else begin
+      transfer_void <= slice_transfer_void;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      ingress_void_valid[s] = sending[s] & transfer_void[sending_slice[2*s +: 2]];
+    end
   end
 
   // an and-or select is enough because every slice spaces its own transfers

@@ -22,7 +22,7 @@ module mayapple_ingress (
   output logic [63:0]  table_read_word,
 
   output logic [3:0]   request_valid,
-  output logic [1:0]   request_id,
+  output logic [2:0]   request_id,
   output logic [4:0]   request_entry,
   output logic [33:0]  request_line,
   output logic [4:0]   request_port,
@@ -32,18 +32,20 @@ module mayapple_ingress (
   output logic         request_enable,
 
   input  logic [3:0]   decision_valid,
-  input  logic [7:0]   decision_id,
+  input  logic [11:0]  decision_id,
   input  logic [3:0]   decision_park,
   input  logic [19:0]  decision_entry,
   input  logic [3:0]   lapse_valid,
-  input  logic [7:0]   lapse_id,
+  input  logic [11:0]  lapse_id,
   input  logic [19:0]  lapse_entry,
 
   input  logic         admit_valid,
   input  logic         admit_release,
   input  logic [1:0]   admit_slice,
-  input  logic [1:0]   admit_id,
+  input  logic [2:0]   admit_id,
   input  logic [4:0]   admit_entry,
+  input  logic [31:0]  admit_select,
+  input  logic         void_valid,
 
   output logic [255:0] stream_data,
   output logic         malformed
@@ -95,8 +97,8 @@ module mayapple_ingress (
   logic [33:0] first_line;
   logic [1:0]  first_slice;
   logic [4:0]  first_entry;
-  logic [1:0]  fill_id;
-  logic [1:0]  allocate_id;
+  logic [2:0]  fill_id;
+  logic [2:0]  allocate_id;
 
   assign starts = pin_valid & (pairing == IDLE) & ~pin_last & ~pin_upper;
   assign pair_good = pin_last & pin_upper & (pin_port == first_port) & (pin_group == first_group) & (pin_line == first_line);
@@ -191,24 +193,99 @@ module mayapple_ingress (
 
   assign table_entry = table_fresh ? table_data[33:0] : table_hold;
 
-  // request toward the hashed slice
+  // request credits
+  // each slice takes four requests of this stream, one per place in its request queue, and
+  // a credit comes back with the decision, or for a grant with its admission or lapse
+  logic [2:0] credit [4];
+  logic [3:0] credit_back_decision;
+  logic [3:0] credit_back_transfer;
+  logic [3:0] credit_taken;
+
+  assign credit_back_decision = decision_valid;
+  assign credit_back_transfer = lapse_valid | ((admit_valid & !admit_release) ? 4'(1 << admit_slice) : 4'd0);
+
+  // requests waiting for a credit, in completion order
+  typedef struct packed {
+    logic [1:0]  slice;
+    logic [2:0]  id;
+    logic [4:0]  entry;
+    logic [33:0] line;
+    logic [4:0]  port;
+    logic [5:0]  group;
+    logic [31:0] mask;
+    logic        format;
+    logic        enable;
+  } request_t;
+
+  request_t   completed;
+  request_t   wait_slot [8];
+  request_t   wait_head;
+  logic [2:0] wait_read;
+  logic [2:0] wait_write;
+  logic [3:0] wait_count;
+  logic       send_waiting;
+  logic       send_completed;
+  logic       wait_push;
+
+  assign completed = '{slice: first_slice, id: fill_id, entry: first_entry, line: first_line, port: first_port,
+                       group: first_group, mask: table_entry[31:0], format: table_entry[32], enable: table_entry[33]};
+  assign wait_head = wait_slot[wait_read];
+  assign send_waiting = (wait_count != 4'd0) & (credit[wait_head.slice] != 3'd0);
+  assign send_completed = completes & (wait_count == 4'd0) & (credit[first_slice] != 3'd0);
+  assign wait_push = completes & !send_completed;
+  assign credit_taken = send_waiting ? 4'(1 << wait_head.slice) : (send_completed ? 4'(1 << first_slice) : 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= 4'b0000;
+      wait_read <= 3'd0;
+      wait_write <= 3'd0;
+      wait_count <= 4'd0;
+      for (int k = 0; k < 4; k++) begin
+        credit[k] <= 3'd4;
+      end
     end else begin
-      request_valid <= completes ? 4'(1 << first_slice) : 4'b0000;
+      if (send_waiting) begin
+        wait_read <= wait_read + 3'd1;
+      end
+      if (wait_push) begin
+        wait_write <= wait_write + 3'd1;
+      end
+      wait_count <= wait_count + {3'd0, wait_push} - {3'd0, send_waiting};
+      for (int k = 0; k < 4; k++) begin
+        credit[k] <= credit[k] - {2'd0, credit_taken[k]} + {2'd0, credit_back_decision[k]}
+                   + {2'd0, credit_back_transfer[k]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    request_id <= fill_id;
-    request_entry <= first_entry;
-    request_line <= first_line;
-    request_port <= first_port;
-    request_group <= first_group;
-    request_mask <= table_entry[31:0];
-    request_format <= table_entry[32];
-    request_enable <= table_entry[33];
+    if (wait_push) begin
+      wait_slot[wait_write] <= completed;
+    end
+  end
+
+  // request toward the hashed slice
+  request_t sent;
+
+  assign sent = send_waiting ? wait_head : completed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 4'b0000;
+    end else begin
+      request_valid <= credit_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_id <= sent.id;
+    request_entry <= sent.entry;
+    request_line <= sent.line;
+    request_port <= sent.port;
+    request_group <= sent.group;
+    request_mask <= sent.mask;
+    request_format <= sent.format;
+    request_enable <= sent.enable;
   end
 
   // contribution buffer, park engine and staging
@@ -238,6 +315,8 @@ module mayapple_ingress (
     .admit_slice    (admit_slice),
     .admit_id       (admit_id),
     .admit_entry    (admit_entry),
+    .admit_select   (admit_select),
+    .void_valid     (void_valid),
     .stream_data    (stream_data)
   );
 

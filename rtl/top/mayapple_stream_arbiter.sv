@@ -4,14 +4,15 @@ module mayapple_stream_arbiter (
 
   input  logic [3:0]  transfer_valid,
   input  logic [3:0]  transfer_release,
-  input  logic [7:0]  transfer_id,
+  input  logic [11:0] transfer_id,
   input  logic [19:0] transfer_entry,
 
   output logic        admit_valid,
   output logic        admit_release,
   output logic [1:0]  admit_slice,
-  output logic [1:0]  admit_id,
+  output logic [2:0]  admit_id,
   output logic [4:0]  admit_entry,
+  output logic [31:0] admit_select,
   output logic [3:0]  grant_admit,
   output logic [3:0]  release_admit,
   output logic [3:0]  lapse_valid
@@ -42,6 +43,24 @@ module mayapple_stream_arbiter (
     end
   end
 
+  // buffer read select of an admitted grant, one-hot in one copy per 64-bit quarter of the beat
+  logic [7:0] grant_select;
+
+  always_comb begin
+    grant_select = '0;
+    if (|(winner_hot & ~transfer_release)) begin
+      grant_select[transfer_id[3*winner +: 3]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_select <= '0;
+    end else begin
+      admit_select <= {4{grant_select}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admit_valid <= 1'b0;
@@ -63,7 +82,7 @@ module mayapple_stream_arbiter (
   always_ff @(posedge clk) begin
     admit_release <= transfer_release[winner];
     admit_slice <= winner;
-    admit_id <= transfer_id[2*winner +: 2];
+    admit_id <= transfer_id[3*winner +: 3];
     admit_entry <= transfer_entry[5*winner +: 5];
   end
 
