@@ -254,8 +254,9 @@ A contribution from the next port is in turn and is granted, which sends it to t
 contribution out of turn is parked in its stream's staging slot {slice, entry, beat}, and the
 tracker records its port for that stream. A parked contribution is released from staging when its
 port becomes the next port. The next port advances when a transfer is issued, as if the transfer
-were admitted, and is set back to the transfer's port when the transfer lapses or is void
-(section Transfers and admission).
+were admitted, and is set back to the transfer's port when the transfer lapses. The result of a
+void transfer never changes the next port, whether or not the void transfer was admitted (section
+Transfers and admission).
 
 Pipeline
 --------
@@ -273,31 +274,39 @@ reaches the pick stage in the cycle in which it is in the slice's edge register.
    * - Pick
      - c
      - Picks one of the four queue heads, round robin, passing over a head when another head names
-       the same entry with a lower port, and removes it from its queue. Decodes the entry to a
+       the same entry with a lower port, and removes it from its queue. A head that waited in its
+       queue goes before a head that is in the slice's edge register in this cycle. Decodes the entry to a
        one-hot select and finds, in the forwarded mask, whether a member lies below the port, the
        lowest member and the member after the port.
    * - Read
      - c + 1
      - Reads the entry through the one-hot select, merged with the write-back and resolution
        registers and with a flush at the slice edge. Finds, in the captured mask, the member
-       after the port and whether the request is the last member. Compares the line and group
-       with the entry's and with those of the request in the decide stage.
+       after the port and whether the request is the last member, and checks membership. When
+       the decide stage writes the line fields of the same entry in this cycle, the mask, format,
+       line and group are taken from the request in the decide stage instead of the table.
    * - Decide
      - c + 2
-     - Merges the write-back and resolution registers into the read copy, applies the drop
-       checks, decides GRANT, PARK or DROP, and loads the transfer, decision and write-back
-       registers.
+     - Merges the write-back and resolution registers and a flush at the slice edge into the read
+       copy, applies the drop checks, decides GRANT, PARK or DROP, and loads the transfer,
+       decision and write-back registers.
 
 Every write of the entry table comes from a register, so no decision drives the 32 entries
-directly. The write-back register holds the decide stage's changes for one cycle (state, next
-port, streams seen, parked record and unresolved count), the resolution register holds the
-admission results of one cycle, and a flush acts from the slice's edge register. Line address,
+directly. The write-back register holds the decision's new state of its entry for one cycle
+(state, next port, streams seen, parked records and unresolved count), a second write-back
+register holds the next port of an issued release, the resolution register holds the admission
+result of one cycle, and a flush acts from the slice's edge register. A flush overrides the
+write-back and resolution registers at the same edge, so the entry is FLUSHED after it whatever
+they held. Line address,
 group, mask and format are written in the decide cycle into the selected entry when it is FREE
 and the write-back register is not opening it, whatever the outcome, because those fields are
 never read while the entry is free. The read stage merges the registers whose writes
 land at the end of its cycle, and the decide stage merges the ones written at the end of the
 read cycle, so a decision sees every decision and admission result up to the cycle before it.
-A flush in the decide cycle acts before the decision.
+A flush in the decide cycle acts before the decision. A request that stays in the read stage
+reads the table again in every cycle, and one that stays in the decide stage merges the
+write-back, resolution and flush inputs into its copy in every cycle, so a held request never
+decides on a stale entry.
 
 The decide stage sees the admission result of the transfer issued two cycles earlier one cycle
 late. This never changes a grant, because transfers are issued only on even cycles and a grant
@@ -312,13 +321,17 @@ in-turn grant want one slot, they take turns. The hold is formed from the grant 
 beside the drop checks, because it drives the pick and read registers and the queue pops. A last
 member that waits for result space holds the pipeline, so back-pressure on the result stream stops
 the slice's decisions until a line leaves. Results leave whatever the tracker does, so the hold
-always ends.
+always ends. A PARK or DROP whose entry takes an issued release in the same cycle waits one cycle,
+because both would write that entry at the same edge.
 
 Releases have stages of their own. The release select stage picks, round robin, an OPEN entry
 with a parked record whose port is the next port, with the write-back and resolution registers
 merged. The release prepare stage reads the entry and forms the release with its stream, the port
-after it and the first and last flags. In the decide cycle the candidate competes for the slot,
-and it is issued only if its port is still the entry's next port. A release is therefore issued at least
+after it and the first and last flags. In the decide cycle the candidate competes for the slot.
+It keeps a copy of its entry's state and next port, merged in every cycle with the write-back,
+resolution and flush inputs, and it is issued only if that copy shows the entry OPEN and its
+port still the next port. A flush at the slice edge in the decide cycle therefore stops the
+release. While the candidate waits for a slot, the prepare and select stages keep their entries. A release is therefore issued at least
 four cycles after the previous transfer to its entry.
 
 Timing
@@ -377,25 +390,28 @@ which that admission becomes usable is decided against the entry before it, and 
 request is then dropped as DUPLICATE.
 
 A flush from software makes the entry FLUSHED in the cycle in which it reaches the slice. Its line,
-if any, its parked records and its unresolved count are discarded, and the engine sends no result
-for it. A transfer of the line that was issued before the flush is not recalled. If it is admitted
+if any, its parked records, its next port and its unresolved count are discarded, and the engine
+sends no result for it. A transfer of the line that was issued before the flush is not recalled. If it is admitted
 and not void, its beats pass the lanes into a partial sum that is never sent, except for the
 transfer of the last member, whose line then sends its result. A transfer that lapses or is void
 after the flush is not recorded, and a grant among them stays parked in its slot and is never
-released. A flush of a free entry also makes it FLUSHED. FREE on an entry that is not FLUSHED does
+released. A lapse or void of a last member's transfer always returns its reserved place in the
+result queue, whatever the state of its entry. A flush of a free entry also makes it FLUSHED. FREE on an entry that is not FLUSHED does
 nothing.
 
 FREE on a FLUSHED entry makes it FREE in the cycle in which it reaches the slice, and it marks every
 request for the entry that is in the slice in that cycle: in a request queue, in the slice's
-request register, or in the pick, read or decide stage. It also marks the requests for the entry
-that wait in an ingress for a request credit (section Units and pipeline), which carry the mark to
-the slice. A marked request is dropped with cause FLUSHED when it is decided, whatever the entry's
+request register, or in the pick, read or decide stage. A marked request is dropped with cause FLUSHED when it is decided, whatever the entry's
 state is by then, so a late contribution of the flushed line can neither reopen it nor join the
 entry's next line. The decide stage reads the mark before the entry. A request that reaches the
 slice after the FREE is decided against the entry as usual. Software therefore writes FREE once the
 switch will send no more contributions of the flushed line, and then tells the switch that the
 entry is free. The clock edge that separates the two cases at the contribution ports is given in
-*Mayapple-NRE interface*, section Where requests meet.
+*Mayapple-NRE interface*, section Where requests meet. A contribution whose request still waits in
+an ingress for a request credit when the FREE reaches the slice is not marked. It is decided
+against the entry like a request that arrives after the FREE. Such a wait needs four requests of
+the same stream outstanding at the slice, and until the ingress marks waiting requests as well,
+the FLUSHED drop count is the only guard against it. This is an open item of the top.
 
 The open count of a slice is the number of its OPEN entries (0 to 32). Software can read it to
 see whether a slice is idle.
@@ -432,9 +448,11 @@ When the result comes back, the unresolved count falls by one, and:
 
 A transfer is void when it is issued in the cycle in which the result of an earlier transfer to
 the same entry shows a lapse, that is two cycles after it. The slice raises transfer_void one
-cycle after issuing it. A void transfer is handled like a lapsed one: the slice does not start
-its lanes on its beats, records it as parked, leaves the next port at the lapsed transfer's port,
-and returns its reserved place in the result queue if it is the last member. In the top, a void
+cycle after issuing it. The slice does not start its lanes on the beats of a void transfer,
+records a void GRANT as parked (a void RELEASE stays parked), and returns the reserved place in
+the result queue of a void last member. The result of a void transfer never changes the next
+port, whether the void transfer was admitted or not, because the lapse that made it void has
+already set the next port back to the lapsed port. In the top, a void
 transfer that was admitted from the ingress buffer is parked at its slot instead of being freed,
 and one read from staging stays parked. A void transfer that was not admitted is a lapse in the
 top as well. The transfer after a void one is decided with the lapse known, so a lapse voids at
@@ -648,6 +666,10 @@ cycles, which needs (S + 1) / 2 entries, rounded up.
 Eight entries carry a stream at full rate while its contributions stay up to 15 cycles, which
 covers an in-turn contribution that waits two slots in its slice, or a void grant with one slot of
 waiting, without falling ready. Six entries would cover only the in-turn case with no waiting.
+A contribution can stay longer, for example when a transfer late in a back-to-back run lapses and
+the rest of the run is parked, or when its request waits for a credit. The buffer then fills and
+ready falls, and the stream stalls until an entry is freed. No contribution is lost, and the
+slice's rate is not reduced, because the contributions already held keep it busy.
 
 The residence was measured on the frozen RTL (commit 2f58de2), whose decision takes one stage
 less, with a probe bound to the contribution buffer in the bench's workload run. In the FP32 phase,
@@ -659,15 +681,22 @@ all), and ready was low in 897 of its 2,180 cycles with valid high. Four entries
 one contribution every 3.5 cycles, close to the 3.43 of that run.
 
 A buffer entry is 512 flops. The four added entries per stream add 8,192 flops to the top, where
-one ingress of run top-g holds 2,875 flops.
+one ingress of run top-g holds 2,875 flops. A contribution that waits for a credit also needs its
+request fields (slice, buffer id, entry, line address, port, group, mask, format and enable, 89
+bits), which the ingress keeps in a wait queue of eight places in completion order. This adds 712
+flops per stream and 2,848 to the top, beside 12 flops of credit counters per stream.
 
 Latency
 -------
 
 Latency is counted from cycle 0, the cycle in which the last beat of the line's last contribution
 is accepted at the west pins, to the cycle in which the last result beat is valid at the east
-pins. The limit of 18 cycles applies to an uncontended line, for which no other line is in flight
-and no contribution of the line waits in staging when the last one arrives. The in-turn path with
+pins. The limit of 18 cycles applies to an uncontended line. A line is uncontended when its last
+contribution meets no other work in the slice, of its own line or of another line: every other
+member of the line has been added, its transfer admitted and its pass started, before the last
+contribution's request reaches the slice, and no other request, transfer or result is in the
+slice from then until the line's result has left. Members that arrive together are therefore
+contended, because the last of them waits for the transfers of the others. The in-turn path with
 8 lanes is budgeted as follows, with the grant in an issue cycle.
 
 .. list-table::
@@ -744,6 +773,13 @@ the previous transfer to its entry, so each waiting member adds four cycles in b
 gives 27 cycles for FP32 and 29 for BF16, and one more when the grant is one cycle late. This case
 is contended by definition and is not held to the limit.
 
+The bench reports a third figure, ``latency_simultaneous_cycles``, for the members of a line
+arriving on their streams in the same cycle with no other traffic. They are decided in rank order
+and issued back to back, so each member ahead of the last adds the transfer spacing, two cycles in
+FP32 and four in BF16. Four members give 21 cycles in FP32 and 29 in BF16 (*Mayapple-NRE
+throughput change*, cases 1 and 2), three FP32 members 19 and two BF16 members 21. These lines are
+contended and are not held to the limit.
+
 Throughput
 ----------
 
@@ -765,9 +801,11 @@ added in between, taken over the steady part of the phase (from the first quarte
 to the last eighth). Its traffic gives each slice one contribution per two-cycle slot, from a
 different stream in each slot, and sends the ranks of a line ten cycles apart. In steady state
 every contribution is then in turn, no two slices ask for one stream in one cycle, and each
-contribution stays 9 or 10 cycles in its buffer, within the eight entries. The expected figures are
+contribution stays 9 or 10 cycles in its buffer, within the eight entries. The slices stay in step
+only while each decides its requests in arrival order, which the pick stage keeps by serving a
+waiting head first (section Decisions). The expected figures are
 therefore ``fp32_line_cycles`` 2.0 (16 with 8 lanes, at the limit) and ``bf16_line_cycles`` 4.0
-(32). They are derived and are measured by the workload run on the changed RTL. Any back-pressure
+(32), and the workload run measures 2.000 and 4.000. Any back-pressure
 on a stream in the steady part raises the FP32 figure above the limit, because the lanes leave no
 spare rate to recover it.
 
@@ -1323,6 +1361,16 @@ Pick in rank order
    so contributions of one line that arrive together are decided in rank order and none is parked.
    This compares the four heads' entries and ports, which are in registers, and needs no read of
    the table.
+
+Waiting heads first
+   The pick stage serves a head that waited in its queue before one that arrived in this cycle.
+   With round robin alone a new head could overtake one held back by a decide-stage hold, the
+   slice then asked for the stream of another slice's transfer, the loser lapsed, and the
+   releases that followed kept the slices out of step. The workload run measured
+   ``fp32_line_cycles`` at 3.242 with round robin alone and 2.000 with this rule, with
+   ``bf16_line_cycles`` at 4.000 in both. Serving the oldest head by an arrival stamp instead
+   reached 2.000 in FP32 but 5.776 in BF16, where every slice has heads on all streams and round
+   robin keeps the slices on different streams.
 
 Writes from registers
    Every write of the entry table comes from the write-back register, the resolution register or

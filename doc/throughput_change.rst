@@ -760,14 +760,18 @@ RTL
    * - Module
      - Change
    * - ``mayapple_slice_tracker``
-     - Pick, read and decide stages with the hold, pick in rank order among heads of one entry,
-       pop at pick. Write-back and resolution registers as the only sources of table writes, with
-       their merges in the read, decide and release select stages. Line fields written into a
-       free entry whatever the outcome. Next port of 6 bits with none, unresolved count in place
-       of the pending bit, next port advanced at issue and set back on a lapse or void. Transfer
-       pipeline with a one-hot entry and a void bit, void register and output. Release select and
-       prepare stages without the guess from the resolving transfer. Result place returned on a
-       void last member, pass started only for an admitted transfer that is not void.
+     - Pick, read and decide stages with the hold, pick in rank order among heads of one entry
+       and of waiting heads before new ones, pop at pick. Write-back registers for the decision
+       and for an issued release and the resolution register as the only sources of table
+       writes, with their merges in the read, decide, release select and release candidate
+       stages, and a flush over all of them at one edge. Held requests and the release candidate
+       merged in every cycle. Line fields written into a free entry whatever the outcome, and
+       taken by the read stage from the decide stage when it writes them. Next port of 6 bits
+       with none, unresolved count in place of the pending bit, next port advanced at issue and
+       set back on a lapse but not on a void. Transfer pipeline with a void bit, void register
+       and output. Release select and prepare stages without the guess from the resolving
+       transfer. Result place returned on a lapsed or void last member whatever the entry's
+       state, pass started only for an admitted transfer that is not void.
    * - ``mayapple_slice``
      - transfer_void output, req_id of 3 bits per stream, req_ack_id and grant_id of 3 bits,
        request width of the queues.
@@ -780,15 +784,17 @@ RTL
      - Operand select of -0.0, sum register, history H1 and SRAM word, with a select copy per
        byte.
    * - ``mayapple_slice_result``
-     - Cancel of a reserved place on a void last member as on a lapse.
+     - No change. The tracker cancels the reserved place of a void last member as of a lapsed one.
    * - ``mayapple_contribution_buffer``
      - Eight entries and 3-bit ids. Read select and staging port use registered at the end of T,
        in four copies, one per 64-bit quarter. Release hit compared in T+1 and registered, its
-       beats read in T+2 and T+3. A void transfer from the buffer parked at its slot in T+2
-       instead of freed.
+       beats read in T+2 and T+3 through a read port of their own, because a grant admitted two
+       cycles after the release reads the main port in T+3. A void transfer from the buffer
+       parked at its slot in T+2 instead of freed.
    * - ``mayapple_ingress``
      - Four request credits per slice, returned on the decision, admission or lapse. Requests
-       held in completion order while their slice has no credit. Ready from eight entries.
+       held in completion order, in a wait queue of eight places, while the slice of the oldest
+       has no credit. Ready from eight entries.
    * - ``mayapple_crossbar``
      - Void register per slice, routed to the ingress of the admitted transfer by the registered
        admitted slice. Ids of 3 bits on decisions, lapses and admissions.
@@ -862,4 +868,5 @@ Bench cases
      - ``fp32_line_cycles`` at 2.0 and ``bf16_line_cycles`` at 4.0.
    * - Latency
      - ``latency_cycles`` at most 18 (FP32 15 or 16, BF16 17 or 18) and the worst order at most 13
-       cycles above it.
+       cycles above it. ``latency_simultaneous_cycles`` for the members of a line in one cycle,
+       21 in FP32 and 29 in BF16 with four members.

@@ -2,7 +2,8 @@
 -- result unit with its reserved space and credits, the ingress and the numbers. a partial sum
 -- is its line and the count of ranks added. other slices show only as lapses, each stream
 -- sends its requests in one fixed order, and the tracker may stay idle in any cycle, so every
--- arbitration order of the slice is covered.
+-- arbitration order of the slice is covered. a decision of one cycle stands for the pick, read
+-- and decide stages, and a transfer is issued in the cycle of its decision.
 
 const
   STREAMS: 3;
@@ -30,6 +31,7 @@ type
   contribution_t: 0..CONTRIBUTIONS-1;
   rank_t: 0..2;
   count_t: 0..3;
+  unresolved_t: 0..2;
   chunk_t: 0..CHUNKS-1;
   age_t: 0..AGES-1;
   gap_t: 0..3;
@@ -45,10 +47,10 @@ type
   entry_r: record
     state: entry_state_t;
     line: line_t;
-    next: rank_t;
+    next: count_t;
     seen: array [stream_t] of boolean;
     parked: array [stream_t] of parked_r;
-    pending: boolean;
+    unresolved: unresolved_t;
   end;
 
   queue_r: record
@@ -64,6 +66,7 @@ type
     line: line_t;
     rank: rank_t;
     admitted: boolean;
+    void: boolean;
   end;
 
   sum_r: record
@@ -84,6 +87,7 @@ var
   sent: array [stream_t] of 0..PER_STREAM;
   request_gap: array [stream_t] of boolean;
   transfer_gap: gap_t;
+  phase: boolean;
   flight: array [age_t] of flight_r;
 
   read_data: array [0..READ_LEAD-1] of sum_r;
@@ -175,7 +179,7 @@ begin
   found := AGES;
   for a: age_t do
     if flight[a].valid & a + ahead >= FIRST_PASS then
-      if flight[a].admitted & a + ahead < FIRST_PASS + chunks(flight[a].line) then
+      if flight[a].admitted & !flight[a].void & a + ahead < FIRST_PASS + chunks(flight[a].line) then
         assert found = AGES "beats of two transfers at the slice input at once";
         found := a;
       end;
@@ -198,10 +202,7 @@ end;
 
 function can_decide(s: stream_t): boolean;
 begin
-  if queue[s].count = 0 then
-    return false;
-  end;
-  return !entry[entry_of(line_of(queue[s].item[0]))].pending;
+  return queue[s].count > 0;
 end;
 
 function release_stream(e: entry_t): 0..STREAMS;
@@ -218,10 +219,17 @@ begin
   return found;
 end;
 
+-- a release follows the previous transfer to its entry by four cycles at least, so every
+-- earlier transfer of the entry is resolved when it is issued
 function can_release(e: entry_t): boolean;
 begin
-  if entry[e].state = FREE | entry[e].pending then
+  if entry[e].state = FREE then
     return false;
+  end;
+  for a := 0 to 2 do
+    if flight[a].valid & flight[a].entry = e then
+      return false;
+    end;
   end;
   return release_stream(e) != STREAMS;
 end;
@@ -243,7 +251,10 @@ begin
   flight[0].entry := e;
   flight[0].line := entry[e].line;
   flight[0].rank := r;
-  entry[e].pending := true;
+  flight[0].void := false;
+  assert entry[e].unresolved < 2 "three unresolved transfers to one entry";
+  entry[e].unresolved := entry[e].unresolved + 1;
+  entry[e].next := r + 1;
   if bf16(entry[e].line) then
     transfer_gap := 3;
   else
@@ -290,32 +301,43 @@ begin
   end;
 end;
 
--- the admission result of a transfer is written to the table at the end of T+1, so the
--- decisions at T+2 see it as they would through the admission bypass
-procedure resolve();
+-- the admission result of a transfer issued in T is usable in T+2, after the decision of
+-- that cycle, so a transfer issued in T+2 to the same entry is void when it lapsed. the next
+-- port was advanced at issue and is set back by a lapse, never by a void
+procedure resolve(f: flight_r);
 var e: entry_t;
 var s: stream_t;
 begin
-  e := flight[1].entry;
-  s := flight[1].stream;
-  assert entry[e].pending & entry[e].state = OPEN "admission result without a pending transfer";
-  entry[e].pending := false;
-  if flight[1].admitted then
-    if flight[1].kind = RELEASE then
+  e := f.entry;
+  s := f.stream;
+  assert entry[e].unresolved > 0 & entry[e].state = OPEN "admission result without an unresolved transfer";
+  entry[e].unresolved := entry[e].unresolved - 1;
+  if f.admitted & !f.void then
+    if f.kind = RELEASE then
       entry[e].parked[s].valid := false;
       undefine entry[e].parked[s].rank;
     end;
-    if flight[1].rank + 1 = members(entry[e].line) then
+    if f.rank + 1 = members(entry[e].line) then
+      assert entry[e].unresolved = 0 "last member admitted before an earlier transfer resolved";
       closed[entry[e].line] := true;
       undefine entry[e];
       entry[e].state := FREE;
-      entry[e].pending := false;
-    else
-      entry[e].next := flight[1].rank + 1;
+      entry[e].unresolved := 0;
     end;
-  elsif flight[1].kind = GRANT then
-    entry[e].parked[s].valid := true;
-    entry[e].parked[s].rank := flight[1].rank;
+  else
+    cover "void transfer that was admitted" f.void & f.admitted;
+    cover "void transfer that lapsed" f.void & !f.admitted;
+    cover "lapse of a release" !f.void & f.kind = RELEASE;
+    if !f.void then
+      entry[e].next := f.rank;
+    end;
+    if f.kind = GRANT then
+      entry[e].parked[s].valid := true;
+      entry[e].parked[s].rank := f.rank;
+    end;
+  end;
+  if flight[0].valid & flight[0].entry = e & !f.admitted & !f.void then
+    flight[0].void := true;
   end;
 end;
 
@@ -347,7 +369,8 @@ begin
           if history[k].entry = e & history[k].chunk = c then
             operand := history[k].sum;
             forwarded := true;
-            cover "operand from the history at distance 3" k = 1;
+            assert k != 1 "passes of one chunk three cycles apart";
+            cover "operand from the sum register at distance 2" k = 0;
             cover "operand from the history at distance 4" k = HISTORY-1;
           end;
         end;
@@ -401,7 +424,7 @@ begin
   for e: entry_t do
     undefine entry[e];
     entry[e].state := FREE;
-    entry[e].pending := false;
+    entry[e].unresolved := 0;
     for c: chunk_t do
       memory[e][c].line := NO_LINE;
       memory[e][c].count := 0;
@@ -416,6 +439,7 @@ begin
     request_gap[s] := false;
   end;
   transfer_gap := 0;
+  phase := false;
   for a: age_t do
     undefine flight[a];
     flight[a].valid := false;
@@ -439,29 +463,28 @@ ruleset d: 0..STREAMS; release: 0..ENTRIES; admit: boolean;
         send0: boolean; send1: boolean; send2: boolean do
   rule "cycle"
     (d = STREAMS | can_decide(d)) &
-    (release != ENTRIES -> can_release(release) & transfer_gap = 0) &
+    (release != ENTRIES -> can_release(release) & transfer_gap = 0 & phase) &
     (d != STREAMS & release != ENTRIES -> !in_turn(d)) &
-    (d != STREAMS -> (in_turn(d) -> transfer_gap = 0)) &
+    (d != STREAMS -> (in_turn(d) -> transfer_gap = 0 & phase)) &
     (admit -> flight[0].valid) &
     (send0 -> can_send(0)) & (send1 -> can_send(1)) & (send2 -> can_send(2))
   ==>
   var send: array [stream_t] of boolean;
   var c: contribution_t;
+  var resolving: flight_r;
   begin
     accumulate();
 
     if transfer_gap > 0 then
       transfer_gap := transfer_gap - 1;
     end;
-    if flight[1].valid then
-      resolve();
-    end;
+    resolving := flight[1];
 
-    -- transfers age by one cycle, a lapsed one carries no beats
+    -- transfers age by one cycle, a lapsed or void one carries no beats
     for a := AGES-1 to 2 by -1 do
       flight[a] := flight[a-1];
     end;
-    if flight[2].valid & !flight[2].admitted then
+    if flight[2].valid & (!flight[2].admitted | flight[2].void) then
       undefine flight[2];
       flight[2].valid := false;
     end;
@@ -478,6 +501,10 @@ ruleset d: 0..STREAMS; release: 0..ENTRIES; admit: boolean;
     if release != ENTRIES then
       issue(RELEASE, release_stream(release), release, entry[release].next);
     end;
+    if resolving.valid then
+      resolve(resolving);
+    end;
+    phase := !phase;
 
     send[0] := send0;
     send[1] := send1;
