@@ -42,8 +42,8 @@ set crossing_inputs [get_ports {req_valid req_id req_entry req_line req_port req
 set_input_delay {*}$core -max $crossing $crossing_inputs
 set_input_delay {*}$core -min 0 $crossing_inputs
 
-# decisions, transfers and open count
-set crossing_outputs [get_ports {req_ack_* grant_valid grant_stream grant_id grant_entry release_valid release_stream release_entry ctl_open_count}]
+# decisions, transfers, void and open count
+set crossing_outputs [get_ports {req_ack_* grant_valid grant_stream grant_id grant_entry release_valid release_stream release_entry transfer_void ctl_open_count}]
 set_output_delay {*}$core -max $crossing $crossing_outputs
 set_output_delay {*}$core -min 0 $crossing_outputs
 

@@ -20,7 +20,7 @@ sdc = ["constraints/mayapple_slice.capture.sdc"]
 
 # port budgets from the top's floorplan, derived in the slice's own constraints
 [[timing.port]]
-name = ["req_*", "grant_*", "release_*", "ctl_*"]
+name = ["req_*", "grant_*", "release_*", "transfer_void", "ctl_*"]
 modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]

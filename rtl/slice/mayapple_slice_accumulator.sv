@@ -109,8 +109,8 @@ module mayapple_slice_accumulator (
   // partial sum source
   // passes of one chunk are an even number of cycles apart, so a result returns to stage A
   // from the sum register after two cycles, from the history after four, and from the
-  // memory after six or more. Each select is kept in one copy per lane and byte.
-  logic [31:0] select_first;
+  // memory after six or more
+  logic [7:0]  select_first;
   logic [31:0] select_sum;
   logic [31:0] select_history;
   logic [31:0] select_memory;
@@ -123,11 +123,19 @@ module mayapple_slice_accumulator (
   assign distance_two = middle_pass.valid & ({middle_pass.entry, middle_pass.chunk} == select_place);
   assign distance_four = history_valid & (history_place == select_place);
 
-  always_ff @(posedge clk) begin
-    select_first <= {32{select_pass_first}};
-    select_sum <= {32{!select_pass_first & distance_two}};
-    select_history <= {32{!select_pass_first & !distance_two & distance_four}};
-    select_memory <= {32{!select_pass_first & !distance_two & !distance_four}};
+  // one select flop per lane and byte, kept apart so that synthesis does not merge the copies
+  for (genvar c = 0; c < 32; c++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      select_sum[c] <= !select_pass_first & distance_two;
+      select_history[c] <= !select_pass_first & !distance_two & distance_four;
+      select_memory[c] <= !select_pass_first & !distance_two & !distance_four;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_select_first
+    (* keep *) always_ff @(posedge clk) begin
+      select_first[i] <= select_pass_first;
+    end
   end
 
   // addend source
@@ -179,7 +187,7 @@ module mayapple_slice_accumulator (
 
     mayapple_slice_lane u_lane (
       .clk            (clk),
-      .select_first   (select_first[4*i +: 4]),
+      .select_first   (select_first[i]),
       .select_sum     (select_sum[4*i +: 4]),
       .select_history (select_history[4*i +: 4]),
       .select_memory  (select_memory[4*i +: 4]),

@@ -1,6 +1,6 @@
 module mayapple_slice_lane (
   input  logic        clk,
-  input  logic [3:0]  select_first,
+  input  logic        select_first,
   input  logic [3:0]  select_sum,
   input  logic [3:0]  select_history,
   input  logic [3:0]  select_memory,
@@ -28,7 +28,7 @@ module mayapple_slice_lane (
                         | ({8{select_history[b]}} & history[1][8*b +: 8])
                         | ({8{select_memory[b]}} & memory_q[8*b +: 8]);
     end
-    partial[31] = partial[31] | select_first[3];
+    partial[31] = partial[31] | select_first;
   end
 
   mayapple_fp32_add u_add (

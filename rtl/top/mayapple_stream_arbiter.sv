@@ -53,11 +53,14 @@ module mayapple_stream_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      admit_select <= '0;
-    end else begin
-      admit_select <= {4{grant_select}};
+  // the copies are kept apart so that synthesis does not merge them
+  for (genvar q = 0; q < 4; q++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        admit_select[8*q +: 8] <= '0;
+      end else begin
+        admit_select[8*q +: 8] <= grant_select;
+      end
     end
   end
 
