@@ -373,12 +373,50 @@ split as follows.
 
 A flop behind a clock gate launches about 75 ps late, and clock uncertainty, setup and
 clock-to-output take about 160 ps more, so a stage has about 940 ps for logic, or about 16 cells
-at the 58 ps per cell of the worst path. The read stage needs about 14 cells (pick, merge and the
-search of the mask) and the decide stage about 13 (merge, checks, outcome and the write-back
-register). The decision loop of one entry at two-cycle spacing runs from the write-back register
-through the decide stage's merge into the next decision two cycles later, so it has a whole
-stage and closes with the decide stage. These figures are estimates from the report and must be
-shown by synthesis and sign-off timing of the changed RTL.
+at the 58 ps per cell of the worst path. The decision loop of one entry at two-cycle spacing runs
+from the write-back register through the decide stage's merge into the next decision two cycles
+later, so it has a whole stage and closes with the decide stage.
+
+The synthesized slice of this RTL, timed at SS with the flow's constraints, ideal clocks, no wires
+and LVT cells only, gives the worst slack per stage below (WNS -158.4 ps, 495 failing endpoints,
+TNS -33.8 ns). Every tracker path starts at the write-back register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Path
+     - Slack
+     - Endpoint
+   * - Hold to the queue pops (decide stage merge, grant conditions, hold, pop, queue count)
+     - -154.5 ps
+     - g_queue[1].u_queue.count[2]
+   * - Release select (merged ready of 32 entries, round robin, pointer)
+     - -141.3 ps
+     - u_tracker.release_pointer[3]
+   * - Release prepare (32-to-1 pick of the merged status, member search)
+     - -83.2 ps
+     - u_tracker.candidate_after[1]
+   * - Hold to the read stage registers
+     - -58.3 ps
+     - u_tracker.read_valid
+   * - Decide stage copy on a hold
+     - -55.2 ps
+     - u_tracker.decide_status[3]
+   * - Decide stage write-back
+     - -50.0 ps
+     - u_tracker.writeback_status[14]
+   * - Decide stage to the transfer register
+     - +68.7 ps
+     - u_tracker.transfer[0]
+   * - Table write
+     - +387.2 ps
+     - u_tracker.status_q[1]
+
+The hold, formed from the grant conditions alone, still reaches the queue pops through the
+decide stage's merge, and the release select still reads the merged status of all 32 entries.
+Both are open items of the tracker's timing. The worst path of the slice is the lanes' addend
+format select (u_accumulator.addend_wide, one flop driving 256 bits) into stage A at -158.4 ps.
 
 Lines and flushes
 -----------------
@@ -591,9 +629,18 @@ written at the end of the sum-register cycle, returns a result to every read iss
 more after that write. The operand selects are registered one-hot and kept in four copies per
 lane, one for each byte of the operand, because a single select flop per lane drove 32 bits and
 missed setup in slice-f (-25.3 ps from the distance-two select, -47.2 ps from a history select).
-The distance-two loop itself, from the sum register through the operand select into stage A,
-closed in slice-f with 19.0 ps to spare at SS, and stage B misses by 38.2 ps. The lanes may use
-SLVT cells to close these paths. The slice used 4.5% SLVT in slice-f, against 25%.
+Each copy stands in its own always_ff block with the keep attribute, because synthesis otherwise
+merges the copies back into one flop per lane.
+
+The synthesized slice of this RTL, timed at SS without wires and with LVT cells only, misses on
+the lanes as follows. The distance-two loop, from the sum register through the operand select
+into stage A, misses by 17.4 ps, a path from a select copy into stage A by 47.4 ps, and stage B,
+from the stage A register to the sum register, by 56.3 ps. Each of these paths is a ripple carry
+of MAJx2 cells (14 on the loop, 18 in stage B) in the significand adders. The fix is the flow's
+setup repair, which swaps the MAJx2, AO21x1 and OA21x2 cells of these chains to their SLVT
+variants (MAJx2_ASAP7_75t_SL and so on), within the 25% share of SLVT instances (4.5% in slice-f).
+Where the placed slice still misses after that, the significand sums are written as
+parallel-prefix adders. Either must be shown by sign-off timing of the placed slice.
 
 The last rank's results go to the result unit. A result beat goes straight to the slice's output
 register when the result queue is empty and is held in the queue otherwise.
@@ -1239,10 +1286,10 @@ Model checking
 Two Murphi models are checked with Rumur on four threads by ``make model``,
 outside CI. Each checks ownership (a buffer entry, staging slot or partial sum holds one
 contribution or line at a time), data, rank order and deadlock, as the liveness property that
-every line finishes. The ordering model also checks that a void transfer is parked, and the
-tracker model that an entry never has more than two unresolved transfers, that no grant is
-decided in the cycle in which an admission result of its entry becomes usable, and that the
-passes of one chunk are 2, 4, or 6 and more cycles apart.
+every line finishes. The tracker model also checks that an entry never has more than two
+unresolved transfers, that the passes of one chunk are never three cycles apart, and that every
+operand is the latest sum of its entry and chunk, and it covers a void transfer that was admitted
+and one that lapsed.
 
 .. list-table::
    :header-rows: 1
@@ -1256,18 +1303,21 @@ passes of one chunk are 2, 4, or 6 and more cycles apart.
      - The message level of the ordering protocol. Two slices and three streams, lines of three
        and two members that share stream 1, a flush of line 0 at any time and its FREE once the
        line's other contributions have been requested, lapse to park and the release bypass.
-     - Cycle timing, lane spacing, credits, buffer ids, ready, malformed beats, table writes and
-       every drop cause but FLUSHED
-     - 3,083,633 states, about 70 s, on the protocol before the void.
+     - Cycle timing, lane spacing, void transfers, request credits, buffer ids, ready, malformed
+       beats, table writes and every drop cause but FLUSHED
+     - 3,083,633 states, about 70 s
    * - Tracker model (``formal/tracker.m``)
-     - The cycle level of one slice with two entries and three streams. FP32 and BF16 lines, the
-       pick, read and decide stages with their hold, the write-back and resolution registers,
-       speculative issue with lapse and void, the release stages, the accumulator with the
-       partial-sum SRAM, the two-stage adder, the sum register and the history.
-     - Drops, flush, the group table, the result unit and the ingress. Each stream sends its
-       requests in one fixed order.
-     - 88,372 states, about 35 s, on the frozen pipeline of two stages. Not yet run with the
-       pipeline of this specification.
+     - The cycle level of one slice with two entries and three streams. FP32 and BF16 lines,
+       transfers on even cycles two and four cycles apart, the next port advanced at issue,
+       admission results two cycles after issue with any lapse, the void of the transfer issued
+       in the cycle of a lapse of its entry, admitted or lapsed, releases four cycles after the
+       previous transfer to their entry, the accumulator with the partial-sum SRAM, the two-stage
+       adder, the sum register and the history.
+     - The pick, read and decide stages, which it takes as one decision in the cycle of issue,
+       with their hold and merges. Drops, flush, the group table and its writes, the result unit
+       with its reserved space, and the ingress. Each stream sends its requests in one fixed
+       order.
+     - 53,944 states, about 21 s
 
 The decisions that the models forced are given in section Decisions.
 

@@ -870,3 +870,72 @@ Bench cases
      - ``latency_cycles`` at most 18 (FP32 15 or 16, BF16 17 or 18) and the worst order at most 13
        cycles above it. ``latency_simultaneous_cycles`` for the members of a line in one cycle,
        21 in FP32 and 29 in BF16 with four members.
+
+
+Findings of the review of the change
+====================================
+
+The review of the change found TC-1 to TC-10. The fixes below are in *Mayapple-NRE
+specification* and in the RTL. Bench runs are those of ``make bench`` and of sign-off's bench
+group at the slice level, and the model run is the tracker model in ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Finding
+     - Fix in the specification, or reason for none
+     - Covered by
+   * - TC-1
+     - Tracker, Transfers and admission: the next port is set back on a lapse only, and the
+       result of a void transfer never changes it, admitted or not.
+     - Tracker model: void admitted and void lapsed are covered, and the model with the void
+       setting the next port back fails (ranks added out of order). The bench's lapse-in-a-run
+       case is not yet in main.
+   * - TC-2
+     - Tracker, Pipeline: the read stage takes the mask, format, line and group from the decide
+       stage's request when that stage writes the line fields of the same entry.
+     - No run. The tracker model has no group table, and no bench run writes the table between
+       two members of one line.
+   * - TC-3
+     - Latency: uncontended means that the last contribution meets no other work of its own line
+       or of another line in the slice. Members in one cycle are contended and are reported as
+       ``latency_simultaneous_cycles`` (21 in FP32, 29 in BF16 for four members).
+     - Bench latency run: ``latency_cycles`` 18 (FP32 16, BF16 18). The simultaneous figure is
+       not yet reported by the bench.
+   * - TC-4
+     - Tracker: a flush overrides the write-back and resolution registers at the same edge.
+     - No directed run. The breach (M-2) and random runs, which flush, pass. The tracker model
+       has no flush.
+   * - TC-5
+     - Tracker: a request held in the read stage reads the table again every cycle, and one held
+       in the decide stage merges the write-back, resolution and flush inputs every cycle.
+     - No directed run. The bench's flush-in-a-run case is not yet in main.
+   * - TC-6
+     - Tracker: the release candidate keeps a merged copy of its entry and is issued only while
+       it shows the entry OPEN with the flush of that cycle merged. Lines and flushes: the flush
+       clears the next port.
+     - No directed run.
+   * - TC-7
+     - Lines and flushes: a lapse or void of a last member's transfer always returns its reserved
+       place in the result queue.
+     - No directed run. The tracker model leaves out the result unit.
+   * - TC-8
+     - Units and pipeline: the select copies are kept apart in synthesis, and the failing paths
+       are MAJx2 carry chains, to be repaired with SLVT variants or parallel-prefix adders.
+     - OpenSTA on the synthesized slice at SS without wires: loop -17.4 ps, select copy -47.4 ps,
+       stage B -56.3 ps. Not closed.
+   * - TC-9
+     - Contribution buffer: a longer stay fills the buffer, ready falls and the stream stalls
+       with no contribution lost.
+     - Bench workload run, BF16 phase under back-pressure (``bf16_line_cycles`` 4.000). The
+       full-buffer case is not yet in main.
+   * - TC-10
+     - Contribution buffer: the wait queue holds 89 bits in eight places per stream, 2,848
+       flops in the top.
+     - Synthesis of the top: 29,337 flops in all.
+
+Open items of the change: the top's synthesized cell count is over its limit, a request waiting
+for a credit in an ingress is not marked by a FREE (specification, section Tracker), the
+tracker's hold and release select miss setup in synthesis (specification, section Timing), and
+the ordering model has no void message yet.
