@@ -685,6 +685,16 @@ two rules, where the earliest and latest arrivals are taken over the registers o
 * At SS, the latest arrival of group g4 is at least 300 ps before the next shift edge reaches the
   earliest register of g0, so g4 lies at most 4.0 - 0.3 = 3.7 ns after g0.
 
+Each rule is checked as a setup check between the two registers would be. The later group's
+earliest register is taken early and the earlier group's latest register late, with the shift
+constraints' 5% OCV (derates of 0.95 and 1.05) and the Liberty's smaller and larger pin
+capacitances. The two clock paths share scan_clk up to tap g of the chain in the first rule and up
+to the scan_clk port in the second, and a shared cell or wire cannot be early on one path and late
+on the other. The late arrival less the early arrival at the last pin that the two paths share is
+therefore added back to the offset, as common-path pessimism removal does in STA. OCV thus counts
+on the late path of group g from tap g through its select and tree, and on the early path of group
+g + 1 from tap g through the step of the chain, its select and its tree.
+
 The taps are about 400 ps apart at FF. The 100 ps above the minimum covers 5% OCV on the step (20
 ps), the skew within a group and the granularity of one delay cell. In the ASAP7 Liberty a buffer's
 delay at SS is 1.75 to 2.0 times its delay at FF, so the step becomes about 700 to 800 ps at SS and
