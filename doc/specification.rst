@@ -695,8 +695,9 @@ therefore added back to the offset, as common-path pessimism removal does in STA
 on the late path of group g from tap g through its select and tree, and on the early path of group
 g + 1 from tap g through the step of the chain, its select and its tree.
 
-The taps are about 400 ps apart at FF. The 100 ps above the minimum covers 5% OCV on the step (20
-ps), the skew within a group and the granularity of one delay cell. In the ASAP7 Liberty a buffer's
+The taps are about 400 ps apart at FF. Of the 100 ps above the minimum, the step's early delay
+takes about 36 ps and the late less early insertion of the two groups beyond the tap about 30 ps,
+which leaves about 34 ps for the skew within a group at ten cells a tap. In the ASAP7 Liberty a buffer's
 delay at SS is 1.75 to 2.0 times its delay at FF, so the step becomes about 700 to 800 ps at SS and
 tap 4 lies 2.8 to 3.2 ns after tap 0. That leaves 0.5 to 0.9 ns of the 3.7 ns for the difference
 between the clock trees of g0 and g4. The number of delay cells per tap is a parameter of the delay

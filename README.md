@@ -43,7 +43,7 @@ target has not run yet.
 | hold at SS and FF, slice | slack >= 0 | -42.1 ps at SS (capture, scan_en into result registers), -29.3 ps at FF (scan paths), sign-off | slice-f, `make signoff` on 78514af |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps) | top-g, `make signoff` on 193d936 |
 | hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
-| shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 41.4 ps at FF (top group to slice 0's) and 141.9 ps at SS (slice 2's to slice 3's); the groups' own arrivals spread 170 to 393 ps at FF and 234 to 772 ps at SS | top-g, stagger in `make signoff` on 193d936 |
+| shift groups apart | at least 300 ps at SS and FF | missed at FF: smallest offset 41.4 ps (top group to slice 0's), 249.3 to 253.7 ps between slices; met at SS (smallest margin +29.2 ps, slice 3's to the next top edge); spreads beyond each group's tap 124 to 125 ps (slices) and 170.5 ps (top) at FF, 169 to 172 ps and 234.0 ps at SS | top-g, stagger check of f08438a on the sign-off outputs of 193d936 |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 5.97% (6,484 HB4xp67), final-shares on the routed databases | slice-f, top-g |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-f, top-g |
 | static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW), in slice-e and slice-f; top 7.57% on VDD and 6.29% on VSS, missed (functional workload, 228.88 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-f, top-g, `make signoff` on 193d936 (shift workload on 0ea3324) |
@@ -97,11 +97,11 @@ Open, each in signoff/pending, runs/ or below:
 - Own checks on the routed levels (top-g and slice-f, `make signoff` on 193d936). Flat timing
   fails in every mode: setup -520.5 ps in func and -4,143.4 ps in capture at SS; hold -131.9 ps
   at SS and -108.0 ps at FF in func, worse than the top's own run; the worst path at SS ends on
-  a register inside slice 1, which the top's run sees only through the slice's timing view. The stagger script fails at both corners (smallest offset
-  41.4 ps at FF and 141.9 ps at SS, against 300 ps). With the groups' own spreads as the script
-  measures them, no number of delay cells a tap meets both stagger rules; the script also
-  derates the part of the delay chain that two groups share, which the specification's margin
-  does not, and that pessimism is not measured yet (runs/sixth-pass.rst). The shares and the
+  a register inside slice 1, which the top's run sees only through the slice's timing view. The stagger script failed at both corners (smallest offset
+  41.4 ps at FF and 141.9 ps at SS, against 300 ps), with the delay chain that two groups share
+  derated on both sides (runs/sixth-pass.rst). With that part given back, the check passes at SS
+  and still fails at FF, and ten cells a tap can meet both rules only once the top's scan_clk
+  path and the trees are rebuilt (run record *Stagger offsets and the groups' own spread*). The shares and the
   outline pass.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
   run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
