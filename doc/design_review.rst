@@ -5,7 +5,10 @@ Mayapple-NRE design review
 The plan was reviewed before design work and again in a second review, each time from the
 requirements and the plan alone, and only faults shown by a failing case were reported. Rows DR-1 to
 DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each of these cases held
-for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. The fix named is the
+for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. Rows TC-1 to TC-10 come from the
+review of the throughput change (*Mayapple-NRE throughput change*, section Findings of the review of
+the change), made from the requirements, the specification and the change alone, and their last
+column gives the runs on commit c663f96. The fix named is the
 one now in the specification. A later change of the architecture gets the same review. The last
 column gives what the covering runs showed at RTL freeze: the bench and model results come from
 signoff's bench, coverage and mutant checks on commit ef04c92, and the flow results from the first
@@ -223,3 +226,82 @@ produce.
        more contributions of the flushed line.
      - ordering model, and the breach run with +known_miss=m2
      - Pass (make model and make bench on the fix, commits ba5027c and 205e934)
+   * - TC-1
+     - A void transfer after a lapse set the next port back to its own port in one section and left
+       it at the lapsed port in another. With the first reading a lapsed member stayed in staging
+       and the line summed without it.
+     - high
+     - The result of a void transfer never changes the next port, admitted or not.
+     - tracker model
+     - Pass. The model with the void setting the next port back fails.
+   * - TC-2
+     - The decide stage opens an entry while the next member of the line is in the read stage. A
+       table write between the two members' table reads gave the later member another mask, so the
+       line never finished or left a member out.
+     - high
+     - The read stage takes mask, format, line and group from the decide stage's request when that
+       stage writes the same entry.
+     - no run yet
+     - Open: no bench run writes the table between two members of one line, and the tracker model
+       has no table.
+   * - TC-3
+     - Members arriving in the same cycle met the plan's definition of uncontended and took 19 to
+       29 cycles.
+     - high
+     - Uncontended means that the last contribution meets no other work of its own line or of
+       another line in the slice. Simultaneous arrival is reported as its own figure.
+     - latency run
+     - latency_cycles 18 (FP32 16, BF16 18). latency_simultaneous_cycles is not reported yet.
+   * - TC-4
+     - A flush and the decide stage's write-back land on one edge. With the write-back winning the
+       entry stayed OPEN with a dropped last member.
+     - medium
+     - A flush overrides the write-back and resolution registers at the same edge.
+     - no directed run
+     - Open. The breach and random runs, which flush, pass.
+   * - TC-5
+     - A request held in the read stage while a flush arrived was decided on a stale copy and wrote
+       a parked record into the FLUSHED entry.
+     - medium
+     - A request held in the read stage reads the entry again each cycle, and one held in the
+       decide stage merges write-back, resolution and flush each cycle.
+     - no directed run
+     - Open.
+   * - TC-6
+     - A release decided in the cycle of a flush could issue, free the FLUSHED entry and send a
+       result.
+     - medium
+     - A release issues only while its merged copy shows the entry OPEN, and the flush clears the
+       next port.
+     - no directed run
+     - Open.
+   * - TC-7
+     - A lapse or void of a last member's transfer on a FLUSHED entry kept its result place, and
+       after two every last member waited forever.
+     - medium
+     - A lapse or void of a last member's transfer always returns its reserved place.
+     - no directed run
+     - Open. The tracker model leaves out the result unit.
+   * - TC-8
+     - The forwarding loop was not shown to close at SS, and stage B missed setup by 38.2 ps on
+       slice-f.
+     - low
+     - The select copies are kept apart in synthesis. The carry chains are to be repaired with SLVT
+       cells or parallel-prefix adders.
+     - OpenSTA on the synthesized slice at SS, no wires
+     - Open: loop -17.4 ps, select copy -47.4 ps, stage B -56.3 ps.
+   * - TC-9
+     - A transfer that lapses late in a back-to-back run keeps a contribution 16 to 17 cycles,
+       which needs nine buffer entries.
+     - low
+     - A longer stay fills the buffer, ready falls and the stream stalls with no contribution lost.
+     - workload run
+     - BF16 phase under back-pressure passes (bf16_line_cycles 4.000). No directed full-buffer case
+       yet.
+   * - TC-10
+     - The flop count of the buffer change left out the request fields of contributions that wait
+       for a credit.
+     - low
+     - The wait queue holds 89 bits in eight places per stream, 2,848 flops at the top.
+     - top synthesis
+     - 29,337 flops. The top's cell count is over its limit.
