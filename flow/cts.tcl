@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-set late_tolerance 30e-12
+set late_tolerance 10e-12
 
 # the top's tree is built, balanced and repaired for setup with the slow
 # corner alone: with the fast one loaded too, its AXI clock, generated at
@@ -361,6 +361,45 @@ foreach depth [lsort -integer [dict keys $depths]] {
     if {$inserted == 0} {
       break
     }
+  }
+}
+
+# the feed from each clock select to its slice's clock pin runs up to about
+# 370 um down the crossbar channel with one sink, which the tree builder
+# skips, so it gets a repeater every 60 um along the way
+if {$level eq "mayapple"} {
+  set repeater_spacing 60.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mayapple_slice"} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [[$inst findITerm clk] getAvgXY] found x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {int($length / $repeater_spacing)}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set net [add_clock_buffer $block $net $clock_branch_buffer]
+      set fraction [expr {double($index) / ($count + 1)}]
+      set buffer [lindex [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+      }] 0]
+      $buffer setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    }
+    puts [format "%s/clk: %d repeaters on %.1f um" [$inst getName] $count $length]
   }
 }
 

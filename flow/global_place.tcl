@@ -4,6 +4,73 @@ load_stage $build_dir/4_scan.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+
+# the clock and test unit stands in the top row, in chain order from the
+# scan_clk pin eastwards: clock select 0 at the pin, then each tap's ten
+# delay cells followed by the select that the tap feeds. Every tap then
+# reaches its select over one short wire, and the placer can't spread the
+# chain over the channels.
+set chain_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_test.u_delay_chain.*} [$inst getName]]} {
+    incr chain_cells
+  }
+}
+if {$chain_cells > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set top_row ""
+  foreach row [$block getRows] {
+    if {$top_row eq "" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+      set top_row $row
+    }
+  }
+  set row_box [$top_row getBBox]
+  set site_width [[$top_row getSite] getWidth]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set order {}
+  for {set group 0} {$group < 5} {incr group} {
+    foreach part {u_mux u_shift u_shift_n} {
+      lappend order "u_clock_test.u_clock_select$group.$part"
+    }
+    if {$group < 4} {
+      for {set cell [expr {10 * $group}]} {$cell < 10 * $group + 10} {incr cell} {
+        lappend order "u_clock_test.u_delay_chain.g_cell\\\[$cell\\\].u_delay"
+      }
+    }
+  }
+  if {$chain_cells != 40} {
+    error "$chain_cells delay chain cells, where the unit is placed for 40"
+  }
+  set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  set x [expr {[$row_box xMin] + (([$pin_box xMin] - [$row_box xMin]) / $site_width) * $site_width}]
+  foreach name $order {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no cell $name in the clock and test unit"
+    }
+    set width [[$inst getMaster] getWidth]
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval from to
+      if {$x < $to && $x + $width > $from} {
+        set x [expr {[$row_box xMin] + (($to - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      }
+    }
+    $inst setOrient [$top_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+  }
+  puts [format "clock and test unit: %d cells in the top row from x %.2f to %.2f um" [llength $order] \
+    [expr {[$pin_box xMin] / double($dbu)}] [expr {$x / double($dbu)}]]
+}
+
 set placement_modes -timing_driven
 if {$routability_driven} {
   lappend placement_modes -routability_driven
