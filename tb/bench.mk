@@ -1,6 +1,7 @@
 BENCH_DIR := build/tb
 BENCH_BIN := $(BENCH_DIR)/obj/bench
 BENCH_PERIOD := 1.176
+BENCH_JOBS ?= 4
 BENCH_KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 BENCH_DESIGN = $(sort $(wildcard sim/*.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
@@ -18,7 +19,7 @@ BENCH_MISSES := +test=breach,+known_miss=m2
 $(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_SOURCES) tb/bench.mk
 	@test -n "$(BENCH_KIT_MODELS)" || { echo "no ASAP7 cell models under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--top-module mayapple_tb --Mdir $(BENCH_DIR)/obj -o bench \
 		$(BENCH_DESIGN) $(BENCH_KIT_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep -m 5 "%Error" $(BENCH_DIR)/build.log; exit 1; }

@@ -456,7 +456,11 @@ module mayapple_tb;
   // clock, held low while stopped
   real half_period = 0.588;
   bit clock_stopped = 0;
+  bit mode_test = 0;
+  bit mode_shift = 0;
 
+  // The mode pins are driven from this process too, because Verilator does not carry a write of them from a
+  // class task into the clock selects, which then never pass scan_clk.
   initial begin
     clk = 0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -465,6 +469,8 @@ module mayapple_tb;
     forever begin
       #(half_period);
       clk = clock_stopped ? 1'b0 : ~clk;
+      test_mode = mode_test;
+      scan_en = mode_shift;
     end
   end
 
@@ -666,9 +672,11 @@ module mayapple_tb;
   // Class methods are not inlined by Verilator, so the bench's steps are kept in one.
   class steps;
 
+    // An odd multiplier keeps the tags distinct and spreads them over every bit of the line address, which a
+    // plain count would leave at zero in the upper bits.
     static function automatic logic [26:0] fresh_tag();
       next_tag++;
-      return next_tag;
+      return next_tag * 27'h2C3_A5E7;
     endfunction
 
     static function automatic logic [31:0] random_fp32();
@@ -2301,8 +2309,8 @@ module mayapple_tb;
         clock_stopped = 1;
       end
       #12.0;
-      test_mode = test;
-      scan_en = shift;
+      mode_test = test;
+      mode_shift = shift;
       #4.0;
       half_period = half;
       clock_stopped = !run;
@@ -2402,6 +2410,48 @@ module mayapple_tb;
       check_drops("after capture");
     endtask
 
+    // A beat 0 taken in the last cycle of capture has its table read made in capture, so the word is zero and
+    // the contribution is dropped with cause DISABLED, although the word reaches the ingress after the change to
+    // func mode. The wrapper then shows what its macro read last. Each ingress therefore reads a zero word last in
+    // func mode, because the macro's word from a read in func mode would reach the line in place of the zero.
+    static task automatic capture_edge_lines();
+      logic [33:0] lines [STREAMS];
+      table_shadow[53] = '0;
+      table_shadow[54] = group_word(ports_mask(6, 19), FP32);
+      program_groups(53, 2);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        send_breach(stream, 6, 53, line_for(stream, 18, fresh_tag()), DISABLED);
+      end
+      change_mode(1, 0, 2.0);
+      wait_cycles(4);
+
+      // beat 0 in the cycle before the clock stops, beat 1 after the change
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (!contrib_ready[stream]) begin
+          fail($sformatf("stream %0d not ready in capture", stream));
+        end
+        lines[stream] = line_for(stream, 19, fresh_tag());
+        contrib_valid[stream] = 1;
+        contrib_data[stream] = {8{random32()}};
+        contrib_port[stream] = 5'd6;
+        contrib_group[stream] = 6'd54;
+        contrib_addr[stream] = {lines[stream], 6'd0};
+        contrib_last[stream] = 0;
+        pushed_beats[stream]++;
+      end
+      @(negedge clk);
+      change_mode(0, 0, period_ns / 2.0);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        push_beat(stream, {8{random32()}}, 6, 54, {lines[stream], 6'd32}, 1'b1, 0);
+        expect_drop(DISABLED);
+        dropped_lines[line_key(lines[stream])] = DISABLED;
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+      check_open_lines("after a beat 0 in the last cycle of capture", '{0, 0, 0, 0});
+      check_drops("after a beat 0 in the last cycle of capture");
+    endtask
+
     // capture and shift: SRAM outputs held at zero and writes blocked while test_mode is 1
     static task automatic run_test_modes();
       line_plan_t plan;
@@ -2414,6 +2464,7 @@ module mayapple_tb;
       change_mode(0, 0, period_ns / 2.0);
       axi_expect(12'(8 * 9), kept, "table word after a write in capture mode");
       capture_lines();
+      capture_edge_lines();
 
       change_mode(1, 1, period_ns / 2.0, 0);
       for (int shift = 0; shift < 16; shift++) begin
@@ -2438,6 +2489,9 @@ module mayapple_tb;
     // shift workload: alternating data into all forty chains with clk held low, then a line after core reset
     static task automatic run_shift();
       line_plan_t plan;
+      logic [33:0] lines [STREAMS];
+      bit chains;
+      bit first;
       real shift_period;
       real start_ns;
       shift_period = 4.0;
@@ -2455,23 +2509,61 @@ module mayapple_tb;
 
       change_mode(1, 1, period_ns / 2.0, 0);
       start_ns = $realtime;
+      chains = 0;
       for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
         scan_in = {40{shift[0]}};
         #(shift_period / 2.0);
         scan_clk = 1;
         #(shift_period / 2.0);
         scan_clk = 0;
+        chains |= (scan_out != '0);
       end
       $display("FIGURE shift_start_ns %0.3f", start_ns);
       $display("FIGURE shift_end_ns %0.3f", $realtime);
       $display("FIGURE shift_cycles %0d", SHIFT_CYCLES);
 
-      // The flops hold chain data after shift, as after power-up, so the ports are judged only from the reset on.
+      // Without stitched chains (RTL and the synthesized netlist, where scan_out stays 0) every group runs its
+      // own logic on its tap of the delay chain. A lone last beat on stream 0 is then counted as malformed by the
+      // top, and one contribution to each slice is dropped by that slice as disabled, since the table reads zero.
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        lines[stream] = line_for(stream, 18, fresh_tag());
+      end
+      for (int shift = 0; shift < 64; shift++) begin
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          first = (shift == 4 * stream);
+          contrib_valid[stream] = first || shift == 4 * stream + 1 || (stream == 0 && shift == 30);
+          contrib_data[stream] = {8{random32()}};
+          contrib_port[stream] = 5'(stream);
+          contrib_group[stream] = 6'd26;
+          contrib_addr[stream] = {lines[stream], first ? 6'd0 : 6'd32};
+          contrib_last[stream] = !first;
+        end
+        scan_in = {40{shift[0]}};
+        #(shift_period / 2.0);
+        scan_clk = 1;
+        #(shift_period / 2.0);
+        scan_clk = 0;
+        chains |= (scan_out != '0);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        contrib_valid[stream] = 0;
+      end
+      if (!chains) begin
+        change_mode(0, 0, period_ns / 2.0);
+        axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 32'd1, "DROP_COUNT[MALFORMED] after a lone beat in shift");
+        axi_expect(DROP_COUNT + 12'(4 * DISABLED), 32'd4, "DROP_COUNT[DISABLED] after a contribution to each slice in shift");
+        axi_expect(STATUS, 32'(1 << MALFORMED | 1 << DISABLED), "STATUS after the drops in shift");
+      end
+
+      // With stitched chains the flops hold chain data after shift, as after power-up, so the ports are judged
+      // only from the reset on.
       rst_n = 0;
       axi_rst_n = 0;
       reset_seen = 0;
       axi_reset_seen = 0;
-      change_mode(0, 0, period_ns / 2.0);
+      if (chains) begin
+        change_mode(0, 0, period_ns / 2.0);
+      end
       start_up();
       forget_lines();
       forget_drops();
