@@ -8,7 +8,8 @@ BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
 
 # one run per word, with commas between plusargs
 BENCH_RUNS := +test=workload +test=latency +test=order +test=forward +test=resets +test=table \
-	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift
+	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift \
+	+test=back_to_back,+format=fp32 +test=back_to_back,+format=bf16
 
 # known misses, left out of the runs above: a FREE while a late member of the flushed line waits in the
 # slice's request queue (M-2)

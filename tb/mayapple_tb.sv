@@ -1203,11 +1203,6 @@ module mayapple_tb;
                                          output real start_ns, output real end_ns);
       line_plan_t plans [$];
       line_plan_t plan;
-      real ratio;
-      int total;
-      int first;
-      int last;
-      int added;
       for (int slice = 0; slice < SLICES; slice++) begin
         finish_cycle[slice].delete();
         finish_time[slice].delete();
@@ -1232,16 +1227,26 @@ module mayapple_tb;
       end
       drain(40 * count);
       record_finish = 0;
+      cycles_per_contribution = steady_line_cycles($sformatf("workload %s", (format == BF16) ? "BF16" : "FP32"), 16,
+                                                   start_ns, end_ns);
+    endtask
 
-      // A line cycle figure is the number of cycles between two results of one slice divided by the
-      // contributions added in between, from the first quarter to the last eighth of the phase.
+    // A line cycle figure is the number of cycles between two results of one slice divided by the
+    // contributions added in between, from the first quarter to the last eighth of the phase.
+    static function automatic real steady_line_cycles(string what, int least, output real start_ns, output real end_ns);
+      real cycles_per_contribution;
+      real ratio;
+      int total;
+      int first;
+      int last;
+      int added;
       cycles_per_contribution = 0.0;
       start_ns = 0.0;
       end_ns = 1.0e12;
       for (int slice = 0; slice < SLICES; slice++) begin
         total = finish_cycle[slice].size();
-        if (total < 16) begin
-          fail($sformatf("workload: slice %0d finished only %0d lines", slice, total));
+        if (total < least) begin
+          fail($sformatf("%s: slice %0d finished only %0d lines", what, slice, total));
           continue;
         end
         first = total / 4;
@@ -1254,10 +1259,11 @@ module mayapple_tb;
         cycles_per_contribution = (ratio > cycles_per_contribution) ? ratio : cycles_per_contribution;
         start_ns = (finish_time[slice][first] > start_ns) ? finish_time[slice][first] : start_ns;
         end_ns = (finish_time[slice][last] < end_ns) ? finish_time[slice][last] : end_ns;
-        $display("workload %s slice %0d: %0d contributions in %0d cycles", (format == BF16) ? "BF16" : "FP32", slice,
-                 added, finish_cycle[slice][last] - finish_cycle[slice][first]);
+        $display("%s slice %0d: %0d contributions in %0d cycles", what, slice, added,
+                 finish_cycle[slice][last] - finish_cycle[slice][first]);
       end
-    endtask
+      return cycles_per_contribution;
+    endfunction
 
     static task automatic run_workload();
       real fp32_cycles;
@@ -2584,6 +2590,105 @@ module mayapple_tb;
       check_idle_registers("after the lines that follow shift");
     endtask
 
+    // Back to back: the members of a line arrive one every d cycles (d = 2 to 6), rank r on stream r, so that
+    // each chunk would return to the adder d cycles after its previous pass if the slice took them as they come.
+    // Alone, a line shows the spacing of transfers to its entry as the delay of its last member beyond that of
+    // a member arriving in turn with the others long added. In a sustained phase, line i starts d * i cycles
+    // in, on slice i % 4, so every slice takes one line's members back to back and then the next line's.
+    static task automatic run_back_to_back();
+      string name;
+      bit format;
+      int group;
+      int lines;
+      real alone;
+      real delayed;
+      real spacing [7];
+      real line_cycles [7];
+      real start_ns;
+      real end_ns;
+      line_plan_t plan;
+      line_plan_t plans [$];
+      name = "fp32";
+      if ($value$plusargs("format=%s", name)) begin
+      end
+      if (name != "fp32" && name != "bf16") begin
+        fail($sformatf("back_to_back: format %s, expected fp32 or bf16", name));
+        return;
+      end
+      format = (name == "bf16") ? BF16 : FP32;
+      group = 42;
+      table_shadow[group] = group_word(ports_mask(3, 11, 20, 28), format);
+      program_groups(group, 1);
+
+      // Both are taken at two cycle parities, since transfers are issued on alternate cycles only.
+      alone = 0.0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          plan = plan_line(slice, 1, group);
+          expect_plan(plan);
+          for (int rank = 0; rank < plan.members - 1; rank++) begin
+            send_alone(plan, rank, rank);
+          end
+          hold_streams();
+          void'(push_at(plan, plan.members - 1, plan.members - 1, parity));
+          release_streams();
+          drain();
+          alone += real'(last_finish_cycle[slice] - accept_cycle[plan.members - 1]) / real'(2 * SLICES);
+        end
+      end
+      for (int distance = 2; distance <= 6; distance++) begin
+        delayed = 0.0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            plan = plan_line(slice, 2 + parity, group);
+            expect_plan(plan);
+            wait_streams_idle();
+            hold_streams();
+            for (int rank = 0; rank < plan.members; rank++) begin
+              void'(push_at(plan, rank, rank, parity + distance * rank));
+            end
+            release_streams();
+            drain();
+            delayed += real'(last_finish_cycle[slice] - accept_cycle[plan.members - 1]) / real'(2 * SLICES);
+          end
+        end
+        spacing[distance] = real'(distance) + (delayed - alone) / 3.0;
+        $display("back_to_back %s: members %0d cycles apart, last member %0.2f cycles against %0.2f in turn, spacing %0.2f cycles",
+                 name, distance, delayed, alone, spacing[distance]);
+      end
+
+      // sustained
+      for (int distance = 2; distance <= 6; distance++) begin
+        lines = (distance == 2) ? 4 * ENTRIES : SLICES * 8;
+        plans.delete();
+        for (int slice = 0; slice < SLICES; slice++) begin
+          finish_cycle[slice].delete();
+          finish_time[slice].delete();
+          finish_members[slice].delete();
+        end
+        record_finish = 1;
+        wait_streams_idle();
+        hold_streams();
+        for (int index = 0; index < lines; index++) begin
+          plan = plan_line(index % SLICES, index / SLICES, group);
+          expect_plan(plan);
+          for (int rank = 0; rank < plan.members; rank++) begin
+            void'(push_at(plan, rank, rank, distance * (index + rank)));
+          end
+        end
+        release_streams();
+        drain(40 * lines);
+        record_finish = 0;
+        line_cycles[distance] = steady_line_cycles($sformatf("back_to_back %s at %0d cycles", name, distance), 8,
+                                                   start_ns, end_ns);
+        $display("back_to_back %s: lines started %0d cycles apart, %0.3f cycles per contribution", name, distance,
+                 line_cycles[distance]);
+      end
+      check_idle_registers("after the back-to-back lines");
+      $display("FIGURE back_to_back_%s_spacing_cycles %0.2f", name, spacing[2]);
+      $display("FIGURE back_to_back_%s_line_cycles %0.3f", name, line_cycles[2]);
+    endtask
+
     // BF16 rounding corners on every slice and lane: 1 + 2^-8 + 2^-(23-k) sets the round bit and sticky bit k
     // (k = 0 to 14) of the FP32 sum, and 1 + 2^-8 and 1 + 2^-7 + 2^-8 are ties to even and to odd
     static task automatic rounding_lines();
@@ -2788,6 +2893,7 @@ module mayapple_tb;
       "vectors": steps::run_vectors();
       "random": steps::run_random();
       "shift": steps::run_shift();
+      "back_to_back": steps::run_back_to_back();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
