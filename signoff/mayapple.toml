@@ -67,6 +67,12 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "both resets assert asynchronously and are released through a two-flop synchronizer in their own clock domain"
 
+# design.json holds the bench's limit of twelve runs
+[[extra_bench]]
+top = "mayapple_tb"
+files = ["tb/mayapple_bench_pkg.sv", "tb/mayapple_tb.sv"]
+plusargs = ["+test=back_to_back +format=fp32", "+test=back_to_back +format=bf16"]
+
 [[mutants.keep]]
 module = "mayapple_delay_chain"
 reason = "its cell delays are its function, which zero-delay simulation of the RTL cannot show, and it clocks only the shift mode"

@@ -56,6 +56,14 @@ what = "constant_output"
 names = ["result_addr[0]", "result_addr[1]", "result_addr[2]", "result_addr[3]", "result_addr[4]"]
 reason = "result beats are 32-byte aligned, so the low five bits of their byte address are zero"
 
+# designs/mayapple_slice.json holds the bench's limit of twelve runs
+[[extra_bench]]
+top = "mayapple_tb"
+files = ["rtl/common/mayapple_clock_*.sv", "rtl/common/mayapple_delay_chain.sv", "rtl/common/mayapple_reset_sync.sv",
+         "rtl/common/mayapple_staging_ram.sv", "rtl/common/mayapple_table_ram.sv", "rtl/top/*.sv",
+         "tb/mayapple_bench_pkg.sv", "tb/mayapple_tb.sv"]
+plusargs = ["+test=back_to_back +format=fp32", "+test=back_to_back +format=bf16"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
