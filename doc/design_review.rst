@@ -33,8 +33,11 @@ produce.
      - Adder results stay with their {entry, chunk} in a history until the partial-sum SRAM
        returns them, and each operand takes the youngest match for every distance from two cycles
        to the write-to-read delay.
-     - tracker model, forward run (contributions 0 to 8 cycles apart in both formats)
+     - tracker model, forward run (contributions 0 to 8 cycles apart in both formats), back-to-back
+       runs (members 2 to 6 cycles apart in both formats)
      - Pass. Note that the distance-two select is never used, because transfers to one entry are at least three cycles apart.
+       The back-to-back runs measure four, since transfers fall on alternate cycles, and reach
+       the select once two cycles are allowed.
    * - DR-2
      - All members of a line arrive in one cycle. Rank 1 is parked and released at once, and its
        release read takes the staging port ahead of its own park write and reads a stale word.

@@ -46,20 +46,20 @@ target has not run yet.
 | shift groups apart | at least 300 ps at SS and FF | missed: smallest offset 41.4 ps at FF (top group to slice 0's) and 141.9 ps at SS (slice 2's to slice 3's); the groups' own arrivals spread 170 to 393 ps at FF and 234 to 772 ps at SS | top-g, stagger in `make signoff` on 193d936 |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 5.97% (6,484 HB4xp67), final-shares on the routed databases | slice-f, top-g |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-f, top-g |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW), in slice-e and slice-f; top 7.57% on VDD and 6.29% on VSS, missed (functional workload, 228.88 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-f, top-g, `make signoff` on 193d936 (shift workload on 0ea3324) |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW, taken with the slice's clock at rest, so too low; runs/bench-survivors.rst), in slice-e and slice-f; top 7.57% on VDD and 6.29% on VSS, missed (functional workload, 228.88 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-f, top-g, `make signoff` on 193d936 (shift workload on 0ea3324) |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
 | top cells | planned 34,000, at most 1.5 x in synthesis | 47,418 synthesized without buffers and ties (signoff size check passes) | top-b |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
 | slice utilization | 54% | 54.5% at the scan stage | slice-d |
 | mutants, top | 85% of 30 | 25 of 30 (83.3%), control 19 of 20 | `.ci/run` on 3fd35ab |
-| mutants, slice | 85% of 30 | 29 of 30, control 17 of 20 | `.ci/run` on 3fd35ab |
+| mutants, slice | 85% of 30 | 30 of 30, control 17 of 20 | signoff function check, runs/bench-survivors.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `.ci/run` on 3fd35ab |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`),
-the reference model and its self-test, the RTL of both levels (frozen), twelve bench runs with
-100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
+the reference model and its self-test, the RTL of both levels (frozen), fourteen bench runs (twelve
+in design.json and two back-to-back runs as an extra bench) with 100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
 flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to fail on a broken
@@ -104,7 +104,7 @@ Open, each in signoff/pending, runs/ or below:
   does not, and that pessimism is not measured yet (runs/sixth-pass.rst). The shares and the
   outline pass.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
-  run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
+  run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW, taken with its clock at rest.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
   north edge as planned. A trial that moved it there and blocked the channels was dropped
   (runs/third-pass.rst).
