@@ -2416,10 +2416,9 @@ module mayapple_tb;
       check_drops("after capture");
     endtask
 
-    // A beat 0 taken in the last cycle of capture has its table read made in capture, so the word is zero and
-    // the contribution is dropped with cause DISABLED, although the word reaches the ingress after the change to
-    // func mode. The wrapper then shows what its macro read last. Each ingress therefore reads a zero word last in
-    // func mode, because the macro's word from a read in func mode would reach the line in place of the zero.
+    // A beat 0 taken in the last cycle of capture has its table read made in capture, where the table reads zero,
+    // so the contribution is dropped with cause DISABLED although the word reaches the ingress in func mode. The
+    // wrapper passes its macro's last word once test_mode falls, so every ingress reads a zero word last before.
     static task automatic capture_edge_lines();
       logic [33:0] lines [STREAMS];
       table_shadow[53] = '0;
@@ -2470,8 +2469,8 @@ module mayapple_tb;
       change_mode(0, 0, period_ns / 2.0);
       axi_expect(12'(8 * 9), kept, "table word after a write in capture mode");
       capture_lines();
-      capture_edge_lines();
 
+      // Flops with stitched chains hold chain data after shift, so the ports are judged only from the reset on.
       change_mode(1, 1, period_ns / 2.0, 0);
       for (int shift = 0; shift < 16; shift++) begin
         scan_in = {random32(), 8'(random32())};
@@ -2480,8 +2479,13 @@ module mayapple_tb;
         #2.0;
         scan_clk = 0;
       end
+      rst_n = 0;
+      axi_rst_n = 0;
+      reset_seen = 0;
+      axi_reset_seen = 0;
       change_mode(0, 0, period_ns / 2.0);
       start_up();
+      forget_lines();
       forget_drops();
       axi_expect(12'(8 * 9), kept, "table word after shift");
       plan = plan_line(1, 1, 2);
@@ -2490,6 +2494,7 @@ module mayapple_tb;
         push_rank(plan, rank, rank);
       end
       drain();
+      capture_edge_lines();
     endtask
 
     // shift workload: alternating data into all forty chains with clk held low, then a line after core reset
@@ -2607,7 +2612,6 @@ module mayapple_tb;
       real start_ns;
       real end_ns;
       line_plan_t plan;
-      line_plan_t plans [$];
       name = "fp32";
       if ($value$plusargs("format=%s", name)) begin
       end
@@ -2620,7 +2624,7 @@ module mayapple_tb;
       table_shadow[group] = group_word(ports_mask(3, 11, 20, 28), format);
       program_groups(group, 1);
 
-      // Both are taken at two cycle parities, since transfers are issued on alternate cycles only.
+      // in turn with the earlier members long added, at both cycle parities since transfers fall on alternate cycles
       alone = 0.0;
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int parity = 0; parity < 2; parity++) begin
@@ -2636,6 +2640,7 @@ module mayapple_tb;
           alone += real'(last_finish_cycle[slice] - accept_cycle[plan.members - 1]) / real'(2 * SLICES);
         end
       end
+      // one line at a time
       for (int distance = 2; distance <= 6; distance++) begin
         delayed = 0.0;
         for (int slice = 0; slice < SLICES; slice++) begin
@@ -2660,7 +2665,6 @@ module mayapple_tb;
       // sustained
       for (int distance = 2; distance <= 6; distance++) begin
         lines = (distance == 2) ? 4 * ENTRIES : SLICES * 8;
-        plans.delete();
         for (int slice = 0; slice < SLICES; slice++) begin
           finish_cycle[slice].delete();
           finish_time[slice].delete();
