@@ -77,6 +77,14 @@ check at the level of the survivor.
        members are unchanged, and the specification leaves this timing free, so no bench case
        can be written from it.
 
+The top's proofs of survivors 2 and 6 were stopped by the command's 15-minute time-out in the
+Yosys step that prepares them, which the slice's proof finishes in 313 s at a peak of 10.2 GB; the
+top's design is 4.3 times larger. A patience of 3 (45 minutes) is estimated to let that step end
+and survivor 6 be proved, since its registers correspond and the rest is combinational. Survivor 2
+needs the invariant that pending implies OPEN, which register correspondence does not find, so its
+proof may stay undecided at any patience. The setting is not made, because CI's function check
+would then wait up to 45 minutes for the top's proofs, each estimated at 40 GB.
+
 Survivor 1 of the top, bit 16 of the distance-two forwarding select, is left for the back-to-back
 runs, which offer members two cycles apart and will reach that select once transfers to one entry
 may be two cycles apart.
@@ -145,9 +153,16 @@ bench had ended), because its two proofs start at once and each grows past 10 GB
 mutant figure therefore rests on the patched copies above: the two mutants that the bench now
 catches, with survivor 1 and the two equivalent survivors left, give 27 of 30.
 
-Not run: gatesim with the changed bench (its shift run judges the drops only where scan_out stays
-0, so it takes the old path on a final netlist with chains), and the shift workload's power and IR
-drop at either level.
+With the shift clocks working, the axi run's short shift filled the slice's final netlist with
+chain data, which sent result beats before the reset acted (gatesim, final/test=axi, from every
+start). The axi run now asserts both resets and stops judging the ports before it leaves shift, as
+the shift run does. The gatesim check then passes at both levels on the netlists of slice-f and
+top-g (`signoff run ... --only gatesim -j 3`, 24 of 24 runs each, 412 s for the slice and 403 s for
+the top). The two back-to-back runs are not part of it, because an extra bench is simulated on the
+RTL only.
+
+Not run: the shift workload's power and IR drop at either level, and the top's mutant check to its
+end.
 
 Weakness
 ========
