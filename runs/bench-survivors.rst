@@ -13,8 +13,8 @@ window on slice-f::
 
    set "::so::activity(clk)" {0 0}
 
-The top's run on its final netlist did toggle its group clocks (core_clk at 5e+08), because its
-clock selects are flattened into the netlist. The slice's shift power of 0.857 mW, and the slice's
+The top's run on its final netlist, whose clock selects are part of the flattened netlist, did
+toggle its group clocks (core_clk at 5e+08). The slice's shift power of 0.857 mW, and the slice's
 drop on the shift workload, were therefore measured with the slice's clock at rest, and they are
 too low. The bench now drives the mode pins from the clock process, and the next `make signoff`
 measures the slice's shift workload again. It has not run since.
@@ -26,9 +26,8 @@ Survivors
 =========
 
 Each survivor of the mutant checks in the sixth pass (`make signoff` on 193d936, the same as on
-3fd35ab) was answered as follows. A bench change was
-first tried against one mutant on a copy of the RTL patched by hand, and then in signoff's function
-check at the level of the survivor.
+3fd35ab) was answered as follows. A bench change was first tried against one mutant on a copy of
+the RTL patched by hand, and then in signoff's function check at the level of the survivor.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +44,8 @@ check at the level of the survivor.
      - caught
      - With the shift clocks working, the shift run sends a lone last beat and one contribution to
        each slice after the measured window. The top counts the beat as malformed and each slice
-       drops its contribution as disabled, since the tables read zero in test mode, which is read
-       back in func mode. Where scan_out shows chain data (a netlist with stitched chains), the
+       drops its contribution as disabled, since the tables read zero in test mode. Both counts
+       are read back in func mode. Where scan_out shows chain data (a netlist with stitched chains), the
        flops shift instead and the counts are not judged.
    * - top 19, ingress 3's table read enabled in test mode
      - caught
@@ -143,7 +142,7 @@ Function checks
      - not measured (expected 27 of 30, control 19 of 20)
    * - make bench, all runs
      - 8.7 s (12 runs)
-     - 11.1 s (14 runs)
+     - 9.3 s (14 runs)
 
 The slice's check (`signoff run signoff/mayapple_slice.toml --only lock,design,bench,coverage,mutants
 -j 3`) took 16.5 minutes, and its two Yosys proofs held 19.2 GB together at their peak.
@@ -158,8 +157,8 @@ chain data, which sent result beats before the reset acted (gatesim, final/test=
 start). The axi run now asserts both resets and stops judging the ports before it leaves shift, as
 the shift run does. The gatesim check then passes at both levels on the netlists of slice-f and
 top-g (`signoff run ... --only gatesim -j 3`, 24 of 24 runs each, 412 s for the slice and 403 s for
-the top). The two back-to-back runs are not part of it, because an extra bench is simulated on the
-RTL only.
+the top). The check does not run the extra bench, so the two back-to-back runs have not run on a
+netlist.
 
 Not run: the shift workload's power and IR drop at either level, and the top's mutant check to its
 end.
