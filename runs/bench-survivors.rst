@@ -145,7 +145,10 @@ Function checks
      - 9.3 s (14 runs)
 
 The slice's check (`signoff run signoff/mayapple_slice.toml --only lock,design,bench,coverage,mutants
--j 3`) took 16.5 minutes, and its two Yosys proofs held 19.2 GB together at their peak.
+-j 3`, on commit 832208f) took 16.5 minutes, and its two Yosys proofs held 19.2 GB together at
+their peak. The same check on the axi run's later change (673ded1) was stopped after 3.5 minutes
+at 20.7 GB, so the slice's figures come from the bench before that change, which only moves the
+capture-edge case and stops judging the ports earlier.
 The top's check was stopped twice when its processes passed 20 GB, with -j 3 after 6 minutes
 (22.2 GB, bench passed with 16 of 16 items) and with -j 1 after 8 minutes (20.6 GB, before its
 bench had ended), because its two proofs start at once and each grows past 10 GB in that time. Its
