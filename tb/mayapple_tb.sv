@@ -456,7 +456,11 @@ module mayapple_tb;
   // clock, held low while stopped
   real half_period = 0.588;
   bit clock_stopped = 0;
+  bit mode_test = 0;
+  bit mode_shift = 0;
 
+  // The mode pins are driven from this process too, because Verilator does not carry a write of them from a
+  // class task into the clock selects, which then never pass scan_clk.
   initial begin
     clk = 0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -465,6 +469,8 @@ module mayapple_tb;
     forever begin
       #(half_period);
       clk = clock_stopped ? 1'b0 : ~clk;
+      test_mode = mode_test;
+      scan_en = mode_shift;
     end
   end
 
@@ -666,9 +672,11 @@ module mayapple_tb;
   // Class methods are not inlined by Verilator, so the bench's steps are kept in one.
   class steps;
 
+    // An odd multiplier keeps the tags distinct and spreads them over every bit of the line address, which a
+    // plain count would leave at zero in the upper bits.
     static function automatic logic [26:0] fresh_tag();
       next_tag++;
-      return next_tag;
+      return next_tag * 27'h2C3_A5E7;
     endfunction
 
     static function automatic logic [31:0] random_fp32();
@@ -1195,11 +1203,6 @@ module mayapple_tb;
                                          output real start_ns, output real end_ns);
       line_plan_t plans [$];
       line_plan_t plan;
-      real ratio;
-      int total;
-      int first;
-      int last;
-      int added;
       for (int slice = 0; slice < SLICES; slice++) begin
         finish_cycle[slice].delete();
         finish_time[slice].delete();
@@ -1224,16 +1227,26 @@ module mayapple_tb;
       end
       drain(40 * count);
       record_finish = 0;
+      cycles_per_contribution = steady_line_cycles($sformatf("workload %s", (format == BF16) ? "BF16" : "FP32"), 16,
+                                                   start_ns, end_ns);
+    endtask
 
-      // A line cycle figure is the number of cycles between two results of one slice divided by the
-      // contributions added in between, from the first quarter to the last eighth of the phase.
+    // A line cycle figure is the number of cycles between two results of one slice divided by the
+    // contributions added in between, from the first quarter to the last eighth of the phase.
+    static function automatic real steady_line_cycles(string what, int least, output real start_ns, output real end_ns);
+      real cycles_per_contribution;
+      real ratio;
+      int total;
+      int first;
+      int last;
+      int added;
       cycles_per_contribution = 0.0;
       start_ns = 0.0;
       end_ns = 1.0e12;
       for (int slice = 0; slice < SLICES; slice++) begin
         total = finish_cycle[slice].size();
-        if (total < 16) begin
-          fail($sformatf("workload: slice %0d finished only %0d lines", slice, total));
+        if (total < least) begin
+          fail($sformatf("%s: slice %0d finished only %0d lines", what, slice, total));
           continue;
         end
         first = total / 4;
@@ -1246,10 +1259,11 @@ module mayapple_tb;
         cycles_per_contribution = (ratio > cycles_per_contribution) ? ratio : cycles_per_contribution;
         start_ns = (finish_time[slice][first] > start_ns) ? finish_time[slice][first] : start_ns;
         end_ns = (finish_time[slice][last] < end_ns) ? finish_time[slice][last] : end_ns;
-        $display("workload %s slice %0d: %0d contributions in %0d cycles", (format == BF16) ? "BF16" : "FP32", slice,
-                 added, finish_cycle[slice][last] - finish_cycle[slice][first]);
+        $display("%s slice %0d: %0d contributions in %0d cycles", what, slice, added,
+                 finish_cycle[slice][last] - finish_cycle[slice][first]);
       end
-    endtask
+      return cycles_per_contribution;
+    endfunction
 
     static task automatic run_workload();
       real fp32_cycles;
@@ -2301,8 +2315,8 @@ module mayapple_tb;
         clock_stopped = 1;
       end
       #12.0;
-      test_mode = test;
-      scan_en = shift;
+      mode_test = test;
+      mode_shift = shift;
       #4.0;
       half_period = half;
       clock_stopped = !run;
@@ -2402,6 +2416,47 @@ module mayapple_tb;
       check_drops("after capture");
     endtask
 
+    // A beat 0 taken in the last cycle of capture has its table read made in capture, where the table reads zero,
+    // so the contribution is dropped with cause DISABLED although the word reaches the ingress in func mode. The
+    // wrapper passes its macro's last word once test_mode falls, so every ingress reads a zero word last before.
+    static task automatic capture_edge_lines();
+      logic [33:0] lines [STREAMS];
+      table_shadow[53] = '0;
+      table_shadow[54] = group_word(ports_mask(6, 19), FP32);
+      program_groups(53, 2);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        send_breach(stream, 6, 53, line_for(stream, 18, fresh_tag()), DISABLED);
+      end
+      change_mode(1, 0, 2.0);
+      wait_cycles(4);
+
+      // beat 0 in the cycle before the clock stops, beat 1 after the change
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (!contrib_ready[stream]) begin
+          fail($sformatf("stream %0d not ready in capture", stream));
+        end
+        lines[stream] = line_for(stream, 19, fresh_tag());
+        contrib_valid[stream] = 1;
+        contrib_data[stream] = {8{random32()}};
+        contrib_port[stream] = 5'd6;
+        contrib_group[stream] = 6'd54;
+        contrib_addr[stream] = {lines[stream], 6'd0};
+        contrib_last[stream] = 0;
+        pushed_beats[stream]++;
+      end
+      @(negedge clk);
+      change_mode(0, 0, period_ns / 2.0);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        push_beat(stream, {8{random32()}}, 6, 54, {lines[stream], 6'd32}, 1'b1, 0);
+        expect_drop(DISABLED);
+        dropped_lines[line_key(lines[stream])] = DISABLED;
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+      check_open_lines("after a beat 0 in the last cycle of capture", '{0, 0, 0, 0});
+      check_drops("after a beat 0 in the last cycle of capture");
+    endtask
+
     // capture and shift: SRAM outputs held at zero and writes blocked while test_mode is 1
     static task automatic run_test_modes();
       line_plan_t plan;
@@ -2415,6 +2470,7 @@ module mayapple_tb;
       axi_expect(12'(8 * 9), kept, "table word after a write in capture mode");
       capture_lines();
 
+      // Flops with stitched chains hold chain data after shift, so the ports are judged only from the reset on.
       change_mode(1, 1, period_ns / 2.0, 0);
       for (int shift = 0; shift < 16; shift++) begin
         scan_in = {random32(), 8'(random32())};
@@ -2423,8 +2479,13 @@ module mayapple_tb;
         #2.0;
         scan_clk = 0;
       end
+      rst_n = 0;
+      axi_rst_n = 0;
+      reset_seen = 0;
+      axi_reset_seen = 0;
       change_mode(0, 0, period_ns / 2.0);
       start_up();
+      forget_lines();
       forget_drops();
       axi_expect(12'(8 * 9), kept, "table word after shift");
       plan = plan_line(1, 1, 2);
@@ -2433,11 +2494,15 @@ module mayapple_tb;
         push_rank(plan, rank, rank);
       end
       drain();
+      capture_edge_lines();
     endtask
 
     // shift workload: alternating data into all forty chains with clk held low, then a line after core reset
     static task automatic run_shift();
       line_plan_t plan;
+      logic [33:0] lines [STREAMS];
+      bit chains;
+      bit first;
       real shift_period;
       real start_ns;
       shift_period = 4.0;
@@ -2455,23 +2520,61 @@ module mayapple_tb;
 
       change_mode(1, 1, period_ns / 2.0, 0);
       start_ns = $realtime;
+      chains = 0;
       for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
         scan_in = {40{shift[0]}};
         #(shift_period / 2.0);
         scan_clk = 1;
         #(shift_period / 2.0);
         scan_clk = 0;
+        chains |= (scan_out != '0);
       end
       $display("FIGURE shift_start_ns %0.3f", start_ns);
       $display("FIGURE shift_end_ns %0.3f", $realtime);
       $display("FIGURE shift_cycles %0d", SHIFT_CYCLES);
 
-      // The flops hold chain data after shift, as after power-up, so the ports are judged only from the reset on.
+      // Without stitched chains (RTL and the synthesized netlist, where scan_out stays 0) every group runs its
+      // own logic on its tap of the delay chain. A lone last beat on stream 0 is then counted as malformed by the
+      // top, and one contribution to each slice is dropped by that slice as disabled, since the table reads zero.
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        lines[stream] = line_for(stream, 18, fresh_tag());
+      end
+      for (int shift = 0; shift < 64; shift++) begin
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          first = (shift == 4 * stream);
+          contrib_valid[stream] = first || shift == 4 * stream + 1 || (stream == 0 && shift == 30);
+          contrib_data[stream] = {8{random32()}};
+          contrib_port[stream] = 5'(stream);
+          contrib_group[stream] = 6'd26;
+          contrib_addr[stream] = {lines[stream], first ? 6'd0 : 6'd32};
+          contrib_last[stream] = !first;
+        end
+        scan_in = {40{shift[0]}};
+        #(shift_period / 2.0);
+        scan_clk = 1;
+        #(shift_period / 2.0);
+        scan_clk = 0;
+        chains |= (scan_out != '0);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        contrib_valid[stream] = 0;
+      end
+      if (!chains) begin
+        change_mode(0, 0, period_ns / 2.0);
+        axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 32'd1, "DROP_COUNT[MALFORMED] after a lone beat in shift");
+        axi_expect(DROP_COUNT + 12'(4 * DISABLED), 32'd4, "DROP_COUNT[DISABLED] after a contribution to each slice in shift");
+        axi_expect(STATUS, 32'(1 << MALFORMED | 1 << DISABLED), "STATUS after the drops in shift");
+      end
+
+      // With stitched chains the flops hold chain data after shift, as after power-up, so the ports are judged
+      // only from the reset on.
       rst_n = 0;
       axi_rst_n = 0;
       reset_seen = 0;
       axi_reset_seen = 0;
-      change_mode(0, 0, period_ns / 2.0);
+      if (chains) begin
+        change_mode(0, 0, period_ns / 2.0);
+      end
       start_up();
       forget_lines();
       forget_drops();
@@ -2490,6 +2593,104 @@ module mayapple_tb;
       end
       drain();
       check_idle_registers("after the lines that follow shift");
+    endtask
+
+    // Back to back: the members of a line arrive one every d cycles (d = 2 to 6), rank r on stream r, so that
+    // each chunk would return to the adder d cycles after its previous pass if the slice took them as they come.
+    // Alone, a line shows the spacing of transfers to its entry as the delay of its last member beyond that of
+    // a member arriving in turn with the others long added. In a sustained phase, line i starts d * i cycles
+    // in, on slice i % 4, so every slice takes one line's members back to back and then the next line's.
+    static task automatic run_back_to_back();
+      string name;
+      bit format;
+      int group;
+      int lines;
+      real alone;
+      real delayed;
+      real spacing [7];
+      real line_cycles [7];
+      real start_ns;
+      real end_ns;
+      line_plan_t plan;
+      name = "fp32";
+      if ($value$plusargs("format=%s", name)) begin
+      end
+      if (name != "fp32" && name != "bf16") begin
+        fail($sformatf("back_to_back: format %s, expected fp32 or bf16", name));
+        return;
+      end
+      format = (name == "bf16") ? BF16 : FP32;
+      group = 42;
+      table_shadow[group] = group_word(ports_mask(3, 11, 20, 28), format);
+      program_groups(group, 1);
+
+      // in turn with the earlier members long added, at both cycle parities since transfers fall on alternate cycles
+      alone = 0.0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          plan = plan_line(slice, 1, group);
+          expect_plan(plan);
+          for (int rank = 0; rank < plan.members - 1; rank++) begin
+            send_alone(plan, rank, rank);
+          end
+          hold_streams();
+          void'(push_at(plan, plan.members - 1, plan.members - 1, parity));
+          release_streams();
+          drain();
+          alone += real'(last_finish_cycle[slice] - accept_cycle[plan.members - 1]) / real'(2 * SLICES);
+        end
+      end
+      // one line at a time
+      for (int distance = 2; distance <= 6; distance++) begin
+        delayed = 0.0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            plan = plan_line(slice, 2 + parity, group);
+            expect_plan(plan);
+            wait_streams_idle();
+            hold_streams();
+            for (int rank = 0; rank < plan.members; rank++) begin
+              void'(push_at(plan, rank, rank, parity + distance * rank));
+            end
+            release_streams();
+            drain();
+            delayed += real'(last_finish_cycle[slice] - accept_cycle[plan.members - 1]) / real'(2 * SLICES);
+          end
+        end
+        spacing[distance] = real'(distance) + (delayed - alone) / 3.0;
+        $display("back_to_back %s: members %0d cycles apart, last member %0.2f cycles against %0.2f in turn, spacing %0.2f cycles",
+                 name, distance, delayed, alone, spacing[distance]);
+      end
+
+      // sustained
+      for (int distance = 2; distance <= 6; distance++) begin
+        lines = (distance == 2) ? 4 * ENTRIES : SLICES * 8;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          finish_cycle[slice].delete();
+          finish_time[slice].delete();
+          finish_members[slice].delete();
+        end
+        record_finish = 1;
+        wait_streams_idle();
+        hold_streams();
+        for (int index = 0; index < lines; index++) begin
+          plan = plan_line(index % SLICES, index / SLICES, group);
+          expect_plan(plan);
+          for (int rank = 0; rank < plan.members; rank++) begin
+            void'(push_at(plan, rank, rank, distance * (index + rank)));
+          end
+        end
+        release_streams();
+        drain(40 * lines);
+        record_finish = 0;
+        line_cycles[distance] = steady_line_cycles($sformatf("back_to_back %s at %0d cycles", name, distance), 8,
+                                                   start_ns, end_ns);
+        $display("back_to_back %s: lines started %0d cycles apart, %0.3f cycles per contribution", name, distance,
+                 line_cycles[distance]);
+      end
+      check_idle_registers("after the back-to-back lines");
+      $display("FIGURE back_to_back_%s_spacing_cycles %0.2f", name, spacing[2]);
+      $display("FIGURE back_to_back_%s_line_cycles %0.3f", name, line_cycles[2]);
     endtask
 
     // BF16 rounding corners on every slice and lane: 1 + 2^-8 + 2^-(23-k) sets the round bit and sticky bit k
@@ -2696,6 +2897,7 @@ module mayapple_tb;
       "vectors": steps::run_vectors();
       "random": steps::run_random();
       "shift": steps::run_shift();
+      "back_to_back": steps::run_back_to_back();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
