@@ -138,12 +138,31 @@ proc read_corner_views {} {
   }
 }
 
-# the kit gives M8 and M9 no resistance, so the values are the extraction rules'
+# wire RC in kohm and fF per um, from sign-off's extraction of the routed
+# slice and top as derived in the RC correlation record. Layer resistance is
+# the extraction rules' and layer capacitance the extracted wire's. The wire
+# settings are per um of Steiner length, so they carry the router's detour and
+# vias, signal wire as on the worst paths' nets and clock wire as on the
+# tree's nets of 50 um or more. The slice's worst nets run 1.6 times their
+# Steiner length, so its signal wire is far above the average net's.
 proc set_parasitics {} {
-  global platform_dir
+  global platform_dir level
   source $platform_dir/setRC.tcl
+  set_layer_rc -layer M2 -resistance 2.97e-2 -capacitance 0.163
+  set_layer_rc -layer M3 -resistance 3.13e-2 -capacitance 0.183
+  set_layer_rc -layer M4 -resistance 1.80e-2 -capacitance 0.200
+  set_layer_rc -layer M5 -resistance 1.90e-2 -capacitance 0.203
+  set_layer_rc -layer M6 -resistance 1.19e-2 -capacitance 0.182
+  set_layer_rc -layer M7 -resistance 1.25e-2 -capacitance 0.195
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  if {$level eq "mayapple"} {
+    set_wire_rc -signal -resistance 4.86e-2 -capacitance 0.197
+    set_wire_rc -clock -resistance 3.03e-2 -capacitance 0.199
+  } else {
+    set_wire_rc -signal -resistance 5.58e-2 -capacitance 0.322
+    set_wire_rc -clock -resistance 4.03e-2 -capacitance 0.248
+  }
 }
 
 proc load_stage {odb} {

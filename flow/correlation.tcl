@@ -15,7 +15,6 @@ suppress_message STA 1212
 read_timing_views SS
 read_db $odb
 set_parasitics
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # sign-off reads its parasitics ahead of the constraints, the flow estimates

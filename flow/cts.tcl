@@ -22,10 +22,6 @@ set reports $build_dir/reports
 file mkdir $reports
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 
-# clock wires are estimated on M5, which the router gives them, instead of
-# the platform's average layer
-set_wire_rc -clock -layer M5
-
 # the tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the registers, so their clock pins are taken off the tree here and
 # joined to the nearest register's leaf net afterwards.

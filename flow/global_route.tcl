@@ -9,7 +9,6 @@ if {$level eq "mayapple"} {
 }
 read_db $build_dir/6_cts.odb
 set_parasitics
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
