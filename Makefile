@@ -232,6 +232,33 @@ picture: build/$(LEVEL)/final.odb
 	LEVEL=$(LEVEL) BUILD_DIR=build/$(LEVEL) SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) flow/picture.tcl > build/$(LEVEL)/logs/picture.log 2>&1
 	@echo build/$(LEVEL)/final.png
 
+# the flow's parasitic estimates against sign-off's extraction, on the routed
+# databases and sign-off's SPEF of a build (CORRELATION_BUILD, by default this
+# one), for the 100 worst func paths at SS. The extracted run picks the paths,
+# which the estimates then time on the same pins. Not part of CI.
+CORRELATION_BUILD ?= build
+CORRELATION_THREADS := 2
+CORRELATION_DIR := build/correlation
+
+.PHONY: correlation
+
+define correlate
+	@mkdir -p $(CORRELATION_DIR)/$(1)
+	@for parasitics in extracted placement global_route; do \
+	  echo "$(1) $$parasitics"; \
+	  LEVEL=$(1) BUILD_DIR=build/$(1) SDC=$(SDC_$(1)) SLICE_VIEWS=$(CORRELATION_BUILD)/$(SLICE)/views \
+	    PARASITICS=$$parasitics CORRELATION_ODB=$(CORRELATION_BUILD)/$(1)/final.odb \
+	    CORRELATION_SPEF=$(CORRELATION_BUILD)/signoff/$(1)/parasitics/SS.spef CORRELATION_DIR=$(CORRELATION_DIR)/$(1) \
+	    $(OPENROAD:$(THREADS)=$(CORRELATION_THREADS)) flow/correlation.tcl > $(CORRELATION_DIR)/$(1)/$$parasitics.log 2>&1 \
+	    || { grep -v STA-1212 $(CORRELATION_DIR)/$(1)/$$parasitics.log | tail -n 5; exit 1; }; \
+	done
+	tclsh flow/correlation_table.tcl $(CORRELATION_DIR)/$(1) | tee $(CORRELATION_DIR)/$(1)/table.txt
+endef
+
+correlation:
+	$(call correlate,$(SLICE))
+	$(call correlate,$(TOP))
+
 # sign-off of both levels. The slice's steps run while the top is built, and
 # the top's short steps side by side ahead of its whole run, which needs the
 # machine's memory to itself. The top's check of levels reads the slice's own

@@ -255,3 +255,30 @@ foreach kind {signal clock} {
     puts [format "  %s wire capacitance / extracted: %.3f" $parasitics [expr {$estimated / $extracted}]]
   }
 }
+
+# extracted wire per fF of placement estimate, for the wire settings: a
+# setting of c fF per Steiner um becomes c times the first figure in
+# capacitance and c times the second in kohm per um
+foreach {kind scope minimum} {signal paths 25 clock all 50} {
+  set extracted 0.0
+  set estimated 0.0
+  set ohms 0.0
+  set length 0.0
+  set count 0
+  dict for {net route} $routes {
+    if {[dict get $route kind] ne $kind || [dict get $route length] < $minimum || ![dict exists $wire placement $net]} {
+      continue
+    }
+    if {$scope eq "paths" && ![dict exists $path_nets $net]} {
+      continue
+    }
+    incr count
+    set extracted [expr {$extracted + [dict get $wire extracted $net]}]
+    set estimated [expr {$estimated + [dict get $wire placement $net]}]
+    set ohms [expr {$ohms + [dict get $route resistance_ohm]}]
+    set length [expr {$length + [dict get $route length]}]
+  }
+  puts ""
+  puts [format "%s nets (%s, %d um routed or more): %d nets, %.0f um routed, extracted/placement capacitance %.3f, extracted %.2f ohm per placement fF" \
+    $kind $scope $minimum $count $length [expr {$extracted / $estimated}] [expr {$ohms / $estimated}]]
+}
