@@ -61,6 +61,16 @@ wires) and its total resistance (the sum of its SPEF resistors). flow/correlatio
 compares the three and fits capacitance and resistance per um for each layer by least squares
 over all routed nets.
 
+The figures before the change come from these sessions on commit 3676d4d, and those after it on
+commit 6fd9b1b, each started by hand with the environment of the make target and one thread.
+`make correlation` on commit 0a5dd80, with two threads, gave the slice's figures after the
+change again to the last digit. Without CORRELATION_BUILD it stops at once, since this
+worktree's build folder holds no routed database::
+
+   mayapple_slice extracted
+   Error: correlation.tcl, 11 correlation: cannot read build/mayapple_slice/final.odb
+   make: *** [Makefile:259: correlation] Error 1
+
 Where the error is
 ==================
 
@@ -338,6 +348,10 @@ Weaknesses and what was not measured
   was run again. Some pins have no guide there (EST-0026, 817 warnings at the slice and over
   1,000 at the top, where the message limit stopped them), so the stage's own estimate after a
   fresh global route was not measured.
+- OpenROAD estimates part of the tree's nets with the signal setting. With the new values the
+  placement estimate's capacitance on the slice's clock nets of 50 um and more is 1.14 times the
+  extracted one, where the clock setting alone would give 1.0, and on all
+  its clock nets 1.41 times. Which nets take the signal setting was not traced.
 - The top's clock arrival at placement is 11% late with the new clock setting, so the clock
   part is outside the 10% aim at the top. Its global-route clock arrival is 8% late.
 - Hold, the fast corner and the shift and capture modes were not timed, and no flow stage ran

@@ -194,4 +194,5 @@ Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
 third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f),
 fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g), sixth-pass.rst (every
-step of `make signoff` on slice-f and top-g).
+step of `make signoff` on slice-f and top-g), correlation.rst (the flow's parasitic estimates against
+sign-off's extraction on slice-f and top-g, and the wire RC taken from it).
