@@ -64,8 +64,8 @@ over all routed nets.
 The figures before the change come from these sessions on commit 3676d4d, and those after it on
 commit 6fd9b1b, each started by hand with the environment of the make target and one thread.
 `make correlation` on commit 0a5dd80, with two threads, gave both levels' figures after the
-change again to the last digit, in about 36 minutes beside other jobs. Without CORRELATION_BUILD it stops at once, since this
-worktree's build folder holds no routed database::
+change again to the last digit, in about 36 minutes beside other jobs. Without CORRELATION_BUILD
+it stops at once, since this worktree's build folder holds no routed database::
 
    mayapple_slice extracted
    Error: correlation.tcl, 11 correlation: cannot read build/mayapple_slice/final.odb
