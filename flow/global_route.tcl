@@ -3,7 +3,6 @@ source [file dirname [info script]]/common.tcl
 read_corner_views
 read_db $build_dir/6_repair.odb
 set_parasitics
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

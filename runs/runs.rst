@@ -195,4 +195,5 @@ first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c a
 third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e and top-f),
 fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g), sixth-pass.rst (every
 step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger check with the shared
-clock path given back, and the groups' own spreads on top-g).
+clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
+estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it).
