@@ -24,7 +24,6 @@ foreach corner $corners {
 }
 read_db $::env(IN_DB)
 set_parasitics
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
