@@ -789,11 +789,11 @@ Slice macros
 ------------
 
 The partial-sum SRAMs block M1 to M4 over their whole area, so only M5 and M6 cross them, and M6
-is the only horizontal layer there. A column of them would cut the slice's west-to-east data flow
-down to M6. The four SRAMs therefore stand against the north and south edges, alternately, at 30,
-42, 54 and 66% of the core width, so that at any x at most a third of the height is blocked and
-the middle third runs straight through. Their pins face west, and a soft placement blockage 5 um wide in
-front of the pins leaves room for the wires into them.
+is the only horizontal layer there. The four SRAMs stand in one row against the south edge, at 30,
+48, 66 and 84% of the core width, beside the lanes that use them. The request queues and the
+tracker, which fill the north two thirds and reach across the whole width, then route west to
+east with no macro in their way. Neighbouring SRAMs stand 18 um apart, and each SRAM's pins face
+west, where a soft placement blockage 5 um wide leaves room for the wires into them.
 
 Pins
 ----
@@ -819,8 +819,34 @@ Pins
      - 193
      - 261 um
 
-The slice has 652 pins on its west edge (requests, decisions, transfers, data and control), 305 on
-its east edge and 20 on its north edge.
+The slice has 652 pins on its west edge, 305 on its east edge and 20 on its north edge. Each
+request bus of the slice carries the four streams side by side, and the wires of stream s reach
+every slice from the ingress region of stream s. The west pins therefore stand in bands in that
+order, from north to south, the order in which the top's wires pass the slices. The pins are spaced evenly over the 108 um of the core's height, one
+every 0.166 um, alternately on M4 and M6 tracks, so that two pins on one layer are 0.33 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - West band, north to south
+     - Pins
+     - Height (um)
+   * - Requests of stream 0 (its quarter of each request bus)
+     - 87
+     - 14.4
+   * - Requests of streams 1, 2 and 3, likewise
+     - 3 x 87
+     - 3 x 14.4
+   * - Decisions, transfers and control (``req_ack_*``, ``grant_*``, ``release_*``, ``ctl_*``)
+     - 47
+     - 7.8
+   * - Transfer data (``in_valid``, ``in_data``), beside the lanes
+     - 257
+     - 42.6
+
+The pin placer is left only the north and east edges, because at the floorplan the cells are not
+placed yet and it packs each group's pins at one end of its range.
 
 Routing layers
 --------------

@@ -78,11 +78,10 @@ if {$level eq "mayapple_slice"} {
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
   source $platform_dir/openRoad/make_tracks.tcl
 
-  # the partial-sum SRAMs block M1 to M4, so a column of them would leave
-  # only M6 for the west-to-east data flow. They stand against the north and
-  # south edges instead, alternately, each at its own x, so that at any x at
-  # most a third of the height is blocked and the middle band runs straight
-  # through. Pins face west, toward the lanes and the data inputs.
+  # the partial-sum SRAMs block M1 to M4, so only M6 crosses them west to
+  # east. They stand in one row against the south edge, beside the lanes, so
+  # that the queues and the tracker in the north two thirds route straight
+  # through. Pins face west into a gap of open rows before the next SRAM.
   set rams {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -91,17 +90,12 @@ if {$level eq "mayapple_slice"} {
   }
   set rams [lsort -dictionary -index 0 $rams]
   set ram_pin_room 5.0
+  set y [expr {ceil($margin_y / 0.048) * 0.048}]
   set index 0
   foreach entry $rams {
     set inst [lindex $entry 1]
-    set master [$inst getMaster]
-    set ram_height [expr {[$master getHeight] / double($dbu)}]
-    set x [snap [expr {$margin_x + (0.30 + 0.12 * $index) * $core_width}] $site_width]
-    if {$index % 2 == 0} {
-      set y [expr {floor(($margin_y + $core_height - $ram_height) / 0.048) * 0.048}]
-    } else {
-      set y [expr {ceil($margin_y / 0.048) * 0.048}]
-    }
+    set ram_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x [snap [expr {$margin_x + (0.30 + 0.18 * $index) * $core_width}] $site_width]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -121,10 +115,58 @@ if {$level eq "mayapple_slice"} {
   set east [ports_matching {result_*}]
   check_sides [concat $north $west $east]
   set_io_pin_constraint -pin_names $north -region top:*
-  set_io_pin_constraint -pin_names $west -region left:*
   set_io_pin_constraint -pin_names $east -region right:*
-  set_io_pin_constraint -group -order -pin_names [ports_matching {in_data*}]
   set_io_pin_constraint -group -order -pin_names [ports_matching {result_data*}]
+
+  # every request bus carries the four streams side by side, and each
+  # stream's wires reach the slice from that stream's quarter of the top. The
+  # west edge therefore holds the requests of stream 0 to 3 from north to
+  # south, then decisions, transfers and control, and the transfer data at
+  # the south end beside the lanes.
+  set requests [ports_matching {req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable*}]
+  set bus_width [dict create]
+  foreach name $requests {
+    if {![regexp {^(\w+)\[[0-9]+\]$} $name match bus]} {
+      error "request port $name is not a bit of a bus"
+    }
+    dict incr bus_width $bus
+  }
+  set bands {}
+  for {set stream 0} {$stream < 4} {incr stream} {
+    set names {}
+    foreach name $requests {
+      regexp {^(\w+)\[([0-9]+)\]$} $name match bus bit
+      if {$bit / ([dict get $bus_width $bus] / 4) == $stream} {
+        lappend names $name
+      }
+    }
+    lappend bands $names
+  }
+  lappend bands [ports_matching {req_ack_* grant_* release_* ctl_*}]
+  lappend bands [lreverse [ports_matching {in_valid in_data*}]]
+
+  # the pin placer packs a band's pins at its cells, which are not placed
+  # yet, so the west pins are spaced evenly over the edge here instead,
+  # alternately on M4 and M6 tracks.
+  set pitch [expr {$core_height / [llength $west]}]
+  set y [expr {$margin_y + $core_height - $pitch / 2}]
+  set index 0
+  foreach names $bands {
+    foreach name $names {
+      if {$index % 2 == 0} {
+        set layer M4
+        set track [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+        set size {0.084 0.024}
+      } else {
+        set layer M6
+        set track [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]
+        set size {0.069 0.032}
+      }
+      place_pin -pin_name $name -layer $layer -location [list 0 $track] -pin_size $size -force_to_die_boundary
+      set y [expr {$y - $pitch}]
+      incr index
+    }
+  }
   place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 } else {
