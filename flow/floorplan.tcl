@@ -111,7 +111,7 @@ if {$level eq "mayapple_slice"} {
 
   # pins by interface and edge
   set north [ports_matching {clk rst_n test_mode scan_en scan_in* scan_out*}]
-  set west [ports_matching {ctl_* req_* grant_* release_* in_*}]
+  set west [ports_matching {ctl_* req_* grant_* release_* transfer_void in_*}]
   set east [ports_matching {result_*}]
   check_sides [concat $north $west $east]
   set_io_pin_constraint -pin_names $north -region top:*
@@ -142,7 +142,7 @@ if {$level eq "mayapple_slice"} {
     }
     lappend bands $names
   }
-  lappend bands [ports_matching {req_ack_* grant_* release_* ctl_*}]
+  lappend bands [ports_matching {req_ack_* grant_* release_* transfer_void ctl_*}]
   lappend bands [lreverse [ports_matching {in_valid in_data*}]]
 
   # the pin placer packs a band's pins at its cells, which are not placed

@@ -16,7 +16,7 @@ set supply_layer [dict create mayapple_slice M6 mayapple M9]
 set pin_sides [dict create \
   mayapple_slice {
     north {clk rst_n test_mode scan_en scan_in* scan_out*}
-    west {req_* grant_* release_* in_* ctl_*}
+    west {req_* grant_* release_* transfer_void in_* ctl_*}
     east {result_*}
   } \
   mayapple {
