@@ -88,12 +88,31 @@ switch $pass {
     # func setup. A hold buffer that they put on a shared path would cost func
     # setup, which they do not see: on the top one such pass took func setup
     # from -250 to -850 ps. So they repair only their own endpoints, the scan
-    # inputs (shift) or the scan enables (capture) and the scan outputs.
+    # inputs (shift) or the scan enables (capture) and the scan outputs. The
+    # clock gates', SRAMs' and slices' inputs count as endpoints too: a capture
+    # pass that left them open put four hold buffers on a port's path to a
+    # result gate's enable and took func setup to -408 ps.
     if {$mode ne "func"} {
-      set own_pin [expr {$mode eq "shift" ? "SI" : "SE"}]
+      set own_pins [expr {$mode eq "shift" ? {SI scan_in*} : {SE scan_en}}]
+      set candidates [all_registers -data_pins]
+      foreach pattern {ICG* fake* mayapple_slice} {
+        foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+          lappend candidates {*}[get_pins -of_objects $cell -filter "direction == input"]
+        }
+      }
       set shared {}
-      foreach pin [all_registers -data_pins] {
-        if {[get_property $pin lib_pin_name] ne $own_pin} {
+      foreach pin $candidates {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {CLK clk wclk rclk}} {
+          continue
+        }
+        set own 0
+        foreach pattern $own_pins {
+          if {[string match $pattern $name]} {
+            set own 1
+          }
+        }
+        if {!$own} {
           lappend shared $pin
         }
       }
