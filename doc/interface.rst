@@ -523,47 +523,47 @@ field's width per stream.
    * - req_valid
      - 4
      - in
-     - west
+     - north
      - Request of stream s
    * - req_id
      - 8
      - in
-     - west
+     - north
      - Buffer id in ingress s, 2 bits per stream
    * - req_entry
      - 20
      - in
-     - west
+     - north
      - Tracker entry, 5 bits per stream
    * - req_line
      - 136
      - in
-     - west
+     - north
      - Line address L, 34 bits per stream
    * - req_port
      - 20
      - in
-     - west
+     - north
      - Source port, 5 bits per stream
    * - req_group
      - 24
      - in
-     - west
+     - north
      - Group, 6 bits per stream
    * - req_mask
      - 128
      - in
-     - west
+     - north
      - Members of the forwarded table entry, 32 bits per stream
    * - req_format
      - 4
      - in
-     - west
+     - north
      - Format of the forwarded table entry
    * - req_enable
      - 4
      - in
-     - west
+     - north
      - Enable of the forwarded table entry
    * - req_ack_valid
      - 1

@@ -718,8 +718,8 @@ slice's east edge straight to the pins. The west edge holds the four ingress reg
 quarter of the height, with its contribution pins, its staging SRAM and its table. The crossbar
 runs north to south between the ingress column and the slice column. The AXI4-Lite slave, the
 clock selects, the delay chain and the reset synchronizers sit along the north edge. The slices
-keep the same orientation, with requests and data on their west edge, results on their east edge
-and clock, reset and test on their north edge.
+keep the same orientation, with decisions, transfers and data on their west edge, results on their
+east edge, and requests, clock, reset and test on their north edge.
 
 Outline
 -------
@@ -813,40 +813,49 @@ Pins
    * - east
      - Result streams, 305 pins each
      - 1,220
-     - 111.5 um per slice, 0.37 um per pin
+     - 108 um per slice, 0.35 um per pin
    * - north
      - AXI4-Lite (107), clocks and resets (4), test (82)
      - 193
      - 261 um
 
-The slice has 652 pins on its west edge, 305 on its east edge and 20 on its north edge. Each
-request bus of the slice carries the four streams side by side, and the wires of stream s reach
-every slice from the ingress region of stream s. The west pins therefore stand in bands in that
-order, from north to south, the order in which the top's wires pass the slices. The pins are spaced evenly over the 108 um of the core's height, one
-every 0.166 um, alternately on M4 and M6 tracks, so that two pins on one layer are 0.33 um apart.
+The top's pins are spaced evenly, each stream's over its quarter on M6, and each result stream's
+straight across from its slice's own result pins and in the same order, 0.35 um apart.
+
+Every request bus of the slice carries the four streams side by side and reaches all four slices.
+Its 348 wires stand on the slice's north edge, so that the top can run them on M7 over the slice
+column and bring them down in the channel above each slice (section Routing layers). The other
+pins are spaced evenly as well, because the pin placer would pack them at one end of their range
+while no cell is placed yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 10 45 10 35
 
-   * - West band, north to south
+   * - Edge
+     - Slice ports
      - Pins
-     - Height (um)
-   * - Requests of stream 0 (its quarter of each request bus)
-     - 87
-     - 14.4
-   * - Requests of streams 1, 2 and 3, likewise
-     - 3 x 87
-     - 3 x 14.4
-   * - Decisions, transfers and control (``req_ack_*``, ``grant_*``, ``release_*``, ``ctl_*``)
+     - Placement
+   * - north
+     - Requests of streams 0 to 3 from west to east, each stream's quarter of every request bus
+     - 348
+     - West two thirds of the core width, 0.28 um apart, on M5
+   * - north
+     - Clock, reset, test and scan
+     - 20
+     - By the pin placer, east of the requests, on M5
+   * - west
+     - Decisions, transfers and control (``req_ack_*``, ``grant_*``, ``release_*``, ``ctl_*``)
      - 47
-     - 7.8
-   * - Transfer data (``in_valid``, ``in_data``), beside the lanes
+     - North end of the core height, 0.36 um apart, alternately on M4 and M6
+   * - west
+     - Transfer data (``in_valid``, ``in_data``)
      - 257
-     - 42.6
-
-The pin placer is left only the north and east edges, because at the floorplan the cells are not
-placed yet and it packs each group's pins at one end of its range.
+     - Rest of the core height down to the lanes, likewise
+   * - east
+     - Result stream
+     - 305
+     - Core height, 0.35 um apart, alternately on M4 and M6
 
 Routing layers
 --------------
@@ -866,7 +875,37 @@ Routing layers
      - M8 and M9 mesh fed from bumps, M7 straps over the slices only
 
 Because the slices use every horizontal layer up to M6, no top wire crosses a slice west to east.
-The crossbar runs on M3, M5 and M7. The macros block M1 to M4, so the stream wires cross the
+The crossbar runs on M3, M5 and M7 in its column, which is 15.0 um wide and has 416 vertical
+tracks on M3, about 290 on M5 beside the core grid's straps and 234 on M7, some 940 in all and
+about 700 at the global router's derating of a quarter. A horizontal cut through the middle of the
+column meets the following wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Wires
+     - Count
+     - Where they run
+   * - Stream data: each stream's 256 bits go to the data selects of all four slices, and the two
+       slices on either side of the cut need the two streams on the other, so at least four wires
+       a bit cross it
+     - 1,024
+     - crossbar and ingress columns
+   * - Requests, which each stream broadcasts to every slice
+     - 344
+     - M7 over the slice column
+   * - Decisions, transfers, admissions and control, to and from the slices
+     - about 100
+     - crossbar column
+
+With the requests in the column too, the cut would meet about 1,470 wires, twice what the column
+holds, and the rest would spread over the ingress column, whose own wiring leaves it little, and
+onto M7 over the slices. A wire there cannot come down to a slice's west pins, since the slice
+blocks M1 to M6 over its whole area, but it can come down in a channel. The requests therefore
+enter the slices at their north edges. A stream's 87 request wires turn east in a channel, whose
+M4 and M6 hold about 290 tracks after derating, and each comes down from M7 above its own pin.
+The macros block M1 to M4, so the stream wires cross the
 staging SRAMs on M6, the only horizontal layer free above them. An 84 um macro has 84 / 0.064 =
 1,312 M6 tracks over it, and a stream's 310 pin wires use less than a quarter of them. The top
 grid therefore keeps M6 and M7 off the staging column and reaches the macros' M4 supply pins

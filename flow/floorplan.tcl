@@ -40,6 +40,40 @@ proc check_sides {names} {
   }
 }
 
+# pins spaced evenly along an edge from one end of a range to the other,
+# alternately on the given layers, each on its nearest track. The pin placer
+# would pack them at one end of the range instead, because no cell is
+# placed yet.
+proc spread_pins {names side from to layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set step [expr {($to - $from) / [llength $names]}]
+  set position [expr {$from + $step / 2}]
+  set index 0
+  foreach name $names {
+    set layer [$tech findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
+    set grid [$block findTrackGrid $layer]
+    if {$side eq "top"} {
+      lassign [$grid getGridPatternX 0] origin count pitch
+    } else {
+      lassign [$grid getGridPatternY 0] origin count pitch
+    }
+    set track [expr {($origin + round(($position * $dbu - $origin) / double($pitch)) * $pitch) / double($dbu)}]
+    set location [dict get [dict create \
+      left [list 0 $track] \
+      right [list [expr {[$die xMax] / double($dbu)}] $track] \
+      top [list $track [expr {[$die yMax] / double($dbu)}]]] $side]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set length [expr {ceil([$layer getArea] / $width * 1000) / 1000}]
+    set size [expr {$side eq "top" ? [list $width $length] : [list $length $width]}]
+    place_pin -pin_name $name -layer [$layer getName] -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+    incr index
+  }
+}
+
 # cell area, counting every flop at its scan size because scan comes before placement
 set flop_master [[ord::get_db] findMaster $flop_cell]
 set scan_master [[ord::get_db] findMaster $scan_flop_cell]
@@ -109,21 +143,18 @@ if {$level eq "mayapple_slice"} {
     incr index
   }
 
-  # pins by interface and edge
-  set north [ports_matching {clk rst_n test_mode scan_en scan_in* scan_out*}]
-  set west [ports_matching {ctl_* req_* grant_* release_* in_*}]
-  set east [ports_matching {result_*}]
-  check_sides [concat $north $west $east]
-  set_io_pin_constraint -pin_names $north -region top:*
-  set_io_pin_constraint -pin_names $east -region right:*
-  set_io_pin_constraint -group -order -pin_names [ports_matching {result_data*}]
-
-  # every request bus carries the four streams side by side, and each
-  # stream's wires reach the slice from that stream's quarter of the top. The
-  # west edge therefore holds the requests of stream 0 to 3 from north to
-  # south, then decisions, transfers and control, and the transfer data at
-  # the south end beside the lanes.
+  # pins by interface and edge. Every request bus carries the four streams
+  # side by side and goes to all four slices, so its wires run on M7 over
+  # the slice column, which no other wire to a slice can use, and come down
+  # in the channel above each slice to the slice's north edge.
   set requests [ports_matching {req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable*}]
+  set north [ports_matching {clk rst_n test_mode scan_en scan_in* scan_out*}]
+  set west [ports_matching {req_ack_* grant_* release_* ctl_* in_*}]
+  set east [ports_matching {result_*}]
+  check_sides [concat $requests $north $west $east]
+
+  # requests by stream from west to east over the west two thirds of the
+  # north edge, on M5
   set bus_width [dict create]
   foreach name $requests {
     if {![regexp {^(\w+)\[[0-9]+\]$} $name match bus]} {
@@ -131,42 +162,30 @@ if {$level eq "mayapple_slice"} {
     }
     dict incr bus_width $bus
   }
-  set bands {}
+  set stream_requests {}
   for {set stream 0} {$stream < 4} {incr stream} {
-    set names {}
     foreach name $requests {
       regexp {^(\w+)\[([0-9]+)\]$} $name match bus bit
       if {$bit / ([dict get $bus_width $bus] / 4) == $stream} {
-        lappend names $name
+        lappend stream_requests $name
       }
     }
-    lappend bands $names
   }
-  lappend bands [ports_matching {req_ack_* grant_* release_* ctl_*}]
-  lappend bands [lreverse [ports_matching {in_valid in_data*}]]
+  set requests_end [expr {$margin_x + 2.0 / 3.0 * $core_width}]
+  spread_pins $stream_requests top $margin_x $requests_end {M5}
 
-  # the pin placer packs a band's pins at its cells, which are not placed
-  # yet, so the west pins are spaced evenly over the edge here instead,
-  # alternately on M4 and M6 tracks.
-  set pitch [expr {$core_height / [llength $west]}]
-  set y [expr {$margin_y + $core_height - $pitch / 2}]
-  set index 0
-  foreach names $bands {
-    foreach name $names {
-      if {$index % 2 == 0} {
-        set layer M4
-        set track [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
-        set size {0.084 0.024}
-      } else {
-        set layer M6
-        set track [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]
-        set size {0.069 0.032}
-      }
-      place_pin -pin_name $name -layer $layer -location [list 0 $track] -pin_size $size -force_to_die_boundary
-      set y [expr {$y - $pitch}]
-      incr index
-    }
-  }
+  # decisions, transfers and control at the north end of the west edge, and
+  # the transfer data below them down to the lanes; results over the east
+  # edge, alternately on M4 and M6
+  set control [ports_matching {req_ack_* grant_* release_* ctl_*}]
+  set data [lreverse [ports_matching {in_valid in_data*}]]
+  set split [expr {$margin_y + $core_height * (1.0 - double([llength $control]) / [llength $west])}]
+  spread_pins $control left [expr {$margin_y + $core_height}] $split {M4 M6}
+  spread_pins $data left $split $margin_y {M4 M6}
+  spread_pins $east right [expr {$margin_y + $core_height}] $margin_y {M4 M6}
+
+  # the pin placer keeps its distance only from the pins that it places itself
+  set_io_pin_constraint -pin_names $north -region top:[expr {$requests_end + 1.0}]-$die_width
   place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 } else {
@@ -278,20 +297,29 @@ if {$level eq "mayapple_slice"} {
     $inst setPlacementStatus FIRM
   }
 
-  # pins: streams in front of their quarter on M6, results in front of their slice
+  # pins: each stream spread over its quarter on M6, and each result stream
+  # straight across from its slice's own result pins, in the same order
   set sides {}
   for {set index 0} {$index < 4} {incr index} {
     set top [expr {$core_top - $index * $quarter}]
     set names [ports_matching "contrib${index}_*"]
-    set_io_pin_constraint -pin_names $names -region left:[expr {$top - $quarter}]-$top
+    spread_pins $names left $top [expr {$top - $quarter}] {M6}
     lappend sides {*}$names
-    # the slice's own extent, since its y is rounded to the track pitch
-    set extent [[$block findInst u_slice$index] getBBox]
+
+    set centers {}
+    foreach iterm [[$block findInst u_slice$index] getITerms] {
+      if {[string match result_* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend centers [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+    set centers [lsort -real $centers]
+    set pitch [expr {([lindex $centers end] - [lindex $centers 0]) / ([llength $centers] - 1)}]
     set names [ports_matching "result${index}_*"]
-    set_io_pin_constraint -pin_names $names \
-      -region right:[expr {[$extent yMin] / double($dbu) + 0.2}]-[expr {[$extent yMax] / double($dbu) - 0.2}]
+    spread_pins $names right [expr {[lindex $centers end] + $pitch / 2}] [expr {[lindex $centers 0] - $pitch / 2}] {M6}
     lappend sides {*}$names
   }
+
   # only M7 crosses a slice, so the north pins stay west of the slice column
   # and their wires come down the crossbar channel.
   set north [ports_matching {axi_* clk scan_clk rst_n axi_rst_n test_mode scan_en scan_in* scan_out*}]

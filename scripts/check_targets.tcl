@@ -15,8 +15,9 @@ set top_layer [dict create mayapple_slice M6 mayapple M7]
 set supply_layer [dict create mayapple_slice M6 mayapple M9]
 set pin_sides [dict create \
   mayapple_slice {
-    north {clk rst_n test_mode scan_en scan_in* scan_out*}
-    west {req_* grant_* release_* in_* ctl_*}
+    north {clk rst_n test_mode scan_en scan_in* scan_out*
+      req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable*}
+    west {req_ack_* grant_* release_* in_* ctl_*}
     east {result_*}
   } \
   mayapple {
