@@ -203,24 +203,113 @@ ci-flow: build/$(SLICE)/5_1_global.odb
 	@LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) \
 	  $(OPENROAD) flow/check.tcl 2>&1 | tee build/$(SLICE)/logs/check.log
 
-# hand-off: GDS, abstract, netlist and parasitics of both levels, the
-# slice's timing views and the constraints by mode
+# hand-off of both levels, from their final databases: GDS, abstract,
+# netlists, parasitics and Liberty by corner, standalone constraints by mode
+# and corner, and sign-off's power and IR reports of both workloads
 HANDOFF := build/handoff
+HANDOFF_LEVELS := $(SLICE) $(TOP)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift capture
+HANDOFF_JOBS ?= 2
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads 1
+HANDOFF_RUNS := $(SLICE) $(SLICE)-shift $(TOP) $(TOP)-shift
+HANDOFF_FILES := \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib \
+	    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).$(corner).sdc))) \
+	$(foreach run,$(HANDOFF_RUNS),$(HANDOFF)/ir/$(run)/summary.txt)
 
-.PHONY: handoff
+.PHONY: handoff handoff-files handoff-check handoff-check-mutants
 
-handoff: build/$(SLICE)/final.gds build/$(TOP)/final.gds $(VIEW_FILES)
-	@mkdir -p $(HANDOFF)
-	@for level in $(SLICE) $(TOP); do \
-	  LEVEL=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF) SLICE_VIEWS=$(SLICE_VIEWS) \
-	    $(OPENROAD) flow/handoff.tcl > build/$$level/logs/9_handoff.log 2>&1 \
-	    || { tail -n 20 build/$$level/logs/9_handoff.log; exit 1; }; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-	  for mode in func shift capture; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/; done; \
+handoff:
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
+	@$(MAKE) --no-print-directory handoff-check
+
+handoff-files: $(HANDOFF_FILES)
+
+handoff-check:
+	python3 scripts/handoff_check.py $(HANDOFF)
+
+# the check must fail on a fast view with the slow clock-to-output, on a
+# view without operating conditions and on constraints that source a helper
+HANDOFF_MUTANTS := build/checks/handoff_mutants
+
+handoff-check-mutants:
+	@for mutant in slow-fast no-conditions helper; do \
+	  folder=$(HANDOFF_MUTANTS)/$$mutant; rm -rf $$folder; mkdir -p $$folder; \
+	  for file in $(HANDOFF)/*; do ln -s $(CURDIR)/$$file $$folder/; done; \
+	  case $$mutant in \
+	    slow-fast) rm $$folder/$(SLICE)_ff.lib; \
+	      sed -e 's/$(SLICE)_ss/$(SLICE)_ff/; s/PVT_0P63V_100C/PVT_0P77V_0C/g; s/voltage : 0.63/voltage : 0.77/; s/temperature : 100/temperature : 0/' \
+	        -e 's/nom_voltage *: 0.63/nom_voltage : 0.77/; s/nom_temperature *: 100.0/nom_temperature : 0.0/' \
+	        $(HANDOFF)/$(SLICE)_ss.lib > $$folder/$(SLICE)_ff.lib ;; \
+	    no-conditions) rm $$folder/$(TOP)_tt.lib; \
+	      sed '/operating_conditions (/,/}/d; /default_operating_conditions/d' $(HANDOFF)/$(TOP)_tt.lib > $$folder/$(TOP)_tt.lib ;; \
+	    helper) rm $$folder/$(TOP).shift.ss.sdc; \
+	      { cat $(HANDOFF)/$(TOP).shift.ss.sdc; echo "source /opt/signoff/sdc.tcl"; } > $$folder/$(TOP).shift.ss.sdc ;; \
+	  esac; \
+	  if python3 scripts/handoff_check.py $$folder --build build > $$folder.log 2>&1; then \
+	    echo "mutant $$mutant passed the hand-off check"; exit 1; \
+	  fi; \
+	  echo "mutant $$mutant caught: $$(grep -m 1 '^FAIL' $$folder.log)"; \
 	done
-	cp $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
-	@ls $(HANDOFF)
+
+# the top's views and port delays are taken with the slice's hand-off views
+handoff_slice_views = $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(SLICE)_$(2).lib)
+
+define handoff_session
+	@mkdir -p build/$(1)/logs
+	@echo "$(1) hand-off $(2)"
+	@LEVEL=$(1) BUILD_DIR=build/$(1) HANDOFF_DIR=$(HANDOFF) SLICE_VIEWS=$(HANDOFF) SDC=$(SDC_$(1)) $(3) \
+	  $(HANDOFF_OPENROAD) $(4) > build/$(1)/logs/9_handoff_$(subst $() ,_,$(2)).log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/9_handoff_$(subst $() ,_,$(2)).log; echo "$(1) hand-off $(2) failed"; exit 1; }
+endef
+
+define handoff_level
+$(HANDOFF)/$(1).lef $(HANDOFF)/$(1).v $(HANDOFF)/$(1)_power.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).spef) &: \
+	  build/$(1)/final.odb flow/common.tcl flow/handoff.tcl
+	$$(call handoff_session,$(1),abstract,VIEW=abstract,flow/handoff.tcl)
+
+$(HANDOFF)/$(1).gds: build/$(1)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)_$(corner).lib: $(HANDOFF)/$(1)_$(corner).spef $(SDC_$(1)) flow/handoff.tcl $(call handoff_slice_views,$(1),$(corner))
+	$$(call handoff_session,$(1),lib $(corner),VIEW="lib $(corner)",flow/handoff.tcl)
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF)/$(1).$(mode).$(corner).sdc: $(HANDOFF)/$(1)_$(corner).spef constraints/$(1).$(mode).sdc flow/handoff_sdc.tcl \
+	  $(call handoff_slice_views,$(1),$(corner))
+	$$(call handoff_session,$(1),sdc $(mode) $(corner),MODE=$(mode) CORNER=$(corner) STEP=write,flow/handoff_sdc.tcl)
+	$$(call handoff_session,$(1),sdc check $(mode) $(corner),MODE=$(mode) CORNER=$(corner) STEP=check,flow/handoff_sdc.tcl)
+	@grep "^handoff_sdc " build/$(1)/logs/9_handoff_sdc_check_$(mode)_$(corner).log
+))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# sign-off's power and IR reports of both workloads, which make signoff
+# writes. make handoff does not start sign-off's steps itself, since the
+# top's whole run needs the machine to itself, and the copy refuses a report
+# of another final database.
+$(HANDOFF)/ir/%/summary.txt: scripts/handoff_reports.py $$(wildcard build/signoff/$$*/report.json)
+	python3 scripts/handoff_reports.py --run build/signoff/$* --odb build/$(firstword $(subst -, ,$*))/final.odb --out $(@D)
+
+# the chain map of the test document, from the scan-stitched final databases
+.PHONY: chain-map chain-map-broken
+
+chain-map: build/$(SLICE)/final.odb build/$(TOP)/final.odb
+	SLICE_ODB=build/$(SLICE)/final.odb TOP_ODB=build/$(TOP)/final.odb OUT=doc/chain_map.rst \
+	  $(HANDOFF_OPENROAD) doc/chain_map.tcl
+
+# the map must refuse a database with a broken link
+chain-map-broken: build/$(SLICE)/final.odb build/$(TOP)/final.odb
+	@mkdir -p build/checks
+	@if BREAK_CHAIN=1 SLICE_ODB=build/$(SLICE)/final.odb TOP_ODB=build/$(TOP)/final.odb OUT=build/checks/chain_map_broken.rst \
+	    $(HANDOFF_OPENROAD) doc/chain_map.tcl > build/checks/chain_map_broken.log 2>&1; then \
+	  echo "the chain map passed a broken chain"; exit 1; \
+	fi; \
+	grep -m 3 "^FAIL\|^BREAK" build/checks/chain_map_broken.log; echo "broken chain caught"
 
 clean-level:
 	rm -rf build/$(LEVEL)
