@@ -14,10 +14,18 @@ read_db $build_dir/final.odb
 read_spef $handoff/${level}_$corner.spef
 
 # worst slack and slack total of the paths that start or end at a port, by
-# check and capturing clock
+# check and capturing clock. In capture scan_en is free and enables the clock
+# gates, and a path search from the inputs into the gated clocks did not end
+# at the top within a quarter of an hour, even without scan_en, so only the
+# outputs are compared there.
 proc port_slacks {} {
+  global mode
+  set checks {input_setup -from max input_hold -from min output_setup -to max output_hold -to min}
+  if {$mode eq "capture"} {
+    set checks [lrange $checks 6 end]
+  }
   set found [dict create]
-  foreach {check side delay} {input_setup -from max input_hold -from min output_setup -to max output_hold -to min} {
+  foreach {check side delay} $checks {
     set ports [expr {$side eq "-from" ? [all_inputs] : [all_outputs]}]
     foreach path_end [find_timing_paths $side $ports -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
       set slack [expr {[$path_end slack] * 1e12}]
