@@ -1,0 +1,276 @@
+=============================
+Mayapple-NRE test document
+=============================
+
+Mayapple-NRE has full scan. Every flop but the four reset synchronizer flops is a scan flop
+(SDFHx1), and the flops are stitched into 40 chains in five shift groups: group g0 is the top
+level and group g1 + k is slice k. In shift, each group is clocked by scan_clk through its own tap
+of a delay chain, so that the five groups shift at different times. In capture, every group is
+clocked by clk with no delay. The ports and modes are defined in *Mayapple-NRE interface*, section
+Test protocol, and the stagger rules in *Mayapple-NRE specification*, section Stagger.
+
+The figures below are taken from the routed layouts slice-f and top-g (*Runs*), and each names
+the run that gave it.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clock at the ports
+     - Group clocks
+   * - func
+     - 0
+     - 0
+     - clk at 1.176 ns
+     - clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk at 4.0 ns, clk held low
+     - scan_clk through tap g of the delay chain
+   * - capture
+     - 1
+     - 0 or 1
+     - clk at 4.0 ns, scan_clk held low
+     - clk, not staggered
+
+While test_mode is 1 the SRAM wrappers hold their outputs at zero and block writes, so the 24
+macros are neither loaded nor observed by scan. In capture, axi_clk_en is held high in every
+second cycle of clk, so that axi_clk runs at 8.0 ns and the AXI registers capture on every second
+clk edge.
+
+
+Shift
+=====
+
+A chain shifts one bit for each rising edge of scan_clk. The longest chain holds 2,193 registers
+(section Chains), so a full load or unload takes 2,193 cycles, 8.77 us at 4.0 ns.
+
+Each group's clock is scan_clk delayed by its tap and its own clock tree. A tester drives
+scan_in[8g+7:8g] and strobes scan_out[8g+7:8g] against the clock of group g, not against
+scan_clk at the port. The shift constraints give every scan port 40% of the period (1.6 ns)
+outside, counted from a reference clock arrival of its group: the register nearest the mean
+arrival for g0, and the slice's clock pin for g1 to g4. The table gives these arrivals after the
+scan_clk edge at the port, early and late, from the standalone shift constraints of ``make
+handoff`` on top-g (*Hand-off of slice-f and top-g*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 13 13 13 13
+
+   * - Group
+     - Bits
+     - Counted from
+     - SS early (ps)
+     - SS late (ps)
+     - FF early (ps)
+     - FF late (ps)
+   * - g0
+     - [7:0]
+     - register nearest the mean
+     - 642.1
+     - 736.6
+     - 407.5
+     - 464.7
+   * - g1
+     - [15:8]
+     - u_slice0/clk
+     - 1,093.0
+     - 1,280.4
+     - 501.3
+     - 582.9
+   * - g2
+     - [23:16]
+     - u_slice1/clk
+     - 1,898.9
+     - 2,233.8
+     - 896.9
+     - 1,045.1
+   * - g3
+     - [31:24]
+     - u_slice2/clk
+     - 2,586.0
+     - 3,059.7
+     - 1,250.1
+     - 1,461.9
+   * - g4
+     - [39:32]
+     - u_slice3/clk
+     - 3,385.8
+     - 4,009.1
+     - 1,671.3
+     - 1,953.2
+
+After a scan_clk edge, the scan_in bits of a group may change from the early arrival and must be
+stable 1.6 ns after the late one. Its scan_out bits are valid from 2.4 ns after the late arrival
+until the early arrival after the next edge. For g4 at SS, for example, scan_in changes between
+3.39 and 5.61 ns after an edge and is therefore taken at the group's edge of the next cycle.
+
+SDFHx1 has only an inverting output, so every register inverts the bit that it passes on, and a
+chain's scan_out shows the bit that entered at scan_in inverted when the chain has an odd number
+of inversions (column Inverted in section Chains). A register holds the bit that entered at scan_in inverted once for each register and inverter
+ahead of it on the chain.
+
+
+Capture
+=======
+
+In capture, every clock select passes clk, and the delay chain is not in the path. The five groups
+therefore capture on the same edge of clk, each with its own tree latency, and capture is not
+staggered. Capture pulses are given at 4.0 ns. scan_en may be 0 for the whole
+capture or change between pulses within the protocol below.
+
+
+Changing modes
+==============
+
+scan_en and test_mode change only while scan_clk and clk are both held low at the ports. The
+windows around a change are set by the latest group clock and by the distribution of scan_en on
+the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 65
+
+   * - Window
+     - Minimum
+     - Derivation
+   * - Both clocks low before a change
+     - 8.3 ns
+     - One shift period (4.0 ns) plus t\ :sub:`L`, the latest clock arrival of any group at SS in
+       shift. t\ :sub:`L` is 4,281.9 ps, at the partial-sum SRAMs of slice 3 (g4), from the
+       stagger script on top-g. The specification's estimate of about 7.5 ns does not hold.
+   * - Both clocks low after a change
+     - 5.9 ns
+     - scan_en reaches its last load, a clock gate in slice 3, 6,184 ps after the port at SS,
+       through a string of about a hundred buffers, and that gate's clock arrives 392 ps after
+       the clk edge with 91 ps of setup and uncertainty. The flat timing check in capture at SS
+       on top-g gives 5,883.7 ps. The specification's 4.0 ns is not enough for this layout.
+
+The first window covers the last staggered pulse of a shift, and the second the settling of
+scan_en before the first capture edge and of the group clock selects before the first shift edge.
+test_mode is held constant in every timed mode, so its own settling time is not measured. The
+clock selects switch on test_mode AND scan_en, so both windows are needed around every change of
+either.
+
+
+Group clock offsets
+===================
+
+The arrival of each group's clock at its registers, measured from the scan_clk port, is given by
+the stagger script on top-g in ``make signoff`` on commit 193d936 (the fifth pass gave the same
+figures). Arrivals are the earliest and latest over the group's registers and macros, with the
+shift constraints' 5% derate. The delay chain still has the planned ten HB4xp67 cells a tap, and
+every figure here will change when the taps are set again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers and macros
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - g0 (top)
+     - 17,553
+     - 611.1
+     - 845.1
+     - 384.5
+     - 555.0
+   * - g1 (slice 0)
+     - 9,501
+     - 1,247.2
+     - 1,588.6
+     - 596.4
+     - 794.8
+   * - g2 (slice 1)
+     - 9,501
+     - 1,998.5
+     - 2,484.8
+     - 971.1
+     - 1,234.8
+   * - g3 (slice 2)
+     - 9,501
+     - 2,740.5
+     - 3,368.3
+     - 1,345.4
+     - 1,674.1
+   * - g4 (slice 3)
+     - 9,501
+     - 3,510.2
+     - 4,281.9
+     - 1,723.2
+     - 2,116.3
+
+The offset between two groups is the earliest arrival of the later group less the latest arrival
+of the earlier one. The specification asks for at least 300 ps at SS and at FF, and for g4 to end
+at least 300 ps before the next edge of g0 at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+   * - g0 to g1
+     - 402.1
+     - 41.4, missed
+   * - g1 to g2
+     - 409.9
+     - 176.3, missed
+   * - g2 to g3
+     - 255.7, missed
+     - 110.6, missed
+   * - g3 to g4
+     - 141.9, missed
+     - 49.1, missed
+   * - g4 to the next g0 edge
+     - 329.2
+     - 2,268.2
+
+The groups therefore shift closer together than planned, down to 41.4 ps apart at FF, and their
+current peaks overlap. The stagger is an open item (signoff/pending, row stagger).
+
+
+Chains
+======
+
+Each group has eight chains, numbered by their scan ports, and no chain crosses a group boundary.
+A slice's chain j is its own chain j, reached through the top's scan_in[8 + 8k + j] and
+scan_out[8 + 8k + j]. Chain 0 of each slice is one register longer than the others, since 9,497
+registers do not divide by eight.
+
+The table below is generated by doc/chain_map.tcl (``make chain-map``), which traces every chain
+from its scan input through the scan inputs of the registers, and through buffers, inverters and
+the slices, to its scan output in the final databases. It fails on a chain that breaks, branches,
+loops, leaves its group or ends on another port, on a scan flop that is on no chain, and on
+chains of one group that differ by more than one register. On slice-f and top-g it found the
+chains balanced to one register in every group (g0 2,192 to 2,193, each slice 1,187 to 1,188),
+and every flop on a chain but four.
+
+.. include:: chain_map.rst
+
+The four registers off the chains are the first two stages of the core and AXI reset
+synchronizers. They have an asynchronous reset, which no ASAP7 scan flop has, so they stay plain
+flops. Their outputs reach the logic only through two further flops that are on the chains
+(*Mayapple-NRE specification*, section Resets), so scan sees every reset path from there on. The
+clock gates (60 at the top, 58 in each slice) are not registers and take scan_en as their test
+enable. The SRAM macros are outside scan (section Modes).
+
+
+Open items
+==========
+
+The stagger misses both of its rules at FF and one at SS (section Group clock offsets). Sign-off
+finds hold misses on scan paths of up to 126.7 ps at SS in shift (from scan_in into the slices),
+and flat timing 128.4 ps at SS and 100.8 ps at FF (top-g, ``make signoff`` on commit 193d936), so
+shift at 4.0 ns is not yet safe on this layout (signoff/pending, rows mayapple:slack and
+flat_timing). The scan shift simulation passes on the routed netlists of both levels, with 8
+chains in the slice and 40 at the top, but it runs without delays.
