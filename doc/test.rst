@@ -114,8 +114,8 @@ until the early arrival after the next edge. For g4 at SS, for example, scan_in 
 
 SDFHx1 has only an inverting output, so every register inverts the bit that it passes on, and a
 chain's scan_out shows the bit that entered at scan_in inverted when the chain has an odd number
-of inversions (column Inverted in section Chains). A register holds the bit that entered at scan_in inverted once for each register and inverter
-ahead of it on the chain.
+of inversions (column Inverted in section Chains). A register holds the bit that entered at
+scan_in inverted once for each register and inverter ahead of it on the chain.
 
 
 Capture
