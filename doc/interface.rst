@@ -884,8 +884,9 @@ axi_clk runs at 8.0 ns.
 scan_en and test_mode change only while scan_clk and clk are both held low at the ports. Both
 clocks must be low from at least 4.0 ns plus t\ :sub:`L` before the change until 4.0 ns after it,
 where t\ :sub:`L` is the latest clock arrival of any group at the slow corner in shift, measured
-from the scan_clk pin. The integration notes give t\ :sub:`L` and the offset of each group at both
-corners.
+from the scan_clk pin. *Mayapple-NRE test document* gives t\ :sub:`L` and the measured windows
+(section Changing modes) and the offset of each group at both corners (section Group clock
+offsets).
 
 A tester drives scan_in and strobes scan_out of group g against that group's own clock offset.
 Group g uses scan_in[8g+7:8g] and scan_out[8g+7:8g]. While test_mode is 1 the SRAM wrappers hold
@@ -895,15 +896,10 @@ their outputs at zero and block writes.
 Integration notes
 =================
 
-The block is delivered as GDS, an abstract (LEF), a netlist and parasitics (SPEF) of the top and of
-the slice, the slice's Liberty views at SS, TT and FF, and the constraints for func, shift and
-capture (``make handoff``). It is fed over VDD and VSS bumps on a 50 um grid in a checkerboard,
-which reach the M9 straps under each pad, and it has no supply pins of its own. Signals use M2 to
-M7 and power M8 and M9, so no wire of the chip can cross the block.
-
-The chip's test logic places its scan strobes from the offset of each shift group, and it holds
-both clocks low around a change of scan_en or test_mode for 4.0 ns plus t\ :sub:`L` before the
-change (section Test protocol). Both figures come from the stagger script on the routed design at
-SS and FF. The first full pass has not routed the block, so they are not given yet. Until then the
-delay chain's design values apply: taps about 720 ps apart at SS and 360 ps at FF, measured on the
-placed design, and t\ :sub:`L` at most about 3.5 ns.
+The block is delivered as GDS, an abstract (LEF), netlists, parasitics (SPEF) and Liberty views at
+SS, TT and FF of the top and of the slice, with standalone constraints for func, shift and capture
+(``make handoff``). It is fed over VDD and VSS bumps on a 50 um grid in a checkerboard, which reach
+the M9 straps under each pad, and it has no supply pins at its edge. Signals use M2 to M7 and power
+M8 and M9, so no wire of the chip can cross the block. The views, pins, budgets, power figures and
+what the chip must time flat are given in *Mayapple-NRE integration notes*, and the scan protocol,
+group offsets and chain map in *Mayapple-NRE test document*.

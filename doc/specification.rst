@@ -691,8 +691,8 @@ delay at SS is 1.75 to 2.0 times its delay at FF, so the step becomes about 700 
 tap 4 lies 2.8 to 3.2 ns after tap 0. That leaves 0.5 to 0.9 ns of the 3.7 ns for the difference
 between the clock trees of g0 and g4. The number of delay cells per tap is a parameter of the delay
 chain, set after clock tree synthesis from the measured arrivals at both corners. The stagger script
-checks both rules on the routed design, and the measured group offsets are given in the integration
-notes for the chip's test logic.
+checks both rules on the routed design, and the measured group offsets are given in *Mayapple-NRE
+test document*, section Group clock offsets, for the chip's test logic.
 
 Test protocol
 -------------
@@ -703,7 +703,8 @@ leave the delay chain and the slowest tree with one shift period to spare. The w
 change is 4.0 ns, which lets scan_en and test_mode settle at every clock select and scan flop
 before the next edge. With the planned taps the latest arrival is at most about 3.5 ns, so the
 clocks are held low for about 7.5 ns before the change. The rule is given at the ports in
-*Mayapple-NRE interface*, section Test protocol.
+*Mayapple-NRE interface*, section Test protocol, and the windows measured on the routed design in
+*Mayapple-NRE test document*, section Changing modes.
 
 Scan ports are budgeted from the mean clock arrival of their own group's registers. No retiming
 flop is added at the scan ports, because the chains stay within one group.

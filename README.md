@@ -103,6 +103,11 @@ Open, each in signoff/pending, runs/ or below:
   derates the part of the delay chain that two groups share, which the specification's margin
   does not, and that pessimism is not measured yet (runs/sixth-pass.rst). The shares and the
   outline pass.
+- The slice's timing views, with which the top's clock tree was balanced and its sign-off timed
+  the slices, carry no wire parasitics: flow/views.tcl extracts them but never passes them to the
+  timer. At SS they give the slice a mean clock-to-output of 252.1 ps and a mean clock arrival of
+  163.7 ps, where the extracted parasitics give 402.9 and 289.8 ps (`make handoff` on slice-f,
+  whose views read the SPEF). Writing them again reruns the top from its clock tree.
 - The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
   run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW.
 - The top's clock and test unit is placed by the placer, partly in the channels, not along the
@@ -134,7 +139,8 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline). The slice's steps run while the top is built, and the top's whole run runs alone, because it needs about 75 GB of memory and swap. With less than 90 GiB of memory and swap the top's checks run in three groups (`TOP_SIGNOFF_WHOLE=1` forces the whole run). Each step's log and exit status are in build/signoff/steps/. `SIGNOFF_RECORD=1` adds --record to both levels' main runs, which then write their main figures to runs/signoff.csv (generated; committed after a change that moves them) |
 | `make picture LEVEL=...` | a picture of the routed level in build/LEVEL/final.png, as in runs/ |
-| `make handoff` | GDS, abstract, netlist and SPEF of both levels, the slice's Liberty views and the constraints, in build/handoff/ |
+| `make handoff` | both levels' GDS, abstract, netlists, SPEF and Liberty at SS, TT and FF (one corner a session), standalone constraints by mode and corner, and sign-off's power and IR reports of both workloads, in build/handoff/, then checks them (*Mayapple-NRE integration notes*) |
+| `make chain-map` | the chain map of *Mayapple-NRE test document*, section Chains, traced in the final databases of both levels |
 | `make bench`, `make bench-misses` | the testbench on the RTL, all runs; the known misses |
 | `make model-test`, `make model` | the reference model's self-test; the two Murphi models (outside CI) |
 
