@@ -36,7 +36,12 @@ set_timing_derate -cell_delay -late [expr {1.10 / 1.05}] [get_lib_cells */fakere
 # stage estimates them from placement
 set_propagated_clock [all_clocks]
 if {$::env(VIEW_STAGE) eq "final"} {
+  # the extractor's result reaches the timer only through a SPEF: without
+  # it the views had no wire on any net and the slice's mean clock arrival
+  # read 163.7 ps where the extracted wires give 289.8 ps
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/${level}_$corner.spef
+  read_spef $views/${level}_$corner.spef
 } else {
   set_parasitics
   estimate_parasitics -placement
