@@ -8,6 +8,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 if {$level eq "mayapple_slice"} {
 
   # rails, straps, and supply pins on M6 for the top to reach from M7
@@ -27,62 +30,112 @@ if {$level eq "mayapple_slice"} {
 
 } else {
 
+  # macros by master, and the slices' column
+  set masters [dict create]
+  set slice_centre ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    dict set masters [$master getName] $master
+    if {[$master getName] eq "mayapple_slice"} {
+      set box [$inst getBBox]
+      set slice_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  foreach name {mayapple_slice fakeram7_256x256 fakeregfile_64x64} {
+    if {![dict exists $masters $name]} {
+      error "no instance of $name in $level"
+    }
+  }
+
   # bumps stand on a 50 um grid over the block, VDD and VSS in a
-  # checkerboard, under pads of 20 um. Each bump column gets a VDD and a VSS
-  # strap on M9, 10 um apart, so that every pad lies over a strap of its net.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  # checkerboard, under pads of 20 um
   set die [$block getDieArea]
-  set core [$block getCoreArea]
   set die_width [expr {[$die dx] / double($dbu)}]
   set die_height [expr {[$die dy] / double($dbu)}]
-  set core_left [expr {[$core xMin] / double($dbu)}]
-  set core_bottom [expr {[$core yMin] / double($dbu)}]
   set bump_pitch 50.0
   set bump_columns [expr {int(floor(($die_width - 20.0) / $bump_pitch)) + 1}]
   set bump_rows [expr {int(floor(($die_height - 20.0) / $bump_pitch)) + 1}]
   set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2.0}]
   set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
-  set strap_width 1.6
-  set pair_offset 5.0
 
-  # standard cells: rails, M5 straps, and the M8 and M9 mesh
+  # Sign-off's solver joins each supply pin of a macro at the pin's centre,
+  # and a macro's whole current enters there. Most of the block's current
+  # therefore enters on the slices' centre line, and the straps of every
+  # macro grid below stand in pairs on the macro's centre line. Offsets
+  # locate a strap's centre, the core's from the core edge and a macro's
+  # from its origin.
+
+  # standard cells: rails, M5 straps, and the M8 and M9 mesh, with a VDD and
+  # a VSS strap on M9 either side of the slices' centre line. Every pad
+  # covers three or four M9 straps of its net. The M8 offset puts straps of
+  # both nets over the strips between the outer SRAMs and the core edge,
+  # which channel repair needs.
+  set mesh_pitch 5.4
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set m9_offset [expr {fmod($slice_centre - $core_left - $mesh_pitch / 4.0 + 10 * $mesh_pitch, $mesh_pitch)}]
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
-  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {2 * $pair_offset - $strap_width}] \
-    -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_y0 - $pair_offset - $core_bottom}]
-  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {2 * $pair_offset - $strap_width}] \
-    -pitch [expr {$bump_pitch / 2}] -offset [expr {$bump_x0 - $pair_offset - $core_left}]
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch $mesh_pitch -offset 2.2 \
+    -starts_with GROUND
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $mesh_pitch -offset $m9_offset \
+    -starts_with GROUND
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # slices: M7 straps over them only, down to their M6 pins
-  define_pdn_grid -name slices -macro -cells mayapple_slice -voltage_domains CORE -halo {1 1 1 1}
-  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 2.0
+  # slices: M7 straps down to their M6 pins, and M8 straps over their pin
+  # rows, each as close to its VDD row as to its VSS row
+  set slice_master [dict get $masters mayapple_slice]
+  set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+  set rows [dict create]
+  foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          dict lappend rows [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+  }
+  set row_pitch 5.4
+  set vdd_row [tcl::mathfunc::min {*}[dict get $rows VDD]]
+  set row_gap [expr {$vdd_row - [tcl::mathfunc::min {*}[dict get $rows VSS]]}]
+  set vdd_strap [expr {$vdd_row + ($row_pitch / 2.0 - $row_gap) / 2.0}]
+  set m8_offset [expr {fmod($vdd_strap - $row_pitch / 2.0 + 2 * $row_pitch, $row_pitch)}]
+  set m7_offset [expr {fmod($slice_width / 2.0 - (0.544 + 0.072) / 2.0, $row_pitch)}]
+  define_pdn_grid -name slices -macro -cells mayapple_slice -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch $row_pitch -offset $m7_offset \
+    -starts_with GROUND
+  add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 1.1 -pitch $row_pitch -offset $m8_offset \
+    -starts_with GROUND
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.114
+  add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
-  # staging SRAMs and tables: M6 stays free over them for the stream wires,
-  # so only a few M5 straps reach their M4 pins, each joined to M8 by a via
-  # stack.
-  define_pdn_grid -name staging -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 2 2 2}
-  add_pdn_stripe -grid staging -layer M5 -width 0.504 -spacing 0.6 -pitch 8.0 -offset 2.0
-  add_pdn_connect -grid staging -layers {M4 M5}
-  add_pdn_connect -grid staging -layers {M5 M8} -cut_pitch 0.114
-  define_pdn_grid -name tables -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
-  add_pdn_stripe -grid tables -layer M5 -width 0.504 -spacing 0.6 -pitch 4.0 -offset 1.5
-  add_pdn_connect -grid tables -layers {M4 M5}
-  add_pdn_connect -grid tables -layers {M5 M8} -cut_pitch 0.114
+  # staging SRAMs and tables: M5 straps on their M4 pins, up to M8 through
+  # stacks of four cut rows. M6 stays free over them for the stream wires
+  # but for the stacks' landings, each 0.17 um tall.
+  foreach {grid name} {staging fakeram7_256x256 tables fakeregfile_64x64} {
+    set width [expr {[[dict get $masters $name] getWidth] / double($dbu)}]
+    set offset [expr {fmod($width / 2.0 - (0.408 + 0.072) / 2.0, 2.4)}]
+    define_pdn_grid -name $grid -macro -cells $name -voltage_domains CORE -halo {1 1 1 1}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.408 -spacing 0.072 -pitch 2.4 -offset $offset \
+      -starts_with GROUND
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+  }
 }
 
 pdngen
 
 # bump pads, for the drop analysis: net, top layer and the pad's centre.
-# scripts/bump_sources.tcl finds the strap of the pad's net under each pad.
+# scripts/bump_sources.tcl finds the straps of the pad's net under each pad.
 if {$level eq "mayapple"} {
   set handle [open $build_dir/reports/bumps.txt w]
   for {set column 0} {$column < $bump_columns} {incr column} {

@@ -3,10 +3,10 @@
 #
 # Feed points of the drop analysis, one set for each bump pad of the grid that
 # flow/pdn.tcl lays out (reports/bumps.txt: net, layer and the pad's centre).
-# A pad of 20 um covers one M9 strap of its net and one of the other net, and
-# feeds its own net's strap at five points along it. The straps end at the
-# core, which the outer bump rows overhang, so the points are kept on the
-# strap within the pad. A pad that covers no strap of its net is an error.
+# A pad of 20 um feeds every M9 strap of its own net that lies wholly under
+# it, at five points along each. The straps end at the core, which the outer
+# bump rows overhang, so the points are kept on the strap within the pad. A
+# pad that covers no strap of its net is an error.
 foreach name {BUMPS ODB OUT} {
   if {![info exists ::env($name)]} {
     error "bump_sources.tcl needs $name"
@@ -57,31 +57,25 @@ while {[gets $handle line] >= 0} {
   if {![dict exists $straps $net,$layer]} {
     dict set straps $net,$layer [strap_boxes $net $layer]
   }
-  # the strap of this net under the pad, the nearest to its centre
-  set strap {}
+  # every strap of this net under the pad, each fed at the points along it
+  # that lie within the pad
+  set points {}
   foreach box [dict get $straps $net,$layer] {
     lassign $box x0 y0 x1 y1
-    if {$x1 < $x - $pad_half || $x0 > $x + $pad_half || $y1 < $y - $pad_half || $y0 > $y + $pad_half} {
+    if {$x0 < $x - $pad_half || $x1 > $x + $pad_half || $y1 < $y - $pad_half || $y0 > $y + $pad_half} {
       continue
     }
-    set distance [expr {abs(($x0 + $x1) / 2.0 - $x)}]
-    if {$strap eq "" || $distance < $nearest} {
-      set strap $box
-      set nearest $distance
+    set strap_x [expr {($x0 + $x1) / 2.0}]
+    foreach offset $pad_points {
+      set point_y [expr {min(max($y + $offset, $y0), $y1)}]
+      set point [format {["%s", %.3f, %.3f]} $layer $strap_x $point_y]
+      if {$point ni $points} {
+        lappend points $point
+      }
     }
   }
-  if {$strap eq ""} {
+  if {[llength $points] == 0} {
     error "the bump pad of $net at ($x, $y) covers no $layer strap of $net"
-  }
-  lassign $strap x0 y0 x1 y1
-  set strap_x [expr {($x0 + $x1) / 2.0}]
-  set points {}
-  foreach offset $pad_points {
-    set point_y [expr {min(max($y + $offset, $y0), $y1)}]
-    set point [format {["%s", %.3f, %.3f]} $layer $strap_x $point_y]
-    if {$point ni $points} {
-      lappend points $point
-    }
   }
   dict lappend sources $net {*}$points
   incr bumps
