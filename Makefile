@@ -280,9 +280,10 @@ $(STEP_DIR)/%:
 
 $(STEP_DIR)/signoff-slice $(STEP_DIR)/signoff-slice-shift: build/$(SLICE)/final.gds
 $(STEP_DIR)/signoff-slice-shift: | $(STEP_DIR)/signoff-slice
-# the top's runs count each slice at the power of the slice's own run, which
-# a run of the slice empties until it ends
-$(STEP_DIR)/signoff-top-shift: | $(STEP_DIR)/signoff-slice
+# the top's main run counts each slice at the power of the slice's own run,
+# which a run of the slice empties until it ends, and its shift run at the
+# power of the slice's shift run
+$(STEP_DIR)/signoff-top-shift: | $(STEP_DIR)/signoff-slice-shift
 $(STEP_DIR)/scan-shift-slice: build/$(SLICE)/final.odb
 $(STEP_DIR)/signoff-top-shift $(STEP_DIR)/signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 $(STEP_DIR)/scan-shift-top $(STEP_DIR)/four-state: build/$(TOP)/final.odb build/$(SLICE)/final.odb
@@ -324,8 +325,15 @@ step_signoff-top = failed=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(RECORD_FLAG) --only lvs --out build/signoff/$(TOP)-lvs || failed=1; \
 	exit $$failed
 endif
-step_signoff-top-shift = signoff run signoff/$(TOP).toml -D workload=shift --only power,ir -j $(SIGNOFF_THREADS) \
-	--out build/signoff/$(TOP)-shift
+# A hardened block counts at its own main run's power unless power.macro_mw
+# names it, so the top's shift run includes the slice's shift-run power,
+# written from that run's report. Without slice_power the configuration
+# includes an empty file instead.
+SLICE_SHIFT_POWER := build/signoff/$(SLICE)-shift.power.toml
+step_signoff-top-shift = python3 scripts/macro_power.py build/signoff/$(SLICE)-shift/report.json $(SLICE) \
+	$(SLICE_SHIFT_POWER) && \
+	signoff run signoff/$(TOP).toml -D workload=shift -D slice_power=$(SLICE_SHIFT_POWER) --only power,ir \
+	-j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)-shift
 
 signoff-top: build/$(TOP)/final.gds $(VIEW_FILES) signoff/$(TOP).bumps.toml
 	@$(step_signoff-top)

@@ -1,4 +1,4 @@
-include = ["signoff/mayapple.limits.toml", "signoff/workload/mayapple_$workload.toml", "signoff/mayapple.bumps.toml"]
+include = ["signoff/mayapple.limits.toml", "signoff/workload/mayapple_$workload.toml", "signoff/mayapple.bumps.toml", "$slice_power"]
 design = "design.json"
 
 [files]
@@ -71,6 +71,9 @@ reason = "both resets assert asynchronously and are released through a two-flop 
 module = "mayapple_delay_chain"
 reason = "its cell delays are its function, which zero-delay simulation of the RTL cannot show, and it clocks only the shift mode"
 
-# the functional workload by default; -D workload=shift for the shift variant
+# the functional workload by default; -D workload=shift for the shift variant.
+# slice_power may name a file that sets power.macro_mw of the slice (make
+# writes one for the shift run), and names an empty one by default.
 [vars]
 workload = "func"
+slice_power = "signoff/workload/none.toml"
