@@ -850,9 +850,9 @@ through sparse via stacks.
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 261 x 486 um
-outline this gives 5 columns and 10 rows, 50 bumps in all, 25 for each supply. Each bump feeds the
-M9 straps under its pad, taken as 20 um square.
+VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 234.1 x 491.4 um
+die this gives 5 columns and 10 rows, 50 bumps in all, 25 for each supply. Each bump feeds the
+M9 straps of its own net under its pad, taken as 20 um square.
 
 The static IR limit is 3% per rail at 1.25 times the power of each workload. Static drop scales
 with current, so this is 3 / 1.25 = 2.4% at the measured power. The drops of the two levels add
@@ -878,7 +878,124 @@ There are two workloads. The functional workload keeps every slice accumulating 
 its activity comes from the workload run of the bench. The shift workload shifts alternating data
 through every chain. The macro powers of section Memories total 33.6 mW at full rate and 1.2 mW
 in shift. They are the requirements' figures rather than models, so every IR result that rests on
-them is an estimate.
+them is an estimate. The top counts each slice at the power of the slice's own run of the same
+workload.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 25 55
+
+   * - Layer
+     - Level
+     - Width, pair pitch (um)
+     - Use
+   * - M1, M2
+     - both
+     - 0.018, every row
+     - cell rails
+   * - M5
+     - both
+     - 0.12, 5.4
+     - straps over the standard cells
+   * - M6
+     - slice
+     - 0.288, 5.4
+     - straps, which are the slice's supply pins
+   * - M5
+     - top
+     - 0.408, 2.4
+     - straps over the staging SRAMs and tables, on their M4 pins
+   * - M7
+     - top
+     - 0.544, 5.4
+     - straps over the slices, down to their M6 pins
+   * - M8
+     - top
+     - 1.6, 5.4
+     - mesh, over each slice on its own pin rows
+   * - M9
+     - top
+     - 1.6, 5.4
+     - mesh, fed by the bumps
+
+Sign-off's solver joins a macro to the grid at the centre of each of its supply pin shapes and
+puts the macro's whole current there. Every VDD pin of a slice spans the slice's width, so the
+slice's current enters on its centre line, and the four slices share one. The top's grid is laid
+out for that. Every macro grid has a VDD and VSS pair of straps on the macro's centre line, M9 has
+a pair either side of the slices' centre line, and each M8 strap over a slice lies 1.16 um from
+the pin row of its net, so that a pin reaches M8 through a V6 array, a short M7 stub and a V7
+array.
+
+Over the staging column M6 carries the stream wires, and M6 and M7 have no straps there. The M5
+straps over the staging SRAMs and tables reach M8 through via stacks of four cut rows, whose M6
+landings are 0.27 um tall. They take 186 to 198 of the 1,312 M6 tracks over a staging SRAM (15%),
+and the grid may take at most a quarter of them.
+
+The kit's deck allows shapes at most 0.48 um wide on M5, 0.64 um on M6 and M7 and 2.0 um on M8
+and M9, and long M8 and M9 straps must stand 1.0 um apart. V6 and V7 arrays use a cut pitch of
+0.078 um and V8 arrays 0.114 um.
+
+Current budget
+--------------
+
+The worst path runs from the bumps to a slice's supply pins. At the functional workload's
+228.9 mW (top-g, TT) each rail carries 327 mA, 13.1 mA a bump on average and 16.3 mA at 1.25
+times. The four slices draw 236 mA of it, 59.1 mA each, and a slice's 20 VDD pin rows take
+3.0 mA each on average. Resistances are the kit's: 0.401 ohm a square on M7, M8 and M9 (the kit
+gives M8 and M9 none, and sign-off takes M7's figure for them too), 8.2 ohm a V6 or V7 cut and
+6.3 ohm a V8 cut. The mesh figure is OpenROAD's solver's, set up as sign-off's and run on
+top-g's cells with this grid, read at the top cells beside the slices' centre line. The others are
+computed at the average row current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Part
+     - Resistance
+     - Current
+     - Drop
+     - Share of 0.7 V
+   * - M9 and M8 mesh, bumps to the slices' centre line
+     - 1.35 ohm a square each way
+     - 236 mA
+     - 6.1 mV
+     - 0.87%
+   * - M8 stub to the M9 pair (1.04 um), V8 array (196 cuts)
+     - 0.29 ohm
+     - 3.0 mA
+     - 0.9 mV
+     - 0.13%
+   * - V7 array (147 cuts), M7 stub to the pin row (0.36 um)
+     - 0.33 ohm
+     - 3.0 mA
+     - 1.0 mV
+     - 0.14%
+   * - V6 array into the M6 pin (28 cuts)
+     - 0.29 ohm
+     - 3.0 mA
+     - 0.9 mV
+     - 0.13%
+   * - top, bumps to the slice's pins
+     -
+     -
+     - 8.9 mV
+     - 1.27% of 1.6%
+
+The solver gives 1.35% on VDD and 1.33% on VSS at the slices, a little more than the sum, because
+the pin rows nearest the pads carry more than the average. At 1.25 times the power that is 1.69% against 2.0%.
+
+A table draws 6.0 mA (4.2 mW with its macro power), which enters its 19 VDD pins at the table's
+centre. The M5 strap there (1.13 ohm/um) takes it to a via stack every 5.4 um, each 1.4 ohm with
+20 cuts on V5, V6 and V7, and the solver gives 1.01%. A staging SRAM (7.7 mA) drops 0.26%. The
+top's standard cells reach M8 through stacks of four cuts a level (7.0 ohm) on every M5 strap,
+and drop at most 1.17%, at a clock buffer beside a staging SRAM.
+
+The slice's own grid gives 0.55% on each rail at 41.36 mW (slice-f), at a partial-sum SRAM, and
+0.017% in the shift workload at 0.857 mW, against 0.8%.
 
 
 Model checking
