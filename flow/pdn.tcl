@@ -89,34 +89,14 @@ if {$level eq "mayapple_slice"} {
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # slices: M7 straps down to their M6 pins, and M8 straps over their pin
-  # rows, each as close to its VDD row as to its VSS row
-  set slice_master [dict get $masters mayapple_slice]
-  set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
-  set rows [dict create]
-  foreach mterm [$slice_master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M6"} {
-          dict lappend rows [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-      }
-    }
-  }
-  set row_pitch 5.4
-  set vdd_row [tcl::mathfunc::min {*}[dict get $rows VDD]]
-  set row_gap [expr {$vdd_row - [tcl::mathfunc::min {*}[dict get $rows VSS]]}]
-  set vdd_strap [expr {$vdd_row + ($row_pitch / 2.0 - $row_gap) / 2.0}]
-  set m8_offset [expr {fmod($vdd_strap - $row_pitch / 2.0 + 2 * $row_pitch, $row_pitch)}]
-  set m7_offset [expr {fmod($slice_width / 2.0 - (0.544 + 0.072) / 2.0, $row_pitch)}]
+  # slices: M7 straps down to their M6 pins, joined to the core's M8
+  set slice_width [expr {[[dict get $masters mayapple_slice] getWidth] / double($dbu)}]
+  set m7_offset [expr {fmod($slice_width / 2.0 - (0.544 + 0.072) / 2.0, $mesh_pitch)}]
   define_pdn_grid -name slices -macro -cells mayapple_slice -voltage_domains CORE -halo {0 0 0 0}
-  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch $row_pitch -offset $m7_offset \
-    -starts_with GROUND
-  add_pdn_stripe -grid slices -layer M8 -width 1.6 -spacing 1.1 -pitch $row_pitch -offset $m8_offset \
+  add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch $mesh_pitch -offset $m7_offset \
     -starts_with GROUND
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
-  add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
   # staging SRAMs and tables: M5 straps on their M4 pins, up to M8 through
   # stacks of four cut rows. M6 stays free over them for the stream wires
