@@ -915,7 +915,7 @@ Grid
    * - M8
      - top
      - 1.6, 5.4
-     - mesh, over each slice on its own pin rows
+     - mesh over the whole core
    * - M9
      - top
      - 1.6, 5.4
@@ -924,10 +924,11 @@ Grid
 Sign-off's solver joins a macro to the grid at the centre of each of its supply pin shapes and
 puts the macro's whole current there. Every VDD pin of a slice spans the slice's width, so the
 slice's current enters on its centre line, and the four slices share one. The top's grid is laid
-out for that. Every macro grid has a VDD and VSS pair of straps on the macro's centre line, M9 has
-a pair either side of the slices' centre line, and each M8 strap over a slice lies 1.16 um from
-the pin row of its net, so that a pin reaches M8 through a V6 array, a short M7 stub and a V7
-array.
+out for that. Every macro grid has a VDD and VSS pair of straps on the macro's centre line, and M9
+has a pair either side of the slices' centre line. A pin row reaches M8 through a V6 array, an M7
+stub to the nearest M8 strap of its net and a V7 array. The M8 straps do not follow the slices'
+pin rows, because straps of a slice's own would leave the core's M8 beside the slices in pieces
+that only M9 joins to the rest (2.2% on VSS in the result column in the shift workload).
 
 Over the staging column M6 carries the stream wires, and M6 and M7 have no straps there. The M5
 straps over the staging SRAMs and tables reach M8 through via stacks of four cut rows, whose M6
@@ -941,7 +942,7 @@ and M9, and long M8 and M9 straps must stand 1.0 um apart. V6 and V7 arrays use 
 Current budget
 --------------
 
-The worst path runs from the bumps to a slice's supply pins. At the functional workload's
+The worst path runs from the bumps to the supply pins of slice 3. At the functional workload's
 228.9 mW (top-g, TT) each rail carries 327 mA, 13.1 mA a bump on average and 16.3 mA at 1.25
 times. The four slices draw 236 mA of it, 59.1 mA each, and a slice's 20 VDD pin rows take
 3.0 mA each on average. Resistances are the kit's: 0.401 ohm a square on M7, M8 and M9 (the kit
@@ -962,18 +963,18 @@ computed at the average row current.
    * - M9 and M8 mesh, bumps to the slices' centre line
      - 1.35 ohm a square each way
      - 236 mA
-     - 6.1 mV
-     - 0.87%
+     - 5.8 mV
+     - 0.83%
    * - M8 stub to the M9 pair (1.04 um), V8 array (196 cuts)
      - 0.29 ohm
      - 3.0 mA
      - 0.9 mV
      - 0.13%
-   * - V7 array (147 cuts), M7 stub to the pin row (0.36 um)
-     - 0.33 ohm
+   * - V7 array (147 cuts), M7 stub to the M8 strap (0.91 um)
+     - 0.73 ohm
      - 3.0 mA
-     - 1.0 mV
-     - 0.14%
+     - 2.2 mV
+     - 0.31%
    * - V6 array into the M6 pin (28 cuts)
      - 0.29 ohm
      - 3.0 mA
@@ -982,17 +983,19 @@ computed at the average row current.
    * - top, bumps to the slice's pins
      -
      -
-     - 8.9 mV
-     - 1.27% of 1.6%
+     - 9.8 mV
+     - 1.39% of 1.6%
 
-The solver gives 1.35% on VDD and 1.33% on VSS at the slices, a little more than the sum, because
-the pin rows nearest the pads carry more than the average. At 1.25 times the power that is 1.69% against 2.0%.
+The M7 stub depends on how a slice's pin rows fall against the M8 straps, and is longest in slice 0
+(1.84 um), where the mesh drops least. The solver gives 1.39% on VDD and 1.32% on VSS at the
+slices, 1.74% and 1.64% at 1.25 times the power against 2.0%. In the shift workload, with each
+slice at its own 0.857 mW, the worst drop is 0.83% on VDD and 0.93% on VSS, at top cells.
 
 A table draws 6.0 mA (4.2 mW with its macro power), which enters its 19 VDD pins at the table's
 centre. The M5 strap there (1.13 ohm/um) takes it to a via stack every 5.4 um, each 1.4 ohm with
-20 cuts on V5, V6 and V7, and the solver gives 1.01%. A staging SRAM (7.7 mA) drops 0.26%. The
+20 cuts on V5, V6 and V7, and the solver gives 1.00%. A staging SRAM (7.7 mA) drops 0.26%. The
 top's standard cells reach M8 through stacks of four cuts a level (7.0 ohm) on every M5 strap,
-and drop at most 1.17%, at a clock buffer beside a staging SRAM.
+and drop at most 1.15%, at a clock buffer beside a staging SRAM.
 
 The slice's own grid gives 0.55% on each rail at 41.36 mW (slice-f), at a partial-sum SRAM, and
 0.017% in the shift workload at 0.857 mW, against 0.8%.

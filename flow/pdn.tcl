@@ -70,9 +70,9 @@ if {$level eq "mayapple_slice"} {
 
   # standard cells: rails, M5 straps, and the M8 and M9 mesh, with a VDD and
   # a VSS strap on M9 either side of the slices' centre line. Every pad
-  # covers three or four M9 straps of its net. The M8 offset puts straps of
-  # both nets over the strips between the outer SRAMs and the core edge,
-  # which channel repair needs.
+  # covers three or four M9 straps of its net. The M8 offset puts a VDD
+  # strap over the 3 um strip between the north staging SRAM and the core
+  # edge, without which channel repair fails there (PDN-0179).
   set mesh_pitch 5.4
   set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   set m9_offset [expr {fmod($slice_centre - $core_left - $mesh_pitch / 4.0 + 10 * $mesh_pitch, $mesh_pitch)}]
@@ -100,7 +100,7 @@ if {$level eq "mayapple_slice"} {
 
   # staging SRAMs and tables: M5 straps on their M4 pins, up to M8 through
   # stacks of four cut rows. M6 stays free over them for the stream wires
-  # but for the stacks' landings, each 0.17 um tall.
+  # but for the stacks' landings, each 0.27 um tall.
   foreach {grid name} {staging fakeram7_256x256 tables fakeregfile_64x64} {
     set width [expr {[[dict get $masters $name] getWidth] / double($dbu)}]
     set offset [expr {fmod($width / 2.0 - (0.408 + 0.072) / 2.0, 2.4)}]
