@@ -987,9 +987,10 @@ computed at the average row current.
      - 1.39% of 1.6%
 
 The M7 stub depends on how a slice's pin rows fall against the M8 straps, and is longest in slice 0
-(1.84 um), where the mesh drops least. The solver gives 1.39% on VDD and 1.32% on VSS at the
-slices, 1.74% and 1.64% at 1.25 times the power against 2.0%. In the shift workload, with each
-slice at its own 0.857 mW, the worst drop is 0.83% on VDD and 0.93% on VSS, at top cells.
+(1.84 um), where the mesh drops least. The solver gives 1.39% on VDD and 1.32% on VSS at the slices,
+as does sign-off's own ir check on the same database, 1.74% and 1.64% at 1.25 times the power
+against 2.0%. In the shift workload, with each slice at its own 0.857 mW, the worst drop is 0.83% on
+VDD and 0.93% on VSS, at top cells.
 
 A table draws 6.0 mA (4.2 mW with its macro power), which enters its 19 VDD pins at the table's
 centre. The M5 strap there (1.13 ohm/um) takes it to a via stack every 5.4 um, each 1.4 ohm with
