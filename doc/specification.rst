@@ -1327,9 +1327,9 @@ through sparse via stacks.
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 261 x 486 um
-outline this gives 5 columns and 10 rows, 50 bumps in all, 25 for each supply. Each bump feeds the
-M9 straps under its pad, taken as 20 um square.
+VDD and VSS bumps lie on a 50 um grid over the block in a checkerboard. Over the 234.1 x 491.4 um
+die this gives 5 columns and 10 rows, 50 bumps in all, 25 for each supply. Each bump feeds the
+M9 straps of its own net under its pad, taken as 20 um square.
 
 The static IR limit is 3% per rail at 1.25 times the power of each workload. Static drop scales
 with current, so this is 3 / 1.25 = 2.4% at the measured power. The drops of the two levels add
@@ -1355,7 +1355,128 @@ There are two workloads. The functional workload keeps every slice accumulating 
 its activity comes from the workload run of the bench. The shift workload shifts alternating data
 through every chain. The macro powers of section Memories total 33.6 mW at full rate and 1.2 mW
 in shift. They are the requirements' figures rather than models, so every IR result that rests on
-them is an estimate.
+them is an estimate. The top counts each slice at the power of the slice's own run of the same
+workload.
+
+Grid
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 25 55
+
+   * - Layer
+     - Level
+     - Width, pair pitch (um)
+     - Use
+   * - M1, M2
+     - both
+     - 0.018, every row
+     - cell rails
+   * - M5
+     - both
+     - 0.12, 5.4
+     - straps over the standard cells
+   * - M6
+     - slice
+     - 0.288, 5.4
+     - straps, which are the slice's supply pins
+   * - M5
+     - top
+     - 0.408, 2.4
+     - straps over the staging SRAMs and tables, on their M4 pins
+   * - M7
+     - top
+     - 0.544, 5.4
+     - straps over the slices, down to their M6 pins
+   * - M8
+     - top
+     - 1.6, 5.4
+     - mesh over the whole core
+   * - M9
+     - top
+     - 1.6, 5.4
+     - mesh, fed by the bumps
+
+Sign-off's solver joins a macro to the grid at the centre of each of its supply pin shapes and
+puts the macro's whole current there. Every VDD pin of a slice spans the slice's width, so the
+slice's current enters on its centre line, and the four slices share one. The top's grid is laid
+out for that. Every macro grid has a VDD and VSS pair of straps on the macro's centre line, and M9
+has a pair either side of the slices' centre line. A pin row reaches M8 through a V6 array, an M7
+stub to the nearest M8 strap of its net and a V7 array. The M8 straps do not follow the slices'
+pin rows, because straps of a slice's own would leave the core's M8 beside the slices in pieces
+that only M9 joins to the rest (2.2% on VSS in the result column in the shift workload).
+
+Over the staging column M6 carries the stream wires, and M6 and M7 have no straps there. The M5
+straps over the staging SRAMs and tables reach M8 through via stacks of four cut rows, whose M6
+landings are 0.27 um tall. They take 186 to 198 of the 1,312 M6 tracks over a staging SRAM (15%),
+and the grid may take at most a quarter of them.
+
+The kit's deck allows shapes at most 0.48 um wide on M5, 0.64 um on M6 and M7 and 2.0 um on M8
+and M9, and long M8 and M9 straps must stand 1.0 um apart. V6 and V7 arrays use a cut pitch of
+0.078 um and V8 arrays 0.114 um.
+
+Current budget
+--------------
+
+The worst path runs from the bumps to the supply pins of slice 3. At the functional workload's
+228.9 mW (top-g, TT) each rail carries 327 mA, 13.1 mA a bump on average and 16.3 mA at 1.25
+times. The four slices draw 236 mA of it, 59.1 mA each, and a slice's 20 VDD pin rows take
+3.0 mA each on average. Resistances are the kit's: 0.401 ohm a square on M7, M8 and M9 (the kit
+gives M8 and M9 none, and sign-off takes M7's figure for them too), 8.2 ohm a V6 or V7 cut and
+6.3 ohm a V8 cut. The mesh figure is OpenROAD's solver's, set up as sign-off's and run on
+top-g's cells with this grid, read at the top cells beside the slices' centre line. The others are
+computed at the average row current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Part
+     - Resistance
+     - Current
+     - Drop
+     - Share of 0.7 V
+   * - M9 and M8 mesh, bumps to the slices' centre line
+     - 1.35 ohm a square each way
+     - 236 mA
+     - 5.8 mV
+     - 0.83%
+   * - M8 stub to the M9 pair (1.04 um), V8 array (196 cuts)
+     - 0.29 ohm
+     - 3.0 mA
+     - 0.9 mV
+     - 0.13%
+   * - V7 array (147 cuts), M7 stub to the M8 strap (0.91 um)
+     - 0.73 ohm
+     - 3.0 mA
+     - 2.2 mV
+     - 0.31%
+   * - V6 array into the M6 pin (28 cuts)
+     - 0.29 ohm
+     - 3.0 mA
+     - 0.9 mV
+     - 0.13%
+   * - top, bumps to the slice's pins
+     -
+     -
+     - 9.8 mV
+     - 1.39% of 1.6%
+
+The M7 stub depends on how a slice's pin rows fall against the M8 straps, and is longest in slice 0
+(1.84 um), where the mesh drops least. The solver gives 1.39% on VDD and 1.32% on VSS at the slices,
+as does sign-off's own ir check on the same database, 1.74% and 1.64% at 1.25 times the power
+against 2.0%. In the shift workload, with each slice at its own 0.857 mW, the worst drop is 0.83% on
+VDD and 0.93% on VSS, at top cells.
+
+A table draws 6.0 mA (4.2 mW with its macro power), which enters its 19 VDD pins at the table's
+centre. The M5 strap there (1.13 ohm/um) takes it to a via stack every 5.4 um, each 1.4 ohm with
+20 cuts on V5, V6 and V7, and the solver gives 1.00%. A staging SRAM (7.7 mA) drops 0.26%. The
+top's standard cells reach M8 through stacks of four cuts a level (7.0 ohm) on every M5 strap,
+and drop at most 1.15%, at a clock buffer beside a staging SRAM.
+
+The slice's own grid gives 0.55% on each rail at 41.36 mW (slice-f), at a partial-sum SRAM, and
+0.017% in the shift workload at 0.857 mW, against 0.8%.
 
 
 Model checking
