@@ -146,14 +146,19 @@ top-g's:
      - 7,009,429 / 536
      - 6,827,178 / 199
 
-The grid costs 5% of the M5 and 7% of the M7 resources. scripts/grid_check.tcl passes on this
-grid stage and fails on top-g's::
-
-   grid_check: fail M5: 3913 shapes wider than 0.48 um, first 0.504 um at (7.972, 7.392)
-   grid_check: fail M6: 2032 shapes wider than 0.64 um, first 1.514 um at (8.026, 24.943)
+The grid costs 5% of the M5 and 7% of the M7 resources. scripts/grid_check.tcl counts the M6
+tracks that the grid takes over each staging SRAM. It passes on this grid stage, and it fails on a
+copy to which an M6 strap over half of one staging SRAM was added::
 
    grid_check: pass u_ingress1.u_buffer.u_staging.u_macro: the grid takes 198 of the 1312 M6 tracks (15.1%)
    grid_check: all passed
+
+   grid_check: fail u_ingress0.u_buffer.u_staging.u_macro: the grid takes 755 of the 1313 M6 tracks (57.5%), more than 25%
+   Error: grid_check.tcl, 106 grid_check: 1 failures
+
+A first version of the script also measured the deck's widths and the cut spacing between the
+grid's via arrays. Those parts were taken out, because they repeat rules of the deck that sign-off
+runs.
 
 `make signoff/mayapple.bumps.toml` on this grid stage gives the committed feed points unchanged.
 `make ci-flow` passes (ci-flow: all checks passed). The slice's part of flow/pdn.tcl is as on
@@ -181,10 +186,7 @@ Not run
 =======
 
 - No layout with the new grid was routed, so routing, DRC and LVS of the grid are not known.
-  grid_check covers the deck's widths, cut spacing between the grid's own via arrays and the
-  staging M6 tracks; it does not see signal vias beside grid vias, the deck's other rules, or the
-  M7 and M6 landings of the core's stacks (0.12 um wide), whose widths are not in those layers'
-  width tables.
+  grid_check covers only the staging M6 tracks; the deck's rules are left to sign-off's DRC.
 - The top's timing after placement was not compared with top-g's.
 - The figures rest on top-g's cells and powers. A new layout moves them.
 - The grid follows sign-off's solver, which puts a macro's current at the centres of its pin
