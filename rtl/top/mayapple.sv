@@ -166,7 +166,6 @@ module mayapple (
   logic [7:0]    admit_slice;
   logic [11:0]   admit_id;
   logic [19:0]   admit_entry;
-  logic [127:0]  admit_select;
   logic [3:0]    void_valid;
   logic [1023:0] stream_data;
   logic [3:0]    drop_valid;
@@ -229,7 +228,6 @@ module mayapple (
     .admit_slice         (admit_slice[0 +: 2]),
     .admit_id            (admit_id[0 +: 3]),
     .admit_entry         (admit_entry[0 +: 5]),
-    .admit_select        (admit_select[0 +: 32]),
     .void_valid          (void_valid[0]),
     .stream_data         (stream_data[0 +: 256]),
     .malformed           (malformed[0])
@@ -276,7 +274,6 @@ module mayapple (
     .admit_slice         (admit_slice[2 +: 2]),
     .admit_id            (admit_id[3 +: 3]),
     .admit_entry         (admit_entry[5 +: 5]),
-    .admit_select        (admit_select[32 +: 32]),
     .void_valid          (void_valid[1]),
     .stream_data         (stream_data[256 +: 256]),
     .malformed           (malformed[1])
@@ -323,7 +320,6 @@ module mayapple (
     .admit_slice         (admit_slice[4 +: 2]),
     .admit_id            (admit_id[6 +: 3]),
     .admit_entry         (admit_entry[10 +: 5]),
-    .admit_select        (admit_select[64 +: 32]),
     .void_valid          (void_valid[2]),
     .stream_data         (stream_data[512 +: 256]),
     .malformed           (malformed[2])
@@ -370,7 +366,6 @@ module mayapple (
     .admit_slice         (admit_slice[6 +: 2]),
     .admit_id            (admit_id[9 +: 3]),
     .admit_entry         (admit_entry[15 +: 5]),
-    .admit_select        (admit_select[96 +: 32]),
     .void_valid          (void_valid[3]),
     .stream_data         (stream_data[768 +: 256]),
     .malformed           (malformed[3])
@@ -391,7 +386,6 @@ module mayapple (
     .ingress_admit_slice    (admit_slice),
     .ingress_admit_id       (admit_id),
     .ingress_admit_entry    (admit_entry),
-    .ingress_admit_select   (admit_select),
     .ingress_void_valid     (void_valid),
     .slice_req_valid        (slice_req_valid),
     .slice_ack_valid        (ack_valid),

@@ -25,7 +25,6 @@ module mayapple_contribution_buffer (
   input  logic [1:0]   admit_slice,
   input  logic [2:0]   admit_id,
   input  logic [4:0]   admit_entry,
-  input  logic [31:0]  admit_select,
   input  logic         void_valid,
 
   output logic [255:0] stream_data
@@ -65,17 +64,14 @@ module mayapple_contribution_buffer (
   logic       second_staging;
   logic [2:0] second_id;
   logic [6:0] second_slot;
-  logic [31:0] second_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second <= 1'b0;
       second_staging <= 1'b0;
-      second_select <= '0;
     end else begin
       second <= admit_valid;
       second_staging <= admit_valid & admit_release;
-      second_select <= admit_select;
     end
   end
 
@@ -189,13 +185,11 @@ module mayapple_contribution_buffer (
   end
 
   // park engine
-  // the staging port serves release reads in T+1 and T+2, and the buffer's read port serves
-  // grants in T+1 and T+2, both from registers loaded at the end of the cycle before
+  // the staging port serves release reads in T+1 and T+2 and park writes in every other cycle
   logic [2:0] park_id;
   logic       park_any;
   logic       staging_first;
   logic       staging_read;
-  logic       buffer_read;
   logic       park_write;
   logic [7:0] park_free;
   logic [7:0] waiting;
@@ -214,8 +208,7 @@ module mayapple_contribution_buffer (
   assign park_any = |waiting;
   assign staging_first = admit_valid & admit_release;
   assign staging_read = staging_first | (second & second_staging);
-  assign buffer_read = (admit_valid & !admit_release) | grant_second;
-  assign park_write = park_any & !staging_read & !buffer_read;
+  assign park_write = park_any & !staging_read;
 
   always_comb begin
     park_free = '0;
@@ -224,36 +217,58 @@ module mayapple_contribution_buffer (
     end
   end
 
-  // read port of the grants and park writes, one select copy per 64-bit quarter
-  logic [255:0] read_beat;
-  logic [7:0]   park_select;
+  // staging write data of the park writes
+  logic [255:0] park_beat;
+  logic [15:0]  park_beat_select;
 
   always_comb begin
-    park_select = '0;
-    if (park_write) begin
-      park_select[park_id] = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      park_beat_select[2*i] = park_write & (park_id == 3'(i)) & !written[i];
+      park_beat_select[2*i + 1] = park_write & (park_id == 3'(i)) & written[i];
+    end
+  end
+
+  always_comb begin
+    park_beat = '0;
+    for (int j = 0; j < 16; j++) begin
+      park_beat = park_beat | ({256{park_beat_select[j]}} & beats[j]);
+    end
+  end
+
+  // stream read port of grants and of releases still in the buffer
+  // The beat select is registered at the end of T+1 from the admitted id or the release's hit,
+  // and moves to beat 1 for T+3. It is kept in four copies, one per 64-bit quarter of the beat,
+  // so that no flop drives more than 64 bits, and the copies stand apart so that synthesis does
+  // not merge them.
+  logic [7:0]   stream_first;
+  logic [15:0]  stream_select [4];
+  logic [255:0] stream_beat;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stream_first[i] = (admit_valid & !admit_release & (admit_id == 3'(i))) | hit[i];
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_stream_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stream_select[q] <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          stream_select[q][2*i] <= stream_first[i];
+          stream_select[q][2*i + 1] <= stream_select[q][2*i];
+        end
+      end
     end
   end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      read_beat[64*q +: 64] = '0;
-      for (int i = 0; i < 8; i++) begin
-        read_beat[64*q +: 64] = read_beat[64*q +: 64]
-                              | ({64{admit_select[8*q + i]}} & beats[2*i][64*q +: 64])
-                              | ({64{second_select[8*q + i] & grant_second}} & beats[2*i + 1][64*q +: 64])
-                              | ({64{park_select[i]}} & beats[{3'(i), written[i]}][64*q +: 64]);
+      stream_beat[64*q +: 64] = '0;
+      for (int j = 0; j < 16; j++) begin
+        stream_beat[64*q +: 64] = stream_beat[64*q +: 64] | ({64{stream_select[q][j]}} & beats[j][64*q +: 64]);
       end
-    end
-  end
-
-  // read port of the releases from the buffer
-  logic [255:0] bypass_beat;
-
-  always_comb begin
-    bypass_beat = '0;
-    for (int i = 0; i < 8; i++) begin
-      bypass_beat = bypass_beat | ({256{bypass_select[i]}} & beats[{3'(i), bypass_second}]);
     end
   end
 
@@ -277,7 +292,7 @@ module mayapple_contribution_buffer (
     .enable     (staging_read | park_write),
     .write      (park_write),
     .address    (staging_address),
-    .write_data (read_beat),
+    .write_data (park_beat),
     .read_data  (staging_read_data)
   );
 
@@ -331,14 +346,9 @@ module mayapple_contribution_buffer (
   // drops are left out to keep the slice wires off the ready path
   assign space = |((~busy & ~allocate_hot) | discard_free | send_free | park_free | bypass_free);
 
-  // data output register and stream source
-  logic [255:0] out_data;
-  logic         from_staging;
-  logic         from_buffer;
-
-  always_ff @(posedge clk) begin
-    out_data <= read_beat;
-  end
+  // stream source
+  logic from_staging;
+  logic from_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,7 +358,8 @@ module mayapple_contribution_buffer (
     end
   end
 
+  // the stream select is zero in every cycle without a beat from the buffer
   assign from_buffer = |bypass_select & ((second & second_staging) | bypass_second);
-  assign stream_data = from_buffer ? bypass_beat : (from_staging ? staging_read_data : out_data);
+  assign stream_data = stream_beat | ({256{from_staging & ~from_buffer}} & staging_read_data);
 
 endmodule

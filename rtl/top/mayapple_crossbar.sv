@@ -13,7 +13,6 @@ module mayapple_crossbar (
   output logic [7:0]    ingress_admit_slice,
   output logic [11:0]   ingress_admit_id,
   output logic [19:0]   ingress_admit_entry,
-  output logic [127:0]  ingress_admit_select,
   output logic [3:0]    ingress_void_valid,
 
   output logic [15:0]   slice_req_valid,
@@ -82,7 +81,6 @@ module mayapple_crossbar (
       .admit_slice      (ingress_admit_slice[2*s +: 2]),
       .admit_id         (ingress_admit_id[3*s +: 3]),
       .admit_entry      (ingress_admit_entry[5*s +: 5]),
-      .admit_select     (ingress_admit_select[32*s +: 32]),
       .grant_admit      (grant_admit[s]),
       .release_admit    (release_admit[s]),
       .lapse_valid      (ingress_lapse_valid[4*s +: 4])

@@ -44,7 +44,6 @@ module mayapple_ingress (
   input  logic [1:0]   admit_slice,
   input  logic [2:0]   admit_id,
   input  logic [4:0]   admit_entry,
-  input  logic [31:0]  admit_select,
   input  logic         void_valid,
 
   output logic [255:0] stream_data,
@@ -315,7 +314,6 @@ module mayapple_ingress (
     .admit_slice    (admit_slice),
     .admit_id       (admit_id),
     .admit_entry    (admit_entry),
-    .admit_select   (admit_select),
     .void_valid     (void_valid),
     .stream_data    (stream_data)
   );

@@ -12,7 +12,6 @@ module mayapple_stream_arbiter (
   output logic [1:0]  admit_slice,
   output logic [2:0]  admit_id,
   output logic [4:0]  admit_entry,
-  output logic [31:0] admit_select,
   output logic [3:0]  grant_admit,
   output logic [3:0]  release_admit,
   output logic [3:0]  lapse_valid
@@ -40,27 +39,6 @@ module mayapple_stream_arbiter (
     winner_hot = '0;
     if (found && !admit_valid) begin
       winner_hot[winner] = 1'b1;
-    end
-  end
-
-  // buffer read select of an admitted grant, one-hot in one copy per 64-bit quarter of the beat
-  logic [7:0] grant_select;
-
-  always_comb begin
-    grant_select = '0;
-    if (|(winner_hot & ~transfer_release)) begin
-      grant_select[transfer_id[3*winner +: 3]] = 1'b1;
-    end
-  end
-
-  // the copies are kept apart so that synthesis does not merge them
-  for (genvar q = 0; q < 4; q++) begin : g_select
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        admit_select[8*q +: 8] <= '0;
-      end else begin
-        admit_select[8*q +: 8] <= grant_select;
-      end
     end
   end
 
