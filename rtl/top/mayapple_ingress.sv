@@ -204,6 +204,9 @@ module mayapple_ingress (
   assign credit_back_transfer = lapse_valid | ((admit_valid & !admit_release) ? 4'(1 << admit_slice) : 4'd0);
 
   // requests waiting for a credit, in completion order
+  // Four places are enough. The head waits only while its slice holds four requests of this
+  // stream, and their contributions keep four of the eight buffer entries until the credits
+  // come back.
   typedef struct packed {
     logic [1:0]  slice;
     logic [2:0]  id;
@@ -217,11 +220,11 @@ module mayapple_ingress (
   } request_t;
 
   request_t   completed;
-  request_t   wait_slot [8];
+  request_t   wait_slot [4];
   request_t   wait_head;
-  logic [2:0] wait_read;
-  logic [2:0] wait_write;
-  logic [3:0] wait_count;
+  logic [1:0] wait_read;
+  logic [1:0] wait_write;
+  logic [2:0] wait_count;
   logic       send_waiting;
   logic       send_completed;
   logic       wait_push;
@@ -229,27 +232,27 @@ module mayapple_ingress (
   assign completed = '{slice: first_slice, id: fill_id, entry: first_entry, line: first_line, port: first_port,
                        group: first_group, mask: table_entry[31:0], format: table_entry[32], enable: table_entry[33]};
   assign wait_head = wait_slot[wait_read];
-  assign send_waiting = (wait_count != 4'd0) & (credit[wait_head.slice] != 3'd0);
-  assign send_completed = completes & (wait_count == 4'd0) & (credit[first_slice] != 3'd0);
+  assign send_waiting = (wait_count != 3'd0) & (credit[wait_head.slice] != 3'd0);
+  assign send_completed = completes & (wait_count == 3'd0) & (credit[first_slice] != 3'd0);
   assign wait_push = completes & !send_completed;
   assign credit_taken = send_waiting ? 4'(1 << wait_head.slice) : (send_completed ? 4'(1 << first_slice) : 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_read <= 3'd0;
-      wait_write <= 3'd0;
-      wait_count <= 4'd0;
+      wait_read <= 2'd0;
+      wait_write <= 2'd0;
+      wait_count <= 3'd0;
       for (int k = 0; k < 4; k++) begin
         credit[k] <= 3'd4;
       end
     end else begin
       if (send_waiting) begin
-        wait_read <= wait_read + 3'd1;
+        wait_read <= wait_read + 2'd1;
       end
       if (wait_push) begin
-        wait_write <= wait_write + 3'd1;
+        wait_write <= wait_write + 2'd1;
       end
-      wait_count <= wait_count + {3'd0, wait_push} - {3'd0, send_waiting};
+      wait_count <= wait_count + {2'd0, wait_push} - {2'd0, send_waiting};
       for (int k = 0; k < 4; k++) begin
         credit[k] <= credit[k] - {2'd0, credit_taken[k]} + {2'd0, credit_back_decision[k]}
                    + {2'd0, credit_back_transfer[k]};
