@@ -86,7 +86,6 @@ module mayapple_contribution_buffer (
   logic [6:0] admit_slot;
   logic [7:0] hit;
   logic [7:0] bypass_select;
-  logic       bypass_second;
 
   assign admit_slot = {admit_slice, admit_entry};
 
@@ -99,10 +98,8 @@ module mayapple_contribution_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass_select <= '0;
-      bypass_second <= 1'b0;
     end else begin
-      bypass_select <= hit | (second_staging ? bypass_select : 8'd0);
-      bypass_second <= |bypass_select & second_staging;
+      bypass_select <= hit;
     end
   end
 
@@ -184,65 +181,14 @@ module mayapple_contribution_buffer (
     end
   end
 
-  // park engine
-  // the staging port serves release reads in T+1 and T+2 and park writes in every other cycle
-  logic [2:0] park_id;
-  logic       park_any;
-  logic       staging_first;
-  logic       staging_read;
-  logic       park_write;
-  logic [7:0] park_free;
-  logic [7:0] waiting;
-
-  assign waiting = parked & ~bypass_select;
-
-  always_comb begin
-    park_id = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (waiting[i]) begin
-        park_id = 3'(i);
-      end
-    end
-  end
-
-  assign park_any = |waiting;
-  assign staging_first = admit_valid & admit_release;
-  assign staging_read = staging_first | (second & second_staging);
-  assign park_write = park_any & !staging_read;
-
-  always_comb begin
-    park_free = '0;
-    if (park_write && written[park_id]) begin
-      park_free[park_id] = 1'b1;
-    end
-  end
-
-  // staging write data of the park writes
-  logic [255:0] park_beat;
-  logic [15:0]  park_beat_select;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      park_beat_select[2*i] = park_write & (park_id == 3'(i)) & !written[i];
-      park_beat_select[2*i + 1] = park_write & (park_id == 3'(i)) & written[i];
-    end
-  end
-
-  always_comb begin
-    park_beat = '0;
-    for (int j = 0; j < 16; j++) begin
-      park_beat = park_beat | ({256{park_beat_select[j]}} & beats[j]);
-    end
-  end
-
-  // stream read port of grants and of releases still in the buffer
+  // stream select of grants and of releases still in the buffer
   // The beat select is registered at the end of T+1 from the admitted id or the release's hit,
   // and moves to beat 1 for T+3. It is kept in four copies, one per 64-bit quarter of the beat,
   // so that no flop drives more than 64 bits, and the copies stand apart so that synthesis does
   // not merge them.
-  logic [7:0]   stream_first;
-  logic [15:0]  stream_select [4];
-  logic [255:0] stream_beat;
+  logic [7:0]  stream_first;
+  logic [15:0] stream_select [4];
+  logic        stream_active;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -251,23 +197,80 @@ module mayapple_contribution_buffer (
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_stream_select
+    logic [15:0] select;
+
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stream_select[q] <= '0;
+        select <= '0;
       end else begin
         for (int i = 0; i < 8; i++) begin
-          stream_select[q][2*i] <= stream_first[i];
-          stream_select[q][2*i + 1] <= stream_select[q][2*i];
+          select[2*i] <= stream_first[i];
+          select[2*i + 1] <= select[2*i];
         end
       end
+    end
+
+    assign stream_select[q] = select;
+  end
+
+  // high in T+2 and T+3, while the stream holds the read port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+    end else begin
+      stream_active <= (|stream_first) | (|(stream_select[0] & 16'h5555));
+    end
+  end
+
+  // park engine
+  // A park write needs the staging port, which release reads hold in T+1 and T+2, and the read
+  // port, which the stream holds in T+2 and T+3. A release taken from the buffer is therefore
+  // never written to staging while its beats leave.
+  logic [2:0] park_id;
+  logic       park_any;
+  logic       staging_first;
+  logic       staging_read;
+  logic       park_write;
+  logic [7:0] park_free;
+
+  always_comb begin
+    park_id = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (parked[i]) begin
+        park_id = 3'(i);
+      end
+    end
+  end
+
+  assign park_any = |parked;
+  assign staging_first = admit_valid & admit_release;
+  assign staging_read = staging_first | (second & second_staging);
+  assign park_write = park_any & !staging_read & !stream_active;
+
+  always_comb begin
+    park_free = '0;
+    if (park_write && written[park_id]) begin
+      park_free[park_id] = 1'b1;
+    end
+  end
+
+  // read port, one-hot over the sixteen beats
+  logic [15:0]  park_select;
+  logic [255:0] read_beat;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      park_select[2*i] = park_write & (park_id == 3'(i)) & !written[i];
+      park_select[2*i + 1] = park_write & (park_id == 3'(i)) & written[i];
     end
   end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      stream_beat[64*q +: 64] = '0;
+      read_beat[64*q +: 64] = '0;
       for (int j = 0; j < 16; j++) begin
-        stream_beat[64*q +: 64] = stream_beat[64*q +: 64] | ({64{stream_select[q][j]}} & beats[j][64*q +: 64]);
+        read_beat[64*q +: 64] = read_beat[64*q +: 64]
+                              | ({64{stream_select[q][j] | park_select[j]}} & beats[j][64*q +: 64]);
       end
     end
   end
@@ -292,7 +295,7 @@ module mayapple_contribution_buffer (
     .enable     (staging_read | park_write),
     .write      (park_write),
     .address    (staging_address),
-    .write_data (park_beat),
+    .write_data (read_beat),
     .read_data  (staging_read_data)
   );
 
@@ -348,7 +351,6 @@ module mayapple_contribution_buffer (
 
   // stream source
   logic from_staging;
-  logic from_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -358,8 +360,7 @@ module mayapple_contribution_buffer (
     end
   end
 
-  // the stream select is zero in every cycle without a beat from the buffer
-  assign from_buffer = |bypass_select & ((second & second_staging) | bypass_second);
-  assign stream_data = stream_beat | ({256{from_staging & ~from_buffer}} & staging_read_data);
+  // a release taken from the buffer also reads staging, whose data is then left out
+  assign stream_data = ({256{stream_active}} & read_beat) | ({256{from_staging & ~stream_active}} & staging_read_data);
 
 endmodule
