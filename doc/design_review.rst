@@ -305,6 +305,7 @@ produce.
      - The flop count of the buffer change left out the request fields of contributions that wait
        for a credit.
      - low
-     - The wait queue holds 89 bits in eight places per stream, 2,848 flops at the top.
+     - The wait queue holds 89 bits in four places per stream, 1,424 flops at the top, because
+       at most four requests can wait (specification, section Contribution buffer).
      - top synthesis
-     - 29,337 flops. The top's cell count is over its limit.
+     - 26,873 flops and 61,942 cells, within the size limit.

@@ -735,11 +735,11 @@ grant_valid or release_valid is high at the slice's output flop.
      - Transfer at the output flop
    * - T+1
      - grant_admit or release_admit is high toward the slice. The ingress starts the transfer,
-       moving beat 0 from the buffer to its data output register or reading beat 0 from staging.
-       The lapse of a grant reaches its ingress, which marks it for parking.
+       registering the buffer's stream select or reading beat 0 from staging. The lapse of a
+       grant reaches its ingress, which marks it for parking.
      - transfer_void at the output flop for the transfer of T
    * - T+2
-     - The data output register holds beat 0, from the buffer or from the staging read. The
+     - Beat 0 leaves the ingress, read from the buffer or from staging. The
        crossbar's void register holds transfer_void of the admitted slice, and the ingress frees
        the buffer entry of the transfer at the end of the cycle, or parks it at its slot when void.
      - The admission is registered at the slice edge and usable inside the slice. A transfer at

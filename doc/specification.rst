@@ -537,9 +537,9 @@ Units and pipeline
      - Contents
    * - top
      - ingress (4, ``mayapple_ingress``)
-     - Pin registers, beat pairing, hash, table read, buffer of eight contributions, request
-       credits per slice, request to the slice, park engine, staging SRAM and table copy of its
-       stream, data output register
+     - Pin registers, beat pairing, hash, table read, buffer of eight contributions with one
+       read port, request credits per slice, request to the slice, park engine, staging SRAM
+       and table copy of its stream
    * - top
      - crossbar (``mayapple_crossbar``)
      - Admission arbiter per stream, request routing, decision routing, void register per slice,
@@ -586,16 +586,27 @@ beats from the buffer and cancels the write. Its beats leave the buffer in T+2 a
 in which a staging read would deliver them. A void transfer that was admitted from the buffer is
 parked at its slot in T+2, the cycle in which its entry would otherwise be freed.
 
-In T+1 the buffer's read select and the use of the staging port come from registers loaded at the
-end of T with the admission: a one-hot entry and beat for a grant, the second beat of a transfer,
-or the park write otherwise. These registers are kept in four copies, one for each 64-bit
-quarter of the beat, so that no register drives more than 64 bits of the read. The buffer hit of
-an admitted release is compared in T+1 and registered. In run top-g the path from the arbiter's
-admission register through the slot compare, the read index and its fanout to the staging SRAM's
-write data misses setup by 520.5 ps, of which 483 ps are four hold buffers (HB4xp67) that the flow
-placed on it, 340 ps the compare and index and 457 ps the fanout tree. The hold buffers are a flow
-cause and are removed there first. The retiming above takes the compare and the index off the
-path and cuts the fanout by four.
+The buffer has one read port, a one-hot AND-OR select over its sixteen beats, shared by the
+stream and the park writes. The stream takes it in T+2 and T+3 to send the beats of an admitted
+grant, or of an admitted release whose slot is still in the buffer, toward the crossbar. Its
+select is registered at the end of T+1, from the buffer id of a grant or from the buffer hit of a
+release, which is compared in T+1, and moves to beat 1 for T+3. The select is kept in four
+copies, one for each 64-bit quarter of the beat, so that no flop drives more than 64 bits of the
+read. A park write needs both the read port and the staging port, so it waits in T+2 and T+3 of
+a transfer from the buffer and in T+1 and T+2 of a release. The read port's data reaches the
+stream only while the stream holds the port.
+
+In run top-g the path from the arbiter's admission register through the slot compare, the read
+index and its fanout to the staging SRAM's write data missed setup by 520.5 ps, of which 483 ps
+were four hold buffers (HB4xp67) that the flow placed on it, 340 ps the compare and index and
+457 ps the fanout tree. The hold buffers are a flow cause and are removed there first. The
+admission now reaches the write data only through the park write's enable, because the compare
+and the grant's index feed the registered stream select.
+
+A read port of its own for the park writes would let them go on under the stream, but it
+costs a second 16-way select for each of the 256 bits, about 2,400 cells per stream in
+synthesis. It would shorten only the stay of a contribution that is parked while its stream
+is busy, which the sizing below covers.
 
 The accumulator processes one chunk of 8 FP32 elements per pass. An FP32 line has two chunks
 (beat 0, beat 1). A BF16 line has four (the low and high halves of beat 0, then of beat 1), and
@@ -697,13 +708,14 @@ cycles, which needs (S + 1) / 2 entries, rounded up.
      - 9
      - 10
      - 5
-   * - Lapsed grant, T = 7 (marked in T+1, written in T+2 and T+3)
-     - 11
-     - 12
-     - 6
-   * - Void grant, T = 7 (marked in T+2, written in T+3 and T+4)
-     - 12
+   * - Lapsed grant, T = 7, losing the stream to a grant from the buffer (marked in T+1, written
+       in T+4 and T+5)
      - 13
+     - 14
+     - 7
+   * - Void grant, T = 7 (marked in T+2, written in T+4 and T+5)
+     - 13
+     - 14
      - 7
    * - In turn, waiting n slots of two cycles in the slice
      - 10 + 2n
@@ -730,8 +742,13 @@ one contribution every 3.5 cycles, close to the 3.43 of that run.
 A buffer entry is 512 flops. The four added entries per stream add 8,192 flops to the top, where
 one ingress of run top-g holds 2,875 flops. A contribution that waits for a credit also needs its
 request fields (slice, buffer id, entry, line address, port, group, mask, format and enable, 89
-bits), which the ingress keeps in a wait queue of eight places in completion order. This adds 712
-flops per stream and 2,848 to the top, beside 12 flops of credit counters per stream.
+bits), which the ingress keeps in a wait queue of four places in completion order. A completed
+request joins the queue without another leaving only when the oldest waiting request's slice has
+no credit. That slice then holds four requests of the stream, and each of them keeps its
+contribution in the buffer, because a credit comes back no later than its entry is freed. With the
+completing contribution, at most three entries are left for requests already waiting, so the
+queue never holds more than four. It adds 356 flops per stream and 1,424 to the top, beside 12
+flops of credit counters per stream.
 
 Latency
 -------
@@ -772,10 +789,10 @@ contended, because the last of them waits for the transfers of the others. The i
      - Grant register at the slice output (T), stream arbiter in the top
      - As FP32
    * - 7
-     - Admission register, admission toward the slice, beat 0 leaves the buffer
+     - Admission register, admission toward the slice, stream select of the buffer
      - As FP32
    * - 8
-     - Data output register of the ingress, admission at the slice edge, partial-sum read
+     - Beat 0 read from the buffer, admission at the slice edge, partial-sum read
      - As FP32
    * - 9
      - Crossbar register at the slice edge, operand select
@@ -1069,8 +1086,8 @@ of its own scan ports. In RTL the scan outputs of the slice and of group g0 are 
 the flow stitches the chains.
 
 A slice holds 9,496 flops (section Floorplan), so its chains are about 1,190 flops long. The top
-holds about 17,600, so its chains are about 2,200 long and set the shift length of a pattern at
-about 9 us at 4.0 ns per shift.
+holds 26,873 in synthesis, so its chains are about 3,360 long and set the shift length of a
+pattern at about 13.4 us at 4.0 ns per shift.
 
 Stagger
 -------

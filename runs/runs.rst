@@ -196,4 +196,6 @@ third-pass.rst (slice-e, top-e and top-f), fourth-pass.rst (sign-off of slice-e 
 fifth-pass.rst (the whole run of the top on top-f, slice-f and top-g), sixth-pass.rst (every
 step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger check with the shared
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
-estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it).
+estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
+top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
+wait queue were cut down, synthesis only).
