@@ -243,7 +243,9 @@ Checks
 `make bench BENCH_JOBS=4` passed every run after each commit, with the figures of main:
 fp32_line_cycles 2.000, bf16_line_cycles 4.000, latency_cycles 18 (FP32 16, BF16 18),
 latency_worst_order_cycles 30 (FP32 28, BF16 30), and back-to-back spacings of 2.00 and 4.00.
-`make model-test` passed. On 6413dc8, `signoff run signoff/mayapple.toml --only
+`make model-test` passed, and `make model MODEL_THREADS=4` passed both models unchanged
+(ordering in 70 s with 3,083,633 states, tracker in 20 s with 53,944 states), whose park write
+may fire in any cycle and so covers the new schedule. On 6413dc8, `signoff run signoff/mayapple.toml --only
 lock,design,bench,coverage,size -j 4` gave SIGNOFF PARTIAL with design, bench, coverage and size
 passing. The size check's item reads::
 
@@ -255,7 +257,8 @@ the limits file is unchanged. The specification's sections Units and pipeline, C
 buffer, Latency and Chains give the read port, the park writes, the wait queue and the flop
 count as built.
 
-Not run: the mutant check, whose proofs need more than 20 GB, placement of the top, and
-`make model`, because the messages between the units did not change. The top's synthesized size
+Not run: the mutant check, whose proofs need more than 20 GB, and placement of the top. The
+bound of the wait queue rests on four credits per slice and eight buffer entries. No assertion
+checks it, and the depth that the bench's runs reach was not measured. The top's synthesized size
 is still 1.3 times the 47,418 cells that sized the ingress column at RTL freeze, so the column
 will be fuller than its planned 55% once placed.
