@@ -223,6 +223,16 @@ module mayapple_tb;
   longint lines_checked = 0;
   longint last_finish_cycle [SLICES] = '{default: 0};
   bit record_finish = 0;
+
+  // issue cycles of the slices, and the buffer occupancy seen from the ports
+  int issue_parity = -1;
+  bit flush_seen [5];
+  int flush_windows = 0;
+  bit count_held = 0;
+  int held_streams [logic [35:0]];
+  longint opened [STREAMS] = '{default: 0};
+  longint retired [STREAMS] = '{default: 0};
+  longint ready_low [STREAMS] = '{default: 0};
   longint finish_cycle [SLICES][$];
   real finish_time [SLICES][$];
   int finish_members [SLICES][$];
@@ -377,6 +387,12 @@ module mayapple_tb;
     entry = expected_lines[key];
     compare_line(slice, entry, result_first_group[slice], result_first_format[slice],
                  {result_data[slice], result_first_data[slice]});
+    if (held_streams.exists(key)) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        retired[stream] += longint'(held_streams[key][stream]);
+      end
+      held_streams.delete(key);
+    end
     expected_lines.delete(key);
     entry_busy[slice][entry_of(line)] = 0;
     lines_checked++;
@@ -508,6 +524,19 @@ module mayapple_tb;
         accept_cycle[stream] = cycle;
         taken_beats[stream]++;
         accepted_beats++;
+      end
+
+      // Ready falls only when all eight buffer entries are taken, and a taken entry belongs to a contribution
+      // whose beat 0 was accepted and whose line has not finished.
+      if (count_held) begin
+        opened[stream] += longint'(stream_accepted[stream] && !contrib_last[stream]);
+        if (!contrib_ready[stream] && !core_in_reset) begin
+          ready_low[stream]++;
+          if (opened[stream] - retired[stream] < 8) begin
+            fail($sformatf("stream %0d ready low with %0d contributions at most in its buffer", stream,
+                           opened[stream] - retired[stream]));
+          end
+        end
       end
     end
 
@@ -905,6 +934,14 @@ module mayapple_tb;
 
     static task automatic wait_taken(int stream);
       while (taken_beats[stream] < pushed_beats[stream]) begin
+        @(negedge clk);
+      end
+    endtask
+
+    static task automatic wait_taken_beats(int stream, int count);
+      longint target;
+      target = taken_beats[stream] + longint'(count);
+      while (taken_beats[stream] < target) begin
         @(negedge clk);
       end
     endtask
@@ -1308,6 +1345,12 @@ module mayapple_tb;
       int in_turn [2];
       int falling [2];
       int latency;
+      int lowest;
+      int highest;
+      four_t simultaneous;
+      // four FP32, four BF16, three FP32 and two BF16 members, with the grant in an issue cycle
+      four_t together = '{10, 11, 16, 15};
+      four_t stated = '{21, 29, 19, 21};
       line_plan_t plan;
       table_shadow[10] = group_word(ports_mask(2, 6, 9, 13), FP32);
       table_shadow[11] = group_word(ports_mask(2, 6, 9, 13), BF16);
@@ -1346,6 +1389,42 @@ module mayapple_tb;
           end
         end
       end
+
+      // members of a line in one cycle, at both cycle parities
+      table_shadow[16] = group_word(ports_mask(2, 6, 9), FP32);
+      program_groups(16, 1);
+      for (int index = 0; index < 4; index++) begin
+        lowest = 1000;
+        highest = 0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            plan = plan_line(slice, 20 + parity, together[index]);
+            expect_plan(plan);
+            hold_streams();
+            for (int rank = 0; rank < plan.members; rank++) begin
+              void'(push_at(plan, rank, rank, parity));
+            end
+            release_streams();
+            drain();
+            for (int rank = 1; rank < plan.members; rank++) begin
+              if (accept_cycle[rank] != accept_cycle[0]) begin
+                fail($sformatf("bench: rank %0d accepted %0d cycles after rank 0", rank, accept_cycle[rank] - accept_cycle[0]));
+              end
+            end
+            latency = int'(last_finish_cycle[slice] - accept_cycle[0]);
+            lowest = (latency < lowest) ? latency : lowest;
+            highest = (latency > highest) ? latency : highest;
+          end
+        end
+        plan = plan_line(0, 20, together[index]);
+        $display("latency of %0d %s members in one cycle: %0d cycles, %0d with the grant one cycle late", plan.members,
+                 (plan.format == BF16) ? "BF16" : "FP32", lowest, highest);
+        if (lowest != stated[index] || highest != lowest + 1) begin
+          fail($sformatf("%0d %s members in one cycle took %0d and %0d cycles, expected %0d and %0d", plan.members,
+                         (plan.format == BF16) ? "BF16" : "FP32", lowest, highest, stated[index], stated[index] + 1));
+        end
+        simultaneous[index] = lowest;
+      end
       check_idle_registers("after the latency lines");
 
       // the limit of an uncontended line, and four cycles for each member waiting in staging
@@ -1365,6 +1444,9 @@ module mayapple_tb;
       $display("FIGURE latency_worst_order_fp32_cycles %0d", falling[FP32]);
       $display("FIGURE latency_worst_order_bf16_cycles %0d", falling[BF16]);
       $display("FIGURE latency_worst_order_cycles %0d", (falling[FP32] > falling[BF16]) ? falling[FP32] : falling[BF16]);
+      $display("FIGURE latency_simultaneous_fp32_cycles %0d", simultaneous[0]);
+      $display("FIGURE latency_simultaneous_bf16_cycles %0d", simultaneous[1]);
+      $display("FIGURE latency_simultaneous_cycles %0d", (simultaneous[0] > simultaneous[1]) ? simultaneous[0] : simultaneous[1]);
     endtask
 
     // arrival orders
@@ -1704,6 +1786,8 @@ module mayapple_tb;
     static task automatic run_table();
       line_plan_t plan;
       line_plan_t late;
+      longint opened_at;
+      longint taken;
       logic [31:0] word;
       logic [31:0] older;
       logic [31:0] newer;
@@ -1770,6 +1854,37 @@ module mayapple_tb;
           end
         end
         drain();
+      end
+
+      // The group is rewritten between the table reads of ranks 0 and 1, whose last beats arrive together or one or
+      // two cycles apart, so that rank 1 reads the entry while rank 0 opens it. A member is added below rank 1, rank 1
+      // is taken out, or the format changes. Ranks 1 and 2 are ranked against the mask and format captured when
+      // rank 0 opened the line.
+      for (int change = 0; change < 3; change++) begin
+        for (int lag = 0; lag < 3; lag++) begin
+          write_group(9, group_word(ports_mask(2, 6, 9), FP32));
+          plan = plan_line(lag, 14 + change, 9);
+          expect_plan(plan);
+          hold_streams();
+          void'(push_at(plan, 0, 0, 0, 30));
+          void'(push_at(plan, 1, 1, 30 + lag));
+          release_streams();
+          wait_taken_beats(0, 1);
+          opened_at = accept_cycle[0];
+          taken = taken_beats[1];
+          case (change)
+            0: write_group(9, group_word(ports_mask(2, 5, 6, 9), FP32));
+            1: write_group(9, group_word(ports_mask(2, 9), FP32));
+            default: write_group(9, group_word(ports_mask(2, 6, 9), BF16));
+          endcase
+          if (taken_beats[1] != taken || write_edge() < opened_at + 2) begin
+            fail("bench: the table write did not fall between the table reads of ranks 0 and 1");
+          end
+          wait_taken(0);
+          wait_taken(1);
+          send_alone(plan, 2, 2);
+          drain();
+        end
       end
 
       // a read and a write of one table word in the same axi_clk cycle: the read returns the old word
@@ -2000,6 +2115,10 @@ module mayapple_tb;
       run_lapse_rounds();
       if (known_miss == "m2") begin
         run_free_waiting();
+      end
+      run_free_edge();
+      if (known_miss == "credit") begin
+        run_free_credit();
       end
 
       // sticky status and counter clear, with strobes that a non-table register ignores
@@ -2689,6 +2808,30 @@ module mayapple_tb;
                  line_cycles[distance]);
       end
       check_idle_registers("after the back-to-back lines");
+
+      // flushes in back-to-back runs and around lapses, and full buffers
+      table_shadow[43] = group_word(ports_mask(17), format);
+      table_shadow[44] = group_word(ports_mask(3, 11, 20), format);
+      table_shadow[45] = group_word(ports_mask(4, 25), format);
+      program_groups(43, 3);
+      for (int phase = 0; phase < 2; phase++) begin
+        if (phase == 0) begin
+          find_issue_parity(1, 9, 43);
+        end else begin
+          shift_command_phase(1, 9, 43);
+        end
+        flush_back_to_back(group, -1, 1, 9);
+        if (phase == 0) begin
+          flush_back_to_back(44, 43, 2, 10);
+        end
+        flush_releases(group, 3, 11);
+        flush_contest(0, 43, 45);
+        if (format == FP32) begin
+          flush_contest(1, 43, 45);
+        end
+      end
+      full_buffers(group, 45);
+      check_idle_registers("after the flushes and full buffers");
       $display("FIGURE back_to_back_%s_spacing_cycles %0.2f", name, spacing[2]);
       $display("FIGURE back_to_back_%s_line_cycles %0.3f", name, line_cycles[2]);
     endtask
@@ -2803,6 +2946,464 @@ module mayapple_tb;
       ready_percent = 100;
       wait_cycles(40);
       check_idle_registers("after random traffic");
+    endtask
+
+    // timed cases
+
+    static function automatic longint write_edge();
+      return (aw_cycle > w_cycle) ? aw_cycle : w_cycle;
+    endfunction
+
+    // A command reaches the slice's edge register three edges after the handshakes of its write and acts in the
+    // cycle that ends at the fourth, as the FREE's edge in the interface shows. Flush and free share the slice's
+    // command port, so a flush takes the same path.
+    static function automatic longint command_cycle();
+      return write_edge() + 4;
+    endfunction
+
+    // the cycle in which the first transfer of a line stands at the slice's output, for its last beat at accept
+    static function automatic longint first_issue(longint accept);
+      return accept + 6 + (accept + 6 + longint'(issue_parity)) % 2;
+    endfunction
+
+    // A lone line takes 15 cycles in FP32 and 17 in BF16 with its grant in an issue cycle, and one more otherwise.
+    static task automatic find_issue_parity(int slice, int entry, int group);
+      line_plan_t plan;
+      longint late;
+      plan = plan_line(slice, entry, group);
+      expect_plan(plan);
+      push_rank(plan, 0, 0);
+      drain();
+      late = last_finish_cycle[slice] - accept_cycle[0] - ((plan.format == BF16) ? 17 : 15);
+      if (late != 0 && late != 1) begin
+        fail($sformatf("lone %s line took %0d cycles", (plan.format == BF16) ? "BF16" : "FP32",
+                       last_finish_cycle[slice] - accept_cycle[0]));
+        late = 0;
+      end
+      issue_parity = int'((accept_cycle[0] + 6 + late) % 2);
+    endtask
+
+    // Commands are written at AXI edges, which fall on every second cycle, and transfers are issued on every
+    // second cycle too, so a flush acts in cycles of one parity against the issue cycles. A core reset released
+    // one cycle later moves the issue cycles, so that the flushes reach the cycles of the other parity.
+    static task automatic shift_command_phase(int slice, int entry, int group);
+      int relation;
+      relation = int'((write_edge() + longint'(issue_parity)) % 2);
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        rst_n = 0;
+        wait_cycles(RESET_EDGES + 4 + attempt);
+        forget_lines();
+        forget_drops();
+        rst_n = 1;
+        wait_cycles(12);
+        find_issue_parity(slice, entry, group);
+        entry_command(ENTRY_FREE, slice, entry);
+        if ((write_edge() + longint'(issue_parity)) % 2 != longint'(relation)) begin
+          return;
+        end
+      end
+      fail("bench: two core resets left the issue cycles where they were against the AXI edges");
+    endtask
+
+    static task automatic wait_line(line_plan_t plan, int limit = 600);
+      longint start;
+      start = cycle;
+      while (expected_lines.exists(line_key(plan.line)) && cycle - start < longint'(limit)) begin
+        @(negedge clk);
+      end
+      if (expected_lines.exists(line_key(plan.line))) begin
+        fail($sformatf("line %h on slice %0d never came back", plan.line, slice_of(plan.line)));
+        expected_lines.delete(line_key(plan.line));
+        entry_busy[slice_of(plan.line)][entry_of(plan.line)] = 0;
+      end
+    endtask
+
+    // A flushed line sends its result only when its last member was issued before the flush, and every member
+    // decided after the flush is dropped. The entry then stays closed until the FREE.
+    static task automatic judge_flush(line_plan_t plan, int dropped, bit sent, int probe_stream, string what);
+      logic [31:0] word;
+      int slice;
+      int entry;
+      slice = slice_of(plan.line);
+      entry = entry_of(plan.line);
+      wait_streams_idle();
+      if (sent) begin
+        wait_line(plan);
+      end else begin
+        wait_cycles(80);
+        if (expected_lines.exists(line_key(plan.line))) begin
+          expected_lines.delete(line_key(plan.line));
+          entry_busy[slice][entry] = 0;
+        end else begin
+          fail($sformatf("%s: line %h sent a result after a flush that came before its last member was issued", what,
+                         plan.line));
+        end
+      end
+      axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+      if (word != 32'(expected_drops[FLUSHED] + dropped)) begin
+        fail($sformatf("%s: DROP_COUNT[FLUSHED] reads %0d, expected %0d with %0d members dropped", what, word,
+                       expected_drops[FLUSHED] + dropped, dropped));
+      end
+      expected_drops[FLUSHED] = int'(word);
+      expected_status[FLUSHED] |= (dropped > 0);
+      send_breach(probe_stream, plan.port[0], plan.group, line_for(slice, entry, fresh_tag()), FLUSHED);
+      entry_command(ENTRY_FREE, slice, entry);
+      drain();
+    endtask
+
+    // A flush of a line whose members arrive in one cycle and are issued back to back lands in every cycle from
+    // before the first decision to after the last grant. Member r is decided in the cycle before its transfer,
+    // first_issue + r * spacing, and is dropped when the flush acts in that cycle or earlier. Lines of a
+    // single-member group on stream 3 to the other slices flow meanwhile.
+    static task automatic flush_back_to_back(int group, int other_group, int slice, int entry);
+      line_plan_t plan;
+      line_plan_t other;
+      longint accept;
+      longint acting;
+      longint decided;
+      int spacing;
+      int dropped;
+      int ticket;
+      int last;
+      flush_seen = '{default: 0};
+      last = ((table_shadow[group][32] == BF16) ? 4 : 2) * (popcount(table_shadow[group][31:0]) - 1) + 2;
+      for (int delay = -2; delay <= last; delay += 2) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          plan = plan_line(slice, entry, group);
+          expect_plan(plan);
+          spacing = (plan.format == BF16) ? 4 : 2;
+          hold_streams();
+          for (int rank = 0; rank < plan.members; rank++) begin
+            void'(push_at(plan, rank, rank, parity + ((delay < 0) ? -delay : 0)));
+          end
+          if (other_group >= 0) begin
+            for (int index = 0; index < 6; index++) begin
+              other = plan_line((slice + 1 + index % 3) % SLICES, 24 + index, other_group);
+              expect_plan(other);
+              void'(push_at(other, 0, 3, 3 * index));
+            end
+          end
+          release_streams();
+          wait_cycles((delay > 0) ? delay : 0);
+          ticket = queue_write(ENTRY_FLUSH, {25'd0, 2'(slice), 5'(entry)});
+          wait_write(ticket);
+          acting = command_cycle();
+          wait_streams_idle();
+          accept = accept_cycle[0];
+          dropped = 0;
+          for (int rank = 0; rank < plan.members; rank++) begin
+            if (accept_cycle[rank] != accept) begin
+              fail($sformatf("bench: rank %0d accepted at %0d, rank 0 at %0d", rank, accept_cycle[rank], accept));
+            end
+            decided = first_issue(accept) - 1 + longint'(spacing * rank);
+            dropped += int'(decided >= acting);
+          end
+          judge_flush(plan, dropped, dropped == 0, 3,
+                      $sformatf("flush %0d cycles after the last beats of %0d members", acting - accept, plan.members));
+          flush_seen[dropped] = 1;
+        end
+      end
+      for (int count = 0; count <= plan.members; count++) begin
+        if (!flush_seen[count]) begin
+          fail($sformatf("no flush of a back-to-back run left %0d of %0d members to drop", count, plan.members));
+        end
+      end
+    endtask
+
+    // The members above rank 0 arrive first and are parked. Rank 0 is granted and each parked member follows by
+    // a release four cycles after the previous transfer. A flush stops every release decided in its cycle or later.
+    static task automatic flush_releases(int group, int slice, int entry);
+      line_plan_t plan;
+      longint accept;
+      longint parked;
+      longint acting;
+      longint granted;
+      int dropped;
+      int ticket;
+      bit sent;
+      flush_seen = '{default: 0};
+      for (int delay = 24; delay <= 38; delay += 2) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          plan = plan_line(slice, entry, group);
+          expect_plan(plan);
+          hold_streams();
+          for (int rank = 1; rank < plan.members; rank++) begin
+            void'(push_at(plan, rank, rank, 0));
+          end
+          void'(push_at(plan, 0, 0, 24 + parity));
+          release_streams();
+          wait_cycles(delay);
+          ticket = queue_write(ENTRY_FLUSH, {25'd0, 2'(slice), 5'(entry)});
+          wait_write(ticket);
+          acting = command_cycle();
+          wait_streams_idle();
+          accept = accept_cycle[0];
+          parked = accept_cycle[1];
+          granted = first_issue(accept);
+          dropped = int'(granted - 1 >= acting);
+          for (int rank = 1; rank < plan.members; rank++) begin
+            dropped += int'(parked + 4 + rank >= acting);
+          end
+          sent = granted + 4 * (plan.members - 1) <= acting;
+          judge_flush(plan, dropped, sent, 3, $sformatf("flush %0d cycles after the grant of rank 0, releases parked",
+                                                        acting - granted));
+          flush_seen[sent ? 2 : (dropped > 0) ? 0 : 1] = 1;
+        end
+      end
+      if (!(flush_seen[0] && flush_seen[1] && flush_seen[2])) begin
+        fail("the flushes did not reach a line before its grant, between its releases and after them");
+      end
+    endtask
+
+    // Slice 3 releases a parked member on stream 2 in the cycle T in which slice 1 grants its member on stream 2.
+    // Slice 1's previous transfer on that stream was the last one admitted there, so the round robin admits slice 3
+    // and the grant lapses. A lapsed grant is released six cycles later. With two members, slice 1's next grant,
+    // two cycles after the lapsed one, is void, and both are released four cycles apart. A lapse or void of a last
+    // member gives back its result place whatever the state of its entry, so slice 1 keeps finishing lines
+    // however often its entry is flushed around the lapse. The first round has no flush.
+    static task automatic flush_contest(bit two_members, int single_group, int pair_group);
+      line_plan_t waiting;
+      line_plan_t previous;
+      line_plan_t plan;
+      longint release_at;
+      longint accept;
+      longint acting;
+      longint transfer;
+      int dropped;
+      int ticket;
+      int tail;
+      bit sent;
+      bit window;
+      flush_windows = 0;
+      for (int round = 0; round <= (two_members ? 16 : 12); round++) begin
+        waiting = plan_line(3, 7, pair_group);
+        expect_plan(waiting);
+        push_rank(waiting, 1, 2);
+        previous = plan_line(1, 6, single_group);
+        expect_plan(previous);
+        push_rank(previous, 0, 2, 20);
+        wait_line(previous);
+        plan = plan_line(1, 5, two_members ? pair_group : single_group);
+        expect_plan(plan);
+        hold_streams();
+        void'(push_at(waiting, 0, 1, round % 2));
+        void'(push_at(plan, 0, 2, 4 + round % 2));
+        if (two_members) begin
+          void'(push_at(plan, 1, 0, 4 + round % 2));
+        end
+        release_streams();
+        if (round > 0) begin
+          wait_cycles(2 * ((round - 1) / 2) + 3);
+          ticket = queue_write(ENTRY_FLUSH, {25'd0, 2'd1, 5'd5});
+          wait_write(ticket);
+          acting = command_cycle();
+        end
+        wait_streams_idle();
+        accept = accept_cycle[2];
+        if (accept - accept_cycle[1] != 4) begin
+          fail($sformatf("bench: slice 1's member accepted %0d cycles after slice 3's rank 0", accept - accept_cycle[1]));
+        end
+        transfer = first_issue(accept);
+        release_at = transfer + (two_members ? 10 : 6);
+        wait_line(waiting);
+        if (round == 0) begin
+          wait_line(plan);
+          tail = (plan.format == BF16) ? 11 : 9;
+          if (last_finish_cycle[1] - accept != release_at - accept + tail) begin
+            fail($sformatf("lapsed %s on slice 1 took %0d cycles, %0d expected with its release in T + %0d",
+                           two_members ? "grant and void grant" : "grant", last_finish_cycle[1] - accept,
+                           release_at - accept + tail, release_at - transfer));
+          end
+        end else begin
+          dropped = int'(transfer - 1 >= acting) + int'(two_members && transfer + 1 >= acting);
+          sent = release_at <= acting;
+          window = acting >= transfer + (two_members ? 2 : 0) && acting <= transfer + (two_members ? 4 : 2);
+          judge_flush(plan, dropped, sent, 3, $sformatf("flush %0d cycles after a %s on slice 1", acting - transfer,
+                                                        two_members ? "grant that lapses ahead of a void last member"
+                                                                    : "last member's grant that lapses"));
+          flush_windows += int'(window);
+        end
+      end
+      if (flush_windows < 2) begin
+        fail($sformatf("only %0d flushes between the issue and the result of a lapsed or void last member", flush_windows));
+      end
+
+      // every result place of slice 1 is free again
+      for (int entry = 8; entry < 12; entry++) begin
+        plan = plan_line(1, entry, single_group);
+        expect_plan(plan);
+        push_rank(plan, 0, entry % STREAMS);
+      end
+      drain();
+    endtask
+
+    // Four members of every line to one slice on all four streams at full rate, while other slices release members
+    // on stream 3 among them, so that grants late in the runs lapse. The slice takes one contribution per slot, so
+    // the buffers fill, the credits run out and ready falls, and every line must still come back whole.
+    static task automatic full_buffers(int group, int pair_group);
+      line_plan_t plan;
+      line_plan_t others [6];
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        opened[stream] = 0;
+        retired[stream] = 0;
+        ready_low[stream] = 0;
+      end
+      held_streams.delete();
+      count_held = 1;
+      for (int index = 0; index < 6; index++) begin
+        others[index] = plan_line(1 + index % 3, 24 + index, pair_group);
+        expect_plan(others[index]);
+        held_streams[line_key(others[index].line)] = 4'b1000 | 4'(1 << (index % 3));
+        push_rank(others[index], 1, 3);
+      end
+      wait_streams_idle();
+      wait_cycles(40);
+      hold_streams();
+      for (int line = 0; line < 24; line++) begin
+        plan = plan_line(0, line, group);
+        expect_plan(plan);
+        held_streams[line_key(plan.line)] = 4'b1111;
+        for (int rank = 0; rank < plan.members; rank++) begin
+          void'(push_at(plan, rank, rank, 2 * line));
+        end
+        if (line % 4 == 3) begin
+          void'(push_at(others[line / 4], 0, (line / 4) % 3, 2 * line + 1));
+        end
+      end
+      release_streams();
+      drain(4000);
+      count_held = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (ready_low[stream] == 0) begin
+          fail($sformatf("full buffers: ready never fell on stream %0d", stream));
+        end
+      end
+      $display("full buffers: ready low for %0d, %0d, %0d and %0d cycles on streams 0 to 3", ready_low[0], ready_low[1],
+               ready_low[2], ready_low[3]);
+    endtask
+
+    // The FREE's write completes its handshakes at edge A. The requests of contributions whose last beat is
+    // accepted at A + 1 or earlier are marked, and those from A + 2 on are decided against the free entry. Rank 0
+    // of the entry's next line comes at A + 1 and rank 1 at A + 2, on an idle slice and then with both waiting in
+    // the slice's request queues behind a last member that has no result space.
+    static task automatic run_free_edge();
+      line_plan_t flushed;
+      line_plan_t plan;
+      line_plan_t other;
+      longint start;
+      longint handshake;
+      int ticket;
+      table_shadow[30] = group_word(ports_mask(17), FP32);
+      program_groups(30, 1);
+      for (int round = 0; round < 2; round++) begin
+        flushed = plan_line(2, 7, 20);
+        send_alone(flushed, 0, 0);
+        entry_command(ENTRY_FLUSH, 2, 7);
+        plan = plan_line(2, 7, 20);
+        expect_plan(plan);
+        if (round == 1) begin
+          result_hold[2] = 1;
+          for (int index = 0; index < 10; index++) begin
+            other = plan_line(2, 20 + index, 30);
+            expect_plan(other);
+            push_rank(other, 0, 2 + index % 2);
+          end
+          wait_streams_idle();
+          wait_cycles(60);
+        end
+        for (int rank = 0; rank < 2; rank++) begin
+          push_beat(rank, plan.data[rank][255:0], plan.port[rank], plan.group, {plan.line, 6'd0}, 1'b0, 0);
+        end
+        wait_streams_idle();
+        wait_cycles(4);
+        start = cycle;
+        ticket = queue_write(ENTRY_FREE, {25'd0, 2'd2, 5'd7});
+        do begin
+          @(negedge clk);
+        end while (!(aw_cycle >= start && w_cycle >= start && write_edge() == cycle));
+        handshake = cycle;
+        drive_last_beat(0, plan, 0);
+        @(negedge clk);
+        drive_last_beat(1, plan, 1);
+        wait_write(ticket);
+        wait_streams_idle();
+        if (accept_cycle[0] != handshake + 1 || accept_cycle[1] != handshake + 2) begin
+          fail($sformatf("bench: last beats accepted at A + %0d and A + %0d", accept_cycle[0] - handshake,
+                         accept_cycle[1] - handshake));
+        end
+        expect_drop(FLUSHED);
+        wait_cycles(30);
+        result_hold[2] = 0;
+        send_alone(plan, 0, 2);
+        push_rank(plan, 2, 3);
+        drain();
+        check_drops($sformatf("after a FREE between two last beats, %s", (round == 0) ? "slice idle" : "requests queued"));
+        check_open_lines("after a FREE between two last beats", '{0, 0, 0, 0});
+      end
+    endtask
+
+    // the last beat of a rank, offered just after a falling edge so that it is taken at the next rising edge
+    static task automatic drive_last_beat(int stream, line_plan_t plan, int rank);
+      #(0.1 * period_ns);
+      contrib_data[stream] = plan.data[rank][511:256];
+      contrib_port[stream] = 5'(plan.port[rank]);
+      contrib_group[stream] = plan.group;
+      contrib_addr[stream] = {plan.line, 6'd32};
+      contrib_last[stream] = 1'b1;
+      contrib_valid[stream] = 1'b1;
+      pushed_beats[stream]++;
+    endtask
+
+    // A late member of a flushed line waits in its ingress for a request credit, behind four requests of its stream
+    // that the slice holds while a last member waits for result space, when the FREE reaches the slice. Its last
+    // beat was accepted long before the FREE, so it must be dropped with cause FLUSHED (interface, Where requests
+    // meet). The specification leaves such a request unmarked, as an open item of the top.
+    static task automatic run_free_credit();
+      line_plan_t flushed;
+      line_plan_t plan;
+      logic [31:0] word;
+      table_shadow[30] = group_word(ports_mask(17), FP32);
+      program_groups(30, 1);
+      flushed = plan_line(1, 20, 20);
+      send_alone(flushed, 0, 0);
+      entry_command(ENTRY_FLUSH, 1, 20);
+      result_hold[1] = 1;
+      for (int index = 0; index < 10; index++) begin
+        plan = plan_line(1, 21 + index, 30);
+        expect_plan(plan);
+        push_rank(plan, 0, 2 + index % 2);
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+      for (int index = 0; index < 4; index++) begin
+        plan = plan_line(1, 10 + index, 30);
+        expect_plan(plan);
+        push_rank(plan, 0, 0);
+      end
+      push_rank(flushed, 1, 0);
+      wait_taken(0);
+      wait_cycles(60);
+      entry_command(ENTRY_FREE, 1, 20);
+      result_hold[1] = 0;
+      drain();
+      expect_drop(FLUSHED);
+      axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+      if (word != 32'(expected_drops[FLUSHED])) begin
+        fail($sformatf("late member waiting for a credit at a FREE: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
+                       expected_drops[FLUSHED]));
+        expected_drops[FLUSHED] = int'(word);
+      end
+      check_open_lines("after a FREE with a late member waiting for a credit", '{0, 0, 0, 0});
+
+      // the entry is cleared again so that the run goes on whatever the outcome
+      entry_command(ENTRY_FLUSH, 1, 20);
+      entry_command(ENTRY_FREE, 1, 20);
+      plan = plan_line(1, 20, 20);
+      expect_plan(plan);
+      for (int rank = 0; rank < plan.members; rank++) begin
+        push_rank(plan, rank, rank);
+      end
+      drain();
     endtask
 
     static task automatic finish_run();
