@@ -226,6 +226,9 @@ module mayapple_tb;
 
   // issue cycles of the slices, and the buffer occupancy seen from the ports
   int issue_parity = -1;
+
+  // Sweep counters are kept here and set after judge_flush returns. Kept as locals of the sweep task and set just
+  // before that call, they still read zero after the loop in Verilator.
   bit flush_seen [5];
   int flush_windows = 0;
   bit count_held = 0;
@@ -1859,15 +1862,16 @@ module mayapple_tb;
       // The group is rewritten between the table reads of ranks 0 and 1, whose last beats arrive together or one or
       // two cycles apart, so that rank 1 reads the entry while rank 0 opens it. A member is added below rank 1, rank 1
       // is taken out, or the format changes. Ranks 1 and 2 are ranked against the mask and format captured when
-      // rank 0 opened the line.
+      // rank 0 opened the line. Both cycle parities are taken, because rank 0 waits a cycle in the decide stage
+      // when its grant would fall on a cycle without transfers, and rank 1 then reads the entry after it opened.
       for (int change = 0; change < 3; change++) begin
-        for (int lag = 0; lag < 3; lag++) begin
+        for (int lag = 0; lag < 6; lag++) begin
           write_group(9, group_word(ports_mask(2, 6, 9), FP32));
-          plan = plan_line(lag, 14 + change, 9);
+          plan = plan_line(lag % SLICES, 14 + change, 9);
           expect_plan(plan);
           hold_streams();
-          void'(push_at(plan, 0, 0, 0, 30));
-          void'(push_at(plan, 1, 1, 30 + lag));
+          void'(push_at(plan, 0, 0, lag / 3, 30));
+          void'(push_at(plan, 1, 1, 30 + lag % 3 + lag / 3));
           release_streams();
           wait_taken_beats(0, 1);
           opened_at = accept_cycle[0];
