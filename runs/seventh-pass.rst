@@ -1,0 +1,114 @@
+=====================================================
+Seventh pass, repair in every mode and the new RTL
+=====================================================
+
+This pass changed the RTL (the M-2 fix, the throughput change and the top's size) and the flow
+(repair in every mode, port buffers, the scan_en tree, repair after global routing, an ECO stage,
+the clock and test unit's placement, the wire RC, the floorplan and the grid). The flow was run on
+the old RTL to try the repair passes (run top-h) and then on the new RTL up to the stages below
+(runs slice-g and top-i). Neither level was routed in detail, and no `signoff run` judged a
+layout of this pass.
+
+Repair in every mode
+====================
+
+The flow repaired only in func, with scan_en and test_mode held constant. The new stage 6_repair
+(flow/repair_modes.tcl) runs one session a pass, each with sign-off's constraints of its mode and
+with the SS and FF views loaded together: capture setup and design rules, then hold in func,
+capture and shift, then the top's AXI hold at FF alone. Every mode and corner is reported before
+and after the passes, and scripts/mode_check.tcl fails the stage when a negative slack got worse
+by more than 5 ps.
+
+Run top-h tried it on the old RTL: top-g's netlist and floorplan, placed again with the new
+place.tcl (a buffer at every port, scan_en built as a tree under a fanout limit of 24) and given a
+new tree. The mode check failed twice, each time for a cause that the next version removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Pass order
+     - Func setup at SS, before and after (ps)
+     - Cause and fix
+   * - 1
+     - capture setup, shift hold, func hold, capture hold
+     - -250.5 to -851.0
+     - The shift pass, which sees only shift setup at 4 ns, put hold buffers on paths that func
+       shares (ports into the result stages). Shift and capture now repair only their own
+       endpoints, and func goes first.
+   * - 2
+     - capture setup, func hold, capture hold, shift hold, AXI hold
+     - -250.5 to -407.8
+     - The own endpoints were taken from the registers' data pins, which leave out the clock
+       gates. The capture pass put four hold buffers on result1_ready's path to a result gate's
+       enable (-423.7 ps). Clock gates', SRAMs' and slices' inputs now count as shared too.
+
+The stage's own figures in try 2 (placement parasitics, flow RC of the time)::
+
+   func     ss setup    -250.5 ->    -407.8 ps  WORSE
+   func     ss hold     -136.6 ->     -52.5 ps  ok
+   func     ff hold     -112.0 ->     -94.8 ps  ok
+   shift    ss hold     -363.5 ->     -98.8 ps  ok
+   shift    ff hold     -372.2 ->    -152.5 ps  ok
+   capture  ss setup     314.3 ->     279.3 ps  ok
+   capture  ff hold     -112.0 ->    -121.4 ps  WORSE
+   mode check: 2 of 12 figures got worse
+
+The scan_en tree held capture setup at +314 ps before any capture pass, where top-g's chain of
+83 buffers had given -2,993.7 ps in sign-off. The shift hold left after the passes is on shared
+paths into the top group's registers, whose clock arrives up to 377 ps after the group's mean at
+FF: placement repair had cloned clock select 0, and the clone's half of the tree was late. Gate
+cloning is now off in every repair, and the clock and test unit is placed as one row.
+
+The func hold pass guards SS setup with a 5 ps margin. It kept the worst setup slack at -240.5
+ps, but the total went from -723.5 to -3,326.3 ps, and it stopped with -52.5 ps of hold at SS and
+-94.8 ps at FF unrepaired.
+
+Not run in this pass: the ECO stage (flow/eco.tcl) and the repair after global routing, which
+need a routed and a globally routed database of the new flow.
+
+The new RTL
+===========
+
+`make bench` on the merged RTL passes all 14 runs. The figures that the throughput change and the
+size change give, from `make bench` on commit 0a001fe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+     - This pass
+     - Limit
+   * - fp32_line_cycles x lanes
+     - 27.5
+     - 16.0
+     - at most 16
+   * - bf16_line_cycles x lanes
+     - 32
+     - 32
+     - at most 32
+   * - latency_cycles (FP32, BF16)
+     - 16 (14, 16)
+     - 18 (16, 18)
+     - at most 18
+   * - latency_worst_order_cycles
+     - 28
+     - 30
+     - reported
+   * - latency_simultaneous_cycles
+     - not reported
+     - 29
+     - reported
+   * - top cells in synthesis, buffers and ties aside
+     - 47,418
+     - 61,942
+     - at most 96,000
+
+The M-2 case passes. A FREE while a request of the flushed line still waits in an ingress for a
+credit reopens the line, and the bench holds it as a known miss (`+known_miss=credit`).
+
+Integration runs
+================
+
+INTEGRATION

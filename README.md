@@ -10,22 +10,25 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 
 ![routed slice (runs slice-e and slice-f, which have the same placement): the four partial-sum SRAMs against the north and south edges, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
-The design has finished its first full pass, and it is not signed off. The RTL is frozen
-(commit fda02d6, outline in the specification, section Outline). Since freeze the slice's request
-queues and decide stage have changed once, so that a FREE no longer lets a queued request reopen a
-flushed line (M-2, commit ba5027c). The layouts below were built before that change. `make
-signoff` on commit 78514af rebuilt both levels from an empty build folder (runs slice-f and top-g in runs/runs.rst,
-record in runs/fifth-pass.rst), and `make signoff SIGNOFF_RECORD=1` on commit 193d936 ran every
-sign-off step and own check on them (runs/sixth-pass.rst; the top's shift-workload step ran
-again on 0ea3324, which orders it after the slice's run). The slice's sign-off is SIGNOFF OPEN:
-21 checks pass, and routing, DRC, LVS, slack, clock slew and electrical limits are open. The
-top's whole run is SIGNOFF OPEN too: 19 checks pass, and mutants, routing, IR drop, DRC, LVS,
-slack, clocks, electrical, levels and goals are open. Both runs wrote their main figures to
-runs/signoff.csv (--record, commit 8e88c80), so their record check was not applicable; both
-whole runs then ran again without --record on ba8859f, and their record checks passed (slice
-SIGNOFF OPEN with 22 passed, top SIGNOFF OPEN with 20 passed). The scan shift, four-state and shift-workload power
-checks pass at both levels, and the shares and the outline pass; flat timing and the stagger
-offsets fail. Every miss of both levels stands in signoff/pending with its figure.
+The design is not signed off. The RTL was frozen at commit fda02d6 for the first full pass, and has
+changed three times since, each for a failing figure: the M-2 fix (a FREE marks the requests of the
+flushed line, ba5027c), the throughput change (a slice takes back-to-back contributions to one
+line, FP32 throughput 27.5 to 16 against 16, c663f96, doc/throughput_change.rst, reviewed as TC-1
+to TC-10) and the top's size (103,270 to 61,942 cells against 96,000, 6413dc8). The flow now
+repairs in every mode (stage 6_repair), puts a buffer at every port, builds scan_en as a tree,
+repairs after global routing, has an ECO stage on the routed database, and takes its wire RC from
+sign-off's extraction (runs/correlation.rst). The floorplan puts the slice's SRAMs in one row and
+its requests on its north edge (global route after placement 2,340 to 1 overflow in the slice, 776
+to 25 at the top, runs/floorplan-congestion.rst), and the top's grid is laid out from a current
+budget (sign-off's drop estimate 1.39% against 1.6%, runs/grid-budget.rst). The seventh pass
+(runs/seventh-pass.rst) ran the new flow on the new RTL to the stages named there; no layout of it
+is routed in detail, and no `signoff run` has judged one.
+
+The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
+signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
+(runs/sixth-pass.rst): both levels SIGNOFF OPEN, the slice with 21 checks passed and the top with
+19. Their flow figures below are the frozen RTL's. Every miss stands in signoff/pending with its
+figure.
 
 ## Targets and results
 
@@ -36,11 +39,12 @@ target has not run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| latency, uncontended (`latency_cycles`) | at most 18 cycles | 16 (FP32 14, BF16 16) | bench `+test=latency` |
-| latency, worst arrival order | reported | 28 (FP32 26, BF16 28) | bench `+test=latency` |
+| latency, uncontended (`latency_cycles`) | at most 18 cycles | 18 (FP32 16, BF16 18) | bench `+test=latency`, `make bench` on 0a001fe |
+| latency, worst arrival order | reported | 30 (FP32 28, BF16 30) | bench `+test=latency`, as above |
+| latency, members arriving in one cycle | reported | 29 (FP32 21, BF16 29, four members) | bench `+test=latency`, as above |
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
-| FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 27.5 (3.434 x 8), missed | bench `+test=workload` |
-| BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.0 x 8) | bench `+test=workload` |
+| FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8), met; 27.5 on the frozen RTL | bench `+test=workload`, as above; goals check on c663f96 |
+| BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload`, as above |
 | setup at SS with 5% OCV, slice | slack >= 0 | -307.1 ps in func (1,581 of 19,372 endpoints), sign-off on the routed slice with no repair after routing | slice-f, `make signoff` on 78514af |
 | hold at SS and FF, slice | slack >= 0 | -42.1 ps at SS (capture, scan_en into result registers), -29.3 ps at FF (scan paths), sign-off | slice-f, `make signoff` on 78514af |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps) | top-g, `make signoff` on 193d936 |
@@ -48,8 +52,8 @@ target has not run yet.
 | shift groups apart | at least 300 ps at SS and FF | missed at FF: smallest offset 41.4 ps (top group to slice 0's), 249.3 to 253.7 ps between slices; met at SS (smallest margin +29.2 ps, slice 3's to the next top edge); spreads beyond each group's tap 124 to 125 ps (slices) and 170.5 ps (top) at FF, 169 to 172 ps and 234.0 ps at SS | top-g, stagger check of f08438a on the sign-off outputs of 193d936 |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 5.97% (6,484 HB4xp67), final-shares on the routed databases | slice-f, top-g |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-f, top-g |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) and within its share on the shift workload (0.857 mW, taken with the slice's clock at rest, so too low; runs/bench-survivors.rst), in slice-e and slice-f; top 7.57% on VDD and 6.29% on VSS, missed (functional workload, 228.88 mW at TT), and 6.75% on the shift workload, which counts each slice at its functional 41.36 mW (3.35% with the slices counted by their Liberty alone, in a trial) | slice-f, top-g, `make signoff` on 193d936 (shift workload on 0ea3324) |
-| slice cells | planned 56,000, at most 1.5 x in synthesis | 48,654 synthesized, 57,783 cells in the routed slice without taps and fill | slice-e |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) in slice-f, and within its share on the shift workload (0.857 mW, taken with the slice's clock at rest, so too low; runs/bench-survivors.rst); top 1.393% on VDD and 1.316% on VSS on the functional workload, an estimate by sign-off's ir check on the grid of this pass built over top-g's routed cells (7.57% and 6.29% on top-g's own grid), and 0.83% and 0.93% on the shift workload by the project's solver, with each slice at its shift power | slice-f; grid estimate on 5d249b2, runs/grid-budget.rst |
+| slice cells | planned 56,000, at most 1.5 x in synthesis | 49,924 synthesized on the RTL of this pass (48,654 at freeze), 57,783 cells in the routed slice-e without taps and fill | slice-g synthesis |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 61,942 synthesized without buffers and ties, 26,873 flops (signoff size check passes) | size check on 6413dc8, runs/top-size.rst |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
 | slice utilization | 54% | 54.5% at the scan stage | slice-d |
@@ -105,22 +109,30 @@ Open, each in signoff/pending, runs/ or below:
   and still fails at FF, and ten cells a tap can meet both rules only once the top's scan_clk
   path and the trees are rebuilt (run record *Stagger offsets and the groups' own spread*). The shares and the
   outline pass.
-- The slice's timing views, with which the top's clock tree was balanced and its sign-off timed
-  the slices, carry no wire parasitics: flow/views.tcl extracts them but never passes them to the
-  timer. At SS they give the slice a mean clock-to-output of 252.1 ps and a mean clock arrival of
-  163.7 ps, where the extracted parasitics give 402.9 and 289.8 ps (`make handoff` on slice-f,
-  whose views read the SPEF). Writing them again reruns the top from its clock tree.
-- The top's shift-workload drop counts each slice at the 41.36 mW of the slice's own functional
-  run, since sign-off takes a block's power from its own run; the slice's shift power is 0.857 mW, taken with its clock at rest.
-- The top's clock and test unit is placed by the placer, partly in the channels, not along the
-  north edge as planned. A trial that moved it there and blocked the channels was dropped
-  (runs/third-pass.rst).
-- FP32 throughput misses its goal (3.43 cycles per contribution against 2). Transfers to one
-  entry are at least three cycles apart, and the four-entry ingress buffer holds each
-  contribution for about ten cycles.
-- Mutants at the top: 25 of 30 caught, one short of the bar. Of the survivors, a lane's
-  distance-two forwarding select is never used, two look equivalent but their proof did not
-  finish, one shows only in shift, and one enables a table read in test mode that no output uses.
+- The slice's timing views of slice-f, with which top-g's clock tree was balanced and its
+  sign-off timed the slices, carry no wire parasitics: flow/views.tcl extracted them but never
+  passed them to the timer. At SS they give the slice a mean clock-to-output of 252.1 ps and a
+  mean clock arrival of 163.7 ps, where the extracted parasitics give 402.9 and 289.8 ps (`make
+  handoff` on slice-f, whose views read the SPEF). views.tcl now reads the SPEF back; no view of a
+  routed slice has been written with it yet.
+- The top's shift-workload run now counts each slice at the power of the slice's own shift run
+  (power.macro_mw, written by scripts/macro_power.py), but that power, 0.857 mW on slice-f, was
+  taken with the slice's clock at rest, since the bench's shift run did not clock the flops until
+  this pass (runs/bench-survivors.rst). Neither shift run has been repeated.
+- The top's clock and test unit stood partly in the channels on top-g. The flow now places it
+  as one row at the north edge from the scan_clk pin (flow/global_place.tcl), with a repeater every
+  60 um on each slice's clock feed; its effect on the stagger is not measured yet.
+- FP32 throughput meets its goal at exactly its limit (2.000 cycles a contribution x 8 lanes =
+  16), so any stall in the steady part would miss it. A FREE while a request of the flushed line
+  waits in an ingress for a credit reopens the line; the bench holds it as a known miss
+  (`+known_miss=credit`, `make bench-misses`). The synthesized slice misses setup by about 160 ps
+  in the tracker and the lanes without wires, and the placed slice of this pass by 93.5 ps in the
+  tracker (runs/seventh-pass.rst): logic depth of 27 to 38 cells, which needs RTL work.
+- Mutants at the top: 25 of 30 caught on the frozen RTL, one short of the bar. The bench now
+  catches two of the survivors on patched copies of the RTL, the back-to-back runs exercise the
+  distance-two select, and two survivors are equivalent (runs/bench-survivors.rst), but the top's
+  mutant check has not run to its end on the new RTL and bench: its two proofs took over 20 GB
+  together beside other jobs.
 
 ## Tools
 
