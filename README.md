@@ -147,6 +147,9 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
 | `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
+| `make place`, `make cts`, `make repair`, `make global-route`, `make detail-route`, `make eco` `LEVEL=...` | the flow of one level to that stage: `repair` runs a pass a session in shift, capture and func with both corners and fails when a mode got worse (scripts/mode_check.tcl); `eco` repairs on the routed layout's extracted parasitics and routes the changed nets again |
+| `make correlation CORRELATION_BUILD=DIR` | the flow's placement and global-route estimates of the 100 worst paths against sign-off's extraction (runs/correlation.rst) |
+| `ODB=... openroad -exit scripts/grid_check.tcl`, `openroad -exit scripts/ir_estimate.tcl` | the M6 tracks that the top's grid takes over each staging SRAM; OpenROAD's drop solver set up as sign-off's, for a grid before routing (runs/grid-budget.rst) |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
 | `make signoff` | both levels to GDS, `signoff run` at each level with the functional and the shift workload, the scan shift simulation, the four-state simulation and the own checks (flat timing, stagger, SLVT and hold-buffer shares, outline). The slice's steps run while the top is built, and the top's whole run runs alone, because it needs about 75 GB of memory and swap. With less than 90 GiB of memory and swap the top's checks run in three groups (`TOP_SIGNOFF_WHOLE=1` forces the whole run). Each step's log and exit status are in build/signoff/steps/. `SIGNOFF_RECORD=1` adds --record to both levels' main runs, which then write their main figures to runs/signoff.csv (generated; committed after a change that moves them) |
 | `make picture LEVEL=...` | a picture of the routed level in build/LEVEL/final.png, as in runs/ |
