@@ -8,7 +8,7 @@ DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each
 for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. Rows TC-1 to TC-10 come from the
 review of the throughput change (*Mayapple-NRE throughput change*, section Findings of the review of
 the change), made from the requirements, the specification and the change alone, and their last
-column gives the runs on commit c663f96. The fix named is the
+column gives the runs on commit c663f96 or, where it names one, a later commit. The fix named is the
 one now in the specification. A later change of the architecture gets the same review. The last
 column gives what the covering runs showed at RTL freeze: the bench and model results come from
 signoff's bench, coverage and mutant checks on commit ef04c92, and the flow results from the first
@@ -244,9 +244,8 @@ produce.
      - high
      - The read stage takes mask, format, line and group from the decide stage's request when that
        stage writes the same entry.
-     - no run yet
-     - Open: no bench run writes the table between two members of one line, and the tracker model
-       has no table.
+     - table run (a table write between the table reads of two members, at both cycle parities)
+     - Pass on 0a001fe. The fault put back into a copy of the tracker fails the case.
    * - TC-3
      - Members arriving in the same cycle met the plan's definition of uncontended and took 19 to
        29 cycles.
@@ -254,37 +253,41 @@ produce.
      - Uncontended means that the last contribution meets no other work of its own line or of
        another line in the slice. Simultaneous arrival is reported as its own figure.
      - latency run
-     - latency_cycles 18 (FP32 16, BF16 18). latency_simultaneous_cycles is not reported yet.
+     - latency_cycles 18 (FP32 16, BF16 18); latency_simultaneous_cycles 29 (FP32 21, BF16 29), as
+       the specification states, on 0a001fe.
    * - TC-4
      - A flush and the decide stage's write-back land on one edge. With the write-back winning the
        entry stayed OPEN with a dropped last member.
      - medium
      - A flush overrides the write-back and resolution registers at the same edge.
-     - no directed run
-     - Open. The breach and random runs, which flush, pass.
+     - back-to-back runs (flush swept over runs and releases, drop counts and results checked
+       exactly)
+     - Pass on 0a001fe. The fault put back into a copy of the tracker fails the case.
    * - TC-5
      - A request held in the read stage while a flush arrived was decided on a stale copy and wrote
        a parked record into the FLUSHED entry.
      - medium
      - A request held in the read stage reads the entry again each cycle, and one held in the
        decide stage merges write-back, resolution and flush each cycle.
-     - no directed run
-     - Open.
+     - back-to-back runs, as for TC-4
+     - Pass on 0a001fe. The read-stage fault put back fails the case. Dropping the held decide
+       stage's flush merge alone is not seen at the ports.
    * - TC-6
      - A release decided in the cycle of a flush could issue, free the FLUSHED entry and send a
        result.
      - medium
      - A release issues only while its merged copy shows the entry OPEN, and the flush clears the
        next port.
-     - no directed run
-     - Open.
+     - back-to-back runs, as for TC-4
+     - Pass on 0a001fe. Removing the OPEN check alone is not seen at the ports, since the flush
+       also clears the next port; removing both guards is caught.
    * - TC-7
      - A lapse or void of a last member's transfer on a FLUSHED entry kept its result place, and
        after two every last member waited forever.
      - medium
      - A lapse or void of a last member's transfer always returns its reserved place.
-     - no directed run
-     - Open. The tracker model leaves out the result unit.
+     - back-to-back runs (lapse and void of a last member on a flushed entry, twice a timing)
+     - Pass on 0a001fe. The fault put back fails the case.
    * - TC-8
      - The forwarding loop was not shown to close at SS, and stage B missed setup by 38.2 ps on
        slice-f.
@@ -298,9 +301,8 @@ produce.
        which needs nine buffer entries.
      - low
      - A longer stay fills the buffer, ready falls and the stream stalls with no contribution lost.
-     - workload run
-     - BF16 phase under back-pressure passes (bf16_line_cycles 4.000). No directed full-buffer case
-       yet.
+     - back-to-back runs (full buffers with late lapses)
+     - Pass on 0a001fe: ready low for 102 to 116 cycles a stream in FP32, no contribution lost.
    * - TC-10
      - The flop count of the buffer change left out the request fields of contributions that wait
        for a credit.
