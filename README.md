@@ -32,9 +32,10 @@ figure.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from signoff's checks at both levels in a run of
-`.ci/run` on a clean clone of commit 3fd35ab (the RTL and bench are unchanged since freeze), and
-flow figures from the runs named in runs/runs.rst. A dash means that the stage which measures the
+Bench figures come from `make bench` on commit 0a001fe, coverage and mutant figures from
+signoff's checks at both levels in a run of `.ci/run` on a clean clone of commit 5cd7cdf (the RTL
+and bench of 0a001fe), and flow figures from the runs named in runs/runs.rst. Flow and sign-off
+figures of slice-f and top-g are the frozen RTL's. A dash means that the stage which measures the
 target has not run yet.
 
 | target | limit | measured | run |
@@ -57,9 +58,9 @@ target has not run yet.
 | top cells | planned 64,000, at most 1.5 x in synthesis | 61,942 synthesized without buffers and ties, 26,873 flops (signoff size check passes) | size check on 6413dc8, runs/top-size.rst |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
 | slice utilization | 54% | 54.5% at the scan stage | slice-d |
-| mutants, top | 85% of 30 | 25 of 30 (83.3%), control 19 of 20 | `.ci/run` on 3fd35ab |
-| mutants, slice | 85% of 30 | 30 of 30, control 17 of 20 | signoff function check, runs/bench-survivors.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `.ci/run` on 3fd35ab |
+| mutants, top | 85% of 30 | 30 of 30 (2 more proved equivalent), control 20 of 20 | `.ci/run` on a clean clone of 5cd7cdf |
+| mutants, slice | 85% of 30 | 29 of 30 (1 more proved equivalent), control 17 of 20 | `.ci/run` on a clean clone of 5cd7cdf |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (slice 660 lines and 225 branches, top 1,116 and 411) | `.ci/run` on a clean clone of 5cd7cdf |
 
 ## What is closed and what is open
 
@@ -128,11 +129,6 @@ Open, each in signoff/pending, runs/ or below:
   (`+known_miss=credit`, `make bench-misses`). The synthesized slice misses setup by about 160 ps
   in the tracker and the lanes without wires, and the placed slice of this pass by 93.5 ps in the
   tracker (runs/seventh-pass.rst): logic depth of 27 to 38 cells, which needs RTL work.
-- Mutants at the top: 25 of 30 caught on the frozen RTL, one short of the bar. The bench now
-  catches two of the survivors on patched copies of the RTL, the back-to-back runs exercise the
-  distance-two select, and two survivors are equivalent (runs/bench-survivors.rst), but the top's
-  mutant check has not run to its end on the new RTL and bench: its two proofs took over 20 GB
-  together beside other jobs.
 
 ## Tools
 
