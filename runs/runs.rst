@@ -189,6 +189,40 @@ detailed router's own count of violations after its last iteration.
        of 1,200 windows
      - 62,741 placed cells without taps and fill (sign-off and final-shares)
      - 11,077.1 without macros and slices (sign-off and final-shares)
+   * - top-h
+     - mayapple
+     - RTL fda02d6 (top-g's netlist and floorplan), placement and clock tree of commit 233c400,
+       repair stage of 233c400 and 8eadc8a
+     - repair stage (6_repair), which the mode check failed twice
+     - -250.5 before the repair passes, -407.8 after the second try (func SS, both corners loaded)
+     - -763.8 before, -11,109.4 after
+     - -52.5 at SS and -94.8 at FF in func after the passes; shift -98.8 and -152.5
+     - not run
+     - not run
+     - not read
+     - not read
+   * - slice-g
+     - mayapple_slice
+     - commit 80a88f4 (RTL of the throughput change and the M-2 fix), from synthesis
+     - clock tree (running when this pass ended)
+     - -93.5 at placement, wire RC of runs/correlation.rst
+     - -21,560.1 at placement
+     - not run
+     - 0 (placement stage's global route)
+     - not run
+     - 49,924 in synthesis
+     - 9,644 at placement (59% of the core)
+   * - top-i
+     - mayapple
+     - commit 9c2cfbe (RTL after the size change), slice views from slice-g's placement
+     - placement; the clock tree stage failed in detailed placement (DPL-0036, 2,081 cells)
+     - -80.1 at placement
+     - -140.1 at placement
+     - not run
+     - 1,232 (placement stage's global route, against an unrouted slice's abstract)
+     - not run
+     - 61,942 in synthesis without buffers and ties
+     - 95,736 with macros and slices at placement (78% of the core)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -198,4 +232,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i).

@@ -111,4 +111,58 @@ credit reopens the line, and the bench holds it as a known miss (`+known_miss=cr
 Integration runs
 ================
 
-INTEGRATION
+Both levels ran from synthesis with everything above: the new RTL, the floorplan of
+runs/floorplan-congestion.rst, the grid of runs/grid-budget.rst, the wire RC of
+runs/correlation.rst, the clock and test unit placed as one row, and the new repair stages.
+
+Run slice-g (commit 80a88f4, `make global-route LEVEL=mayapple_slice THREADS=4`) placed the
+slice with no overflow in the placement stage's global route (547,820 um of wire) at 59% of the
+core. Setup at SS on placement parasitics with the correlated wire RC is -93.5 ps (TNS -21,560
+ps), on paths of 27 to 38 cells in the tracker (resolve stream to release pointer, the write-back
+valid to the decide stage's captured fields) and the lanes (addend select into stage A, stage A
+into the sum). These are logic depth, and the synthesized slice without wires already missed by
+about 160 ps on the same paths; they need RTL work (the specification's section Timing). 629 input
+and 348 output buffers were placed at the ports, and repair_design under the fanout limit
+inserted 988 buffers in 336 nets::
+
+   worst slack max -93.5
+   tns max -21560.1
+   Total          2050094        749046           36.54%             0 /  0 /  0
+
+The clock tree stage took over an hour: with the gated branches balanced to 10 ps instead of 30
+the stage moved about 30 clock gates up the tree one buffer at a time, and timed all 9,949
+registers again after each move (90 estimates). The gated branches then lay between 344.2 and
+415.6 ps against an ungated mean of 369.8 ps, and the stage's setup repair started from -174.8 ps
+at a clock gate's enable, which a gate moved up the tree loses. SLICE_CTS
+
+Run top-i (commit 9c2cfbe, `make global-route LEVEL=mayapple SLICE_VIEW_STAGE=5_place`) used
+views written from slice-g's placed database, so the slice's clock arrival in them is ideal and
+its abstract is that of an unrouted slice. The top placed at -80.1 ps (TNS -140.1 ps), the worst
+path from a result stage's chain end to scan_out[6] in func, and the crossbar's admit-to-data
+path at +0.5 ps. The ingress cells stood 74.8 to 99.2% inside their own quarter. The placement
+stage's global route overflowed by 1,232, on M4 (775) and M6 (412) in gcells of no horizontal
+capacity at x 80 to 100 um along the whole height, which is the slices' west edge: the abstract of
+the unrouted slice blocks the pins' approach, as runs/floorplan-congestion.rst found for its own
+scratch abstract, so this figure says nothing about the routed slice's abstract.
+
+The top's clock tree stage failed::
+
+   [INFO DPL-0034] Detailed placement failed on the following 2081 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: cts.tcl, 97 DPL-0036
+
+The 2,081 cells are mostly the tree builder's delay buffers (delaybuf_*, numbered past 2,790),
+which it adds to balance about a hundred gated branches of 256 to 311 registers each in the
+result stages and the contribution buffers. With the top's logic now 61,942 cells in synthesis,
+against the 47,418 for which the ingress column was sized at freeze, the regions where the buffers
+land are full (the design fills 78% of the core with the slices and SRAMs). The ingress column's
+width is the first thing to derive again from the new count; the outline stays as it is.
+
+What was not run
+================
+
+- Detailed routing, fill, GDS and `signoff run` of slice-g and top-i.
+- The ECO stage on a layout of this flow. Its script ran on slice-f's routed database up to the
+  router: its extraction gave -307.1 ps of setup and -29.3 ps of hold, sign-off's figures to the
+  digit, and repair_design fixed 148 slew violations with 223 buffers. ECO_TEST
+- The stagger script, flat timing and the shares on this pass's layouts.
