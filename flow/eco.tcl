@@ -32,18 +32,25 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_3_eco_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_3_eco_before.spef
+
+# the extractor's result reaches the timer only through a SPEF
+proc extracted_timing {label} {
+  global build_dir reports platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/7_3_eco_$label.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/7_3_eco_$label.spef
+  }
+  report_to $reports/eco_$label.txt {
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -min -digits 1}
+    {report_check_types -max_slew -max_capacitance -violators}
+  }
 }
-report_to $reports/eco_before.txt {
-  {report_worst_slack -max -digits 1}
-  {report_tns -max -digits 1}
-  {report_worst_slack -min -digits 1}
-  {report_tns -min -digits 1}
-  {report_check_types -max_slew -max_capacitance -violators}
-}
+
+extracted_timing before
 
 # every placed cell is locked, so that legalization moves only the cells
 # that the repair adds or resizes
@@ -116,15 +123,4 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 global_connect
 write_db $build_dir/7_3_eco.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_3_eco_after.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_3_eco_after.spef
-}
-report_to $reports/eco_after.txt {
-  {report_worst_slack -max -digits 1}
-  {report_tns -max -digits 1}
-  {report_worst_slack -min -digits 1}
-  {report_tns -min -digits 1}
-  {report_check_types -max_slew -max_capacitance -violators}
-}
+extracted_timing after
