@@ -65,7 +65,7 @@ target has not run yet.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`),
-the reference model and its self-test, the RTL of both levels (frozen), fourteen bench runs (twelve
+the reference model and its self-test, the RTL of both levels (changed since freeze as above), fourteen bench runs (twelve
 in design.json and two back-to-back runs as an extra bench) with 100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
