@@ -133,7 +133,18 @@ The clock tree stage took over an hour: with the gated branches balanced to 10 p
 the stage moved about 30 clock gates up the tree one buffer at a time, and timed all 9,949
 registers again after each move (90 estimates). The gated branches then lay between 344.2 and
 415.6 ps against an ungated mean of 369.8 ps, and the stage's setup repair started from -174.8 ps
-at a clock gate's enable, which a gate moved up the tree loses. SLICE_CTS
+at a clock gate's enable, which a gate moved up the tree loses.
+The stage took 5,886 s (98 minutes, against 36 minutes for slice-f's). It ended at -146.9 ps of
+setup (TNS -18,645 ps) and -83.0 ps of hold on placement parasitics, with the registers' clock
+latency between 183.8 and 444.8 ps::
+
+   worst slack max -146.9
+   tns max -18645.3
+   worst slack min -83.0
+   tns min -37236.5
+
+The gates' moves must re-time only the branch that moved, or the tolerance must go back to 30 ps,
+before the stage fits a rebuild of both levels. SLICE_REPAIR
 
 Run top-i (commit 9c2cfbe, `make global-route LEVEL=mayapple SLICE_VIEW_STAGE=5_place`) used
 views written from slice-g's placed database, so the slice's clock arrival in them is ideal and

@@ -83,6 +83,13 @@ runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
+- The flow of this pass on the new RTL (runs/seventh-pass.rst). The slice (slice-g) placed with
+  no overflow at -93.5 ps, and its clock tree stage ended at -146.9 ps of setup and -83.0 ps of
+  hold after 98 minutes, because the clock gates' moves at a 10 ps tolerance re-time every
+  register. The top (top-i) placed at -80.1 ps, and its clock tree stage failed in detailed
+  placement: the tree builder balanced about a hundred gated branches with 6,328 delay buffers, and
+  2,081 cells found no room in the top's logic, which is now 1.3 times the count for which the
+  ingress column was sized. Neither level has been routed on the new RTL.
 - Routing. The first pass stops detailed routing early: the slice after three iterations with
   7,293 violations (slice-f; sign-off's checker finds 6,959 and 1,013 shorts, its DRC deck 197
   markers), the top after one with 29,546 (top-g; sign-off's checker 20,856, its DRC deck 2,237 markers). The slice's global
