@@ -9,7 +9,11 @@ timing views and constraints. The ports and protocols are defined in *Mayapple-N
 and the scan test in *Mayapple-NRE test document*.
 
 The figures below come from the routed layouts slice-f and top-g and name the run that gave them.
-The design is not signed off. Its open items are listed in section Known limits.
+Those layouts were built on the RTL frozen for the first full pass. The RTL has changed since (the
+throughput change adds the slice output ``transfer_void`` and widens the buffer ids, and the
+slice's requests now stand on its north edge), so every figure and pin position taken from them
+must be taken again from the first routed layouts of the present RTL. The design is not signed
+off. Its open items are listed in section Known limits.
 
 
 Deliverables
