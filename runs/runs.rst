@@ -204,10 +204,10 @@ detailed router's own count of violations after its last iteration.
    * - slice-g
      - mayapple_slice
      - commit 80a88f4 (RTL of the throughput change and the M-2 fix), from synthesis
-     - clock tree (running when this pass ended)
-     - -93.5 at placement, wire RC of runs/correlation.rst
-     - -21,560.1 at placement
-     - not run
+     - repair stage, mode check passed
+     - -93.5 at placement and -147.6 after the repair stage, wire RC of runs/correlation.rst
+     - -21,560.1 at placement and -20,129.7 after the repair stage
+     - +15.4 at SS and +8.5 at FF after the repair stage, in every mode (2,037 hold buffers)
      - 0 (placement stage's global route)
      - not run
      - 49,924 in synthesis

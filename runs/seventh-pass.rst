@@ -144,7 +144,21 @@ latency between 183.8 and 444.8 ps::
    tns min -37236.5
 
 The gates' moves must re-time only the branch that moved, or the tolerance must go back to 30 ps,
-before the stage fits a rebuild of both levels. SLICE_REPAIR
+before the stage fits a rebuild of both levels.
+
+The repair stage then ran its passes in 18 minutes and passed its own check, with hold closed in
+every mode at both corners on placement parasitics and setup kept within its tolerance::
+
+   func     ss setup    -146.9 ->    -147.6 ps  ok
+   func     ss hold      -71.5 ->      15.4 ps  ok
+   func     ff hold      -61.0 ->       8.5 ps  ok
+   shift    ss hold      -69.4 ->      16.6 ps  ok
+   shift    ff hold      -62.4 ->       7.1 ps  ok
+   capture  ss hold      -71.5 ->      15.4 ps  ok
+   capture  ff hold      -61.0 ->       8.5 ps  ok
+   mode check: no mode got worse (12 figures)
+
+SLICE_GRT
 
 Run top-i (commit 9c2cfbe, `make global-route LEVEL=mayapple SLICE_VIEW_STAGE=5_place`) used
 views written from slice-g's placed database, so the slice's clock arrival in them is ideal and

@@ -86,7 +86,8 @@ Open, each in signoff/pending, runs/ or below:
 - The flow of this pass on the new RTL (runs/seventh-pass.rst). The slice (slice-g) placed with
   no overflow at -93.5 ps, and its clock tree stage ended at -146.9 ps of setup and -83.0 ps of
   hold after 98 minutes, because the clock gates' moves at a 10 ps tolerance re-time every
-  register. The top (top-i) placed at -80.1 ps, and its clock tree stage failed in detailed
+  register. The repair stage then closed hold in every mode at both corners (+15.4 ps at SS, +8.5
+  ps at FF, on placement parasitics) and kept setup at -147.6 ps, and its mode check passed. The top (top-i) placed at -80.1 ps, and its clock tree stage failed in detailed
   placement: the tree builder balanced about a hundred gated branches with 6,328 delay buffers, and
   2,081 cells found no room in the top's logic, which is now 1.3 times the count for which the
   ingress column was sized. Neither level has been routed on the new RTL.
