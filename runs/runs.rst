@@ -204,14 +204,16 @@ detailed router's own count of violations after its last iteration.
    * - slice-g
      - mayapple_slice
      - commit 80a88f4 (RTL of the throughput change and the M-2 fix), from synthesis
-     - repair stage, mode check passed
-     - -93.5 at placement and -147.6 after the repair stage, wire RC of runs/correlation.rst
-     - -21,560.1 at placement and -20,129.7 after the repair stage
-     - +15.4 at SS and +8.5 at FF after the repair stage, in every mode (2,037 hold buffers)
-     - 0 (placement stage's global route)
+     - global route with repair (7_1_global_route)
+     - -93.5 at placement, -147.6 after the repair stage, -41.9 on global-route parasitics after
+       the route stage's repair; wire RC of runs/correlation.rst
+     - -21,560.1 at placement, -20,129.7 after the repair stage, -205.4 on global-route parasitics
+     - +15.4 at SS and +8.5 at FF after the repair stage, in every mode (2,037 hold buffers); +1.1
+       on global-route parasitics (449 more)
+     - 0 (placement stage's global route), 0 global route
      - not run
      - 49,924 in synthesis
-     - 9,644 at placement (59% of the core)
+     - 9,644 at placement (59% of the core), 10,284 after global route (63%)
    * - top-i
      - mayapple
      - commit 9c2cfbe (RTL after the size change), slice views from slice-g's placement

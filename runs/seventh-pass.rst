@@ -158,7 +158,21 @@ every mode at both corners on placement parasitics and setup kept within its tol
    capture  ff hold      -61.0 ->       8.5 ps  ok
    mode check: no mode got worse (12 figures)
 
-SLICE_GRT
+The global route stage (18 minutes with its repair) routed the slice with no overflow on any
+layer, where slice-f's overflowed by 3,153. On global-route parasitics setup was -108.3 ps and hold
+-22.9 ps before the stage's repair, and -41.9 ps (TNS -205.4 ps) and +1.1 ps after it, with 449
+hold buffers and 1,285 cells resized, 1,127 of them to another threshold voltage (SLVT 9.7% of the
+instances, 63% of the core)::
+
+   Total          1987764        786563           39.57%             0 /  0 /  0
+   worst slack max -41.9
+   tns max -205.4
+   worst slack min 1.1
+
+The worst paths now run 50 cells from the flush entry and the write-back valid to the tracker's
+chosen entry and release pointer. runs/correlation.rst found the global-route estimate 53.5 ps
+optimistic on slack, so sign-off can be expected near -95 ps on these paths until the RTL cuts
+their depth.
 
 Run top-i (commit 9c2cfbe, `make global-route LEVEL=mayapple SLICE_VIEW_STAGE=5_place`) used
 views written from slice-g's placed database, so the slice's clock arrival in them is ideal and
@@ -189,5 +203,7 @@ What was not run
 - Detailed routing, fill, GDS and `signoff run` of slice-g and top-i.
 - The ECO stage on a layout of this flow. Its script ran on slice-f's routed database up to the
   router: its extraction gave -307.1 ps of setup and -29.3 ps of hold, sign-off's figures to the
-  digit, and repair_design fixed 148 slew violations with 223 buffers. ECO_TEST
+  digit, and repair_design fixed 148 slew violations with 223 buffers.
+  Its repair_timing on all 1,483 failing endpoints had not ended after 45 minutes on two threads
+  when the pass ended, so the rewiring and the router's incremental run are not tried yet.
 - The stagger script, flat timing and the shares on this pass's layouts.

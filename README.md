@@ -46,7 +46,7 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8), met; 27.5 on the frozen RTL | bench `+test=workload`, as above; goals check on c663f96 |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload`, as above |
-| setup at SS with 5% OCV, slice | slack >= 0 | -307.1 ps in func (1,581 of 19,372 endpoints), sign-off on the routed slice of the frozen RTL with no repair after routing; -93.5 ps at placement on the new RTL with the correlated wire RC (logic depth in the tracker and the lanes) | slice-f, `make signoff` on 78514af; slice-g |
+| setup at SS with 5% OCV, slice | slack >= 0 | -307.1 ps in func (1,581 of 19,372 endpoints), sign-off on the routed slice of the frozen RTL with no repair after routing; -93.5 ps at placement and -41.9 ps on global-route parasitics after repair on the new RTL with the correlated wire RC (logic depth in the tracker) | slice-f, `make signoff` on 78514af; slice-g |
 | hold at SS and FF, slice | slack >= 0 | -42.1 ps at SS (capture, scan_en into result registers), -29.3 ps at FF (scan paths), sign-off | slice-f, `make signoff` on 78514af |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps); on the new RTL -80.1 ps at placement, and +314 ps in capture on the old RTL once scan_en is a tree | top-g, `make signoff` on 193d936; top-i; top-h |
 | hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
@@ -87,7 +87,10 @@ Open, each in signoff/pending, runs/ or below:
   no overflow at -93.5 ps, and its clock tree stage ended at -146.9 ps of setup and -83.0 ps of
   hold after 98 minutes, because the clock gates' moves at a 10 ps tolerance re-time every
   register. The repair stage then closed hold in every mode at both corners (+15.4 ps at SS, +8.5
-  ps at FF, on placement parasitics) and kept setup at -147.6 ps, and its mode check passed. The top (top-i) placed at -80.1 ps, and its clock tree stage failed in detailed
+  ps at FF, on placement parasitics) and kept setup at -147.6 ps, and its mode check passed.
+  Global routing had no overflow on any layer (3,153 in slice-f), and after its repair the slice
+  stood at -41.9 ps of setup and +1.1 ps of hold on global-route parasitics, on tracker paths of
+  50 cells. The top (top-i) placed at -80.1 ps, and its clock tree stage failed in detailed
   placement: the tree builder balanced about a hundred gated branches with 6,328 delay buffers, and
   2,081 cells found no room in the top's logic, which is now 1.3 times the count for which the
   ingress column was sized. Neither level has been routed on the new RTL.
