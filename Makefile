@@ -40,7 +40,8 @@ VIEW_FILES := $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(SLI
 # the top's floorplan and placement need the slice's abstract, and its clock
 # tree the slice's timing views, which give the latency that the tree is
 # balanced to. A new timing view therefore reruns the top from its clock tree.
-LAYOUT_VIEWS_mayapple := $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_ABSTRACT := build/$(SLICE)/abstract/$(SLICE).lef
+LAYOUT_VIEWS_mayapple := $(SLICE_ABSTRACT) $(SLICE_VIEWS)/$(SLICE).lef
 LAYOUT_VIEWS_mayapple_slice :=
 TIMING_VIEWS_mayapple := $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
 TIMING_VIEWS_mayapple_slice :=
@@ -106,7 +107,7 @@ build/%/1_synth.v: build/%/1_synth.hash
 
 # floorplan
 build/%/2_floorplan.hash: build/%/1_synth.v $$(LAYOUT_VIEWS_$$*) FORCE
-	$(call record_inputs,flow/common.tcl flow/floorplan.tcl $< $(SDC_$*) $(LAYOUT_VIEWS_$*))
+	$(call record_inputs,flow/common.tcl flow/floorplan.tcl $< $(SDC_$*) $(filter $(SLICE_ABSTRACT),$(LAYOUT_VIEWS_$*)))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -214,17 +215,26 @@ build/%/final.gds: build/%/final.odb $$(GDS_$$*) flow/gds.py
 $(SLICE_VIEWS)/views.hash: build/$(SLICE)/$(SLICE_VIEW_STAGE).odb FORCE
 	$(call record_inputs,flow/common.tcl flow/views.tcl $< $(SDC_$(SLICE)))
 
-$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/views.hash
-	$(call slice_view,lef,lef)
+# the abstract comes from the slice's power grid stage, which fixes its pins
+# and straps, and every stage of views gets the same file
+build/$(SLICE)/abstract/views.hash: build/$(SLICE)/3_pdn.odb FORCE
+	$(call record_inputs,flow/common.tcl flow/views.tcl $<)
+
+$(SLICE_ABSTRACT): build/$(SLICE)/abstract/views.hash
+	$(call slice_view,lef,lef,3_pdn,$(@D))
+
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_ABSTRACT)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.hash
-	$(call slice_view,lib_$*,lib $*)
+	$(call slice_view,lib_$*,lib $*,$(SLICE_VIEW_STAGE),$(SLICE_VIEWS))
 
 define slice_view
 	@mkdir -p build/$(SLICE)/logs
 	@echo "$(SLICE) view $(2)"
 	@start=$$(date +%s); \
-	if ! LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) VIEW="$(2)" VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEWS=$(SLICE_VIEWS) \
+	if ! LEVEL=$(SLICE) BUILD_DIR=build/$(SLICE) SDC=$(SDC_$(SLICE)) VIEW="$(2)" VIEW_STAGE=$(3) SLICE_VIEWS=$(4) \
 	  $(OPENROAD) flow/views.tcl > build/$(SLICE)/logs/6_view_$(1).log 2>&1; then \
 	  tail -n 30 build/$(SLICE)/logs/6_view_$(1).log; exit 1; \
 	fi; \

@@ -58,9 +58,14 @@ proc clock_root {net} {
   }
 }
 
+# at the top, the tree builder balanced about a hundred gated branches with
+# 6,328 small delay buffers, which found no room in the ingress column. It
+# inserts none there, and the early branches get the chains of this script
+# below, one BUFx4f a 20 ps step.
+set delay_buffers [expr {$level eq "mayapple" ? 0.0 : 1.0}]
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers
 
 # each SRAM clock pin joins the leaf net of the nearest register clocked from
 # the same root net
@@ -288,41 +293,69 @@ dict for {root_name values} $::root_latency {
   }
 }
 
-# a gate whose branch is still late moves up its tree, one buffer at a
-# time, outer gates first, past the root's delay buffers if need be. This
-# comes after the root's delay, which would otherwise delay the gate too.
-# Its enable path loses the setup that its clock gains, which repair below
-# then sees.
+# a gate whose branch is still late moves up its tree, outer gates first,
+# past the root's delay buffers if need be. This comes after the root's
+# delay, which would otherwise delay the gate too. The gates of one depth
+# move together by the buffer count that their lateness gives, and are timed
+# again after each round, because timing every register after each single
+# move made the stage take over an hour. Its enable path loses the setup
+# that its clock gains, which repair below then sees.
+proc move_gate_up {block gate} {
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  return 1
+}
+
 set branches [branch_latencies $block $balance_corner]
 set root_mean [mean [dict get $branches root]]
-set late_gates {}
+set late_depths [dict create]
 dict for {branch values} $branches {
   if {$branch ne "root" && [mean $values] > $root_mean + $late_tolerance} {
-    lappend late_gates [list $branch [gate_depth $block $branch]]
+    dict lappend late_depths [gate_depth $block $branch] $branch
   }
 }
-foreach entry [lsort -integer -index 1 $late_gates] {
-  set gate [lindex $entry 0]
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
-  set moves 0
-  while {$late > $late_tolerance} {
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+foreach depth [lsort -integer [dict keys $late_depths]] {
+  set gates [lmap gate [dict get $late_depths $depth] {
+    expr {[mean [dict get $branches $gate]] > $root_mean + $late_tolerance ? $gate : [continue]}
+  }]
+  set moves [dict create]
+  for {set round 0} {$round < 4 && [llength $gates] > 0} {incr round} {
+    set still_late {}
+    foreach gate $gates {
+      set late [expr {[mean [dict get $branches $gate]] - $root_mean}]
+      set stages [expr {max(1, int(round($late / $branch_step)))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        if {![move_gate_up $block $gate]} {
+          break
+        }
+        dict incr moves $gate
+      }
+      if {$stage == $stages} {
+        lappend still_late $gate
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    incr moves
-    set late [expr {[mean [dict get [branch_latencies $block $balance_corner] $gate]] - $root_mean}]
+    set branches [branch_latencies $block $balance_corner]
+    set root_mean [mean [dict get $branches root]]
+    set gates [lmap gate $still_late {
+      expr {[mean [dict get $branches $gate]] > $root_mean + $late_tolerance ? $gate : [continue]}
+    }]
   }
-  puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate $moves [expr {$late * 1e12}]]
+  foreach gate [dict get $late_depths $depth] {
+    puts [format "%s: moved up %d buffers, %.1f ps from the ungated mean" $gate \
+      [expr {[dict exists $moves $gate] ? [dict get $moves $gate] : 0}] \
+      [expr {([mean [dict get $branches $gate]] - $root_mean) * 1e12}]]
+  }
 }
 
 # nested gates are balanced from the root down, one depth at a time,

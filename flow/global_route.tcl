@@ -45,9 +45,11 @@ if {$slice_master ne "NULL"} {
 }
 
 # setup and hold repair on the global route's parasitics, with both corners
-# loaded, and the changed nets routed again. repair_design is left out:
-# inside an incremental route it had not left its first iteration after 35
-# minutes on the slice.
+# loaded, and the design routed again. The router's incremental mode ended
+# with GRT-0229 (an edge usage of 65535) after the repair on slice-h, so the
+# second route starts afresh. repair_design is left out: inside an
+# incremental route it had not left its first iteration after 35 minutes on
+# the slice.
 estimate_parasitics -global_routing
 report_to $reports/global_route_before_repair.txt {
   {report_worst_slack -max -digits 1}
@@ -65,7 +67,6 @@ if {[llength $axi_clock] > 0} {
   set_false_path -hold -from $axi_clock
   set_false_path -hold -to $axi_clock
 }
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
@@ -75,7 +76,8 @@ detailed_placement
 if {$slice_master ne "NULL"} {
   $slice_master setType CORE
 }
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+global_route -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $reports/global_route_repair_congestion.rpt
 if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
 }

@@ -5,8 +5,19 @@ file mkdir $views
 set view [lindex $::env(VIEW) 0]
 set source_odb $build_dir/$::env(VIEW_STAGE).odb
 
+# the abstract is written from the power grid stage, so that the top can be
+# placed while the slice is routed. Every routing layer of the slice is
+# blocked over its whole area, as the routed slice's abstract blocks it.
 if {$view eq "lef"} {
   read_db $source_odb
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer [top_routing_layer]] getRoutingLevel]} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   exit
 }
