@@ -22,7 +22,10 @@ its requests on its north edge (global route after placement 2,340 to 1 overflow
 to 25 at the top, runs/floorplan-congestion.rst), and the top's grid is laid out from a current
 budget (sign-off's drop estimate 1.39% against 1.6%, runs/grid-budget.rst). The seventh pass
 (runs/seventh-pass.rst) ran the new flow on the new RTL to the stages named there; no layout of it
-is routed in detail, and no `signoff run` has judged one.
+is routed in detail, and no `signoff run` has judged one. The eighth pass (runs/eighth-pass.rst, commit
+efd05d1) ran both levels again from synthesis: the slice (slice-h) reached global route with no
+overflow at -38.7 ps of setup and +0.7 ps of hold, and the top's clock tree (top-j) now legalizes but
+ends at -719.3 ps of setup and -347.5 ps of hold, with a tree that is still to be rebuilt.
 
 The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
 signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
