@@ -974,6 +974,36 @@ The axi_clk gate is the only clock gate instantiated in the RTL. The register en
 contribution buffers, the result output stages and the slices become clock gates in synthesis
 (Yosys clockgate with ICGx1).
 
+Clock trees
+-----------
+
+In the slice the tree builder takes the whole clock. The clock gates' branches are then balanced
+against the ungated registers by the flow's clock tree stage: a late gate moves up its tree past
+buffers, and an early one gets buffers between its gate and its subtree.
+
+The top's tree is built from the slices' clock pins backward. Each slice's registers sit behind
+its clock pin by the slice's own tree, whose mean arrival at SS its timing view states (L\ :sub:`s`).
+The tree builder gets only the top group's select output and the gated nets below it, so the
+clock port's net to the five selects and each slice's feed carry none of its buffers. The stage
+then works in this order.
+
+1. Each slice's feed, which runs up to about 160 um from its select down the crossbar channel,
+   gets a repeater every 60 um on the straight line to the slice's clock pin.
+2. The latest slice sets the first target. If a slice's pin arrival plus L\ :sub:`s` is later than
+   the mean arrival of the top's ungated registers, the top's root, the select output, is delayed
+   by BUFx4f stages of about 20 ps until the two meet.
+3. The ungated registers, which the tree builder puts under a net of their own, are delayed by
+   BUFx4f stages until they are as late as the latest gated branch outside the AXI clock. A gate
+   at the top drives up to 298 registers spread over an ingress quarter or the result strip, and a
+   gate moved up a tree buffer or two, as in the slice, hung on a long and weakly driven net and
+   made its registers later instead of earlier.
+4. Every earlier gated branch gets BUFx4f stages between its gate and its subtree until it meets
+   the ungated registers' mean.
+5. Every slice's feed gets BUFx4f stages until its pin arrival plus L\ :sub:`s` meets that mean.
+
+When the tree builder was given the whole clock at the top (run top-j), it put 18 delay buffers on
+the clock port's net ahead of every select and padded the slices' feeds, and the top's registers
+ended 1.47 to 1.95 ns behind the port.
 
 Resets
 ======

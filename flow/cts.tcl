@@ -64,8 +64,63 @@ proc clock_root {net} {
 # below, one BUFx4f a 20 ps step.
 set delay_buffers [expr {$level eq "mayapple" ? 0.0 : 1.0}]
 repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers
+
+# the net that a clock select's and-or drives, by group (0 the top, 1 + k
+# slice k)
+proc select_net {block group} {
+  foreach inst [$block getInsts] {
+    if {[string match "*u_clock_select${group}*u_mux" [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "no clock select for group $group"
+}
+
+# the nets behind clock gates below a net, through gates and buffers
+proc gated_nets {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && [lsearch -exact $found $output] < 0} {
+        lappend found $output
+        lappend queue $output
+      }
+    }
+  }
+  return $found
+}
+
+if {$level eq "mayapple"} {
+  # The top's tree is built from the slices' clock pins backward. The tree
+  # builder gets only the top group's select output and the gated nets
+  # below it: left the whole clock, it put 18 delay buffers on the clock
+  # port's net ahead of every select and padded the slices' feeds, and the
+  # registers ended 1.47 to 1.95 ns behind the port (top-j). The port's net
+  # and each slice's feed are laid out below by this script.
+  set core_net [select_net $block 0]
+  set tree_nets [concat [list $core_net] [gated_nets $core_net]]
+  puts "tree builder nets: [llength $tree_nets] ([$core_net getName] and the gated nets below it)"
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers \
+    -clk_nets [lmap net $tree_nets {$net getName}]
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers
+}
 
 # each SRAM clock pin joins the leaf net of the nearest register clocked from
 # the same root net
@@ -212,6 +267,46 @@ proc gate_depth {block gate} {
   return $depth
 }
 
+# before the root is delayed to the latest slice, the feed from each clock select to its slice's clock pin runs up to about
+# 370 um down the crossbar channel with one sink, which the tree builder
+# skips, so it gets a repeater every 60 um along the way
+if {$level eq "mayapple"} {
+  set repeater_spacing 60.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mayapple_slice"} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [[$inst findITerm clk] getAvgXY] found x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {int($length / $repeater_spacing)}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set net [add_clock_buffer $block $net $clock_branch_buffer]
+      set fraction [expr {double($index) / ($count + 1)}]
+      set buffer [lindex [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+      }] 0]
+      $buffer setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    }
+    puts [format "%s/clk: %d repeaters on %.1f um" [$inst getName] $count $length]
+  }
+}
+
+
 # the tree builder's padding can make a gated branch late: it put 21
 # delay buffers in a row before the top's AXI clock gate, whose registers
 # then ended 780 ps after the rest. Padding that serves only a late branch,
@@ -319,6 +414,9 @@ proc move_gate_up {block gate} {
 
 set branches [branch_latencies $block $balance_corner]
 set root_mean [mean [dict get $branches root]]
+if {$level eq "mayapple"} {
+  set branches [dict create root [dict get $branches root]]
+}
 set late_depths [dict create]
 dict for {branch values} $branches {
   if {$branch ne "root" && [mean $values] > $root_mean + $late_tolerance} {
@@ -358,6 +456,52 @@ foreach depth [lsort -integer [dict keys $late_depths]] {
   }
 }
 
+# At the top a gate drives up to 256 registers spread over an ingress
+# quarter, and a gate moved up a tree buffer or two hung on a long, weakly
+# driven net: its registers ended 470 ps later instead of earlier. There the
+# ungated registers, which the tree builder puts under a net of their own
+# (the root's name with _regs), are delayed instead, until they are as late
+# as the latest gated branch outside the AXI clock, whose registers run at
+# half the rate. The earlier branches and the slices are then brought up to
+# them below.
+if {$level eq "mayapple"} {
+  set branches [branch_latencies $block $balance_corner]
+  set root_mean [mean [dict get $branches root]]
+  set latest_gate $root_mean
+  set latest_name ""
+  dict for {branch values} $branches {
+    if {$branch eq "root" || [gate_depth $block $branch] != 1 || [string match *axi* $branch]} {
+      continue
+    }
+    if {[mean $values] > $latest_gate} {
+      set latest_gate [mean $values]
+      set latest_name $branch
+    }
+  }
+  dict for {root_name values} $::root_latency {
+    set register_net [$block findNet ${root_name}_regs]
+    if {$register_net eq "NULL"} {
+      error "no register tree net ${root_name}_regs below the root $root_name"
+    }
+    set step $branch_step
+    for {set round 0} {$round < 3} {incr round} {
+      set stages [expr {int(round(($latest_gate - $root_mean) / $step))}]
+      puts [format "register tree %s at %.1f ps, latest gate %s at %.1f ps, %d buffers added" \
+        [$register_net getName] [expr {$root_mean * 1e12}] $latest_name [expr {$latest_gate * 1e12}] [expr {max($stages, 0)}]]
+      if {$stages <= 0} {
+        break
+      }
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        add_clock_buffer $block $register_net $clock_branch_buffer
+      }
+      set before $root_mean
+      set branches [branch_latencies $block $balance_corner]
+      set root_mean [mean [dict get $branches root]]
+      set step [expr {max(($root_mean - $before) / $stages, $branch_step / 2)}]
+    }
+  }
+}
+
 # nested gates are balanced from the root down, one depth at a time,
 # because buffers after an outer gate delay every gate behind it too. The
 # top's AXI registers sit behind the AXI clock gate and a synthesis gate.
@@ -390,45 +534,6 @@ foreach depth [lsort -integer [dict keys $depths]] {
     if {$inserted == 0} {
       break
     }
-  }
-}
-
-# the feed from each clock select to its slice's clock pin runs up to about
-# 370 um down the crossbar channel with one sink, which the tree builder
-# skips, so it gets a repeater every 60 um along the way
-if {$level eq "mayapple"} {
-  set repeater_spacing 60.0
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mayapple_slice"} {
-      continue
-    }
-    set net [[$inst findITerm clk] getNet]
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$driver eq "" || $loads != 1} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x0 y0
-    lassign [[$inst findITerm clk] getAvgXY] found x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set count [expr {int($length / $repeater_spacing)}]
-    for {set index 1} {$index <= $count} {incr index} {
-      set net [add_clock_buffer $block $net $clock_branch_buffer]
-      set fraction [expr {double($index) / ($count + 1)}]
-      set buffer [lindex [lmap iterm [$net getITerms] {
-        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-      }] 0]
-      $buffer setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
-    }
-    puts [format "%s/clk: %d repeaters on %.1f um" [$inst getName] $count $length]
   }
 }
 
