@@ -188,12 +188,14 @@ build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
-# repair on extracted parasitics, with the changed nets routed again
+# setup repair on extracted parasitics by threshold-voltage changes alone,
+# and its report in a session of its own
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
-	$(call run_stage,7_3_eco,$(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_report,ECO_PASS=report $(ROUTE_OPENROAD) flow/eco.tcl)
 
 build/%/final.hash: build/%/7_3_eco.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/fill.tcl $<)

@@ -1,17 +1,29 @@
 source [file dirname [info script]]/common.tcl
 
 # timing repair on the routed layout's extracted parasitics, in the
-# functional mode at both corners, with only the changed nets routed again.
-# Shift and capture are repaired after the clock tree, where their paths
-# change little with routing.
+# functional mode at both corners. The resizer cannot work on a routed
+# database read into a new session: with incremental global routing it found
+# no global route for the nets that it changed (RSZ-0074) or stopped with a
+# segmentation fault in its first move, and without it it had no parasitics
+# for them (slice-i). The kit's threshold voltage flavours of a cell share its
+# footprint and pin shapes, so this stage only changes the flavour of cells
+# on violating paths: no cell moves and no wire changes, and the extracted
+# parasitics stay valid. Shift and capture are repaired after the clock
+# tree, where their paths change little with routing.
+#
+# A setup pass, and a report pass in a session of its own. Hold is repaired
+# after the clock tree and after global routing, not here: a pass that
+# changed cells on failing hold paths to a slower flavour stopped on an
+# assertion in the timer's graph three times on slice-i, in the session of
+# the setup changes and in a new one, so the hold left at this stage is
+# reported and stands as it is.
+set pass $::env(ECO_PASS)
 read_corner_views
-read_db $build_dir/7_2_detail_route.odb
+read_db [expr {$pass eq "setup" ? "$build_dir/7_2_detail_route.odb" : "$build_dir/7_3_eco.odb"}]
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # with both corners loaded the top's AXI clock takes the slow latency up to
 # its gate at the fast corner too, so its hold is left to the fast-corner
@@ -24,7 +36,6 @@ if {[llength $axi_clock] > 0} {
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
-set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 
 # via resistances that the kit's technology LEF leaves at zero, in ohms
 # a cut, as the extraction rules assume
@@ -33,14 +44,18 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 
-# the extractor's result reaches the timer only through a SPEF
-proc extracted_timing {label} {
-  global build_dir reports platform_dir
+# the extractor's result reaches the timer only through a SPEF. The report
+# pass reads the setup pass's, since no wire has changed.
+if {$pass eq "setup"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/7_3_eco_$label.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/7_3_eco_$label.spef
-  }
+  write_spef $build_dir/7_3_eco.spef
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/7_3_eco.spef
+}
+
+proc eco_report {label} {
+  global reports
   report_to $reports/eco_$label.txt {
     {report_worst_slack -max -digits 1}
     {report_tns -max -digits 1}
@@ -49,78 +64,87 @@ proc extracted_timing {label} {
     {report_check_types -max_slew -max_capacitance -violators}
   }
 }
+if {$pass eq "setup"} {
+  eco_report before
+}
 
-extracted_timing before
-
-# every placed cell is locked, so that legalization moves only the cells
-# that the repair adds or resizes
-set placed [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    $inst setPlacementStatus LOCKED
+# the same cell in another flavour, or none
+proc flavour_master {master flavour} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] match base current] || $current eq $flavour} {
+    return NULL
   }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
 }
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "hold repair stopped: $message"
-}
-
-# a resized cell is unlocked so that legalization can move it
-dict for {name entry} $placed {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $entry 1]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-check_placement -verbose
-
-# the wires of every net whose pins were added, resized or moved are taken
-# off, and the router connects them again
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name]} {
-    lassign [dict get $placed $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-      }
+# the cells of a path's data arrival, the launching register among them,
+# each as its database and timer instance, without clock tree cells or
+# macros. The timer lists a path's pins from its end back through the clock
+# tree to the clock port. Leaving the launching register out left the slice
+# at -15.2 ps instead of +2.2 ps.
+proc data_cells {path_end} {
+  set cells {}
+  set seen {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [get_full_name $inst] eq "" || [lsearch -exact $seen $inst] >= 0} {
       continue
     }
+    lappend seen $inst
+    set cell [sta::sta_to_db_inst $inst]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    set master [$cell getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {!$clock_cell} {
+      lappend cells [list $cell $inst]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  return $cells
+}
+
+# in ps, the timer's unit here
+set margin $setup_margin
+set swapped [dict create]
+
+if {$pass eq "setup"} {
+  # setup: every cell on a path below the margin becomes SLVT, a round at a
+  # time, worst paths first
+  for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $paths {
+      foreach entry [data_cells $path_end] {
+        set cell [lindex $entry 0]
+        set master [flavour_master [$cell getMaster] SL]
+        if {$master ne "NULL"} {
+          $cell swapMaster $master
+          dict set swapped [$cell getName] SL
+          incr changed
+        }
+      }
+    }
+    puts [format "setup round %d: %d paths under %.1f ps, %d cells to SLVT, worst slack now %.1f ps" \
+      $round [llength $paths] $margin $changed [worst_slack -max]]
+    if {$changed == 0} {
+      break
     }
   }
 }
-set rewired 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "[dict size $changed] nets changed, $rewired of them had wires"
 
-set slice_master [[ord::get_db] findMaster mayapple_slice]
-if {$slice_master ne "NULL"} {
-  $slice_master setType CORE
+if {$pass eq "report"} {
+  eco_report after
+  exit
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-if {$slice_master ne "NULL"} {
-  $slice_master setType BLOCK
-}
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+puts "[dict size $swapped] cells changed flavour"
+
 global_connect
 write_db $build_dir/7_3_eco.odb
-
-extracted_timing after
