@@ -225,6 +225,30 @@ detailed router's own count of violations after its last iteration.
      - not run
      - 61,942 in synthesis without buffers and ties
      - 95,736 with macros and slices at placement (78% of the core)
+   * - slice-i
+     - mayapple_slice
+     - RTL of 69355de, flow of d29ff5c, from synthesis
+     - sign-off (make signoff-slice)
+     - -93.5 at placement, -38.7 on global-route parasitics, -19.8 on extracted parasitics after
+       detailed routing, +2.2 after the ECO stage; sign-off +2.17
+     - -21,560.1 at placement, -363.9 at global route, 0 after the ECO stage
+     - +0.7 at global route; -4.4 at FF on extracted parasitics and in sign-off (4 endpoints)
+     - 0 (placement stage's global route), 0 global route
+     - 0 after five iterations
+     - 49,920 in synthesis
+     - 9,079 in sign-off (die 17,069)
+   * - top-k
+     - mayapple
+     - RTL of 69355de, flow of 2b8a589 (clock tree and repair stages run by hand), slice views from
+       slice-i's placement and clock tree
+     - repair after the clock tree (6_repair)
+     - -80.1 at placement, -589.7 after the clock tree, -548.7 after the repair stage
+     - -140.1 at placement, -17,619.8 after the clock tree, -92,094.1 after the repair stage
+     - -45.6 at SS and -96.6 at FF in func after the repair stage (mode check passed)
+     - 1,233 (placement stage's global route, 1,220 of it in the gcells at the slices' west edge)
+     - not run
+     - 61,942 in synthesis without buffers and ties
+     - 96,713 with macros and slices after the clock tree
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -234,4 +258,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k).
