@@ -188,12 +188,13 @@ build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
-# setup repair on extracted parasitics by threshold-voltage changes alone,
-# and its report in a session of its own
+# setup repair on extracted parasitics by threshold-voltage changes alone:
+# extraction, repair and report, each in a session of its own
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
+	$(call run_stage,7_3_eco_extract,ECO_PASS=extract $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report,ECO_PASS=report $(ROUTE_OPENROAD) flow/eco.tcl)
 

@@ -11,15 +11,20 @@ source [file dirname [info script]]/common.tcl
 # parasitics stay valid. Shift and capture are repaired after the clock
 # tree, where their paths change little with routing.
 #
-# A setup pass, and a report pass in a session of its own. Hold is repaired
-# after the clock tree and after global routing, not here: a pass that
-# changed cells on failing hold paths to a slower flavour stopped on an
-# assertion in the timer's graph three times on slice-i, in the session of
-# the setup changes and in a new one, so the hold left at this stage is
-# reported and stands as it is.
+# Three passes, each a session: extraction, setup and a report. The
+# database that a session writes must not have been through the extractor:
+# written after it, slice-i's routing had 54,658 markers of the router's
+# checker in one 20 um square (shorts to VDD on M2, minimum area, end of
+# line) where the detailed route had 7.
+#
+# Hold is repaired after the clock tree and after global routing, not here:
+# a pass that changed cells on failing hold paths to a slower flavour
+# stopped on an assertion in the timer's graph three times on slice-i, in
+# the session of the setup changes and in a new one, so the hold left at
+# this stage is reported and stands as it is.
 set pass $::env(ECO_PASS)
 read_corner_views
-read_db [expr {$pass eq "setup" ? "$build_dir/7_2_detail_route.odb" : "$build_dir/7_3_eco.odb"}]
+read_db [expr {$pass eq "report" ? "$build_dir/7_3_eco.odb" : "$build_dir/7_2_detail_route.odb"}]
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -44,11 +49,12 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 
-# the extractor's result reaches the timer only through a SPEF. The report
-# pass reads the setup pass's, since no wire has changed.
-if {$pass eq "setup"} {
+# the extractor's result reaches the timer only through a SPEF, which the
+# setup and report passes read, since no wire changes
+if {$pass eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/7_3_eco.spef
+  exit
 }
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/7_3_eco.spef
