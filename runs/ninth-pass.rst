@@ -19,7 +19,7 @@ Flow changes
   drives 256 registers over an ingress quarter went onto a long, weakly driven net and its
   registers ended 470 ps later instead of earlier. The slice's path through the script is
   unchanged.
-- ECO stage. The resizer could not repair the routed slice read into a new session: with
+- ECO stage (commits d29ff5c and 6111074). The resizer could not repair the routed slice read into a new session: with
   incremental global routing it stopped with a segmentation fault in its first move (twice), or
   with RSZ-0074 (no global route for a net that it changed), and without it it had no parasitics
   for the changed nets. The stage now changes the threshold-voltage flavour of the cells on
@@ -128,25 +128,33 @@ gated branches leaves hold that the passes cannot reach. Global routing was not 
 Sign-off of slice-i
 ===================
 
-`make signoff-slice SIGNOFF_THREADS=12` (signoff 1.6d, 25 minutes): SIGNOFF FAIL, not signed off.
-20 checks passed, among them equiv, gatesim, coverage, mutants, bench, corners, parasitics, sdc,
-power and ir. Against the first pass (slice-f), setup and the electrical checks now pass::
+The first sign-off run (`make signoff-slice SIGNOFF_THREADS=12` on d29ff5c, 25 minutes) found the
+routing, DRC and LVS checks open: about 24,000 router-checker markers (corner spacing on M2 to M6,
+minimum area on M2 and M3), 13,120 deck markers (V1.M2.EN.2 11,372, M3.S.6 1,459, M2.S.6 285) and
+six M2 wires missing from the GDS, on a layout whose detailed route had none by the router's count.
+The router's checker on one 20 um square gave 7 markers on the detailed-route database and 54,658
+on the ECO stage's, with shorts to VDD on M2 at every row: the ECO stage had written its database
+after running the extractor in the same session. Commit 6111074 runs the extraction in a session of
+its own, and the stage ran again (114 s, 147 s and 126 s for extraction, setup and report; the same
+160 cells to SLVT, +2.2 ps).
 
-   SIGNOFF FAIL mayapple_slice (not signed off): 20 passed; failed: rtl, electrical, goals, record;
-     open: routing, drc, lvs, slack, clocks
+The second run (`signoff run signoff/mayapple_slice.toml -j 12` on that layout, the command of
+`make signoff-slice`, 26 minutes): SIGNOFF FAIL, not signed off. It failed routing, DRC and LVS only on their pending rows, which had nothing left to hold. Routing, DRC, LVS, electrical, setup,
+equiv, gatesim, coverage, mutants, bench, corners, parasitics, sdc, power and ir pass::
+
+   SIGNOFF FAIL mayapple_slice (not signed off): 21 passed; failed: routing, drc, lvs;
+     open: rtl, slack, clocks, goals, record
    OPEN  slack   hold/func/FF: -0.004401 ns, sum[140]_reg/QN to
                  u_accumulator.g_memory[2].u_ram.u_macro/wdata_in[12]; 4 of 20278 endpoints miss
-   figures: setup_slack_ns=0.00217 hold_slack_ns=-0.004401 power_mw=43.987 die_area_um2=17069
-            cell_area_um2=9079 wire_length_um=4.6969e+05
+   figures: die_area_um2=17069 core_area_um2=16223 cell_area_um2=9079 wire_length_um=4.6969e+05
+            power_mw=43.987 period_ns=1.176 setup_slack_ns=0.00217 hold_slack_ns=-0.004401
 
-The electrical check failed only because its pending row had nothing left to hold, and the row is
-removed. The other misses stand in signoff/pending with their figures: hold on the four SRAM
-write-data pins; clock slew at TT (77.1 ps at 15 of 9,949 pins); six M2 wires that the GDS lacks;
-the router checker's corner-spacing and minimum-area markers on a layout that the router itself
-left with none; the deck's corner spacing and V1 enclosure; the final netlist against the RTL
-(rtl), whose registers are not all paired although equiv passes; the outline against the die-area
-goal; and runs/signoff.csv, which this run did not record. The scan shift simulation passed on the
-routed netlist (`make scan-shift-slice`, 8 chains, no protocol error).
+The routing, DRC and LVS rows of signoff/pending are removed, as is the electrical row. The misses
+that stand, with their rows: hold at FF on four SRAM write-data pins (-4.4 ps); clock slew at TT;
+the final netlist against the RTL (rtl), whose registers are not all paired although equiv
+passes; the outline against the die-area goal; and runs/signoff.csv, which neither run recorded.
+The scan shift simulation passed on the first run's netlist, which has the same cells
+(`make scan-shift-slice`, 8 chains, no protocol error).
 
 What was not run
 ================

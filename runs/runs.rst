@@ -227,8 +227,8 @@ detailed router's own count of violations after its last iteration.
      - 95,736 with macros and slices at placement (78% of the core)
    * - slice-i
      - mayapple_slice
-     - RTL of 69355de, flow of d29ff5c, from synthesis
-     - sign-off (make signoff-slice)
+     - RTL of 69355de, flow of 6111074 (ECO stage), from synthesis
+     - sign-off (signoff run, the command of make signoff-slice)
      - -93.5 at placement, -38.7 on global-route parasitics, -19.8 on extracted parasitics after
        detailed routing, +2.2 after the ECO stage; sign-off +2.17
      - -21,560.1 at placement, -363.9 at global route, 0 after the ECO stage

@@ -26,14 +26,14 @@ is routed in detail, and no `signoff run` has judged one. The eighth pass (runs/
 efd05d1) ran both levels again from synthesis: the slice (slice-h) reached global route with no
 overflow at -38.7 ps of setup and +0.7 ps of hold, and the top's clock tree (top-j) now legalizes but
 ends at -719.3 ps of setup and -347.5 ps of hold, with a tree that is still to be rebuilt.
-The ninth pass (runs/ninth-pass.rst, flow of commit d29ff5c) routed the new RTL's slice (slice-i)
+The ninth pass (runs/ninth-pass.rst, flow of commit 6111074) routed the new RTL's slice (slice-i)
 in detail with no violation by the router's count, repaired setup on extracted parasitics by
-threshold-voltage changes in a new ECO stage (-19.8 to +2.2 ps), and ran `make signoff-slice`:
-SIGNOFF FAIL, with setup and the electrical checks passing for the first time, hold -4.4 ps at FF
-on four SRAM write-data pins, and the routing, DRC, LVS, clock slew, RTL-comparison and die-area
-misses in signoff/pending. The top's clock tree (top-k) was rebuilt from the slices' pins back
-(registers 969 to 1,195 ps behind the port, against 1,470 to 1,945 ps), but the top still misses
-setup by 548.7 ps after its repair stage and has not been routed.
+threshold-voltage changes in a new ECO stage (-19.8 to +2.2 ps), and ran the slice's `signoff
+run`: not signed off, but routing, DRC, LVS, setup and the electrical checks pass for the first
+time; hold misses by 4.4 ps at FF on four SRAM write-data pins, and the clock slew, RTL-comparison,
+die-area and record misses stand in signoff/pending. The top's clock tree (top-k) was rebuilt from
+the slices' pins back (registers 969 to 1,195 ps behind the port, against 1,470 to 1,945 ps), but
+the top still misses setup by 548.7 ps after its repair stage and has not been routed.
 
 The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
 signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
@@ -57,8 +57,8 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8), met; 27.5 on the frozen RTL | bench `+test=workload`, as above; goals check on c663f96 |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload`, as above |
-| setup at SS with 5% OCV, slice | slack >= 0 | +2.17 ps in every mode, sign-off on the routed slice of the new RTL after the ECO stage (-19.8 ps before it on the flow's extraction); -307.1 ps on the frozen RTL's slice-f | slice-i, `make signoff-slice` on d29ff5c; slice-f |
-| hold at SS and FF, slice | slack >= 0 | -4.4 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -42.1 / -29.3 ps on slice-f | slice-i, `make signoff-slice` on d29ff5c; slice-f |
+| setup at SS with 5% OCV, slice | slack >= 0 | +2.17 ps in every mode, sign-off on the routed slice of the new RTL after the ECO stage (-19.8 ps before it on the flow's extraction); -307.1 ps on the frozen RTL's slice-f | slice-i, `signoff run` on the layout of 6111074's flow; slice-f |
+| hold at SS and FF, slice | slack >= 0 | -4.4 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -42.1 / -29.3 ps on slice-f | slice-i, `signoff run` on the layout of 6111074's flow; slice-f |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps); on the new RTL -80.1 ps at placement, and +314 ps in capture on the old RTL once scan_en is a tree | top-g, `make signoff` on 193d936; top-i; top-h |
 | hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
 | shift groups apart | at least 300 ps at SS and FF | missed at FF: smallest offset 41.4 ps (top group to slice 0's), 249.3 to 253.7 ps between slices; met at SS (smallest margin +29.2 ps, slice 3's to the next top edge); spreads beyond each group's tap 124 to 125 ps (slices) and 170.5 ps (top) at FF, 169 to 172 ps and 234.0 ps at SS | top-g, stagger check of f08438a on the sign-off outputs of 193d936 |
@@ -95,13 +95,11 @@ runs/mayapple_final.png.
 Open, each in signoff/pending, runs/ or below:
 
 - The ninth pass (runs/ninth-pass.rst). The routed slice-i fails sign-off on: hold at FF (-4.4
-  ps, 4 endpoints), clock slew at TT (77.1 ps at 15 pins), six M2 wires missing from the GDS, the
-  router checker's corner-spacing and minimum-area markers (about 24,000, where the router counted
-  none), the deck's corner spacing and V1 enclosure, the RTL comparison (473 RTL registers without
-  a partner, while equiv against synthesis passes), the die area against its goal (17,069 against
-  16,720 um2, outline frozen) and the figures record, which the run did not write. The ECO stage
-  repairs setup only: a hold pass stopped the timer on an assertion three times. At the top (top-k)
-  the placement stage's global route overflows by 1,233, 1,220 of it in the one gcell column at
+  ps, 4 endpoints), clock slew at TT (77.1 ps at 15 pins), the RTL comparison (473 RTL registers
+  without a partner, while equiv against synthesis passes), the die area against its goal (17,069
+  against 16,720 um2, outline frozen) and the figures record, which its runs did not write. The
+  ECO stage repairs setup only: a hold pass stopped the timer on an assertion three times. At the
+  top (top-k) the placement stage's global route overflows by 1,233, 1,220 of it in the one gcell column at
   the slices' west edge, where the global router counts a gcell that the slice's obstruction
   touches as full; the fix (a pin band along the slice's west edge) is not made. Its clock tree
   leaves the gated branches of u_result0 up to 226 ps late, and its long scan wires to slices 2 and
