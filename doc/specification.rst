@@ -1005,6 +1005,13 @@ When the tree builder was given the whole clock at the top (run top-j), it put 1
 the clock port's net ahead of every select and padded the slices' feeds, and the top's registers
 ended 1.47 to 1.95 ns behind the port.
 
+The SRAMs' clock pins are kept out of the tree builder at both levels, since it would put them on
+a tree of their own, clocked well ahead of the registers. After the tree is built, each SRAM's
+clock pins join the leaf net whose buffer is nearest to them among the leaves of the same root.
+In run slice-i they joined the leaf of the nearest register instead, whose buffer lay up to 35 um
+away. That leaf's clock slew reached 77.1 ps at TT against 60 ps, and the SRAM was clocked 41 ps
+after the registers that write it, which cost 4.4 ps of hold at FF on its write data.
+
 Resets
 ======
 
@@ -1316,6 +1323,15 @@ while no cell is placed yet.
      - 305
      - Core height, 0.35 um apart, alternately on M4 and M6
 
+A band 1.5 um wide along the slice's west edge is left to the top's wires. The slice's own router
+is kept out of it on M4 to M6 by obstructions over M5 and between the pins on M4 and M6, one track
+clear of each pin. The west pins are 2.0 um long, so they reach across the band, and the slice's
+abstract blocks M4 to M6 only east of it. Without the band the abstract blocked those layers up to
+the slice's edge, and the top's global router gives no capacity to a gcell that an obstruction
+touches. Every top wire to a west pin then ended in a gcell without capacity: 1,220 of run top-k's
+1,233 overflow lay in the one column of gcells at the slices' edge, and with the band the same
+placement routed globally with 13. The band lies inside the slice's core margin of 1.62 um.
+
 Routing layers
 --------------
 
@@ -1583,8 +1599,16 @@ stages (section Tracker), the lanes' distances (section Units and pipeline) and 
 contributions with request credits are the RTL change for both, and the tracker's stages and the
 buffer's registered read select also answer the setup misses of runs slice-f (-307.1 ps, tracker)
 and top-g (-520.5 ps, admission to staging write data). The change adds 8,192 flops to the top's
-ingress column and seven pins to the slice's west edge, so the outline must be derived again from
-the changed RTL before the next flow pass.
+ingress column and seven pins to the slice's west edge.
+
+The slice keeps its frozen outline. The floorplan stage sizes it from the frozen core area of
+15,876 um\ :sup:`2` rather than from the present cells, so the changed RTL is placed inside it at
+54.8% (run slice-j), where a slice sized from its own cells would be 17,069 um\ :sup:`2` (run
+slice-i). The top is still sized from its units' cells. Its ingress column holds the added flops
+and is 72.9 um wide against 56.2 um at freeze, so its die is 250.8 x 491.4 um (123,258
+um\ :sup:`2`, run top-l) against the frozen 234.1 x 491.4 um. Beside its 33.25 um column of
+SRAMs the ingress logic takes 39.7 um at 55% utilization. At the frozen width it would have 23.0
+um, or 95% utilization, which cannot be placed and routed, so the top's die-area goal stays open.
 
 The slice's request queues and decide stage changed after freeze for the bench case
 ``+known_miss=m2``, in which a request of a flushed line that waited in a queue across the FREE

@@ -54,6 +54,9 @@ set row_height 0.270
 set target_utilization 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+# the slice's core area as the outline was frozen, at 54% of the frozen
+# RTL's cells and macros. Later RTL changes are placed inside it.
+set frozen_slice_core_area 15876
 set slice_channel 10.8
 set top_beside_width 90.0
 set top_utilization 0.55
@@ -74,6 +77,53 @@ set branch_step 20e-12
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 10
+
+# a band along the slice's west edge is left to the top's wires. The top's
+# global router gives no capacity to a gcell that the slice's obstruction
+# touches, so every top wire to a west pin of top-k's slices ended in a gcell
+# without capacity (1,220 of 1,233 overflow). The slice's router keeps out of
+# the band on M4 to M6, the west pins reach across it, and the abstract's
+# obstruction on those layers begins behind it. The band lies inside the
+# slice's core margin.
+set west_band 1.5
+set west_pin_length 2.0
+set west_band_layers {M4 M5 M6}
+
+# an abstract written with -bloat_occupied_layers blocks each layer over the
+# whole slice. Its obstruction on the band's layers is set back to the band's
+# edge.
+proc set_back_west_obstructions {file} {
+  global west_band west_band_layers
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set obstruction 0
+  set layer ""
+  set changed {}
+  set output {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set obstruction 1
+    } elseif {$obstruction && [string trim $line] eq "END"} {
+      set obstruction 0
+    }
+    regexp {^\s*LAYER (\S+) ;} $line match layer
+    if {$obstruction && [lsearch -exact $west_band_layers $layer] >= 0 && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line match indent x1 y1 x2 y2]} {
+      if {$x1 != 0 || [lsearch -exact $changed $layer] >= 0} {
+        error "abstract $file: obstruction on $layer is not one rectangle from the west edge: $line"
+      }
+      set line "$indent$west_band $y1 $x2 $y2 ;"
+      lappend changed $layer
+    }
+    lappend output $line
+  }
+  if {[llength $changed] != [llength $west_band_layers]} {
+    error "abstract $file: obstructions set back on $changed only"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $output "\n"]
+  close $handle
+}
 
 # routing
 set route_adjustment 0.25

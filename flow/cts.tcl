@@ -122,34 +122,89 @@ if {$level eq "mayapple"} {
     -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers
 }
 
-# each SRAM clock pin joins the leaf net of the nearest register clocked from
-# the same root net
+# each SRAM's clock pins join the leaf net whose buffer is nearest to them,
+# on the same root. Joined to the nearest register's leaf net instead,
+# slice-i's SRAM pins lay up to 35 um from that leaf's buffer: the leaf's
+# slew reached 77 ps at TT, and the SRAMs were clocked 41 ps after their
+# registers, which cost hold at their write data. A buffer of their own on
+# the leaf buffer's input net came 50 ps late at FF, behind the longer
+# input wire.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop_cell} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  foreach iterm [$leaf getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]] && [lsearch -exact $leaf_buffers $driver] < 0} {
+      lappend leaf_buffers $driver
+    }
+  }
+}
+set macro_pins [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
-  lassign [$iterm getAvgXY] found x y
+  dict lappend macro_pins [list [[$iterm getInst] getName] $root_name] $iterm
+}
+dict for {key iterms} $macro_pins {
+  lassign $key macro_name root_name
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
   set best ""
   set best_distance 1e30
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop_cell} {
+  foreach buffer $leaf_buffers {
+    set parent [[$buffer findITerm A] getNet]
+    if {$parent eq "NULL" || [clock_root $parent] ne $root_name} {
       continue
     }
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    if {$leaf eq "NULL" || [clock_root [$clock_pin getNet]] ne $root_name} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $leaf
+      set best $buffer
     }
   }
+  # a root whose leaves hang straight on a clock gate has no leaf buffer,
+  # and its SRAM pins join the nearest register's leaf net
   if {$best eq ""} {
-    error "no register on $root_name for [[$iterm getInst] getName]"
+    set leaf ""
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {[[$inst getMaster] getName] ne $scan_flop_cell || [$clock_pin getNet] eq "NULL" || [clock_root [$clock_pin getNet]] ne $root_name} {
+        continue
+      }
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set leaf [$clock_pin getNet]
+      }
+    }
+    if {$leaf eq ""} {
+      error "no register on $root_name for $macro_name"
+    }
+    foreach iterm $iterms {
+      $iterm connect $leaf
+    }
+    puts "$macro_name: [llength $iterms] clock pins on [$leaf getName]"
+    continue
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+
+  set leaf [[$best findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm connect $leaf
+  }
+  puts [format "%s: %d clock pins on %s, its buffer %.1f um away" \
+    $macro_name [llength $iterms] [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 set_propagated_clock [all_clocks]

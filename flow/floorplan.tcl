@@ -44,7 +44,7 @@ proc check_sides {names} {
 # alternately on the given layers, each on its nearest track. The pin placer
 # would pack them at one end of the range instead, because no cell is
 # placed yet.
-proc spread_pins {names side from to layers} {
+proc spread_pins {names side from to layers {length 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tech [[ord::get_db] getTech]
@@ -66,8 +66,8 @@ proc spread_pins {names side from to layers} {
       right [list [expr {[$die xMax] / double($dbu)}] $track] \
       top [list $track [expr {[$die yMax] / double($dbu)}]]] $side]
     set width [expr {[$layer getWidth] / double($dbu)}]
-    set length [expr {ceil([$layer getArea] / $width * 1000) / 1000}]
-    set size [expr {$side eq "top" ? [list $width $length] : [list $length $width]}]
+    set pin_length [expr {max($length, ceil([$layer getArea] / $width * 1000) / 1000)}]
+    set size [expr {$side eq "top" ? [list $width $pin_length] : [list $pin_length $width]}]
     place_pin -pin_name $name -layer [$layer getName] -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
     incr index
@@ -100,9 +100,11 @@ if {$level eq "mayapple_slice"} {
   # channel, and the block is 2:1, so 2 * (beside + width) = 4 * (height +
   # channel) with width = area / height.
   set linear [expr {4.0 * $slice_channel - 2.0 * $top_beside_width}]
-  set height [expr {(-$linear + sqrt($linear * $linear + 32.0 * $core_area)) / 8.0}]
+  set height [expr {(-$linear + sqrt($linear * $linear + 32.0 * $frozen_slice_core_area)) / 8.0}]
   set core_height [expr {ceil($height / $row_height) * $row_height}]
-  set core_width [snap [expr {$core_area / $core_height}] $site_width]
+  set core_width [snap [expr {$frozen_slice_core_area / $core_height}] $site_width]
+  puts [format "core %.3f x %.3f um at %.1f%% utilization" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
   set margin_x [expr {30 * $site_width}]
   set margin_y [expr {6 * $row_height}]
   set die_width [expr {$core_width + 2 * $margin_x}]
@@ -180,9 +182,39 @@ if {$level eq "mayapple_slice"} {
   set control [ports_matching {req_ack_* grant_* release_* transfer_void ctl_*}]
   set data [lreverse [ports_matching {in_valid in_data*}]]
   set split [expr {$margin_y + $core_height * (1.0 - double([llength $control]) / [llength $west])}]
-  spread_pins $control left [expr {$margin_y + $core_height}] $split {M4 M6}
-  spread_pins $data left $split $margin_y {M4 M6}
+  spread_pins $control left [expr {$margin_y + $core_height}] $split {M4 M6} $west_pin_length
+  spread_pins $data left $split $margin_y {M4 M6} $west_pin_length
   spread_pins $east right [expr {$margin_y + $core_height}] $margin_y {M4 M6}
+
+  # the band along the west edge: M5 closed over its whole height, M4 and M6
+  # between the pins, one track clear of each
+  set tech [[ord::get_db] getTech]
+  set band [expr {round($west_band * $dbu)}]
+  odb::dbObstruction_create $block [$tech findLayer M5] 0 0 $band [[$block getDieArea] yMax]
+  foreach layer_name {M4 M6} {
+    set layer [$tech findLayer $layer_name]
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+    set edges {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box xMin] == 0 && [[$box getTechLayer] getName] eq $layer_name} {
+            lappend edges [list [$box yMin] [$box yMax]]
+          }
+        }
+      }
+    }
+    set bottom 0
+    foreach edge [lsort -integer -index 0 $edges] {
+      lassign $edge pin_bottom pin_top
+      if {$pin_bottom - $pitch > $bottom} {
+        odb::dbObstruction_create $block $layer 0 $bottom $band [expr {$pin_bottom - $pitch}]
+      }
+      set bottom [expr {$pin_top + $pitch}]
+    }
+    odb::dbObstruction_create $block $layer 0 $bottom $band [[$block getDieArea] yMax]
+    puts "west band on $layer_name: [llength $edges] pins"
+  }
 
   # the pin placer keeps its distance only from the pins that it places itself
   set_io_pin_constraint -pin_names $north -region top:[expr {$requests_end + 1.0}]-$die_width

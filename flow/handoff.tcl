@@ -10,6 +10,9 @@ if {$view eq "abstract"} {
   read_liberty [lindex [cell_libs SS LVT] 0]
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+  if {$level eq "mayapple_slice"} {
+    set_back_west_obstructions $handoff/$level.lef
+  }
 
   # netlists without the cells that have only supply pins (taps and fill)
   set physical {}

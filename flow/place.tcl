@@ -28,7 +28,16 @@ buffer_ports -inputs -outputs
 # chain of 83 buffers, about 5 ns long. With a limit it builds a tree, 12
 # buffers deep at most, whose last load sees it about 1.7 ns after the port.
 set_max_fanout 24 [current_design]
-repair_design
+
+# the timing views of the slice set no transition limit on its pins, so a
+# wire into a slice was never split: top-k's scan input to slice 3 ran about
+# 400 um behind one buffer and reached the pin with a 2.7 ns slew. At the
+# top every wire longer than this gets repeaters.
+set repair_options {}
+if {$level eq "mayapple"} {
+  set repair_options {-max_wire_length 120}
+}
+repair_design {*}$repair_options
 set_case_analysis 0 $test_ports
 # gate cloning once split the first clock select in two, which left the
 # clock trees two roots and a clone that no later step may touch

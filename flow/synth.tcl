@@ -19,6 +19,14 @@ foreach module $::env(BLACKBOX_MODULES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
+# memories become registers word by word, with the RTL's own read
+# registers kept after the read muxes. Widened, the tracker's arrays came out
+# as registers of 16 entries each under other names, and merged into the read
+# ports, registered reads moved ahead of the muxes as address registers: the
+# RTL comparison of slice-i left 473 registers without a partner.
+yosys proc
+memory -nowiden -nordff
+
 # the top maps each unit in its own module and is flattened after mapping,
 # so that every cell keeps the name of its unit, which the floorplan sizes
 # the ingress quarters by. The slice is flattened first, which saves a tenth

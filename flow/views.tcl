@@ -19,6 +19,7 @@ if {$view eq "lef"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  set_back_west_obstructions $views/$level.lef
   exit
 }
 
