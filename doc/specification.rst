@@ -1323,14 +1323,18 @@ while no cell is placed yet.
      - 305
      - Core height, 0.35 um apart, alternately on M4 and M6
 
-A band 1.5 um wide along the slice's west edge is left to the top's wires. The slice's own router
-is kept out of it on M4 to M6 by obstructions over M5 and between the pins on M4 and M6, one track
-clear of each pin. The west pins are 2.0 um long, so they reach across the band, and the slice's
-abstract blocks M4 to M6 only east of it. Without the band the abstract blocked those layers up to
-the slice's edge, and the top's global router gives no capacity to a gcell that an obstruction
-touches. Every top wire to a west pin then ended in a gcell without capacity: 1,220 of run top-k's
-1,233 overflow lay in the one column of gcells at the slices' edge, and with the band the same
-placement routed globally with 13. The band lies inside the slice's core margin of 1.62 um.
+A band 1.4 um wide along the slice's west edge is left to the top's wires. Without it the
+abstract blocked M4 to M6 up to the slice's edge, and the top's global router gives no capacity to
+a gcell that an obstruction touches, so every top wire to a west pin ended in a gcell without
+capacity: 1,220 of run top-k's 1,233 overflow lay in the one column of gcells at the slices' edge.
+With the band the same placement routed globally with 13.
+
+The slice's own router is kept out of the band on M4 to M6 by obstructions over M5 and between the
+pins on M4 and M6, one track clear of each pin. The west pins are 1.4 um long, so they reach across
+the band and the slice's router takes them at its edge, and the slice's abstract blocks M4 to M6
+only east of it. The pins must end before the core edge at 1.62 um, where the M6 straps begin.
+At 2.0 um, in run slice-j, they broke the spacing and end-of-line rules to the straps in 54
+places.
 
 Routing layers
 --------------
@@ -1603,7 +1607,7 @@ ingress column and seven pins to the slice's west edge.
 
 The slice keeps its frozen outline. The floorplan stage sizes it from the frozen core area of
 15,876 um\ :sup:`2` rather than from the present cells, so the changed RTL is placed inside it at
-54.8% (run slice-j), where a slice sized from its own cells would be 17,069 um\ :sup:`2` (run
+54.7% (run slice-j), where a slice sized from its own cells would be 17,069 um\ :sup:`2` (run
 slice-i). The top is still sized from its units' cells. Its ingress column holds the added flops
 and is 72.9 um wide against 56.2 um at freeze, so its die is 250.8 x 491.4 um (123,258
 um\ :sup:`2`, run top-l) against the frozen 234.1 x 491.4 um. Beside its 33.25 um column of
