@@ -249,6 +249,36 @@ detailed router's own count of violations after its last iteration.
      - not run
      - 61,942 in synthesis without buffers and ties
      - 96,713 with macros and slices after the clock tree
+   * - slice-j
+     - mayapple_slice
+     - RTL of 69355de, flow of 866610e (frozen outline, west band with 2.0 um pins, SRAM clock pins
+       on the nearest leaf buffer's net, memories mapped without widening or read-port registers),
+       from synthesis
+     - sign-off (signoff run --record, the command of make signoff-slice)
+     - -147.8 at placement, -133.0 after the repair stage, -27.0 on global-route parasitics, -18.6
+       on extracted parasitics after detailed routing, +5.8 after the ECO stage; sign-off -3.47 (1
+       endpoint, a port path)
+     - -47,240.1 at placement, -96.2 at global route, 0 after the ECO stage
+     - +0.1 at global route; -3.1 at FF on extracted parasitics and in sign-off (4 endpoints)
+     - 0 (placement stage's global route), 12 global route
+     - 0 after 24 iterations
+     - 49,386 in synthesis
+     - 9,063 in sign-off (die 16,711)
+   * - top-l
+     - mayapple
+     - RTL of 69355de, flow of 866610e, slice-j's abstract, slice timing views of slice-i's placement
+       and slice-j's clock tree
+     - repair after the clock tree (stopped by the mode check); global route by hand on that
+       stage's database
+     - -80.6 at placement, -358.0 after the clock tree, -381.1 after the repair stage, -336.5 on
+       global-route parasitics after its repair
+     - -134.7 at placement, -7,712.8 at global route after its repair
+     - -65.8 at SS and -85.2 at FF in func after the repair stage
+     - 273 (placement stage's global route, 261 of it on one net across the slice column), 876
+       global route (M6 851)
+     - not run
+     - not read
+     - die 123,258 (250.83 x 491.4 um)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -258,4 +288,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l).

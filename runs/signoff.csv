@@ -30,27 +30,30 @@ mayapple,timed_endpoints,132768
 mayapple,wire_length_um,1.12019e+06
 mayapple_slice,bench_adder_lanes,8
 mayapple_slice,bench_bf16_line_cycles,4
-mayapple_slice,bench_fp32_line_cycles,3.434
-mayapple_slice,bench_latency_bf16_cycles,16
-mayapple_slice,bench_latency_cycles,16
-mayapple_slice,bench_latency_fp32_cycles,14
-mayapple_slice,bench_latency_worst_order_bf16_cycles,28
-mayapple_slice,bench_latency_worst_order_cycles,28
-mayapple_slice,bench_latency_worst_order_fp32_cycles,26
+mayapple_slice,bench_fp32_line_cycles,2
+mayapple_slice,bench_latency_bf16_cycles,18
+mayapple_slice,bench_latency_cycles,18
+mayapple_slice,bench_latency_fp32_cycles,16
+mayapple_slice,bench_latency_simultaneous_bf16_cycles,29
+mayapple_slice,bench_latency_simultaneous_cycles,29
+mayapple_slice,bench_latency_simultaneous_fp32_cycles,21
+mayapple_slice,bench_latency_worst_order_bf16_cycles,30
+mayapple_slice,bench_latency_worst_order_cycles,30
+mayapple_slice,bench_latency_worst_order_fp32_cycles,28
 mayapple_slice,bench_shift_cycles,3000
-mayapple_slice,bench_shift_end_ns,12243
-mayapple_slice,bench_shift_start_ns,242.968
-mayapple_slice,bench_workload_end_ns,2452.55
-mayapple_slice,bench_workload_start_ns,874.356
-mayapple_slice,cell_area_um2,8516.89
+mayapple_slice,bench_shift_end_ns,12238.3
+mayapple_slice,bench_shift_start_ns,238.264
+mayapple_slice,bench_workload_end_ns,1525.86
+mayapple_slice,bench_workload_start_ns,601.524
+mayapple_slice,cell_area_um2,9063.42
 mayapple_slice,core_area_um2,15874.7
 mayapple_slice,die_area_um2,16711.4
 mayapple_slice,excepted_endpoints,0
 mayapple_slice,exceptions,5
-mayapple_slice,hold_slack_ns,-0.042091
+mayapple_slice,hold_slack_ns,-0.003067
 mayapple_slice,period_ns,1.176
-mayapple_slice,power_mw,41.3579
-mayapple_slice,setup_slack_ns,-0.30705
-mayapple_slice,synth_cells,48650
-mayapple_slice,timed_endpoints,68186
-mayapple_slice,wire_length_um,568520
+mayapple_slice,power_mw,44.1354
+mayapple_slice,setup_slack_ns,-0.003467
+mayapple_slice,synth_cells,49386
+mayapple_slice,timed_endpoints,71353
+mayapple_slice,wire_length_um,478597

@@ -8,7 +8,7 @@ ASAP7 at 850 MHz as one top level (`mayapple`) and four copies of one hardened s
 (`mayapple_slice`), with 24 SRAM macros. The specification is doc/specification.rst, the ports
 and registers are in doc/interface.rst, and the review findings are in doc/design_review.rst.
 
-![routed slice (run slice-i, RTL of 69355de): the four partial-sum SRAMs in one row against the south edge, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
+![routed slice (run slice-j, RTL of 69355de, flow of 866610e): the four partial-sum SRAMs in one row against the south edge, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is not signed off. The RTL was frozen at commit fda02d6 for the first full pass, and has
 changed three times since, each for a failing figure: the M-2 fix (a FREE marks the requests of the
@@ -34,6 +34,17 @@ time; hold misses by 4.4 ps at FF on four SRAM write-data pins, and the clock sl
 die-area and record misses stand in signoff/pending. The top's clock tree (top-k) was rebuilt from
 the slices' pins back (registers 969 to 1,195 ps behind the port, against 1,470 to 1,945 ps), but
 the top still misses setup by 548.7 ps after its repair stage and has not been routed.
+The tenth pass (runs/tenth-pass.rst, flow of 866610e) ran the slice (slice-j) from synthesis to
+sign-off again after four fixes at their causes: synthesis maps memories to registers without
+widening them or merging registers into read ports, so the RTL comparison passes; the slice keeps
+its frozen outline (16,711 um2 against the goal of 16,720); the SRAMs' clock pins join the nearest
+leaf buffer's net; and a band along the slice's west edge, which its own router leaves free, took
+the top's placement congestion at the slices' edge away (top-k's placement routed globally with 13
+overflow instead of 1,233). Slice-j's `signoff run --record` passes 24 checks, and the RTL, goals
+and record checks fail only on their pending rows, now removed. Two misses stand at the slice:
+setup -3.5 ps on one port path that carries hold buffers, and hold -3.1 ps at FF on four SRAM
+write-data pins with the clock slew miss (72.0 ps at TT at 14 pins) on the same overloaded leaf.
+The top (top-l) reached its repair stage, which stopped on its mode check at -381.1 ps of setup.
 
 The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
 signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
@@ -57,18 +68,18 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8), met; 27.5 on the frozen RTL | bench `+test=workload`, as above; goals check on c663f96 |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload`, as above |
-| setup at SS with 5% OCV, slice | slack >= 0 | +2.17 ps in every mode, sign-off on the routed slice of the new RTL after the ECO stage (-19.8 ps before it on the flow's extraction); -307.1 ps on the frozen RTL's slice-f | slice-i, `signoff run` on the layout of 6111074's flow; slice-f |
-| hold at SS and FF, slice | slack >= 0 | -4.4 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -42.1 / -29.3 ps on slice-f | slice-i, `signoff run` on the layout of 6111074's flow; slice-f |
+| setup at SS with 5% OCV, slice | slack >= 0 | -3.47 ps in func, 1 endpoint (a port path with three hold buffers), +5.8 ps on the flow's extraction after the ECO stage; +2.17 ps on slice-i; -307.1 ps on the frozen RTL's slice-f | slice-j, `make signoff-slice` on the layout of 866610e's flow; slice-i; slice-f |
+| hold at SS and FF, slice | slack >= 0 | -3.1 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -4.4 ps on slice-i; -42.1 / -29.3 ps on slice-f | slice-j, as above; slice-i; slice-f |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps); on the new RTL -80.1 ps at placement, and +314 ps in capture on the old RTL once scan_en is a tree | top-g, `make signoff` on 193d936; top-i; top-h |
 | hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
 | shift groups apart | at least 300 ps at SS and FF | missed at FF: smallest offset 41.4 ps (top group to slice 0's), 249.3 to 253.7 ps between slices; met at SS (smallest margin +29.2 ps, slice 3's to the next top edge); spreads beyond each group's tap 124 to 125 ps (slices) and 170.5 ps (top) at FF, 169 to 172 ps and 234.0 ps at SS | top-g, stagger check of f08438a on the sign-off outputs of 193d936 |
 | hold buffers | under 10% of cell area | slice 3.33% (3,896 buffers), top 5.97% (6,484 HB4xp67), final-shares on the routed databases | slice-f, top-g |
 | SLVT share | at most 25% of instances | slice 4.5%, top 0.7%, final-shares on the routed databases | slice-f, top-g |
 | static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice 0.55% per rail (functional workload, 41.36 mW at TT) in slice-f, and within its share on the shift workload (0.857 mW, taken with the slice's clock at rest, so too low; runs/bench-survivors.rst); top 1.393% on VDD and 1.316% on VSS on the functional workload, an estimate by sign-off's ir check on the grid of this pass built over top-g's routed cells (7.57% and 6.29% on top-g's own grid), and 0.83% and 0.93% on the shift workload by the project's solver, with each slice at its shift power | slice-f; grid estimate on 5d249b2, runs/grid-budget.rst |
-| slice cells | planned 56,000, at most 1.5 x in synthesis | 49,924 synthesized on the RTL of this pass (48,654 at freeze), 57,783 cells in the routed slice-e without taps and fill | slice-g synthesis |
+| slice cells | planned 56,000, at most 1.5 x in synthesis | 49,386 synthesized (48,654 at freeze) | slice-j, signoff size check |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 61,942 synthesized without buffers and ties, 26,873 flops (signoff size check passes) | size check on 6413dc8, runs/top-size.rst |
 | outline | about 2:1, long sides west and east, channels at most 12 um | 234.1 x 491.4 um (2.10), channels 10.68 to 10.87 um | routed top, final-shares |
-| slice utilization | 54% | 54.5% at the scan stage | slice-d |
+| slice utilization | 54% | the frozen core of 15,876 um2 at 54.7% with the present cells (die 150.228 x 111.24 um, 16,711 um2 against the goal of 16,720) | slice-j floorplan and sign-off |
 | mutants, top | 85% of 30 | 30 of 30 (2 more proved equivalent), control 20 of 20 | `.ci/run` on a clean clone of 5cd7cdf |
 | mutants, slice | 85% of 30 | 29 of 30 (1 more proved equivalent), control 17 of 20 | `.ci/run` on a clean clone of 5cd7cdf |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (slice 660 lines and 225 branches, top 1,116 and 411) | `.ci/run` on a clean clone of 5cd7cdf |
@@ -94,14 +105,27 @@ runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
-- The ninth pass (runs/ninth-pass.rst). The routed slice-i fails sign-off on: hold at FF (-4.4
+- The tenth pass (runs/tenth-pass.rst). Slice-j misses setup by 3.5 ps on one port path, whose
+  three hold buffers the port's hold budget asked for, and hold at FF by 3.1 ps on four write-data
+  pins of one partial-sum SRAM, whose clock arrives 39 ps after its writer's behind a leaf of 22
+  registers; that leaf also has the clock slew miss (72.0 ps at TT at 14 pins). The west pins are
+  now 1.4 um long, so that they end before the M6 straps (2.0 um in slice-j, whose detailed route
+  still cleared its 54 markers against them); that floorplan has not been routed. At the top
+  (top-l) the repair stage's mode check stopped the flow at -381.1 ps of setup, on the AXI ready
+  outputs driven from a core-clock register, the result streams' ready inputs into the result
+  clock gates, and the scan ports' wires to slices 2 and 3; its global route overflows by 876 on a
+  few nets that cross the slice column on M6; the table SRAMs' AXI clock pins hang on a leaf net
+  up to 460 um from its buffer; and its die (123,258 um2) misses the goal of 115,100 um2, since the
+  ingress column carries the flops that the throughput change added.
+- The ninth pass (runs/ninth-pass.rst), whose slice misses the tenth pass answered except for hold
+  and clock slew. The routed slice-i fails sign-off on: hold at FF (-4.4
   ps, 4 endpoints), clock slew at TT (77.1 ps at 15 pins), the RTL comparison (473 RTL registers
   without a partner, while equiv against synthesis passes), the die area against its goal (17,069
   against 16,720 um2, outline frozen) and the figures record, which its runs did not write. The
   ECO stage repairs setup only: a hold pass stopped the timer on an assertion three times. At the
   top (top-k) the placement stage's global route overflows by 1,233, 1,220 of it in the one gcell column at
   the slices' west edge, where the global router counts a gcell that the slice's obstruction
-  touches as full; the fix (a pin band along the slice's west edge) is not made. Its clock tree
+  touches as full; the fix, a band along the slice's west edge, came in the tenth pass. Its clock tree
   leaves the gated branches of u_result0 up to 226 ps late, and its long scan wires to slices 2 and
   3 miss by up to 589.7 ps before the repair stage. The slice's views of its final database, the
   top's routing and sign-off, flat timing and stagger were not run on this RTL.
