@@ -1333,8 +1333,8 @@ The slice's own router is kept out of the band on M4 to M6 by obstructions over 
 pins on M4 and M6, one track clear of each pin. The west pins are 1.4 um long, so they reach across
 the band and the slice's router takes them at its edge, and the slice's abstract blocks M4 to M6
 only east of it. The pins must end before the core edge at 1.62 um, where the M6 straps begin.
-At 2.0 um, in run slice-j, they broke the spacing and end-of-line rules to the straps in 54
-places.
+At 2.0 um, in run slice-j, the detailed router found 48 to 54 spacing and end-of-line markers
+between them and the straps for ten iterations before it cleared them.
 
 Routing layers
 --------------

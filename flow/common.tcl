@@ -85,8 +85,8 @@ set hold_buffer_percent 10
 # the band on M4 to M6, the west pins reach across it, and the abstract's
 # obstruction on those layers begins behind it. The band lies inside the
 # slice's core margin. The pins end with the band: 2.0 um long, slice-j's M6
-# pins reached past the core edge at 1.62 um and broke the spacing and
-# end-of-line rules to the M6 straps there in 54 places.
+# pins reached past the core edge at 1.62 um, and the detailed router spent
+# ten iterations on 48 to 54 markers against the M6 straps there.
 set west_band 1.4
 set west_pin_length 1.4
 set west_band_layers {M4 M5 M6}

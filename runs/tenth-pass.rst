@@ -7,7 +7,7 @@ top-k. The slice (slice-j) ran from synthesis to sign-off with `make signoff-sli
 ROUTE_THREADS=8 SIGNOFF_RECORD=1` on the flow of commit 866610e, and the top (top-l) from synthesis
 to its repair stage, with slice-j's abstract, the slice's timing views of slice-i's placement
 (placement does not rebuild them) and those of slice-j's clock tree for its clock tree. The slice's
-stages from the ECO on read flow/common.tcl of commit cbd1eef, which changes only the west pins'
+stages from the ECO on read flow/common.tcl of commit 1d2a5da, which changes only the west pins'
 length, a floorplan figure that those stages do not use.
 
 Causes and fixes
@@ -152,7 +152,7 @@ the SRAMs' data pins.
 The scan shift simulation passed on slice-j's final netlist (`scripts/scan_shift/run.sh
 mayapple_slice`, 8 chains, 9,947 flops, no protocol error).
 
-The west pins are now 1.4 um long with a band of 1.4 um (commit cbd1eef), so that they end before
+The west pins are now 1.4 um long with a band of 1.4 um (commit 1d2a5da), so that they end before
 the straps; that floorplan has not been routed.
 
 Run top-l
