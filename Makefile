@@ -7,13 +7,18 @@ SHELL := /bin/bash
 LEVEL ?= mayapple_slice
 SLICE := mayapple_slice
 TOP := mayapple
-THREADS := 4
+# threads by level, pinned, since a run repeats exactly only at a fixed
+# count: eight for the slice and seven for the top, so that one run of each
+# fits the machine's 15 cores side by side
+THREADS := 8
+THREADS_mayapple_slice := 8
+THREADS_mayapple := 7
+level_threads = $(or $(THREADS_$*),$(THREADS))
 
 export TMPDIR := /tmp
 YOSYS := yosys
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-ROUTE_THREADS := 6
-ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(level_threads)
+ROUTE_OPENROAD = $(OPENROAD)
 KLAYOUT := klayout
 
 # macros that have no layout of their own
@@ -140,15 +145,22 @@ build/%/5_place.odb: build/%/5_place.hash
 	$(call run_stage,5_place,$(OPENROAD) flow/place.tcl)
 
 # clock tree
+# at the top, a second session moves the delay chains after early clock
+# gates ahead of them (flow/cts_gates.tcl)
+CTS_GATES_mayapple := flow/cts_gates.tcl
+CTS_GATES_mayapple_slice :=
+
 build/%/6_cts.hash: build/%/5_place.odb $$(TIMING_VIEWS_$$*) FORCE
-	$(call record_inputs,flow/common.tcl flow/cts.tcl $< $(SDC_$*) $(TIMING_VIEWS_$*))
+	$(call record_inputs,flow/common.tcl flow/cts.tcl $(CTS_GATES_$*) $< $(SDC_$*) $(TIMING_VIEWS_$*))
 
 build/%/6_cts.odb: build/%/6_cts.hash
 	$(call run_stage,6_cts,$(OPENROAD) flow/cts.tcl)
+	$(if $(CTS_GATES_$*),$(call run_stage,6_cts_gates,$(OPENROAD) $(CTS_GATES_$*)))
 
 # repair in the modes that the flow's functional constraints leave out, and
 # hold in every mode, one pass a session with both corners. Every mode is
-# reported before and after, and the stage fails if one got worse.
+# reported before and after, one corner a session, and the stage fails if
+# one got worse.
 MODES := func shift capture
 
 build/%/6_repair.hash: build/%/6_cts.odb FORCE
@@ -162,17 +174,23 @@ AXI_HOLD_mayapple_slice = true
 build/%/6_repair.odb: build/%/6_repair.hash
 	@rm -f build/$*/reports/repair_modes.txt
 	@cp build/$*/6_cts.odb $@.work
-	$(call run_stage,6_report_func_before,MODE=func PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
-	$(call run_stage,6_report_shift_before,MODE=shift PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
-	$(call run_stage,6_report_capture_before,MODE=capture PASS=report LABEL=before IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_func_before_ss,MODE=func PASS=report LABEL=before CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_func_before_ff,MODE=func PASS=report LABEL=before CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_before_ss,MODE=shift PASS=report LABEL=before CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_before_ff,MODE=shift PASS=report LABEL=before CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_before_ss,MODE=capture PASS=report LABEL=before CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_before_ff,MODE=capture PASS=report LABEL=before CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_capture_setup,MODE=capture PASS=setup IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_func_hold,MODE=func PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_capture_hold,MODE=capture PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_shift_hold,MODE=shift PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_axi_hold,$(AXI_HOLD_$*))
-	$(call run_stage,6_report_func_after,MODE=func PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
-	$(call run_stage,6_report_shift_after,MODE=shift PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
-	$(call run_stage,6_report_capture_after,MODE=capture PASS=report LABEL=after IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_func_after_ss,MODE=func PASS=report LABEL=after CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_func_after_ff,MODE=func PASS=report LABEL=after CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_after_ss,MODE=shift PASS=report LABEL=after CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_shift_after_ff,MODE=shift PASS=report LABEL=after CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_after_ss,MODE=capture PASS=report LABEL=after CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(call run_stage,6_report_capture_after_ff,MODE=capture PASS=report LABEL=after CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	tclsh scripts/mode_check.tcl build/$*/reports/repair_modes.txt
 	@mv $@.work $@
 
@@ -188,15 +206,18 @@ build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
-# setup repair on extracted parasitics by threshold-voltage changes alone:
-# extraction, repair and report, each in a session of its own
+# repair on extracted parasitics by threshold-voltage changes alone:
+# extraction, setup at the slow corner, hold with both corners, and a report
+# at each corner, each in a session of its own
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
 	$(call run_stage,7_3_eco_extract,ECO_PASS=extract $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
-	$(call run_stage,7_3_eco_report,ECO_PASS=report $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_report_ss,ECO_PASS=report ECO_CORNER=SS $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_report_ff,ECO_PASS=report ECO_CORNER=FF $(ROUTE_OPENROAD) flow/eco.tcl)
 
 build/%/final.hash: build/%/7_3_eco.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/fill.tcl $<)
@@ -385,7 +406,7 @@ define correlate
 	  LEVEL=$(1) BUILD_DIR=build/$(1) SDC=$(SDC_$(1)) SLICE_VIEWS=$(CORRELATION_BUILD)/$(SLICE)/views \
 	    PARASITICS=$$parasitics CORRELATION_ODB=$(CORRELATION_BUILD)/$(1)/final.odb \
 	    CORRELATION_SPEF=$(CORRELATION_BUILD)/signoff/$(1)/parasitics/SS.spef CORRELATION_DIR=$(CORRELATION_DIR)/$(1) \
-	    $(OPENROAD:$(THREADS)=$(CORRELATION_THREADS)) flow/correlation.tcl > $(CORRELATION_DIR)/$(1)/$$parasitics.log 2>&1 \
+	    openroad -no_init -no_splash -exit -threads $(CORRELATION_THREADS) flow/correlation.tcl > $(CORRELATION_DIR)/$(1)/$$parasitics.log 2>&1 \
 	    || { grep -v STA-1212 $(CORRELATION_DIR)/$(1)/$$parasitics.log | tail -n 5; exit 1; }; \
 	done
 	tclsh flow/correlation_table.tcl $(CORRELATION_DIR)/$(1) | tee $(CORRELATION_DIR)/$(1)/table.txt

@@ -998,7 +998,10 @@ then works in this order.
    gate moved up a tree buffer or two, as in the slice, hung on a long and weakly driven net and
    made its registers later instead of earlier.
 4. Every earlier gated branch gets BUFx4f stages between its gate and its subtree until it meets
-   the ungated registers' mean.
+   the ungated registers' mean. A second session then moves each such chain ahead of its gate, so
+   that the gate is clocked as late as its registers and its enable check gains the chain's delay.
+   In run top-m this moved 97 gates (733 buffers) and took the worst enable slack at SS from
+   -103.9 to -14.2 ps.
 5. Every slice's feed gets BUFx4f stages until its pin arrival plus L\ :sub:`s` meets that mean.
 
 When the tree builder was given the whole clock at the top (run top-j), it put 18 delay buffers on
@@ -1007,10 +1010,17 @@ ended 1.47 to 1.95 ns behind the port.
 
 The SRAMs' clock pins are kept out of the tree builder at both levels, since it would put them on
 a tree of their own, clocked well ahead of the registers. After the tree is built, each SRAM's
-clock pins join the leaf net whose buffer is nearest to them among the leaves of the same root.
-In run slice-i they joined the leaf of the nearest register instead, whose buffer lay up to 35 um
-away. That leaf's clock slew reached 77.1 ps at TT against 60 ps, and the SRAM was clocked 41 ps
-after the registers that write it, which cost 4.4 ps of hold at FF on its write data.
+clock pins get a buffer of their own, a twin of the leaf buffer nearest to them among the leaves
+of the same root. The twin stands beside that buffer on the same input net and drives only the
+SRAM's pins, so the SRAM is clocked at the registers' level of the tree. Where the nearest leaf
+buffer lies more than 30 um from the pins, as on the top's AXI tree, the twin stands at the pins.
+
+Two earlier forms missed. In run slice-i the SRAM's pins joined the leaf of the nearest register,
+whose buffer lay up to 35 um away: that leaf's clock slew reached 77.1 ps at TT against 60 ps, and
+the SRAM was clocked 41 ps after the registers that write it, which cost 4.4 ps of hold at FF on
+its write data. In run slice-j they joined the net of the nearest leaf buffer, which also drove 22
+registers (64.5 fF): the slew reached 72.0 ps at TT, and the SRAM's clock pin came 23.5 ps after
+that buffer at FF, which cost 3.1 ps of hold.
 
 Resets
 ======

@@ -122,13 +122,20 @@ if {$level eq "mayapple"} {
     -sink_clustering_enable -balance_levels -delay_buffer_derate $delay_buffers
 }
 
-# each SRAM's clock pins join the leaf net whose buffer is nearest to them,
-# on the same root. Joined to the nearest register's leaf net instead,
-# slice-i's SRAM pins lay up to 35 um from that leaf's buffer: the leaf's
-# slew reached 77 ps at TT, and the SRAMs were clocked 41 ps after their
-# registers, which cost hold at their write data. A buffer of their own on
-# the leaf buffer's input net came 50 ps late at FF, behind the longer
-# input wire.
+# each SRAM's clock pins get a clock buffer of their own, a twin of the
+# leaf buffer nearest to them on the same root: it stands beside that
+# buffer, on the same input net, and drives only the SRAM's pins. Joined to
+# the nearest leaf buffer's net, slice-j's SRAM pins shared a BUFx12f with
+# 22 registers (64.5 fF): that leaf's slew reached 72.0 ps at TT, and the
+# SRAM's clock pin came 23.5 ps after the buffer at FF, which cost 3.1 ps of
+# hold at its write data. Joined to the nearest register's leaf net,
+# slice-i's SRAM pins lay up to 35 um from that leaf's buffer (77.1 ps at
+# TT). A buffer of their own placed at the SRAM, on the leaf buffer's input
+# net, came 50 ps late at FF behind the longer input wire; placed beside the
+# leaf buffer, the twin shares that buffer's input wire. Where the nearest
+# leaf buffer lies further than twin_distance from the pins (the top's AXI
+# tree), the twin stands at the pins instead.
+set twin_distance 30.0
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop_cell} {
@@ -199,12 +206,27 @@ dict for {key iterms} $macro_pins {
     continue
   }
 
-  set leaf [[$best findITerm Y] getNet]
-  foreach iterm $iterms {
-    $iterm connect $leaf
+  set index 0
+  while {[$block findInst "clkbuf_macro_$index"] ne "NULL" || [$block findNet "clknet_macro_$index"] ne "NULL"} {
+    incr index
   }
-  puts [format "%s: %d clock pins on %s, its buffer %.1f um away" \
-    $macro_name [llength $iterms] [$leaf getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set twin [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$index"]
+  set twin_net [odb::dbNet_create $block "clknet_macro_$index"]
+  $twin_net setSigType CLOCK
+  set distance_um [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+  if {$distance_um <= $twin_distance} {
+    $twin setLocation {*}[$best getLocation]
+  } else {
+    $twin setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$best findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $iterms {
+    $iterm connect $twin_net
+  }
+  puts [format "%s: %d clock pins on %s, a twin of %s %.1f um away" \
+    $macro_name [llength $iterms] [$twin_net getName] [$best getName] $distance_um]
 }
 
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
-# timing repair on the routed layout's extracted parasitics, in the
-# functional mode at both corners. The resizer cannot work on a routed
+# setup repair on the routed layout's extracted parasitics, in the
+# functional mode at the slow corner. The resizer cannot work on a routed
 # database read into a new session: with incremental global routing it found
 # no global route for the nets that it changed (RSZ-0074) or stopped with a
 # segmentation fault in its first move, and without it it had no parasitics
@@ -11,7 +11,8 @@ source [file dirname [info script]]/common.tcl
 # parasitics stay valid. Shift and capture are repaired after the clock
 # tree, where their paths change little with routing.
 #
-# Three passes, each a session: extraction, setup and a report. The
+# Four passes, each a session: extraction, setup, and a report at each
+# corner. The
 # database that a session writes must not have been through the extractor:
 # written after it, slice-i's routing had 54,658 markers of the router's
 # checker in one 20 um square (shorts to VDD on M2, minimum area, end of
@@ -22,22 +23,25 @@ source [file dirname [info script]]/common.tcl
 # stopped on an assertion in the timer's graph three times on slice-i, in
 # the session of the setup changes and in a new one, so the hold left at
 # this stage is reported and stands as it is.
+#
+# Setup is judged with the slow corner alone, and the report gives each
+# corner in a session of its own, as sign-off does: the port budgets count
+# from the register nearest the mean clock arrival, and with both corners
+# loaded that is the register nearest the mean at both, not sign-off's. On
+# slice-j the flow read +5.8 ps at a port path where sign-off read -3.5 ps.
 set pass $::env(ECO_PASS)
-read_corner_views
-read_db [expr {$pass eq "report" ? "$build_dir/7_3_eco.odb" : "$build_dir/7_2_detail_route.odb"}]
+set corner [expr {$pass eq "report" ? $::env(ECO_CORNER) : ($pass eq "hold" ? "SS_FF" : "SS")}]
+if {$pass eq "hold"} {
+  read_corner_views
+} else {
+  read_timing_views $corner
+}
+read_db [expr {$pass in {report hold} ? "$build_dir/7_3_eco.odb" : "$build_dir/7_2_detail_route.odb"}]
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# with both corners loaded the top's AXI clock takes the slow latency up to
-# its gate at the fast corner too, so its hold is left to the fast-corner
-# pass after the clock tree
-set axi_clock [get_clocks -quiet axi_clk]
-if {[llength $axi_clock] > 0} {
-  set_false_path -hold -from $axi_clock
-  set_false_path -hold -to $axi_clock
-}
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -56,13 +60,29 @@ if {$pass eq "extract"} {
   write_spef $build_dir/7_3_eco.spef
   exit
 }
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/7_3_eco.spef
+if {$pass eq "hold"} {
+  foreach view_corner {ss ff} {
+    read_spef -corner $view_corner $build_dir/7_3_eco.spef
+  }
+  # the top's AXI clock takes mixed latencies with both corners loaded
+  set axi_clock [get_clocks -quiet axi_clk]
+  if {[llength $axi_clock] > 0} {
+    set_false_path -hold -from $axi_clock
+    set_false_path -hold -to $axi_clock
+  }
+} else {
+  read_spef $build_dir/7_3_eco.spef
 }
 
+# the port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the SPEF, they
+# picked it on wires without parasitics.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 proc eco_report {label} {
-  global reports
-  report_to $reports/eco_$label.txt {
+  global reports corner
+  report_to $reports/eco_${label}_[string tolower $corner].txt {
     {report_worst_slack -max -digits 1}
     {report_tns -max -digits 1}
     {report_worst_slack -min -digits 1}
@@ -140,6 +160,68 @@ if {$pass eq "setup"} {
     }
     puts [format "setup round %d: %d paths under %.1f ps, %d cells to SLVT, worst slack now %.1f ps" \
       $round [llength $paths] $margin $changed [worst_slack -max]]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+# hold: cells on paths under the hold margin take the next slower flavour
+# where their setup slack has room for it. The cells are collected before
+# any change, since a path that the timer gave out is invalid once a cell
+# changes (slice-j's first try stopped with a segmentation fault).
+# the slow and fast RVT libraries disagree on the arcs of the XOR, XNOR and
+# half-adder cells (STA-1111), which breaks their timing with both corners
+# loaded, so those never become RVT here
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] match base current] || $current eq "R"} {
+    return NULL
+  }
+  set flavour [dict get {SL L L R} $current]
+  if {$flavour eq "R" && [regexp {^(XOR2|XNOR2|HAxp5)} $base]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+}
+
+if {$pass eq "hold"} {
+  set setup_room 40.0
+  eco_report hold_before
+  for {set round 0} {$round < 4} {incr round} {
+    set candidates {}
+    set seen [dict create]
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
+    foreach path_end $paths {
+      foreach entry [data_cells $path_end] {
+        lassign $entry cell inst
+        if {![dict exists $seen [$cell getName]] && [[$cell getMaster] getName] ne $scan_flop_cell} {
+          dict set seen [$cell getName] 1
+          lappend candidates $entry
+        }
+      }
+    }
+    set changed 0
+    foreach entry $candidates {
+      lassign $entry cell inst
+      set master [slower_master [$cell getMaster]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set setup 1e30
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
+          set setup $slack
+        }
+      }
+      if {$setup >= $setup_room} {
+        $cell swapMaster $master
+        dict set swapped [$cell getName] [$master getName]
+        incr changed
+      }
+    }
+    puts [format "hold round %d: %d paths under %.1f ps, %d cells slower, worst hold %.1f ps, worst setup %.1f ps" \
+      $round [llength $paths] $hold_margin $changed [worst_slack -min] [worst_slack -max]]
     if {$changed == 0} {
       break
     }

@@ -82,6 +82,27 @@ if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
 }
 
+# the new route moves hold by up to 16 ps on short scan paths between
+# registers whose clocks stand 50 to 65 ps apart (slice-k went from +10.0 to
+# -5.7 ps), so hold is repaired once more on its parasitics. A margin of 25
+# ps in the first pass instead found 10,309 endpoints to pad.
+estimate_parasitics -global_routing
+if {[worst_slack -min] < $hold_margin} {
+  if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+      -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "hold repair stopped: $message"
+  }
+  detailed_placement
+  if {$slice_master ne "NULL"} {
+    $slice_master setType CORE
+  }
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $reports/global_route_hold_congestion.rpt
+  if {$slice_master ne "NULL"} {
+    $slice_master setType BLOCK
+  }
+}
+
 check_placement -verbose
 global_connect
 write_db $build_dir/7_1_global_route.odb

@@ -2,8 +2,9 @@ source [file dirname [info script]]/common.tcl
 
 # one repair pass in one mode. The flow's own constraints are the functional
 # ones, so shift and capture get passes of their own with sign-off's
-# constraints of that mode, one session each, and every pass reports every
-# corner so that the stage can show that no mode got worse.
+# constraints of that mode, one session each. Report passes, one corner a
+# session, give every mode at every corner before and after, so that the
+# stage can show that no mode got worse.
 set mode $::env(MODE)
 set pass $::env(PASS)
 set sdc constraints/$level.$mode.sdc
@@ -35,13 +36,15 @@ file mkdir $reports
 # the top's AXI clock is generated at its gate, and with both corners loaded
 # it takes the slow latency up to the gate at the fast corner too, which
 # showed hold misses of up to 240 ps that the fast corner alone does not
-# have. Its hold is repaired in a fast-corner pass of its own, after the
-# passes with both corners, which leave it alone.
+# have, and the fast latency at the slow corner, which showed its outputs at
+# -373.4 ps (top-l). Its hold is repaired in a fast-corner pass of its own,
+# after the passes with both corners, which leave it alone, and every report
+# is written with one corner loaded.
 set axi_clock [get_clocks -quiet axi_clk]
 if {[llength $corners] > 1 && [llength $axi_clock] > 0} {
   set_false_path -hold -from $axi_clock
   set_false_path -hold -to $axi_clock
-} elseif {[llength $axi_clock] > 0} {
+} elseif {[llength $axi_clock] > 0 && $pass eq "hold"} {
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk]
 }
 
@@ -65,7 +68,7 @@ proc mode_summary {file label} {
 estimate_parasitics -placement
 if {$pass eq "report"} {
   mode_summary $reports/repair_modes.txt $::env(LABEL)
-  report_to $reports/repair_${mode}_$::env(LABEL).txt {
+  report_to $reports/repair_${mode}_$::env(LABEL)_[join $corners _].txt {
     {report_tns -max -digits 1}
     {report_tns -min -digits 1}
     {report_check_types -max_slew -max_capacitance -violators}
