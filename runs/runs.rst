@@ -279,6 +279,34 @@ detailed router's own count of violations after its last iteration.
      - not run
      - not read
      - die 123,258 (250.83 x 491.4 um)
+   * - slice-k
+     - mayapple_slice
+     - RTL of 69355de, the eleventh pass's flow (SRAM clock twins, second hold repair at global route,
+       band obstructions trimmed at detailed route, ECO with a hold pass and single-corner
+       reports), from synthesis
+     - detailed route (first try stopped at 614 markers against the band obstructions; second try
+       running)
+     - -167.8 at placement, -110.4 after the repair stage, -19.4 on global-route parasitics
+     - -62,804.8 at placement, -120.6 at global route
+     - -1.9 at global route after the second hold repair
+     - 11 global route
+     - 614 after 12 iterations (first try)
+     - 49,386 in synthesis
+     - 10,240 at global route (die 16,711)
+   * - top-m
+     - mayapple
+     - RTL of 69355de, the eleventh pass's flow (clock gates behind their delay chains, single-corner
+       repair reports), slice-k's abstract and the timing views of slice-k's clock tree
+     - repair after the clock tree (stopped by the mode check); global route by hand on that
+       stage's database
+     - -198.3 at placement, -309.2 after the clock tree, -353.3 after the repair stage (SS alone),
+       -381.9 on global-route parasitics after its repair
+     - -2,098.1 at placement, -27,523.3 after the repair stage, -5,448.7 at global route
+     - -29.5 at SS and -36.1 at FF in func after the repair stage; +2.4 at global route
+     - 117 (placement stage's global route), 709 global route (M6 696)
+     - not run
+     - not read
+     - 97,278 at global route (die 123,258)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -288,4 +316,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m).

@@ -45,6 +45,17 @@ and record checks fail only on their pending rows, now removed. Two misses stand
 setup -3.5 ps on one port path that carries hold buffers, and hold -3.1 ps at FF on four SRAM
 write-data pins with the clock slew miss (72.0 ps at TT at 14 pins) on the same overloaded leaf.
 The top (top-l) reached its repair stage, which stopped on its mode check at -381.1 ps of setup.
+The eleventh pass (runs/eleventh-pass.rst) gives each SRAM's clock pins a buffer of their own
+beside the nearest leaf buffer, repairs hold once more after the route that follows the repair at
+global route, adds a hold pass to the ECO stage and reads its constraints after the SPEF, so that
+its port budgets count from sign-off's reference register, and writes the repair stage's reports
+one corner a session. The slice (slice-k) reached global route at -19.4 ps of setup and -1.9 ps of
+hold, and its first detailed route stopped at 614 spacing markers between the west pins and the
+floorplan's band obstructions, which the detailed route stage now trims; its second route had not
+finished at this commit. At the top (top-m) a pass after the clock tree moves the delay chains
+of early clock gates ahead of them (enables -103.9 to -14.2 ps), but the repair stage still stops
+on its mode check at -353.3 ps of setup, on the scan ports' func-mode budgets across the slice
+column and on hold buffers that share the result-ready inputs' paths to the result gates.
 
 The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
 signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
@@ -105,6 +116,15 @@ runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
 
+- The eleventh pass (runs/eleventh-pass.rst). Slice-k's second detailed route, with the band
+  obstructions trimmed, had not finished at this commit. Its ECO stage and sign-off, which judge
+  the SRAM clock twins and the hold pass, follow it, and slice-j's misses stand until then. At the top (top-m) the clock latency
+  is about 1.07 ns at SS, of which about 480 ps pads to slice 3's slow feed and to a late result
+  gate, and a port path loses about 100 ps to derates over it. The repair stage's mode check stops
+  at -353.3 ps (scan_out from slice 3 and scan_in into slice 0 in func mode, the latter behind five
+  hold buffers of the shift pass), and global route by hand ends at -381.9 ps on the result-ready
+  inputs into the result gates with 709 overflow (M6 696). The repair and global-route stages
+  still read their constraints before any parasitics.
 - The tenth pass (runs/tenth-pass.rst). Slice-j misses setup by 3.5 ps on one port path, whose
   three hold buffers the port's hold budget asked for, and hold at FF by 3.1 ps on four write-data
   pins of one partial-sum SRAM, whose clock arrives 39 ps after its writer's behind a leaf of 22
