@@ -61,6 +61,17 @@ set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
+# The test ports are budgeted at 40% of the 4.0 ns shift period in shift and
+# capture. In this mode scan_en is held low, so no scan flop selects its scan
+# input: the scan shift check proves on the netlist that every scan flop's SE
+# follows scan_en through buffers alone and that the scan inputs reach nothing
+# but scan inputs. scan_out is read only in shift, which starts with both
+# clocks held low for two shift periods (the bench's protocol monitor). Setup
+# to and from the scan ports is therefore not timed against the core clock
+# here; their hold checks stay.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -setup -to [get_ports scan_out]
+
 # both resets assert asynchronously at the synchronizers, so they are bounded
 # in delay, and their release is timed inside by the synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]

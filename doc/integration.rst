@@ -166,7 +166,7 @@ clock uncertainty is 35 ps for setup and 8 ps for hold.
      - 1.6 ns against g0
      - 1.6 ns
    * - scan_in, scan_out
-     - 470 ps
+     - hold only (minimum 0)
      - 1.6 ns against the bits' own group
      - 1.6 ns
    * - scan_en

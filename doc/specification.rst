@@ -1183,6 +1183,16 @@ clocks are held low for about 7.5 ns before the change. The rule is given at the
 Scan ports are budgeted from the mean clock arrival of their own group's registers. No retiming
 flop is added at the scan ports, because the chains stay within one group.
 
+The test ports carry data only in shift and capture, where they get 40% of the 4.0 ns period. In
+functional mode scan_en is held low, so no scan flop selects its scan input, and the tester reads
+scan_out only in shift, which begins with both clocks held low for the window above. The top's
+functional constraints therefore time no setup from scan_in or to scan_out; their hold checks
+stay. Timed at 40% of the core clock, the scan outputs of slice 3 missed by 353.3 ps at the top
+(top-m), since they cross about 430 um of the top to the north edge. The scan shift check proves
+the exception on each netlist: every scan flop's SE follows scan_en through buffers alone, and
+each scan input's net reaches nothing but buffers, scan inputs and scan_out. The slice keeps its
+functional budget of 40% of the core clock on its scan ports, which it meets.
+
 
 Floorplan
 =========

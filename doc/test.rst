@@ -264,6 +264,15 @@ flops. Their outputs reach the logic only through two further flops that are on 
 clock gates (60 at the top, 58 in each slice) are not registers and take scan_en as their test
 enable. The SRAM macros are outside scan (section Modes).
 
+Before it simulates, the scan shift check traces each netlist and fails when a scan flop's SE is
+driven otherwise than by scan_en through buffers and inverters of even count, or when the net of a
+scan input (scan_in at either level, and a slice's scan_out at the top) reaches anything but
+buffers, inverters, scan inputs and scan_out. The top's functional constraints rest on both, since
+they time no setup from scan_in or to scan_out (*Mayapple-NRE specification*, section Test
+protocol). ``make scan-shift-mutants`` breaks a copy of the netlist three ways (two scan inputs
+swapped, one SE tied low, one gate's input taken from scan_in[0]) and fails unless the check
+catches each.
+
 
 Open items
 ==========

@@ -18,7 +18,7 @@ netlist = $($(call netlist_variable,$(1)))
 
 scan-shift-mutants:
 	@mkdir -p $(CHECKS_DIR)/mutants
-	@for mode in swap-si se-low; do \
+	@for mode in swap-si se-low si-stray; do \
 	  mutant=$(CHECKS_DIR)/mutants/$(LEVEL)_$$mode; \
 	  python3 scripts/scan_shift/mutate.py $$mode $(call netlist,$(LEVEL)) $$mutant.v || exit 1; \
 	  if env $(call netlist_variable,$(LEVEL))=$$mutant.v SCAN_WORK=$$mutant THREADS=$(THREADS) \

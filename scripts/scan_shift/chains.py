@@ -86,8 +86,11 @@ class Design:
                     self.module(modules, cell["type"])
         return self.modules[name]
 
-    def endpoints(self, module, bit):
-        # scan path loads behind buffers and inverters, with the inversions on the way
+    def endpoints(self, module, bit, strict=False):
+        # scan path loads behind buffers and inverters, with the inversions on the
+        # way. A net that leaves a scan input port (strict) may reach nothing but
+        # buffers, scan inputs and scan_out, since the functional constraints time
+        # no setup from scan_in on the strength of it.
         found = []
         pending = [(bit, 0)]
         seen = set()
@@ -102,6 +105,8 @@ class Design:
             for port_name, index in module.output_bits.get(bit, []):
                 if port_name == "scan_out":
                     found.append(("out", index, parity))
+                elif strict:
+                    raise NetlistError(f"a scan input's net in {module.name} also drives {port_name}[{index}]")
             for cell_name, pin, index in module.loads.get(bit, []):
                 cell = module.cells[cell_name]
                 cell_type = cell["type"]
@@ -111,14 +116,38 @@ class Design:
                     found.append(("flop", cell_name, parity))
                 elif buffer_parity(cell_type) is not None and pin == "A":
                     pending.append((cell["connections"]["Y"][0], parity ^ buffer_parity(cell_type)))
+                elif strict:
+                    raise NetlistError(f"a scan input's net in {module.name} also feeds {cell_type} {cell_name}/{pin}")
         return found
+
+    def enable_pins(self, module, bit, parity, prefix, reached):
+        # scan flops whose SE the scan enable reaches behind buffers and
+        # inverters, with the inversions on the way, into the submodules too
+        pending = [(bit, parity)]
+        seen = set()
+        while pending:
+            bit, parity = pending.pop()
+            if not isinstance(bit, int) or bit in seen:
+                continue
+            seen.add(bit)
+            for cell_name, pin, index in module.loads.get(bit, []):
+                cell = module.cells[cell_name]
+                cell_type = cell["type"]
+                if cell_type in self.modules and pin == "scan_en":
+                    submodule = self.modules[cell_type]
+                    self.enable_pins(submodule, submodule.port_bit("scan_en", 0), parity, prefix + cell_name + ".", reached)
+                elif is_scan_flop(cell_type) and pin == "SE":
+                    reached[prefix + cell_name] = parity
+                elif buffer_parity(cell_type) is not None and pin == "A":
+                    pending.append((cell["connections"]["Y"][0], parity ^ buffer_parity(cell_type)))
 
     def walk(self, module, bit, parity, prefix, path, where):
         # flops from one scan_in bit to the scan_out bit that it reaches
         flops = []
         visited = set()
+        from_flop = False
         while True:
-            found = self.endpoints(module, bit)
+            found = self.endpoints(module, bit, strict=not from_flop)
             if not found:
                 last = flops[-1][2] if flops else f"{prefix}scan_in"
                 raise NetlistError(f"{where} ends after {last} without reaching scan_out")
@@ -136,6 +165,7 @@ class Design:
                 flops.append((path + escape(name), parity ^ entry[2], prefix + name, prefix))
                 parity = 0
                 bit = module.cells[name]["connections"]["QN"][0]
+                from_flop = True
                 continue
             name, index = entry[1], entry[2]
             submodule = self.modules[module.cells[name]["type"]]
@@ -145,6 +175,7 @@ class Design:
                 raise NetlistError(f"{where} enters {prefix}{name} at scan_in[{index}] and leaves at scan_out[{out_index}]")
             flops.extend(inner)
             bit = module.cells[name]["connections"]["scan_out"][out_index]
+            from_flop = False
 
     def all_flops(self, module, prefix):
         for name, cell in module.cells.items():
@@ -206,6 +237,16 @@ def find_chains(design, exclude):
             excluded.append(name)
         else:
             errors.append(f"{cell_type} {name} is on no chain")
+
+    # the functional constraints hold scan_en low by case analysis and time no
+    # setup from scan_in, which holds only while every scan flop's SE follows
+    # scan_en through buffers alone
+    enabled = {}
+    design.enable_pins(top, top.port_bit("scan_en", 0), 0, "", enabled)
+    for name, cell_type in design.all_flops(top, ""):
+        if is_scan_flop(cell_type) and enabled.get(name) != 0:
+            state = "inverted" if name in enabled else "not driven"
+            errors.append(f"SE of {cell_type} {name} is {state} by scan_en through buffers")
 
     for group in range(width // CHAINS_PER_GROUP):
         lengths = [len(entry[0]) for entry in chains[group * CHAINS_PER_GROUP:(group + 1) * CHAINS_PER_GROUP] if entry]

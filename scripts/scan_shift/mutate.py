@@ -53,6 +53,18 @@ def se_low(text):
     return replace(text, [(pins["SE"], "1'b0")])
 
 
+def si_stray(text):
+    # the first scan input also feeds a logic gate, which the functional
+    # constraints' scan input exception rests on never happening
+    gates = [(cell, name, pins) for cell, name, pins in instances(text)
+             if cell.startswith(("AND2", "OR2", "NAND2", "NOR2")) and "A" in pins]
+    if not gates:
+        raise SystemExit("no two-input gate")
+    cell, name, pins = gates[len(gates) // 2]
+    print(f"pin A of {name} ({cell}) taken from scan_in[0]")
+    return replace(text, [(pins["A"], "scan_in[0]")])
+
+
 class Drivers:
     def __init__(self, text):
         self.text = text
@@ -119,7 +131,7 @@ def drop_reset(text, output, flop):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["swap-si", "se-low", "drop-reset"])
+    parser.add_argument("mode", choices=["swap-si", "se-low", "si-stray", "drop-reset"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--output", default="result_valid")
@@ -131,6 +143,8 @@ def main():
         text = swap_si(text)
     elif args.mode == "se-low":
         text = se_low(text)
+    elif args.mode == "si-stray":
+        text = si_stray(text)
     else:
         text = drop_reset(text, args.output, args.flop)
     with open(args.target, "w") as handle:
