@@ -165,7 +165,12 @@ MODES := func shift capture
 
 build/%/6_repair.hash: build/%/6_cts.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/repair_modes.tcl scripts/mode_check.tcl $< \
-	  $(foreach mode,$(MODES),constraints/$*.$(mode).sdc))
+	  $(foreach mode,$(MODES),constraints/$*.$(mode).sdc) $(REPAIR_GUARD_$*))
+
+# at the top, the nets into clock gates' enables with little setup slack are
+# marked dont_touch before the hold passes (flow/repair_guard.tcl)
+REPAIR_GUARD_mayapple := flow/repair_guard.tcl
+REPAIR_GUARD_mayapple_slice :=
 
 # the top's AXI clock gets its hold at the fast corner alone
 AXI_HOLD_mayapple = MODE=func PASS=hold CORNERS=ff IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl
@@ -181,6 +186,7 @@ build/%/6_repair.odb: build/%/6_repair.hash
 	$(call run_stage,6_report_capture_before_ss,MODE=capture PASS=report LABEL=before CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_report_capture_before_ff,MODE=capture PASS=report LABEL=before CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_capture_setup,MODE=capture PASS=setup IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
+	$(if $(REPAIR_GUARD_$*),$(call run_stage,6_repair_guard,IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) $(REPAIR_GUARD_$*)))
 	$(call run_stage,6_repair_func_hold,MODE=func PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_capture_hold,MODE=capture PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_shift_hold,MODE=shift PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
@@ -206,14 +212,17 @@ build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
 
-# repair on extracted parasitics by threshold-voltage changes alone:
-# extraction, setup at the slow corner, hold with both corners, and a report
-# at each corner, each in a session of its own
+# repair on extracted parasitics: leaf nets over the clock slew limit split
+# and routed again, a second extraction, then threshold-voltage changes
+# alone, setup at the slow corner and hold with both corners, and a report at
+# each corner, each in a session of its own
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
-	$(call run_stage,7_3_eco_extract,ECO_PASS=extract $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_extract_route,ECO_PASS=extract ECO_DB=build/$*/7_2_detail_route.odb $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_clock,ECO_PASS=clock $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report_ss,ECO_PASS=report ECO_CORNER=SS $(ROUTE_OPENROAD) flow/eco.tcl)

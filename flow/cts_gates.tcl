@@ -1,9 +1,14 @@
 source [file dirname [info script]]/common.tcl
 
-# the clock tree stage delays an early gated branch after its gate, which
-# leaves the gate's enable check early too (result3_ready missed a result
-# gate by 186.3 ps at SS on top-l). Each such chain is moved ahead of its
-# gate, where it delays the gate and its registers alike.
+# The top's second clock tree session.
+#
+# 1. The clock tree stage delays an early gated branch after its gate, which
+#    leaves the gate's enable check early too (result3_ready missed a result
+#    gate by 186.3 ps at SS on top-l). Each such chain is moved ahead of its
+#    gate, where it delays the gate and its registers alike.
+# 2. The trunks from the clock selects at the north edge, to the tree's root
+#    at mid-height and to each slice's clock pin, are rebuilt, and the top's
+#    registers and the slices are balanced again (see below).
 read_timing_views SS
 read_db $build_dir/6_cts.odb
 set_parasitics
@@ -95,12 +100,234 @@ puts "$moved clock gates moved behind their delay chains ($buffers buffers)"
 estimate_parasitics -placement
 set after_worst [worst_slack -max]
 set after_gates [gate_enable_slack]
-set handle [open $reports/cts_gates.txt w]
-puts $handle [format "clock gates moved behind their delay chains: %d (%d buffers)" $moved $buffers]
-puts $handle [format "worst setup slack at SS: %.1f -> %.1f ps" $before_worst $after_worst]
-puts $handle [format "worst setup slack at a clock gate's enable at SS: %.1f -> %.1f ps" $before_gates $after_gates]
+set report_lines {}
+lappend report_lines [format "clock gates moved behind their delay chains: %d (%d buffers)" $moved $buffers]
+lappend report_lines [format "worst setup slack at SS: %.1f -> %.1f ps" $before_worst $after_worst]
+lappend report_lines [format "worst setup slack at a clock gate's enable at SS: %.1f -> %.1f ps" $before_gates $after_gates]
+
+# Trunks. The clock tree stage leaves each select's long net to the tree
+# builder's repair, which strings BUFx6f along it (top-m: 46 to 53 ps a
+# buffer, 320 ps over slice 3's 480 um), and then waits for the latest slice
+# with delay buffers at the root (19 BUFx4f, 297.5 ps in top-m). Port budgets
+# count from the mean register arrival without common-path credit, so every
+# port path loses about a tenth of that latency to the 5% derates, in setup
+# and in hold. Each trunk is therefore taken back to its select and rebuilt
+# with one repeater every trunk_spacing um, the strongest clock buffer, and
+# the top's registers and the slices are balanced again from there: the
+# later side sets the target and the earlier one is padded.
+set trunk_spacing 60.0
+set trunk_channel_offset 3.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc single_load {net} {
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+# the select's output net, the buffers in a row behind it with one load
+# each, and the net that they end on
+proc trunk_of {block select} {
+  set start [[$select findITerm Y] getNet]
+  set net $start
+  set chain {}
+  while {1} {
+    set load [single_load $net]
+    if {$load eq ""} {
+      break
+    }
+    set inst [$load getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return [list $start $chain $net]
+}
+
+proc pin_location {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# one clock buffer between a net's driver and all its loads, placed at the
+# driver for legalization later
+proc add_clock_buffer {block net master_name} {
+  set index [llength [$block getInsts]]
+  while {[$block findInst "clock_delay_$index"] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clock_delay_$index"]
+  set output [odb::dbNet_create $block "clock_delay_net_$index"]
+  $output setSigType CLOCK
+  set driver_location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_location [[$iterm getInst] getLocation]
+    } elseif {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  $inst setLocation {*}$driver_location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return [list $inst $output]
+}
+
+# clk latencies at SS, midway between early and late: the mean of the top's
+# registers and each slice's clock pin
+proc trunk_latencies {} {
+  estimate_parasitics -placement
+  set registers {}
+  set slices [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [get_full_name $pin]
+    set time [dict get $corners default]
+    if {[regexp {^(u_slice[0-9]+)/clk$} $name match slice]} {
+      dict set slices $slice $time
+    } elseif {[string match */CLK $name]} {
+      lappend registers $time
+    }
+  }
+  return [list [mean $registers] $slices]
+}
+
+set handle [open $::env(SLICE_VIEWS)/mayapple_slice_ss.latency]
+set slice_latency [expr {[string trim [read $handle]] * 1e-12}]
 close $handle
-puts [read [open $reports/cts_gates.txt]]
+
+lassign [trunk_latencies] register_before slices_before
+set removed 0
+set repeaters 0
+set trunks [dict create]
+for {set group 0} {$group < 5} {incr group} {
+  set select [lindex [lmap inst [$block getInsts] {
+    expr {[string match *u_clock_select${group}.u_mux [$inst getName]] ? $inst : [continue]}
+  }] 0]
+  if {$select eq ""} {
+    error "no clock select of group $group"
+  }
+  lassign [trunk_of $block $select] start chain end
+  set loads [net_loads $end]
+  set sink [pin_location $loads]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    $iterm connect $start
+  }
+  incr removed [llength $chain]
+  # the trunk runs down the crossbar channel below its select and then east
+  # along the channel above the slice's north edge (or the channel that holds
+  # the tree's root), where its repeaters find rows: a straight line would
+  # cross the slices
+  lassign [pin_location [list [$select findITerm Y]]] x0 y0
+  lassign $sink x1 y1
+  if {$group > 0} {
+    set y1 [expr {$y1 + round($trunk_channel_offset * $dbu)}]
+  }
+  set down [expr {abs($y1 - $y0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {($down + $across) / double($dbu)}]
+  set count [expr {int($length / $trunk_spacing)}]
+  set net $start
+  for {set index 1} {$index <= $count} {incr index} {
+    lassign [add_clock_buffer $block $net $clock_root_buffer] buffer net
+    set along [expr {double($index) / ($count + 1) * ($down + $across)}]
+    if {$along <= $down} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $down)}]
+      set y $y1
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  incr repeaters $count
+  # the net that feeds the group's tree or the slice's pin
+  dict set trunks $group $net
+  lappend report_lines [format "trunk of group %d: %d buffers taken out, %d repeaters on %.1f um" \
+    $group [llength $chain] $count $length]
+}
+
+# balance: the later of the top's registers and the slices' registers (pin
+# plus the slice's own tree) sets the target, and the earlier side is padded
+# with BUFx4f steps on its trunk's last net
+for {set round 0} {$round < 3} {incr round} {
+  lassign [trunk_latencies] register slices
+  set target $register
+  dict for {slice time} $slices {
+    set target [expr {max($target, $time + $slice_latency)}]
+  }
+  set added 0
+  set stages [expr {int(round(($target - $register) / $branch_step))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    lassign [add_clock_buffer $block [dict get $trunks 0] $clock_branch_buffer] buffer net
+    incr added
+  }
+  for {set group 1} {$group < 5} {incr group} {
+    set slice u_slice[expr {$group - 1}]
+    set stages [expr {int(round(($target - $slice_latency - [dict get $slices $slice]) / $branch_step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      lassign [add_clock_buffer $block [dict get $trunks $group] $clock_branch_buffer] buffer net
+      incr added
+    }
+  }
+  lappend report_lines [format "balance round %d: registers %.1f ps, slices' registers %s, target %.1f ps, %d buffers added" \
+    $round [expr {$register * 1e12}] [join [lmap {slice time} $slices {format %s=%.1f $slice [expr {($time + $slice_latency) * 1e12}]}] " "] \
+    [expr {$target * 1e12}] $added]
+  if {$added == 0} {
+    break
+  }
+}
+lassign [trunk_latencies] register_after slices_after
+lappend report_lines [format "trunks: %d buffers taken out, %d repeaters added; register mean at SS %.1f -> %.1f ps" \
+  $removed $repeaters [expr {$register_before * 1e12}] [expr {$register_after * 1e12}]]
+dict for {slice time} $slices_after {
+  lappend report_lines [format "%s/clk at SS %.1f -> %.1f ps, its registers at %.1f ps" $slice \
+    [expr {[dict get $slices_before $slice] * 1e12}] [expr {$time * 1e12}] [expr {($time + $slice_latency) * 1e12}]]
+}
+
+# setup is repaired as at the end of the clock tree stage. The port budgets
+# keep the reference register chosen when this session read its
+# constraints, since every register moved by the same trunk change (OpenSTA
+# cannot replace an input delay with a reference pin).
+estimate_parasitics -placement
+lappend report_lines [format "worst setup slack at SS after the trunks: %.1f ps" [worst_slack -max]]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+lappend report_lines [format "worst setup slack at SS after repair: %.1f ps" [worst_slack -max]]
+
+set handle [open $reports/cts_gates.txt w]
+puts $handle [join $report_lines \n]
+close $handle
+puts [join $report_lines \n]
 
 global_connect
 write_db $build_dir/6_cts.odb

@@ -6,37 +6,46 @@ source [file dirname [info script]]/common.tcl
 # no global route for the nets that it changed (RSZ-0074) or stopped with a
 # segmentation fault in its first move, and without it it had no parasitics
 # for them (slice-i). The kit's threshold voltage flavours of a cell share its
-# footprint and pin shapes, so this stage only changes the flavour of cells
-# on violating paths: no cell moves and no wire changes, and the extracted
-# parasitics stay valid. Shift and capture are repaired after the clock
-# tree, where their paths change little with routing.
+# footprint and pin shapes, so the setup and hold passes only change the
+# flavour of cells on violating paths: no cell moves and no wire changes,
+# and the extracted parasitics stay valid. Shift and capture are repaired
+# after the clock tree, where their paths change little with routing.
 #
-# Four passes, each a session: extraction, setup, and a report at each
-# corner. The
-# database that a session writes must not have been through the extractor:
-# written after it, slice-i's routing had 54,658 markers of the router's
-# checker in one 20 um square (shorts to VDD on M2, minimum area, end of
-# line) where the detailed route had 7.
+# Seven passes, each a session: extraction, clock slew (the one pass that
+# adds cells and routes), extraction again, setup, hold, and a report at
+# each corner. The database that a session writes must not have been
+# through the extractor: written after it, slice-i's routing had 54,658
+# markers of the router's checker in one 20 um square (shorts to VDD on M2,
+# minimum area, end of line) where the detailed route had 7.
 #
-# Hold is repaired after the clock tree and after global routing, not here:
-# a pass that changed cells on failing hold paths to a slower flavour
-# stopped on an assertion in the timer's graph three times on slice-i, in
-# the session of the setup changes and in a new one, so the hold left at
-# this stage is reported and stands as it is.
+# Hold is repaired after the clock tree and after global routing, and here
+# only by flavour, in a session of its own: on slice-i a hold pass that
+# changed cells while it walked the timer's paths stopped on an assertion in
+# the timer's graph, so the hold pass below collects its cells first.
 #
 # Setup is judged with the slow corner alone, and the report gives each
 # corner in a session of its own, as sign-off does: the port budgets count
 # from the register nearest the mean clock arrival, and with both corners
 # loaded that is the register nearest the mean at both, not sign-off's. On
 # slice-j the flow read +5.8 ps at a port path where sign-off read -3.5 ps.
+#
+# The clock pass comes first: it splits a leaf net whose register clock pins
+# exceed the clock slew limit at TT and routes the change. Every later pass
+# starts from its database, and the extraction runs again on it.
 set pass $::env(ECO_PASS)
-set corner [expr {$pass eq "report" ? $::env(ECO_CORNER) : ($pass eq "hold" ? "SS_FF" : "SS")}]
+set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS} $pass]
+if {$pass eq "report"} {
+  set corner $::env(ECO_CORNER)
+}
 if {$pass eq "hold"} {
   read_corner_views
 } else {
   read_timing_views $corner
 }
-read_db [expr {$pass in {report hold} ? "$build_dir/7_3_eco.odb" : "$build_dir/7_2_detail_route.odb"}]
+# the first extraction reads the detailed route, the second the clock pass's
+# database (ECO_DB)
+read_db [expr {$pass eq "clock" ? "$build_dir/7_2_detail_route.odb" : \
+  ($pass eq "extract" ? $::env(ECO_DB) : "$build_dir/7_3_eco.odb")}]
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -58,6 +67,112 @@ define_process_corner -ext_model_index 0 X
 if {$pass eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/7_3_eco.spef
+  exit
+}
+
+# Clock slew. Sign-off holds register clock pins to 60 ps at TT. On
+# slice-k five registers of one tracker leaf (11 sinks behind a BUFx12f)
+# read 63.0 ps, and the leaf's wire set it: an SLVT driver read 61.9 ps and
+# a BUFx16f 61.7 ps in a trial. So each such leaf gets a twin of its driver,
+# on the driver's input net, placed among the half of the sinks farthest
+# from the driver, which it then drives. Only the new buffer moves, and the
+# nets whose pins changed are routed again, globally and in detail, around
+# the routing that stays.
+set clock_slew_limit 60.0
+set clock_slew_margin 2.0
+if {$pass eq "clock"} {
+  read_spef $build_dir/7_3_eco.spef
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $clock_slew_limit - $clock_slew_margin} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaves [$net getName] [format %.1f $slew]
+  }
+  set touched {}
+  set twins {}
+  # the router's incremental mode starts before the first change
+  if {[dict size $leaves] > 0} {
+    set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+    set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
+    set_global_routing_layer_adjustment M2 $route_adjustment_m2
+    global_route -start_incremental
+  }
+  dict for {name slew} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      puts "clock leaf $name: no buffer drives it, left as it is"
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    set ranked [lsort -real -index 0 [lmap sink $sinks {
+      lassign $sink iterm x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    while {[$block findInst "clkbuf_slew_$index"] ne "NULL"} {
+      incr index
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_slew_$index"]
+    set twin_net [odb::dbNet_create $block "clknet_slew_$index"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm Y] connect $twin_net
+    set xs {}
+    set ys {}
+    foreach entry $far {
+      lassign $entry distance iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      lappend xs $x
+      lappend ys $y
+    }
+    $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $twin setPlacementStatus PLACED
+    lappend twins $twin
+    lappend touched $net $twin_net $input_net
+    puts [format "clock leaf %s: %.1f ps at TT, %d of %d sinks to %s" $name $slew [llength $far] [llength $sinks] [$twin getName]]
+  }
+  if {[llength $twins] > 0} {
+    # only the twins move: every other cell is locked while they are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $twins $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_clock_congestion.rpt
+    detailed_route -output_drc $reports/eco_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+  set handle [open $reports/eco_clock.txt w]
+  puts $handle "[llength $twins] clock leaves split, at TT over [expr {$clock_slew_limit - $clock_slew_margin}] ps: $leaves"
+  close $handle
+  global_connect
+  write_db $build_dir/7_3_eco.odb
   exit
 }
 if {$pass eq "hold"} {
@@ -186,6 +301,7 @@ proc slower_master {master} {
 
 if {$pass eq "hold"} {
   set setup_room 40.0
+  set hold_room 20.0
   eco_report hold_before
   for {set round 0} {$round < 4} {incr round} {
     set candidates {}
@@ -194,7 +310,7 @@ if {$pass eq "hold"} {
     foreach path_end $paths {
       foreach entry [data_cells $path_end] {
         lassign $entry cell inst
-        if {![dict exists $seen [$cell getName]] && [[$cell getMaster] getName] ne $scan_flop_cell} {
+        if {![dict exists $seen [$cell getName]]} {
           dict set seen [$cell getName] 1
           lappend candidates $entry
         }
@@ -207,14 +323,32 @@ if {$pass eq "hold"} {
       if {$master eq "NULL"} {
         continue
       }
+      # a register's own data inputs need the setup room too, and hold room,
+      # since the slower flavour also changes its setup and hold times.
+      # Slice-k's last four hold misses at FF (-2.4 ps) ran from a sum
+      # register through one inverter, already RVT, to a partial-sum SRAM's
+      # write data, so the launching register is the only cell left to slow.
+      set pins [get_pins -of_objects $inst -filter "direction == output"]
+      set hold 1e30
+      if {[string match SDF* [[$cell getMaster] getName]]} {
+        foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+          if {[get_property $pin lib_pin_name] in {D SI}} {
+            lappend pins $pin
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack ne "INF" && $slack < $hold} {
+              set hold $slack
+            }
+          }
+        }
+      }
       set setup 1e30
-      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $output slack_max]
+      foreach pin $pins {
+        set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
           set setup $slack
         }
       }
-      if {$setup >= $setup_room} {
+      if {$setup >= $setup_room && $hold >= $hold_room} {
         $cell swapMaster $master
         dict set swapped [$cell getName] [$master getName]
         incr changed
@@ -224,6 +358,124 @@ if {$pass eq "hold"} {
       $round [llength $paths] $hold_margin $changed [worst_slack -min] [worst_slack -max]]
     if {$changed == 0} {
       break
+    }
+  }
+}
+
+# an SRAM's clock pins hang on a twin of a leaf buffer that drives them alone
+# (flow/cts.tcl). Where the SRAM's inputs still miss hold, the twin takes the
+# fastest flavour, if the SRAM's inputs have the setup room and its outputs,
+# which then launch earlier, the hold room. On slice-k four write data bits of
+# one partial-sum SRAM missed by up to 2.4 ps at FF behind sum registers
+# whose own setup left no room to slow them, while that SRAM's inputs had
+# 400 ps of setup slack and its outputs 190 ps of hold slack; its twin in
+# SLVT took them to +0.6 ps in a trial on the same database.
+if {$pass eq "hold"} {
+  foreach macro [$block getInsts] {
+    set master [$macro getMaster]
+    if {![$master isBlock] || [$master getName] eq "mayapple_slice"} {
+      continue
+    }
+    # the database escapes the brackets of bus bits, the timer does not
+    set inst [sta::find_instance [string map {\\ {}} [$macro getName]]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "the timer has no instance [$macro getName]"
+    }
+    set input_hold 1e30
+    set input_setup 1e30
+    set output_hold 1e30
+    set clock_nets {}
+    foreach pin [get_pins -of_objects $inst] {
+      set name [get_property $pin lib_pin_name]
+      if {$name in {clk wclk rclk}} {
+        set iterm [$macro findITerm $name]
+        if {[$iterm getNet] ne "NULL"} {
+          lappend clock_nets [$iterm getNet]
+        }
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      foreach value {setup hold} {
+        if {[set $value] eq "" || [set $value] eq "INF"} {
+          set $value 1e30
+        }
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set input_hold [expr {min($input_hold, $hold)}]
+        set input_setup [expr {min($input_setup, $setup)}]
+      } else {
+        set output_hold [expr {min($output_hold, $hold)}]
+      }
+    }
+    if {$input_hold >= 0 || $input_setup < $setup_room || $output_hold < $hold_room} {
+      continue
+    }
+    foreach net [lsort -unique $clock_nets] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set twin [$iterm getInst]
+        set faster [flavour_master [$twin getMaster] SL]
+        if {[regexp {^BUF} [[$twin getMaster] getName]] && $faster ne "NULL"} {
+          $twin swapMaster $faster
+          dict set swapped [$twin getName] SL
+          puts [format "%s: hold %.1f ps at its inputs, clock twin %s to SLVT; worst hold now %.1f ps" \
+            [$macro getName] $input_hold [$twin getName] [worst_slack -min]]
+        }
+      }
+    }
+  }
+}
+
+# A register that captures a hold miss can take another flavour too: on
+# slice-k's second ECO a port path (req_format[0] through an HB4xp67 and a
+# BUFx2, both RVT) missed by 0.5 ps at FF into an LVT register, which in RVT
+# met it by 1.9 ps in a trial. With both corners loaded that path read above
+# zero (the port budgets' reference register differs), so every register
+# that captures a path under the hold margin is tried in the slower flavour
+# where its own setup has the room, after the SRAM step below, and kept only
+# if its hold improves.
+if {$pass eq "hold"} {
+  set captures {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set inst [$pin instance]
+    set cell [sta::sta_to_db_inst $inst]
+    if {$cell eq "NULL" || ![string match SDF* [[$cell getMaster] getName]]} {
+      continue
+    }
+    lappend captures [list $cell $inst [get_full_name $pin]]
+  }
+  foreach entry $captures {
+    lassign $entry cell inst pin_name
+    set master [slower_master [$cell getMaster]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set setup 1e30
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] in {CLK SE}} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $setup} {
+        set setup $slack
+      }
+    }
+    if {$setup < $setup_room} {
+      continue
+    }
+    set old_master [$cell getMaster]
+    set before [get_property [get_pins $pin_name] slack_min]
+    $cell swapMaster $master
+    set after [get_property [get_pins $pin_name] slack_min]
+    if {$after > $before} {
+      dict set swapped [$cell getName] [$master getName]
+      puts [format "%s captures a hold miss: %.1f -> %.1f ps as %s" $pin_name $before $after [$master getName]]
+    } else {
+      $cell swapMaster $old_master
     }
   }
 }

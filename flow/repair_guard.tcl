@@ -1,0 +1,75 @@
+source [file dirname [info script]]/common.tcl
+
+# The top's clock gates stand ahead of their subtrees, so their enables are
+# checked against a clock that is earlier than their registers' by the
+# subtree's delay, and a port's path to a result gate's enable (result_ready
+# through the gate's enable logic) has little setup slack at SS. The same
+# port reaches registers behind the late register tree, whose hold the
+# functional hold pass repairs: on top-m that pass put an HB4xp67 on
+# result0_ready's net ahead of the branch to the gate's enable logic, and
+# the global route's hold repair two more, which took the enable to -381.9 ps
+# at global route. This pass marks the nets on every path into a clock
+# gate's enable with less than guard_slack of setup slack at SS in the
+# functional mode as dont_touch, before the hold passes, so that their hold
+# buffers land past the branch, on the registers' own nets. The marks stay
+# in the database: the global route's repair can still resize the cells on
+# those nets but not buffer them.
+set guard_slack 150
+
+read_timing_views SS
+read_db $::env(IN_DB)
+set_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $build_dir/reports
+file mkdir $reports
+
+set enables {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend enables $pin
+    }
+  }
+}
+if {[llength $enables] == 0} {
+  error "no clock gate enable found"
+}
+
+set block [ord::get_db_block]
+set guarded [dict create]
+set paths [find_timing_paths -path_delay max -to $enables -slack_max $guard_slack \
+  -group_path_count 20000 -endpoint_path_count 50 -unique_paths_to_endpoint]
+foreach path_end $paths {
+  foreach pin [[$path_end path] pins] {
+    # a port's pin has no net of its own here
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || $net eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {[dict exists $guarded $name]} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    $db_net setDoNotTouch 1
+    dict set guarded $name 1
+  }
+}
+
+set handle [open $reports/repair_guard.txt w]
+puts $handle [format "%d clock gate enables, %d paths under %d ps of setup slack at SS, %d nets marked dont_touch" \
+  [llength $enables] [llength $paths] $guard_slack [dict size $guarded]]
+foreach name [lsort [dict keys $guarded]] {
+  puts $handle $name
+}
+close $handle
+puts [format "%d paths into clock gate enables under %d ps, %d nets marked dont_touch" \
+  [llength $paths] $guard_slack [dict size $guarded]]
+
+write_db $::env(OUT_DB)
