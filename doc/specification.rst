@@ -987,8 +987,9 @@ The tree builder gets only the top group's select output and the gated nets belo
 clock port's net to the five selects and each slice's feed carry none of its buffers. The stage
 then works in this order.
 
-1. Each slice's feed, which runs up to about 160 um from its select down the crossbar channel,
-   gets a repeater every 60 um on the straight line to the slice's clock pin.
+1. Each slice's feed, which runs up to about 490 um from its select down the crossbar channel,
+   gets a repeater every 60 um on the straight line to the slice's clock pin (step 6 replaces
+   them).
 2. The latest slice sets the first target. If a slice's pin arrival plus L\ :sub:`s` is later than
    the mean arrival of the top's ungated registers, the top's root, the select output, is delayed
    by BUFx4f stages of about 20 ps until the two meet.
@@ -1003,6 +1004,19 @@ then works in this order.
    In run top-m this moved 97 gates (733 buffers) and took the worst enable slack at SS from
    -103.9 to -14.2 ps.
 5. Every slice's feed gets BUFx4f stages until its pin arrival plus L\ :sub:`s` meets that mean.
+6. The second session then rebuilds the five trunks: the top group's, from its select at the north
+   edge to the tree's root at mid-height, and each slice's, from its select to its clock pin. The
+   clock tree stage leaves these long nets to the tree builder's repair, which strings BUFx6f
+   along them (46 to 53 ps a buffer, 320 ps over slice 3's 480 um in top-m), and steps 2 and 5 then
+   pad the root for the latest slice (19 BUFx4f, 297.5 ps in top-m). Every buffer of a trunk is
+   taken out, and the trunk gets one BUFx12f every 60 um, down the crossbar channel below its
+   select and then east along the channel above the slice's north edge (or the channel that holds
+   the root). The later of the top's registers and the slices' registers (pin plus L\ :sub:`s`)
+   then sets the target, and the earlier side is padded with BUFx4f stages on its trunk's last
+   net. Port budgets count from the mean register arrival without credit for the common clock
+   path, so a port path loses about a tenth of that latency to the 5% derates, in setup and in
+   hold. In run top-n the rebuild took the mean register arrival at SS from 1,017.1 to 769.2 ps
+   and the slices' registers to 768.3 to 773.5 ps.
 
 When the tree builder was given the whole clock at the top (run top-j), it put 18 delay buffers on
 the clock port's net ahead of every select and padded the slices' feeds, and the top's registers

@@ -307,6 +307,33 @@ detailed router's own count of violations after its last iteration.
      - not run
      - not read
      - 97,278 at global route (die 123,258)
+   * - slice-k2
+     - mayapple_slice
+     - slice-k's detailed route, with the twelfth pass's ECO stage (a clock leaf split and routed
+       again, an SRAM's clock twin in SLVT, capturing registers in RVT)
+     - sign-off (`make signoff-slice SIGNOFF_RECORD=1` on the layout of a5e9fbb's flow)
+     - +6.4 on the flow's extraction; sign-off's slack check passes
+     - 0.0
+     - +0.3 at FF on the flow's extraction; sign-off's slack check passes
+     - 11 global route
+     - 0 (incremental route of the clock pass)
+     - 49,386 in synthesis
+     - 9,040.6 in sign-off (die 16,711)
+   * - top-n
+     - mayapple
+     - RTL of 69355de, the twelfth pass's flow (trunks rebuilt, scan ports without setup in func,
+       clock gate enables guarded), slice-k's abstract, timing views of slice-k after its second
+       ECO
+     - repair after the clock tree (stopped by the mode check); global route by hand on that
+       stage's database
+     - -4.8 at placement, -15.3 after the clock tree, -110.0 after the repair stage (SS alone),
+       -239.5 on global-route parasitics after its repair
+     - -72.8 after the clock tree, -11,352.7 after the repair stage, -799.8 at global route
+     - -62.2 at SS and -53.3 at FF in func after the repair stage; -2.2 at global route
+     - 64 (placement stage's global route), 610 global route
+     - not run
+     - not read
+     - design area 95,691 um2 after the clock tree
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -316,4 +343,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n).

@@ -56,6 +56,17 @@ finished at this commit. At the top (top-m) a pass after the clock tree moves th
 of early clock gates ahead of them (enables -103.9 to -14.2 ps), but the repair stage still stops
 on its mode check at -353.3 ps of setup, on the scan ports' func-mode budgets across the slice
 column and on hold buffers that share the result-ready inputs' paths to the result gates.
+The twelfth pass (runs/twelfth-pass.rst, flow of a5e9fbb) judged slice-k in sign-off and fixed its
+last misses in the ECO stage: an SRAM's clock twin in SLVT where its inputs miss hold, a clock pass
+that splits a leaf over the clock slew limit and routes the change, and capturing registers in a
+slower flavour. On that layout `make signoff-slice SIGNOFF_RECORD=1` passes 26 checks, and slack and
+clocks fail only on their pending rows, with nothing failing under them; this commit removes both
+rows, and no run has been made since, so the slice is not yet recorded as signed off. At the top
+(top-n) the scan ports carry no setup check in func (proved by the scan shift check), the clock
+trunks are rebuilt (mean register arrival 1,017 to 769 ps at SS) and clock gate enables are kept
+free of hold buffers; the repair stage still stops on its mode check at -110.0 ps, on AXI ready
+outputs driven from a core-clock register, and global route by hand ends at -239.5 ps with 610
+overflow.
 
 The last layouts that sign-off judged are slice-f and top-g, built on the frozen RTL by `make
 signoff` on commit 78514af (runs/fifth-pass.rst) and run through every sign-off step on 193d936
@@ -79,8 +90,8 @@ target has not run yet.
 | adder lanes | 4 to 8 | 8 | bench `+test=workload` |
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8), met; 27.5 on the frozen RTL | bench `+test=workload`, as above; goals check on c663f96 |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload`, as above |
-| setup at SS with 5% OCV, slice | slack >= 0 | -3.47 ps in func, 1 endpoint (a port path with three hold buffers), +5.8 ps on the flow's extraction after the ECO stage; +2.17 ps on slice-i; -307.1 ps on the frozen RTL's slice-f | slice-j, `make signoff-slice` on the layout of 866610e's flow; slice-i; slice-f |
-| hold at SS and FF, slice | slack >= 0 | -3.1 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -4.4 ps on slice-i; -42.1 / -29.3 ps on slice-f | slice-j, as above; slice-i; slice-f |
+| setup at SS with 5% OCV, slice | slack >= 0 | met in sign-off on slice-k2 (the slack check fails only on its pending row, removed here), +6.4 ps on the flow's extraction; before: -3.47 ps in func, 1 endpoint (a port path with three hold buffers), +5.8 ps on the flow's extraction after the ECO stage; +2.17 ps on slice-i; -307.1 ps on the frozen RTL's slice-f | slice-k2, `make signoff-slice` on the layout of a5e9fbb's flow; slice-j; slice-i; slice-f |
+| hold at SS and FF, slice | slack >= 0 | met in sign-off on slice-k2 (+0.26 ps, runs/signoff.csv); before: -3.1 ps at FF in every mode (4 endpoints, sum registers into one partial-sum SRAM's write data), passes at SS; -4.4 ps on slice-i; -42.1 / -29.3 ps on slice-f | slice-k2, as above; slice-j; slice-i; slice-f |
 | setup at SS, top | slack >= 0 | -520.5 ps in func (1,777 of 39,272 endpoints) in sign-off and in flat timing; -2,993.7 ps in capture from scan_en (flat: -4,143.4 ps); on the new RTL -80.1 ps at placement, and +314 ps in capture on the old RTL once scan_en is a tree | top-g, `make signoff` on 193d936; top-i; top-h |
 | hold at SS and FF, top | slack >= 0 | sign-off: -82.3 ps at SS and -79.3 ps at FF in func, -126.7 ps at SS in shift, -133.8 ps at SS in capture; flat timing: -131.9 / -108.0 ps in func, -128.4 / -100.8 ps in shift, -162.3 / -138.2 ps in capture (SS / FF) | top-g, as above |
 | shift groups apart | at least 300 ps at SS and FF | missed at FF: smallest offset 41.4 ps (top group to slice 0's), 249.3 to 253.7 ps between slices; met at SS (smallest margin +29.2 ps, slice 3's to the next top edge); spreads beyond each group's tap 124 to 125 ps (slices) and 170.5 ps (top) at FF, 169 to 172 ps and 234.0 ps at SS | top-g, stagger check of f08438a on the sign-off outputs of 193d936 |
@@ -115,6 +126,13 @@ the end in 3 hours 29 minutes (runs/sixth-pass.rst). The routed top (top-g) is i
 runs/mayapple_final.png.
 
 Open, each in signoff/pending, runs/ or below:
+
+- The twelfth pass (runs/twelfth-pass.rst). The slice's sign-off has to be run again without the
+  removed pending rows. At the top (top-n) the repair stage's mode check stops make at -110.0 ps:
+  the AXI ready outputs depend on a core-clock register and need an RTL change, and the staging
+  SRAMs' write data carries hold buffers on paths critical at SS. Global route by hand: -239.5 ps,
+  hold -2.2 ps, 610 overflow. The top's detailed routing, views of the final slice at the top,
+  sign-off, flat timing, stagger and hand-off were not run.
 
 - The eleventh pass (runs/eleventh-pass.rst). Slice-k's second detailed route, with the band
   obstructions trimmed, had not finished at this commit. Its ECO stage and sign-off, which judge
