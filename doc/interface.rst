@@ -811,10 +811,13 @@ order is free, either outcome is correct.
        not recalled. If it is admitted and not void, its beats pass the lanes, and only the
        transfer of the last member leads to a result. A grant that lapses or is void is parked in
        its slot and never released.
-   * - Flush and an arriving contribution in one cycle
-     - The order is free. Either the contribution is decided first and the flush then acts on the
-       line as in the row above, or the flush acts first and the contribution is dropped with cause
-       FLUSHED, as is every contribution to the entry decided after the flush.
+   * - Flush and an arriving contribution
+     - Let A be the rising edge of clk at which the ENTRY_FLUSH write completes the later of its
+       address and data handshakes. A contribution whose last beat is accepted at A + 2 or later is
+       dropped with cause FLUSHED. For one accepted earlier the order is free: either the
+       contribution is decided first and the flush then acts on the line as in the row above, or
+       the flush acts first and the contribution is dropped with cause FLUSHED, as is every
+       contribution to the entry decided after the flush.
    * - Free of a FLUSHED entry and a contribution to it
      - Let A be the rising edge of clk at which the ENTRY_FREE write completes the later of its
        address and data handshakes. A contribution whose last beat is accepted at its port at A + 1
@@ -868,13 +871,14 @@ registers and must leave reset before the first request after the release can re
 
 No port accepts a transfer while the logic behind it is in reset.
 
-* contrib{s}_ready is low at every rising edge of clk from the fourth after rst_n falls until the
-  core domain has left reset. A beat accepted at an earlier edge is lost with the rest of the
+* contrib{s}_ready and result{k}_valid are low at every rising edge of clk from the third after
+  rst_n falls until the core domain has left reset, and a result beat that has not transferred by
+  then is lost. A contribution beat accepted at an earlier edge is lost with the rest of the
   stream state.
-* axi_awready, axi_wready and axi_arready are low at every rising edge of axi_clk from the fourth
+* axi_awready, axi_wready and axi_arready are low at every rising edge of axi_clk from the third
   after either reset pin falls until both domains have left reset.
-* A beat or an access presented in the first cycle after the release is accepted within eight
-  cycles of its clock.
+* A beat or an access presented from the first rising edge of its clock after the pin rises is
+  accepted by the eighth such edge.
 
 
 Test protocol
@@ -913,7 +917,9 @@ offsets).
 
 A tester drives scan_in and strobes scan_out of group g against that group's own clock offset.
 Group g uses scan_in[8g+7:8g] and scan_out[8g+7:8g]. While test_mode is 1 the SRAM wrappers hold
-their outputs at zero and block writes.
+their outputs at zero and block writes. test_mode acts only on the clock selects and the SRAM
+wrappers, so in capture the logic runs as in func on clk, with every SRAM read as zero and never
+written.
 
 
 Integration notes

@@ -841,7 +841,8 @@ The bench reports a third figure, ``latency_simultaneous_cycles``, for the membe
 arriving on their streams in the same cycle with no other traffic. They are decided in rank order
 and issued back to back, so each member ahead of the last adds the transfer spacing, two cycles in
 FP32 and four in BF16. Four members give 21 cycles in FP32 and 29 in BF16 (*Mayapple-NRE
-throughput change*, cases 1 and 2), three FP32 members 19 and two BF16 members 21. These lines are
+throughput change*, cases 1 and 2), three FP32 members 19 and two BF16 members 21, each one more
+when the first grant would fall on a cycle in which transfers are not issued. These lines are
 contended and are not held to the limit.
 
 Throughput
@@ -1679,8 +1680,9 @@ Targets
    * - Throughput
      - ``fp32_line_cycles`` x lanes at most 16, ``bf16_line_cycles`` x lanes at most 32
    * - Cells
-     - At most 1.5 times the planned 56,000 for the slice and 34,000 for the top without the
-       slices
+     - At most 1.5 times the planned count in synthesis, buffers and ties aside: 56,000 for the
+       slice and 64,000 for the top without the slices, the top's figure planned from its synthesis
+       at RTL freeze (section Outline)
 
 The workload run on the frozen RTL measured ``fp32_line_cycles`` = 3.43 and ``bf16_line_cycles``
 = 4.0 against 2 and 4. In FP32 the spacing of three cycles between transfers to one entry and the
