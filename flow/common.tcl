@@ -62,8 +62,11 @@ set top_beside_width 90.0
 set top_utilization 0.55
 set crossbar_width 15.0
 
-# scan
-set scan_chains 8
+# scan, chains by level. The split evens chain length across the top's
+# group and the slices, and moves when their flop counts do.
+set top_scan_chains 16
+set slice_scan_chains 6
+set scan_chains [expr {$level eq "mayapple" ? $top_scan_chains : $slice_scan_chains}]
 set synchronizer_pattern *sync*
 
 # placement

@@ -77,11 +77,11 @@ if {$routability_driven} {
 }
 global_placement {*}$placement_modes -density $place_density
 
-# scan chains are stitched by location, eight per group. Each chain takes an
-# equal share of the flops in a vertical strip. Inside a strip the chain
-# visits one clock domain (the root clock or one clock gate's output) after
-# another, from north to south, because a shift path between two domains
-# meets the skew between their trees and needs hold buffers.
+# scan chains are stitched by location, as many as the level's setting.
+# Each chain takes an equal share of the flops in a vertical strip. Inside a
+# strip the chain visits one clock domain (the root clock or one clock gate's
+# output) after another, from north to south, because a shift path between
+# two domains meets the skew between their trees and needs hold buffers.
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $scan_flop_cell} {

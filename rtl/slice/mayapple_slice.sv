@@ -5,9 +5,9 @@ module mayapple_slice (
   // verilator lint_off UNUSEDSIGNAL
   // scan chains are stitched by the flow
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
+  input  logic [5:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]   scan_out,
+  output logic [5:0]   scan_out,
 
   input  logic [3:0]   req_valid,
   input  logic [11:0]  req_id,
@@ -55,7 +55,7 @@ module mayapple_slice (
 
   localparam int REQUEST_WIDTH = 82;
 
-  assign scan_out = 8'd0;
+  assign scan_out = 6'd0;
 
   // edge registers
   logic         reset_n;

@@ -454,8 +454,8 @@ module mayapple (
     .rst_n           (slice_rst_n[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[8 +: 8]),
-    .scan_out        (scan_out[8 +: 8]),
+    .scan_in         (scan_in[16 +: 6]),
+    .scan_out        (scan_out[16 +: 6]),
     .req_valid       (slice_req_valid[0 +: 4]),
     .req_id          (request_id),
     .req_entry       (request_entry),
@@ -500,8 +500,8 @@ module mayapple (
     .rst_n           (slice_rst_n[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[16 +: 8]),
-    .scan_out        (scan_out[16 +: 8]),
+    .scan_in         (scan_in[22 +: 6]),
+    .scan_out        (scan_out[22 +: 6]),
     .req_valid       (slice_req_valid[4 +: 4]),
     .req_id          (request_id),
     .req_entry       (request_entry),
@@ -546,8 +546,8 @@ module mayapple (
     .rst_n           (slice_rst_n[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[24 +: 8]),
-    .scan_out        (scan_out[24 +: 8]),
+    .scan_in         (scan_in[28 +: 6]),
+    .scan_out        (scan_out[28 +: 6]),
     .req_valid       (slice_req_valid[8 +: 4]),
     .req_id          (request_id),
     .req_entry       (request_entry),
@@ -592,8 +592,8 @@ module mayapple (
     .rst_n           (slice_rst_n[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[32 +: 8]),
-    .scan_out        (scan_out[32 +: 8]),
+    .scan_in         (scan_in[34 +: 6]),
+    .scan_out        (scan_out[34 +: 6]),
     .req_valid       (slice_req_valid[12 +: 4]),
     .req_id          (request_id),
     .req_entry       (request_entry),
@@ -707,12 +707,12 @@ module mayapple (
   );
 
   // unused inputs
-  logic [31:0] unused_bits;
+  logic [39:0] unused_bits;
 
-  assign unused_bits = {scan_in[7:0], contrib0_addr[4:0], contrib1_addr[4:0], contrib2_addr[4:0], contrib3_addr[4:0],
+  assign unused_bits = {scan_in[15:0], contrib0_addr[4:0], contrib1_addr[4:0], contrib2_addr[4:0], contrib3_addr[4:0],
                         axi_awaddr[1:0], axi_araddr[1:0]};
 
   // the top's own chains are stitched by the flow
-  assign scan_out[7:0] = 8'h00;
+  assign scan_out[15:0] = 16'h0000;
 
 endmodule
