@@ -42,10 +42,13 @@ set budget [expr {0.40 * $period}]
 
 # scan ports count from their own group's registers, which for a slice's group
 # sit behind its clock pin. the flops check D against the clock whatever scan_en
-# is, so the functional ports keep a budget against group 0 too.
+# is, so the functional ports keep a budget against group 0 too. the bits follow
+# the flow's chain split, 16 chains in group 0 and 6 in each slice.
+set group_bits {{0 16} {16 6} {22 6} {28 6} {34 6}}
 for {set group 0} {$group < 5} {incr group} {
+  lassign [lindex $group_bits $group] first count
   set bits {}
-  for {set bit [expr {8 * $group}]} {$bit < 8 * $group + 8} {incr bit} {
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
     lappend bits $bit
   }
   set inputs [get_ports [lmap bit $bits {string cat scan_in\[ $bit \]}]]
