@@ -252,13 +252,13 @@ drives 4 fF.
    * - scan_in
      - 40
      - in
-     - group g for bits [8g+7:8g]
+     - g0 for bits [15:0], g1 + k for bits [21+6k:16+6k]
      - north
      - 1.6 ns, from the mean clock arrival of the group's registers
    * - scan_out
      - 40
      - out
-     - group g for bits [8g+7:8g]
+     - g0 for bits [15:0], g1 + k for bits [21+6k:16+6k]
      - north
      - 1.6 ns, from the mean clock arrival of the group's registers
 
@@ -516,12 +516,12 @@ field's width per stream.
      - north
      - Scan enable
    * - scan_in
-     - 8
+     - 6
      - in
      - north
      - Chain inputs
    * - scan_out
-     - 8
+     - 6
      - out
      - north
      - Chain outputs, tied to 0 in RTL and stitched by the flow
@@ -912,8 +912,9 @@ from the scan_clk pin. *Mayapple-NRE test document* gives t\ :sub:`L` and the me
 offsets).
 
 A tester drives scan_in and strobes scan_out of group g against that group's own clock offset.
-Group g uses scan_in[8g+7:8g] and scan_out[8g+7:8g]. While test_mode is 1 the SRAM wrappers hold
-their outputs at zero and block writes.
+Group g0 uses scan_in[15:0] and scan_out[15:0], and group g1 + k (slice k) uses bits 16 + 6k to
+21 + 6k of both. While test_mode is 1 the SRAM wrappers hold their outputs at zero and block
+writes.
 
 
 Integration notes

@@ -1115,40 +1115,70 @@ enable.
    * - g0
      - top
      - 0
-     - [7:0]
-     - [7:0]
+     - [15:0]
+     - [15:0]
    * - g1
      - slice 0
      - 1
-     - [15:8]
-     - [15:8]
+     - [21:16]
+     - [21:16]
    * - g2
      - slice 1
      - 2
-     - [23:16]
-     - [23:16]
+     - [27:22]
+     - [27:22]
    * - g3
      - slice 2
      - 3
-     - [31:24]
-     - [31:24]
+     - [33:28]
+     - [33:28]
    * - g4
      - slice 3
      - 4
-     - [39:32]
-     - [39:32]
+     - [39:34]
+     - [39:34]
 
 Chains
 ------
 
-Each group has eight chains, 40 in all, balanced within the group and never crossing a group
-boundary. The top connects scan_in[7:0] and scan_out[7:0] of slice k to bits 8 + 8k to 15 + 8k
-of its own scan ports. In RTL the scan outputs of the slice and of group g0 are tied to 0, and
-the flow stitches the chains.
+All 40 chains shift on scan_clk together, so the longest chain sets the length of every load and
+unload. The chains are therefore split between the groups by their flops, 16 in group g0 and 6 in
+each slice, and every chain stays within one group. The chains of one group differ by at most one
+flop. The top connects scan_in[5:0] and scan_out[5:0] of slice k to bits 16 + 6k to 21 + 6k of its
+own scan ports, and g0 takes bits 0 to 15. In RTL the scan outputs of the slice and of group g0
+are tied to 0, and the flow stitches the chains. The split is a flow setting for each level
+(top_scan_chains and slice_scan_chains).
 
-A slice holds 9,496 flops (section Floorplan), so its chains are about 1,190 flops long. The top
-holds 26,873 in synthesis, so its chains are about 3,360 long and set the shift length of a
-pattern at about 13.4 us at 4.0 ns per shift.
+The longest chain must be at most 10% longer than the balanced length, which is the number of
+scan flops in all five groups divided by 40. The split can only move one chain in each slice
+against four in g0, and the next splits (12 and 7, 20 and 5) leave the longest chain 34% and 19%
+over. The table gives the split with the flop counts of synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Scan flops
+     - Chains
+     - Chain length
+   * - g0
+     - 26,853
+     - 16
+     - 1,678 to 1,679
+   * - each slice
+     - 9,947
+     - 6
+     - 1,657 to 1,658
+   * - all
+     - 66,641
+     - 40
+     - 1,666.0 balanced
+
+The longest chain is 0.8% over the balanced length, and a full load or unload takes 1,679 shifts
+(6.7 us at 4.0 ns). The rule holds until the top grows by about 4,400 flops or each slice by about
+3,000, and the split is revisited when it fails. The target check applies the rule from global
+placement on, with the chains of its own level traced in the database and those of the other
+level taken as its flops in synthesis over its share of the split.
 
 Stagger
 -------

@@ -114,8 +114,9 @@ in design.json and two back-to-back runs as an extra bench) with 100% line and b
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
 flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to fail on a broken
-input. On the routed netlists the scan shift simulation (8 chains in the slice, 40 at the top
-with four slices) and the four-state simulation pass at both levels. The SLVT and hold-buffer
+input. On the routed netlists the scan shift simulation (stitched with 8 chains in every group,
+before the present split of 16 at the top and 6 in each slice) and the four-state simulation pass
+at both levels. The SLVT and hold-buffer
 shares pass at both levels (slice 4.5% and 3.33%, top 0.7% and 5.97% on slice-f and top-g), and so do the outline
 checks (final-shares). `make signoff` has run once from end to end on commit 813211f; the steps
 that failed on the sign-off configuration or on the flat-timing check's count of parasitics were
