@@ -46,8 +46,11 @@ ci-function-top:
 ci-function-slice:
 	signoff run signoff/mayapple_slice.toml --only lock,design,bench,coverage,mutants -j $(ci_cores) --out $(ci_dir)/mayapple_slice.function
 
+# the slice's target check counts the top's flops in this netlist, so both
+# lanes may ask for it and take turns
 ci-synth-top:
-	$(MAKE) --no-print-directory synth LEVEL=mayapple
+	@mkdir -p $(ci_dir)
+	flock $(ci_dir)/synth_top.lock $(MAKE) --no-print-directory synth LEVEL=mayapple
 
 ci-early-top:
 	signoff run signoff/mayapple.toml --early build/mayapple/1_synth.v -j $(ci_cores) --out $(ci_dir)/mayapple.early
@@ -55,5 +58,5 @@ ci-early-top:
 ci-early-slice:
 	signoff run signoff/mayapple_slice.toml --early build/mayapple_slice/5_1_global.odb -j $(ci_cores) --out $(ci_dir)/mayapple_slice.early
 
-ci-targets-slice:
+ci-targets-slice: ci-synth-top
 	LEVEL=mayapple_slice PLACED=5_1_global openroad -exit -no_init -threads $(ci_cores) scripts/check_targets.tcl

@@ -10,7 +10,7 @@ set aspect_range {1.8 2.2}
 set channel_limit 12.0
 set macro_keepout 2.0
 set pin_room 5.0
-set chains_per_group 8
+set chain_balance_limit 10.0
 set top_layer [dict create mayapple_slice M6 mayapple M7]
 set supply_layer [dict create mayapple_slice M6 mayapple M9]
 set pin_sides [dict create \
@@ -142,6 +142,30 @@ proc trace_chain {net} {
       return [list $length {}]
     }
   }
+}
+
+# the chain split by level and the flop that the flow gives a scan twin, from
+# the flow's settings
+set settings [interp create]
+$settings eval [list set ::env(BUILD_DIR) $build]
+if {[catch {$settings eval {source flow/common.tcl; list $top_scan_chains $slice_scan_chains $flop_cell}} split]} {
+  puts "FAIL  the flow's settings give no chain split: $split"
+  exit 1
+}
+interp delete $settings
+lassign $split top_chains slice_chains flop_cell
+
+# group of a chain and its index inside the group, g0 first at the top
+proc chain_group {index} {
+  global level top_chains slice_chains
+  if {$level ne "mayapple"} {
+    return [list 0 $index]
+  }
+  if {$index < $top_chains} {
+    return [list 0 $index]
+  }
+  set index [expr {$index - $top_chains}]
+  return [list [expr {1 + $index / $slice_chains}] [expr {$index % $slice_chains}]]
 }
 
 # outline and utilization
@@ -376,18 +400,18 @@ if {$placed eq {}} {
     record channels [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "slices 0 to 3 from north to south, channels within $channel_limit um"}]
   }
 
-  # scan chains
+  # scan chains, each group balanced to one flop
   set scan_en [$block findNet scan_en]
   set faults {}
   set lengths {}
   set heads 0
   foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && [$bterm getNet] ne "NULL"} {
-      set group [expr {$index / $chains_per_group}]
+      lassign [chain_group $index] group inner
       lassign [trace_chain [$bterm getNet]] length end
       set expected [list port "scan_out\[$index\]"]
-      if {$level eq "mayapple" && $group > 0} {
-        set expected [list block "u_slice[expr {$group - 1}]" "scan_in\[[expr {$index % $chains_per_group}]\]"]
+      if {$group > 0} {
+        set expected [list block "u_slice[expr {$group - 1}]" "scan_in\[$inner\]"]
       }
       if {$length > 0} {
         incr heads
@@ -403,10 +427,10 @@ if {$placed eq {}} {
     }
   }
   if {$level eq "mayapple"} {
-    for {set index 0} {$index < 4 * $chains_per_group} {incr index} {
-      set slice [$block findInst u_slice[expr {$index / $chains_per_group}]]
-      set pin [expr {$slice eq "NULL" ? "NULL" : [$slice findITerm "scan_out\[[expr {$index % $chains_per_group}]\]"]}]
-      set port "scan_out\[[expr {$index + $chains_per_group}]\]"
+    for {set index 0} {$index < 4 * $slice_chains} {incr index} {
+      set slice [$block findInst u_slice[expr {$index / $slice_chains}]]
+      set pin [expr {$slice eq "NULL" ? "NULL" : [$slice findITerm "scan_out\[[expr {$index % $slice_chains}]\]"]}]
+      set port "scan_out\[[expr {$index + $top_chains}]\]"
       if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [scan_sinks [$pin getNet]] ne [list [list port $port]]} {
         lappend faults "$port is not driven by its slice's chain"
       }
@@ -425,8 +449,9 @@ if {$placed eq {}} {
     dict for {group found} $lengths {
       set longest [tcl::mathfunc::max {*}$found]
       set shortest [tcl::mathfunc::min {*}$found]
-      if {[llength $found] != $chains_per_group || $longest - $shortest > 1} {
-        lappend faults "group $group has [llength $found] chains of $shortest to $longest flops"
+      set wanted [expr {$group == 0 && $level eq "mayapple" ? $top_chains : $slice_chains}]
+      if {[llength $found] != $wanted || $longest - $shortest > 1} {
+        lappend faults "group $group has [llength $found] chains of $shortest to $longest flops, and the flow's split gives $wanted"
       }
     }
     if {$plain} {
@@ -458,7 +483,35 @@ if {$placed eq {}} {
     if {$loose} {
       lappend faults "$loose scan flops or clock gates take SE from elsewhere than scan_en"
     }
-    record scan [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[dict size $lengths] groups of $chains_per_group balanced chains"}]
+    record scan [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[join [lmap {group found} $lengths {llength $found}] { + }] balanced chains"}]
+
+    # balance across the groups. The other level's chains are its flops
+    # (the flop cell in its synthesized netlist) over its share of the split.
+    set own [dict get $lengths 0]
+    set other_level [expr {$level eq "mayapple" ? "mayapple_slice" : "mayapple"}]
+    set other_netlist [expr {[info exists ::env(OTHER_NETLIST)] ? $::env(OTHER_NETLIST) : "build/$other_level/1_synth.v"}]
+    if {![file exists $other_netlist]} {
+      record chain_balance 0 "no netlist $other_netlist to count the flops of $other_level"
+    } else {
+      set handle [open $other_netlist]
+      set other_flops [regexp -all -line "^\\s*$flop_cell\\s" [read $handle]]
+      close $handle
+      if {$level eq "mayapple"} {
+        set flops [expr {[tcl::mathop::+ {*}$own] + 4 * $other_flops}]
+        set other_longest [expr {($other_flops + $slice_chains - 1) / $slice_chains}]
+      } else {
+        set flops [expr {$other_flops + 4 * [tcl::mathop::+ {*}$own]}]
+        set other_longest [expr {($other_flops + $top_chains - 1) / $top_chains}]
+      }
+      set chains [expr {$top_chains + 4 * $slice_chains}]
+      set balanced [expr {double($flops) / $chains}]
+      set own_longest [tcl::mathfunc::max {*}$own]
+      set longest [expr {max($own_longest, $other_longest)}]
+      set excess [expr {100.0 * ($longest / $balanced - 1)}]
+      record chain_balance [expr {$excess <= $chain_balance_limit}] [format \
+        "longest chain %d flops (%s %d, %s %d from %d flops), %.1f%% over the balanced %.0f of %d flops on %d chains (limit %.0f%%)" \
+        $longest $level $own_longest $other_level $other_longest $other_flops $excess $balanced $flops $chains $chain_balance_limit]
+    }
   }
 }
 
