@@ -5,7 +5,6 @@ import random
 import re
 import sys
 
-CHAINS_PER_GROUP = 8
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 TESTBENCH_INPUTS = {"clk", "scan_clk", "rst_n", "axi_rst_n", "axi_clk_en", "test_mode", "scan_en", "scan_in"}
 
@@ -195,11 +194,15 @@ def group_owner(design, group):
     return wanted + "."
 
 
-def find_chains(design, exclude):
+def chain_groups(sizes):
+    return [group for group, size in enumerate(sizes) for _ in range(size)]
+
+
+def find_chains(design, exclude, groups):
     top = design.top
     width = len(top.ports.get("scan_in", {}).get("bits", []))
-    if width == 0 or width % CHAINS_PER_GROUP:
-        raise NetlistError(f"scan_in has {width} bits, not a multiple of {CHAINS_PER_GROUP}")
+    if width != len(groups):
+        raise NetlistError(f"scan_in has {width} bits, and the flow's split gives {len(groups)} chains")
     if len(top.ports.get("scan_out", {}).get("bits", [])) != width:
         raise NetlistError("scan_in and scan_out differ in width")
 
@@ -211,7 +214,7 @@ def find_chains(design, exclude):
             flops, out_parity, out_index = design.walk(top, top.port_bit("scan_in", chain), 0, "", "", where)
             if out_index != chain:
                 raise NetlistError(f"{where} leaves at scan_out[{out_index}]")
-            owner = group_owner(design, chain // CHAINS_PER_GROUP)
+            owner = group_owner(design, groups[chain])
             strays = [flop[2] for flop in flops if flop[3] != owner]
             if strays:
                 raise NetlistError(f"{where} holds {len(strays)} flops of another group, first {strays[0]}")
@@ -248,8 +251,8 @@ def find_chains(design, exclude):
             state = "inverted" if name in enabled else "not driven"
             errors.append(f"SE of {cell_type} {name} is {state} by scan_en through buffers")
 
-    for group in range(width // CHAINS_PER_GROUP):
-        lengths = [len(entry[0]) for entry in chains[group * CHAINS_PER_GROUP:(group + 1) * CHAINS_PER_GROUP] if entry]
+    for group in range(groups[-1] + 1):
+        lengths = [len(entry[0]) for chain, entry in enumerate(chains) if entry and groups[chain] == group]
         if lengths and max(lengths) - min(lengths) > 1:
             errors.append(f"group g{group} chain lengths range from {min(lengths)} to {max(lengths)}")
     return chains, excluded, errors
@@ -265,17 +268,18 @@ def parities(flops, out_parity):
     return parity, after
 
 
-def write_bench(design, chains, seed, handle):
+def write_bench(design, chains, groups, seed, handle):
     top = design.top
     count = len(chains)
     longest = max(len(flops) for flops, _ in chains)
     rng = random.Random(seed)
 
     handle.write(f"localparam int CHAINS = {count};\n")
-    handle.write(f"localparam int GROUPS = {count // CHAINS_PER_GROUP};\n")
+    handle.write(f"localparam int GROUPS = {groups[-1] + 1};\n")
     handle.write(f"localparam int MAX_LENGTH = {longest};\n")
     handle.write(f"localparam bit SHIFT_ON_CLK = {0 if 'scan_clk' in top.ports else 1};\n")
     handle.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(flops)) for flops, _ in chains) + "};\n")
+    handle.write("localparam int GROUP [CHAINS] = '{" + ", ".join(str(group) for group in groups) + "};\n")
     in_parity = []
     after = []
     for flops, out_parity in chains:
@@ -317,12 +321,14 @@ def main():
     parser.add_argument("--exclude", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--groups", required=True, help="chains of each group, g0 first, such as 16,6,6,6,6")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    groups = chain_groups([int(size) for size in args.groups.split(",")])
 
     try:
         design = Design(args.json, args.top)
-        chains, excluded, errors = find_chains(design, args.exclude)
+        chains, excluded, errors = find_chains(design, args.exclude, groups)
     except NetlistError as error:
         chains, excluded, errors = [], [], [str(error)]
 
@@ -332,9 +338,9 @@ def main():
                 flops = entry[0]
                 first = flops[0][2] if flops else "-"
                 last = flops[-1][2] if flops else "-"
-                line = f"chain {chain} group g{chain // CHAINS_PER_GROUP} length {len(flops)} first {first} last {last}"
+                line = f"chain {chain} group g{groups[chain]} length {len(flops)} first {first} last {last}"
             else:
-                line = f"chain {chain} group g{chain // CHAINS_PER_GROUP} broken"
+                line = f"chain {chain} group g{groups[chain]} broken"
             report.write(line + "\n")
         for name in excluded:
             report.write(f"excluded {name}\n")
@@ -350,7 +356,7 @@ def main():
             print(f"ERROR and {len(errors) - 20} more, see {args.report}")
         return 1
     with open(args.bench, "w") as handle:
-        write_bench(design, chains, args.seed, handle)
+        write_bench(design, chains, groups, args.seed, handle)
     return 0
 
 

@@ -31,6 +31,15 @@ done
 exclude=$(sed -n 's/^set synchronizer_pattern \(.*\)$/\1/p' flow/common.tcl)
 [ -n "$exclude" ] || fail "no synchronizer_pattern in flow/common.tcl"
 
+# chains of each group, by the flow's split
+top_chains=$(sed -n 's/^set top_scan_chains \([0-9][0-9]*\)$/\1/p' flow/common.tcl)
+slice_chains=$(sed -n 's/^set slice_scan_chains \([0-9][0-9]*\)$/\1/p' flow/common.tcl)
+[ -n "$top_chains" ] && [ -n "$slice_chains" ] || fail "no top_scan_chains or slice_scan_chains in flow/common.tcl"
+case $level in
+  mayapple_slice) groups=$slice_chains ;;
+  mayapple) groups=$top_chains,$slice_chains,$slice_chains,$slice_chains,$slice_chains ;;
+esac
+
 rm -rf $work
 mkdir -p $work
 start=$(date +%s)
@@ -59,7 +68,7 @@ yosys -q -p "$reads read_verilog -lib $work/physical.v; read_verilog ${netlists[
   > $work/yosys.log 2>&1 || { tail -n 5 $work/yosys.log; fail "yosys could not read the netlist"; }
 
 # chains
-python3 $here/chains.py --json $work/netlist.json --top $level --exclude "$exclude" \
+python3 $here/chains.py --json $work/netlist.json --top $level --exclude "$exclude" --groups $groups \
   --bench $work/chains.svh --report $work/chains.txt || fail "chain check failed, list in $work/chains.txt"
 traced=$(date +%s)
 echo "netlist read and chains traced in $((traced - start)) s"

@@ -143,7 +143,7 @@ module scan_shift_tb;
     #(CAPTURE_PERIOD / 4);
     axi_clk_en = 1'b0;
     for (int g = 0; g < GROUPS; g++) changed[g] = 0;
-    for (int c = 0; c < CHAINS; c++) changed[c / 8] += $countones(captured[c] ^ before_capture[c]);
+    for (int c = 0; c < CHAINS; c++) changed[GROUP[c]] += $countones(captured[c] ^ before_capture[c]);
 
     // shift out
     set_mode(1'b1, 1'b1);
@@ -153,7 +153,7 @@ module scan_shift_tb;
     failed = protocol_errors;
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d g%0d length %0d: shift %0d/%0d, load %0d/%0d, unload %0d/%0d %s",
-               c, c / 8, LENGTH[c],
+               c, GROUP[c], LENGTH[c],
                shift_checks[c] - shift_errors[c], shift_checks[c],
                LENGTH[c] - load_errors[c], LENGTH[c],
                unload_checks[c] - unload_errors[c], unload_checks[c],
