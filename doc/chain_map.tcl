@@ -1,4 +1,3 @@
-set chains_per_group 8
 set slice_count 4
 set slice_odb $::env(SLICE_ODB)
 set top_odb $::env(TOP_ODB)
@@ -187,6 +186,30 @@ proc check_off {off} {
   }
 }
 
+# the chain split by level, from the flow's settings
+set settings [interp create]
+$settings eval {
+  set ::env(LEVEL) mayapple
+  set ::env(BUILD_DIR) build/mayapple
+  source flow/common.tcl
+}
+set top_split [$settings eval {set top_scan_chains}]
+set slice_split [$settings eval {set slice_scan_chains}]
+interp delete $settings
+
+# first chain of each group, g0 first
+proc group_start {group} {
+  return [expr {$group == 0 ? 0 : $::top_split + ($group - 1) * $::slice_split}]
+}
+
+proc group_size {group} {
+  return [expr {$group == 0 ? $::top_split : $::slice_split}]
+}
+
+proc group_of {chain} {
+  return [expr {$chain < $::top_split ? 0 : 1 + ($chain - $::top_split) / $::slice_split}]
+}
+
 proc load_block {file} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $file
@@ -196,8 +219,8 @@ proc load_block {file} {
 # the slice's own chains
 set slice_block [load_block $slice_odb]
 set slice_width [scan_width $slice_block]
-if {$slice_width != $chains_per_group} {
-  fail "the slice has $slice_width scan inputs, not $chains_per_group"
+if {$slice_width != $slice_split} {
+  fail "the slice has $slice_width scan inputs, not $slice_split"
 }
 if {[info exists ::env(BREAK_CHAIN)]} {
   # a broken link, for the check's own test: one flop's SI moves to its own QN
@@ -225,8 +248,8 @@ check_off $slice_off
 # the top's chains, each slice's group through the slice's chains
 set top_block [load_block $top_odb]
 set top_width [scan_width $top_block]
-if {$top_width != $chains_per_group * (1 + $slice_count)} {
-  fail "the top has $top_width scan inputs, not [expr {$chains_per_group * (1 + $slice_count)}]"
+if {$top_width != $top_split + $slice_count * $slice_split} {
+  fail "the top has $top_width scan inputs, not [expr {$top_split + $slice_count * $slice_split}]"
 }
 set top_chains [dict create]
 set top_chained [dict create]
@@ -248,7 +271,7 @@ set group_lines {}
 for {set group 0} {$group <= $slice_count} {incr group} {
   set owner [expr {$group == 0 ? "" : "u_slice[expr {$group - 1}]/"}]
   set lengths {}
-  for {set chain [expr {$group * $chains_per_group}]} {$chain < ($group + 1) * $chains_per_group} {incr chain} {
+  for {set chain [group_start $group]} {$chain < [group_start $group] + [group_size $group]} {incr chain} {
     set registers [lindex [dict get $top_chains $chain] 0]
     lappend lengths [llength $registers]
     foreach name $registers {
@@ -265,9 +288,16 @@ for {set group 0} {$group <= $slice_count} {incr group} {
     fail "g$group chains range from $shortest to $longest registers"
   }
   set total [tcl::mathop::+ {*}$lengths]
-  lappend group_lines [list "g$group" $total $shortest $longest]
-  puts "g$group: $total registers on $chains_per_group chains of $shortest to $longest"
+  lappend group_lines [list "g$group" $total [llength $lengths] $shortest $longest]
+  puts "g$group: $total registers on [llength $lengths] chains of $shortest to $longest"
 }
+
+# balance across the groups
+set all_lengths [lmap {chain traced} $top_chains {llength [lindex $traced 0]}]
+set balanced [expr {double([tcl::mathop::+ {*}$all_lengths]) / [llength $all_lengths]}]
+set overall_longest [tcl::mathfunc::max {*}$all_lengths]
+set excess [expr {100.0 * ($overall_longest / $balanced - 1)}]
+puts [format "longest chain %d registers, %.1f%% over the balanced %.1f" $overall_longest $excess $balanced]
 
 # the table
 set handle [open $output w]
@@ -287,7 +317,7 @@ puts $handle "     - Inverted"
 puts $handle "     - First and last register"
 dict for {chain traced} $top_chains {
   lassign $traced registers inverted
-  set group [expr {$chain / $chains_per_group}]
+  set group [group_of $chain]
   puts $handle "   * - $chain"
   puts $handle "     - g$group"
   puts $handle "     - ``scan_in\[$chain\]``"
@@ -306,15 +336,20 @@ puts $handle "   :header-rows: 1"
 puts $handle ""
 puts $handle "   * - Group"
 puts $handle "     - Registers on chains"
+puts $handle "     - Chains"
 puts $handle "     - Shortest chain"
 puts $handle "     - Longest chain"
 foreach line $group_lines {
-  lassign $line group total shortest longest
+  lassign $line group total chains shortest longest
   puts $handle "   * - $group"
   puts $handle "     - [format %d $total]"
+  puts $handle "     - $chains"
   puts $handle "     - $shortest"
   puts $handle "     - $longest"
 }
+puts $handle ""
+puts $handle [format "The longest chain holds %d registers, %.1f%% over the balanced length of %.1f." \
+  $overall_longest $excess $balanced]
 puts $handle ""
 puts $handle ".. list-table::"
 puts $handle "   :header-rows: 1"
