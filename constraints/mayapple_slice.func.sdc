@@ -38,7 +38,7 @@ set near [expr {0.30 * $period}]
 set test [expr {0.40 * $period}]
 
 # requests, admission and control
-set crossing_inputs [get_ports {req_valid req_id req_entry req_line req_port req_group req_mask req_format req_enable grant_admit release_admit ctl_flush_*}]
+set crossing_inputs [get_ports {req_valid req_id req_entry req_line req_port req_group req_mask req_format req_enable req_stale grant_admit release_admit ctl_flush_*}]
 set_input_delay {*}$core -max $crossing $crossing_inputs
 set_input_delay {*}$core -min 0 $crossing_inputs
 

@@ -149,7 +149,7 @@ if {$level eq "mayapple_slice"} {
   # side by side and goes to all four slices, so its wires run on M7 over
   # the slice column, which no other wire to a slice can use, and come down
   # in the channel above each slice to the slice's north edge.
-  set requests [ports_matching {req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable*}]
+  set requests [ports_matching {req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable* req_stale*}]
   set north [ports_matching {clk rst_n test_mode scan_en scan_in* scan_out*}]
   set west [ports_matching {req_ack_* grant_* release_* transfer_void ctl_* in_*}]
   set east [ports_matching {result_*}]

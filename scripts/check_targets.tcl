@@ -16,7 +16,7 @@ set supply_layer [dict create mayapple_slice M6 mayapple M9]
 set pin_sides [dict create \
   mayapple_slice {
     north {clk rst_n test_mode scan_en scan_in* scan_out*
-      req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable*}
+      req_valid* req_id* req_entry* req_line* req_port* req_group* req_mask* req_format* req_enable* req_stale*}
     west {req_ack_* grant_* release_* transfer_void in_* ctl_*}
     east {result_*}
   } \

@@ -18,6 +18,7 @@ module mayapple_slice (
   input  logic [127:0] req_mask,
   input  logic [3:0]   req_format,
   input  logic [3:0]   req_enable,
+  input  logic [3:0]   req_stale,
 
   output logic         req_ack_valid,
   output logic [1:0]   req_ack_stream,
@@ -68,6 +69,7 @@ module mayapple_slice (
   logic [127:0] req_mask_q;
   logic [3:0]   req_format_q;
   logic [3:0]   req_enable_q;
+  logic [3:0]   req_stale_q;
   logic         grant_admit_q;
   logic         release_admit_q;
   logic         in_valid_q;
@@ -108,6 +110,7 @@ module mayapple_slice (
     req_mask_q <= req_mask;
     req_format_q <= req_format;
     req_enable_q <= req_enable;
+    req_stale_q <= req_stale;
     in_data_q <= in_data;
     ctl_flush_free_q <= ctl_flush_free;
     ctl_flush_entry_q <= ctl_flush_entry;
@@ -142,6 +145,7 @@ module mayapple_slice (
       .rst_n        (reset_n),
       .in_valid     (req_valid_q[s]),
       .in_entry     (req_entry_q[5*s +: 5]),
+      .in_stale     (req_stale_q[s]),
       .in_request   (request),
       .head_valid   (head_valid[s]),
       .head_entry   (head_entry[5*s +: 5]),

@@ -5,6 +5,7 @@ module mayapple_slice_queue #(
   input  logic             rst_n,
   input  logic             in_valid,
   input  logic [4:0]       in_entry,
+  input  logic             in_stale,
   input  logic [WIDTH-1:0] in_request,
   output logic             head_valid,
   output logic [4:0]       head_entry,
@@ -45,7 +46,8 @@ module mayapple_slice_queue #(
 
   // requests marked by a free
   // a free of a flushed entry marks every request for that entry that is already in the
-  // slice, including the one in the edge register and a head chosen in the same cycle
+  // slice, including the one in the edge register and a head chosen in the same cycle, and
+  // a request may arrive marked by the top when the free found it waiting there
   logic [3:0] slot_freed;
   logic       in_freed;
 
@@ -55,7 +57,7 @@ module mayapple_slice_queue #(
     end
   end
 
-  assign in_freed = free_valid & (in_entry == free_entry);
+  assign in_freed = in_stale | (free_valid & (in_entry == free_entry));
   assign head_stale = empty ? in_freed : |(read_select & (slot_stale | slot_freed));
 
   always_ff @(posedge clk) begin

@@ -127,6 +127,7 @@ module mayapple (
   logic [127:0] request_mask;
   logic [3:0]   request_format;
   logic [3:0]   request_enable;
+  logic [3:0]   request_stale;
 
   // slice outputs, slice k at [k*W +: W]
   logic [3:0]    ack_valid;
@@ -182,6 +183,7 @@ module mayapple (
   logic [3:0]  flush_valid;
   logic        flush_free;
   logic [4:0]  flush_entry;
+  logic [3:0]  free_valid;
 
   // only copy 0 serves register reads
   logic [191:0] unused_table_read_word;
@@ -216,6 +218,7 @@ module mayapple (
     .request_mask        (request_mask[0 +: 32]),
     .request_format      (request_format[0]),
     .request_enable      (request_enable[0]),
+    .request_stale       (request_stale[0]),
     .decision_valid      (decision_valid[0 +: 4]),
     .decision_id         (ack_id),
     .decision_park       (ack_park),
@@ -229,6 +232,8 @@ module mayapple (
     .admit_id            (admit_id[0 +: 3]),
     .admit_entry         (admit_entry[0 +: 5]),
     .void_valid          (void_valid[0]),
+    .free_valid          (free_valid),
+    .free_entry          (flush_entry),
     .stream_data         (stream_data[0 +: 256]),
     .malformed           (malformed[0])
   );
@@ -262,6 +267,7 @@ module mayapple (
     .request_mask        (request_mask[32 +: 32]),
     .request_format      (request_format[1]),
     .request_enable      (request_enable[1]),
+    .request_stale       (request_stale[1]),
     .decision_valid      (decision_valid[4 +: 4]),
     .decision_id         (ack_id),
     .decision_park       (ack_park),
@@ -275,6 +281,8 @@ module mayapple (
     .admit_id            (admit_id[3 +: 3]),
     .admit_entry         (admit_entry[5 +: 5]),
     .void_valid          (void_valid[1]),
+    .free_valid          (free_valid),
+    .free_entry          (flush_entry),
     .stream_data         (stream_data[256 +: 256]),
     .malformed           (malformed[1])
   );
@@ -308,6 +316,7 @@ module mayapple (
     .request_mask        (request_mask[64 +: 32]),
     .request_format      (request_format[2]),
     .request_enable      (request_enable[2]),
+    .request_stale       (request_stale[2]),
     .decision_valid      (decision_valid[8 +: 4]),
     .decision_id         (ack_id),
     .decision_park       (ack_park),
@@ -321,6 +330,8 @@ module mayapple (
     .admit_id            (admit_id[6 +: 3]),
     .admit_entry         (admit_entry[10 +: 5]),
     .void_valid          (void_valid[2]),
+    .free_valid          (free_valid),
+    .free_entry          (flush_entry),
     .stream_data         (stream_data[512 +: 256]),
     .malformed           (malformed[2])
   );
@@ -354,6 +365,7 @@ module mayapple (
     .request_mask        (request_mask[96 +: 32]),
     .request_format      (request_format[3]),
     .request_enable      (request_enable[3]),
+    .request_stale       (request_stale[3]),
     .decision_valid      (decision_valid[12 +: 4]),
     .decision_id         (ack_id),
     .decision_park       (ack_park),
@@ -367,6 +379,8 @@ module mayapple (
     .admit_id            (admit_id[9 +: 3]),
     .admit_entry         (admit_entry[15 +: 5]),
     .void_valid          (void_valid[3]),
+    .free_valid          (free_valid),
+    .free_entry          (flush_entry),
     .stream_data         (stream_data[768 +: 256]),
     .malformed           (malformed[3])
   );
@@ -445,7 +459,8 @@ module mayapple (
     .open_count          (open_count),
     .flush_valid         (flush_valid),
     .flush_free          (flush_free),
-    .flush_entry         (flush_entry)
+    .flush_entry         (flush_entry),
+    .free_valid          (free_valid)
   );
 
   // slices
@@ -465,6 +480,7 @@ module mayapple (
     .req_mask        (request_mask),
     .req_format      (request_format),
     .req_enable      (request_enable),
+    .req_stale       (request_stale),
     .req_ack_valid   (ack_valid[0]),
     .req_ack_stream  (ack_stream[0 +: 2]),
     .req_ack_id      (ack_id[0 +: 3]),
@@ -511,6 +527,7 @@ module mayapple (
     .req_mask        (request_mask),
     .req_format      (request_format),
     .req_enable      (request_enable),
+    .req_stale       (request_stale),
     .req_ack_valid   (ack_valid[1]),
     .req_ack_stream  (ack_stream[2 +: 2]),
     .req_ack_id      (ack_id[3 +: 3]),
@@ -557,6 +574,7 @@ module mayapple (
     .req_mask        (request_mask),
     .req_format      (request_format),
     .req_enable      (request_enable),
+    .req_stale       (request_stale),
     .req_ack_valid   (ack_valid[2]),
     .req_ack_stream  (ack_stream[4 +: 2]),
     .req_ack_id      (ack_id[6 +: 3]),
@@ -603,6 +621,7 @@ module mayapple (
     .req_mask        (request_mask),
     .req_format      (request_format),
     .req_enable      (request_enable),
+    .req_stale       (request_stale),
     .req_ack_valid   (ack_valid[3]),
     .req_ack_stream  (ack_stream[6 +: 2]),
     .req_ack_id      (ack_id[9 +: 3]),

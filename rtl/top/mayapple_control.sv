@@ -40,7 +40,8 @@ module mayapple_control (
 
   output logic [3:0]  flush_valid,
   output logic        flush_free,
-  output logic [4:0]  flush_entry
+  output logic [4:0]  flush_entry,
+  output logic [3:0]  free_valid
 );
 
   localparam logic [9:0] STATUS_WORD = 10'h080;
@@ -215,6 +216,29 @@ module mayapple_control (
     flush_free <= write_word == FREE_WORD;
     flush_entry <= write_data[4:0];
   end
+
+  // copy of the slices' flushed entries
+  // The ingresses mark waiting requests one cycle before a FREE reaches the slice, so they learn
+  // here whether it will find its entry FLUSHED. The copy changes on the same commands in the
+  // same order as the slices' own states.
+  logic [31:0] flushed [4];
+  logic        free_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        flushed[k] <= 32'd0;
+      end
+    end else if (command && (write_word == FLUSH_WORD || write_word == FREE_WORD)) begin
+      flushed[write_data[6:5]][write_data[4:0]] <= write_word == FLUSH_WORD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_found <= flushed[write_data[6:5]][write_data[4:0]];
+  end
+
+  assign free_valid = flush_valid & {4{flush_free & free_found}};
 
   // drop events, cause 0 from the ingresses and causes 1 to 6 from the slices
   logic [2:0] events_next [7];

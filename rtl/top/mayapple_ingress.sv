@@ -30,6 +30,7 @@ module mayapple_ingress (
   output logic [31:0]  request_mask,
   output logic         request_format,
   output logic         request_enable,
+  output logic         request_stale,
 
   input  logic [3:0]   decision_valid,
   input  logic [11:0]  decision_id,
@@ -45,6 +46,9 @@ module mayapple_ingress (
   input  logic [2:0]   admit_id,
   input  logic [4:0]   admit_entry,
   input  logic         void_valid,
+
+  input  logic [3:0]   free_valid,
+  input  logic [4:0]   free_entry,
 
   output logic [255:0] stream_data,
   output logic         malformed
@@ -266,6 +270,28 @@ module mayapple_ingress (
     end
   end
 
+  // waiting requests marked by a free
+  // The mark is made one cycle before the free acts in the slice. The slice then already holds
+  // every request sent before, and a request that joins the queue in this cycle is left unmarked.
+  logic [3:0] wait_freed;
+  logic [3:0] wait_stale;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wait_freed[i] = free_valid[wait_slot[i].slice] & (wait_slot[i].entry == free_entry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (wait_push && wait_write == 2'(i)) begin
+        wait_stale[i] <= 1'b0;
+      end else begin
+        wait_stale[i] <= wait_stale[i] | wait_freed[i];
+      end
+    end
+  end
+
   // request toward the hashed slice
   request_t sent;
 
@@ -288,6 +314,7 @@ module mayapple_ingress (
     request_mask <= sent.mask;
     request_format <= sent.format;
     request_enable <= sent.enable;
+    request_stale <= send_waiting & (wait_stale[wait_read] | wait_freed[wait_read]);
   end
 
   // contribution buffer, park engine and staging
