@@ -297,9 +297,7 @@ the domain's clock and release on the fourth. Either reset may be asserted alone
      - Returns to idle, an access in progress gets no response
 
 The group tables are SRAMs without reset, and software writes each group before it is used. The
-full behaviour is given in *Mayapple-NRE interface*, section Resets. Software frees a flushed
-entry only after the FLUSHED drop count shows that its line's remaining contributions were dropped
-(*Mayapple-NRE interface*, section Where requests meet).
+full behaviour is given in *Mayapple-NRE interface*, section Resets.
 
 
 Test

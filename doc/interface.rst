@@ -570,6 +570,11 @@ field's width per stream.
      - in
      - north
      - Enable of the forwarded table entry
+   * - req_stale
+     - 4
+     - in
+     - north
+     - Request marked by a FREE of its FLUSHED entry while it waited in the ingress
    * - req_ack_valid
      - 1
      - out
@@ -818,9 +823,9 @@ order is free, either outcome is correct.
    * - Free of a FLUSHED entry and a contribution to it
      - Let A be the rising edge of clk at which the ENTRY_FREE write completes the later of its
        address and data handshakes. A contribution whose last beat is accepted at its port at A + 1
-       or earlier is dropped with cause FLUSHED, also when it waits in the slice's request queue
-       and is decided after the FREE. One accepted at A + 2 or later is decided against the free
-       entry.
+       or earlier is dropped with cause FLUSHED, also when its request waits in the ingress for a
+       request credit or in the slice's request queue and is decided after the FREE. One accepted
+       at A + 2 or later is decided against the free entry.
    * - Free of an entry that is not FLUSHED
      - Nothing changes.
    * - Flush of a FREE or FLUSHED entry

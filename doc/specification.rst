@@ -437,19 +437,59 @@ released. A lapse or void of a last member's transfer always returns its reserve
 result queue, whatever the state of its entry. A flush of a free entry also makes it FLUSHED. FREE on an entry that is not FLUSHED does
 nothing.
 
-FREE on a FLUSHED entry makes it FREE in the cycle in which it reaches the slice, and it marks every
-request for the entry that is in the slice in that cycle: in a request queue, in the slice's
-request register, or in the pick, read or decide stage. A marked request is dropped with cause FLUSHED when it is decided, whatever the entry's
-state is by then, so a late contribution of the flushed line can neither reopen it nor join the
-entry's next line. The decide stage reads the mark before the entry. A request that reaches the
-slice after the FREE is decided against the entry as usual. Software therefore writes FREE once the
-switch will send no more contributions of the flushed line, and then tells the switch that the
-entry is free. The clock edge that separates the two cases at the contribution ports is given in
-*Mayapple-NRE interface*, section Where requests meet. A contribution whose request still waits in
-an ingress for a request credit when the FREE reaches the slice is not marked. It is decided
-against the entry like a request that arrives after the FREE. Such a wait needs four requests of
-the same stream outstanding at the slice, and until the ingress marks waiting requests as well,
-the FLUSHED drop count is the only guard against it. This is an open item of the top.
+FREE on a FLUSHED entry makes it FREE in the cycle in which it reaches the slice, and it marks
+every request for the entry whose contribution's last beat was accepted no later than one edge
+after the FREE's write (edge A + 1 in *Mayapple-NRE interface*, section Where requests meet),
+wherever that request waits. A marked request is dropped with cause FLUSHED when it is decided,
+whatever the entry's state is by then, so a late contribution of the flushed line can neither
+reopen it nor join the entry's next line. The drop is counted and frees the contribution's buffer
+entry like any other drop. The decide stage reads the mark before the entry. A request that is not
+marked is decided against the entry as usual. Software therefore writes FREE once the switch will
+send no more contributions of the flushed line, and then tells the switch that the entry is free.
+
+The edges are counted from A, the edge at which the write completes its handshakes. The command
+reaches the core clock in the cycle that ends at A + 2 and is registered there by the control unit.
+It is in the slice's edge register from A + 3 and acts in the cycle that ends at A + 4. A
+contribution whose last beat is accepted at edge P has its request formed in the cycle that ends at
+P + 1. At that edge the request is loaded into the ingress's request register, or it joins the
+ingress's wait queue when its slice has no request credit or older requests wait. From the request
+register it is in the slice's edge register at the next edge, because the crossbar only routes the
+request valid and adds no register. The marks are made as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Place of the request
+     - Mark in the cycle that ends at
+     - Requests marked
+   * - Slice edge register, request queue, pick, read and decide stages
+     - A + 4, by the slice
+     - Every request there. The latest one was loaded into the edge register at A + 3 from the
+       ingress's request register, so its last beat came at A + 1 or earlier.
+   * - Ingress wait queue
+     - A + 3, by the ingress
+     - Every waiting request. The latest one joined at A + 2, so its last beat came at A + 1 or
+       earlier. A request that joins at A + 3 (last beat at A + 2) is not marked.
+   * - Ingress request register
+     - A + 3, by the ingress, on the head that leaves the wait queue
+     - A request sent from the wait queue at A + 3 carries its mark to the slice (req_stale). A
+       request in the register in the cycle that ends at A + 3 is in the slice's edge register
+       when the FREE acts there.
+
+Every request with a last beat at A + 1 or earlier is therefore either in the wait queue in the
+cycle that ends at A + 3 or in the slice by A + 3. The bound is met with no cycle to spare in two
+places: a request loaded into the request register at A + 2 reaches the slice's edge register at
+A + 3, in the cycle in which the FREE acts, and a request that joins the wait queue at A + 2 is
+marked in its first cycle there. The ingress marks one cycle before the slice, because the wait
+queue then holds no request with a later last beat.
+
+A FREE of an entry that is not FLUSHED marks nothing, so the ingress must know the entry's state
+before the slice sees the command. The control unit keeps a copy of the FLUSHED state of all 128
+entries in 128 flops, set by ENTRY_FLUSH and cleared by ENTRY_FREE at the edge at which it registers
+the command. The copy follows the slices' own states, because both change only on these commands, in
+the same order, and on core reset. The ingresses receive the FREE of a FLUSHED entry together with
+the flush command of the control unit (free_valid, one bit per slice).
 
 The open count of a slice is the number of its OPEN entries (0 to 32). Software can read it to
 see whether a slice is idle.
@@ -569,15 +609,15 @@ Units and pipeline
 The ingress registers each beat at the pins. On beat 0 it computes the hash, reads the table
 entry of the group and holds the beat in its contribution buffer. When beat 1 has arrived and the
 pairing is good, it registers a request toward the hashed slice, carrying the buffer id, entry,
-line address, port, group and the forwarded mask, format and enable. A stream sends at most one
-request every two cycles. The ingress keeps four request credits for each slice, one per place in
-that slice's request queue for its stream. A request takes a credit, and the credit comes back
-when the request's decision reaches the ingress, or for a grant its admission or lapse. A
-contribution whose slice has no credit waits in the buffer, and the contributions completed after
-it wait behind it, so requests leave in the order in which their contributions completed. The
-slice's request queue of four per stream therefore cannot overflow, although a stream has up to
-eight contributions outstanding. Ready falls when the buffer cannot take the beats that may still
-arrive.
+line address, port, group, the forwarded mask, format and enable, and the mark of a FREE that
+found the request waiting (section Lines and flushes). A stream sends at most one request every
+two cycles. The ingress keeps four request credits for each slice, one per place in that slice's
+request queue for its stream. A request takes a credit, and the credit comes back when the request's
+decision reaches the ingress, or for a grant its admission or lapse. A contribution whose slice has
+no credit waits in the buffer, and the contributions completed after it wait behind it, so requests
+leave in the order in which their contributions completed. The slice's request queue of four per
+stream therefore cannot overflow, although a stream has up to eight contributions outstanding. Ready
+falls when the buffer cannot take the beats that may still arrive.
 
 A PARK decision makes the ingress write the contribution's two beats to its staging slot, one per
 cycle, yielding the single SRAM port to release reads. A DROP decision frees the buffer entry. A
@@ -742,12 +782,12 @@ one contribution every 3.5 cycles, close to the 3.43 of that run.
 A buffer entry is 512 flops. The four added entries per stream add 8,192 flops to the top, where
 one ingress of run top-g holds 2,875 flops. A contribution that waits for a credit also needs its
 request fields (slice, buffer id, entry, line address, port, group, mask, format and enable, 89
-bits), which the ingress keeps in a wait queue of four places in completion order. A completed
-request joins the queue without another leaving only when the oldest waiting request's slice has
-no credit. That slice then holds four requests of the stream, and each of them keeps its
-contribution in the buffer, because a credit comes back no later than its entry is freed. With the
-completing contribution, at most three entries are left for requests already waiting, so the
-queue never holds more than four. It adds 356 flops per stream and 1,424 to the top, beside 12
+bits) and a mark for a FREE, which the ingress keeps in a wait queue of four places in completion
+order. A completed request joins the queue without another leaving only when the oldest waiting
+request's slice has no credit. That slice then holds four requests of the stream, and each of them
+keeps its contribution in the buffer, because a credit comes back no later than its entry is freed.
+With the completing contribution, at most three entries are left for requests already waiting, so
+the queue never holds more than four. It adds 360 flops per stream and 1,440 to the top, beside 12
 flops of credit counters per stream.
 
 Latency
@@ -1322,7 +1362,7 @@ The top's pins are spaced evenly, each stream's over its quarter on M6, and each
 straight across from its slice's own result pins and in the same order, 0.35 um apart.
 
 Every request bus of the slice carries the four streams side by side and reaches all four slices.
-Its 352 wires stand on the slice's north edge, so that the top can run them on M7 over the slice
+Its 356 wires stand on the slice's north edge, so that the top can run them on M7 over the slice
 column and bring them down in the channel above each slice (section Routing layers). The other
 pins are spaced evenly as well, because the pin placer would pack them at one end of their range
 while no cell is placed yet.
@@ -1337,7 +1377,7 @@ while no cell is placed yet.
      - Placement
    * - north
      - Requests of streams 0 to 3 from west to east, each stream's quarter of every request bus
-     - 352
+     - 356
      - West two thirds of the core width, 0.28 um apart, on M5
    * - north
      - Clock, reset, test and scan
@@ -1416,7 +1456,7 @@ With the requests in the column too, the cut would meet about 1,470 wires, twice
 holds, and the rest would spread over the ingress column, whose own wiring leaves it little, and
 onto M7 over the slices. A wire there cannot come down to a slice's west pins, since the slice
 blocks M1 to M6 over its whole area, but it can come down in a channel. The requests therefore
-enter the slices at their north edges. A stream's 87 request wires turn east in a channel, whose
+enter the slices at their north edges. A stream's 88 request wires turn east in a channel, whose
 M4 and M6 hold about 290 tracks after derating, and each comes down from M7 above its own pin.
 The macros block M1 to M4, so the stream wires cross the
 staging SRAMs on M6, the only horizontal layer free above them. An 84 um macro has 84 / 0.064 =

@@ -935,7 +935,6 @@ group at the slice level, and the model run is the tracker model in ``make model
        flops in the top.
      - Synthesis of the top: 29,337 flops in all.
 
-Open items of the change: the top's synthesized cell count is over its limit, a request waiting
-for a credit in an ingress is not marked by a FREE (specification, section Tracker), the
-tracker's hold and release select miss setup in synthesis (specification, section Timing), and
-the ordering model has no void message yet.
+Open items of the change: the top's synthesized cell count is over its limit, the tracker's hold
+and release select miss setup in synthesis (specification, section Timing), and the ordering
+model has no void message yet.

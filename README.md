@@ -11,10 +11,12 @@ and registers are in doc/interface.rst, and the review findings are in doc/desig
 ![routed slice (run slice-j, RTL of 69355de, flow of 866610e): the four partial-sum SRAMs in one row against the south edge, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is not signed off. The RTL was frozen at commit fda02d6 for the first full pass, and has
-changed three times since, each for a failing figure: the M-2 fix (a FREE marks the requests of the
+changed four times since, each for a failing figure: the M-2 fix (a FREE marks the requests of the
 flushed line, ba5027c), the throughput change (a slice takes back-to-back contributions to one
 line, FP32 throughput 27.5 to 16 against 16, c663f96, doc/throughput_change.rst, reviewed as TC-1
-to TC-10) and the top's size (103,270 to 61,942 cells against 96,000, 6413dc8). The flow now
+to TC-10), the top's size (103,270 to 61,942 cells against 96,000, 6413dc8) and the FREE's marks
+on requests that wait in an ingress for a request credit. The last adds the slice port
+req_stale, and every layout named below is of the RTL before it. The flow now
 repairs in every mode (stage 6_repair), puts a buffer at every port, builds scan_en as a tree,
 repairs after global routing, has an ECO stage on the routed database, and takes its wire RC from
 sign-off's extraction (runs/correlation.rst). The floorplan puts the slice's SRAMs in one row and
@@ -220,9 +222,7 @@ Open, each in signoff/pending, runs/ or below:
   as one row at the north edge from the scan_clk pin (flow/global_place.tcl), with a repeater every
   60 um on each slice's clock feed; its effect on the stagger is not measured yet.
 - FP32 throughput meets its goal at exactly its limit (2.000 cycles a contribution x 8 lanes =
-  16), so any stall in the steady part would miss it. A FREE while a request of the flushed line
-  waits in an ingress for a credit reopens the line; the bench holds it as a known miss
-  (`+known_miss=credit`, `make bench-misses`). The synthesized slice misses setup by about 160 ps
+  16), so any stall in the steady part would miss it. The synthesized slice misses setup by about 160 ps
   in the tracker and the lanes without wires, and the placed slice of this pass by 93.5 ps in the
   tracker (runs/seventh-pass.rst): logic depth of 27 to 38 cells, which needs RTL work.
 
