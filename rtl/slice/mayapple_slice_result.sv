@@ -46,30 +46,34 @@ module mayapple_slice_result (
   assign beat_write = sum_valid & (!sum_format | sum_odd);
   assign beat_data = sum_format ? {rounded, rounded_low} : sum;
 
-  // result queue, two lines
+  // result queue, five lines
+  // a place is held from its issue cycle to the cycle that sends beat 1, nine cycles in FP32,
+  // and last members issue every two cycles at full rate, so five places are needed
+  // five credits cover the five-cycle round trip through the top's result stage
   // a beat goes straight to the output register when nothing waits in the queue
-  logic [255:0] beat_slot [4];
-  logic [33:0]  line_slot [2];
-  logic [5:0]   group_slot [2];
-  logic         format_slot [2];
-  logic [1:0]   write_index;
-  logic [1:0]   read_index;
-  logic         line_index;
-  logic [2:0]   stored;
+  // beat slot 2n + b holds beat b of line slot n
+  logic [255:0] beat_slot [10];
+  logic [33:0]  line_slot [5];
+  logic [5:0]   group_slot [5];
+  logic         format_slot [5];
+  logic [3:0]   write_index;
+  logic [3:0]   read_index;
+  logic [2:0]   line_index;
+  logic [3:0]   stored;
   logic [2:0]   credits;
-  logic [1:0]   reserved;
+  logic [2:0]   reserved;
   logic         empty;
   logic         send;
   logic         bypass;
   logic         store;
   logic         line_done;
 
-  assign empty = stored == 3'd0;
+  assign empty = stored == 4'd0;
   assign send = (!empty | beat_write) & (credits != 3'd0);
   assign bypass = send & empty;
   assign store = beat_write & !bypass;
   assign line_done = send & read_index[0];
-  assign space = reserved != 2'd2;
+  assign space = reserved != 3'd5;
 
   always_ff @(posedge clk) begin
     if (store) begin
@@ -84,25 +88,25 @@ module mayapple_slice_result (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 2'd0;
-      read_index <= 2'd0;
-      line_index <= 1'b0;
-      stored <= 3'd0;
-      credits <= 3'd4;
-      reserved <= 2'd0;
+      write_index <= 4'd0;
+      read_index <= 4'd0;
+      line_index <= 3'd0;
+      stored <= 4'd0;
+      credits <= 3'd5;
+      reserved <= 3'd0;
     end else begin
       if (beat_write) begin
-        write_index <= write_index + 2'd1;
+        write_index <= (write_index == 4'd9) ? 4'd0 : write_index + 4'd1;
       end
       if (send) begin
-        read_index <= read_index + 2'd1;
+        read_index <= (read_index == 4'd9) ? 4'd0 : read_index + 4'd1;
       end
       if (line_valid) begin
-        line_index <= !line_index;
+        line_index <= (line_index == 3'd4) ? 3'd0 : line_index + 3'd1;
       end
-      stored <= stored + {2'd0, store} - {2'd0, send & !bypass};
+      stored <= stored + {3'd0, store} - {3'd0, send & !bypass};
       credits <= credits + {2'd0, credit} - {2'd0, send};
-      reserved <= reserved + {1'b0, reserve} - {1'b0, cancel} - {1'b0, line_done};
+      reserved <= reserved + {2'd0, reserve} - {2'd0, cancel} - {2'd0, line_done};
     end
   end
 
@@ -121,9 +125,9 @@ module mayapple_slice_result (
       result_addr <= 40'd0;
       result_format <= 1'b0;
     end else if (send) begin
-      result_group <= group_slot[read_index[1]];
-      result_addr <= {line_slot[read_index[1]], read_index[0], 5'd0};
-      result_format <= format_slot[read_index[1]];
+      result_group <= group_slot[read_index[3:1]];
+      result_addr <= {line_slot[read_index[3:1]], read_index[0], 5'd0};
+      result_format <= format_slot[read_index[3:1]];
     end
   end
 

@@ -29,20 +29,20 @@ module mayapple_result_stage (
   assign pop = result_valid & result_ready;
   assign output_free = ~result_valid | pop;
 
-  // the output register and three queued beats hold the slice's four credits
-  logic [WIDTH-1:0] waiting [3];
+  // the output register and four queued beats hold the slice's five credits
+  logic [WIDTH-1:0] waiting [4];
   logic [1:0]       head;
   logic [1:0]       tail;
-  logic [1:0]       count;
+  logic [2:0]       count;
   logic             queued;
   logic             enqueue;
   logic             dequeue;
 
-  assign queued = count != 2'd0;
+  assign queued = count != 3'd0;
   assign dequeue = output_free & queued;
   assign enqueue = slice_valid & ~(output_free & ~queued);
 
-  for (genvar j = 0; j < 3; j++) begin : g_wait
+  for (genvar j = 0; j < 4; j++) begin : g_wait
     logic [WIDTH-1:0] stored;
 
     always_ff @(posedge clk) begin
@@ -58,15 +58,15 @@ module mayapple_result_stage (
     if (!rst_n) begin
       head <= 2'd0;
       tail <= 2'd0;
-      count <= 2'd0;
+      count <= 3'd0;
     end else begin
       if (dequeue) begin
-        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+        head <= head + 2'd1;
       end
       if (enqueue) begin
-        tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+        tail <= tail + 2'd1;
       end
-      count <= count + 2'(enqueue) - 2'(dequeue);
+      count <= count + 3'(enqueue) - 3'(dequeue);
     end
   end
 
