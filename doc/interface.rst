@@ -330,7 +330,7 @@ rounded FP32 sum.
 A beat transfers at a rising edge of clk at which result{k}_valid and result{k}_ready are both
 high. Valid comes from a flop, and once it is high the beat is held unchanged until it transfers.
 Beat 1 of a line follows beat 0 with no other line's beat between them, although idle cycles may
-come between the two. Ready may stay low for any time, since the output stage holds up to four
+come between the two. Ready may stay low for any time, since the output stage holds up to five
 beats and the slice then waits. Valid is low while the core domain is in reset.
 
 
@@ -717,7 +717,7 @@ staging slot {slice, entry, beat}, and a drop decision frees its buffer entry. A
 decision. transfer_void is high in T+1 when the transfer at the output in T is void, which happens
 only when the transfer to the same entry in T-2 lapsed (specification, section Transfers and
 admission). A void transfer may still have been admitted, and its beats then reach the slice,
-which ignores them. The slice starts with four result credits after reset
+which ignores them. The slice starts with five result credits after reset
 and sends a result beat only with a credit.
 
 The slice and the top keep the following cycle offsets, where T is the cycle in which

@@ -553,7 +553,7 @@ Units and pipeline
      - AXI clock gate, five clock selects, tapped delay chain, reset synchronizers
    * - top
      - result output stage (4)
-     - Four beats of storage per result stream, credits to the slice
+     - Output register and beat queue per result stream, credits to the slice
    * - slice
      - tracker
      - Request queues (four deep per stream), 32 entries, pick, read and decide stages, release
@@ -564,7 +564,7 @@ Units and pipeline
        history
    * - slice
      - result
-     - BF16 rounding, result queue of two lines with a bypass when empty, result stream
+     - BF16 rounding, result queue with a bypass when empty, result credits, result stream
 
 The ingress registers each beat at the pins. On beat 0 it computes the hash, reads the table
 entry of the group and holds the beat in its contribution buffer. When beat 1 has arrived and the
@@ -750,6 +750,60 @@ completing contribution, at most three entries are left for requests already wai
 queue never holds more than four. It adds 356 flops per stream and 1,424 to the top, beside 12
 flops of credit counters per stream.
 
+Result queue and credits
+------------------------
+
+The slice's result queue holds five lines. A place is reserved when the transfer of a line's last
+member is issued, and a last member is issued only while a place is free. The place is returned
+when the line's beat 1 is sent, or when the transfer lapses or is void. Each place has storage for
+both beats, ten beats in all, so a reserved line always finds storage however long result_ready
+stays low. The slice sends a beat only with a credit and holds five credits after reset. The top's
+result output stage returns a credit for every beat that leaves its output register, and it holds
+the five beats that the credits allow in flight, one in its output register and four in its queue.
+
+Both sizes follow from the length of a loop. For the places, an uncontended line whose last member
+is issued in cycle D runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - FP32
+     - BF16
+   * - D
+     - Last member issued, place reserved
+     - As FP32
+   * - D+3
+     - Admission at the slice edge, line address written into the queue
+     - As FP32
+   * - D+7
+     - Beat 0 sent
+     -
+   * - D+8
+     - Beat 1 sent, place returned at the end of the cycle
+     - Beat 0 sent
+   * - D+10
+     -
+     - Beat 1 sent, place returned at the end of the cycle
+
+The tracker sees the place free again in D+9 in FP32 and in D+11 in BF16. A place is therefore
+held for 9 or 11 cycles, counting cycle D, and because transfers are issued in even cycles it is
+reserved again no earlier than D+10 or D+12. A slice fed lines of one member issues a last member
+every 2 cycles in FP32 and every 4 in BF16, so it needs 10 / 2 = 5 places in FP32 and 12 / 4 = 3
+in BF16. Lines of more members issue their last members less often.
+
+For the credits, a beat sent in cycle t is in the slice's output register in t+1 and in the output
+register of the top's result stage in t+2, where it transfers at the end of the cycle with
+result{k}_ready high. slice_credit is high in t+3 and the slice's edge register result_credit_q in
+t+4, so the credit can be spent again in t+5. A credit therefore carries one beat every five
+cycles. Lines of one member in FP32 send one beat per cycle, which needs five credits.
+
+The queue of five lines adds six beats and three line slots to the slice, 1,669 flops in generic
+synthesis of the result unit (3,217 against 1,548 with two lines). The fourth queued beat adds
+299 flops to each result stage and 1,196 to the top. The outline of section Floorplan was derived
+before these flops were added.
+
 Latency
 -------
 
@@ -852,6 +906,10 @@ cycles, which is 16/lanes and 32/lanes. A stream delivers one contribution every
 FP32, four streams therefore keep four slices busy when the addresses spread evenly over the
 slices. In BF16 the slices take half the stream rate, and the streams see back-pressure through
 ready.
+
+A slice keeps this rate for lines of a single member, each of which is one contribution. It then
+sends one FP32 line every 2 cycles, which is one result beat per cycle, and one BF16 line every 4
+cycles. The result queue and the credits are sized for this (section Result queue and credits).
 
 Contributions to one line that arrive together are added back to back, one every two cycles in
 FP32 and one every four in BF16. Rank r + 1 is issued two cycles after rank r, its pass starts two
@@ -1146,9 +1204,11 @@ boundary. The top connects scan_in[7:0] and scan_out[7:0] of slice k to bits 8 +
 of its own scan ports. In RTL the scan outputs of the slice and of group g0 are tied to 0, and
 the flow stitches the chains.
 
-A slice holds 9,496 flops (section Floorplan), so its chains are about 1,190 flops long. The top
-holds 26,873 in synthesis, so its chains are about 3,360 long and set the shift length of a
-pattern at about 13.4 us at 4.0 ns per shift.
+A slice holds about 11,170 flops, the 9,496 of its synthesis at RTL freeze and the 1,669 of the
+larger result queue (section Result queue and credits), so its chains are about 1,400 flops long.
+The top holds about 28,070, the 26,873 of its synthesis and 1,196 in the result stages, so its
+chains are about 3,510 long and set the shift length of a pattern at about 14.0 us at 4.0 ns per
+shift.
 
 Stagger
 -------
@@ -1762,11 +1822,18 @@ Test-protocol timing
    switches while a staggered pulse is in flight.
 
 Result credit stage
-   The top's result output stage holds four beats, drives valid from a flop and takes
-   result_ready from the pin. It returns one credit per beat that leaves, and the slice sends a
-   beat only with a credit, starting from four. result_ready then never reaches the slice, and
-   four credits cover the round trip of about four cycles, so a stream with ready high runs at
-   one beat per cycle.
+   The top's result output stage drives valid from a flop and takes result_ready from the pin. It
+   returns one credit per beat that leaves, and the slice sends a beat only with a credit.
+   result_ready then never reaches the slice. The credits cover the five-cycle round trip and the
+   stage holds every beat they allow in flight (section Result queue and credits), so a stream with
+   ready high runs at one beat per cycle.
+
+Result places counted one cycle late
+   The tracker checks a registered count of reserved places, so a place returned in a cycle is
+   seen free only in the next one. Counting the return of that cycle would save one of the five
+   places, but it would put the result unit's send logic, which depends on the credits and the
+   queue count, into the hold. The hold drives the pick and read registers and the queue pops,
+   and the decide stage already holds failing setup paths of the slice.
 
 The model checks (section Model checking) forced the following decisions.
 
