@@ -71,7 +71,7 @@ reason = "both resets assert asynchronously and are released through a two-flop 
 [[extra_bench]]
 top = "mayapple_tb"
 files = ["tb/mayapple_bench_pkg.sv", "tb/mayapple_tb.sv"]
-plusargs = ["+test=back_to_back +format=fp32", "+test=back_to_back +format=bf16"]
+plusargs = ["+test=back_to_back +format=fp32", "+test=back_to_back +format=bf16", "+test=small_lines"]
 
 [[mutants.keep]]
 module = "mayapple_delay_chain"

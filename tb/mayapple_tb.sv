@@ -7,6 +7,7 @@ module mayapple_tb;
   localparam int BF16_ROUND_VECTORS = 4096;
   localparam int SHIFT_CYCLES = 3000;
   localparam int LAPSE_ROUNDS = 16;
+  localparam int SMALL_LINES = 160;
 
   // A reset takes effect on the third edge of its clock after the pin falls and ends on the fourth
   // after it rises, so the ports are judged from the fourth edge after the fall to the fourth after the rise.
@@ -3410,6 +3411,65 @@ module mayapple_tb;
       drain();
     endtask
 
+    // Lines of one slice, all queued at once, line i on entry i % 32 and stream i % 4 with its second member on
+    // the next stream. Only ready holds the streams back, and a line is queued once its entry's previous line has
+    // sent its result. The cycles per line are taken over the steady part as in the workload run, and one cycle
+    // more than the limit over the whole window is allowed for the window's ends.
+    static task automatic small_lines(string what, int slice, int group, real limit, output real line_cycles);
+      line_plan_t plan;
+      longint cycles;
+      int total;
+      int first;
+      int last;
+      finish_cycle[slice].delete();
+      finish_time[slice].delete();
+      finish_members[slice].delete();
+      record_finish = 1;
+      for (int index = 0; index < SMALL_LINES; index++) begin
+        plan = plan_line(slice, index % ENTRIES, group);
+        wait_entry_free(slice, index % ENTRIES);
+        expect_plan(plan);
+        for (int rank = 0; rank < plan.members; rank++) begin
+          push_rank(plan, rank, (index + rank) % STREAMS);
+        end
+      end
+      drain(40 * SMALL_LINES);
+      record_finish = 0;
+      line_cycles = 0.0;
+      total = finish_cycle[slice].size();
+      if (total < SMALL_LINES / 2) begin
+        fail($sformatf("small lines, %s: slice %0d finished only %0d lines", what, slice, total));
+        return;
+      end
+      first = total / 4;
+      last = total - total / 8 - 1;
+      cycles = finish_cycle[slice][last] - finish_cycle[slice][first];
+      line_cycles = real'(cycles) / real'(last - first);
+      $display("small lines, %s: %0d lines in %0d cycles on slice %0d", what, last - first, cycles, slice);
+      if (real'(cycles) > limit * real'(last - first) + 1.0) begin
+        fail($sformatf("small lines, %s: %0.3f cycles a line, limit %0.1f (%0d lines in %0d cycles)", what,
+                       line_cycles, limit, last - first, cycles));
+      end
+    endtask
+
+    // a slice's line rate when every line is one contribution or two
+    static task automatic run_small_lines();
+      real fp32_one;
+      real fp32_two;
+      real bf16_one;
+      table_shadow[50] = group_word(ports_mask(9), FP32);
+      table_shadow[51] = group_word(ports_mask(9, 22), FP32);
+      table_shadow[52] = group_word(ports_mask(9), BF16);
+      program_groups(50, 3);
+      small_lines("one-member FP32", 0, 50, 2.0, fp32_one);
+      small_lines("two-member FP32", 1, 51, 4.0, fp32_two);
+      small_lines("one-member BF16", 2, 52, 4.0, bf16_one);
+      check_idle_registers("after the small lines");
+      $display("FIGURE small_lines_fp32_line_cycles %0.3f", fp32_one);
+      $display("FIGURE small_lines_fp32_pair_line_cycles %0.3f", fp32_two);
+      $display("FIGURE small_lines_bf16_line_cycles %0.3f", bf16_one);
+    endtask
+
     static task automatic finish_run();
       $display("test %s seed %0d: %0d lines checked, %0d beats accepted, %0d cycles", test_name, seed, lines_checked,
                accepted_beats, cycle);
@@ -3503,6 +3563,7 @@ module mayapple_tb;
       "random": steps::run_random();
       "shift": steps::run_shift();
       "back_to_back": steps::run_back_to_back();
+      "small_lines": steps::run_small_lines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps::finish_run();
