@@ -232,6 +232,7 @@ module mayapple_tb;
   // before that call, they still read zero after the loop in Verilator.
   bit flush_seen [5];
   int flush_windows = 0;
+  bit free_offset_seen [3][4];
   bit count_held = 0;
   int held_streams [logic [35:0]];
   longint opened [STREAMS] = '{default: 0};
@@ -2122,9 +2123,8 @@ module mayapple_tb;
         run_free_waiting();
       end
       run_free_edge();
-      if (known_miss == "credit") begin
-        run_free_credit();
-      end
+      run_free_credit();
+      run_free_credit_edge();
 
       // sticky status and counter clear, with strobes that a non-table register ignores
       axi_write(STATUS, 32'(1 << MALFORMED | 1 << FLUSHED), 4'h0);
@@ -3361,8 +3361,7 @@ module mayapple_tb;
 
     // A late member of a flushed line waits in its ingress for a request credit, behind four requests of its stream
     // that the slice holds while a last member waits for result space, when the FREE reaches the slice. Its last
-    // beat was accepted long before the FREE, so it must be dropped with cause FLUSHED (interface, Where requests
-    // meet). The specification leaves such a request unmarked, as an open item of the top.
+    // beat was accepted long before the FREE, so it is dropped with cause FLUSHED.
     static task automatic run_free_credit();
       line_plan_t flushed;
       line_plan_t plan;
@@ -3409,6 +3408,124 @@ module mayapple_tb;
         push_rank(plan, rank, rank);
       end
       drain();
+    endtask
+
+    // Line L's contribution comes right behind eight BF16 contributions of its stream to other entries of its
+    // slice, which takes one every four cycles, so its request waits in the ingress for a credit. The FREE of
+    // L's flushed entry completes at edge A, a few edges after L's last beat is accepted, and L must be dropped
+    // with cause FLUSHED while the entry stays free for its next line. The entry is flushed while free, while a
+    // line of three members is open on it, or with that line open and L its late member.
+    static task automatic run_free_credit_edge();
+      table_shadow[30] = group_word(ports_mask(17), FP32);
+      table_shadow[31] = group_word(ports_mask(17), BF16);
+      program_groups(30, 2);
+      free_offset_seen = '{default: '{default: 0}};
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int shift = 0; shift < 2; shift++) begin
+          for (int later = 0; later <= 4; later += 2) begin
+            free_behind_credits(variant, shift, later);
+          end
+        end
+        for (int offset = 1; offset <= 3; offset++) begin
+          if (!free_offset_seen[variant][offset]) begin
+            fail($sformatf("bench: no FREE at A = last beat + %0d in variant %0d", offset, variant));
+          end
+        end
+      end
+      check_idle_registers("after the FREEs against requests waiting for a credit");
+    endtask
+
+    // The first beat's gap (shift) sets the parity of L's beats against the AXI edges, and the FREE is queued at the
+    // first cycle off an AXI edge once L's first beat is offered and later cycles have passed, so that its write
+    // completes three cycles after it is queued.
+    static task automatic free_behind_credits(int variant, int shift, int later);
+      line_plan_t flushed;
+      line_plan_t late;
+      line_plan_t plan;
+      logic [31:0] word;
+      longint base;
+      longint handshake;
+      int ticket;
+      int offset;
+      int rank;
+      string what;
+
+      // entry 20 of slice 1 held closed
+      flushed = plan_line(1, 20, 20);
+      if (variant > 0) begin
+        send_alone(flushed, 0, 2);
+      end
+      entry_command(ENTRY_FLUSH, 1, 20);
+      late = (variant == 2) ? flushed : plan_line(1, 20, 30);
+      rank = (variant == 2) ? 1 : 0;
+
+      // eight BF16 lines and L back to back on stream 0
+      wait_streams_idle();
+      hold_streams();
+      base = taken_beats[0];
+      for (int index = 0; index < 8; index++) begin
+        plan = plan_line(1, 21 + index, 31);
+        expect_plan(plan);
+        push_rank(plan, 0, 0, (index == 0) ? shift : 0);
+      end
+      push_rank(late, rank, 0);
+      dropped_lines[line_key(late.line)] = FLUSHED;
+      expect_drop(FLUSHED);
+      axi_step();
+      @(negedge clk);
+      release_streams();
+
+      // the FREE
+      while (taken_beats[0] - base < 16) begin
+        @(negedge clk);
+      end
+      wait_cycles(later);
+      while (axi_edge) begin
+        @(negedge clk);
+      end
+      ticket = queue_write(ENTRY_FREE, {25'd0, 2'd1, 5'd20});
+      wait_write(ticket);
+      handshake = write_edge();
+      wait_taken(0);
+      offset = int'(handshake - accept_cycle[0]);
+      if (offset < -1) begin
+        fail($sformatf("bench: L's last beat accepted at A + %0d, after the FREE", -offset));
+      end
+      if (variant == 0) begin
+        what = $sformatf("FREE at A = last beat + %0d, entry flushed while free", offset);
+      end else if (variant == 1) begin
+        what = $sformatf("FREE at A = last beat + %0d, entry flushed with a line open", offset);
+      end else begin
+        what = $sformatf("FREE at A = last beat + %0d, late member of the flushed line", offset);
+      end
+      drain();
+      wait_cycles(40);
+      axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
+      if (word != 32'(expected_drops[FLUSHED])) begin
+        fail($sformatf("%s: DROP_COUNT[FLUSHED] reads %0d, expected %0d", what, word, expected_drops[FLUSHED]));
+        expected_drops[FLUSHED] = int'(word);
+      end
+      check_open_lines(what, '{0, 0, 0, 0});
+
+      // the entry's next line
+      plan = plan_line(1, 20, 30);
+      expect_plan(plan);
+      send_alone(plan, 0, 3);
+      drain(600);
+      axi_read(DROP_COUNT + 12'(4 * CONFLICT), word);
+      if (word != 32'(expected_drops[CONFLICT])) begin
+        fail($sformatf("%s, next line of the entry: DROP_COUNT[CONFLICT] reads %0d, expected %0d", what, word,
+                       expected_drops[CONFLICT]));
+        expected_drops[CONFLICT] = int'(word);
+        expected_status[CONFLICT] = 1'b1;
+      end
+      if (offset >= 1 && offset <= 3) begin
+        free_offset_seen[variant][offset] = 1;
+      end
+
+      // the entry is cleared again so that the run goes on whatever the outcome
+      entry_command(ENTRY_FLUSH, 1, 20);
+      entry_command(ENTRY_FREE, 1, 20);
     endtask
 
     // Lines of one slice, all queued at once, line i on entry i % 32 and stream i % 4 with its second member on
