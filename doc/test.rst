@@ -274,6 +274,85 @@ swapped, one SE tied low, one gate's input taken from scan_in[0]) and fails unle
 catches each.
 
 
+Bench
+=====
+
+The bench (tb/mayapple_tb.sv) drives the top level's RTL under Verilator with clk at 1.176 ns. It
+checks every result line against its own FP32 reference, whose arithmetic is first checked against
+the model's vectors in tests/cases, and it reads the drop counters, STATUS and OPEN_LINES after
+each case. A run is one set of plusargs and passes when BENCH PASS is the last line it prints.
+``make bench`` runs all fifteen runs below. Sign-off runs the first twelve from design.json and the
+back-to-back and small-lines runs as an extra bench. Measured figures are printed as FIGURE lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Checks
+   * - +test=workload
+     - Four-member lines on every slice, one format at a time, with ``fp32_line_cycles`` 2.0 and
+       ``bf16_line_cycles`` 4.0 (*Mayapple-NRE specification*, section Throughput)
+   * - +test=latency
+     - ``latency_cycles`` at most 18, with the worst-order and simultaneous figures reported
+   * - +test=order
+     - Every arrival order of four members, all members in one cycle, parked members of several
+       slices on one stream, and results held back until the output stage is full
+   * - +test=forward
+     - Members of one line at fixed spacings, alone and among lines of the same slice
+   * - +test=resets
+     - Each reset alone in mid-traffic, with an access in the first cycle after it
+   * - +test=table
+     - Table rewrites while lines are open, and a read and write of one word at one edge
+   * - +test=breach +known_miss=m2
+     - Every drop cause, flush and free swept a cycle at a time, and the FREE against late
+       requests (below). The plusarg adds the case of a late request held in the slice's
+       request queue.
+   * - +test=axi
+     - The register map
+   * - +test=vectors
+     - The model's vectors as lines
+   * - +test=random +seed=1 and +seed=2
+     - Random traffic under the contract, with back-pressure on the results, withdrawn beats and
+       table reads
+   * - +test=shift
+     - The shift workload into all chains, then lines after core reset
+   * - +test=back_to_back +format=fp32 and +format=bf16
+     - Members 2 to 6 cycles apart, transfer spacing 2.0 cycles in FP32 and 4.0 in BF16, flushes
+       in back-to-back runs and around lapses, and full buffers
+   * - +test=small_lines
+     - The line rate of one slice for lines of one or two members (below)
+
+The small-lines run sends 160 lines to one slice in each of three phases, with lines of one FP32
+member, of two FP32 members and of one BF16 member. Line i goes to entry i mod 32 on stream i mod
+4, and its second member, if any, on stream (i + 1) mod 4. Every line is queued at once, except
+that it waits for the result of the previous line on its entry. The slice needs at most one
+contribution from a stream every eight cycles, so only ready holds the streams back. Over the
+steady part of a phase, from the first quarter of its results to the last eighth, the run requires
+at most 2.0 cycles a line for one-member FP32 lines, 4.0 for two-member FP32 lines and 4.0 for
+one-member BF16 lines, which is the slice's rate of one FP32 contribution every two cycles and one
+BF16 contribution every four. The window may span one cycle more than the limit times its lines,
+which allows for its ends. The figures are ``small_lines_fp32_line_cycles``,
+``small_lines_fp32_pair_line_cycles`` and ``small_lines_bf16_line_cycles``.
+
+The breach run holds the FREE of a flushed entry to the rule of *Mayapple-NRE interface*, section
+Where requests meet, that a contribution whose last beat is accepted at A + 1 or earlier is dropped
+with cause FLUSHED. A late request of the flushed line waits in the slice's request queue behind a
+last member with no result space (with +known_miss=m2), or in its ingress for a request credit long
+before the FREE. A member of the entry's next line whose last beat is accepted at A + 1 is dropped,
+and one accepted at A + 2 is decided against the free entry, on an idle slice and behind a held
+last member. In a further case, the contribution of line L comes on its stream right behind eight
+one-member BF16 contributions to other entries of its slice, so its request waits in the ingress
+for a credit, and the FREE completes a few edges after L's last beat is accepted. The entry is
+flushed while free, while a line is open on it, or with that line open and L its late member, and
+each of these three variants must meet offsets of 1, 2 and 3 edges. L must be dropped with cause
+FLUSHED and send no result, no line may stay open, and the entry's next line must open and give its
+sum with no CONFLICT drop.
+
+``make bench-misses`` runs the known misses, which are cases held out of ``make bench`` because the
+RTL fails them, and fails once one of them passes. The list is empty.
+
+
 Open items
 ==========
 

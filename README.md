@@ -109,8 +109,8 @@ target has not run yet.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`),
-the reference model and its self-test, the RTL of both levels (changed since freeze as above), fourteen bench runs (twelve
-in design.json and two back-to-back runs as an extra bench) with 100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
+the reference model and its self-test, the RTL of both levels (changed since freeze as above), the bench's twelve runs
+in design.json and its extra runs (two back-to-back runs and the small-lines run), of which all but the breach and small-lines runs pass (below), and SDC for func, shift and capture at both levels. The flow is
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
 flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to fail on a broken
@@ -220,9 +220,10 @@ Open, each in signoff/pending, runs/ or below:
   as one row at the north edge from the scan_clk pin (flow/global_place.tcl), with a repeater every
   60 um on each slice's clock feed; its effect on the stagger is not measured yet.
 - FP32 throughput meets its goal at exactly its limit (2.000 cycles a contribution x 8 lanes =
-  16), so any stall in the steady part would miss it. A FREE while a request of the flushed line
-  waits in an ingress for a credit reopens the line; the bench holds it as a known miss
-  (`+known_miss=credit`, `make bench-misses`). The synthesized slice misses setup by about 160 ps
+  16), so any stall in the steady part would miss it. A slice sends one-member FP32 lines at 4.97
+  cycles a line, two-member FP32 lines at 4.99 and one-member BF16 lines at 5.98, against 2, 4
+  and 4 (bench `+test=small_lines`, which fails). A FREE while a request of the flushed line
+  waits in an ingress for a credit reopens the line, and the breach run fails on it. The synthesized slice misses setup by about 160 ps
   in the tracker and the lanes without wires, and the placed slice of this pass by 93.5 ps in the
   tracker (runs/seventh-pass.rst): logic depth of 27 to 38 cells, which needs RTL work.
 
