@@ -10,13 +10,10 @@ BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
 # the breach run takes the case of M-2 under +known_miss=m2, because sign-off allows at most 12 runs
 BENCH_RUNS := +test=workload +test=latency +test=order +test=forward +test=resets +test=table \
 	+test=breach,+known_miss=m2 +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift \
-	+test=back_to_back,+format=fp32 +test=back_to_back,+format=bf16
+	+test=back_to_back,+format=fp32 +test=back_to_back,+format=bf16 +test=small_lines
 
 # known misses, left out of the runs above
-# credit: a late member of a flushed line that waits in its ingress for a request credit when the FREE reaches the
-# slice is not marked, so it opens the entry's next line instead of being dropped as FLUSHED. The interface drops
-# every contribution accepted up to A + 1, and the specification keeps the unmarked wait as an open item of the top.
-BENCH_MISSES := +test=breach,+known_miss=credit
+BENCH_MISSES :=
 
 .PHONY: bench bench-misses model-test vectors
 

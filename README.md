@@ -111,8 +111,8 @@ target has not run yet.
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, both Murphi models (`make model`),
-the reference model and its self-test, the RTL of both levels (changed since freeze as above), fourteen bench runs (twelve
-in design.json and two back-to-back runs as an extra bench) with 100% line and branch coverage, and SDC for func, shift and capture at both levels. The flow is
+the reference model and its self-test, the RTL of both levels (changed since freeze as above), the bench's twelve runs
+in design.json and its extra runs (two back-to-back runs and the small-lines run), of which all but the breach and small-lines runs pass (below), and SDC for func, shift and capture at both levels. The flow is
 written from synthesis to GDS and hand-off (`make gds`, `make views`, `make handoff`, `make
 signoff`). The project's own checks are written: scan shift simulation, four-state simulation,
 flat timing, stagger, and SLVT, hold-buffer and outline shares. Each was seen to fail on a broken
