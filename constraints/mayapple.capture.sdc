@@ -21,11 +21,9 @@ set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -early 0.90 $typical_only
 set_timing_derate -cell_delay -late 1.10 $typical_only
 
-# capture holds test mode, and scan_en stays free to be timed
-set_case_analysis 1 [get_ports test_mode]
-
-# scan_en changes only while clk and scan_clk are held low, so during capture
-# every clock select passes clk and never its tap of scan_clk
+# test_mode and scan_en change only while clk and scan_clk are held low, so
+# during capture every clock select passes clk and never its tap of scan_clk.
+# Both ports stay free to be timed.
 set selects [get_cells -filter "ref_name =~ AO22*" *u_clock_select*]
 set_case_analysis 0 [get_pins -of_objects $selects -filter "name == A2"]
 set_case_analysis 1 [get_pins -of_objects $selects -filter "name == B2"]
@@ -40,7 +38,7 @@ set axi [at_mean_arrival axi_clk]
 
 # every port but AXI's gets 40% of the capture clock outside
 set budget [expr {0.40 * $period}]
-set inputs [get_ports -filter "direction == input" {contrib* result* scan_in* scan_en axi_clk_en}]
+set inputs [get_ports -filter "direction == input" {contrib* result* scan_in* scan_en test_mode axi_clk_en}]
 set outputs [get_ports -filter "direction == output" {contrib* result* scan_out*}]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 $inputs
@@ -54,6 +52,29 @@ set_input_delay {*}$axi -max $axi_budget $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max $axi_budget [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$axi -min 0 [get_ports -filter "direction == output" axi_*]
+
+# mode ports at the clock selects
+# The case analysis on the selects ends the paths of test_mode and scan_en at
+# each and-or, so the pins that drive its A2 and B2 are held to clk's rising
+# edge at its B1 by a data check. scan_clk's taps reach the selects later,
+# through the delay chain. A set_max_delay would bound the same paths, but
+# sign-off holds every maximum delay at the top to 1.0 ns, less than the
+# 1.6 ns input delay alone.
+set select_drivers {}
+foreach select $selects {
+  set clock_pin [get_pins -of_objects $select -filter "name == B1"]
+  set select_pins [get_pins -of_objects $select -filter "name == A2 || name == B2"]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $select_pins] -filter "direction == output"] {
+    set_data_check -rise_from $clock_pin -to $driver -setup 0
+    lappend select_drivers $driver
+  }
+}
+
+# A data check is a zero-cycle check, and this multicycle of 1 moves it to the
+# next edge. No clock edge comes less than 4.0 ns after a mode change (the scan
+# shift bench's protocol monitor), so a change launched after one edge must
+# settle before the next.
+set_multicycle_path -setup 1 -through $select_drivers
 
 # both resets assert asynchronously at the synchronizers, so they are bounded
 # in delay, and their release is timed inside by the synchronizers.

@@ -13,9 +13,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# capture holds the SRAM outputs at zero, and scan_en stays free to be timed
-set_case_analysis 1 [get_ports test_mode]
-
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -23,9 +20,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# every port, scan_en included, gets 40% of the capture clock outside
+# every port, scan_en and test_mode included, gets 40% of the capture clock
+# outside
 set budget [expr {0.40 * $period}]
-set inputs [get_ports -filter "direction == input" {req_* grant_admit release_admit in_* ctl_* result_credit rst_n scan_in scan_en}]
+set inputs [get_ports -filter "direction == input" {req_* grant_admit release_admit in_* ctl_* result_credit rst_n scan_in scan_en test_mode}]
 set outputs [all_outputs]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 $inputs
