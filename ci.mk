@@ -3,9 +3,9 @@ ci_cores := 4
 
 # Steps in one lane run in order. The lanes run side by side, four cores each,
 # because the slice's placement alone takes most of the time.
-ci_lane_top := ci-lock ci-function-top ci-synth-top ci-early-top
+ci_lane_top := ci-lock ci-function-top ci-synth-top ci-mode-ports-top ci-early-top
 ci_lane_slice := ci-function-slice
-ci_lane_flow := ci-flow ci-early-slice ci-targets-slice
+ci_lane_flow := ci-flow ci-mode-ports-slice ci-early-slice ci-targets-slice
 ci_steps := $(ci_lane_top) $(ci_lane_slice) $(ci_lane_flow)
 
 .PHONY: ci ci-lane-top ci-lane-slice ci-lane-flow $(filter-out ci-flow,$(ci_steps))
@@ -48,6 +48,12 @@ ci-function-slice:
 
 ci-synth-top:
 	$(MAKE) --no-print-directory synth LEVEL=mayapple
+
+ci-mode-ports-top:
+	$(MAKE) --no-print-directory mode-ports mode-ports-mutants LEVEL=mayapple
+
+ci-mode-ports-slice:
+	$(MAKE) --no-print-directory mode-ports mode-ports-mutants LEVEL=mayapple_slice
 
 ci-early-top:
 	signoff run signoff/mayapple.toml --early build/mayapple/1_synth.v -j $(ci_cores) --out $(ci_dir)/mayapple.early

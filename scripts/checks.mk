@@ -42,3 +42,37 @@ four-state-mutant:
 	  echo "mutant passed the four-state check"; exit 1; \
 	fi; \
 	echo "mutant caught"
+
+# every load of test_mode and scan_en timed in capture, by default on the
+# synthesized netlist. The slice's scan_en reaches its scan flops only once
+# the chains are stitched, so its synthesized netlist is checked for
+# test_mode alone.
+MODE_PORTS_NETLIST ?= build/$(LEVEL)/1_synth.v
+MODE_PORTS_mayapple := test_mode scan_en
+MODE_PORTS_mayapple_slice := test_mode $(if $(filter %/1_synth.v,$(MODE_PORTS_NETLIST)),,scan_en)
+mode_ports = LEVEL=$(LEVEL) NETLIST=$(MODE_PORTS_NETLIST) PORTS="$(strip $(MODE_PORTS_$(LEVEL)))" \
+	sta -no_init -exit scripts/mode_ports.tcl
+
+.PHONY: mode-ports mode-ports-mutants
+
+mode-ports: $(MODE_PORTS_NETLIST)
+	$(mode_ports)
+
+# the check must fail with test_mode held by case analysis again, and at the
+# top without the data checks at the clock selects
+MODE_PORT_MUTANTS_mayapple := held no-check
+MODE_PORT_MUTANTS_mayapple_slice := held
+
+mode-ports-mutants: $(MODE_PORTS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/mutants
+	@for mutant in $(MODE_PORT_MUTANTS_$(LEVEL)); do \
+	  sdc=$(CHECKS_DIR)/mutants/$(LEVEL).capture.$$mutant.sdc; \
+	  case $$mutant in \
+	    held) { cat constraints/$(LEVEL).capture.sdc; echo "set_case_analysis 1 [get_ports test_mode]"; } > $$sdc ;; \
+	    no-check) sed '/set_data_check/d' constraints/$(LEVEL).capture.sdc > $$sdc ;; \
+	  esac; \
+	  if SDC=$$sdc $(mode_ports) > $$sdc.log 2>&1; then \
+	    echo "mutant $$mutant passed the mode port check"; exit 1; \
+	  fi; \
+	  echo "mutant $$mutant caught: $$(grep -m 1 '^FAIL' $$sdc.log)"; \
+	done
