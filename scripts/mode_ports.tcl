@@ -82,9 +82,10 @@ proc load_kind {pin} {
   return "read mask"
 }
 
-# The slice's pins have no arc from test_mode or scan_en in its timing view.
-# The slice times both from its own ports with the same budget, and the flat
-# timing check times the whole way on the routed levels.
+# The slice's timing view is written in func, with test_mode and scan_en
+# constant, so its pins are left out here. The slice times both from its own
+# ports with the same budget, and the flat timing check times the whole way on
+# the routed levels.
 foreach port $ports {
   set loads [port_loads $port]
   if {![llength $loads]} {
