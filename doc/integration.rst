@@ -59,9 +59,9 @@ flow/handoff_sdc.tcl, give every port delay as a plain value counted from the cl
 Such a value includes the clock arrival at the register that the budget counts from, so it holds
 at one corner only, and each mode has one file for each corner. Each copy is read alone in a
 session of its own and must time every port path with the slack of the project's constraints. In
-capture the comparison leaves out the paths from scan_en, because a path search from it into the
-clock gates that it enables did not end at the top within half an hour. Its delay is converted by
-the same rule as every other port's.
+capture the comparison takes the outputs alone, because a path search from the inputs into the
+gated clocks did not end at the top within a quarter of an hour. The delays of the inputs are
+converted by the same rule as every other port's.
 
 
 Pins
@@ -180,7 +180,7 @@ clock uncertainty is 35 ps for setup and 8 ps for hold.
    * - test_mode
      - constant 0
      - constant 1
-     - constant 1
+     - 1.6 ns
 
 In shift every scan flop checks its D input against its clock whatever scan_en is, so the
 functional ports keep a budget against group g0. The hand-off constraints add to each budget the
@@ -305,12 +305,12 @@ entry only after the FLUSHED drop count shows that its line's remaining contribu
 Test
 ====
 
-The shift and capture protocol, the windows in which both clocks are held low around a change of
-scan_en or test_mode, each group's clock offset at SS and FF and the chain map are given in
-*Mayapple-NRE test document*. On top-g both clocks must be low for at least 8.3 ns before such a
-change and 5.9 ns after it, and the group offsets come from the stagger script's run on top-g,
-which misses the specification's separation and will change when the delay chain's taps are set
-again.
+The shift and capture protocol, each group's clock offset at SS and FF and the chain map are given
+in *Mayapple-NRE test document*. The windows in which both clocks are held low around a change of
+scan_en or test_mode are given in *Mayapple-NRE interface*, section Test protocol. On top-g the
+window before such a change is at least 8.3 ns, and the group offsets come from the stagger
+script's run on top-g, which misses the specification's separation and will change when the delay
+chain's taps are set again.
 
 
 Power grid
@@ -384,7 +384,8 @@ Timing the engine
 The timing models cover func only. The chip must time the following flat, with each level's
 netlist and parasitics (the slice's under each u_slice instance) and the standalone constraints.
 
-* Shift and capture, including scan_en, whose distribution on top-g needs 5.9 ns at SS.
+* Shift and capture, including the paths of scan_en and test_mode into each slice, which the
+  top's own sign-off does not see (*Mayapple-NRE test document*, section Changing modes).
 * The scan ports, each against its own group's clock.
 * The AXI ports, against axi_clk with the phase of axi_clk_en.
 * Hold across the slice boundary. Flat timing on top-g gives hold of -131.9 ps at SS and -108.0

@@ -240,9 +240,9 @@ drives 4 fF.
    * - test_mode
      - 1
      - in
-     - none
+     - clk in capture
      - north
-     - constant within a mode
+     - 40% of 4.0 ns (1.6 ns) in capture, constant in func and shift
    * - scan_en
      - 1
      - in
@@ -907,9 +907,14 @@ axi_clk runs at 8.0 ns.
 scan_en and test_mode change only while scan_clk and clk are both held low at the ports. Both
 clocks must be low from at least 4.0 ns plus t\ :sub:`L` before the change until 4.0 ns after it,
 where t\ :sub:`L` is the latest clock arrival of any group at the slow corner in shift, measured
-from the scan_clk pin. *Mayapple-NRE test document* gives t\ :sub:`L` and the measured windows
-(section Changing modes) and the offset of each group at both corners (section Group clock
-offsets).
+from the scan_clk pin. *Mayapple-NRE test document* gives t\ :sub:`L` (section Changing modes) and
+the offset of each group at both corners (section Group clock offsets).
+
+The 4.0 ns after a change is one capture period. In capture both ports have an input delay of 1.6
+ns (40% of the period) from the clk edge at the registers, and every load that they reach is
+timed against the next clk edge, the clock selects included. Timing met in capture at SS thus
+shows that a change made 1.6 ns after an edge settles at every load before the next one. A
+change followed by a whole period with both clocks low therefore has at least 1.6 ns to spare.
 
 A tester drives scan_in and strobes scan_out of group g against that group's own clock offset.
 Group g uses scan_in[8g+7:8g] and scan_out[8g+7:8g]. While test_mode is 1 the SRAM wrappers hold

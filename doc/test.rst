@@ -130,34 +130,45 @@ capture or change between pulses within the protocol below.
 Changing modes
 ==============
 
-scan_en and test_mode change only while scan_clk and clk are both held low at the ports. The
-windows around a change are set by the latest group clock and by the distribution of scan_en on
-the routed top.
+scan_en and test_mode change only while scan_clk and clk are both held low at the ports, for the
+windows given in *Mayapple-NRE interface*, section Test protocol. The window before a change is
+one shift period plus t\ :sub:`L`, the latest clock arrival of any group at SS in shift, which
+lets the last staggered pulse of a shift pass. t\ :sub:`L` is 4,281.9 ps, at the partial-sum
+SRAMs of slice 3 (g4), from the stagger script on top-g, so on that layout both clocks must be low
+for at least 8.3 ns before a change. The specification's estimate of about 7.5 ns does not hold.
+The clock selects switch on test_mode AND scan_en, so both windows are needed around every change
+of either.
+
+The window after a change covers the settling of both ports before the first capture edge and of
+the clock selects before the first shift edge. The capture constraints of both levels time it,
+with the 1.6 ns input delay of the interface, against the next clk edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 65
+   :widths: 35 65
 
-   * - Window
-     - Minimum
-     - Derivation
-   * - Both clocks low before a change
-     - 8.3 ns
-     - One shift period (4.0 ns) plus t\ :sub:`L`, the latest clock arrival of any group at SS in
-       shift. t\ :sub:`L` is 4,281.9 ps, at the partial-sum SRAMs of slice 3 (g4), from the
-       stagger script on top-g. The specification's estimate of about 7.5 ns does not hold.
-   * - Both clocks low after a change
-     - 5.9 ns
-     - scan_en reaches its last load, a clock gate in slice 3, 6,184 ps after the port at SS,
-       through a string of about a hundred buffers, and that gate's clock arrives 392 ps after
-       the clk edge with 91 ps of setup and uncertainty. The flat timing check in capture at SS
-       on top-g gives 5,883.7 ps. The specification's 4.0 ns is not enough for this layout.
+   * - Loads
+     - Check in capture
+   * - Scan flops and clock gates (scan_en)
+     - Setup of SE
+   * - SRAM wrappers, staging, table and partial-sum (test_mode)
+     - Setup of the macros' enables, and of the registers behind the read masks
+   * - Clock selects (both)
+     - Data check from clk's rising edge at each select's AO22 (B1) to the gates that drive its
+       A2 and B2, moved to the next edge by a multicycle of 1
 
-The first window covers the last staggered pulse of a shift, and the second the settling of
-scan_en before the first capture edge and of the group clock selects before the first shift edge.
-test_mode is held constant in every timed mode, so its own settling time is not measured. The
-clock selects switch on test_mode AND scan_en, so both windows are needed around every change of
-either.
+The selects are held to clk alone. scan_clk reaches them only through the delay chain, later than
+clk reaches B1, so the same check covers the first shift edge. The top's own sign-off sees each
+slice through its timing view, which is written in func with both ports constant, so the top's
+wire to a slice's pin is timed only by the flat timing check in capture. The slice's own capture constraints time
+the rest from its pin with the same 1.6 ns budget. The window before a change is in no
+constraints, and the stagger script measures t\ :sub:`L` instead. The protocol monitor of the
+scan shift bench fails on a clock edge less than 4.0 ns after a change.
+
+``make mode-ports LEVEL=...`` shows on a netlist, by default the synthesized one, that every load
+of test_mode and scan_en lies on a path that the capture constraints time, with the worst slack of
+each kind of load. ``make mode-ports-mutants`` must fail it with test_mode held by case analysis,
+and at the top without the data checks at the selects.
 
 
 Group clock offsets
