@@ -841,8 +841,9 @@ cycles. Lines of one member in FP32 send one beat per cycle, which needs five cr
 
 The queue of five lines adds six beats and three line slots to the slice, 1,669 flops in generic
 synthesis of the result unit (3,217 against 1,548 with two lines). The fourth queued beat adds
-299 flops to each result stage and 1,196 to the top. The outline of section Floorplan was derived
-before these flops were added.
+299 flops to each result stage and 1,196 to the top. The slice keeps its frozen outline, where
+the synthesized cells take 54.7% of the core and the placed cells, with scan flops and repair
+buffers, 66% (run slice-l).
 
 Latency
 -------
@@ -1250,7 +1251,7 @@ are tied to 0, and the flow stitches the chains. The split is a flow setting for
 
 The longest chain must be at most 10% longer than the balanced length, which is the number of
 scan flops in all five groups divided by 40. The split can only move one chain in each slice
-against four in g0, and the next splits (12 and 7, 20 and 5) leave the longest chain 34% and 19%
+against four in g0, and the next splits (12 and 7, 20 and 5) leave the longest chain 26% and 24%
 over. The table gives the split with the flop counts of synthesis.
 
 .. list-table::
@@ -1261,21 +1262,21 @@ over. The table gives the split with the flop counts of synthesis.
      - Chains
      - Chain length
    * - g0
-     - 26,853
+     - 28,198
      - 16
-     - 1,678 to 1,679
+     - 1,762 to 1,763
    * - each slice
-     - 9,947
+     - 11,618
      - 6
-     - 1,657 to 1,658
+     - 1,936 to 1,937
    * - all
-     - 66,641
+     - 74,670
      - 40
-     - 1,666.0 balanced
+     - 1,866.75 balanced
 
-The longest chain is 0.8% over the balanced length, and a full load or unload takes 1,679 shifts
-(6.7 us at 4.0 ns). The rule holds until the top grows by about 4,400 flops or each slice by about
-3,000, and the split is revisited when it fails. The target check applies the rule from global
+The longest chain is 3.8% over the balanced length, and a full load or unload takes 1,937 shifts
+(7.7 us at 4.0 ns). The rule holds until each slice grows by about 2,000 flops or the top by about
+8,300, and the split is revisited when it fails. The target check applies the rule from global
 placement on, with the chains of its own level traced in the database and those of the other
 level taken as its flops in synthesis over its share of the split.
 
@@ -1315,13 +1316,10 @@ Test protocol
 -------------
 
 scan_en and test_mode change only while scan_clk and clk are both held low. The window before a
-change is 4.0 ns plus the latest group's clock arrival at SS, which lets the last staggered pulse
-leave the delay chain and the slowest tree with one shift period to spare. The window after the
-change is 4.0 ns, which lets scan_en and test_mode settle at every clock select and scan flop
-before the next edge. With the planned taps the latest arrival is at most about 3.5 ns, so the
-clocks are held low for about 7.5 ns before the change. The rule is given at the ports in
-*Mayapple-NRE interface*, section Test protocol, and the windows measured on the routed design in
-*Mayapple-NRE test document*, section Changing modes.
+change lets the last staggered pulse leave the delay chain and the slowest tree, and the window
+after it lets both nets settle at every load before the next edge. Both windows are given once, at
+the ports, in *Mayapple-NRE interface*, section Test protocol, and the capture constraints time
+the window after a change (*Mayapple-NRE test document*, section Changing modes).
 
 Scan ports are budgeted from the mean clock arrival of their own group's registers. No retiming
 flop is added at the scan ports, because the chains stay within one group.
@@ -1470,7 +1468,7 @@ while no cell is placed yet.
      - West two thirds of the core width, 0.28 um apart, on M5
    * - north
      - Clock, reset, test and scan
-     - 20
+     - 16
      - By the pin placer, east of the requests, on M5
    * - west
      - Decisions, transfers, void and control (``req_ack_*``, ``grant_*``, ``release_*``,

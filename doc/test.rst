@@ -49,9 +49,9 @@ clk edge.
 Shift
 =====
 
-A chain shifts one bit for each rising edge of scan_clk. The longest chain holds 1,679 registers
-(*Mayapple-NRE specification*, section Chains), so a full load or unload takes 1,679 cycles,
-6.7 us at 4.0 ns.
+A chain shifts one bit for each rising edge of scan_clk. The longest chain holds 1,937 registers
+(*Mayapple-NRE specification*, section Chains), so a full load or unload takes 1,937 cycles,
+7.7 us at 4.0 ns.
 
 Each group's clock is scan_clk delayed by its tap and its own clock tree. A tester drives the
 scan_in bits of group g and strobes its scan_out bits (column Bits) against the clock of group g,
@@ -142,7 +142,9 @@ of either.
 
 The window after a change covers the settling of both ports before the first capture edge and of
 the clock selects before the first shift edge. The capture constraints of both levels time it,
-with the 1.6 ns input delay of the interface, against the next clk edge.
+with the 1.6 ns input delay of the interface, against the next clk edge. The last top that sign-off
+judged (top-g) missed capture setup from scan_en by 2,993.7 ps at SS, so the window is shown to
+hold only once a layout passes capture setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +160,9 @@ with the 1.6 ns input delay of the interface, against the next clk edge.
      - Data check from clk's rising edge at each select's AO22 (B1) to the gates that drive its
        A2 and B2, moved to the next edge by a multicycle of 1
 
-The selects are held to clk alone. scan_clk reaches them only through the delay chain, later than
-clk reaches B1, so the same check covers the first shift edge. The top's own sign-off sees each
+The selects are held to clk alone. The first shift edge is not checked on its own: tap 0 is the
+scan_clk pin itself, so g0's select can see scan_clk before clk reaches B1, and only the window's
+1.6 ns of spare time covers that difference. The top's own sign-off sees each
 slice through its timing view, which is written in func with both ports constant, so the top's
 wire to a slice's pin is timed only by the flat timing check in capture. The slice's own capture constraints time
 the rest from its pin with the same 1.6 ns budget. The window before a change is in no
