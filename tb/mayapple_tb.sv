@@ -14,6 +14,7 @@ module mayapple_tb;
   localparam int RESET_EDGES = 4;
 
   localparam int ERROR_LIMIT = 20;
+  localparam int DROP_LIMIT = 600;
   localparam int RANK_LAG = 5;
 
   typedef int four_t [4];
@@ -999,7 +1000,7 @@ module mayapple_tb;
       do begin
         wait_cycles(8);
         axi_read(DROP_COUNT + 12'(4 * cause), count);
-      end while (count != 32'(expected_drops[cause]) && cycle - start < 600);
+      end while (count != 32'(expected_drops[cause]) && cycle - start < DROP_LIMIT);
       if (count != 32'(expected_drops[cause])) begin
         fail($sformatf("port %0d group %0d line %h on stream %0d: DROP_COUNT[%s] reads %0d, expected %0d", port, group,
                        line, stream, cause_name(cause), count, expected_drops[cause]));
@@ -1088,6 +1089,35 @@ module mayapple_tb;
                    cause_name(cause)));
       end
       axi_expect(STATUS, 32'(expected_status), $sformatf("%s: STATUS", when));
+    endtask
+
+    // A drop can be counted long after its last beat, because its request may wait in the ingress for a request
+    // credit behind other traffic. The counters are polled until they all match or the limit has passed since the
+    // streams took every beat pushed so far, and check_drops then reports any that differ.
+    static task automatic wait_drops(int limit = DROP_LIMIT);
+      logic [31:0] count;
+      longint target [STREAMS];
+      longint start;
+      bit matched;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        target[stream] = pushed_beats[stream];
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        while (taken_beats[stream] < target[stream]) begin
+          @(negedge clk);
+        end
+      end
+      start = cycle;
+      do begin
+        matched = 1;
+        for (int cause = 0; cause < CAUSES; cause++) begin
+          axi_read(DROP_COUNT + 12'(4 * cause), count);
+          matched &= (count == 32'(expected_drops[cause]));
+        end
+        if (!matched) begin
+          wait_cycles(8);
+        end
+      end while (!matched && cycle - start < longint'(limit));
     endtask
 
     static task automatic check_open_lines(string when, four_t expected);
@@ -1639,6 +1669,7 @@ module mayapple_tb;
       push_beat(3, '0, 7, 32, {stuck.line, 6'd32}, 1'b1, 0);
       expect_drop(MALFORMED);
       wait_cycles(200);
+      wait_drops();
       axi_expect(DROP_COUNT + 12'(4 * MALFORMED), 1, "DROP_COUNT[MALFORMED] before core reset");
 
       // a line open on every slice, an entry held closed and a drop of every cause, all cleared by the reset
@@ -1661,7 +1692,7 @@ module mayapple_tb;
       expect_drop(SAME_STREAM);
       push_contribution(3, 7, 32, line_for(2, 31, fresh_tag()), random_data(FP32), 0, 0);
       expect_drop(FLUSHED);
-      wait_cycles(100);
+      wait_drops();
       check_drops("before core reset");
       for (int slice = 0; slice < SLICES; slice++) begin
         axi_read(OPEN_LINES + 12'(4 * slice), word);
