@@ -13,7 +13,7 @@
     "data": ["tests/cases"],
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload", "+test=latency", "+test=order", "+test=forward", "+test=resets",
-                 "+test=table", "+test=breach +known_miss=m2", "+test=axi", "+test=vectors", "+test=random +seed=1", "+test=random +seed=2", "+test=shift"]
+                 "+test=table", "+test=breach", "+test=axi", "+test=vectors", "+test=random +seed=1", "+test=random +seed=2", "+test=shift"]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",

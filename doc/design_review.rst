@@ -227,7 +227,7 @@ produce.
      - A FREE marks every request for the entry that is already in the slice, and a marked
        request is dropped when it is decided. Software frees the entry once the switch sends no
        more contributions of the flushed line.
-     - ordering model, and the breach run with +known_miss=m2
+     - ordering model, and the breach run
      - Pass (make model and make bench on the fix, commits ba5027c and 205e934)
    * - TC-1
      - A void transfer after a lapse set the next port back to its own port in one section and left

@@ -1777,9 +1777,9 @@ um\ :sup:`2`, run top-l) against the frozen 234.1 x 491.4 um. Beside its 33.25 u
 SRAMs the ingress logic takes 39.7 um at 55% utilization. At the frozen width it would have 23.0
 um, or 95% utilization, which cannot be placed and routed, so the top's die-area goal stays open.
 
-The slice's request queues and decide stage changed after freeze for the bench case
-``+known_miss=m2``, in which a request of a flushed line that waited in a queue across the FREE
-reopened the line. The FREE now marks such requests (section Tracker).
+The slice's request queues and decide stage changed after freeze for a case of the breach run
+in which a request of a flushed line that waited in a queue across the FREE reopened the line. The
+FREE now marks such requests (section Tracker).
 
 
 Targets

@@ -318,10 +318,9 @@ back-to-back and small-lines runs as an extra bench. Measured figures are printe
      - Each reset alone in mid-traffic, with an access in the first cycle after it
    * - +test=table
      - Table rewrites while lines are open, and a read and write of one word at one edge
-   * - +test=breach +known_miss=m2
+   * - +test=breach
      - Every drop cause, flush and free swept a cycle at a time, and the FREE against late
-       requests (below). The plusarg adds the case of a late request held in the slice's
-       request queue.
+       requests (below)
    * - +test=axi
      - The register map
    * - +test=vectors
@@ -352,7 +351,7 @@ which allows for its ends. The figures are ``small_lines_fp32_line_cycles``,
 The breach run holds the FREE of a flushed entry to the rule of *Mayapple-NRE interface*, section
 Where requests meet, that a contribution whose last beat is accepted at A + 1 or earlier is dropped
 with cause FLUSHED. A late request of the flushed line waits in the slice's request queue behind a
-last member with no result space (with +known_miss=m2), or in its ingress for a request credit long
+last member with no result space, or in its ingress for a request credit long
 before the FREE. A member of the entry's next line whose last beat is accepted at A + 1 is dropped,
 and one accepted at A + 2 is decided against the free entry, on an idle slice and behind a held
 last member. In a further case, the contribution of line L comes on its stream right behind eight

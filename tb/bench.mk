@@ -7,9 +7,8 @@ BENCH_DESIGN = $(sort $(wildcard sim/*.sv rtl/common/*.sv rtl/slice/*.sv rtl/top
 BENCH_SOURCES := tb/mayapple_bench_pkg.sv tb/mayapple_tb.sv
 
 # one run per word, with commas between plusargs
-# the breach run takes the case of M-2 under +known_miss=m2, because sign-off allows at most 12 runs
 BENCH_RUNS := +test=workload +test=latency +test=order +test=forward +test=resets +test=table \
-	+test=breach,+known_miss=m2 +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift \
+	+test=breach +test=axi +test=vectors +test=random,+seed=1 +test=random,+seed=2 +test=shift \
 	+test=back_to_back,+format=fp32 +test=back_to_back,+format=bf16 +test=small_lines
 
 # known misses, left out of the runs above

@@ -181,7 +181,6 @@ module mayapple_tb;
 
   // run settings
   string test_name = "random";
-  string known_miss = "";
   int seed = 1;
   real period_ns = 1.176;
   longint cycle_limit = 100000;
@@ -2150,9 +2149,7 @@ module mayapple_tb;
       drain();
       check_drops("after the breaches");
       run_lapse_rounds();
-      if (known_miss == "m2") begin
-        run_free_waiting();
-      end
+      run_free_waiting();
       run_free_edge();
       run_free_credit();
       run_free_credit_edge();
@@ -3691,8 +3688,6 @@ module mayapple_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
-    end
-    if ($value$plusargs("known_miss=%s", known_miss)) begin
     end
     random_state ^= 64'(seed) * 64'hD1B5_4A32_D192_ED03;
 
