@@ -315,7 +315,8 @@ back-to-back and small-lines runs as an extra bench. Measured figures are printe
    * - +test=forward
      - Members of one line at fixed spacings, alone and among lines of the same slice
    * - +test=resets
-     - Each reset alone in mid-traffic, with an access in the first cycle after it
+     - Each reset alone in mid-traffic, with an access in the first cycle after it, and a drop of
+       every cause counted before the core reset
    * - +test=table
      - Table rewrites while lines are open, and a read and write of one word at one edge
    * - +test=breach
@@ -348,19 +349,44 @@ BF16 contribution every four. The window may span one cycle more than the limit 
 which allows for its ends. The figures are ``small_lines_fp32_line_cycles``,
 ``small_lines_fp32_pair_line_cycles`` and ``small_lines_bf16_line_cycles``.
 
-The breach run holds the FREE of a flushed entry to the rule of *Mayapple-NRE interface*, section
-Where requests meet, that a contribution whose last beat is accepted at A + 1 or earlier is dropped
-with cause FLUSHED. A late request of the flushed line waits in the slice's request queue behind a
-last member with no result space, or in its ingress for a request credit long
-before the FREE. A member of the entry's next line whose last beat is accepted at A + 1 is dropped,
-and one accepted at A + 2 is decided against the free entry, on an idle slice and behind a held
-last member. In a further case, the contribution of line L comes on its stream right behind eight
-one-member BF16 contributions to other entries of its slice, so its request waits in the ingress
-for a credit, and the FREE completes a few edges after L's last beat is accepted. The entry is
-flushed while free, while a line is open on it, or with that line open and L its late member, and
+A drop can be counted well after its last beat is accepted, because its request may wait in the
+ingress for a request credit behind other traffic. Where the resets run checks its drops in
+mid-traffic, and where the breach run sends one drop at a time, the drop counters are therefore
+polled until they match, for at most 600 cycles after the streams have taken the beats, and the run
+fails when a counter differs after that.
+
+The breach run holds the FREE to the rules of *Mayapple-NRE interface*, section Where requests meet.
+A contribution whose last beat is accepted at A + 1 or earlier is dropped with cause FLUSHED
+wherever its request waits, one accepted at A + 2 or later is decided against the free entry, and a
+FREE of an entry that is not FLUSHED changes nothing. A late request of the flushed line waits in
+the slice's request queue behind a last member with no result space, or in its ingress for a request
+credit long before the FREE. A member of the entry's next line whose last beat is accepted at A + 1
+is dropped, and one accepted at A + 2 is decided against the free entry, on an idle slice and behind
+a held last member. In a further case, the contribution of line L comes on its stream right behind
+eight one-member BF16 contributions to other entries of its slice, so its request waits in the
+ingress for a credit, and the FREE completes a few edges after L's last beat is accepted. The entry
+is flushed while free, while a line is open on it, or with that line open and L its late member, and
 each of these three variants must meet offsets of 1, 2 and 3 edges. L must be dropped with cause
 FLUSHED and send no result, no line may stay open, and the entry's next line must open and give its
 sum with no CONFLICT drop.
+
+Two sweeps hold back the results of slice 1 until ingress 0 has no request credit for it, so that
+the request of contribution L waits in ingress 0. In the first, L's last beat is accepted long
+before A, and the results are let go at times that make L's request leave the wait queue at every
+edge from A - 9 to A + 23. Credits come back with admissions, which keep the slice's issue parity,
+so the request leaves at every second edge, and the sweep is repeated after a core reset that moves
+the issue cycles against the AXI edges. L is the late member of the flushed line or a new line's
+contribution, and it must be dropped with cause FLUSHED at every edge. In the second sweep, L's last
+beat is accepted at every edge from A - 4 to A + 4 and the results are let go at A + 8. Against a
+FLUSHED entry, L is a new line's contribution that must be dropped with cause FLUSHED up to A + 1
+and must open its line and send its sum from A + 2. The FREE of an OPEN entry, with L the rank 1 of
+its line, and the FREE of a FREE entry must change nothing, and the line must complete. After every
+case no line may stay open, and the entry's next line must open with no CONFLICT drop. The second
+sweep fails when it misses one of its last-beat edges. The run cannot see the edge at which L's
+request leaves the wait queue, because it also runs on the top's flattened netlist. On the present
+RTL a probe of ingress 0's wait queue, outside the bench, put that edge at every edge from A - 11
+to A + 24 over the two halves of the first sweep, and found every L of both sweeps joining the
+wait queue one edge after its last beat.
 
 ``make bench-misses`` runs the known misses, which are cases held out of ``make bench`` because the
 RTL fails them, and fails once one of them passes. The list is empty.

@@ -233,6 +233,7 @@ module mayapple_tb;
   bit flush_seen [5];
   int flush_windows = 0;
   bit free_offset_seen [3][4];
+  bit beat_offset_seen [3][9];
   bit count_held = 0;
   int held_streams [logic [35:0]];
   longint opened [STREAMS] = '{default: 0};
@@ -2153,6 +2154,8 @@ module mayapple_tb;
       run_free_edge();
       run_free_credit();
       run_free_credit_edge();
+      run_free_leaving();
+      run_free_waiting_edge();
 
       // sticky status and counter clear, with strobes that a non-table register ignores
       axi_write(STATUS, 32'(1 << MALFORMED | 1 << FLUSHED), 4'h0);
@@ -3554,6 +3557,202 @@ module mayapple_tb;
       // the entry is cleared again so that the run goes on whatever the outcome
       entry_command(ENTRY_FLUSH, 1, 20);
       entry_command(ENTRY_FREE, 1, 20);
+    endtask
+
+    // slice 1's result queue full and ingress 0's four credits for slice 1 held by last members with no result space
+    static task automatic hold_credits();
+      line_plan_t plan;
+      result_hold[1] = 1;
+      for (int index = 0; index < 10; index++) begin
+        plan = plan_line(1, 21 + index, 30);
+        expect_plan(plan);
+        push_rank(plan, 0, 2 + index % 2);
+      end
+      wait_streams_idle();
+      wait_cycles(60);
+      for (int index = 0; index < 4; index++) begin
+        plan = plan_line(1, 10 + index, 30);
+        expect_plan(plan);
+        push_rank(plan, 0, 0);
+      end
+    endtask
+
+    // The FREE of entry 20 of slice 1 is queued at step 0, at a cycle off an AXI edge, and at the given step the
+    // held results are let go or the last beat of L is offered on stream 0.
+    static task automatic free_around(int event_step, bit results, line_plan_t late, int rank, output longint handshake);
+      int ticket;
+      int first;
+      int last;
+      first = (event_step < 0) ? event_step : 0;
+      last = (event_step > 0) ? event_step : 0;
+      while (axi_edge) begin
+        @(negedge clk);
+      end
+      wait_cycles((-first) % 2);
+      for (int step = first; step <= last; step++) begin
+        if (step == 0) begin
+          ticket = queue_write(ENTRY_FREE, {25'd0, 2'd1, 5'd20});
+        end
+        if (step == event_step) begin
+          if (results) begin
+            result_hold[1] = 0;
+          end else begin
+            drive_last_beat(0, late, rank);
+          end
+        end
+        if (step < last) begin
+          @(negedge clk);
+        end
+      end
+      wait_write(ticket);
+      handshake = write_edge();
+    endtask
+
+    // drops of the FREE's cases, the entry's next line and the open count, resynchronized after a mismatch
+    static task automatic judge_free(string what);
+      logic [31:0] word;
+      line_plan_t plan;
+      int causes [2] = '{FLUSHED, CONFLICT};
+      drain();
+      wait_cycles(40);
+      plan = plan_line(1, 20, 30);
+      expect_plan(plan);
+      send_alone(plan, 0, 3);
+      drain(600);
+      foreach (causes[index]) begin
+        axi_read(DROP_COUNT + 12'(4 * causes[index]), word);
+        if (word != 32'(expected_drops[causes[index]])) begin
+          fail($sformatf("%s: DROP_COUNT[%s] reads %0d, expected %0d", what, cause_name(causes[index]), word,
+                         expected_drops[causes[index]]));
+          expected_drops[causes[index]] = int'(word);
+          expected_status[causes[index]] = (word != 0);
+        end
+      end
+      check_open_lines(what, '{0, 0, 0, 0});
+
+      // the entry is cleared again so that the run goes on whatever the outcome
+      entry_command(ENTRY_FLUSH, 1, 20);
+      entry_command(ENTRY_FREE, 1, 20);
+    endtask
+
+    // L's request waits in ingress 0 with its last beat long before A, and the held results are let go so that
+    // it leaves the wait queue near A. L is the late member of the flushed line in odd rounds and a new line's
+    // contribution in even ones, and it must be dropped with cause FLUSHED wherever it was when the FREE acted.
+    static task automatic free_leaving_head(int round, int release_step);
+      line_plan_t flushed;
+      line_plan_t late;
+      longint handshake;
+      int rank;
+      string what;
+      flushed = plan_line(1, 20, 20);
+      send_alone(flushed, 0, 2);
+      entry_command(ENTRY_FLUSH, 1, 20);
+      late = (round % 2 == 1) ? flushed : plan_line(1, 20, 30);
+      rank = (round % 2 == 1) ? 1 : 0;
+      hold_credits();
+      push_rank(late, rank, 0);
+      dropped_lines[line_key(late.line)] = FLUSHED;
+      expect_drop(FLUSHED);
+      wait_taken(0);
+      wait_cycles(20);
+      free_around(release_step, 1, late, rank, handshake);
+      if (accept_cycle[0] > handshake + 1) begin
+        fail($sformatf("bench: L's last beat accepted at A + %0d", accept_cycle[0] - handshake));
+      end
+      what = "new line's contribution";
+      if (round % 2 == 1) begin
+        what = "late member";
+      end
+      judge_free($sformatf("%s, results let go %0d cycles from the FREE's queueing, issue parity %0d", what,
+                           release_step, issue_parity));
+    endtask
+
+    // The results are let go from 20 cycles before the FREE is queued to 14 after, which on the present RTL sends
+    // L's request from the wait queue at every second edge from A - 11 to A + 24. The bench cannot see that edge,
+    // because it also runs on the top's flattened netlist. Credits come back with admissions, which keep the
+    // slice's issue parity, so a core reset between the sweeps moves that parity against the AXI edges and the
+    // second sweep reaches the edges of the other parity.
+    static task automatic run_free_leaving();
+      table_shadow[30] = group_word(ports_mask(17), FP32);
+      program_groups(30, 1);
+      find_issue_parity(1, 20, 30);
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        if (sweep == 1) begin
+          shift_command_phase(1, 20, 30);
+        end
+        for (int round = 0; round < 18; round++) begin
+          free_leaving_head(round, 2 * round - 20);
+        end
+      end
+      check_idle_registers("after FREEs against requests leaving the ingress wait queue");
+    endtask
+
+    // L's request waits in ingress 0, its last beat accepted near A, and the held results are let go at A + 8,
+    // once every mark has been made. Against the FLUSHED entry (variant 0) L is a new line's contribution, dropped
+    // with cause FLUSHED up to A + 1 and opening its line from A + 2. The FREE of an OPEN entry (variant 1, L its
+    // rank 1) or of a FREE one (variant 2) changes nothing, and the line completes.
+    static task automatic free_beside_wait(int variant, int beat_step);
+      line_plan_t late;
+      longint handshake;
+      int rank;
+      int offset;
+      string what;
+      late = plan_line(1, 20, (variant == 1) ? 20 : 30);
+      rank = (variant == 1) ? 1 : 0;
+      if (variant == 0) begin
+        entry_command(ENTRY_FLUSH, 1, 20);
+      end else if (variant == 1) begin
+        expect_plan(late);
+        send_alone(late, 0, 2);
+      end
+      hold_credits();
+      push_beat(0, late.data[rank][255:0], late.port[rank], late.group, {late.line, 6'd0}, 1'b0, 0);
+      wait_taken(0);
+      wait_cycles(4);
+      free_around(beat_step, 0, late, rank, handshake);
+      wait_taken(0);
+      offset = int'(accept_cycle[0] - handshake);
+      if (variant == 0 && offset <= 1) begin
+        dropped_lines[line_key(late.line)] = FLUSHED;
+        expect_drop(FLUSHED);
+      end else if (variant == 0 || variant == 2) begin
+        expect_plan(late);
+      end
+      while (cycle < handshake + 8) begin
+        @(negedge clk);
+      end
+      result_hold[1] = 0;
+      if (variant == 1) begin
+        push_rank(late, 2, 3);
+      end
+      if (offset >= -4 && offset <= 4) begin
+        beat_offset_seen[variant][offset + 4] = 1;
+      end
+      if (variant == 0) begin
+        what = "FLUSHED";
+      end else if (variant == 1) begin
+        what = "OPEN";
+      end else begin
+        what = "FREE";
+      end
+      judge_free($sformatf("last beat at A + %0d waiting in the ingress, FREE of the %s entry", offset, what));
+    endtask
+
+    static task automatic run_free_waiting_edge();
+      table_shadow[30] = group_word(ports_mask(17), FP32);
+      program_groups(30, 1);
+      beat_offset_seen = '{default: '{default: 0}};
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int step = -3; step <= 7; step++) begin
+          free_beside_wait(variant, step);
+        end
+        for (int offset = -4; offset <= 4; offset++) begin
+          if (!beat_offset_seen[variant][offset + 4]) begin
+            fail($sformatf("bench: no last beat at A + %0d in variant %0d", offset, variant));
+          end
+        end
+      end
+      check_idle_registers("after FREEs against requests waiting in the ingress");
     endtask
 
     // Lines of one slice, all queued at once, line i on entry i % 32 and stream i % 4 with its second member on
