@@ -8,8 +8,11 @@ DR-12 come from the first review and rows R2-1 to R2-6 from the second, and each
 for the plan. Rows M-1 and M-2 are counterexamples found by the ordering model. Rows TC-1 to TC-10 come from the
 review of the throughput change (*Mayapple-NRE throughput change*, section Findings of the review of
 the change), made from the requirements, the specification and the change alone, and their last
-column gives the runs on commit c663f96 or, where it names one, a later commit. The fix named is the
-one now in the specification. A later change of the architecture gets the same review. The last
+column gives the runs on commit c663f96 or, where it names one, a later commit. Rows RC-1 to RC-8
+come from the review of the deeper result queue, the FREE marks in the ingress, the chain split and
+the capture timing of test_mode, made from the requirements and the specification alone, and their
+last column gives the runs of this RTL named there. The fix named is the one now in the
+specification. A later change of the architecture gets the same review. The last
 column gives what the covering runs showed at RTL freeze: the bench and model results come from
 signoff's bench, coverage and mutant checks on commit ef04c92, and the flow results from the first
 full pass (runs/runs.rst, runs slice-c and top-b). M-2 was fixed after freeze, and its row gives the
@@ -311,3 +314,70 @@ produce.
        at most four requests can wait (specification, section Contribution buffer).
      - top synthesis
      - 26,873 flops and 61,942 cells, within the size limit.
+   * - RC-1
+     - The result queue's 1,669 added flops fill 60.5% of the slice's frozen core at the floorplan,
+       against the 54% that set the outline at RTL freeze.
+     - high
+     - The outline stays frozen, as the die-area goal asks. The target check holds the outline to
+       the frozen RTL's cells at 54% and reports the present utilization beside it, and the layout
+       shows whether the fuller slice routes.
+     - target check, slice-l placement and routing
+     - Target check passes on slice-l (frozen 54.0%, present 60.5%). Placement 66%, global route
+       overflow 0 in the placement's estimate.
+   * - RC-2
+     - The resets run read the drop counters after a fixed 100 cycles. With the deeper result queue
+       the random traffic held a DISABLED request in its ingress past that wait, so the run failed
+       on a correct design.
+     - medium
+     - The run waits until every beat is taken and the counters match, for at most 600 cycles, and
+       then checks them.
+     - resets run, seeds 1 to 12
+     - Pass. Fails with the DISABLED drop never counted or counted as NOT_MEMBER.
+   * - RC-3
+     - The chain figures came from synthesis before the queue change (1,679 flops, 0.8% over the
+       balanced length).
+     - medium
+     - The figures are taken from the merged synthesis: 11,618 scan flops a slice and 28,198 in g0,
+       longest chain 1,937, 3.8% over the balanced 1,866.75.
+     - target check (chain balance), scan stitching of slice-l
+     - Pass: six slice chains of 1,936 to 1,937 flops.
+   * - RC-4
+     - The window of 4.0 ns after a mode change rests on capture setup at SS, which the last top
+       judged by sign-off (top-g) missed from scan_en by 2,993.7 ps.
+     - medium
+     - The test document says that the window is shown only by a layout that passes capture setup
+       at SS.
+     - sign-off capture setup of the next top
+     - Not run on a layout of this RTL.
+   * - RC-5
+     - The specification repeated the mode-change windows with an estimate of 7.5 ns before a
+       change, which the test document's 8.3 ns on top-g contradicts.
+     - medium
+     - The specification refers to the interface, which gives both windows once.
+     - documents
+     - Done.
+   * - RC-6
+     - The breach run reached the FREE only 1 to 3 edges after the late member's last beat, so no
+       case had a request join the wait queue at A + 2 or leave it in the marking cycle.
+     - medium
+     - The breach run offers the last beat at every edge from A - 5 to A + 5 and lets the waiting
+       request leave at edges from about A - 11 to A + 24, against FLUSHED, OPEN and FREE entries.
+     - breach run
+     - Pass. Fails with marks one edge late, a leaving head without its mark, marks for entries
+       not FLUSHED, or no marks.
+   * - RC-7
+     - The test document said that scan_clk reaches every clock select later than clk, which is
+       false for g0, whose tap 0 is the scan_clk pin.
+     - low
+     - The text says that the first shift edge is not checked on its own and that the window's
+       1.6 ns of spare time covers it.
+     - documents
+     - Done.
+   * - RC-8
+     - The scan shift bench's protocol monitor holds the clocks low 8.0 ns before a change, while
+       t\ :sub:`L` on top-g gives 8.3 ns.
+     - low
+     - None yet. The monitor's window follows t\ :sub:`L` of the layout that the stagger script
+       measures.
+     - scan shift simulation
+     - Open.
