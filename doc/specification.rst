@@ -839,11 +839,10 @@ result{k}_ready high. slice_credit is high in t+3 and the slice's edge register 
 t+4, so the credit can be spent again in t+5. A credit therefore carries one beat every five
 cycles. Lines of one member in FP32 send one beat per cycle, which needs five credits.
 
-The queue of five lines adds six beats and three line slots to the slice, 1,669 flops in generic
-synthesis of the result unit (3,217 against 1,548 with two lines). The fourth queued beat adds
-299 flops to each result stage and 1,196 to the top. The slice keeps its frozen outline, where
-the synthesized cells take 54.7% of the core and the placed cells, with scan flops and repair
-buffers, 66% (run slice-l).
+The result unit with its queue of five lines takes 3,217 flops in generic synthesis, and each of
+the top's result stages 1,499. The slice keeps its frozen outline (section RTL freeze), where the
+synthesized cells and macros take 60.0% of the core and the placed ones, with scan flops and
+repair buffers, 66% (run slice-l).
 
 Latency
 -------
@@ -1768,8 +1767,9 @@ ingress column and seven pins to the slice's west edge.
 
 The slice keeps its frozen outline. The floorplan stage sizes it from the frozen core area of
 15,876 um\ :sup:`2` rather than from the present cells, so the changed RTL is placed inside it at
-54.7% (run slice-j), where a slice sized from its own cells would be 17,069 um\ :sup:`2` (run
-slice-i). The top is still sized from its units' cells. Its ingress column holds the added flops
+60.0% of the core at the floorplan (run slice-l), where a slice sized from its own cells would be
+17,645 um\ :sup:`2`. The target check holds the outline to the frozen RTL's 8,573 um\ :sup:`2` of
+cells and macros at 54% and reports the present utilization beside it. The top is still sized from its units' cells. Its ingress column holds the added flops
 and is 72.9 um wide against 56.2 um at freeze, so its die is 250.8 x 491.4 um (123,258
 um\ :sup:`2`, run top-l) against the frozen 234.1 x 491.4 um. Beside its 33.25 um column of
 SRAMs the ingress logic takes 39.7 um at 55% utilization. At the frozen width it would have 23.0
