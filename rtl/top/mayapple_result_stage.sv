@@ -42,11 +42,14 @@ module mayapple_result_stage (
   assign dequeue = output_free & queued;
   assign enqueue = slice_valid & ~(output_free & ~queued);
 
+  // every arriving beat is written to the slot at the tail, and only an enqueue moves the tail.
+  // The slot is free whenever the slice sends, because its credits never exceed the free places,
+  // and the slots' clock gates then do not wait for result_ready.
   for (genvar j = 0; j < 4; j++) begin : g_wait
     logic [WIDTH-1:0] stored;
 
     always_ff @(posedge clk) begin
-      if (enqueue && tail == 2'(j)) begin
+      if (slice_valid && tail == 2'(j)) begin
         stored <= incoming;
       end
     end
