@@ -281,6 +281,38 @@ if {$pass eq "setup"} {
   }
 }
 
+# slew: a net whose slew passes the limit at a pin after extraction gets its
+# driver in SLVT. The global route's repair left seven such pins on slice-l,
+# each on a single-size scan flop's output, up to 336 ps against 320.
+if {$pass eq "setup"} {
+  with_output_to_variable slews {report_check_types -max_slew -violators}
+  set block [ord::get_db_block]
+  set changed 0
+  foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} $pin_name]
+    set term [expr {[string first / $pin_name] < 0 ? [$block findBTerm $name] : [$block findITerm $name]}]
+    if {$term eq "NULL"} {
+      error "slew: no pin $pin_name in the database"
+    }
+    foreach driver [[$term getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [flavour_master [$cell getMaster] SL]
+      if {$master ne "NULL"} {
+        $cell swapMaster $master
+        dict set swapped [$cell getName] SL
+        incr changed
+      }
+    }
+  }
+  puts "slew: $changed drivers to SLVT, [sta::max_slew_violation_count] pins over the limit now"
+}
+
 # hold: cells on paths under the hold margin take the next slower flavour
 # where their setup slack has room for it. The cells are collected before
 # any change, since a path that the timer gave out is invalid once a cell
