@@ -1502,7 +1502,8 @@ module mayapple_tb;
       table_shadow[19] = group_word(ports_mask(10, 20, 30), BF16);
       table_shadow[20] = group_word(ports_mask(3, 4), FP32);
       table_shadow[21] = group_word(ports_mask(5, 6, 22), BF16);
-      program_groups(16, 6);
+      table_shadow[22] = group_word(ports_mask(12), FP32);
+      program_groups(16, 7);
 
       // every arrival order of four members, on random streams with random gaps
       for (int format = 0; format < 2; format++) begin
@@ -1589,6 +1590,20 @@ module mayapple_tb;
       wait_cycles(200);
       result_hold[2] = 0;
       drain();
+
+      // more one-member lines than result places while each slice's results are held
+      for (int slice = 0; slice < SLICES; slice++) begin
+        result_hold[slice] = 1;
+        for (int line = 0; line < 12; line++) begin
+          plan = plan_line(slice, line, 22);
+          expect_plan(plan);
+          push_rank(plan, 0, line % STREAMS);
+        end
+        wait_streams_idle();
+        wait_cycles(200);
+        result_hold[slice] = 0;
+        drain();
+      end
 
       // valid low for 30 cycles between beat 0 and beat 1
       for (int round = 0; round < 8; round++) begin
