@@ -1386,6 +1386,9 @@ module mayapple_tb;
       // four FP32, four BF16, three FP32 and two BF16 members, with the grant in an issue cycle
       four_t together = '{10, 11, 16, 15};
       four_t stated = '{21, 29, 19, 21};
+      // an uncontended line, and one whose three other members wait in staging, with the grant in an issue cycle
+      int alone [2] = '{15, 17};
+      int released [2] = '{27, 29};
       line_plan_t plan;
       table_shadow[10] = group_word(ports_mask(2, 6, 9, 13), FP32);
       table_shadow[11] = group_word(ports_mask(2, 6, 9, 13), BF16);
@@ -1410,10 +1413,20 @@ module mayapple_tb;
           plan = plan_line(slice, group - 10, group);
           measure_line(plan, 0, latency);
           in_turn[plan.format] = (latency > in_turn[plan.format]) ? latency : in_turn[plan.format];
+          if (latency != alone[plan.format] && latency != alone[plan.format] + 1) begin
+            fail($sformatf("slice %0d: line of group %0d in turn took %0d cycles, expected %0d or %0d", slice, group,
+                           latency, alone[plan.format], alone[plan.format] + 1));
+          end
           if (plan.members == 4) begin
             plan = plan_line(slice, group, group);
             measure_line(plan, 1, latency);
             falling[plan.format] = (latency > falling[plan.format]) ? latency : falling[plan.format];
+
+            // each release comes four cycles after the previous transfer to its entry, never sooner
+            if (latency != released[plan.format] && latency != released[plan.format] + 1) begin
+              fail($sformatf("slice %0d: line of group %0d in falling port order took %0d cycles, expected %0d or %0d",
+                             slice, group, latency, released[plan.format], released[plan.format] + 1));
+            end
           end
         end
       end
@@ -1466,11 +1479,6 @@ module mayapple_tb;
       for (int format = 0; format < 2; format++) begin
         if (in_turn[format] > 18) begin
           fail($sformatf("%s latency %0d cycles, limit 18", (format == BF16) ? "BF16" : "FP32", in_turn[format]));
-        end
-        // one cycle more is allowed for a release that falls on a cycle without transfers
-        if (falling[format] > in_turn[format] + 4 * 3 + 1) begin
-          fail($sformatf("%s latency in falling port order %0d cycles, more than %0d (%0d in turn, 4 for each of 3 waiting members and 1)",
-                         (format == BF16) ? "BF16" : "FP32", falling[format], in_turn[format] + 13, in_turn[format]));
         end
       end
       $display("FIGURE latency_fp32_cycles %0d", in_turn[FP32]);
