@@ -311,10 +311,12 @@ back-to-back and small-lines runs as an extra bench. Measured figures are printe
      - Four-member lines on every slice, one format at a time, with ``fp32_line_cycles`` 2.0 and
        ``bf16_line_cycles`` 4.0 (*Mayapple-NRE specification*, section Throughput)
    * - +test=latency
-     - ``latency_cycles`` at most 18, with the worst-order and simultaneous figures reported
+     - ``latency_cycles`` at most 18, and each line at its derived latency (below), with the
+       worst-order and simultaneous figures reported
    * - +test=order
      - Every arrival order of four members, all members in one cycle, parked members of several
-       slices on one stream, and results held back until the output stage is full
+       slices on one stream, results held back until the output stage is full, and more
+       one-member lines than result places while a slice's results are held (below)
    * - +test=forward
      - Members of one line at fixed spacings, alone and among lines of the same slice
    * - +test=resets
@@ -351,6 +353,19 @@ one-member BF16 lines, which is the slice's rate of one FP32 contribution every 
 BF16 contribution every four. The window may span one cycle more than the limit times its lines,
 which allows for its ends. The figures are ``small_lines_fp32_line_cycles``,
 ``small_lines_fp32_pair_line_cycles`` and ``small_lines_bf16_line_cycles``.
+
+The latency run holds every line to the latency derived in *Mayapple-NRE specification*, section
+Latency, with the grant in an issue cycle or one cycle late. A line whose earlier members were
+added long before takes 15 or 16 cycles in FP32 and 17 or 18 in BF16. A four-member line sent in
+falling port order takes 27 or 28 cycles in FP32 and 29 or 30 in BF16, because each of its three
+releases is issued four cycles after the previous transfer to its entry. A release issued sooner
+therefore fails the run as well as one issued later.
+
+In the order run each slice in turn has its results held while twelve one-member FP32 lines to
+twelve of its entries arrive, three on each stream. The slice must stop issuing last members once
+its five result places are reserved, and every line must give its sum once the results are let
+go. A last member issued without a free place overwrites a line that waits in the result queue,
+which the run sees as a wrong sum, a beat pair of two lines or a line that never comes back.
 
 A drop can be counted well after its last beat is accepted, because its request may wait in the
 ingress for a request credit behind other traffic. Where the resets run checks its drops in
