@@ -359,7 +359,10 @@ Latency, with the grant in an issue cycle or one cycle late. A line whose earlie
 added long before takes 15 or 16 cycles in FP32 and 17 or 18 in BF16. A four-member line sent in
 falling port order takes 27 or 28 cycles in FP32 and 29 or 30 in BF16, because each of its three
 releases is issued four cycles after the previous transfer to its entry. A release issued sooner
-therefore fails the run as well as one issued later.
+therefore fails the run as well as one issued later. The run then sends such an FP32 line four times
+to every entry of every slice, with rank 0 on stream 0 or 1 and the waiting members four cycles
+apart at either cycle parity, so that every entry holds a waiting member of every stream at both
+parities against the issue cycles.
 
 In the order run each slice in turn has its results held while twelve one-member FP32 lines to
 twelve of its entries arrive, three on each stream. The slice must stop issuing last members once

@@ -1438,6 +1438,29 @@ module mayapple_tb;
         end
       end
 
+      // An FP32 line in falling port order on every entry, with rank 0 on stream 0 or 1 and the waiting
+      // members at both cycle parities, so that every entry has a waiting member on every stream at both
+      // parities against the issue cycles.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          for (int variant = 0; variant < 4; variant++) begin
+            plan = plan_line(slice, entry, 10);
+            expect_plan(plan);
+            hold_streams();
+            for (int rank = 3; rank >= 0; rank--) begin
+              void'(push_at(plan, rank, (rank + variant / 2) % STREAMS, variant % 2 + 4 * (3 - rank) + ((rank == 0) ? 8 : 0)));
+            end
+            release_streams();
+            drain();
+            latency = int'(last_finish_cycle[slice] - accept_cycle[(variant / 2) % STREAMS]);
+            if (latency != released[FP32] && latency != released[FP32] + 1) begin
+              fail($sformatf("slice %0d entry %0d: line in falling port order with rank 0 on stream %0d took %0d cycles, expected %0d or %0d",
+                             slice, entry, variant / 2, latency, released[FP32], released[FP32] + 1));
+            end
+          end
+        end
+      end
+
       // members of a line in one cycle, at both cycle parities
       table_shadow[16] = group_word(ports_mask(2, 6, 9), FP32);
       program_groups(16, 1);
