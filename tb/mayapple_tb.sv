@@ -1386,6 +1386,9 @@ module mayapple_tb;
       // four FP32, four BF16, three FP32 and two BF16 members, with the grant in an issue cycle
       four_t together = '{10, 11, 16, 15};
       four_t stated = '{21, 29, 19, 21};
+      // an uncontended line, and one whose three other members wait in staging, with the grant in an issue cycle
+      int alone [2] = '{15, 17};
+      int released [2] = '{27, 29};
       line_plan_t plan;
       table_shadow[10] = group_word(ports_mask(2, 6, 9, 13), FP32);
       table_shadow[11] = group_word(ports_mask(2, 6, 9, 13), BF16);
@@ -1410,10 +1413,20 @@ module mayapple_tb;
           plan = plan_line(slice, group - 10, group);
           measure_line(plan, 0, latency);
           in_turn[plan.format] = (latency > in_turn[plan.format]) ? latency : in_turn[plan.format];
+          if (latency != alone[plan.format] && latency != alone[plan.format] + 1) begin
+            fail($sformatf("slice %0d: line of group %0d in turn took %0d cycles, expected %0d or %0d", slice, group,
+                           latency, alone[plan.format], alone[plan.format] + 1));
+          end
           if (plan.members == 4) begin
             plan = plan_line(slice, group, group);
             measure_line(plan, 1, latency);
             falling[plan.format] = (latency > falling[plan.format]) ? latency : falling[plan.format];
+
+            // each release comes four cycles after the previous transfer to its entry, never sooner
+            if (latency != released[plan.format] && latency != released[plan.format] + 1) begin
+              fail($sformatf("slice %0d: line of group %0d in falling port order took %0d cycles, expected %0d or %0d",
+                             slice, group, latency, released[plan.format], released[plan.format] + 1));
+            end
           end
         end
       end
@@ -1421,6 +1434,29 @@ module mayapple_tb;
         for (int entry = 6; entry < ENTRIES; entry++) begin
           if (entry < 10 || entry > 15) begin
             axi_write(ENTRY_FREE, {25'd0, 2'(slice), 5'(entry)});
+          end
+        end
+      end
+
+      // An FP32 line in falling port order on every entry, with rank 0 on stream 0 or 1 and the waiting
+      // members at both cycle parities, so that every entry has a waiting member on every stream at both
+      // parities against the issue cycles.
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          for (int variant = 0; variant < 4; variant++) begin
+            plan = plan_line(slice, entry, 10);
+            expect_plan(plan);
+            hold_streams();
+            for (int rank = 3; rank >= 0; rank--) begin
+              void'(push_at(plan, rank, (rank + variant / 2) % STREAMS, variant % 2 + 4 * (3 - rank) + ((rank == 0) ? 8 : 0)));
+            end
+            release_streams();
+            drain();
+            latency = int'(last_finish_cycle[slice] - accept_cycle[(variant / 2) % STREAMS]);
+            if (latency != released[FP32] && latency != released[FP32] + 1) begin
+              fail($sformatf("slice %0d entry %0d: line in falling port order with rank 0 on stream %0d took %0d cycles, expected %0d or %0d",
+                             slice, entry, variant / 2, latency, released[FP32], released[FP32] + 1));
+            end
           end
         end
       end
@@ -1467,11 +1503,6 @@ module mayapple_tb;
         if (in_turn[format] > 18) begin
           fail($sformatf("%s latency %0d cycles, limit 18", (format == BF16) ? "BF16" : "FP32", in_turn[format]));
         end
-        // one cycle more is allowed for a release that falls on a cycle without transfers
-        if (falling[format] > in_turn[format] + 4 * 3 + 1) begin
-          fail($sformatf("%s latency in falling port order %0d cycles, more than %0d (%0d in turn, 4 for each of 3 waiting members and 1)",
-                         (format == BF16) ? "BF16" : "FP32", falling[format], in_turn[format] + 13, in_turn[format]));
-        end
       end
       $display("FIGURE latency_fp32_cycles %0d", in_turn[FP32]);
       $display("FIGURE latency_bf16_cycles %0d", in_turn[BF16]);
@@ -1502,7 +1533,8 @@ module mayapple_tb;
       table_shadow[19] = group_word(ports_mask(10, 20, 30), BF16);
       table_shadow[20] = group_word(ports_mask(3, 4), FP32);
       table_shadow[21] = group_word(ports_mask(5, 6, 22), BF16);
-      program_groups(16, 6);
+      table_shadow[22] = group_word(ports_mask(12), FP32);
+      program_groups(16, 7);
 
       // every arrival order of four members, on random streams with random gaps
       for (int format = 0; format < 2; format++) begin
@@ -1589,6 +1621,20 @@ module mayapple_tb;
       wait_cycles(200);
       result_hold[2] = 0;
       drain();
+
+      // more one-member lines than result places while each slice's results are held
+      for (int slice = 0; slice < SLICES; slice++) begin
+        result_hold[slice] = 1;
+        for (int line = 0; line < 12; line++) begin
+          plan = plan_line(slice, line, 22);
+          expect_plan(plan);
+          push_rank(plan, 0, line % STREAMS);
+        end
+        wait_streams_idle();
+        wait_cycles(200);
+        result_hold[slice] = 0;
+        drain();
+      end
 
       // valid low for 30 cycles between beat 0 and beat 1
       for (int round = 0; round < 8; round++) begin
