@@ -29,3 +29,9 @@ set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs
+
+# test_mode changes only after both clocks have been held low for a shift
+# period and the latest group's clock arrival (interface, section Test
+# protocol, asserted by the scan shift bench's protocol monitor), so no edge
+# can capture a change at hold time. Its setup stays timed.
+set_false_path -hold -from [get_ports test_mode]
