@@ -80,9 +80,3 @@ set_multicycle_path -setup 1 -through $select_drivers
 # in delay, and their release is timed inside by the synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
-
-# test_mode changes only after both clocks have been held low for a shift
-# period and the latest group's clock arrival (interface, section Test
-# protocol, asserted by the scan shift bench's protocol monitor), so no edge
-# can capture a change at hold time. Its setup stays timed.
-set_false_path -hold -from [get_ports test_mode]

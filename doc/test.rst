@@ -155,7 +155,8 @@ hold only once a layout passes capture setup at SS.
    * - Scan flops and clock gates (scan_en)
      - Setup of SE
    * - SRAM wrappers, staging, table and partial-sum (test_mode)
-     - Setup of the macros' enables, and of the registers behind the read masks
+     - At the top, setup of the macros' enables and of the registers behind the read masks. In the
+       slice, a maximum delay of 2.4 ns from the pin, with no hold check
    * - Clock selects (both)
      - Data check from clk's rising edge at each select's AO22 (B1) to the gates that drive its
        A2 and B2, moved to the next edge by a multicycle of 1
@@ -164,8 +165,11 @@ The selects are held to clk alone. The first shift edge is not checked on its ow
 scan_clk pin itself, so g0's select can see scan_clk before clk reaches B1, and only the window's
 1.6 ns of spare time covers that difference. The top's own sign-off sees each
 slice through its timing view, which is written in func with both ports constant, so the top's
-wire to a slice's pin is timed only by the flat timing check in capture. The slice's own capture constraints time
-the rest from its pin with the same 1.6 ns budget. The window before a change is in no
+wire to a slice's pin is timed only by the flat timing check in capture. The slice's own capture
+constraints time scan_en from its pin with the same 1.6 ns budget. They bound test_mode instead as
+a static input, at 2.4 ns from the pin to every load (the 4.0 ns window less the 1.6 ns of the
+top), and check no hold from it, since it changes only inside the window before a change, which
+sign-off does not accept for a port timed against a clock. The window before a change is in no
 constraints, and the stagger script measures t\ :sub:`L` instead. The protocol monitor of the
 scan shift bench fails on a clock edge less than 4.0 ns after a change.
 
