@@ -331,13 +331,18 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
 }
 
-# The functional constraints hold scan_en constant, but sign-off times the
-# scan inputs' hold in every mode. At the slice every mode shares the
-# functional clock tree, so the hold pass frees scan_en there and repairs
-# those paths too, with func setup still guarding every change. At the top
-# the shift clock takes another tree, which this pass cannot see.
+# The functional constraints hold scan_en and test_mode constant, but sign-off
+# times the scan inputs' hold in every mode and test_mode's into the SRAM
+# wrappers in capture, from 0 ps at the clock's mean arrival. At the slice
+# both modes share the functional clock tree, so the hold pass frees the two
+# ports there and repairs those paths too, with func setup still guarding
+# every change. On slice-l six scan inputs missed by up to 8.0 ps at FF and
+# test_mode into a partial-sum SRAM's write enable by 14.0 ps. At the top the
+# shift clock takes another tree, which this pass cannot see.
 if {$pass eq "hold" && $level eq "mayapple_slice"} {
-  unset_case_analysis [get_ports scan_en]
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $test_ports
 }
 
 if {$pass eq "hold"} {

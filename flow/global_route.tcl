@@ -87,48 +87,11 @@ if {$slice_master ne "NULL"} {
 # -5.7 ps), so hold is repaired once more on its parasitics. A margin of 25
 # ps in the first pass instead found 10,309 endpoints to pad.
 estimate_parasitics -global_routing
-set padded 0
 if {[worst_slack -min] < $hold_margin} {
   if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
       -max_buffer_percent $hold_buffer_percent} message]} {
     puts "hold repair stopped: $message"
   }
-  set padded 1
-}
-
-# Scan inputs lose up to 18 ps more with detailed routing and extraction:
-# slice-l's shortest scan paths, between registers of one result slot on
-# leaves 55 ps apart, passed the 10 ps margin here and read -8.0 ps at FF in
-# sign-off. They carry no functional path, so they alone are padded to a
-# wider margin.
-set scan_hold_margin 30
-set others {}
-foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "SI"} {
-    lappend others $pin
-  }
-}
-foreach pattern {ICG* fake* mayapple_slice} {
-  foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] ni {CLK clk wclk rclk}} {
-        lappend others $pin
-      }
-    }
-  }
-}
-lappend others {*}[all_outputs]
-set_false_path -hold -to $others
-if {[worst_slack -min] < $scan_hold_margin} {
-  if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $scan_hold_margin \
-      -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "scan hold repair stopped: $message"
-  }
-  set padded 1
-}
-unset_path_exceptions -hold -to $others
-
-if {$padded} {
   detailed_placement
   if {$slice_master ne "NULL"} {
     $slice_master setType CORE
