@@ -334,6 +334,33 @@ detailed router's own count of violations after its last iteration.
      - not run
      - not read
      - design area 95,691 um2 after the clock tree
+   * - slice-l
+     - mayapple_slice
+     - RTL of 084a171 (five result places and credits, FREE marks in the ingress, six chains),
+       flow of 8f40d98, from synthesis
+     - sign-off (`signoff run` with --record on the constraints of 913e962)
+     - -22.5 placed, -121.4 after the tree, -81.5 after the repair stage, +4.2 at global route,
+       +20.9 on the flow's extraction and in sign-off
+     - -1,861.1 placed, 0 in sign-off
+     - +7.4 at FF after the repair stage, -6.5 at global route, -8.0 at FF in sign-off (6 scan
+       inputs)
+     - 0 placed, 63 global route
+     - 0 (3,105 s)
+     - 67,058 after the tree
+     - 11,188 after global route (die 16,711)
+   * - top-o
+     - mayapple
+     - RTL of 084a171, flow of 913e962, slice-l's abstract and the timing views of its final
+       database
+     - repair after the clock tree (stopped by the mode check)
+     - +0.2 placed (-198.5 with views of the slice's clock tree), -11.8 after the clock tree,
+       -139.0 after the repair stage
+     - 0 placed, -33.6 after the clock tree, -3,549.0 after the repair stage
+     - -102.9 at SS and -73.2 at FF in func after the repair stage
+     - 844 (placement stage's global route)
+     - not run
+     - 94,494 placed
+     - 95,646 placed
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -343,4 +370,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o).

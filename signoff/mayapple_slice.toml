@@ -73,3 +73,9 @@ reason = "flops become scan flops and the chains are stitched in the placed data
 # the functional workload by default; -D workload=shift for the shift variant
 [vars]
 workload = "func"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["capture"]
+reason = "test_mode is held for the whole of capture and changes only while both clocks are held low for the window before a change (interface, section Test protocol), so the capture constraints bound it as a static input, 2.4 ns to every load"
