@@ -225,6 +225,8 @@ build/%/7_3_eco.odb: build/%/7_3_eco.hash
 	$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_delay,ECO_PASS=delay $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_3_eco_extract_delay,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report_ss,ECO_PASS=report ECO_CORNER=SS $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report_ff,ECO_PASS=report ECO_CORNER=FF $(ROUTE_OPENROAD) flow/eco.tcl)
 

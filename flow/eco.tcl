@@ -33,7 +33,7 @@ source [file dirname [info script]]/common.tcl
 # exceed the clock slew limit at TT and routes the change. Every later pass
 # starts from its database, and the extraction runs again on it.
 set pass $::env(ECO_PASS)
-set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS} $pass]
+set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS delay FF} $pass]
 if {$pass eq "report"} {
   set corner $::env(ECO_CORNER)
 }
@@ -524,6 +524,82 @@ if {$pass eq "hold"} {
       $cell swapMaster $old_master
     }
   }
+}
+
+# Scan inputs that still miss hold at FF after the flavour changes get a
+# delay cell in front of the pin, placed beside it, and the changed nets are
+# routed again as in the clock pass. A scan input carries no functional path,
+# so the cell costs no functional setup. On slice-l six scan inputs between
+# registers of one result slot, whose clocks arrive 55 ps apart at FF,
+# missed by up to 8.0 ps, and their launching registers had no setup room
+# to be slowed.
+if {$pass eq "delay"} {
+  set delay_margin 5.0
+  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $delay_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set added {}
+  set touched {}
+  if {[llength $pins] > 0} {
+    set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+    set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
+    set_global_routing_layer_adjustment M2 $route_adjustment_m2
+    global_route -start_incremental
+  }
+  foreach pin_name $pins {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    if {$iterm eq "NULL"} {
+      error "delay: no pin $pin_name in the database"
+    }
+    set net [$iterm getNet]
+    set index 0
+    while {[$block findInst "scan_delay_$index"] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $block $delay_master "scan_delay_$index"]
+    set delayed [odb::dbNet_create $block "scan_delayed_$index"]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    lassign [$iterm getAvgXY] found x y
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    lappend added $cell
+    lappend touched $net $delayed
+    puts [format "delay: %s at %.1f ps gets %s" $pin_name [get_property [get_pins $pin_name] slack_min] [$cell getName]]
+  }
+  if {[llength $added] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/eco_delay_congestion.rpt
+    detailed_route -output_drc $reports/eco_delay_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  }
+  set handle [open $reports/eco_delay.txt w]
+  puts $handle "[llength $added] scan inputs under $delay_margin ps at FF got a delay cell"
+  close $handle
+  global_connect
+  write_db $build_dir/7_3_eco.odb
+  exit
 }
 
 if {$pass eq "report"} {
