@@ -82,8 +82,9 @@ foreach level $levels {
       incr slvt
     }
 
-    # OpenROAD's hold repair names each buffer that it inserts hold<N>
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    # OpenROAD's hold repair names each buffer that it inserts hold<N>, and
+    # the ECO stage its delay cells in front of scan inputs scan_delay_<N>
+    if {[regexp {^(hold|scan_delay_)\d+$} [$inst getName]]} {
       incr holds
       set hold_area [expr {$hold_area + $area}]
       dict incr hold_masters [$master getName]
