@@ -337,17 +337,17 @@ detailed router's own count of violations after its last iteration.
    * - slice-l
      - mayapple_slice
      - RTL of 084a171 (five result places and credits, FREE marks in the ingress, six chains),
-       flow of 8f40d98, from synthesis
-     - sign-off (`signoff run` with --record on the constraints of 913e962)
+       flow of 8f40d98 from synthesis, ECO stage of 1644fa8 (delay cells on scan inputs)
+     - sign-off (`signoff run` with --record, twice: before and after the delay cells)
      - -22.5 placed, -121.4 after the tree, -81.5 after the repair stage, +4.2 at global route,
        +20.9 on the flow's extraction and in sign-off
      - -1,861.1 placed, 0 in sign-off
      - +7.4 at FF after the repair stage, -6.5 at global route, -8.0 at FF in sign-off (6 scan
-       inputs)
+       inputs), +5.1 at FF in sign-off after the delay cells
      - 0 placed, 63 global route
-     - 0 (3,105 s)
-     - 67,058 after the tree
-     - 11,188 after global route (die 16,711)
+     - 0 (3,105 s), 0 after the delay cells' incremental route
+     - 67,292 final
+     - 9,989.2 final without macros and taps (die 16,711)
    * - top-o
      - mayapple
      - RTL of 084a171, flow of 913e962, slice-l's abstract and the timing views of its final

@@ -106,25 +106,43 @@ Two faults that the first sign-off run showed were mended in the ECO stage and t
   as a static crossing in capture. Sign-off refuses a hold cut on a port that is timed against a
   clock, so a plain false path was not enough.
 
-Sign-off of slice-l (SIGNOFF FAIL) fails on one cause:
+The first sign-off run on that layout (SIGNOFF FAIL, 25 checks passed) failed slack, ir and
+crossings:
 
 ::
 
    fail hold/func/FF: -0.008049 ns (at least 0), u_result.beat_slot[1][208]_reg/QN to
      u_result.beat_slot[1][131]_reg/SI; 6 of 23625 endpoints miss, by 0.02208 ns in all
+   fail drop/VSS: 0.823 % (at most 0.8), 5.76 mV at clkbuf_macro_0 (43.092, 27)
+   fail unlisted/capture: 260 crossings with no [[crossing]] entry: test_mode (asynchronous) to
+     u_accumulator.g_memory[3].u_ram.u_macro.wen_in (clk)
 
-Six scan inputs between registers of one result slot miss hold at FF by up to 8.0 ps, in every
+Six scan inputs between registers of one result slot missed hold at FF by up to 8.0 ps, in every
 mode. The launching register's clock arrives at 184.9 ps and the capturing register's at 240.2 ps
 at FF, with the scan input wired straight to the output. The global route's hold repair saw them
 above its 10 ps margin. A second hold pass at global route on the scan inputs alone, at a 30 ps
 margin, found 9,901 endpoints and had not finished its first iteration after 15 minutes, so it
 was stopped and left out. The ECO stage's hold pass, with scan_en freed at the slice, tried the
 capturing registers in RVT (-8.4 to -8.1 ps at the worst) but could not slow the launching ones,
-whose outputs lack setup room. Mending it needs hold buffers on those scan inputs after routing,
-or chains stitched with the clock tree's leaves in view. The slice is not signed off.
+whose outputs lack setup room. The ECO stage now puts a delay cell (HB1xp67) in front of each scan
+input still under 5 ps at FF, beside its register, and routes the changed nets incrementally
+(commit 1644fa8, run on slice-l's detailed route with `make gds -o
+build/mayapple_slice/7_2_detail_route.odb`): nine scan inputs, 36 router violations after the
+first iteration and 0 after the fourth, and the flow's FF report went from -8.0 to +5.1 ps.
 
-The crossings check of the same run failed on the test_mode crossing, listed after the run started;
-a run of that check with the listing is given in the README.
+The crossing is listed in signoff/mayapple_slice.toml as static in capture. The drop on VSS is
+0.023 points over the slice's share, at the clock twin of a partial-sum SRAM in the south row, on
+44.8 mW at TT (44.0 mW on slice-k2, which passed). No fix was tried in this pass; a change to the
+grid reruns the slice from its power grid stage.
+
+Sign-off of the layout with the delay cells (SIGNOFF FAIL, 26 checks passed): setup +20.9 ps at
+SS, hold +16.4 ps at SS and +5.1 ps at FF in every mode, crossings 5 of 5 with the listing. ir
+fails as before (0.823% on VSS), and slack failed only on its pending row, under which nothing
+failed, so that row is removed. The run wrote runs/signoff.csv.
+
+Its views (`make views`, one corner a session) read the SPEF extracted from the routed slice, so
+the pending row on views without wire parasitics is removed. The shares on that layout: SLVT 8.1% of cells, hold buffers 2.89% of cell area (2,830 cells).
+The scan shift simulation passes on its netlist (6 chains, 11,618 flops).
 
 Top-o
 =====
@@ -157,5 +175,5 @@ workload were not run on this RTL.
 Not run
 =======
 
-The slice's shift workload, scan shift simulation and four-state simulation on slice-l's netlist,
-the chain map, and everything at the top after its repair stage.
+The slice's shift workload and four-state simulation on slice-l's netlist, the chain map, and
+everything at the top after its repair stage.

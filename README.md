@@ -15,8 +15,9 @@ The design is not signed off. The present RTL (since commit 084a171) has a resul
 lines and five result credits in each slice, a FREE that marks requests waiting in an ingress for
 a request credit, 16 scan chains in the top's group and 6 in each slice, and test_mode timed in
 capture. The thirteenth pass (runs/thirteenth-pass.rst) laid it out from synthesis. The slice
-(slice-l) is routed and judged by sign-off, which it fails on one cause: six scan inputs miss hold
-at FF by up to 8.0 ps. The top (top-o) reached its repair stage, whose mode check stops at
+(slice-l) is routed and judged by sign-off, which it fails on one check: static IR drop on VSS,
+0.823% against its share of 0.8%; setup, hold and every other check pass. The top (top-o) reached
+its repair stage, whose mode check stops at
 -139.0 ps of setup; it is not routed on this RTL. Earlier passes, on earlier RTL, are recorded in
 runs/ (runs/runs.rst lists them); the last top that sign-off judged is top-g, of the frozen RTL
 (runs/sixth-pass.rst), and its misses stand in signoff/pending.
@@ -24,9 +25,11 @@ runs/ (runs/runs.rst lists them); the last top that sign-off judged is top-g, of
 ## Targets and results
 
 Bench figures come from `make bench` on commit 9e0cd3d (the RTL of 084a171), slice flow and sign-off
-figures from slice-l (runs/thirteenth-pass.rst), and top figures from the runs named. Coverage and
-mutant figures come from sign-off's checks in the slice-l run and in the `.ci/run` named in the
-closing row. A dash means that the stage which measures the target has not run on this RTL.
+figures from slice-l (runs/thirteenth-pass.rst; sign-off with `signoff run
+signoff/mayapple_slice.toml -j 8 --record` on the layout of 1644fa8's ECO stage), and top figures
+from the runs named. Coverage and mutant figures come from `.ci/run` on a clean clone of commit
+1644fa8 (10 steps passed in 1,005 s). A dash means that the stage which measures the target has
+not run on this RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,19 +40,22 @@ closing row. A dash means that the stage which measures the target has not run o
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8) | bench `+test=workload` |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload` |
 | lines of one or two members, cycles a line | 2 (FP32, one member), 4 (FP32, two members), 4 (BF16, one member) | 2.000, 3.980 and 4.000 | bench `+test=small_lines` |
-| setup at SS with 5% OCV, slice | slack >= 0 | +20.9 ps in func in sign-off, met in every mode | slice-l sign-off |
-| hold at SS and FF, slice | slack >= 0 | missed at FF: -8.0 ps at 6 scan inputs of one result slot, in every mode; +16.4 ps at SS | slice-l sign-off |
+| setup at SS with 5% OCV, slice | slack >= 0 | +20.9 ps in func, met in every mode | slice-l sign-off |
+| hold at SS and FF, slice | slack >= 0 | +16.4 ps at SS, +5.1 ps at FF, every mode; -8.0 ps at FF on six scan inputs before the ECO stage's delay cells | slice-l sign-off |
 | setup at SS, top | slack >= 0 | -11.8 ps after the clock tree, -139.0 ps after the repair stage (stopped on its mode check); sign-off last ran on top-g of the frozen RTL (-520.5 ps) | top-o; top-g |
 | hold at SS and FF, top | slack >= 0 | -102.9 ps at SS and -73.2 ps at FF in func after the repair stage | top-o |
 | shift groups apart | at least 300 ps at SS and FF | - (top-g, frozen RTL: 41.4 ps at FF, met at SS) | top-g, runs/stagger-spread.rst |
-| hold buffers | under 10% of cell area | - | |
-| SLVT share | at most 25% of instances | slice 7.8% after global route (87.7% LVT) | slice-l |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: see the closing row; top - | slice-l sign-off |
+| hold buffers | under 10% of cell area | slice 2.89% (2,830 cells); top - | final-shares on slice-l |
+| SLVT share | at most 25% of instances | slice 8.1%; top - | final-shares on slice-l |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice missed on VSS: 0.823% (5.76 mV); top - | slice-l sign-off |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | size check passes | slice-l sign-off |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 73,050 in the size check, the slices not counted (passes) | size check on 913e962 |
 | outline | about 2:1, long sides west and east, channels at most 12 um | top 250.8 x 491.4 um floorplan; slice 150.228 x 111.24 um (16,711 um2 against the goal of 16,720) | top-o, slice-l |
 | slice utilization | 54% sets the outline at RTL freeze | the frozen outline at 54.0% of the frozen RTL's cells; the present cells take 60.0% at the floorplan and 66% placed | target check and slice-l |
-| scan chains | balanced, within one group | 16 chains of 1,762 to 1,763 flops in g0, 6 of 1,936 to 1,937 in each slice; longest 3.8% over the balanced 1,866.75 | target check, slice-l scan stitching |
+| scan chains | balanced, within one group | 16 chains of 1,762 to 1,763 flops in g0, 6 of 1,936 to 1,937 in each slice; longest 3.8% over the balanced 1,866.75; scan shift simulation passes on slice-l | target check, slice-l scan stitching and netlist |
+| mutants, top | 85% of 30 | 29 of 30 (the survivor is equivalent at the ports), control 20 of 20 | `.ci/run` on 1644fa8 |
+| mutants, slice | 85% of 30 | 30 of 30, control 18 of 20 | `.ci/run` on 1644fa8 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `.ci/run` on 1644fa8 |
 
 ## What is closed and what is open
 
@@ -63,14 +69,13 @@ Each was seen to fail on a broken input.
 
 Open, each in signoff/pending, runs/ or below:
 
-- Slice-l's hold at FF on six scan inputs (-8.0 ps). The global route's hold repair passes them at
-  its 10 ps margin, and routing takes up to 18 ps more between registers of one result slot whose
-  clocks arrive 55 ps apart at FF. A wider margin on scan inputs alone found 9,901 endpoints and
-  did not finish; the ECO stage can slow the capturing registers only. Hold buffers on those scan
-  inputs after routing, or stitching with the clock leaves in view, is the next step.
-- Slice-l's sign-off run failed crossings on test_mode into the partial-sum wrappers in capture,
-  which signoff/mayapple_slice.toml now lists as a static crossing; see the closing row for the
-  check run with the listing.
+- Slice-l's static IR drop on VSS (0.823% (5.76 mV) against the slice's share of 0.8%), at the clock twin
+  of a partial-sum SRAM in the south row, on 44.8 mW at TT. A grid change reruns the slice from its
+  power grid stage, which this pass did not do.
+- Slice-l's stages from global route on come from the flow of 8f40d98 on a repair database made
+  with the capture constraints before 913e962, and its ECO stage from the flow of 1644fa8 (`make
+  gds -o build/mayapple_slice/7_2_detail_route.odb`). `make` from an empty build folder reruns
+  the repair stage with the present constraints, so its layout can differ in detail.
 - The top (top-o): the repair stage's capture setup pass took func setup from -11.8 to -262.0 ps,
   in the first run that times test_mode's 1,200 loads at the top, and the stage ends at -139.0 ps
   with hold at -102.9 ps; the cause is not traced. The AXI ready outputs still come from a
