@@ -9,7 +9,7 @@ ASAP7 at 850 MHz as one top level (`mayapple`) and four copies of one hardened s
 and registers are in doc/interface.rst, the test logic and bench are in doc/test.rst, and the
 review findings are in doc/design_review.rst.
 
-![routed slice (run slice-l, RTL and flow of 8f40d98): the four partial-sum SRAMs in one row against the south edge, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
+![routed slice (run slice-l, RTL of 084a171, ECO stage of 1644fa8): the four partial-sum SRAMs in one row against the south edge, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is not signed off. The present RTL (since commit 084a171) has a result queue of five
 lines and five result credits in each slice, a FREE that marks requests waiting in an ingress for
@@ -17,8 +17,7 @@ a request credit, 16 scan chains in the top's group and 6 in each slice, and tes
 capture. The thirteenth pass (runs/thirteenth-pass.rst) laid it out from synthesis. The slice
 (slice-l) is routed and judged by sign-off, which it fails on one check: static IR drop on VSS,
 0.823% against its share of 0.8%; setup, hold and every other check pass. The top (top-o) reached
-its repair stage, whose mode check stops at
--139.0 ps of setup; it is not routed on this RTL. Earlier passes, on earlier RTL, are recorded in
+its repair stage, whose mode check stops at -139.0 ps of setup; it is not routed on this RTL. Earlier passes, on earlier RTL, are recorded in
 runs/ (runs/runs.rst lists them); the last top that sign-off judged is top-g, of the frozen RTL
 (runs/sixth-pass.rst), and its misses stand in signoff/pending.
 
