@@ -142,7 +142,10 @@ failed, so that row is removed. The run wrote runs/signoff.csv.
 
 Its views (`make views`, one corner a session) read the SPEF extracted from the routed slice, so
 the pending row on views without wire parasitics is removed. The shares on that layout: SLVT 8.1% of cells, hold buffers 2.89% of cell area (2,830 cells).
-The scan shift simulation passes on its netlist (6 chains, 11,618 flops).
+The scan shift simulation passes on its netlist (6 chains, 11,618 flops). On the shift workload (`signoff run
+signoff/mayapple_slice.toml -D workload=shift --only power,ir`) the slice draws 31.8 mW and drops
+0.289%, within its share; that run's ir check fails only on the pending row of the functional
+workload's drop, under which nothing fails at the shift workload.
 
 Top-o
 =====
@@ -175,5 +178,5 @@ workload were not run on this RTL.
 Not run
 =======
 
-The slice's shift workload and four-state simulation on slice-l's netlist, the chain map, and
-everything at the top after its repair stage.
+The four-state simulation on slice-l's netlist, the chain map, and everything at the top after
+its repair stage.

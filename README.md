@@ -46,7 +46,7 @@ not run on this RTL.
 | shift groups apart | at least 300 ps at SS and FF | - (top-g, frozen RTL: 41.4 ps at FF, met at SS) | top-g, runs/stagger-spread.rst |
 | hold buffers | under 10% of cell area | slice 2.89% (2,830 cells); top - | final-shares on slice-l |
 | SLVT share | at most 25% of instances | slice 8.1%; top - | final-shares on slice-l |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice missed on VSS: 0.823% (5.76 mV); top - | slice-l sign-off |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: functional workload missed on VSS, 0.823% (5.76 mV, 44.8 mW); shift workload 0.289% (31.8 mW), met; top - | slice-l sign-off, and its shift run (`--only power,ir -D workload=shift`) |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | size check passes | slice-l sign-off |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 73,050 in the size check, the slices not counted (passes) | size check on 913e962 |
 | outline | about 2:1, long sides west and east, channels at most 12 um | top 250.8 x 491.4 um floorplan; slice 150.228 x 111.24 um (16,711 um2 against the goal of 16,720) | top-o, slice-l |
