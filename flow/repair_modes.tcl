@@ -133,6 +133,15 @@ switch $pass {
     if {$mode eq "shift"} {
       repair_clock_nets
     }
+    # At the top every input bit's register is clocked about 100 ps after
+    # the register that the port budgets reference (the one nearest the mean
+    # arrival), so each needs a hold buffer: on top-o the functional pass
+    # found 18,944 endpoints and stopped at the kit-wide cap (RSZ-0060, 9,949
+    # buffers) with -121 ps left. The final share of hold buffers is checked
+    # by area after routing.
+    if {$level eq "mayapple" && $mode eq "func"} {
+      set hold_buffer_percent 15
+    }
     if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
       puts "hold repair stopped: $message"
