@@ -70,6 +70,40 @@ if {$pass eq "extract"} {
   exit
 }
 
+# The clock and delay passes add cells and route their nets again: the
+# router's incremental mode starts before the first change, only the new
+# cells move while every other cell is locked, and the nets whose pins
+# changed lose their wires and are routed again, globally and in detail.
+proc eco_route_start {} {
+  global route_adjustment route_adjustment_m2
+  set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+  set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
+  set_global_routing_layer_adjustment M2 $route_adjustment_m2
+  global_route -start_incremental
+}
+
+proc eco_route_added {added touched label} {
+  global block reports route_iterations
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_${label}_congestion.rpt
+  detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
 # Clock slew. Sign-off holds register clock pins to 60 ps at TT. On
 # slice-k five registers of one tracker leaf (11 sinks behind a BUFx12f)
 # read 63.0 ps, and the leaf's wire set it: an SLVT driver read 61.9 ps and
@@ -93,12 +127,8 @@ if {$pass eq "clock"} {
   }
   set touched {}
   set twins {}
-  # the router's incremental mode starts before the first change
   if {[dict size $leaves] > 0} {
-    set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
-    set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
-    set_global_routing_layer_adjustment M2 $route_adjustment_m2
-    global_route -start_incremental
+    eco_route_start
   }
   dict for {name slew} $leaves {
     set net [$block findNet $name]
@@ -148,25 +178,7 @@ if {$pass eq "clock"} {
     puts [format "clock leaf %s: %.1f ps at TT, %d of %d sinks to %s" $name $slew [llength $far] [llength $sinks] [$twin getName]]
   }
   if {[llength $twins] > 0} {
-    # only the twins move: every other cell is locked while they are legalized
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $twins $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach net [lsort -unique $touched] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -congestion_report_file $reports/eco_clock_congestion.rpt
-    detailed_route -output_drc $reports/eco_clock_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    eco_route_added $twins $touched clock
   }
   set handle [open $reports/eco_clock.txt w]
   puts $handle "[llength $twins] clock leaves split, at TT over [expr {$clock_slew_limit - $clock_slew_margin}] ps: $leaves"
@@ -546,10 +558,7 @@ if {$pass eq "delay"} {
   set added {}
   set touched {}
   if {[llength $pins] > 0} {
-    set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
-    set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
-    set_global_routing_layer_adjustment M2 $route_adjustment_m2
-    global_route -start_incremental
+    eco_route_start
   }
   foreach pin_name $pins {
     set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
@@ -575,24 +584,7 @@ if {$pass eq "delay"} {
     puts [format "delay: %s at %.1f ps gets %s" $pin_name [get_property [get_pins $pin_name] slack_min] [$cell getName]]
   }
   if {[llength $added] > 0} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach net [lsort -unique $touched] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental -congestion_report_file $reports/eco_delay_congestion.rpt
-    detailed_route -output_drc $reports/eco_delay_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    eco_route_added $added $touched delay
   }
   set handle [open $reports/eco_delay.txt w]
   puts $handle "[llength $added] scan inputs under $delay_margin ps at FF got a delay cell"
