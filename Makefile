@@ -14,11 +14,18 @@ THREADS := 8
 THREADS_mayapple_slice := 8
 THREADS_mayapple := 7
 level_threads = $(or $(THREADS_$*),$(THREADS))
+# the top's detailed route and ECO stage run alone, after the slice's
+# stages, at fourteen threads
+ROUTE_THREADS_mayapple := 14
+route_threads = $(or $(ROUTE_THREADS_$*),$(level_threads))
+# the top's global route overflows across the slice column, and its
+# detailed route ends after this many iterations
+ROUTE_ITERATIONS_mayapple := 20
 
 export TMPDIR := /tmp
 YOSYS := yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads $(level_threads)
-ROUTE_OPENROAD = $(OPENROAD)
+ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(route_threads)
 KLAYOUT := klayout
 
 # macros that have no layout of their own
@@ -207,10 +214,10 @@ build/%/7_1_global_route.odb: build/%/7_1_global_route.hash
 	$(call run_stage,7_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
 build/%/7_2_detail_route.hash: build/%/7_1_global_route.odb FORCE
-	$(call record_inputs,flow/common.tcl flow/detail_route.tcl $<)
+	$(call record_inputs,flow/common.tcl flow/detail_route.tcl $<,$(ROUTE_ITERATIONS_$*))
 
 build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
-	$(call run_stage,7_2_detail_route,$(ROUTE_OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,7_2_detail_route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$*) $(ROUTE_OPENROAD) flow/detail_route.tcl)
 
 # repair on extracted parasitics: leaf nets over the clock slew limit split
 # and routed again, a second extraction, then threshold-voltage changes

@@ -34,8 +34,14 @@ puts "[llength $band_obstructions] band obstructions trimmed"
 
 # the router runs until it has no violation left or reaches its last
 # iteration, and writes its markers every fifth iteration so that a run
-# that is not converging can be seen and stopped
+# that is not converging can be seen and stopped. A level can end it
+# earlier (ROUTE_ITERATIONS), so that a route that does not converge still
+# leaves a database for sign-off to judge.
+set iterations $route_iterations
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
 set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 \
-  -droute_end_iter $route_iterations -verbose 1
+  -droute_end_iter $iterations -verbose 1
 write_db $build_dir/7_2_detail_route.odb
