@@ -223,17 +223,25 @@ build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 # and routed again, a second extraction, then threshold-voltage changes
 # alone, setup at the slow corner and hold with both corners, and a report at
 # each corner, each in a session of its own
+# The passes that add cells route incrementally, and the router then works
+# again on every region that holds a marker. On top-p, whose detailed route
+# ended with 321 markers, the clock pass's route reached 43.9 GB and stopped
+# on DRT-1231 (a scan enable pin of an untouched net without an access
+# point), so the top's ECO stage changes flavours only.
+ECO_ROUTE_mayapple_slice := 1
+ECO_ROUTE_mayapple :=
+
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
-	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*))
+	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*),$(ECO_ROUTE_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
 	$(call run_stage,7_3_eco_extract_route,ECO_PASS=extract ECO_DB=build/$*/7_2_detail_route.odb $(ROUTE_OPENROAD) flow/eco.tcl)
-	$(call run_stage,7_3_eco_clock,ECO_PASS=clock $(ROUTE_OPENROAD) flow/eco.tcl)
-	$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_clock,ECO_PASS=clock $(ROUTE_OPENROAD) flow/eco.tcl),cp build/$*/7_2_detail_route.odb $@)
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
-	$(call run_stage,7_3_eco_delay,ECO_PASS=delay $(ROUTE_OPENROAD) flow/eco.tcl)
-	$(call run_stage,7_3_eco_extract_delay,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_delay,ECO_PASS=delay $(ROUTE_OPENROAD) flow/eco.tcl))
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract_delay,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(call run_stage,7_3_eco_report_ss,ECO_PASS=report ECO_CORNER=SS $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report_ff,ECO_PASS=report ECO_CORNER=FF $(ROUTE_OPENROAD) flow/eco.tcl)
 

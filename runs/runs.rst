@@ -361,6 +361,19 @@ detailed router's own count of violations after its last iteration.
      - not run
      - 94,494 placed
      - 95,646 placed
+   * - top-p
+     - mayapple
+     - RTL of 084a171, flow of 6ad6a6b (port cones guarded, delay cells behind guarded nets at
+       global route), top ECO stage by flavour only, slice-l's abstract and final views
+     - sign-off without routing, drc and lvs (SIGNOFF FAIL, 19 passed)
+     - -11.8 after the clock tree, -63.4 after the repair stage (mode check fails), -52.8 at global
+       route, +5.3 on the flow's extraction; sign-off's setup passes
+     - -2,318.6 after the repair stage, -445.7 at global route, 0 after the ECO stage
+     - -19.1 at FF in func and -71.1 at SS in shift in sign-off
+     - 875 gcells over capacity at global route
+     - 321 after 20 iterations (5,514 s, 14 threads)
+     - 101,811 final
+     - 18,582.2 final without macros and taps (die 124,690)
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -370,4 +383,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p).

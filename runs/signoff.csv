@@ -1,32 +1,36 @@
 name,figure,value
 mayapple,bench_adder_lanes,8
 mayapple,bench_bf16_line_cycles,4
-mayapple,bench_fp32_line_cycles,3.434
-mayapple,bench_latency_bf16_cycles,16
-mayapple,bench_latency_cycles,16
-mayapple,bench_latency_fp32_cycles,14
-mayapple,bench_latency_worst_order_bf16_cycles,28
-mayapple,bench_latency_worst_order_cycles,28
-mayapple,bench_latency_worst_order_fp32_cycles,26
+mayapple,bench_fp32_line_cycles,2
+mayapple,bench_latency_bf16_cycles,18
+mayapple,bench_latency_cycles,18
+mayapple,bench_latency_fp32_cycles,16
+mayapple,bench_latency_simultaneous_bf16_cycles,29
+mayapple,bench_latency_simultaneous_cycles,29
+mayapple,bench_latency_simultaneous_fp32_cycles,21
+mayapple,bench_latency_worst_order_bf16_cycles,30
+mayapple,bench_latency_worst_order_cycles,30
+mayapple,bench_latency_worst_order_fp32_cycles,28
 mayapple,bench_shift_cycles,3000
-mayapple,bench_shift_end_ns,12243
-mayapple,bench_shift_start_ns,242.968
-mayapple,bench_workload_end_ns,2452.55
-mayapple,bench_workload_start_ns,874.356
+mayapple,bench_shift_end_ns,12238.3
+mayapple,bench_shift_start_ns,238.264
+mayapple,bench_workload_end_ns,1525.86
+mayapple,bench_workload_start_ns,601.524
 mayapple,bf16_line_lane_cycles,32
-mayapple,cell_area_um2,11077.1
-mayapple,core_area_um2,112718
-mayapple,die_area_um2,115058
-mayapple,excepted_endpoints,7604
-mayapple,exceptions,15
-mayapple,fp32_line_lane_cycles,27.472
-mayapple,hold_slack_ns,-0.13377
+mayapple,cell_area_um2,18582.2
+mayapple,core_area_um2,122287
+mayapple,die_area_um2,124691
+mayapple,excepted_endpoints,9146
+mayapple,exceptions,17
+mayapple,fp32_line_lane_cycles,16
+mayapple,hold_slack_ns,-0.0711
 mayapple,max_delays_ns,1
+mayapple,multicycles,1
 mayapple,period_ns,1.176
-mayapple,power_mw,228.88
-mayapple,setup_slack_ns,-2.99371
-mayapple,synth_cells,52330
-mayapple,timed_endpoints,132768
+mayapple,power_mw,253.282
+mayapple,setup_slack_ns,0.005282
+mayapple,synth_cells,73050
+mayapple,timed_endpoints,206681
 mayapple,wire_length_um,1.12019e+06
 mayapple_slice,bench_adder_lanes,8
 mayapple_slice,bench_bf16_line_cycles,4

@@ -170,9 +170,9 @@ The repair stage stopped on its mode check:
    func_hold_before func ss setup -262.0 -803.7 hold -168.5 -147104.2
    after func ss setup -139.0 -3549.0 hold -102.9 -200.9
 
-The capture setup pass took func setup from -11.8 to -262.0 ps. This is the first pass in which
-the top's capture constraints time test_mode's 1,200 loads; which of its changes cost func setup
-was not traced. Global and detailed routing, views, sign-off, flat timing, stagger and the shift
+The pass sessions load both corners, and there the AXI clock's mixed latencies give func -262.0
+ps at SS before any pass; the capture setup pass changed nothing that func sees. The loss from
+-11.8 to -139.0 ps came from the functional hold pass, as runs/fourteenth-pass.rst traces. Global and detailed routing, views, sign-off, flat timing, stagger and the shift
 workload were not run on this RTL.
 
 Not run

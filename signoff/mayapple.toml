@@ -67,6 +67,13 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 reason = "both resets assert asynchronously and are released through a two-flop synchronizer in their own clock domain"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "the slices' scan inputs reach only their scan flops' scan inputs, which no scan flop selects while scan_en is held low in the functional mode (the scan shift check proves both on the netlist), and the functional constraints time no setup from scan_in"
+
 # design.json holds the bench's limit of twelve runs
 [[extra_bench]]
 top = "mayapple_tb"

@@ -16,10 +16,12 @@ lines and five result credits in each slice, a FREE that marks requests waiting 
 a request credit, 16 scan chains in the top's group and 6 in each slice, and test_mode timed in
 capture. The thirteenth pass (runs/thirteenth-pass.rst) laid it out from synthesis. The slice
 (slice-l) is routed and judged by sign-off, which it fails on one check: static IR drop on VSS,
-0.823% against its share of 0.8%; setup, hold and every other check pass. The top (top-o) reached
-its repair stage, whose mode check stops at -139.0 ps of setup; it is not routed on this RTL. Earlier passes, on earlier RTL, are recorded in
-runs/ (runs/runs.rst lists them); the last top that sign-off judged is top-g, of the frozen RTL
-(runs/sixth-pass.rst), and its misses stand in signoff/pending.
+0.823% against its share of 0.8%; setup, hold and every other check pass. The top (top-p, runs/fourteenth-pass.rst,
+flow of commit 6ad6a6b with the top's ECO stage of the next commit) is routed and judged by sign-off without its routing, drc and lvs
+checks: SIGNOFF FAIL with 19 checks passing. Setup passes in every mode; hold misses at FF in func
+(-19.1 ps, 7 endpoints) and in shift (-71.1 ps at SS, 59 endpoints), the gate-level breach run
+fails on the final netlists, and its detailed route ended with 321 violations. Earlier passes are
+recorded in runs/ (runs/runs.rst lists them).
 
 ## Targets and results
 
@@ -41,11 +43,11 @@ not run on this RTL.
 | lines of one or two members, cycles a line | 2 (FP32, one member), 4 (FP32, two members), 4 (BF16, one member) | 2.000, 3.980 and 4.000 | bench `+test=small_lines` |
 | setup at SS with 5% OCV, slice | slack >= 0 | +20.9 ps in func, met in every mode | slice-l sign-off |
 | hold at SS and FF, slice | slack >= 0 | +16.4 ps at SS, +5.1 ps at FF, every mode; -8.0 ps at FF on six scan inputs before the ECO stage's delay cells | slice-l sign-off |
-| setup at SS, top | slack >= 0 | -11.8 ps after the clock tree, -139.0 ps after the repair stage (stopped on its mode check); sign-off last ran on top-g of the frozen RTL (-520.5 ps) | top-o; top-g |
-| hold at SS and FF, top | slack >= 0 | -102.9 ps at SS and -73.2 ps at FF in func after the repair stage | top-o |
+| setup at SS, top | slack >= 0 | met in every mode (sign-off); +5.3 ps on the flow's extraction | top-p sign-off |
+| hold at SS and FF, top | slack >= 0 | -19.1 ps at FF in func (7 endpoints), -71.1 ps at SS in shift (59 endpoints, scan_in into the slices) | top-p sign-off |
 | shift groups apart | at least 300 ps at SS and FF | - (top-g, frozen RTL: 41.4 ps at FF, met at SS) | top-g, runs/stagger-spread.rst |
-| hold buffers | under 10% of cell area | slice 2.89% (2,830 cells); top - | final-shares on slice-l |
-| SLVT share | at most 25% of instances | slice 8.1%; top - | final-shares on slice-l |
+| hold buffers | under 10% of cell area | slice 2.89% (2,830 cells); top 6.44% (11,748 cells) | final-shares on slice-l and top-p |
+| SLVT share | at most 25% of instances | slice 8.1%; top 3.5% | final-shares on slice-l and top-p |
 | static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: functional workload missed on VSS, 0.823% (5.76 mV, 44.8 mW); shift workload 0.289% (31.8 mW), met; top - | slice-l sign-off, and its shift run (`--only power,ir -D workload=shift`) |
 | slice cells | planned 56,000, at most 1.5 x in synthesis | size check passes | slice-l sign-off |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 73,050 in the size check, the slices not counted (passes) | size check on 913e962 |
@@ -75,13 +77,15 @@ Open, each in signoff/pending, runs/ or below:
   with the capture constraints before 913e962, and its ECO stage from the flow of 1644fa8 (`make
   gds -o build/mayapple_slice/7_2_detail_route.odb`). `make` from an empty build folder reruns
   the repair stage with the present constraints, so its layout can differ in detail.
-- The top (top-o): the repair stage's capture setup pass took func setup from -11.8 to -262.0 ps,
-  in the first run that times test_mode's 1,200 loads at the top, and the stage ends at -139.0 ps
-  with hold at -102.9 ps; the cause is not traced. The AXI ready outputs still come from a
-  core-clock register (-62.2 ps after the clock tree), which needs an RTL change, and result
-  ready reaches its output register's clock gate (-57.9 ps). The placement's global route
-  overflows by 844 (M4 and M6, one track a gcell across the slice column). The top's routing,
-  views, sign-off, flat timing, stagger and shift workload were not run on this RTL.
+- The top (top-p): sign-off ran without routing, drc and lvs and fails gatesim (the breach run on
+  the final netlists, every seed; synthesized netlist and RTL pass; cause not traced), crossings
+  (scan_in into the slices in func, now listed as static and not run again), levels (the slice's
+  ir) and its open rows: hold at FF and in shift, port skew (117.0 ps against 58.8 ps), clock slew
+  (126.0 ps at TT on 20 pins), signal slew (18 pins) and die area. The repair stage's mode check
+  fails at -63.4 ps; detailed routing ended after 20 iterations with 321 violations (274 shorts,
+  mostly M6 along the slice column); the ECO stage's clock and delay passes do not run at the top.
+  Flat timing, stagger, shift workload, the top's scan shift simulation, chain map and hand-off were
+  not run on this RTL.
 - test_mode at the top is timed in capture with the 1.6 ns budget; the window of 4.0 ns after a
   mode change is shown only by a top that passes capture setup at SS (doc/test.rst, section
   Changing modes). The scan shift bench's protocol monitor holds the clocks low 8.0 ns before a
