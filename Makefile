@@ -119,14 +119,14 @@ build/%/1_synth.v: build/%/1_synth.hash
 
 # floorplan
 build/%/2_floorplan.hash: build/%/1_synth.v $$(LAYOUT_VIEWS_$$*) FORCE
-	$(call record_inputs,flow/common.tcl flow/floorplan.tcl $< $(SDC_$*) $(filter $(SLICE_ABSTRACT),$(LAYOUT_VIEWS_$*)))
+	$(call record_inputs,flow/common.tcl flow/grid.tcl flow/floorplan.tcl $< $(SDC_$*) $(filter $(SLICE_ABSTRACT),$(LAYOUT_VIEWS_$*)))
 
 build/%/2_floorplan.odb: build/%/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # power grid
 build/%/3_pdn.hash: build/%/2_floorplan.odb FORCE
-	$(call record_inputs,flow/common.tcl flow/pdn.tcl $<)
+	$(call record_inputs,flow/common.tcl flow/grid.tcl flow/pdn.tcl $<)
 
 build/%/3_pdn.odb: build/%/3_pdn.hash
 	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)

@@ -304,6 +304,10 @@ the model's vectors in tests/cases, and it reads the drop counters, STATUS and O
 each case. A run is one set of plusargs and passes when BENCH PASS is the last line it prints.
 ``make bench`` runs all fifteen runs below. Sign-off runs the first twelve from design.json and the
 back-to-back and small-lines runs as an extra bench. Measured figures are printed as FIGURE lines.
+Inputs change at a falling edge of clk and never between edges, because sign-off runs the same
+bench on the synthesized and final netlists, and Verilator did not carry a contribution's valid,
+driven between edges, through the flat final netlist to its input register before the next rising
+edge.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/grid.tcl
 
 read_cell_views
 read_timing_views SS
@@ -127,11 +128,23 @@ if {$level eq "mayapple_slice"} {
   set rams [lsort -dictionary -index 0 $rams]
   set ram_pin_room 5.0
   set y [expr {ceil($margin_y / 0.048) * 0.048}]
+
+  # Rows and rails end at each SRAM's halo, and a rail end is fed from one
+  # side only. Each SRAM stands on the M5 strap grid so that the rail ends
+  # on both its sides lie equally far from the nearest strap pair: 1.9 um,
+  # where three pitches span the SRAM and its halo.
+  set ram_master [[ord::get_db] findMaster fakeregfile_128x64]
+  set ram_span [expr {[$ram_master getWidth] / double($dbu) + 2 * $macro_halo}]
+  set rail_end [expr {(ceil($ram_span / $slice_strap_pitch) * $slice_strap_pitch - $ram_span) / 2.0}]
+  set ram_grid_x [expr {$margin_x + $slice_strap_offset + ($slice_strap_width + $slice_strap_spacing) / 2.0 \
+    + $rail_end + $macro_halo}]
   set index 0
   foreach entry $rams {
     set inst [lindex $entry 1]
     set ram_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set x [snap [expr {$margin_x + (0.30 + 0.18 * $index) * $core_width}] $site_width]
+    set x [expr {$margin_x + (0.30 + 0.18 * $index) * $core_width}]
+    set pitches [expr {round(($x - $ram_grid_x) / $slice_strap_pitch)}]
+    set x [snap [expr {$ram_grid_x + $pitches * $slice_strap_pitch}] $site_width]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -361,9 +374,9 @@ if {$level eq "mayapple_slice"} {
 }
 
 # taps and rows
-cut_rows -halo_width_x 2 -halo_width_y 2
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 report_design_area
 write_db $build_dir/2_floorplan.odb

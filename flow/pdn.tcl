@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/grid.tcl
 
 read_db $build_dir/2_floorplan.odb
 file mkdir $build_dir/reports
@@ -17,7 +18,8 @@ if {$level eq "mayapple_slice"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+  add_pdn_stripe -grid core -layer M5 -width $slice_strap_width -spacing $slice_strap_spacing \
+    -pitch $slice_strap_pitch -offset $slice_strap_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -25,7 +27,7 @@ if {$level eq "mayapple_slice"} {
 
   # partial-sum SRAMs, whose supply pins are M4 bars under the M5 straps
   define_pdn_grid -name rams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-    -halo {2 2 2 2}
+    -halo [lrepeat 4 $macro_halo]
   add_pdn_connect -grid rams -layers {M4 M5}
 
 } else {

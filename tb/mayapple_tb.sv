@@ -199,6 +199,7 @@ module mayapple_tb;
   int pending_idle [STREAMS] = '{default: 0};
   bit stream_hold [STREAMS] = '{default: 0};
   bit stream_accepted [STREAMS] = '{default: 0};
+  longint direct_cycle [STREAMS] = '{default: -1};
   int stream_cursor [STREAMS] = '{default: 0};
   longint accept_cycle [STREAMS] = '{default: 0};
   longint pushed_beats [STREAMS] = '{default: 0};
@@ -578,7 +579,9 @@ module mayapple_tb;
   always @(negedge clk) begin
     axi_clk_en = ~axi_clk_en;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      if (contrib_valid[stream] && stream_accepted[stream]) begin
+      if (direct_cycle[stream] == cycle) begin
+        // a beat that a test drove at this falling edge stays
+      end else if (contrib_valid[stream] && stream_accepted[stream]) begin
         contrib_valid[stream] = 0;
       end else if (contrib_valid[stream] && !pending_loaded[stream] && chance(withdraw_percent)) begin
         // a source may take back a beat that has not transferred
@@ -3424,9 +3427,11 @@ module mayapple_tb;
       end
     endtask
 
-    // the last beat of a rank, offered just after a falling edge so that it is taken at the next rising edge
+    // The last beat of a rank is offered at a falling edge, so that it is taken at the next rising edge. Driven
+    // between edges after a delay, it did not reach the input register's D pin in Verilator's schedule of the flat
+    // final netlist before the next rising edge.
     static task automatic drive_last_beat(int stream, line_plan_t plan, int rank);
-      #(0.1 * period_ns);
+      direct_cycle[stream] = cycle;
       contrib_data[stream] = plan.data[rank][511:256];
       contrib_port[stream] = 5'(plan.port[rank]);
       contrib_group[stream] = plan.group;
