@@ -840,6 +840,16 @@ module mayapple_tb;
       end
     endfunction
 
+    // A line given up on frees its entry. The result says whether the line was still expected.
+    static function automatic bit withdraw_line(logic [33:0] line);
+      if (!expected_lines.exists(line_key(line))) begin
+        return 0;
+      end
+      expected_lines.delete(line_key(line));
+      entry_busy[slice_of(line)][entry_of(line)] = 0;
+      return 1;
+    endfunction
+
     static function automatic int free_entry(int slice, int first, int count);
       int start;
       start = random_below(count);
@@ -2140,10 +2150,7 @@ module mayapple_tb;
         axi_read(DROP_COUNT + 12'(4 * CONFLICT), word);
         if (word == 32'(expected_drops[CONFLICT] + 1)) begin
           expect_drop(CONFLICT);
-          if (expected_lines.exists(line_key(second.line))) begin
-            expected_lines.delete(line_key(second.line));
-            entry_busy[round % SLICES][12] = 0;
-          end else begin
+          if (!withdraw_line(second.line)) begin
             fail($sformatf("line %h was dropped with cause CONFLICT and also sent", second.line));
           end
         end else if (word != 32'(expected_drops[CONFLICT])) begin
@@ -2170,12 +2177,8 @@ module mayapple_tb;
 
         // With no result, the member was either dropped or parked and discarded with the line.
         axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-        if (expected_lines.exists(line_key(plan.line))) begin
-          expected_lines.delete(line_key(plan.line));
-          entry_busy[round % SLICES][10] = 0;
-          if (word == 32'(expected_drops[FLUSHED] + 1)) begin
-            expect_drop(FLUSHED);
-          end
+        if (withdraw_line(plan.line) && word == 32'(expected_drops[FLUSHED] + 1)) begin
+          expect_drop(FLUSHED);
         end
         if (word != 32'(expected_drops[FLUSHED])) begin
           fail($sformatf("flush against the last member: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
@@ -2188,9 +2191,7 @@ module mayapple_tb;
         entry_command(ENTRY_FREE, round % SLICES, 10);
         wait_taken(3);
         wait_cycles(150);
-        if (expected_lines.exists(line_key(plan.line))) begin
-          expected_lines.delete(line_key(plan.line));
-          entry_busy[round % SLICES][10] = 0;
+        if (withdraw_line(plan.line)) begin
           expect_drop(FLUSHED);
         end
       end
@@ -3096,10 +3097,8 @@ module mayapple_tb;
       while (expected_lines.exists(line_key(plan.line)) && cycle - start < longint'(limit)) begin
         @(negedge clk);
       end
-      if (expected_lines.exists(line_key(plan.line))) begin
+      if (withdraw_line(plan.line)) begin
         fail($sformatf("line %h on slice %0d never came back", plan.line, slice_of(plan.line)));
-        expected_lines.delete(line_key(plan.line));
-        entry_busy[slice_of(plan.line)][entry_of(plan.line)] = 0;
       end
     endtask
 
@@ -3116,10 +3115,7 @@ module mayapple_tb;
         wait_line(plan);
       end else begin
         wait_cycles(80);
-        if (expected_lines.exists(line_key(plan.line))) begin
-          expected_lines.delete(line_key(plan.line));
-          entry_busy[slice][entry] = 0;
-        end else begin
+        if (!withdraw_line(plan.line)) begin
           fail($sformatf("%s: line %h sent a result after a flush that came before its last member was issued", what,
                          plan.line));
         end
