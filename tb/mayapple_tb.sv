@@ -867,6 +867,17 @@ module mayapple_tb;
       expected_status[cause] = 1'b1;
     endfunction
 
+    // A DROP_COUNT read against the bench's count, which takes the value read after a mismatch so that later
+    // cases are judged on their own drops.
+    static function automatic bit drop_count_matches(int cause, logic [31:0] word, string what);
+      if (word == 32'(expected_drops[cause])) begin
+        return 1;
+      end
+      fail($sformatf("%s: DROP_COUNT[%s] reads %0d, expected %0d", what, cause_name(cause), word, expected_drops[cause]));
+      expected_drops[cause] = int'(word);
+      return 0;
+    endfunction
+
     static function automatic void forget_drops();
       for (int cause = 0; cause < CAUSES; cause++) begin
         expected_drops[cause] = 0;
@@ -1094,6 +1105,12 @@ module mayapple_tb;
     static task automatic entry_command(logic [11:0] addr, int slice, int entry);
       axi_write(addr, {25'(random32()), 2'(slice), 5'(entry)});
       wait_cycles(20);
+    endtask
+
+    // flushed and freed after a case, so that the run goes on whatever the case left in the entry
+    static task automatic clear_entry(int slice, int entry);
+      entry_command(ENTRY_FLUSH, slice, entry);
+      entry_command(ENTRY_FREE, slice, entry);
     endtask
 
     static task automatic check_drops(string when);
@@ -2336,16 +2353,10 @@ module mayapple_tb;
 
       expect_drop(FLUSHED);
       axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-      if (word != 32'(expected_drops[FLUSHED])) begin
-        fail($sformatf("late member waiting at a FREE: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
-                       expected_drops[FLUSHED]));
-        expected_drops[FLUSHED] = int'(word);
-      end
+      void'(drop_count_matches(FLUSHED, word, "late member waiting at a FREE"));
       check_open_lines("after a FREE with a late member waiting", '{0, 0, 0, 0});
+      clear_entry(1, 20);
 
-      // the entry is cleared again so that the run goes on whatever the outcome
-      entry_command(ENTRY_FLUSH, 1, 20);
-      entry_command(ENTRY_FREE, 1, 20);
       plan = plan_line(1, 20, 28);
       expect_plan(plan);
       push_rank(plan, 1, 2);
@@ -3470,16 +3481,10 @@ module mayapple_tb;
       drain();
       expect_drop(FLUSHED);
       axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-      if (word != 32'(expected_drops[FLUSHED])) begin
-        fail($sformatf("late member waiting for a credit at a FREE: DROP_COUNT[FLUSHED] reads %0d, expected %0d", word,
-                       expected_drops[FLUSHED]));
-        expected_drops[FLUSHED] = int'(word);
-      end
+      void'(drop_count_matches(FLUSHED, word, "late member waiting for a credit at a FREE"));
       check_open_lines("after a FREE with a late member waiting for a credit", '{0, 0, 0, 0});
+      clear_entry(1, 20);
 
-      // the entry is cleared again so that the run goes on whatever the outcome
-      entry_command(ENTRY_FLUSH, 1, 20);
-      entry_command(ENTRY_FREE, 1, 20);
       plan = plan_line(1, 20, 20);
       expect_plan(plan);
       for (int rank = 0; rank < plan.members; rank++) begin
@@ -3579,31 +3584,18 @@ module mayapple_tb;
       drain();
       wait_cycles(40);
       axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-      if (word != 32'(expected_drops[FLUSHED])) begin
-        fail($sformatf("%s: DROP_COUNT[FLUSHED] reads %0d, expected %0d", what, word, expected_drops[FLUSHED]));
-        expected_drops[FLUSHED] = int'(word);
-      end
+      void'(drop_count_matches(FLUSHED, word, what));
       check_open_lines(what, '{0, 0, 0, 0});
 
-      // the entry's next line
-      plan = plan_line(1, 20, 30);
-      expect_plan(plan);
-      send_alone(plan, 0, 3);
-      drain(600);
+      send_next_line();
       axi_read(DROP_COUNT + 12'(4 * CONFLICT), word);
-      if (word != 32'(expected_drops[CONFLICT])) begin
-        fail($sformatf("%s, next line of the entry: DROP_COUNT[CONFLICT] reads %0d, expected %0d", what, word,
-                       expected_drops[CONFLICT]));
-        expected_drops[CONFLICT] = int'(word);
+      if (!drop_count_matches(CONFLICT, word, {what, ", next line of the entry"})) begin
         expected_status[CONFLICT] = 1'b1;
       end
       if (offset >= 1 && offset <= 3) begin
         free_offset_seen[variant][offset] = 1;
       end
-
-      // the entry is cleared again so that the run goes on whatever the outcome
-      entry_command(ENTRY_FLUSH, 1, 20);
-      entry_command(ENTRY_FREE, 1, 20);
+      clear_entry(1, 20);
     endtask
 
     // slice 1's result queue full and ingress 0's four credits for slice 1 held by last members with no result space
@@ -3658,28 +3650,27 @@ module mayapple_tb;
     // drops of the FREE's cases, the entry's next line and the open count, resynchronized after a mismatch
     static task automatic judge_free(string what);
       logic [31:0] word;
-      line_plan_t plan;
       int causes [2] = '{FLUSHED, CONFLICT};
       drain();
       wait_cycles(40);
-      plan = plan_line(1, 20, 30);
-      expect_plan(plan);
-      send_alone(plan, 0, 3);
-      drain(600);
+      send_next_line();
       foreach (causes[index]) begin
         axi_read(DROP_COUNT + 12'(4 * causes[index]), word);
-        if (word != 32'(expected_drops[causes[index]])) begin
-          fail($sformatf("%s: DROP_COUNT[%s] reads %0d, expected %0d", what, cause_name(causes[index]), word,
-                         expected_drops[causes[index]]));
-          expected_drops[causes[index]] = int'(word);
+        if (!drop_count_matches(causes[index], word, what)) begin
           expected_status[causes[index]] = (word != 0);
         end
       end
       check_open_lines(what, '{0, 0, 0, 0});
+      clear_entry(1, 20);
+    endtask
 
-      // the entry is cleared again so that the run goes on whatever the outcome
-      entry_command(ENTRY_FLUSH, 1, 20);
-      entry_command(ENTRY_FREE, 1, 20);
+    // the next line of entry 20 of slice 1 once a FREE case is over, of one member
+    static task automatic send_next_line();
+      line_plan_t plan;
+      plan = plan_line(1, 20, 30);
+      expect_plan(plan);
+      send_alone(plan, 0, 3);
+      drain(600);
     endtask
 
     // L's request waits in ingress 0 with its last beat long before A, and the held results are let go so that
