@@ -909,6 +909,17 @@ module mayapple_tb;
       push_contribution(stream, plan.port[rank], plan.group, plan.line, plan.data[rank], gap_first, 0);
     endfunction
 
+    // rank 0 of a line on each of count entries from the given one, line i on stream + i % streams
+    static function automatic void push_lines(int slice, int entry, int group, int count, int stream, int streams = 1,
+                                              int gap_first = 0);
+      line_plan_t plan;
+      for (int index = 0; index < count; index++) begin
+        plan = plan_line(slice, entry + index, group);
+        expect_plan(plan);
+        push_rank(plan, 0, stream + index % streams, (index == 0) ? gap_first : 0);
+      end
+    endfunction
+
     static function automatic void hold_streams();
       for (int stream = 0; stream < STREAMS; stream++) begin
         stream_hold[stream] = 1;
@@ -2325,37 +2336,12 @@ module mayapple_tb;
     static task automatic run_free_waiting();
       line_plan_t flushed;
       line_plan_t plan;
-      logic [31:0] word;
       table_shadow[29] = group_word(ports_mask(17), FP32);
       program_groups(29, 1);
-      flushed = plan_line(1, 20, 28);
-      send_alone(flushed, 0, 0);
-      entry_command(ENTRY_FLUSH, 1, 20);
-
-      // slice 1's results held back until its result queue is full
-      result_hold[1] = 1;
-      for (int index = 0; index < 9; index++) begin
-        plan = plan_line(1, 21 + index, 29);
-        expect_plan(plan);
-        push_rank(plan, 0, 1 + index % 3);
-      end
-      wait_streams_idle();
-      wait_cycles(60);
-      plan = plan_line(1, 30, 29);
-      expect_plan(plan);
-      push_rank(plan, 0, 0);
-      push_rank(flushed, 1, 0);
-      wait_taken(0);
-      wait_cycles(60);
-      entry_command(ENTRY_FREE, 1, 20);
-      result_hold[1] = 0;
-      drain();
-
-      expect_drop(FLUSHED);
-      axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-      void'(drop_count_matches(FLUSHED, word, "late member waiting at a FREE"));
-      check_open_lines("after a FREE with a late member waiting", '{0, 0, 0, 0});
-      clear_entry(1, 20);
+      flush_open_line(1, 20, 28, 0, flushed);
+      hold_results(1, 21, 29, 9, 1, 3);
+      push_lines(1, 30, 29, 1, 0);
+      free_with_late_member(flushed, "waiting");
 
       plan = plan_line(1, 20, 28);
       expect_plan(plan);
@@ -3381,27 +3367,17 @@ module mayapple_tb;
     static task automatic run_free_edge();
       line_plan_t flushed;
       line_plan_t plan;
-      line_plan_t other;
       longint start;
       longint handshake;
       int ticket;
       table_shadow[30] = group_word(ports_mask(17), FP32);
       program_groups(30, 1);
       for (int round = 0; round < 2; round++) begin
-        flushed = plan_line(2, 7, 20);
-        send_alone(flushed, 0, 0);
-        entry_command(ENTRY_FLUSH, 2, 7);
+        flush_open_line(2, 7, 20, 0, flushed);
         plan = plan_line(2, 7, 20);
         expect_plan(plan);
         if (round == 1) begin
-          result_hold[2] = 1;
-          for (int index = 0; index < 10; index++) begin
-            other = plan_line(2, 20 + index, 30);
-            expect_plan(other);
-            push_rank(other, 0, 2 + index % 2);
-          end
-          wait_streams_idle();
-          wait_cycles(60);
+          hold_results(2, 20, 30, 10, 2, 2);
         end
         for (int rank = 0; rank < 2; rank++) begin
           push_beat(rank, plan.data[rank][255:0], plan.port[rank], plan.group, {plan.line, 6'd0}, 1'b0, 0);
@@ -3453,39 +3429,43 @@ module mayapple_tb;
     // beat was accepted long before the FREE, so it is dropped with cause FLUSHED.
     static task automatic run_free_credit();
       line_plan_t flushed;
-      line_plan_t plan;
-      logic [31:0] word;
       table_shadow[30] = group_word(ports_mask(17), FP32);
       program_groups(30, 1);
-      flushed = plan_line(1, 20, 20);
-      send_alone(flushed, 0, 0);
-      entry_command(ENTRY_FLUSH, 1, 20);
-      result_hold[1] = 1;
-      for (int index = 0; index < 10; index++) begin
-        plan = plan_line(1, 21 + index, 30);
-        expect_plan(plan);
-        push_rank(plan, 0, 2 + index % 2);
-      end
-      wait_streams_idle();
-      wait_cycles(60);
-      for (int index = 0; index < 4; index++) begin
-        plan = plan_line(1, 10 + index, 30);
-        expect_plan(plan);
-        push_rank(plan, 0, 0);
-      end
+      flush_open_line(1, 20, 20, 0, flushed);
+      hold_credits();
+      free_with_late_member(flushed, "waiting for a credit");
+      send_line(1, 20, 20);
+    endtask
+
+    // rank 0 of a line sent on the stream and its entry flushed, so that the line is open when the flush acts
+    static task automatic flush_open_line(int slice, int entry, int group, int stream, output line_plan_t flushed);
+      flushed = plan_line(slice, entry, group);
+      send_alone(flushed, 0, stream);
+      entry_command(ENTRY_FLUSH, slice, entry);
+    endtask
+
+    // The flushed line's rank 1 is queued on stream 0 behind the requests that slice 1 holds, and entry 20 is
+    // freed while it waits. The member is dropped with cause FLUSHED and no line stays open.
+    static task automatic free_with_late_member(line_plan_t flushed, string waiting);
+      logic [31:0] word;
       push_rank(flushed, 1, 0);
       wait_taken(0);
       wait_cycles(60);
       entry_command(ENTRY_FREE, 1, 20);
       result_hold[1] = 0;
       drain();
+
       expect_drop(FLUSHED);
       axi_read(DROP_COUNT + 12'(4 * FLUSHED), word);
-      void'(drop_count_matches(FLUSHED, word, "late member waiting for a credit at a FREE"));
-      check_open_lines("after a FREE with a late member waiting for a credit", '{0, 0, 0, 0});
+      void'(drop_count_matches(FLUSHED, word, $sformatf("late member %s at a FREE", waiting)));
+      check_open_lines({"after a FREE with a late member ", waiting}, '{0, 0, 0, 0});
       clear_entry(1, 20);
+    endtask
 
-      plan = plan_line(1, 20, 20);
+    // every member of a line, rank r on stream r, until the line is back
+    static task automatic send_line(int slice, int entry, int group);
+      line_plan_t plan;
+      plan = plan_line(slice, entry, group);
       expect_plan(plan);
       for (int rank = 0; rank < plan.members; rank++) begin
         push_rank(plan, rank, rank);
@@ -3524,7 +3504,6 @@ module mayapple_tb;
     static task automatic free_behind_credits(int variant, int shift, int later);
       line_plan_t flushed;
       line_plan_t late;
-      line_plan_t plan;
       logic [31:0] word;
       longint base;
       longint handshake;
@@ -3546,11 +3525,7 @@ module mayapple_tb;
       wait_streams_idle();
       hold_streams();
       base = taken_beats[0];
-      for (int index = 0; index < 8; index++) begin
-        plan = plan_line(1, 21 + index, 31);
-        expect_plan(plan);
-        push_rank(plan, 0, 0, (index == 0) ? shift : 0);
-      end
+      push_lines(1, 21, 31, 8, 0, 1, shift);
       push_rank(late, rank, 0);
       dropped_lines[line_key(late.line)] = FLUSHED;
       expect_drop(FLUSHED);
@@ -3600,20 +3575,16 @@ module mayapple_tb;
 
     // slice 1's result queue full and ingress 0's four credits for slice 1 held by last members with no result space
     static task automatic hold_credits();
-      line_plan_t plan;
-      result_hold[1] = 1;
-      for (int index = 0; index < 10; index++) begin
-        plan = plan_line(1, 21 + index, 30);
-        expect_plan(plan);
-        push_rank(plan, 0, 2 + index % 2);
-      end
+      hold_results(1, 21, 30, 10, 2, 2);
+      push_lines(1, 10, 30, 4, 0);
+    endtask
+
+    // a slice's results held back while count lines come to it, enough to fill its result queue
+    static task automatic hold_results(int slice, int entry, int group, int count, int stream, int streams);
+      result_hold[slice] = 1;
+      push_lines(slice, entry, group, count, stream, streams);
       wait_streams_idle();
       wait_cycles(60);
-      for (int index = 0; index < 4; index++) begin
-        plan = plan_line(1, 10 + index, 30);
-        expect_plan(plan);
-        push_rank(plan, 0, 0);
-      end
     endtask
 
     // The FREE of entry 20 of slice 1 is queued at step 0, at a cycle off an AXI edge, and at the given step the
@@ -3682,9 +3653,7 @@ module mayapple_tb;
       longint handshake;
       int rank;
       string what;
-      flushed = plan_line(1, 20, 20);
-      send_alone(flushed, 0, 2);
-      entry_command(ENTRY_FLUSH, 1, 20);
+      flush_open_line(1, 20, 20, 2, flushed);
       late = (round % 2 == 1) ? flushed : plan_line(1, 20, 30);
       rank = (round % 2 == 1) ? 1 : 0;
       hold_credits();
