@@ -878,6 +878,12 @@ module mayapple_tb;
       return 0;
     endfunction
 
+    // the drop counted, and its cause kept for the line in case a result of it comes back
+    static function automatic void expect_dropped(logic [33:0] line, int cause);
+      expect_drop(cause);
+      dropped_lines[line_key(line)] = cause;
+    endfunction
+
     static function automatic void forget_drops();
       for (int cause = 0; cause < CAUSES; cause++) begin
         expected_drops[cause] = 0;
@@ -1028,8 +1034,7 @@ module mayapple_tb;
       logic [31:0] count;
       longint start;
       push_contribution(stream, port, group, line, random_data(FP32), 0, 0);
-      expect_drop(cause);
-      dropped_lines[line_key(line)] = cause;
+      expect_dropped(line, cause);
       wait_taken(stream);
       start = cycle;
       do begin
@@ -3380,7 +3385,7 @@ module mayapple_tb;
           hold_results(2, 20, 30, 10, 2, 2);
         end
         for (int rank = 0; rank < 2; rank++) begin
-          push_beat(rank, plan.data[rank][255:0], plan.port[rank], plan.group, {plan.line, 6'd0}, 1'b0, 0);
+          push_first_beat(rank, plan, rank);
         end
         wait_streams_idle();
         wait_cycles(4);
@@ -3409,6 +3414,11 @@ module mayapple_tb;
         check_open_lines("after a FREE between two last beats", '{0, 0, 0, 0});
       end
     endtask
+
+    // the first beat of a rank alone, for drive_last_beat to complete
+    static function automatic void push_first_beat(int stream, line_plan_t plan, int rank);
+      push_beat(stream, plan.data[rank][255:0], plan.port[rank], plan.group, {plan.line, 6'd0}, 1'b0, 0);
+    endfunction
 
     // The last beat of a rank is offered at a falling edge, so that it is taken at the next rising edge. Driven
     // between edges after a delay, it did not reach the input register's D pin in Verilator's schedule of the flat
@@ -3527,8 +3537,7 @@ module mayapple_tb;
       base = taken_beats[0];
       push_lines(1, 21, 31, 8, 0, 1, shift);
       push_rank(late, rank, 0);
-      dropped_lines[line_key(late.line)] = FLUSHED;
-      expect_drop(FLUSHED);
+      expect_dropped(late.line, FLUSHED);
       axi_step();
       @(negedge clk);
       release_streams();
@@ -3658,8 +3667,7 @@ module mayapple_tb;
       rank = (round % 2 == 1) ? 1 : 0;
       hold_credits();
       push_rank(late, rank, 0);
-      dropped_lines[line_key(late.line)] = FLUSHED;
-      expect_drop(FLUSHED);
+      expect_dropped(late.line, FLUSHED);
       wait_taken(0);
       wait_cycles(20);
       free_around(release_step, 1, late, rank, handshake);
@@ -3713,15 +3721,14 @@ module mayapple_tb;
         send_alone(late, 0, 2);
       end
       hold_credits();
-      push_beat(0, late.data[rank][255:0], late.port[rank], late.group, {late.line, 6'd0}, 1'b0, 0);
+      push_first_beat(0, late, rank);
       wait_taken(0);
       wait_cycles(4);
       free_around(beat_step, 0, late, rank, handshake);
       wait_taken(0);
       offset = int'(accept_cycle[0] - handshake);
       if (variant == 0 && offset <= 1) begin
-        dropped_lines[line_key(late.line)] = FLUSHED;
-        expect_drop(FLUSHED);
+        expect_dropped(late.line, FLUSHED);
       end else if (variant == 0 || variant == 2) begin
         expect_plan(late);
       end
