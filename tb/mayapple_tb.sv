@@ -2655,8 +2655,7 @@ module mayapple_tb;
       change_mode(0, 0, period_ns / 2.0);
       for (int stream = 0; stream < STREAMS; stream++) begin
         push_beat(stream, {8{random32()}}, 6, 54, {lines[stream], 6'd32}, 1'b1, 0);
-        expect_drop(DISABLED);
-        dropped_lines[line_key(lines[stream])] = DISABLED;
+        expect_dropped(lines[stream], DISABLED);
       end
       wait_streams_idle();
       wait_cycles(60);
@@ -2666,7 +2665,6 @@ module mayapple_tb;
 
     // capture and shift: SRAM outputs held at zero and writes blocked while test_mode is 1
     static task automatic run_test_modes();
-      line_plan_t plan;
       logic [31:0] kept;
       kept = table_shadow[9][31:0];
       change_mode(1, 0, 2.0);
@@ -2695,12 +2693,7 @@ module mayapple_tb;
       forget_lines();
       forget_drops();
       axi_expect(12'(8 * 9), kept, "table word after shift");
-      plan = plan_line(1, 1, 2);
-      expect_plan(plan);
-      for (int rank = 0; rank < plan.members; rank++) begin
-        push_rank(plan, rank, rank);
-      end
-      drain();
+      send_line(1, 1, 2);
       capture_edge_lines();
     endtask
 
@@ -2717,12 +2710,7 @@ module mayapple_tb;
       end
       table_shadow[26] = group_word(ports_mask(4, 10, 21, 30), FP32);
       program_groups(26, 1);
-      plan = plan_line(2, 17, 26);
-      expect_plan(plan);
-      for (int rank = 0; rank < plan.members; rank++) begin
-        push_rank(plan, rank, rank);
-      end
-      drain();
+      send_line(2, 17, 26);
       check_idle_registers("before shift");
 
       change_mode(1, 1, period_ns / 2.0, 0);
