@@ -3632,7 +3632,7 @@ module mayapple_tb;
       clear_entry(1, 20);
     endtask
 
-    // the next line of entry 20 of slice 1 once a FREE case is over, of one member
+    // a one-member line on entry 20 of slice 1 after a FREE case
     static task automatic send_next_line();
       line_plan_t plan;
       plan = plan_line(1, 20, 30);
