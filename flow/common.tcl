@@ -8,6 +8,27 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set macro_masters {fakeram7_256x256 fakeregfile_64x64 fakeregfile_128x64}
 
+# The clock gate's falling arc from CLK to GCLK carries a condition on ENA
+# and SE, and with SE held by case analysis in shift the timer passes no edge
+# through the gate, which left the top's AXI registers untimed in shift.
+# Sign-off drops the condition, and so does this run-time copy of the views.
+proc sequential_view {file} {
+  global build_dir
+  set copy $build_dir/liberty/[file tail $file]
+  if {![file exists $copy]} {
+    file mkdir [file dirname $copy]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 proc cell_libs {corner vts} {
   global lib_dir
   set files {}
@@ -16,7 +37,7 @@ proc cell_libs {corner vts} {
     lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
     lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files [sequential_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   return $files
 }
@@ -334,4 +355,77 @@ proc write_picture_shapes {file} {
     puts $handle "pin [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
   }
   close $handle
+}
+
+# Clock leaves whose register clock pins exceed a slew limit, by net name.
+# On slice-k five registers of one tracker leaf (11 sinks behind a BUFx12f)
+# read 63.0 ps at TT against 60 ps, and the leaf's wire set it: an SLVT
+# driver read 61.9 ps and a BUFx16f 61.7 ps in a trial. So each such leaf
+# gets a twin of its driver, on the driver's input net, placed among the half
+# of the sinks farthest from the driver, which it then drives.
+proc clock_leaves_over {limit} {
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $limit} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set leaves [$net getName] [format %.1f $slew]
+  }
+  return $leaves
+}
+
+proc split_clock_leaves {block limit} {
+  set leaves [clock_leaves_over $limit]
+  set touched {}
+  set twins {}
+  dict for {name slew} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      puts "clock leaf $name: no buffer drives it, left as it is"
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    set ranked [lsort -real -index 0 [lmap sink $sinks {
+      lassign $sink iterm x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y
+    }]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    while {[$block findInst "clkbuf_slew_$index"] ne "NULL"} {
+      incr index
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_slew_$index"]
+    set twin_net [odb::dbNet_create $block "clknet_slew_$index"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm Y] connect $twin_net
+    set xs {}
+    set ys {}
+    foreach entry $far {
+      lassign $entry distance iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      lappend xs $x
+      lappend ys $y
+    }
+    $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $twin setPlacementStatus PLACED
+    lappend twins $twin
+    lappend touched $net $twin_net $input_net
+    puts [format "clock leaf %s: %.1f ps, %d of %d sinks to %s" $name $slew [llength $far] [llength $sinks] [$twin getName]]
+  }
+  return [list $twins $touched $leaves]
 }

@@ -641,6 +641,17 @@ if {$level eq "mayapple"} {
   }
 }
 
+# Leaves that the placement estimate already shows over 55 ps at SS are
+# split before routing: on top-p 19 of the 20 register clock pins that
+# sign-off found over 60 ps at TT read so after its clock tree, and the ECO
+# stage's clock pass, which splits them after extraction, does not run at
+# the top.
+if {$level eq "mayapple"} {
+  estimate_parasitics -placement
+  lassign [split_clock_leaves $block 55.0] twins touched leaves
+  puts "[llength $twins] clock leaves split over 55 ps"
+}
+
 estimate_parasitics -placement
 report_to $reports/cts_before_repair.txt {
   {report_worst_slack -max -digits 1}

@@ -104,79 +104,16 @@ proc eco_route_added {added touched label} {
   detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 
-# Clock slew. Sign-off holds register clock pins to 60 ps at TT. On
-# slice-k five registers of one tracker leaf (11 sinks behind a BUFx12f)
-# read 63.0 ps, and the leaf's wire set it: an SLVT driver read 61.9 ps and
-# a BUFx16f 61.7 ps in a trial. So each such leaf gets a twin of its driver,
-# on the driver's input net, placed among the half of the sinks farthest
-# from the driver, which it then drives. Only the new buffer moves, and the
-# nets whose pins changed are routed again, globally and in detail, around
-# the routing that stays.
+# Clock slew. Sign-off holds register clock pins to 60 ps at TT, and every
+# leaf still over it after extraction is split (split_clock_leaves).
 set clock_slew_limit 60.0
 set clock_slew_margin 2.0
 if {$pass eq "clock"} {
   read_spef $build_dir/7_3_eco.spef
-  set leaves [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < $clock_slew_limit - $clock_slew_margin} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set leaves [$net getName] [format %.1f $slew]
-  }
-  set touched {}
-  set twins {}
-  if {[dict size $leaves] > 0} {
+  if {[llength [clock_leaves_over [expr {$clock_slew_limit - $clock_slew_margin}]]] > 0} {
     eco_route_start
   }
-  dict for {name slew} $leaves {
-    set net [$block findNet $name]
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      puts "clock leaf $name: no buffer drives it, left as it is"
-      continue
-    }
-    lassign [$driver getLocation] x0 y0
-    set ranked [lsort -real -index 0 [lmap sink $sinks {
-      lassign $sink iterm x y
-      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y
-    }]]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set input_net [[$driver findITerm A] getNet]
-    set index 0
-    while {[$block findInst "clkbuf_slew_$index"] ne "NULL"} {
-      incr index
-    }
-    set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_slew_$index"]
-    set twin_net [odb::dbNet_create $block "clknet_slew_$index"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $input_net
-    [$twin findITerm Y] connect $twin_net
-    set xs {}
-    set ys {}
-    foreach entry $far {
-      lassign $entry distance iterm x y
-      $iterm disconnect
-      $iterm connect $twin_net
-      lappend xs $x
-      lappend ys $y
-    }
-    $twin setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $twin setPlacementStatus PLACED
-    lappend twins $twin
-    lappend touched $net $twin_net $input_net
-    puts [format "clock leaf %s: %.1f ps at TT, %d of %d sinks to %s" $name $slew [llength $far] [llength $sinks] [$twin getName]]
-  }
+  lassign [split_clock_leaves $block [expr {$clock_slew_limit - $clock_slew_margin}]] twins touched leaves
   if {[llength $twins] > 0} {
     eco_route_added $twins $touched clock
   }

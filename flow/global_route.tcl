@@ -67,6 +67,13 @@ if {[llength $axi_clock] > 0} {
   set_false_path -hold -from $axi_clock
   set_false_path -hold -to $axi_clock
 }
+# Long nets across the top's crossbar channel passed the placement estimate
+# and read up to 12% slower after extraction than at global route (top-p,
+# wire31129/A 369 and 412 ps against 320 ps), so their slew is repaired here
+# with that margin. The top's route after the repair starts afresh.
+if {$level eq "mayapple"} {
+  repair_design -slew_margin 15
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_share -skip_gate_cloning
 if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent} message]} {
@@ -78,58 +85,63 @@ if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_m
 # runs through one keeps its miss through every hold repair: after the top's
 # repair stage the result stages' counters behind result_ready stood at
 # -121.0 ps at SS. Each such data pin gets an HB4xp67 of its own in front of
-# it, in rounds, while its setup slack keeps the room for one more cell.
+# it, in rounds, while its setup slack keeps room for one more cell: the
+# cell's 85 ps at SS with the 5% derate, and the setup margin.
 set end_delay_cell HB4xp67_ASAP7_75t_R
-set end_setup_room 160.0
+set end_setup_room 100.0
 set end_delays 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
-      continue
-    }
-    foreach path_pin [[$path_end path] pins] {
-      set net [get_nets -quiet -of_objects $path_pin]
-      if {[llength $net] != 1} {
+proc pad_guarded_hold {label} {
+  global hold_margin end_delay_cell end_setup_room end_delays
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
         continue
       }
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
-        lappend pins [get_full_name $pin]
-        break
+      foreach path_pin [[$path_end path] pins] {
+        set net [get_nets -quiet -of_objects $path_pin]
+        if {[llength $net] != 1} {
+          continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+          lappend pins [get_full_name $pin]
+          break
+        }
       }
     }
-  }
-  set inserted 0
-  foreach name $pins {
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup eq "" || $setup eq "INF" || $setup < $end_setup_room} {
-      continue
+    set inserted 0
+    foreach name $pins {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup < $end_setup_room} {
+        continue
+      }
+      # the resizer inserts nothing on a dont_touch net, so the pin's net is
+      # freed for the insertion and both nets are guarded again after it
+      set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set guarded_net [$db_net isDoNotTouch]
+      $db_net setDoNotTouch 0
+      insert_buffer -buffer_cell $end_delay_cell -load_pins $pin \
+        -buffer_name hold_end_${label}_${round}_$inserted -net_name hold_end_net_${label}_${round}_$inserted
+      if {$guarded_net} {
+        $db_net setDoNotTouch 1
+        [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+      }
+      incr inserted
     }
-    # the resizer inserts nothing on a dont_touch net, so the pin's net is
-    # freed for the insertion and both nets are guarded again after it
-    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set guarded_net [$db_net isDoNotTouch]
-    $db_net setDoNotTouch 0
-    insert_buffer -buffer_cell $end_delay_cell -load_pins $pin \
-      -buffer_name hold_end_${round}_$inserted -net_name hold_end_net_${round}_$inserted
-    if {$guarded_net} {
-      $db_net setDoNotTouch 1
-      [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch 1
+    puts [format "guarded hold %s round %d: %d data pins under %.1f ps behind a guarded net, %d delay cells" \
+      $label $round [llength $pins] $hold_margin $inserted]
+    incr end_delays $inserted
+    if {$inserted == 0} {
+      break
     }
-    incr inserted
+    # the new cells have no route yet
+    estimate_parasitics -placement
   }
-  puts [format "guarded hold round %d: %d data pins under %.1f ps behind a guarded net, %d delay cells" \
-    $round [llength $pins] $hold_margin $inserted]
-  incr end_delays $inserted
-  if {$inserted == 0} {
-    break
-  }
-  # the new cells have no route yet
-  estimate_parasitics -placement
 }
+pad_guarded_hold first
 detailed_placement
 if {$slice_master ne "NULL"} {
   $slice_master setType CORE
@@ -150,6 +162,7 @@ if {[worst_slack -min] < $hold_margin} {
       -max_buffer_percent $hold_buffer_percent} message]} {
     puts "hold repair stopped: $message"
   }
+  pad_guarded_hold second
   detailed_placement
   if {$slice_master ne "NULL"} {
     $slice_master setType CORE

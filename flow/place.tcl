@@ -24,6 +24,27 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves clock inputs alone, and sign-off wants a buffer at
+# every port, so clk gets one at its pin ahead of the clock selects
+if {$level eq "mayapple"} {
+  set block [ord::get_db_block]
+  set clock_port [$block findBTerm clk]
+  set port_net [$clock_port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_port_buffer]
+  set buffered_net [odb::dbNet_create $block clk_port_net]
+  $buffered_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {min([$pin_box yMin], [$core yMax] - 2000)}]
+  $buffer setPlacementStatus PLACED
+}
+
 # without a fanout limit repair_design strung scan_en's 17,600 loads on a
 # chain of 83 buffers, about 5 ns long. With a limit it builds a tree, 12
 # buffers deep at most, whose last load sees it about 1.7 ns after the port.

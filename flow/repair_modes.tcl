@@ -97,6 +97,21 @@ switch $pass {
     # result gate's enable and took func setup to -408 ps.
     if {$mode ne "func"} {
       set own_pins [expr {$mode eq "shift" ? {SI scan_in*} : {SE scan_en}}]
+
+      # In shift the AXI inputs count from the top group's mean arrival and
+      # in func from the AXI clock's, whose registers behind the AXI gate
+      # stand later, so only this pass sees their hold (top-p: 49 misses,
+      # -50.5 ps at SS). Their func setup slack is 760 ps or more at SS.
+      set axi_pins {}
+      if {$mode eq "shift"} {
+        set axi_inputs [get_ports -quiet {axi_a* axi_w* axi_bready axi_rready}]
+        if {[llength $axi_inputs] > 0} {
+          foreach path_end [find_timing_paths -path_delay min -from $axi_inputs -group_path_count 5000 \
+              -endpoint_path_count 1] {
+            lappend axi_pins [get_full_name [$path_end pin]]
+          }
+        }
+      }
       set candidates [all_registers -data_pins]
       foreach pattern {ICG* fake* mayapple_slice} {
         foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
@@ -109,7 +124,7 @@ switch $pass {
         if {$name in {CLK clk wclk rclk}} {
           continue
         }
-        set own 0
+        set own [expr {[get_full_name $pin] in $axi_pins}]
         foreach pattern $own_pins {
           if {[string match $pattern $name]} {
             set own 1
@@ -126,6 +141,16 @@ switch $pass {
       }
       puts "hold left to the functional pass at [llength $shared] endpoints"
       set_false_path -hold -to $shared
+    }
+
+    # Placement parasitics gave the long wires from the scan inputs to the
+    # slices' pins 65 to 124 ps more delay at SS than extraction (top-p,
+    # slices 0 to 2), which hid hold misses of up to 71 ps there. Their hold
+    # is judged 125 ps tighter in this pass, on top of the constraints' 8 ps.
+    # These paths have over 1 ns of shift setup slack, and func times no
+    # setup from scan_in.
+    if {$mode eq "shift" && $level eq "mayapple"} {
+      set_clock_uncertainty -hold 133 [get_clocks {scan_group1 scan_group2 scan_group3 scan_group4}]
     }
 
     # shift's own clock nets, from scan_clk through the delay chain to the
