@@ -15,6 +15,77 @@ set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
 set_global_routing_layer_adjustment M2-[top_routing_layer] $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
 
+# Every hop of a request bus between two channels is longer than the
+# placement's wire limit, so it takes a repeater at mid-slice height, and
+# legalization parks those in the crossbar column beside the slices (625 on
+# top-p). The column's vertical tracks were then full, the buses turned onto
+# M6 over the slices, and 874 gcells there overflowed. Each such buffer of a
+# request net moves into the channel nearest its place, above its loads, and
+# the bus crosses the slices on M7 as planned.
+proc move_request_buffers {} {
+  global crossbar_width slice_channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slices {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mayapple_slice"} {
+      continue
+    }
+    lappend slices [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[string match req_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  set column_right [[lindex $slices 0] xMin]
+  set column_left [expr {$column_right - round($crossbar_width * $dbu)}]
+  set lowest [tcl::mathfunc::min {*}[lmap box $slices {$box yMin}]]
+  set seen [dict create]
+  set moved 0
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        lappend next [[$inst findITerm A] getNet]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $column_left || $x >= $column_right} {
+          continue
+        }
+        foreach slice $slices {
+          if {$y <= [$slice yMin] || $y >= [$slice yMax]} {
+            continue
+          }
+          set half [expr {round($slice_channel / 2.0 * $dbu)}]
+          set above [expr {[$slice yMax] - $y < $y - [$slice yMin] || [$slice yMin] == $lowest}]
+          set target_y [expr {$above ? [$slice yMax] + $half : [$slice yMin] - $half}]
+          set xs {}
+          foreach load [$net getITerms] {
+            set load_box [$load getBBox]
+            set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+            if {$load_x > $column_right && $load_x < [$slice xMax]} {
+              lappend xs $load_x
+            }
+          }
+          set target_x [expr {[llength $xs] > 0 ? [tcl::mathop::+ {*}$xs] / [llength $xs] : $column_right + 5 * $dbu}]
+          $inst setLocation $target_x $target_y
+          incr moved
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  puts "request buffers moved into a channel: $moved"
+}
+
 # the router answers congestion by dropping the clock tree's non-default
 # rule from one net at a time and starting its extra rounds again, which
 # went on for over an hour on the slice, so the rule is taken off every net
@@ -36,9 +107,11 @@ puts "non-default rule taken off $cleared nets"
 # again before the database is written.
 set slice_master [[ord::get_db] findMaster mayapple_slice]
 if {$slice_master ne "NULL"} {
+  move_request_buffers
+  detailed_placement
   $slice_master setType CORE
 }
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
@@ -142,11 +215,14 @@ proc pad_guarded_hold {label} {
   }
 }
 pad_guarded_hold first
+if {$slice_master ne "NULL"} {
+  move_request_buffers
+}
 detailed_placement
 if {$slice_master ne "NULL"} {
   $slice_master setType CORE
 }
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/global_route_repair_congestion.rpt
 if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
@@ -163,11 +239,14 @@ if {[worst_slack -min] < $hold_margin} {
     puts "hold repair stopped: $message"
   }
   pad_guarded_hold second
+  if {$slice_master ne "NULL"} {
+    move_request_buffers
+  }
   detailed_placement
   if {$slice_master ne "NULL"} {
     $slice_master setType CORE
   }
-  global_route -congestion_iterations 5 -allow_congestion \
+  global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $reports/global_route_hold_congestion.rpt
   if {$slice_master ne "NULL"} {
     $slice_master setType BLOCK

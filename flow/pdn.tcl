@@ -94,7 +94,10 @@ if {$level eq "mayapple_slice"} {
   # slices: M7 straps down to their M6 pins, joined to the core's M8
   set slice_width [expr {[[dict get $masters mayapple_slice] getWidth] / double($dbu)}]
   set m7_offset [expr {fmod($slice_width / 2.0 - (0.544 + 0.072) / 2.0, $mesh_pitch)}]
-  define_pdn_grid -name slices -macro -cells mayapple_slice -voltage_domains CORE -halo {0 0 0 0}
+  # the core grid's M5 straps otherwise start 0.1 um above a slice's north
+  # edge, over its M5 request pins, where top-p's detailed route left 58
+  # violations
+  define_pdn_grid -name slices -macro -cells mayapple_slice -voltage_domains CORE -halo {0 0 0 1.0}
   add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.072 -pitch $mesh_pitch -offset $m7_offset \
     -starts_with GROUND
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
