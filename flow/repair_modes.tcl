@@ -102,14 +102,24 @@ switch $pass {
       # in func from the AXI clock's, whose registers behind the AXI gate
       # stand later, so only this pass sees their hold (top-p: 49 misses,
       # -50.5 ps at SS). Their func setup slack is 760 ps or more at SS.
-      set axi_pins {}
+      set mode_pins {}
       if {$mode eq "shift"} {
         set axi_inputs [get_ports -quiet {axi_a* axi_w* axi_bready axi_rready}]
         if {[llength $axi_inputs] > 0} {
           foreach path_end [find_timing_paths -path_delay min -from $axi_inputs -group_path_count 5000 \
               -endpoint_path_count 1] {
-            lappend axi_pins [get_full_name [$path_end pin]]
+            lappend mode_pins [get_full_name [$path_end pin]]
           }
+        }
+      }
+
+      # test_mode is held at 0 in func, so only capture sees its hold into
+      # the SRAM wrappers' enables (top-p: -14.2 ps at FF into a table's
+      # write enable)
+      if {$mode eq "capture" && [llength [get_ports -quiet test_mode]] > 0} {
+        foreach path_end [find_timing_paths -path_delay min -from [get_ports test_mode] -group_path_count 5000 \
+            -endpoint_path_count 1] {
+          lappend mode_pins [get_full_name [$path_end pin]]
         }
       }
       set candidates [all_registers -data_pins]
@@ -124,7 +134,7 @@ switch $pass {
         if {$name in {CLK clk wclk rclk}} {
           continue
         }
-        set own [expr {[get_full_name $pin] in $axi_pins}]
+        set own [expr {[get_full_name $pin] in $mode_pins}]
         foreach pattern $own_pins {
           if {[string match $pattern $name]} {
             set own 1
