@@ -311,6 +311,288 @@ dict for {slice time} $slices_after {
     [expr {[dict get $slices_before $slice] * 1e12}] [expr {$time * 1e12}] [expr {($time + $slice_latency) * 1e12}]]
 }
 
+# Port registers. Sign-off holds every register on a port path within 5%
+# of the period of clk's mean arrival at each corner. The far leaves of the
+# result units come out late here, and their ports' gated branches come out
+# early after routing, where the placement estimate makes the long east-edge
+# gated feeds 40 to 60 ps slow. Late leaves get a sooner feed, early result
+# branches are padded to port_margin past the mean, and the session stops
+# if a port register still lies more than port_limit from the mean.
+set port_limit 30e-12
+set port_margin 20e-12
+set leaf_spacing 60.0
+
+proc port_registers {} {
+  set registers [dict create]
+  foreach {side ports end} [list -from [all_inputs] endpoint -to [all_outputs] startpoint] {
+    foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path $end]
+      if {[catch {get_cells -quiet -of_objects $pin} inst] || $inst eq "" || [string match ICG* [get_property $inst ref_name]]} {
+        continue
+      }
+      dict set registers [get_full_name $inst] [sta::sta_to_db_inst $inst]
+    }
+  }
+  return $registers
+}
+
+# clk's mean arrival at SS and each port register's offset from it
+proc port_offsets {registers} {
+  estimate_parasitics -placement
+  set arrival [dict create]
+  set clk_times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set time [dict get $corners default]
+      dict set arrival [get_full_name $pin] $time
+      if {$clock eq "clk"} {
+        lappend clk_times $time
+      }
+    }
+  }
+  set clk_mean [mean $clk_times]
+  set offsets [dict create]
+  foreach name [dict keys $registers] {
+    if {[dict exists $arrival $name/CLK]} {
+      dict set offsets $name [expr {[dict get $arrival $name/CLK] - $clk_mean}]
+    }
+  }
+  return $offsets
+}
+
+proc port_spread {offsets limit} {
+  set values [dict values $offsets]
+  set outside [llength [lmap value $values {expr {abs($value) > $limit ? 1 : [continue]}}]]
+  return [format "%d port registers at %.1f to %.1f ps from clk's mean, mean %.1f ps, %d beyond %.0f ps" \
+    [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}] \
+    [expr {[mean $values] * 1e12}] $outside [expr {$limit * 1e12}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the nearest clock gate above a clock pin, or "root"
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return root
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return root
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
+set port_names [port_registers]
+set offsets [port_offsets $port_names]
+set port_before [port_spread $offsets $port_limit]
+puts "port skew before: $port_before"
+lappend report_lines "port skew at SS before: $port_before"
+
+# a late leaf buffer's feed from a net nearer the root, through BUFx12f
+# repeaters from that net's driver toward the leaf buffer
+proc feed_leaf {block leaf_buffer source spacing master} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[net_driver $source] getLocation] x0 y0
+  lassign [$leaf_buffer getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set count [expr {max(1, int($length / $spacing))}]
+  set net $source
+  set added {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set number 0
+    while {[$block findInst "clkbuf_port_$number"] ne "NULL"} {
+      incr number
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_$number"]
+    set output [odb::dbNet_create $block "clknet_port_$number"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set fraction [expr {double($index - 1) / $count}]
+    $inst setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    set net $output
+  }
+  set input [$leaf_buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  return $added
+}
+
+proc unfeed_leaf {leaf_buffer feed original} {
+  set input [$leaf_buffer findITerm A]
+  $input disconnect
+  $input connect $original
+  foreach inst $feed {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# Late leaves, in two passes: a sooner feed loads the net that it taps,
+# which can make other leaves below that net late.
+for {set pass 0} {$pass < 2} {incr pass} {
+  set late_leaves [dict create]
+  dict for {name offset} $offsets {
+    if {$offset <= $branch_step} {
+      continue
+    }
+    set clock_pin [[dict get $port_names $name] findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    dict lappend late_leaves [$leaf getName] $name
+  }
+  puts "[dict size $late_leaves] clock leaves with late port registers"
+
+  set leaf_state [dict create]
+  dict for {leaf_name names} $late_leaves {
+    set leaf_buffer [net_driver [$block findNet $leaf_name]]
+    set original [[$leaf_buffer findITerm A] getNet]
+    set sources {}
+    set net $original
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend sources $net
+    }
+    set worst [tcl::mathfunc::max {*}[lmap name $names {expr {abs([dict get $offsets $name])}}]]
+    dict set leaf_state $leaf_name [dict create buffer $leaf_buffer original $original sources $sources level 0 best $worst]
+  }
+
+  # Each round feeds every late leaf from a net one level nearer the root,
+  # legalizes and times the whole design once, and each leaf keeps the level
+  # whose port registers lie nearest the mean. The trial feeds are taken out
+  # again after each round.
+  for {set level 1} {$level <= 6} {incr level} {
+    set trial [dict create]
+    dict for {leaf_name state} $leaf_state {
+      if {[llength [dict get $state sources]] < $level || [dict get $state best] <= $port_limit / 2} {
+        continue
+      }
+      dict set trial $leaf_name [feed_leaf $block [dict get $state buffer] \
+        [lindex [dict get $state sources] [expr {$level - 1}]] $leaf_spacing $clock_root_buffer]
+    }
+    if {[dict size $trial] == 0} {
+      break
+    }
+    detailed_placement
+    set trial_offsets [port_offsets $port_names]
+    dict for {leaf_name feed} $trial {
+      set state [dict get $leaf_state $leaf_name]
+      set values [lmap name [dict get $late_leaves $leaf_name] {dict get $trial_offsets $name}]
+      set worst [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+      puts [format "clock leaf %s fed from %s through %d repeaters: port registers at %.1f to %.1f ps" $leaf_name \
+        [[lindex [dict get $state sources] [expr {$level - 1}]] getName] [llength $feed] \
+        [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+      if {$worst < [dict get $state best]} {
+        dict set leaf_state $leaf_name level $level
+        dict set leaf_state $leaf_name best $worst
+      }
+      unfeed_leaf [dict get $state buffer] $feed [dict get $state original]
+    }
+  }
+
+  # each leaf keeps its best feed, and repeaters left without loads go
+  set fed 0
+  set removed 0
+  dict for {leaf_name state} $leaf_state {
+    set level [dict get $state level]
+    if {$level == 0} {
+      continue
+    }
+    feed_leaf $block [dict get $state buffer] [lindex [dict get $state sources] [expr {$level - 1}]] $leaf_spacing $clock_root_buffer
+    incr fed
+    set net [dict get $state original]
+    while {[llength [net_loads $net]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upper
+    }
+    puts [format "clock leaf %s fed from %s, port registers within %.1f ps" $leaf_name \
+      [[lindex [dict get $state sources] [expr {$level - 1}]] getName] [expr {[dict get $state best] * 1e12}]]
+  }
+  lappend report_lines [format "clock leaves with late port registers, pass %d: %d, %d fed sooner, %d repeaters without loads taken out" \
+    $pass [dict size $leaf_state] $fed $removed]
+
+  set offsets [port_offsets $port_names]
+}
+
+# Early result branches. A gated branch of a result unit whose port
+# registers read before port_margin past the mean gets BUFx4f steps ahead of
+# its gate, which delay the gate's enable check and its registers alike, as
+# long as its latest port register stays inside port_limit.
+set offsets [port_offsets $port_names]
+set gate_ports [dict create]
+dict for {name offset} $offsets {
+  if {![string match u_result* $name]} {
+    continue
+  }
+  set gate [gate_above [[dict get $port_names $name] findITerm CLK]]
+  if {$gate ne "root"} {
+    dict lappend gate_ports [$gate getName] $offset
+  }
+}
+set padded 0
+dict for {gate_name values} $gate_ports {
+  set stages [expr {int(round(($port_margin - [mean $values]) / $branch_step))}]
+  set room [expr {int(floor(($port_limit - [tcl::mathfunc::max {*}$values]) / $branch_step))}]
+  set stages [expr {min($stages, $room)}]
+  if {$stages <= 0} {
+    continue
+  }
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [$clock_pin getNet]
+    set index [llength [$block getInsts]]
+    while {[$block findInst "clock_delay_$index"] ne "NULL"} {
+      incr index
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_buffer] "clock_delay_$index"]
+    set output [odb::dbNet_create $block "clock_delay_net_$index"]
+    $output setSigType CLOCK
+    $inst setLocation {*}[[$block findInst $gate_name] getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $clock_pin disconnect
+    $clock_pin connect $output
+  }
+  incr padded $stages
+  puts [format "%s: %d port registers at %.1f ps, %d buffers ahead" $gate_name [llength $values] \
+    [expr {[mean $values] * 1e12}] $stages]
+}
+lappend report_lines "buffers ahead of early result gates: $padded"
+
+
 # setup is repaired as at the end of the clock tree stage. The port budgets
 # keep the reference register chosen when this session read its
 # constraints, since every register moved by the same trunk change (OpenSTA
@@ -323,11 +605,19 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 lappend report_lines [format "worst setup slack at SS after repair: %.1f ps" [worst_slack -max]]
+set offsets [port_offsets $port_names]
+set port_after [port_spread $offsets $port_limit]
+lappend report_lines "port skew at SS after: $port_after"
 
 set handle [open $reports/cts_gates.txt w]
 puts $handle [join $report_lines \n]
 close $handle
 puts [join $report_lines \n]
+
+set outside [lmap {name offset} $offsets {expr {abs($offset) > $port_limit ? $name : [continue]}}]
+if {[llength $outside] > 0} {
+  error "[llength $outside] port registers lie more than [expr {$port_limit * 1e12}] ps from clk's mean at SS, among them [lrange $outside 0 4]"
+}
 
 global_connect
 write_db $build_dir/6_cts.odb
