@@ -95,6 +95,33 @@ proc eco_route_added {added touched label} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # A new cell can cover the access points of a pin beside it that keeps
+  # its wire, and detailed routing then stops (DRT-1231 on slice-m, a scan
+  # enable pin next to a scan input's delay cell). The signal nets of every
+  # cell within a micron of a new cell are routed again too.
+  set reach [expr {[$block getDbUnitsPerMicron]}]
+  set boxes [lmap inst $added {$inst getBBox}]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] >= 0 || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach near $boxes {
+      if {[$box xMax] + $reach < [$near xMin] || [$box xMin] - $reach > [$near xMax] ||
+          [$box yMax] + $reach < [$near yMin] || [$box yMin] - $reach > [$near yMax]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched $net
+        }
+      }
+      break
+    }
+  }
+
   foreach net [lsort -unique $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
