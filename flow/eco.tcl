@@ -128,7 +128,33 @@ proc eco_route_added {added touched label} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/eco_${label}_congestion.rpt
-  detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+  # The router still stopped on a pin without an access point on a net that
+  # kept its wire (DRT-1231, slice-m's scan enable). That net loses its wire
+  # too, and the route runs again.
+  set route_log $reports/eco_${label}_route.log
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {tee -file $route_log \
+        "detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1"} message]} {
+      return
+    }
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$message, on pin $pin_name"
+    }
+    set net [$iterm getNet]
+    puts "route of $label stopped at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "route of $label stopped at a pin without an access point $attempt times"
 }
 
 # Clock slew. Sign-off holds register clock pins to 60 ps at TT, and every
