@@ -374,6 +374,30 @@ detailed router's own count of violations after its last iteration.
      - 321 after 20 iterations (5,514 s, 14 threads)
      - 101,811 final
      - 18,582.2 final without macros and taps (die 124,690)
+   * - slice-m
+     - mayapple_slice
+     - RTL of 084a171, flow of c8cd1c6 (partial-sum SRAMs on the M5 strap pitch) from the
+       floorplan to detailed routing, ECO stage of the present flow
+     - ECO stage (delay pass routing, no sign-off)
+     - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route, +5.7 after
+       the ECO stage's setup pass
+     - -6,978.4 placed, -3,081.4 after the repair stage, -799.0 at global route
+     - +11.1 at SS and +8.2 at FF after the repair stage, -8.0 at global route
+     - 68 gcells over capacity at global route
+     - 0 (3,213 s)
+     - not read
+     - 11,230 at global route (report_design_area)
+   * - top-q
+     - mayapple
+     - RTL of 084a171, flow of 8d12aa5 (runs/fifteenth-pass.rst)
+     - placement (waits for slice-m's views)
+     - -0.4 placed
+     - -0.4 placed
+     - not run
+     - 1,104 (placement stage's global route)
+     - not run
+     - not read
+     - 95,648 placed
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -383,4 +407,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q).

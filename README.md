@@ -14,22 +14,27 @@ review findings are in doc/design_review.rst.
 The design is not signed off. The present RTL (since commit 084a171) has a result queue of five
 lines and five result credits in each slice, a FREE that marks requests waiting in an ingress for
 a request credit, 16 scan chains in the top's group and 6 in each slice, and test_mode timed in
-capture. The thirteenth pass (runs/thirteenth-pass.rst) laid it out from synthesis. The slice
-(slice-l) is routed and judged by sign-off, which it fails on one check: static IR drop on VSS,
-0.823% against its share of 0.8%; setup, hold and every other check pass. The top (top-p, runs/fourteenth-pass.rst,
-flow of commit 6ad6a6b with the top's ECO stage of the next commit) is routed and judged by sign-off without its routing, drc and lvs
-checks: SIGNOFF FAIL with 19 checks passing. Setup passes in every mode; hold misses at FF in func
-(-19.1 ps, 7 endpoints) and in shift (-71.1 ps at SS, 59 endpoints), the gate-level breach run
-fails on the final netlists, and its detailed route ended with 321 violations. Earlier passes are
-recorded in runs/ (runs/runs.rst lists them).
+capture. The last slice judged by sign-off (slice-l, runs/thirteenth-pass.rst) fails one check:
+static IR drop on VSS, 0.823% against its share of 0.8%; setup, hold and every other check pass.
+The top (top-p, runs/fourteenth-pass.rst and runs/fifteenth-pass.rst, flow of commit 6ad6a6b
+with the top's ECO stage of 8b8a5e9, on slice-l's views) has been judged by every sign-off check
+and fails slack, clocks, electrical, routing, lvs, drc, levels and its die area goal. Setup
+passes in every mode; hold misses at FF in func (-19.1 ps) and at SS in shift (-71.1 ps), and
+its detailed route ended with 321 violations. The gate-level breach run that failed on top-p
+came from the bench, which offered a beat between clock edges (fixed in c8cd1c6), and passes now.
+The causes of top-p's misses are traced in runs/fifteenth-pass.rst, and the flow of commit
+8d12aa5 and later mends them for the next top (top-q). The slice is being laid out again with
+its partial-sum SRAMs on the power grid's strap pitch (slice-m), which mends the cause of the
+drop; slice-m and top-q have no sign-off yet. Earlier passes are recorded in runs/ (runs/runs.rst
+lists them).
 
 ## Targets and results
 
-Bench figures come from `make bench` on commit 9e0cd3d (the RTL of 084a171), slice flow and sign-off
+Bench figures come from `make bench` on commit 8d12aa5 (the RTL of 084a171; the same figures as on 9e0cd3d), slice flow and sign-off
 figures from slice-l (runs/thirteenth-pass.rst; sign-off with `signoff run
 signoff/mayapple_slice.toml -j 8 --record` on the layout of 1644fa8's ECO stage), and top figures
 from the runs named. Coverage and mutant figures come from `.ci/run` on a clean clone of commit
-1644fa8 (10 steps passed in 1,005 s). A dash means that the stage which measures the target has
+1644fa8 (10 steps passed in 1,005 s); `.ci/run` on a clean clone of c61af6d passed its 10 steps in 1,034 s. A dash means that the stage which measures the target has
 not run on this RTL.
 
 | target | limit | measured | run |
@@ -71,21 +76,21 @@ Each was seen to fail on a broken input.
 Open, each in signoff/pending, runs/ or below:
 
 - Slice-l's static IR drop on VSS (0.823% (5.76 mV) against the slice's share of 0.8%), at the clock twin
-  of a partial-sum SRAM in the south row, on 44.8 mW at TT. A grid change reruns the slice from its
-  power grid stage, which this pass did not do.
+  of a partial-sum SRAM in the south row, on 44.8 mW at TT. Slice-m, with the SRAMs on the strap
+  pitch, was in its ECO stage when this was written (runs/fifteenth-pass.rst).
 - Slice-l's stages from global route on come from the flow of 8f40d98 on a repair database made
-  with the capture constraints before 913e962, and its ECO stage from the flow of 1644fa8 (`make
-  gds -o build/mayapple_slice/7_2_detail_route.odb`). `make` from an empty build folder reruns
-  the repair stage with the present constraints, so its layout can differ in detail.
-- The top (top-p): sign-off ran without routing, drc and lvs and fails gatesim (the breach run on
-  the final netlists, every seed; synthesized netlist and RTL pass; cause not traced), crossings
-  (scan_in into the slices in func, now listed as static and not run again), levels (the slice's
-  ir) and its open rows: hold at FF and in shift, port skew (117.0 ps against 58.8 ps), clock slew
-  (126.0 ps at TT on 20 pins), signal slew (18 pins) and die area. The repair stage's mode check
-  fails at -63.4 ps; detailed routing ended after 20 iterations with 321 violations (274 shorts,
-  mostly M6 along the slice column); the ECO stage's clock and delay passes do not run at the top.
-  Flat timing, stagger, shift workload, the top's scan shift simulation, chain map and hand-off were
-  not run on this RTL.
+  with the capture constraints before 913e962, and its ECO stage from the flow of 1644fa8, and
+  top-p comes from the flow of 6ad6a6b with the ECO stage of 8b8a5e9. `make` from an empty build
+  folder runs the present flow, which places the slice's SRAMs on the strap pitch and reads the
+  kit's sequential views without the clock gate's condition, so its layouts differ.
+- The top (top-p) fails these sign-off checks, each in signoff/pending: slack (hold -19.1 ps at
+  FF in func and capture, -71.1 ps at SS in shift), clocks (port skew 117.0 ps against 58.8 ps,
+  register clock slew 126.0 ps at TT on 20 pins), electrical (18 pins over the slew limit, clk
+  without a port buffer), routing (368 violations), lvs (3 shorts, one of them VDD to VSS), drc
+  (31 markers in the windows read), levels (the slice's ir) and the die area. The flow of 8d12aa5
+  and later mends each traced cause for top-q but the die area and twelve markers at the slices'
+  east edge, which come from the slice's abstract. Flat timing, stagger, shift workload, the
+  top's scan shift simulation, chain map and hand-off were not run on this RTL's top.
 - test_mode at the top is timed in capture with the 1.6 ns budget; the window of 4.0 ns after a
   mode change is shown only by a top that passes capture setup at SS (doc/test.rst, section
   Changing modes). The scan shift bench's protocol monitor holds the clocks low 8.0 ns before a
@@ -97,8 +102,9 @@ Open, each in signoff/pending, runs/ or below:
   which a probe outside the bench measured; the run checks the outcome at whatever edge it lands.
 - doc/chain_map.rst is of slice-f and top-g with eight chains a group, and is to be written again
   from the next routed top (`make chain-map`).
-- The top's die (250.8 x 491.4 um, 123,258 um2) misses the goal of 115,100 um2, since the ingress
-  column carries the flops that the throughput change added.
+- The top's die (253.7 x 491.4 um, 124,690 um2, top-p) misses the goal of 115,100 um2. The four
+  slices take 66,845 um2, and at the goal the top's logic would stand at about 88% utilization at
+  the floorplan beside a crossbar column whose vertical tracks are already full.
 - No flow ECO scripts or metal patches of earlier layouts stand outside the flow: the ECO stage
   (flow/eco.tcl) is part of `make`.
 
