@@ -146,14 +146,19 @@ slice-l. Its synthesized netlist is the same file.
    * - ECO stage, setup pass
      - +5.7
      - 327 cells changed flavour
+   * - ECO stage, delay pass
+     - +5.7
+     - ten delay cells, 3,417 violations after the incremental route
 
 The ECO stage's delay pass stopped twice in its incremental route on a scan enable pin that no
 added cell touched (DRT-1231). The stage now unroutes the signal nets of every cell within a micron
 of an added cell, and after such a stop unroutes the pin's net as well and routes again, up to four
-times. Slice-m's delay pass was routing again when this record was written, so slice-m has no
-views and no sign-off yet, and the top's next run (top-q) waits for its views after its placement
-(setup -0.4 ps at SS, 1,104 gcells over capacity in the placement stage's estimate, which routes
-without the request repeaters' move).
+times. On slice-m the third try ran, but with two scan enable nets unrouted the route ended its
+iterations with 3,417 violations, so slice-m's final database is not clean and is not used: its
+views were written, and the top's next run (top-q) was not taken past its placement (setup -0.4
+ps at SS, 1,104 gcells over capacity in the placement stage's estimate, which routes without the
+request repeaters' move). Slice-m's timing after the ECO stage on the flow's extraction: setup
++5.7 ps at SS, hold +1.1 ps at FF, ten scan inputs with a delay cell.
 
 Not run in this pass: slice-m's and top-q's later stages and sign-off, flat timing, stagger, the
 shift workload at the top, the top's scan shift simulation, the chain map and hand-off.

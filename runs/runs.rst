@@ -378,13 +378,13 @@ detailed router's own count of violations after its last iteration.
      - mayapple_slice
      - RTL of 084a171, flow of c8cd1c6 (partial-sum SRAMs on the M5 strap pitch) from the
        floorplan to detailed routing, ECO stage of the present flow
-     - ECO stage (delay pass routing, no sign-off)
+     - ECO stage, whose delay pass's route ended with 3,417 violations (no sign-off)
      - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route, +5.7 after
        the ECO stage's setup pass
      - -6,978.4 placed, -3,081.4 after the repair stage, -799.0 at global route
      - +11.1 at SS and +8.2 at FF after the repair stage, -8.0 at global route
      - 68 gcells over capacity at global route
-     - 0 (3,213 s)
+     - 0 (3,213 s), 3,417 after the delay pass's route
      - not read
      - 11,230 at global route (report_design_area)
    * - top-q

@@ -25,7 +25,7 @@ came from the bench, which offered a beat between clock edges (fixed in c8cd1c6)
 The causes of top-p's misses are traced in runs/fifteenth-pass.rst, and the flow of commit
 8d12aa5 and later mends them for the next top (top-q). The slice is being laid out again with
 its partial-sum SRAMs on the power grid's strap pitch (slice-m), which mends the cause of the
-drop; slice-m and top-q have no sign-off yet. Earlier passes are recorded in runs/ (runs/runs.rst
+drop; slice-m's ECO stage ended with 3,417 routing violations, so it is not used, and slice-m and top-q have no sign-off. Earlier passes are recorded in runs/ (runs/runs.rst
 lists them).
 
 ## Targets and results
@@ -77,7 +77,9 @@ Open, each in signoff/pending, runs/ or below:
 
 - Slice-l's static IR drop on VSS (0.823% (5.76 mV) against the slice's share of 0.8%), at the clock twin
   of a partial-sum SRAM in the south row, on 44.8 mW at TT. Slice-m, with the SRAMs on the strap
-  pitch, was in its ECO stage when this was written (runs/fifteenth-pass.rst).
+  pitch, routed clean, but its ECO stage's delay pass, after unrouting two scan enable nets for a
+  pin without an access point, ended with 3,417 violations (runs/fifteenth-pass.rst). Its drop is
+  not measured.
 - Slice-l's stages from global route on come from the flow of 8f40d98 on a repair database made
   with the capture constraints before 913e962, and its ECO stage from the flow of 1644fa8, and
   top-p comes from the flow of 6ad6a6b with the ECO stage of 8b8a5e9. `make` from an empty build
