@@ -222,7 +222,11 @@ build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 # repair on extracted parasitics: leaf nets over the clock slew limit split
 # and routed again, a second extraction, then threshold-voltage changes
 # alone, setup at the slow corner and hold with both corners, and a report at
-# each corner, each in a session of its own
+# each corner, each in a session of its own. A pass whose incremental route
+# stops on a pin without an access point leaves its nets unrouted with their
+# guides, and the reroute pass after it routes them in a fresh session.
+# Setup and hold get a second flavour pass on the last extraction, since a
+# reroute moves slack by a few picoseconds.
 # The passes that add cells route incrementally, and the router then works
 # again on every region that holds a marker. On top-p, whose detailed route
 # ended with 321 markers, the clock pass's route reached 43.9 GB and stopped
@@ -235,13 +239,18 @@ build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*),$(ECO_ROUTE_$*))
 
 build/%/7_3_eco.odb: build/%/7_3_eco.hash
+	@rm -f build/$*/7_3_eco.reroute
 	$(call run_stage,7_3_eco_extract_route,ECO_PASS=extract ECO_DB=build/$*/7_2_detail_route.odb $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_clock,ECO_PASS=clock $(ROUTE_OPENROAD) flow/eco.tcl),cp build/$*/7_2_detail_route.odb $@)
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_reroute_clock,ECO_PASS=reroute $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_delay,ECO_PASS=delay $(ROUTE_OPENROAD) flow/eco.tcl))
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_reroute_delay,ECO_PASS=reroute $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract_delay,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_setup_last,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl))
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_hold_last,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(call run_stage,7_3_eco_report_ss,ECO_PASS=report ECO_CORNER=SS $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_report_ff,ECO_PASS=report ECO_CORNER=FF $(ROUTE_OPENROAD) flow/eco.tcl)
 

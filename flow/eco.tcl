@@ -33,7 +33,7 @@ source [file dirname [info script]]/common.tcl
 # exceed the clock slew limit at TT and routes the change. Every later pass
 # starts from its database, and the extraction runs again on it.
 set pass $::env(ECO_PASS)
-set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS delay FF} $pass]
+set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS delay FF reroute SS} $pass]
 if {$pass eq "report"} {
   set corner $::env(ECO_CORNER)
 }
@@ -129,32 +129,53 @@ proc eco_route_added {added touched label} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_${label}_congestion.rpt
 
-  # The router still stopped on a pin without an access point on a net that
-  # kept its wire (DRT-1231, slice-m's scan enable). That net loses its wire
-  # too, and the route runs again.
+  # The router can still stop on a pin without an access point of a net
+  # that kept its wire (DRT-1231, slice-m's scan enable). A retry in the same
+  # session kept the failed run's markers (slice-m: 1,265, then 3,417 after
+  # three tries), so every signal net loses its wire, the global route's
+  # guides stay, and the reroute pass routes the whole block again in a
+  # session of its own.
   set route_log $reports/eco_${label}_route.log
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {tee -file $route_log \
-        "detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1"} message]} {
-      return
-    }
-    set handle [open $route_log]
-    set text [read $handle]
-    close $handle
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin_name]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$message, on pin $pin_name"
-    }
-    set net [$iterm getNet]
-    puts "route of $label stopped at $pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
+  if {![catch {tee -file $route_log \
+      "detailed_route -output_drc $reports/eco_${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1"} message]} {
+    return
+  }
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin_name]} {
+    error $message
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  error "route of $label stopped at a pin without an access point $attempt times"
+  set handle [open $::reroute_flag w]
+  puts $handle "$label: route stopped at $pin_name (DRT-1231); $cleared nets keep their guides and lose their wires"
+  close $handle
+  puts "route of $label stopped at $pin_name, $cleared nets to be routed again from their guides"
+}
+
+# A pass whose incremental route stopped leaves this file, and the reroute
+# pass that follows it routes every signal net from its guide.
+set reroute_flag $build_dir/7_3_eco.reroute
+if {$pass eq "reroute"} {
+  if {![file exists $reroute_flag]} {
+    puts "reroute: no pass stopped, nothing to route"
+    exit
+  }
+  set handle [open $reroute_flag]
+  puts "reroute: [string trim [read $handle]]"
+  close $handle
+  set_routing_layers -signal M2-[top_routing_layer] -clock M4-[top_routing_layer]
+  detailed_route -output_drc $reports/eco_reroute_drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter $route_iterations -verbose 1
+  write_db $build_dir/7_3_eco.odb
+  file delete $reroute_flag
+  exit
 }
 
 # Clock slew. Sign-off holds register clock pins to 60 ps at TT, and every
