@@ -115,12 +115,46 @@ switch $pass {
 
       # test_mode is held at 0 in func, so only capture sees its hold into
       # the SRAM wrappers' enables (top-p: -14.2 ps at FF into a table's
-      # write enable)
+      # write enable). Its endpoints are traced in the netlist through
+      # combinational cells, because a timing search from test_mode passes
+      # the clock selects into the clock network and did not end in 35
+      # minutes.
+      set test_mode_pins [dict create]
       if {$mode eq "capture" && [llength [get_ports -quiet test_mode]] > 0} {
-        foreach path_end [find_timing_paths -path_delay min -from [get_ports test_mode] -group_path_count 5000 \
-            -endpoint_path_count 1] {
-          lappend mode_pins [get_full_name [$path_end pin]]
+        set block [ord::get_db_block]
+        set front [list [[$block findBTerm test_mode] getNet]]
+        set visited [dict create]
+        while {[llength $front] > 0} {
+          set next {}
+          foreach net $front {
+            if {[dict exists $visited [$net getName]]} {
+              continue
+            }
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+              if {![$iterm isInputSignal]} {
+                continue
+              }
+              set inst [$iterm getInst]
+              set master [$inst getMaster]
+              if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+                dict set test_mode_pins $iterm 1
+                continue
+              }
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
+              }
+            }
+          }
+          set front $next
         }
+        puts "test_mode reaches [dict size $test_mode_pins] register and macro inputs"
+      }
+      set own_pin [dict create]
+      foreach name $mode_pins {
+        dict set own_pin $name 1
       }
       set candidates [all_registers -data_pins]
       foreach pattern {ICG* fake* mayapple_slice} {
@@ -134,7 +168,8 @@ switch $pass {
         if {$name in {CLK clk wclk rclk}} {
           continue
         }
-        set own [expr {[get_full_name $pin] in $mode_pins}]
+        set own [expr {[dict exists $own_pin [get_full_name $pin]] ||
+          [dict exists $test_mode_pins [sta::sta_to_db_pin $pin]]}]
         foreach pattern $own_pins {
           if {[string match $pattern $name]} {
             set own 1
