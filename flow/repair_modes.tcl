@@ -212,7 +212,11 @@ switch $pass {
     if {$level eq "mayapple" && $mode eq "func"} {
       set hold_buffer_percent 15
     }
-    if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    # A pass with the fast corner alone sees no slow setup. At the top the
+    # AXI pass put a 111 ps hold buffer on core_ready's path to the AXI ready
+    # outputs, whose setup slack read 93 ps at FF and 4 ps at SS (top-q).
+    set hold_setup_margin [expr {$corners eq "ff" ? 100 : $setup_margin}]
+    if {[catch {repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
       puts "hold repair stopped: $message"
     }

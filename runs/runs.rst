@@ -377,23 +377,27 @@ detailed router's own count of violations after its last iteration.
    * - slice-m
      - mayapple_slice
      - RTL of 084a171, flow of c8cd1c6 (partial-sum SRAMs on the M5 strap pitch) from the
-       floorplan to detailed routing, ECO stage of the present flow
-     - ECO stage, whose delay pass's route ended with 3,417 violations (no sign-off)
+       floorplan to detailed routing, ECO stage of 9957ea4 (runs/fifteenth-pass.rst,
+       runs/sixteenth-pass.rst)
+     - sign-off, SIGNOFF PASS (`signoff run` with --record on 845e6bb)
      - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route, +5.7 after
-       the ECO stage's setup pass
-     - -6,978.4 placed, -3,081.4 after the repair stage, -799.0 at global route
-     - +11.1 at SS and +8.2 at FF after the repair stage, -8.0 at global route
+       the ECO stage's setup pass, -2.2 after the delay pass's reroute, +5.1 after the last setup
+       pass and in sign-off
+     - -6,978.4 placed, -3,081.4 after the repair stage, -799.0 at global route, 0 in sign-off
+     - +11.1 at SS and +8.2 at FF after the repair stage, -8.0 at global route, +17.7 at SS and
+       +1.8 at FF in sign-off
      - 68 gcells over capacity at global route
-     - 0 (3,213 s), 3,417 after the delay pass's route
-     - not read
-     - 11,230 at global route (report_design_area)
+     - 0 (3,213 s); 0 after the delay pass's reroute from the guides (3,258 s)
+     - 67,663 final, taps aside
+     - 10,031.6 final without macros and taps (die 16,711)
    * - top-q
      - mayapple
-     - RTL of 084a171, flow of 8d12aa5 (runs/fifteenth-pass.rst)
-     - placement (waits for slice-m's views)
-     - -0.4 placed
-     - -0.4 placed
-     - not run
+     - RTL of 084a171, flow of 8d12aa5 to placement, clock tree and repair stage of the present
+       flow on slice-m's final views (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst)
+     - repair stage (a first one stopped by the mode check); global route running
+     - -0.4 placed, +4.2 after the clock tree, -3.6 after the repair stage
+     - -0.4 placed, -3.6 after the repair stage
+     - -10.1 at SS and -8.5 at FF in func, -28.0 at SS in shift after the repair stage
      - 1,104 (placement stage's global route)
      - not run
      - not read
@@ -407,4 +411,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage).
