@@ -220,6 +220,38 @@ switch $pass {
         -max_buffer_percent $hold_buffer_percent} message]} {
       puts "hold repair stopped: $message"
     }
+
+    # The repair guard holds a register's D net where it also feeds a clock
+    # gate's enable, and the resizer buffers no held net, so an AXI input's
+    # endpoint there keeps its miss (top-q: axi_wvalid into
+    # u_control.data_full_reg, -38.1 ps at SS). Such a D pin gets a delay
+    # cell of its own, and the mode check after the stage judges its func
+    # setup. A clock gate's enable is left alone, since its setup is what the
+    # guard keeps.
+    if {$mode eq "shift"} {
+      set held {}
+      foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+          -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D" ||
+            ![dict exists $own_pin [get_full_name $pin]]} {
+          continue
+        }
+        if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+          lappend held [get_full_name $pin]
+        }
+      }
+      foreach name $held {
+        set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+        $db_net setDoNotTouch 0
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $name] \
+          -buffer_name shift_hold_[llength $held]_[lsearch $held $name] \
+          -net_name shift_hold_net_[llength $held]_[lsearch $held $name]
+        $db_net setDoNotTouch 1
+        puts [format "shift hold: %s behind a held net gets a delay cell, %.1f ps now" $name \
+          [get_property [get_pins $name] slack_min]]
+      }
+    }
   }
   default {
     error "unknown pass $pass"

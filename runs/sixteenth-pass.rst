@@ -164,9 +164,13 @@ passed the mode check:
      - -8.5
 
 Shift hold at SS still misses by 28.0 ps from axi_wvalid into u_control.data_full_reg. The shift
-pass owns that endpoint but left it at -38.1 ps, with no hold buffer on the path, whose nets the
-repair guard marks dont_touch. The global route stage's delay cells behind guarded nets see only
-the functional constraints, so this miss is expected to stay. The func misses at FF (-8.5 ps,
+pass owns that endpoint but left it at -38.1 ps, with no hold buffer, because the register's D
+net also feeds a clock gate's enable and the repair guard marks it dont_touch. The global route
+stage's delay cells behind guarded nets see only the functional constraints, so top-q keeps this
+miss. The shift pass now gives such a D pin a delay cell of its own (flow/repair_modes.tcl, after
+top-q's repair stage). Run again on top-q's repair database, it added one cell and took the pass's
+shift hold to +11.6 ps at SS and +4.5 ps at FF, and func setup at SS stayed at -3.6 ps (a func
+report at SS alone on that database). The func misses at FF (-8.5 ps,
 result ready inputs into the result units' credit registers) are left to the global route
 stage's hold repair.
 

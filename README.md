@@ -81,7 +81,9 @@ Open, each in signoff/pending, runs/ or below:
   outputs (setup 93 ps at FF, 4 ps at SS). The pass now keeps 100 ps of setup room at FF. In the
   repeated stage shift hold at SS still misses by 28.0 ps from axi_wvalid into
   u_control.data_full_reg, a path whose nets the repair guard holds, and no later stage times
-  shift (runs/sixteenth-pass.rst).
+  shift. The shift pass now gives such a register a delay cell at its D pin (+11.6 ps at SS in a
+  rerun of the pass on top-q's repair database); top-q was repaired before that change
+  (runs/sixteenth-pass.rst).
 - Slice-m's stages up to detailed route come from the flow of c8cd1c6 and its ECO stage from
   9957ea4. Top-p comes from the flow of 6ad6a6b with the ECO stage of 8b8a5e9 on slice-l, an
   earlier slice layout whose static drop on VSS missed the slice's share (0.823%). `make` from an
