@@ -394,14 +394,16 @@ detailed router's own count of violations after its last iteration.
      - mayapple
      - RTL of 084a171, flow of 8d12aa5 to placement, clock tree and repair stage of the present
        flow on slice-m's final views (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst)
-     - repair stage (a first one stopped by the mode check); global route running
-     - -0.4 placed, +4.2 after the clock tree, -3.6 after the repair stage
-     - -0.4 placed, -3.6 after the repair stage
-     - -10.1 at SS and -8.5 at FF in func, -28.0 at SS in shift after the repair stage
-     - 1,104 (placement stage's global route)
+     - global route (a first repair stage stopped by the mode check); detailed route running
+     - -0.4 placed, +4.2 after the clock tree, -3.6 after the repair stage, -239.1 at global
+       route with both corners loaded (AXI ready outputs)
+     - -0.4 placed, -3.6 after the repair stage, -755.7 at global route with both corners
+     - -10.1 at SS and -8.5 at FF in func, -28.0 at SS in shift after the repair stage, +0.7 at
+       global route
+     - 1,104 (placement stage's global route), 0 in every round of the global route stage
      - not run
-     - not read
-     - 95,648 placed
+     - 101,898 at global route
+     - 97,857 at global route with the macros
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),

@@ -174,6 +174,14 @@ report at SS alone on that database). The func misses at FF (-8.5 ps,
 result ready inputs into the result units' credit registers) are left to the global route
 stage's hold repair.
 
-Not run in this pass: top-q's global route and later stages (running when this record was
-written), its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
+The global route stage (2,331 s) moved 495 request repeaters out of the crossbar column, then 8,
+and routed with no overflow in any of its rounds (top-p: 875 gcells over capacity). Its repairs
+added 917 hold buffers and 23 delay cells behind guarded nets, and left 101,898 cells (97,857 um2
+with the macros, 80% utilization). The stage's session loads both corners, where the AXI clock's
+latency mixes them, so its setup figure (-239.1 ps, u_control.core_ready to the AXI ready
+outputs) is not sign-off's; hold read +0.7 ps. The next worst endpoints are staging SRAM write
+data at -38.8 ps (92 endpoints) and -5.5 ps.
+
+Not run in this pass: top-q's detailed route (running when this record was written) and later
+stages, its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
 shift simulation, the chain map and hand-off.
