@@ -394,14 +394,16 @@ detailed router's own count of violations after its last iteration.
      - mayapple
      - RTL of 084a171, flow of 8d12aa5 to placement, clock tree and repair stage of the present
        flow on slice-m's final views (runs/fifteenth-pass.rst, runs/sixteenth-pass.rst)
-     - global route (a first repair stage stopped by the mode check); detailed route running
+     - GDS (a first repair stage stopped by the mode check); no sign-off
      - -0.4 placed, +4.2 after the clock tree, -3.6 after the repair stage, -239.1 at global
-       route with both corners loaded (AXI ready outputs)
-     - -0.4 placed, -3.6 after the repair stage, -755.7 at global route with both corners
+       route with both corners loaded (AXI ready outputs), -61.6 on the flow's extraction after
+       the detailed route, +6.5 after the ECO stage
+     - -0.4 placed, -3.6 after the repair stage, -755.7 at global route with both corners, 0
+       after the ECO stage
      - -10.1 at SS and -8.5 at FF in func, -28.0 at SS in shift after the repair stage, +0.7 at
-       global route
+       global route, -5.3 at SS and -31.3 at FF in func after the ECO stage
      - 1,104 (placement stage's global route), 0 in every round of the global route stage
-     - not run
+     - 7 after 20 iterations (3,446 s, 14 threads)
      - 101,898 at global route
      - 97,857 at global route with the macros
 

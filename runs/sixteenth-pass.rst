@@ -182,6 +182,33 @@ latency mixes them, so its setup figure (-239.1 ps, u_control.core_ready to the 
 outputs) is not sign-off's; hold read +0.7 ps. The next worst endpoints are staging SRAM write
 data at -38.8 ps (92 endpoints) and -5.5 ps.
 
-Not run in this pass: top-q's detailed route (running when this record was written) and later
-stages, its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
+The detailed route (3,446 s at 14 threads) ended its 20 iterations with 7 violations, against
+321 on top-p, whose request buses had crowded onto M6 over the slices. The ECO stage, which at the
+top changes flavours only, read on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO stage
+     - After it
+   * - setup at SS (func)
+     - -61.6 ps (TNS -92.6)
+     - +6.5 ps
+   * - hold at SS (func)
+     - -25.5 ps
+     - -5.3 ps (TNS -12.2)
+   * - hold at FF (func)
+     - not read
+     - -31.3 ps (TNS -239.5)
+   * - slew at SS
+     - not read
+     - 3 pins over 320 ps, worst wire31105/A at 416.8 ps
+
+A report at FF alone on the ECO database, read afterwards, shows the worst hold paths running from
+u_control's AXI-clock registers into the table SRAM of ingress 0 (write data -7.6 ps in the AXI
+clock group, and the read address in the clk group). Top-q's GDS and final database were written
+(runs/mayapple_final.png is its picture). Its sign-off had not run when this record was written.
+
+Not run in this pass: top-q's sign-off, its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
 shift simulation, the chain map and hand-off.

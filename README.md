@@ -26,8 +26,9 @@ area goal. Setup passes in every mode; hold misses at FF in func (-19.1 ps) and 
 traced in runs/fifteenth-pass.rst, and the flow of commit 8d12aa5 and later mends them. The next
 top (top-q) has its clock tree and repair stage on slice-m's views (setup -3.6 ps at SS, hold
 -8.5 ps at FF in func and -28.0 ps at SS in shift on the placement estimate), routed globally
-with no overflow, and was in its detailed route at the time of this commit, so it has no routed
-layout and no sign-off. Earlier passes are
+with no overflow, and its detailed route ended with 7 violations (top-p: 321). After its ECO stage
+the flow's extraction reads setup +6.5 ps at SS and hold -5.3 ps at SS and -31.3 ps at FF in func.
+Top-q reached GDS but has no sign-off. Earlier passes are
 recorded in runs/ (runs/runs.rst lists them).
 
 ## Targets and results
