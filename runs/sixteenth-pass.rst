@@ -208,7 +208,14 @@ top changes flavours only, read on the flow's extraction:
 A report at FF alone on the ECO database, read afterwards, shows the worst hold paths running from
 u_control's AXI-clock registers into the table SRAM of ingress 0 (write data -7.6 ps in the AXI
 clock group, and the read address in the clk group). Top-q's GDS and final database were written
-(runs/mayapple_final.png is its picture). Its sign-off had not run when this record was written.
+(runs/mayapple_final.png is its picture).
 
-Not run in this pass: top-q's sign-off, its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
+`signoff run signoff/mayapple.toml --only slack --out build/signoff/mayapple-q-slack` on
+cf51352 (a partial run) reads setup met in every mode and corner (+10.6 ps in func at SS) and hold
+missed in every mode: -5.3 ps at SS (3 endpoints), -20.9 ps at TT and -31.3 ps at FF (24 endpoints
+in func), all led by u_control.table_read_address into the read address of ingress 0's table
+SRAM (fakeregfile_64x64, 50 ps of hold at every corner). The shift miss of the repair stage
+(axi_wvalid into u_control.data_full_reg) is not among the worst.
+
+Not run in this pass: top-q's other sign-off checks, its sign-off, flat timing, stagger, the shift workload at the top, the top's scan
 shift simulation, the chain map and hand-off.

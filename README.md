@@ -28,7 +28,9 @@ top (top-q) has its clock tree and repair stage on slice-m's views (setup -3.6 p
 -8.5 ps at FF in func and -28.0 ps at SS in shift on the placement estimate), routed globally
 with no overflow, and its detailed route ended with 7 violations (top-p: 321). After its ECO stage
 the flow's extraction reads setup +6.5 ps at SS and hold -5.3 ps at SS and -31.3 ps at FF in func.
-Top-q reached GDS but has no sign-off. Earlier passes are
+Top-q reached GDS; sign-off's slack check alone (a partial run) reads setup met in every mode
+and hold missed by up to 31.3 ps at FF, from u_control's table read address into ingress 0's
+table SRAM, and its other checks have not run. Earlier passes are
 recorded in runs/ (runs/runs.rst lists them).
 
 ## Targets and results
