@@ -121,7 +121,9 @@ build/%/1_synth.v: build/%/1_synth.hash
 build/%/2_floorplan.hash: build/%/1_synth.v $$(LAYOUT_VIEWS_$$*) FORCE
 	$(call record_inputs,flow/common.tcl flow/grid.tcl flow/floorplan.tcl $< $(SDC_$*) $(filter $(SLICE_ABSTRACT),$(LAYOUT_VIEWS_$*)))
 
-build/%/2_floorplan.odb: build/%/2_floorplan.hash
+# the floorplan reads the slice's timing views too, but its result does not
+# depend on them
+build/%/2_floorplan.odb: build/%/2_floorplan.hash | $$(TIMING_VIEWS_$$*)
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # power grid
@@ -228,12 +230,11 @@ build/%/7_2_detail_route.odb: build/%/7_2_detail_route.hash
 # Setup and hold get a second flavour pass on the last extraction, since a
 # reroute moves slack by a few picoseconds.
 # The passes that add cells route incrementally, and the router then works
-# again on every region that holds a marker. On top-p, whose detailed route
-# ended with 321 markers, the clock pass's route reached 43.9 GB and stopped
-# on DRT-1231 (a scan enable pin of an untouched net without an access
-# point), so the top's ECO stage changes flavours only.
+# again on every region that holds a marker; a pass whose route stops on a
+# pin without an access point leaves the block to the reroute pass. The
+# delay pass picks its endpoints at FF alone and inserts at SS alone.
 ECO_ROUTE_mayapple_slice := 1
-ECO_ROUTE_mayapple :=
+ECO_ROUTE_mayapple := 1
 
 build/%/7_3_eco.hash: build/%/7_2_detail_route.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/eco.tcl $< $(SDC_$*),$(ECO_ROUTE_$*))
@@ -246,6 +247,7 @@ build/%/7_3_eco.odb: build/%/7_3_eco.hash
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(call run_stage,7_3_eco_setup,ECO_PASS=setup $(ROUTE_OPENROAD) flow/eco.tcl)
 	$(call run_stage,7_3_eco_hold,ECO_PASS=hold $(ROUTE_OPENROAD) flow/eco.tcl)
+	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_delay_pick,ECO_PASS=delay_pick $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_delay,ECO_PASS=delay $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_reroute_delay,ECO_PASS=reroute $(ROUTE_OPENROAD) flow/eco.tcl))
 	$(if $(ECO_ROUTE_$*),$(call run_stage,7_3_eco_extract_delay,ECO_PASS=extract ECO_DB=build/$*/7_3_eco.odb $(ROUTE_OPENROAD) flow/eco.tcl))

@@ -33,7 +33,7 @@ source [file dirname [info script]]/common.tcl
 # exceed the clock slew limit at TT and routes the change. Every later pass
 # starts from its database, and the extraction runs again on it.
 set pass $::env(ECO_PASS)
-set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS delay FF reroute SS} $pass]
+set corner [dict get {report {} hold SS_FF clock TT extract SS setup SS delay_pick FF delay SS reroute SS} $pass]
 if {$pass eq "report"} {
   set corner $::env(ECO_CORNER)
 }
@@ -549,40 +549,112 @@ if {$pass eq "hold"} {
   }
 }
 
-# Scan inputs that still miss hold at FF after the flavour changes get a
-# delay cell in front of the pin, placed beside it, and the changed nets are
-# routed again as in the clock pass. A scan input carries no functional path,
-# so the cell costs no functional setup. On slice-l six scan inputs between
-# registers of one result slot, whose clocks arrive 55 ps apart at FF,
-# missed by up to 8.0 ps, and their launching registers had no setup room
-# to be slowed.
-if {$pass eq "delay"} {
-  set delay_margin 5.0
-  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
-  set pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $delay_margin -group_path_count 1000 -endpoint_path_count 1] {
+# Endpoints that still miss hold at FF after the flavour changes get a delay
+# cell in front of the pin, placed beside it, and the changed nets are routed
+# again as in the clock pass. The endpoints are picked at FF alone and the
+# cells inserted at SS alone, where each data pin's setup is read, since with
+# both corners loaded the top's AXI clock takes mixed latencies and the hold
+# pass leaves its paths alone.
+#
+# A scan input carries no functional path, so its cell costs no functional
+# setup. On slice-l six scan inputs between registers of one result slot,
+# whose clocks arrive 55 ps apart at FF, missed by up to 8.0 ps, and their
+# launching registers had no setup room to be slowed.
+#
+# A data pin (a register's D, an SRAM's or the slice's input) gets the
+# smallest hold buffer whose delay at FF covers its miss, where its setup
+# slack at SS has that buffer's delay and the setup room left. On top-q,
+# whose ECO stage changed flavours only, hold at FF read -31.3 ps after it
+# (24 endpoints), from u_control's registers into the read address and write
+# data of ingress 0's table SRAM; its launching registers had no room to be
+# slowed, and the hold pass leaves the AXI clock's paths alone.
+set delay_margin 5.0
+set delay_picks $reports/eco_delay_picks.txt
+if {$pass eq "delay_pick"} {
+  set handle [open $delay_picks w]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $delay_margin -group_path_count 5000 -endpoint_path_count 1] {
     set pin [$path_end pin]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend pins [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      continue
     }
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "SI"} {
+      set kind scan
+    } elseif {$name in {CLK clk wclk rclk SE ENA}} {
+      continue
+    } else {
+      set kind data
+    }
+    puts $handle [format "%s %s %.1f" $kind [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
+  }
+  close $handle
+  exit
+}
+
+if {$pass eq "delay"} {
+  # delay at FF (min, for the hold it adds) and at SS (max, for the setup
+  # it costs) in ps, each RVT hold buffer with a 20 ps input slew and a
+  # 1.5 fF load, as OpenSTA reads the kit's views
+  set hold_buffers {
+    HB1xp67_ASAP7_75t_R 20.6 40.3
+    HB2xp67_ASAP7_75t_R 28.7 61.8
+    HB3xp67_ASAP7_75t_R 36.7 86.0
+    HB4xp67_ASAP7_75t_R 45.4 112.3
+  }
+  set delay_setup_room 20.0
+  set handle [open $delay_picks]
+  set picks [lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
+  close $handle
+  set inserts {}
+  foreach line $picks {
+    if {![regexp {^(scan|data) (\S+) (-?[0-9.]+)$} $line match kind pin_name slack]} {
+      error "delay: unreadable pick: $line"
+    }
+    if {$kind eq "scan"} {
+      lappend inserts [list $pin_name HB1xp67_ASAP7_75t_R scan_delay scan_delayed $slack]
+      continue
+    }
+    set need [expr {$delay_margin - $slack}]
+    set chosen ""
+    foreach {cell hold_delay setup_delay} $hold_buffers {
+      set chosen [list $cell $setup_delay]
+      if {$hold_delay >= $need} {
+        break
+      }
+    }
+    lassign $chosen cell setup_delay
+    set setup [get_property [get_pins $pin_name] slack_max]
+    if {$setup eq "" || $setup eq "INF"} {
+      set setup 1e30
+    }
+    if {$setup < $setup_delay + $delay_setup_room} {
+      puts [format "delay: %s at %.1f ps keeps its miss, setup %.1f ps at SS has no room for %s" \
+        $pin_name $slack $setup $cell]
+      continue
+    }
+    lappend inserts [list $pin_name $cell hold_delay hold_delayed $slack]
   }
   set added {}
   set touched {}
-  if {[llength $pins] > 0} {
+  if {[llength $inserts] > 0} {
     eco_route_start
   }
-  foreach pin_name $pins {
-    set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+  foreach entry $inserts {
+    lassign $entry pin_name cell_name prefix net_prefix slack
+    # the database escapes the brackets of an instance's name, not its pin's
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$slash - 1}]]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL"} {
       error "delay: no pin $pin_name in the database"
     }
     set net [$iterm getNet]
     set index 0
-    while {[$block findInst "scan_delay_$index"] ne "NULL"} {
+    while {[$block findInst "${prefix}_$index"] ne "NULL"} {
       incr index
     }
-    set cell [odb::dbInst_create $block $delay_master "scan_delay_$index"]
-    set delayed [odb::dbNet_create $block "scan_delayed_$index"]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] "${prefix}_$index"]
+    set delayed [odb::dbNet_create $block "${net_prefix}_$index"]
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $delayed
     $iterm disconnect
@@ -592,13 +664,13 @@ if {$pass eq "delay"} {
     $cell setPlacementStatus PLACED
     lappend added $cell
     lappend touched $net $delayed
-    puts [format "delay: %s at %.1f ps gets %s" $pin_name [get_property [get_pins $pin_name] slack_min] [$cell getName]]
+    puts [format "delay: %s at %.1f ps at FF gets %s (%s)" $pin_name $slack [$cell getName] $cell_name]
   }
   if {[llength $added] > 0} {
     eco_route_added $added $touched delay
   }
   set handle [open $reports/eco_delay.txt w]
-  puts $handle "[llength $added] scan inputs under $delay_margin ps at FF got a delay cell"
+  puts $handle "[llength $added] of [llength $picks] endpoints under $delay_margin ps at FF got a delay cell"
   close $handle
   global_connect
   write_db $build_dir/7_3_eco.odb
