@@ -100,6 +100,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rule taken off $cleared nets"
 
+# Congestion rounds: 30 at the top, where 5 left 979 gcells over capacity on
+# top-p's repair database and 30 with the request buffers' move none. On the
+# slice 30 rounds ended with no overflow, but setup at SS at the end of the
+# stage read -140.8 ps (two hold buffers of 121 and 129 ps on the worst
+# path), where 5 rounds left 68 gcells to detailed routing and -36.8 ps on
+# the same repair database (slice-m), which the ECO stage took to +5.1 ps.
+set congestion_rounds [expr {$level eq "mayapple" ? 30 : 5}]
+
 # the router blocks every layer over a macro, M7 too, which left nets
 # between the channels no way across the slice column but through M3 and M5
 # over capacity. It routes the top with the slice taken as a standard cell,
@@ -111,7 +119,7 @@ if {$slice_master ne "NULL"} {
   detailed_placement
   $slice_master setType CORE
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations $congestion_rounds -allow_congestion -verbose \
   -congestion_report_file $reports/global_route_congestion.rpt
 if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
@@ -222,7 +230,7 @@ detailed_placement
 if {$slice_master ne "NULL"} {
   $slice_master setType CORE
 }
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations $congestion_rounds -allow_congestion \
   -congestion_report_file $reports/global_route_repair_congestion.rpt
 if {$slice_master ne "NULL"} {
   $slice_master setType BLOCK
@@ -246,7 +254,7 @@ if {[worst_slack -min] < $hold_margin} {
   if {$slice_master ne "NULL"} {
     $slice_master setType CORE
   }
-  global_route -congestion_iterations 30 -allow_congestion \
+  global_route -congestion_iterations $congestion_rounds -allow_congestion \
     -congestion_report_file $reports/global_route_hold_congestion.rpt
   if {$slice_master ne "NULL"} {
     $slice_master setType BLOCK
