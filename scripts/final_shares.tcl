@@ -82,9 +82,11 @@ foreach level $levels {
       incr slvt
     }
 
-    # OpenROAD's hold repair names each buffer that it inserts hold<N>, and
-    # the ECO stage its delay cells in front of scan inputs scan_delay_<N>
-    if {[regexp {^(hold|scan_delay_)\d+$} [$inst getName]]} {
+    # OpenROAD's hold repair names each buffer that it inserts hold<N>; the
+    # flow's own delay cells are shift_hold_<N>_<M> (repair stage),
+    # hold_end_<pass>_<round>_<N> (global route stage), and scan_delay_<N>
+    # and hold_delay_<N> (ECO stage)
+    if {[regexp {^(hold\d+|scan_delay_\d+|hold_delay_\d+|hold_end_[a-z]+_\d+_\d+|shift_hold_\d+_\d+)$} [$inst getName]]} {
       incr holds
       set hold_area [expr {$hold_area + $area}]
       dict incr hold_masters [$master getName]
