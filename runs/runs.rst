@@ -406,6 +406,36 @@ detailed router's own count of violations after its last iteration.
      - 7 after 20 iterations (3,446 s, 14 threads)
      - 101,898 at global route
      - 97,857 at global route with the macros
+   * - slice-n
+     - mayapple_slice
+     - RTL of 084a171, flow of e8293e6 (global route with 5 congestion rounds at the slice, the
+       ECO stage's delay pass on every endpoint), from an empty build folder
+       (runs/seventeenth-pass.rst)
+     - sign-off, SIGNOFF PASS (`signoff run` with --record on e8293e6)
+     - -45.0 placed, -82.5 after the tree and the repair stage, -140.8 at global route with 30
+       congestion rounds (stopped), -36.8 with 5, +1.4 on the flow's extraction after the detailed
+       route, +5.4 after the ECO stage and in sign-off
+     - -6,978.4 placed, -3,081.4 after the repair stage, -799.0 at global route, 0 in sign-off
+     - +11.1 at SS and +8.2 at FF after the repair stage, +19.8 at SS and +5.1 at FF in sign-off
+     - 0 with 30 rounds, 68 gcells over capacity with 5 rounds at global route
+     - 0 (2,490 s); 0 after the delay pass's reroute from the guides (2,479 s)
+     - 67,664 final, taps aside
+     - 10,031.7 final without macros and taps (die 16,711)
+   * - top-r
+     - mayapple
+     - RTL of 084a171, flow of e8293e6 from an empty build folder; placement on the slice's
+       placement-stage views, clock tree to detailed route on slice-n's repair-stage views, ECO
+       stage on slice-n's final views (runs/seventeenth-pass.rst)
+     - detailed route; the ECO stage's first route was ended by the machine's memory limit
+     - -6.1 placed (on the placement-stage views), -97.7 after the clock tree and the repair
+       stage, -13.9 in the clk group at global route with both corners loaded
+     - -22.6 placed, -1,690.8 after the repair stage
+     - -42.0 at SS and -18.9 at FF in func, -27.7 at SS in shift after the repair stage, -6.3 at
+       global route
+     - 0 in every round of the global route stage
+     - 25 after 20 iterations (3,041 s, 14 threads), all at the slices' east edge
+     - not read
+     - 97,917 at global route with the macros
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -415,4 +445,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage), seventeenth-pass.rst (slice-n and top-r, from an empty build folder).

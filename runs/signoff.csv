@@ -49,16 +49,16 @@ mayapple_slice,bench_shift_end_ns,12238.3
 mayapple_slice,bench_shift_start_ns,238.264
 mayapple_slice,bench_workload_end_ns,1525.86
 mayapple_slice,bench_workload_start_ns,601.524
-mayapple_slice,cell_area_um2,10031.6
+mayapple_slice,cell_area_um2,10031.7
 mayapple_slice,core_area_um2,15874.7
 mayapple_slice,die_area_um2,16711.4
 mayapple_slice,excepted_endpoints,520
 mayapple_slice,exceptions,6
-mayapple_slice,hold_slack_ns,0.001843
+mayapple_slice,hold_slack_ns,0.005107
 mayapple_slice,max_delays_ns,2.4
 mayapple_slice,period_ns,1.176
-mayapple_slice,power_mw,44.8358
-mayapple_slice,setup_slack_ns,0.005134
+mayapple_slice,power_mw,44.8351
+mayapple_slice,setup_slack_ns,0.005412
 mayapple_slice,synth_cells,53272
 mayapple_slice,timed_endpoints,83340
-mayapple_slice,wire_length_um,542435
+mayapple_slice,wire_length_um,542444

@@ -9,37 +9,39 @@ ASAP7 at 850 MHz as one top level (`mayapple`) and four copies of one hardened s
 and registers are in doc/interface.rst, the test logic and bench are in doc/test.rst, and the
 review findings are in doc/design_review.rst.
 
-![routed slice (run slice-m, RTL of 084a171, flow of c8cd1c6, ECO stage of 9957ea4): the four partial-sum SRAMs in one row against the south edge on the M5 strap pitch, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
+![routed slice (run slice-n, RTL of 084a171, flow of e8293e6): the four partial-sum SRAMs in one row against the south edge on the M5 strap pitch, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
-The design is not signed off. The present RTL (since commit 084a171) has a result queue of five
-lines and five result credits in each slice, a FREE that marks requests waiting in an ingress for
-a request credit, 16 scan chains in the top's group and 6 in each slice, and test_mode timed in
-capture. The slice (slice-m, runs/sixteenth-pass.rst, flow of c8cd1c6 with the ECO stage of
-9957ea4) signs off: `signoff run signoff/mayapple_slice.toml -j 8 --record` on commit 845e6bb,
-with slice-l's ir row taken out of signoff/pending, gives SIGNOFF PASS,
-with setup +5.1 ps at SS, hold +1.8 ps at FF and a static drop of 0.486% against the slice's
-share of 0.8%. The last top judged by sign-off (top-p, runs/fourteenth-pass.rst and
-runs/fifteenth-pass.rst, flow of commit 6ad6a6b with the top's ECO stage of 8b8a5e9, on the
-earlier slice-l's views) fails slack, clocks, electrical, routing, lvs, drc, levels and its die
-area goal. Setup passes in every mode; hold misses at FF in func (-19.1 ps) and at SS in shift
-(-71.1 ps), and its detailed route ended with 321 violations. The causes of top-p's misses are
-traced in runs/fifteenth-pass.rst, and the flow of commit 8d12aa5 and later mends them. The next
-top (top-q) has its clock tree and repair stage on slice-m's views (setup -3.6 ps at SS, hold
--8.5 ps at FF in func and -28.0 ps at SS in shift on the placement estimate), routed globally
-with no overflow, and its detailed route ended with 7 violations (top-p: 321). After its ECO stage
-the flow's extraction reads setup +6.5 ps at SS and hold -5.3 ps at SS and -31.3 ps at FF in func.
-Top-q reached GDS; sign-off's slack check alone (a partial run) reads setup met in every mode
-and hold missed by up to 31.3 ps at FF, from u_control's table read address into ingress 0's
-table SRAM, and its other checks have not run. Earlier passes are
-recorded in runs/ (runs/runs.rst lists them).
+The design is not signed off, since the top lacks SIGNOFF PASS. The present RTL (since commit
+084a171) has a result queue of five lines and five result credits in each slice, a FREE that
+marks requests waiting in an ingress for a request credit, 16 scan chains in the top's group and
+6 in each slice, and test_mode timed in capture.
+
+The slice signs off. Its present layout (slice-n, runs/seventeenth-pass.rst) was built with
+`make gds LEVEL=mayapple_slice` from an empty build folder with the flow of e8293e6, and
+`signoff run signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28
+checks): setup +5.4 ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 55.3 ps against
+58.8 ps, and a static drop of 0.486% against the slice's share of 0.8%.
+
+The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst,
+flow of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack,
+clocks, electrical, routing, lvs, drc and its die area goal, as signoff/pending gives with each
+cause; the flow of 8d12aa5 and later mends the traced causes. The next top, top-q (runs/sixteenth-pass.rst,
+on slice-m's views), reached GDS with 7 detailed-route violations, and sign-off's slack check
+alone read setup met in every mode and hold missed by up to 31.3 ps at FF, from u_control's
+registers into ingress 0's table SRAM; its databases were lost with the build folder. The ECO
+stage now puts a delay cell in front of every endpoint under 5 ps of hold at FF where setup has
+room, and routes at the top too (commit 930ad9b). The top laid out on slice-n (top-r,
+runs/seventeenth-pass.rst, flow of e8293e6) is routed in detail with 25 violations, all on
+result address nets at the slices' east edge; its ECO stage, fill, GDS and sign-off have not run
+to their end. Earlier passes are recorded in runs/ (runs/runs.rst lists them).
 
 ## Targets and results
 
 Bench figures come from `make bench` on commit 8d12aa5 (the RTL of 084a171; the same figures as
-on 9e0cd3d), slice flow and sign-off figures from slice-m (runs/sixteenth-pass.rst; `signoff run
-signoff/mayapple_slice.toml -j 8 --record` on commit 845e6bb), and top figures from the runs named.
+on 9e0cd3d), slice flow and sign-off figures from slice-n (runs/seventeenth-pass.rst; `signoff run
+signoff/mayapple_slice.toml -j 8 --record` on commit e8293e6), and top figures from the runs named.
 The top's coverage and mutant figures come from `.ci/run` on a clean clone of commit 1644fa8 (10
-steps passed in 1,005 s), the slice's from slice-m's sign-off. A dash means that the stage which
+steps passed in 1,005 s), the slice's from slice-n's sign-off. A dash means that the stage which
 measures the target has not run on this RTL.
 
 | target | limit | measured | run |
@@ -51,19 +53,19 @@ measures the target has not run on this RTL.
 | FP32 throughput, `fp32_line_cycles` x lanes | at most 16 | 16 (2.000 x 8) | bench `+test=workload` |
 | BF16 throughput, `bf16_line_cycles` x lanes | at most 32 | 32 (4.000 x 8) | bench `+test=workload` |
 | lines of one or two members, cycles a line | 2 (FP32, one member), 4 (FP32, two members), 4 (BF16, one member) | 2.000, 3.980 and 4.000 | bench `+test=small_lines` |
-| setup at SS with 5% OCV, slice | slack >= 0 | +5.1 ps in func, met in every mode | slice-m sign-off |
-| hold at SS and FF, slice | slack >= 0 | +17.7 ps at SS, +1.8 ps at FF, every mode | slice-m sign-off |
+| setup at SS with 5% OCV, slice | slack >= 0 | +5.4 ps in func, met in every mode | slice-n sign-off |
+| hold at SS and FF, slice | slack >= 0 | +19.8 ps at SS, +5.1 ps at FF, every mode | slice-n sign-off |
 | setup at SS, top | slack >= 0 | met in every mode (sign-off); +5.3 ps on the flow's extraction | top-p sign-off |
 | hold at SS and FF, top | slack >= 0 | -19.1 ps at FF in func (7 endpoints), -71.1 ps at SS in shift (59 endpoints, scan_in into the slices) | top-p sign-off |
 | shift groups apart | at least 300 ps at SS and FF | - (top-g, frozen RTL: 41.4 ps at FF, met at SS) | top-g, runs/stagger-spread.rst |
-| hold buffers | under 10% of cell area | slice 3.32% (3,270 cells); top 6.44% (11,748 cells) | final-shares on slice-m and top-p |
-| SLVT share | at most 25% of instances | slice 9.7%; top 3.5% | final-shares on slice-m and top-p |
-| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: functional workload 0.486% on VDD and VSS (3.41 mV, 44.84 mW), shift workload 0.267% (31.9 mW), met; top-p: functional workload 1.004% on VDD and 1.055% on VSS (253.3 mW), met, so 1.54% at most on both levels together | slice-m sign-off and its shift run (`--only power,ir -D workload=shift`); top-p sign-off |
-| slice cells | planned 56,000, at most 1.5 x in synthesis | 49,062 in the size check (passes) | slice-m sign-off |
+| hold buffers | under 10% of cell area | slice 3.32% (3,271 cells); top-p 6.44% (11,748 cells, a count that then left out the delay cells of the repair and global route stages) | final-shares on slice-n and top-p |
+| SLVT share | at most 25% of instances | slice 9.7%; top 3.5% | final-shares on slice-n and top-p |
+| static IR drop | 3% per rail at 1.25 x power (0.8% slice, 1.6% top) | slice: functional workload 0.486% (3.41 mV, 44.84 mW), shift workload 0.268% (31.9 mW), met; top-p: functional workload 1.004% on VDD and 1.055% on VSS (253.3 mW), met, so 1.54% at most on both levels together | slice-n sign-off and its shift run (`--only power,ir -D workload=shift`); top-p sign-off |
+| slice cells | planned 56,000, at most 1.5 x in synthesis | 49,062 in the size check (passes) | slice-n sign-off |
 | top cells | planned 64,000, at most 1.5 x in synthesis | 73,050 in the size check, the slices not counted (passes) | size check on 913e962 |
-| outline | about 2:1, long sides west and east, channels at most 12 um | top 250.8 x 491.4 um floorplan; slice 150.228 x 111.24 um (16,711 um2 against the goal of 16,720) | top-o, slice-m |
+| outline | about 2:1, long sides west and east, channels at most 12 um | top 250.8 x 491.4 um floorplan; slice 150.228 x 111.24 um (16,711 um2 against the goal of 16,720) | top-o, slice-n |
 | slice utilization | 54% sets the outline at RTL freeze | the frozen outline at 54.0% of the frozen RTL's cells; the present cells take 60.0% at the floorplan and 66% placed | target check and slice-l |
-| scan chains | balanced, within one group | 16 chains of 1,762 to 1,763 flops in g0, 6 of 1,936 to 1,937 in each slice; longest 3.8% over the balanced 1,866.75; scan shift simulation passes on slice-m | target check, slice-m scan stitching and netlist (`make scan-shift`) |
+| scan chains | balanced, within one group | 16 chains of 1,762 to 1,763 flops in g0, 6 of 1,936 to 1,937 in each slice; longest 3.8% over the balanced 1,866.75; scan shift simulation passes on slice-n | target check, slice-n scan stitching and netlist (`make scan-shift`) |
 | mutants, top | 85% of 30 | 29 of 30 (the survivor is equivalent at the ports), control 20 of 20 | `.ci/run` on 1644fa8 |
 | mutants, slice | 85% of 30 | 30 of 30, control 18 of 20 | `.ci/run` on 1644fa8 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `.ci/run` on 1644fa8 |
@@ -80,27 +82,25 @@ Each was seen to fail on a broken input.
 
 Open, each in signoff/pending, runs/ or below:
 
-- Top-q's first repair stage stopped at the mode check: the AXI hold pass, which loads the fast
-  corner alone, put a 111 ps hold buffer on the path from u_control.core_ready to the AXI ready
-  outputs (setup 93 ps at FF, 4 ps at SS). The pass now keeps 100 ps of setup room at FF. In the
-  repeated stage shift hold at SS still misses by 28.0 ps from axi_wvalid into
-  u_control.data_full_reg, a path whose nets the repair guard holds, and no later stage times
-  shift. The shift pass now gives such a register a delay cell at its D pin (+11.6 ps at SS in a
-  rerun of the pass on top-q's repair database); top-q was repaired before that change
-  (runs/sixteenth-pass.rst).
-- Slice-m's stages up to detailed route come from the flow of c8cd1c6 and its ECO stage from
-  9957ea4. Top-p comes from the flow of 6ad6a6b with the ECO stage of 8b8a5e9 on slice-l, an
-  earlier slice layout whose static drop on VSS missed the slice's share (0.823%). `make` from an
-  empty build folder runs the present flow, which since 8d12aa5 reads the kit's sequential views
-  without the clock gate's condition, so its layouts differ.
+- Top-r, the top on slice-n, has no sign-off. Its clock tree, repair stage, global route and
+  detailed route read views written from slice-n's repair stage, whose clock arrival at the
+  slice's registers stands 22 ps above the routed slice's at SS, so that top-r feeds the slices
+  about 22 ps early; `make` from an empty build folder writes the top's stages on the final views
+  instead. After the repair stage setup read -97.7 ps at SS on the placement estimate (slice 0's
+  request acknowledge into ingress 2's buffer), and -13.9 ps in the clk group at global route. Its
+  ECO stage's first incremental route reached 42.6 GB and was ended by the machine's memory limit
+  beside the slice's shift-workload run (runs/seventeenth-pass.rst).
+- The top's detailed route ends with violations at the slices' east edge (top-r: 25, all on
+  result address nets against slice 1 and slice 3 at x = 239.9 um; top-p: twelve), where the
+  slice's abstract blocks the routing layers up to its edge: the west edge has a band for the
+  top's wires, the east edge none.
 - The top (top-p) fails these sign-off checks, each in signoff/pending: slack (hold -19.1 ps at
   FF in func and capture, -71.1 ps at SS in shift), clocks (port skew 117.0 ps against 58.8 ps,
   register clock slew 126.0 ps at TT on 20 pins), electrical (18 pins over the slew limit, clk
   without a port buffer), routing (368 violations), lvs (3 shorts, one of them VDD to VSS), drc
-  (31 markers in the windows read), levels (slice-l's ir) and the die area. The flow of 8d12aa5
-  and later mends each traced cause for top-q but the die area and twelve markers at the slices'
-  east edge, which come from the slice's abstract. Flat timing, stagger, shift workload, the
-  top's scan shift simulation, chain map and hand-off were not run on this RTL's top.
+  (31 markers in the windows read) and the die area. The flow of 8d12aa5 and later mends each
+  traced cause but the die area and the east-edge markers. Flat timing, stagger, shift workload,
+  the top's scan shift simulation, chain map and hand-off were not run on this RTL's top.
 - test_mode at the top is timed in capture with the 1.6 ns budget; the window of 4.0 ns after a
   mode change is shown only by a top that passes capture setup at SS (doc/test.rst, section
   Changing modes). The scan shift bench's protocol monitor holds the clocks low 8.0 ns before a
