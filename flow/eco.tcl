@@ -655,10 +655,18 @@ if {$pass eq "delay"} {
     }
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] "${prefix}_$index"]
     set delayed [odb::dbNet_create $block "${net_prefix}_$index"]
+    # a net that the top's repair guard holds (dont_touch) is freed for the
+    # change and held again after it, with the new net
+    set guarded [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $delayed
     $iterm disconnect
     $iterm connect $delayed
+    if {$guarded} {
+      $net setDoNotTouch 1
+      $delayed setDoNotTouch 1
+    }
     lassign [$iterm getAvgXY] found x y
     $cell setLocation [expr {round($x)}] [expr {round($y)}]
     $cell setPlacementStatus PLACED
