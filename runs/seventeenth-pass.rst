@@ -174,7 +174,46 @@ its end the clk group read -13.9 ps of setup (slice 0's request acknowledge into
 hold -6.3 ps, both corners loaded; the -240.3 ps of the AXI ready outputs is the mixed latency of
 the AXI clock with both corners, as on top-q.
 
-TOP_DR
+The detailed route (3,041 s at 14 threads) ended its 20 iterations with 25 violations (top-q: 7),
+all on result address nets at x = 239.9 um, the east edge of slices 1 and 3: shorts and spacing
+of slice_result_addr[55], [64], [66] and [140] against the slices' obstruction on M3 to M6. The
+slice's abstract blocks every routing layer up to its east edge, and only the west edge has a band
+for the top's wires.
+
+The ECO stage's first incremental route, in the clock pass (three leaves over 58 ps at TT split:
+67.7, 114.3 and 103.3 ps), reached 42.6 GB and was ended by the machine's memory limit, beside the
+slice's shift-workload run and its scan shift simulation. A preview of the next passes, on a copy
+of the detailed route in a scratch folder with slice-n's final views and the router stubbed (the
+clock pass's three splits left out), read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Figure
+   * - before the setup pass
+     - setup -26.6 ps at SS (TNS -87.6), hold -39.9 ps at SS
+   * - setup pass
+     - 62 cells to SLVT and 4 slew drivers, setup +1.1 ps at SS, no pin over the slew limit
+   * - hold pass, both corners
+     - 1,303 cells slower in four rounds and 316 capturing registers (1,613 cells changed), -9.4
+       ps left
+   * - delay_pick, FF alone
+     - 173 endpoints under 5 ps (169 data pins, 4 scan inputs), worst -46.4 ps at
+       u_ingress0.u_table.u_macro/raddr_in[4], the table SRAM's read address and read enable of
+       ingress 0 at -24.9 to -46.4 ps
+   * - delay, SS alone
+     - a cell for each of the 173 (165 HB1xp67, one HB2xp67, one HB3xp67, six HB4xp67), none
+       refused for setup
+   * - report at FF and at SS, new nets without wires
+     - hold -5.5 ps at FF (TNS -6.8), +20.2 ps at SS; setup +1.1 ps at SS, +85.7 ps at FF
+
+The preview's first delay pass stopped with ODB-0373 at u_control.cell2991, a net that the repair
+guard holds dont_touch; the pass now frees such a net for the change and holds it again with the
+new net (commit ab3bd39). The slice has no dont_touch net. The ECO stage was then started again on
+the top's detailed route (`make gds LEVEL=mayapple -o build/mayapple/7_2_detail_route.odb`, on
+ab3bd39) with nothing else running; it had not ended when this record was written, and its figures
+are not part of this pass.
 
 The ECO stage's delay pass
 ==========================
@@ -198,4 +237,6 @@ one cell each, the misses larger than an HB4xp67's delay.
 Not run in this pass
 ====================
 
-NOT_RUN
+Top-r's ECO stage, fill, GDS and sign-off; the top's shift workload, scan shift simulation, flat
+timing, stagger and chain map; the port registers' clock arrivals of slice-n (port skew 55.3 ps);
+an east band in the slice's abstract; hand-off.

@@ -33,7 +33,9 @@ stage now puts a delay cell in front of every endpoint under 5 ps of hold at FF 
 room, and routes at the top too (commit 930ad9b). The top laid out on slice-n (top-r,
 runs/seventeenth-pass.rst, flow of e8293e6) is routed in detail with 25 violations, all on
 result address nets at the slices' east edge; its ECO stage, fill, GDS and sign-off have not run
-to their end. Earlier passes are recorded in runs/ (runs/runs.rst lists them).
+to their end. A preview of the ECO stage's passes on its detailed route, with the router stubbed,
+read hold at FF -46.4 ps before the delay pass (ingress 0's table SRAM read address, the cause of
+top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier passes are recorded in runs/ (runs/runs.rst lists them).
 
 ## Targets and results
 
@@ -89,7 +91,8 @@ Open, each in signoff/pending, runs/ or below:
   instead. After the repair stage setup read -97.7 ps at SS on the placement estimate (slice 0's
   request acknowledge into ingress 2's buffer), and -13.9 ps in the clk group at global route. Its
   ECO stage's first incremental route reached 42.6 GB and was ended by the machine's memory limit
-  beside the slice's shift-workload run (runs/seventeenth-pass.rst).
+  beside the slice's shift-workload run; the stage was started again alone and had not ended when
+  this was written (runs/seventeenth-pass.rst).
 - The top's detailed route ends with violations at the slices' east edge (top-r: 25, all on
   result address nets against slice 1 and slice 3 at x = 239.9 um; top-p: twelve), where the
   slice's abstract blocks the routing layers up to its edge: the west edge has a band for the
