@@ -12,30 +12,31 @@ review findings are in doc/design_review.rst.
 ![routed slice (run slice-n, RTL of 084a171, flow of e8293e6): the four partial-sum SRAMs in one row against the south edge on the M5 strap pitch, flops in blue, buffers in green, other cells and fillers in grey](runs/mayapple_slice_final.png)
 
 The design is not signed off, since the top lacks SIGNOFF PASS. The present RTL (since commit
-084a171) has a result queue of five lines and five result credits in each slice, a FREE that
-marks requests waiting in an ingress for a request credit, 16 scan chains in the top's group and
-6 in each slice, and test_mode timed in capture.
+084a171) has a result queue of five lines and five result credits in each slice, a FREE that marks
+requests waiting in an ingress for a request credit, 16 scan chains in the top's group and 6 in
+each slice, and test_mode timed in capture.
 
-The slice signs off. Its present layout (slice-n, runs/seventeenth-pass.rst) was built with
-`make gds LEVEL=mayapple_slice` from an empty build folder with the flow of e8293e6, and
-`signoff run signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28
-checks): setup +5.4 ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 55.3 ps against
-58.8 ps, and a static drop of 0.486% against the slice's share of 0.8%.
+The slice signs off. Its present layout (slice-n, runs/seventeenth-pass.rst) was built with `make
+gds LEVEL=mayapple_slice` from an empty build folder with the flow of e8293e6, and `signoff run
+signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28 checks): setup +5.4
+ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 55.3 ps against 58.8 ps, and a static
+drop of 0.486% against the slice's share of 0.8%.
 
 The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst,
 flow of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack,
 clocks, electrical, routing, lvs, drc and its die area goal, as signoff/pending gives with each
-cause; the flow of 8d12aa5 and later mends the traced causes. The next top, top-q (runs/sixteenth-pass.rst,
-on slice-m's views), reached GDS with 7 detailed-route violations, and sign-off's slack check
-alone read setup met in every mode and hold missed by up to 31.3 ps at FF, from u_control's
-registers into ingress 0's table SRAM; its databases were lost with the build folder. The ECO
-stage now puts a delay cell in front of every endpoint under 5 ps of hold at FF where setup has
-room, and routes at the top too (commit 930ad9b). The top laid out on slice-n (top-r,
-runs/seventeenth-pass.rst, flow of e8293e6) is routed in detail with 25 violations, all on
+cause; the flow of 8d12aa5 and later mends the traced causes. The next top, top-q
+(runs/sixteenth-pass.rst, on slice-m's views), reached GDS with 7 detailed-route violations, and
+sign-off's slack check alone read setup met in every mode and hold missed by up to 31.3 ps at FF,
+from u_control's registers into ingress 0's table SRAM; its databases were lost with the build
+folder. The ECO stage now puts a delay cell in front of every endpoint under 5 ps of hold at FF
+where setup has room, and routes at the top too (commit 930ad9b). The top laid out on slice-n
+(top-r, runs/seventeenth-pass.rst, flow of e8293e6) is routed in detail with 25 violations, all on
 result address nets at the slices' east edge; its ECO stage, fill, GDS and sign-off have not run
 to their end. A preview of the ECO stage's passes on its detailed route, with the router stubbed,
 read hold at FF -46.4 ps before the delay pass (ingress 0's table SRAM read address, the cause of
-top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier passes are recorded in runs/ (runs/runs.rst lists them).
+top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier passes are recorded in runs/
+(runs/runs.rst lists them).
 
 ## Targets and results
 
