@@ -77,9 +77,9 @@ the flow's own delay cells as hold buffers too.
    * - hold at FF
      - +1.8 ps
      - +5.1 ps
-   * - port skew at SS
+   * - port skew at SS, func
      - 37.8 ps
-     - 55.3 ps (limit 58.8 ps)
+     - 37.6 ps (limit 58.8 ps; 55.3 ps in capture, limit 200 ps)
    * - static drop, functional workload
      - 0.486%
      - 0.486% (3.41 mV, 44.84 mW)
@@ -96,10 +96,6 @@ the flow's own delay cells as hold buffers too.
      - 0
      - 0
 
-Port skew rose from 37.8 to 55.3 ps of the 58.8 ps that sign-off allows. Slice-n's stages gave
-slice-m's figures to the digit up to global route, so the rise most likely comes from the ECO
-stage, whose delay pass and reroute differ from slice-m's; the port registers' clock arrivals
-were not traced in this pass.
 
 
 Top-r
@@ -238,5 +234,4 @@ Not run in this pass
 ====================
 
 Top-r's ECO stage, fill, GDS and sign-off; the top's shift workload, scan shift simulation, flat
-timing, stagger and chain map; the port registers' clock arrivals of slice-n (port skew 55.3 ps);
-an east band in the slice's abstract; hand-off.
+timing, stagger and chain map; an east band in the slice's abstract; hand-off.

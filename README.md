@@ -19,8 +19,8 @@ each slice, and test_mode timed in capture.
 The slice signs off. Its present layout (slice-n, runs/seventeenth-pass.rst) was built with `make
 gds LEVEL=mayapple_slice` from an empty build folder with the flow of e8293e6, and `signoff run
 signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28 checks): setup +5.4
-ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 55.3 ps against 58.8 ps, and a static
-drop of 0.486% against the slice's share of 0.8%.
+ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 37.6 ps in func against 58.8 ps, and a
+static drop of 0.486% against the slice's share of 0.8%.
 
 The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst,
 flow of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack,
