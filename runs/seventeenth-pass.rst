@@ -103,8 +103,8 @@ Top-r
 
 `make place LEVEL=mayapple` ran while the slice was placed, with SLICE_VIEW_STAGE=5_place: the
 floorplan and placement read the slice's abstract of its power grid stage, which every stage of
-views shares, and timing views written from the slice's placement, whose clock-to-output arcs stand
-about 200 ps above those of its repair stage. The top's floorplan reads the slice's timing views
+views shares, and timing views written from the slice's placement (the first clock-to-output arc
+of req_ack_stream reads 513.6 ps at SS there, 313.3 ps in the repair stage's view). The top's floorplan reads the slice's timing views
 too, and it now waits for them (commit 930ad9b). The clock tree and repair stage read views
 written from slice-n's repair stage (SLICE_VIEW_STAGE=6_repair), whose mean clock arrival at the
 slice's registers is 354.3 ps at SS, 272.4 ps at TT and 227.3 ps at FF, 17 to 22 ps above the
