@@ -208,8 +208,13 @@ The preview's first delay pass stopped with ODB-0373 at u_control.cell2991, a ne
 guard holds dont_touch; the pass now frees such a net for the change and holds it again with the
 new net (commit ab3bd39). The slice has no dont_touch net. The ECO stage was then started again on
 the top's detailed route (`make gds LEVEL=mayapple -o build/mayapple/7_2_detail_route.odb`, on
-ab3bd39) with nothing else running; it had not ended when this record was written, and its figures
-are not part of this pass.
+ab3bd39) with nothing else running. The clock pass split the same three leaves, and its incremental
+route stopped after 666 s on a pin without an access point (u_ingress2.u_buffer.beats[2115]_reg/D,
+DRT-1231), so every signal net of the top (103,433) lost its wires and the reroute pass began to
+route the top again from the guides, as the slice's delay pass does. The stage had not ended when
+this record was written, and its figures are not part of this pass. At the top each such reroute
+is a whole detailed route (about 50 minutes at 14 threads), and the delay pass's route may stop
+in the same way.
 
 The ECO stage's delay pass
 ==========================
