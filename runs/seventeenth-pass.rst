@@ -40,10 +40,11 @@ violations in 2,479 s.
    * - before the setup pass
      - +1.4
      - not read
-   * - setup pass (327 cells to SLVT) and hold pass (212 cells slower)
-     - +5.4
-     - -2.6 with both corners loaded
-   * - delay pass (11 cells) and reroute, last setup and hold passes (31 and 18 cells)
+   * - setup pass (327 cells to SLVT)
+     - +5.7
+     - not read
+   * - hold pass (212 cells changed), delay pass (11 cells) and reroute, last setup and hold
+       passes (31 and 18 cells)
      - +5.4
      - +5.1
 
@@ -96,16 +97,13 @@ the flow's own delay cells as hold buffers too.
      - 0
      - 0
 
-
-
 Top-r
 =====
 
 `make place LEVEL=mayapple` ran while the slice was placed, with SLICE_VIEW_STAGE=5_place: the
 floorplan and placement read the slice's abstract of its power grid stage, which every stage of
-views shares, and timing views written from the slice's placement (the first clock-to-output arc
-of req_ack_stream reads 513.6 ps at SS there, 313.3 ps in the repair stage's view). The top's floorplan reads the slice's timing views
-too, and it now waits for them (commit 930ad9b). The clock tree and repair stage read views
+views shares, and timing views written from the slice's placement, before its clock tree. The
+top's floorplan reads the slice's timing views too, and it now waits for them (commit 930ad9b). The clock tree and repair stage read views
 written from slice-n's repair stage (SLICE_VIEW_STAGE=6_repair), whose mean clock arrival at the
 slice's registers is 354.3 ps at SS, 272.4 ps at TT and 227.3 ps at FF, 17 to 22 ps above the
 routed slice's. The tree balances the slices' clock pins to it, so top-r's slices are fed about
