@@ -103,11 +103,12 @@ Top-r
 `make place LEVEL=mayapple` ran while the slice was placed, with SLICE_VIEW_STAGE=5_place: the
 floorplan and placement read the slice's abstract of its power grid stage, which every stage of
 views shares, and timing views written from the slice's placement, before its clock tree. The
-top's floorplan reads the slice's timing views too, and it now waits for them (commit 930ad9b). The clock tree and repair stage read views
-written from slice-n's repair stage (SLICE_VIEW_STAGE=6_repair), whose mean clock arrival at the
-slice's registers is 354.3 ps at SS, 272.4 ps at TT and 227.3 ps at FF, 17 to 22 ps above the
-routed slice's. The tree balances the slices' clock pins to it, so top-r's slices are fed about
-22 ps early against the final views. The ECO stage and sign-off read the final views.
+top's floorplan reads the slice's timing views too, and it now waits for them (commit 930ad9b).
+The clock tree and repair stage read views written from slice-n's repair stage
+(SLICE_VIEW_STAGE=6_repair), whose mean clock arrival at the slice's registers is 354.3 ps at SS,
+272.4 ps at TT and 227.3 ps at FF, 17 to 22 ps above the routed slice's. The tree balances the
+slices' clock pins to it, so top-r's slices are fed about 22 ps early against the final views. The
+ECO stage and sign-off read the final views.
 
 The clock tree's second session stopped twice on its port-register rule: after the last setup
 repair, port registers stood at -47.4 to 45.6 ps from clk's mean at SS, 34 of them past the stop
