@@ -210,10 +210,10 @@ the top's detailed route (`make gds LEVEL=mayapple -o build/mayapple/7_2_detail_
 ab3bd39) with nothing else running. The clock pass split the same three leaves, and its incremental
 route stopped after 666 s on a pin without an access point (u_ingress2.u_buffer.beats[2115]_reg/D,
 DRT-1231), so every signal net of the top (103,433) lost its wires and the reroute pass began to
-route the top again from the guides, as the slice's delay pass does. The stage had not ended when
-this record was written, and its figures are not part of this pass. At the top each such reroute
-is a whole detailed route (about 50 minutes at 14 threads), and the delay pass's route may stop
-in the same way.
+route the top again from the guides, as the slice's delay pass does. At the top such a reroute is
+a whole detailed route (about 50 minutes at 14 threads), and the delay pass's route may stop in
+the same way, so the stage could not end within this pass: the reroute was stopped after five
+minutes, to leave the machine to CI, and the stage has no figures.
 
 The ECO stage's delay pass
 ==========================
