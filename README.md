@@ -94,7 +94,8 @@ Open, each in signoff/pending, runs/ or below:
   ECO stage's first incremental route reached 42.6 GB and was ended by the machine's memory limit
   beside the slice's shift-workload run. Started again alone, its clock pass's route stopped on a
   pin without an access point (DRT-1231), and the reroute of the whole top from the guides (about
-  50 minutes) was stopped, since the stage could not end within the pass (runs/seventeenth-pass.rst).
+  50 minutes) was stopped, since the stage could not end within the pass
+  (runs/seventeenth-pass.rst).
 - The top's detailed route ends with violations at the slices' east edge (top-r: 25, all on
   result address nets against slice 1 and slice 3 at x = 239.9 um; top-p: twelve), where the
   slice's abstract blocks the routing layers up to its edge: the west edge has a band for the
