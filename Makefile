@@ -174,16 +174,20 @@ MODES := func shift capture
 
 build/%/6_repair.hash: build/%/6_cts.odb FORCE
 	$(call record_inputs,flow/common.tcl flow/repair_modes.tcl scripts/mode_check.tcl $< \
-	  $(foreach mode,$(MODES),constraints/$*.$(mode).sdc) $(REPAIR_GUARD_$*))
+	  $(foreach mode,$(MODES),constraints/$*.$(mode).sdc) $(REPAIR_GUARD_$*) $(SETUP_ROOM_$*))
 
 # at the top, the nets into clock gates' enables with little setup slack are
 # marked dont_touch before the hold passes (flow/repair_guard.tcl)
 REPAIR_GUARD_mayapple := flow/repair_guard.tcl
 REPAIR_GUARD_mayapple_slice :=
 
-# the top's AXI clock gets its hold at the fast corner alone
+# the top's AXI clock gets its hold at the fast corner alone, and hold cells
+# on paths that then miss func setup at SS come out again
+# (flow/repair_setup_room.tcl)
 AXI_HOLD_mayapple = MODE=func PASS=hold CORNERS=ff IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl
 AXI_HOLD_mayapple_slice = true
+SETUP_ROOM_mayapple := flow/repair_setup_room.tcl
+SETUP_ROOM_mayapple_slice :=
 
 build/%/6_repair.odb: build/%/6_repair.hash
 	@rm -f build/$*/reports/repair_modes.txt
@@ -200,6 +204,7 @@ build/%/6_repair.odb: build/%/6_repair.hash
 	$(call run_stage,6_repair_capture_hold,MODE=capture PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_shift_hold,MODE=shift PASS=hold IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_repair_axi_hold,$(AXI_HOLD_$*))
+	$(if $(SETUP_ROOM_$*),$(call run_stage,6_repair_setup_room,IN_DB=$@.work OUT_DB=$@.work $(OPENROAD) $(SETUP_ROOM_$*)))
 	$(call run_stage,6_report_func_after_ss,MODE=func PASS=report LABEL=after CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_report_func_after_ff,MODE=func PASS=report LABEL=after CORNERS=ff IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
 	$(call run_stage,6_report_shift_after_ss,MODE=shift PASS=report LABEL=after CORNERS=ss IN_DB=$@.work $(OPENROAD) flow/repair_modes.tcl)
