@@ -436,6 +436,32 @@ detailed router's own count of violations after its last iteration.
      - 25 after 20 iterations (3,041 s, 14 threads), all at the slices' east edge
      - not read
      - 97,917 at global route with the macros
+   * - slice-o
+     - mayapple_slice
+     - RTL of 084a171, flow of 098dbe2 (the slice's stages as in e8293e6), from an empty build
+       folder (runs/eighteenth-pass.rst)
+     - ECO stage, in the delay pass's reroute from the guides when the pass closed
+     - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route
+     - -6,978.4 placed, -3,081.4 after the repair stage
+     - +11.1 at SS and +8.2 at FF after the repair stage
+     - 68 gcells over capacity at global route
+     - 0 (5,562 s, beside top-s's stages); the delay pass's route stopped on DRT-1231 at
+       u_tracker.fields_flat[1983]_reg/SE as on slice-n
+     - not read
+     - not read
+   * - top-s
+     - mayapple
+     - RTL of 084a171, flow of 098dbe2 from an empty build folder, every stage on slice-o's
+       repair-stage views (runs/eighteenth-pass.rst)
+     - repair stage, mode check passed; flow/repair_setup_room.tcl of 9c50c3d run on its database
+       in a scratch folder
+     - -7.4 placed, -22.9 after the clock tree and the repair stage, -22.9 after the new pass
+     - -45.3 placed, -278.1 after the repair stage, -227.3 after the new pass
+     - -46.4 at SS and -22.7 at FF in func after the repair stage
+     - 74 on the placed database
+     - not run
+     - 94,637 placed
+     - 95,700 placed with the macros
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -445,4 +471,4 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage), seventeenth-pass.rst (slice-n and top-r, from an empty build folder).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage), seventeenth-pass.rst (slice-n and top-r, from an empty build folder), eighteenth-pass.rst (slice-o and top-s, after a clean `make signoff` stopped at the top's repair stage).

@@ -22,21 +22,30 @@ signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28 che
 ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 37.6 ps in func against 58.8 ps, and a
 static drop of 0.486% against the slice's share of 0.8%.
 
-The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst,
-flow of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack,
-clocks, electrical, routing, lvs, drc and its die area goal, as signoff/pending gives with each
-cause; the flow of 8d12aa5 and later mends the traced causes. The next top, top-q
-(runs/sixteenth-pass.rst, on slice-m's views), reached GDS with 7 detailed-route violations, and
-sign-off's slack check alone read setup met in every mode and hold missed by up to 31.3 ps at FF,
-from u_control's registers into ingress 0's table SRAM; its databases were lost with the build
-folder. The ECO stage now puts a delay cell in front of every endpoint under 5 ps of hold at FF
-where setup has room, and routes at the top too (commit 930ad9b). The top laid out on slice-n
-(top-r, runs/seventeenth-pass.rst, flow of e8293e6) is routed in detail with 25 violations, all on
-result address nets at the slices' east edge; its ECO stage, fill, GDS and sign-off have not run
-to their end. A preview of the ECO stage's passes on its detailed route, with the router stubbed,
-read hold at FF -46.4 ps before the delay pass (ingress 0's table SRAM read address, the cause of
-top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier passes are recorded in runs/
-(runs/runs.rst lists them).
+The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst, flow
+of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack, clocks,
+electrical, routing, lvs, drc and its die area goal, as signoff/pending gives with each cause; the
+flow of 8d12aa5 and later mends the traced causes. The next top, top-q (runs/sixteenth-pass.rst, on
+slice-m's views), reached GDS with 7 detailed-route violations, and sign-off's slack check alone
+read setup met in every mode and hold missed by up to 31.3 ps at FF, from u_control's registers into
+ingress 0's table SRAM; its databases were lost with the build folder. The ECO stage now puts a
+delay cell in front of every endpoint under 5 ps of hold at FF where setup has room, and routes at
+the top too (commit 930ad9b). The top laid out on slice-n (top-r, runs/seventeenth-pass.rst, flow of
+e8293e6) is routed in detail with 25 violations, all on result address nets at the slices' east
+edge; its ECO stage, fill, GDS and sign-off did not run to their end, and its databases were lost
+with the build folder. A preview of the ECO stage's passes on its detailed route, with the router
+stubbed, read hold at FF -46.4 ps before the delay pass (ingress 0's table SRAM read address, the
+cause of top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier passes are recorded
+in runs/ (runs/runs.rst lists them).
+
+`make signoff` on a clean checkout of 098dbe2 stopped at the mode check of the top's repair stage,
+so no step that needs the top's GDS ran. The top's repair stage now takes out, after its hold
+passes, every hold cell that stands on a path missing func setup at SS (runs/eighteenth-pass.rst).
+On top-s, a top laid out to its repair stage on the slice's repair-stage views, the stage's hold
+passes had left four HB4xp67 on such paths and taken func TNS at SS from -224.5 to -278.1 ps; the
+new pass took them out (TNS -227.3 ps, WNS -22.9 ps before and after). Whether such a cell
+stopped the clean run is not shown: no top on the slice's final views was laid out in this pass,
+and no `make signoff` has run to its end since the change.
 
 ## Targets and results
 
@@ -85,16 +94,18 @@ Each was seen to fail on a broken input.
 
 Open, each in signoff/pending, runs/ or below:
 
-- Top-r, the top on slice-n, has no sign-off. Its clock tree, repair stage, global route and
-  detailed route read views written from slice-n's repair stage, whose clock arrival at the
-  slice's registers stands 22 ps above the routed slice's at SS, so that top-r feeds the slices
-  about 22 ps early; `make` from an empty build folder writes the top's stages on the final views
-  instead. After the repair stage setup read -97.7 ps at SS on the placement estimate (slice 0's
-  request acknowledge into ingress 2's buffer), and -13.9 ps in the clk group at global route. Its
-  ECO stage's first incremental route reached 42.6 GB and was ended by the machine's memory limit
-  beside the slice's shift-workload run. Started again alone, its clock pass's route stopped on a
-  pin without an access point (DRT-1231), and the reroute of the whole top from the guides (about
-  50 minutes) was stopped, since the stage could not end within the pass
+- `make signoff` from a clean checkout has not run to its end (above), and no top of this RTL has
+  a sign-off.
+- Top-r, the top on slice-n, has no sign-off, and its databases are gone. Its clock tree, repair
+  stage, global route and detailed route read views written from slice-n's repair stage, whose clock
+  arrival at the slice's registers stands 22 ps above the routed slice's at SS, so that top-r feeds
+  the slices about 22 ps early; `make` from an empty build folder writes the top's stages on the
+  final views instead. After the repair stage setup read -97.7 ps at SS on the placement estimate
+  (slice 0's request acknowledge into ingress 2's buffer), and -13.9 ps in the clk group at global
+  route. Its ECO stage's first incremental route reached 42.6 GB and was ended by the machine's
+  memory limit beside the slice's shift-workload run. Started again alone, its clock pass's route
+  stopped on a pin without an access point (DRT-1231), and the reroute of the whole top from the
+  guides (about 50 minutes) was stopped, since the stage could not end within the pass
   (runs/seventeenth-pass.rst).
 - The top's detailed route ends with violations at the slices' east edge (top-r: 25, all on
   result address nets against slice 1 and slice 3 at x = 239.9 um; top-p: twelve), where the
@@ -137,7 +148,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Python 3, and `rumur` (Debian
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants at both levels, the slice flow through global placement, the early signoff runs and the target check (`.ci/run` calls it) |
 | `make final LEVEL=mayapple_slice`, `make gds LEVEL=...` | the flow of one level through detailed routing and fill, or to GDS, one saved database per stage under build/LEVEL/ |
-| `make place`, `make cts`, `make repair`, `make global-route`, `make detail-route`, `make eco` `LEVEL=...` | the flow of one level to that stage: `repair` runs a pass a session in shift, capture and func with both corners and fails when a mode got worse (scripts/mode_check.tcl); `eco` repairs on the routed layout's extracted parasitics and routes the changed nets again |
+| `make place`, `make cts`, `make repair`, `make global-route`, `make detail-route`, `make eco` `LEVEL=...` | the flow of one level to that stage: `repair` runs a pass a session in shift, capture and func with both corners, at the top then takes out hold cells on paths that miss func setup at SS (flow/repair_setup_room.tcl), and fails when a mode got worse (scripts/mode_check.tcl); `eco` repairs on the routed layout's extracted parasitics and routes the changed nets again |
 | `make correlation CORRELATION_BUILD=DIR` | the flow's placement and global-route estimates of the 100 worst paths against sign-off's extraction (runs/correlation.rst) |
 | `ODB=... openroad -exit scripts/grid_check.tcl`, `openroad -exit scripts/ir_estimate.tcl` | the M6 tracks that the top's grid takes over each staging SRAM; OpenROAD's drop solver set up as sign-off's, for a grid before routing (runs/grid-budget.rst) |
 | `make views` | the slice's abstract and its Liberty views, one corner a session, from the routed slice (`SLICE_VIEW_STAGE=6_cts` writes them from its clock tree, so that the top can start earlier) |
