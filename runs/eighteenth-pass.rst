@@ -122,12 +122,14 @@ ps after the repair stage (TNS -3,081.4 ps), hold +11.1 ps at SS and +8.2 ps at 
 68 gcells over capacity at global route, 0 violations after the detailed route (5,562 s, beside
 top-s's stages), and the ECO stage's delay pass picked the same eleven endpoints and stopped its
 route on the same pin (u_tracker.fields_flat[1983]_reg/SE, DRT-1231). Its reroute from the guides
-had not ended when this pass closed, so the slice's final views, and a top on them, were not made.
+ended with 0 violations (7,119 s, beside CI and top-s's stages), and the stage's last setup and hold
+passes were running when this pass closed, so the slice's final views, and a top on them, were not
+made.
 
 Not run in this pass
 ====================
 
 A top on the slice's final views, so that the figure which stopped the clean run is not known, and
-the new pass has not run inside the stage; slice-o's ECO stage to its end; a clean `make signoff`
+the new pass has not run inside the stage; slice-o's ECO stage after its reroute; a clean `make signoff`
 after the change; everything of the top after its repair stage; the top's sign-off, shift workload,
 scan shift simulation, flat timing, stagger, chain map and hand-off.

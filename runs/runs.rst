@@ -440,7 +440,8 @@ detailed router's own count of violations after its last iteration.
      - mayapple_slice
      - RTL of 084a171, flow of 098dbe2 (the slice's stages as in e8293e6), from an empty build
        folder (runs/eighteenth-pass.rst)
-     - ECO stage, in the delay pass's reroute from the guides when the pass closed
+     - ECO stage: the delay pass's reroute from the guides ended with 0 violations (7,119 s);
+       its last setup and hold passes were running when the pass closed
      - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route
      - -6,978.4 placed, -3,081.4 after the repair stage
      - +11.1 at SS and +8.2 at FF after the repair stage
