@@ -439,17 +439,19 @@ detailed router's own count of violations after its last iteration.
    * - slice-o
      - mayapple_slice
      - RTL of 084a171, flow of 098dbe2 (the slice's stages as in e8293e6), from an empty build
-       folder (runs/eighteenth-pass.rst)
-     - ECO stage: the delay pass's reroute from the guides ended with 0 violations (7,119 s);
-       its last setup and hold passes were running when the pass closed
-     - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route
-     - -6,978.4 placed, -3,081.4 after the repair stage
-     - +11.1 at SS and +8.2 at FF after the repair stage
+       folder (runs/eighteenth-pass.rst); the ECO stage's last four passes run again after a stop
+       (runs/nineteenth-pass.rst)
+     - sign-off, SIGNOFF PASS (the signoff-slice step of `make signoff` on 268c5e8)
+     - -45.0 placed, -82.5 after the tree and the repair stage, -36.8 at global route, +5.4 after
+       the ECO stage and in sign-off
+     - -6,978.4 placed, -3,081.4 after the repair stage, 0 in sign-off
+     - +11.1 at SS and +8.2 at FF after the repair stage, +19.8 at SS and +5.1 at FF in sign-off
      - 68 gcells over capacity at global route
      - 0 (5,562 s, beside top-s's stages); the delay pass's route stopped on DRT-1231 at
-       u_tracker.fields_flat[1983]_reg/SE as on slice-n
-     - not read
-     - not read
+       u_tracker.fields_flat[1983]_reg/SE as on slice-n, and its reroute from the guides ended
+       with 0 (7,119 s)
+     - 67,664 final, taps aside
+     - 10,031.7 final without macros and taps (die 16,711)
    * - top-s
      - mayapple
      - RTL of 084a171, flow of 098dbe2 from an empty build folder, every stage on slice-o's
@@ -463,6 +465,20 @@ detailed router's own count of violations after its last iteration.
      - not run
      - 94,637 placed
      - 95,700 placed with the macros
+   * - top-t
+     - mayapple
+     - RTL of 084a171, flow of 9c50c3d, every stage from global placement on slice-o's final
+       views (runs/nineteenth-pass.rst)
+     - repair stage, mode check passed (the flow of 098dbe2 fails it on the same database);
+       global route stage running
+     - -5.2 placed, +1.5 after the clock tree, +0.1 after the repair stage (-10.7 with the flow
+       of 098dbe2)
+     - -28.4 placed
+     - -20.9 at SS and -34.6 at FF in func after the repair stage
+     - 292 on the placed database
+     - not run
+     - 94,444 placed
+     - 95,662 placed with the macros
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),
@@ -472,4 +488,6 @@ step of `make signoff` on slice-f and top-g), stagger-spread.rst (the stagger ch
 clock path given back, and the groups' own spreads on top-g), correlation.rst (the flow's parasitic
 estimates against sign-off's extraction on slice-f and top-g, and the wire RC taken from it),
 top-size.rst (the top's synthesized size by unit before and after the buffer's read port and the
-wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage), seventeenth-pass.rst (slice-n and top-r, from an empty build folder), eighteenth-pass.rst (slice-o and top-s, after a clean `make signoff` stopped at the top's repair stage).
+wait queue were cut down, synthesis only), seventh-pass.rst (top-h, slice-g and top-i), eighth-pass.rst (slice-h and top-j), ninth-pass.rst (slice-i and top-k), tenth-pass.rst (slice-j and top-l), eleventh-pass.rst (slice-k and top-m), twelfth-pass.rst (slice-k2 and top-n), thirteenth-pass.rst (slice-l and top-o), fourteenth-pass.rst (top-p), fifteenth-pass.rst (the rest of top-p's sign-off, slice-m and top-q), sixteenth-pass.rst (slice-m's ECO stage and sign-off, top-q's clock tree and repair stage), seventeenth-pass.rst (slice-n and top-r, from an empty build folder), eighteenth-pass.rst (slice-o and top-s, after a clean `make signoff` stopped at the top's repair stage),
+nineteenth-pass.rst (slice-o's sign-off, and top-t on its final views, whose repair stage the flow of
+098dbe2 stops and the present flow passes).
