@@ -66,7 +66,7 @@ records match this checkout), with every stage from global placement on slice-o'
      - setup at SS -56.9 ps after the trunks and +1.5 ps after repair; port registers at -30.1
        to 42.4 ps from clk's mean at SS
    * - repair stage
-     - 3,944 s
+     - 3,623 s
      - mode check passed, table below
 
 Repair stage and mode check
@@ -155,3 +155,42 @@ In the stage itself the setup-room pass took out four such cells:
      - +680.3
      - -87.3
      - -34.6
+
+Global route and detailed route
+-------------------------------
+
+The global route stage took 5,607 s (top-r: 1,742 s), most of it in two rounds of hold repair with
+both corners loaded, which found 1,471 and then 404 endpoints and added 1,415 and 486 hold
+buffers, and 162 delay cells behind guarded nets. It moved 498 request repeaters into the
+channels and routed with no overflow. At its end, with both corners loaded:
+
+::
+
+   -233.5    28         1  u_control.core_ready_reg/QN -> axi_wready
+    -40.0    41        75  u_crossbar.g_stream[2].u_arbiter.admit_valid_reg/QN -> u_ingress2.u_buffer.u_staging.u_macro/wd_in[193]
+    -12.0    44        59  u_crossbar.g_stream[3].u_arbiter.admit_valid_reg/QN -> u_ingress3.u_buffer.u_staging.u_macro/wd_in[184]
+     -4.3    44       136  u_ingress2.u_buffer.parked[7]_reg/QN -> u_ingress2.u_buffer.u_staging.u_macro/wd_in[55]
+
+The AXI ready outputs read the mixed latency of the AXI clock with both corners loaded, as on
+top-q and top-r (+21.1 ps at SS alone after the repair stage). The clk group misses by 40.0 ps on
+the staging SRAMs' write data of ingress 2 and 3 (top-r: -13.9 ps), the same paths as in the repair
+stage; whether the hold buffers of this stage stand on them was not read. Hold reads +4.4 ps, and
+13 pins were over the slew limit in the stage's report, the worst at 637.2 ps (place24429/A). The
+stage left 97,944 um2 (80% utilization) and 112,272 standard cells.
+
+The detailed route started at 14 threads and was still in its first iteration (24,197 violations
+at 70%, 37 GB) when this pass closed.
+
+Checks of this pass
+===================
+
+`.ci/run` on a clean clone of 5d08102 with an empty HOME passed 10 of 10 steps in 32 min 56 s,
+beside the top's global and detailed route.
+
+Not run in this pass
+====================
+
+Top-t's detailed route to its end, its ECO stage, fill and GDS; the top's sign-off runs, shift
+workload, scan shift simulation, the four-state simulation and the own checks; `make signoff` as
+one command. The slice's figures in runs/signoff.csv are still slice-n's (the step ran without
+--record), and the top's rows are still top-p's.

@@ -470,15 +470,15 @@ detailed router's own count of violations after its last iteration.
      - RTL of 084a171, flow of 9c50c3d, every stage from global placement on slice-o's final
        views (runs/nineteenth-pass.rst)
      - repair stage, mode check passed (the flow of 098dbe2 fails it on the same database);
-       global route stage running
+       global route; the detailed route was running when the pass closed
      - -5.2 placed, +1.5 after the clock tree, +0.1 after the repair stage (-10.7 with the flow
-       of 098dbe2)
+       of 098dbe2), -40.0 in the clk group at global route with both corners loaded
      - -28.4 placed
-     - -20.9 at SS and -34.6 at FF in func after the repair stage
-     - 292 on the placed database
-     - not run
-     - 94,444 placed
-     - 95,662 placed with the macros
+     - -20.9 at SS and -34.6 at FF in func after the repair stage, +4.4 at global route
+     - 292 on the placed database, 0 in the global route stage
+     - not read
+     - 94,444 placed, 112,272 standard cells at global route
+     - 95,662 placed with the macros, 97,944 at global route
 
 Records: slice-trial-place.rst (slice-a and slice-b), top-trial-place.rst (top-a),
 first-pass-clock-tree.rst (slice-c and top-b), second-pass.rst (slice-d, top-c and top-d),

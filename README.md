@@ -16,11 +16,13 @@ The design is not signed off, since the top lacks SIGNOFF PASS. The present RTL 
 requests waiting in an ingress for a request credit, 16 scan chains in the top's group and 6 in
 each slice, and test_mode timed in capture.
 
-The slice signs off. Its present layout (slice-n, runs/seventeenth-pass.rst) was built with `make
-gds LEVEL=mayapple_slice` from an empty build folder with the flow of e8293e6, and `signoff run
-signoff/mayapple_slice.toml -j 8 --record` on e8293e6 gives SIGNOFF PASS (28 checks): setup +5.4
-ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 37.6 ps in func against 58.8 ps, and a
-static drop of 0.486% against the slice's share of 0.8%.
+The slice signs off. Its present layout (slice-o, runs/eighteenth-pass.rst and
+runs/nineteenth-pass.rst) was built with `make gds LEVEL=mayapple_slice` from an empty build folder
+with the flow of 098dbe2, whose slice stages are those of e8293e6, and gave slice-n's figures at
+every stage. The signoff-slice step of `make signoff` on 268c5e8 gives SIGNOFF PASS (29 checks):
+setup +5.4 ps at SS, hold +19.8 ps at SS and +5.1 ps at FF, port skew 37.6 ps in func against 58.8
+ps, and a static drop of 0.486% against the slice's share of 0.8%. The slice's shift-workload run
+and its scan shift simulation pass too.
 
 The last top judged by sign-off is top-p (runs/fourteenth-pass.rst and runs/fifteenth-pass.rst, flow
 of 6ad6a6b with the ECO stage of 8b8a5e9, on the earlier slice-l's views). It fails slack, clocks,
@@ -39,12 +41,14 @@ cause of top-q's miss) and -5.5 ps after it, with setup +1.1 ps at SS. Earlier p
 in runs/ (runs/runs.rst lists them).
 
 `make signoff` on a clean checkout of 098dbe2 stopped at the mode check of the top's repair stage,
-so no step that needs the top's GDS ran. The top's repair stage now takes out, after its hold
-passes, every hold cell that stands on a path missing func setup at SS (runs/eighteenth-pass.rst).
-On top-s, a top laid out to its repair stage on the slice's repair-stage views, the stage's hold
-passes had left four HB4xp67 on such paths and taken func TNS at SS from -224.5 to -278.1 ps; the
-new pass took them out (TNS -227.3 ps, WNS -22.9 ps before and after). Whether such a cell
-stopped the clean run is not shown: no top on the slice's final views was laid out in this pass,
+so no step that needs the top's GDS ran. Top-t, laid out on slice-o's final views as `make signoff`
+builds it (runs/nineteenth-pass.rst), shows the cause: after the stage's hold passes, two HB4xp67 on
+a path into ingress 2's staging SRAM took func setup at SS from +1.5 to -10.7 ps. The check stops
+the stage when a figure that was positive before the passes falls below -5 ps, or when one that was
+negative falls by more than 5 ps. The stage now takes out, after its hold passes, every hold cell
+that stands on a path missing func setup at SS (flow/repair_setup_room.tcl, commit 9c50c3d). On
+top-t it took out four and left func setup at SS at +0.1 ps, and the mode check passed. Top-t's
+global route stage then routed with no overflow. Its detailed route had not ended at this commit,
 and no `make signoff` has run to its end since the change.
 
 ## Targets and results
@@ -94,19 +98,16 @@ Each was seen to fail on a broken input.
 
 Open, each in signoff/pending, runs/ or below:
 
-- `make signoff` from a clean checkout has not run to its end (above), and no top of this RTL has
-  a sign-off.
-- Top-r, the top on slice-n, has no sign-off, and its databases are gone. Its clock tree, repair
-  stage, global route and detailed route read views written from slice-n's repair stage, whose clock
-  arrival at the slice's registers stands 22 ps above the routed slice's at SS, so that top-r feeds
-  the slices about 22 ps early; `make` from an empty build folder writes the top's stages on the
-  final views instead. After the repair stage setup read -97.7 ps at SS on the placement estimate
-  (slice 0's request acknowledge into ingress 2's buffer), and -13.9 ps in the clk group at global
-  route. Its ECO stage's first incremental route reached 42.6 GB and was ended by the machine's
-  memory limit beside the slice's shift-workload run. Started again alone, its clock pass's route
-  stopped on a pin without an access point (DRT-1231), and the reroute of the whole top from the
-  guides (about 50 minutes) was stopped, since the stage could not end within the pass
-  (runs/seventeenth-pass.rst).
+- `make signoff` has not run to its end since 9c50c3d (above), and no top of this RTL has a
+  sign-off. Top-t, the top on slice-o's final views, passed its repair stage and its global route
+  stage. The global route stage took 5,607 s, and left setup at -40.0 ps in the clk group with both
+  corners loaded, on the staging SRAMs' write data of ingress 2 and 3 (top-r: -13.9 ps). Its
+  detailed route, ECO stage, fill, GDS and every step of `make signoff` that needs the top's GDS
+  have not run to their end (runs/nineteenth-pass.rst).
+- Top-r's ECO stage showed two risks that top-t has still to pass: its first incremental route
+  reached 42.6 GB beside the slice's shift-workload run and was ended by the machine's memory
+  limit, and alone its route stopped on a pin without an access point (DRT-1231), so that the
+  reroute of the whole top from the guides (about 50 minutes) follows (runs/seventeenth-pass.rst).
 - The top's detailed route ends with violations at the slices' east edge (top-r: 25, all on
   result address nets against slice 1 and slice 3 at x = 239.9 um; top-p: twelve), where the
   slice's abstract blocks the routing layers up to its edge: the west edge has a band for the
