@@ -58,10 +58,6 @@ records match this checkout), with every stage from global placement on slice-o'
      - 1,591 s
      - setup -94.2 ps at SS
    * - clock gates and trunks (second session)
-     -
-     - setup at SS -56.9 ps after the trunks and +1.5 ps after repair; port registers at -30.1
-       to 42.4 ps from clk's mean at SS
-   * - clock gates and trunks (second session)
      - 1,317 s
      - setup at SS -56.9 ps after the trunks and +1.5 ps after repair; port registers at -30.1
        to 42.4 ps from clk's mean at SS
