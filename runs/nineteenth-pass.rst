@@ -49,7 +49,7 @@ records match this checkout), with every stage from global placement on slice-o'
      - Figures
    * - global placement
      - 1,325 s
-     -
+     - not read
    * - placement
      - 638 s
      - setup -5.2 ps at SS, TNS -28.4 ps, 94,444 instances and 95,662 um2 with the macros, 292
