@@ -174,8 +174,9 @@ stage; whether the hold buffers of this stage stand on them was not read. Hold r
 13 pins were over the slew limit in the stage's report, the worst at 637.2 ps (place24429/A). The
 stage left 97,944 um2 (80% utilization) and 112,272 standard cells.
 
-The detailed route started at 14 threads and was still in its first iteration (24,197 violations
-at 70%, 37 GB) when this pass closed.
+The detailed route started at 14 threads. Its first iteration ended with 43,257 violations in 41
+minutes (peak 38.8 GB, with `.ci/run` beside it for part of the time), and the second was at 20%
+with 33,582 when this pass closed.
 
 Checks of this pass
 ===================
